@@ -1,0 +1,173 @@
+.. ==========================================================================
+.. interface.rst: ports, formats and registers of tcc
+.. ==========================================================================
+
+=====================================
+Kunsan-TCC sector engine: interface
+=====================================
+
+1 Ports
+=======
+
+Every port of ``tcc`` is listed below. Budgets are the specification's, in
+functional mode, counted from the mean clock arrival at the registers.
+
+.. table:: Ports
+
+   ===============  =====  ======  ====  ======  ==================================================
+   Port             Dir    Width   Edge  Clock   Function
+   ===============  =====  ======  ====  ======  ==================================================
+   clk              in     1       S     --      core clock, 140 MHz
+   rst_n            in     1       S     clk     core reset, active low
+   cell_valid       in     1       W     clk     cell beat valid, 2.9 ns
+   cell_ready       out    1       W     clk     cell beat accepted, 2.9 ns
+   cell_first       in     1       W     clk     first beat of a window, 2.9 ns
+   cell_last        in     1       W     clk     last beat of a window, 2.9 ns
+   cell_data        in     96      W     clk     cell word, 2.9 ns
+   cand_valid       out    1       E     clk     candidate beat valid, 3.2 ns
+   cand_ready       in     1       E     clk     candidate beat accepted, 3.2 ns
+   cand_last        out    1       E     clk     marker beat of a window, 3.2 ns
+   cand_data        out    128     E     clk     candidate word, 3.2 ns
+   pclk             in     1       S     --      APB clock, 50 MHz, asynchronous to clk
+   presetn          in     1       S     pclk    APB reset, active low
+   psel             in     1       S     pclk    APB select, 10 ns
+   penable          in     1       S     pclk    APB enable, 10 ns
+   pwrite           in     1       S     pclk    APB write, 10 ns
+   paddr            in     12      S     pclk    APB byte address, 10 ns
+   pwdata           in     32      S     pclk    APB write data, 10 ns
+   prdata           out    32      S     pclk    APB read data, 10 ns
+   pready           out    1       S     pclk    APB ready, 10 ns
+   pslverr          out    1       S     pclk    APB error, 10 ns
+   test_mode        in     1       S     --      test mode, 0 in functional mode
+   scan_en          in     1       S     --      scan shift enable, 0 in functional mode
+   scan_in          in     8       S     shift   chain inputs; 0 to 6 on clk, 7 on pclk
+   scan_out         out    8       S     shift   chain outputs
+   ===============  =====  ======  ====  ======  ==================================================
+
+2 Cell stream
+=============
+
+A beat transfers when ``cell_valid`` and ``cell_ready`` are high at a rising
+edge of ``clk``. ``cell_ready`` may fall with ``cell_valid`` high: the beat
+that carries ``cell_last`` waits until the counter core is free, and loading
+waits for a cycle when an SRAM port is taken by extraction or evolution. The
+cell word is laid out as follows.
+
+.. table:: Cell word
+
+   ============  ======  ============================================================
+   Field         Bits    Meaning
+   ============  ======  ============================================================
+   hit_inner     11:0    hit index on the inner layer of the pair
+   hit_outer     23:12   hit index on the outer layer of the pair
+   layer         27:24   inner layer of the pair, selects the chi-square weight
+   slope_a       37:28   direction slope, signed
+   slope_b       47:38   direction slope, signed
+   nb0 to nb3    59:48,  inner neighbors: bit 11 valid, bits 10:0 cell number
+                 71:60,
+                 83:72,
+                 95:84
+   ============  ======  ============================================================
+
+3 Candidate stream
+==================
+
+A beat transfers when ``cand_valid`` and ``cand_ready`` are high at a rising
+edge of ``clk``. Candidates of one window leave in rank order, then the
+window's marker beat, which has ``cand_last`` set and a word of zeros.
+Candidates have ``cand_last`` clear. ``cand_valid`` never falls before its
+beat transfers, and the word is stable while it waits.
+
+.. table:: Candidate word
+
+   ============  =======  =========================================================
+   Field         Bits     Meaning
+   ============  =======  =========================================================
+   hits          107:0    hit ``j`` in bits ``12 j + 11 : 12 j``, outermost first,
+                          unused slots zero
+   count         111:108  number of hits, 4 to 9 (0 in the marker beat)
+   chi2          126:112  chi-square, saturated at 32,767
+   shortened     127      0 in revision A
+   ============  =======  =========================================================
+
+4 APB registers
+===============
+
+The slave completes every access in two ``pclk`` cycles (``pready`` high in the
+access phase) except while its reset is asserted, when ``pready`` is low.
+``pslverr`` is set for an address outside the map and for a write to a
+read-only register, which changes nothing. Bits 1:0 of ``paddr`` are ignored.
+Reserved bits read 0.
+
+.. table:: Register map
+
+   ========  ==============  ====  ============  ==================================================
+   Address   Name            Type  Reset         Contents
+   ========  ==============  ====  ============  ==================================================
+   0x000     ID              RO    0x54434341    block identifier, revision A
+   0x004     GEOMETRY        RO    0x00040200    lanes in 19:16, window capacity in 15:0
+   0x010     WEIGHT0         RW    0x10101010    weights of layers 0 to 3, layer ``j`` in byte ``j``
+   0x014     WEIGHT1         RW    0x10101010    weights of layers 4 to 7
+   0x018     WEIGHT2         RW    0x10101010    weights of layers 8 to 11
+   0x01C     WEIGHT3         RW    0x10101010    weights of layers 12 to 15
+   0x020     CORE            RO    0x00000000    bit 0: core running (out of reset, SRAMs cleared)
+   0x040     WINDOWS         RO    0             windows whose marker beat left
+   0x044     CELLS_DROPPED   RO    0             cells dropped past capacity or while realigning
+   0x048     CHAINS          RO    0             chains recorded
+   0x04C     CHAINS_BLOCKED  RO    0             walks that reached a used cell
+   0x050     OVERFLOWS       RO    0             windows whose extraction stopped at 128 chains
+   0x054     CANDIDATES      RO    0             candidates sent
+   0x058     REJECTED        RO    0             chains dropped by the cleaner
+   0x05C     CONFLICTS       RO    0             lost bank requests, one per lane and cycle
+   0x060     ITERATIONS      RO    0             iterations of the last evolved window
+   ========  ==============  ====  ============  ==================================================
+
+Status registers 0x040 to 0x060 are 16 bits wide in 15:0 and show the snapshot
+taken when the last marker beat left. ``CORE`` is synchronized from the core
+domain and lags it by up to three ``pclk`` cycles.
+
+5 Resets
+========
+
+The reset of each domain acts alone as follows.
+
+.. table:: Reset behaviour
+
+   ==========  ====================================================  ===================================================
+   Reset       Asserted                                              After release
+   ==========  ====================================================  ===================================================
+   rst_n       windows in flight abandoned, cell_ready and           claimed-hit SRAMs cleared, configuration copied,
+               cand_valid low, status counters cleared, open         then cell_ready high; cells dropped and counted
+               candidate window left unclosed                        up to the first beat with cell_first
+   presetn     pready low, registers to their reset values,          accesses complete; the core takes the default
+               status registers read 0                               weights at its next window start
+   ==========  ====================================================  ===================================================
+
+Both resets act two clock edges after their port changes, in both directions
+(section 2 of the specification). An access in the first cycle after a reset
+ends completes normally.
+
+6 Shared resources
+==================
+
+Where two requests meet on one address or resource the outcome is fixed as
+follows.
+
+.. table:: Contention outcomes
+
+   ==============================  ===============================================================
+   Resource                        Outcome
+   ==============================  ===============================================================
+   Counter bank                    one grant per cycle, to the lowest requesting lane; losers repeat;
+                                   the value read does not depend on the order (section 4.2)
+   Lane SRAM port                  extraction read first, then evolution read, then loader write;
+                                   the loader waits and cell_ready is low for that cycle
+   Cell shared by two chains       the chain of the lower top number keeps it; the other is blocked
+   Hit claimed by two chains       the higher-ranked chain keeps it; the other is rejected
+   Candidate and claimed SRAMs     used by alternate windows; a window's cleaning starts only after
+                                   the clear of its claimed-hit SRAM, and extraction only when the
+                                   sorter is empty
+   Weight write at a window start  applies to the window if it completes three pclk cycles before
+                                   its cell_last transfer, otherwise the order is free
+   APB access during core reset    completes; status reads give the last snapshot
+   ==============================  ===============================================================

@@ -1,0 +1,18 @@
+// ==========================================================================
+// tcc_clock_gate.sv: integrated clock gate with test enable
+// ==========================================================================
+module tcc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_icg (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule
