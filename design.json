@@ -35,7 +35,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=limits", "+test=trunk",
+                 "+test=ghost", "+test=short", "+test=fork", "+test=track", "+test=config",
+                 "+test=resets", "+test=apb"]
   },
   "spec": "doc/plan.rst",
   "model": "model/tcc_model.py",

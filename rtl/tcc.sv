@@ -104,12 +104,11 @@ module tcc #(
   logic [LANES-1:0]             lane_done;
 
   logic [LANES-1:0]             rq_valid;
-  logic [LANES-1:0][LW-1:0]     rq_bank;
+  logic [LANES-1:0][LANES-1:0]  rq_bank;
   logic [LANES-1:0][6:0]        rq_slot;
   logic [LANES-1:0][6:0]        rq_own;
   logic [LANES-1:0][1:0]        rq_index;
   logic [LANES-1:0]             rq_first;
-  logic [LANES-1:0]             rq_final;
   logic [LANES-1:0]             rq_grant;
 
   logic                         clear_all;
@@ -189,6 +188,7 @@ module tcc #(
     .cell_data    (cell_data),
     .core_running (core_running),
     .core_free    (core_free),
+    .win_valid    (win_valid),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
     .in_last      (in_last),
@@ -243,6 +243,7 @@ module tcc #(
       .wr_cell    (wr_cell[lane]),
       .wr_link    (wr_link[lane]),
       .core_half  (core_half),
+      .win_start  (clear_all),
       .iter_start (iter_start),
       .lane_cells (lane_cells[lane]),
       .lane_done  (lane_done[lane]),
@@ -252,7 +253,6 @@ module tcc #(
       .rq_own     (rq_own[lane]),
       .rq_index   (rq_index[lane]),
       .rq_first   (rq_first[lane]),
-      .rq_final   (rq_final[lane]),
       .rq_grant   (rq_grant[lane]),
       .xr_valid   (xr_valid[lane]),
       .xr_slot    (xr_slot[lane]),
@@ -275,7 +275,6 @@ module tcc #(
     .rq_own       (rq_own),
     .rq_index     (rq_index),
     .rq_first     (rq_first),
-    .rq_final     (rq_final),
     .rq_grant     (rq_grant),
     .clear_all    (clear_all),
     .clear_raised (clear_raised),
@@ -407,6 +406,7 @@ module tcc #(
     .out_ready      (out_ready),
     .out_last       (out_last),
     .out_data       (out_data),
+    .sent_hits      (cand_data[111:0]),
     .inc_candidates (inc_candidates),
     .inc_rejected   (inc_rejected)
   );
@@ -414,6 +414,7 @@ module tcc #(
   tcc_cand_out u_cand_out (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .out_valid   (out_valid),
     .out_ready   (out_ready),
     .out_last    (out_last),

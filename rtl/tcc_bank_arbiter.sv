@@ -10,4 +10,7 @@ module tcc_bank_arbiter #(
   output logic [LANES-1:0] grant
 );
 
+  // Lowest requesting lane wins. Clock and reset are unused in revision A.
+  assign grant = request & (~request + 1'b1);
+
 endmodule

@@ -29,9 +29,338 @@ module tcc_cleaner (
   output logic          out_last,
   output logic [127:0]  out_data,
 
+  // Hits and count of the last candidate, held by the output buffer
+  input  logic [111:0]  sent_hits,
+
   // Status
   output logic          inc_candidates,
   output logic          inc_rejected
 );
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ,
+    WAIT,
+    DECIDE,
+    MARK
+  } state_t;
+
+  state_t state;
+
+  // ------------------------------------------------------------------------
+  // Shared signals
+  // ------------------------------------------------------------------------
+
+  logic              window_parity;
+  logic [6:0]        record;
+  logic              pop_take;
+  logic              fetch_start;
+  logic [2:0]        fetch_stage;
+  logic              record_ready;
+  logic [1:0]        clear_busy;
+  logic [1:0][7:0]   clear_addr;
+  logic              write_busy;
+  logic [3:0]        hit_slot;
+  logic [11:0]       hit;
+  logic [3:0]        hit_count;
+  logic              read_issue;
+  logic              slot_last;
+  logic              claimed;
+  logic [63:0]       record_low;
+  logic [63:0]       record_high;
+  logic [1:0][63:0]  cand_rdata;
+  logic [1:0][15:0]  claim_rdata;
+
+  // ------------------------------------------------------------------------
+  // Record writes from the extractor
+  // ------------------------------------------------------------------------
+
+  // The low word is written in the first cycle of a record and the high word
+  // in the second, when the record is accepted. The extractor holds rec_data
+  // while rec_valid waits, so no copy of the high word is kept here.
+  logic rec_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_phase <= 1'b0;
+    end else begin
+      rec_phase <= rec_valid & ~rec_phase;
+    end
+  end
+
+  assign rec_ready = rec_phase;
+
+  // ------------------------------------------------------------------------
+  // Key pops and record fetch
+  // ------------------------------------------------------------------------
+
+  // A window starts only when the clear of its claimed-hit SRAM is complete
+  logic decided;
+
+  assign decided   = (state == DECIDE) & (claimed | out_ready);
+  assign pop_ready = ((state == IDLE) | decided) & ~clear_busy[pop_parity];
+
+  assign pop_take    = pop_valid & pop_ready;
+  assign fetch_start = pop_take & ~pop_end;
+
+  // Word 0 is read in the pop cycle and word 1 in the next. Word 0 is kept
+  // in record_low, word 1 stays in the SRAM wrapper's read register until
+  // the next fetch.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_parity <= 1'b0;
+      record        <= '0;
+      fetch_stage   <= '0;
+      record_ready  <= 1'b0;
+    end else begin
+      if (pop_take) begin
+        window_parity <= pop_parity;
+        record        <= pop_record;
+      end
+      fetch_stage <= {fetch_stage[1:0], fetch_start};
+      if (fetch_start) begin
+        record_ready <= 1'b0;
+      end else if (fetch_stage[2]) begin
+        record_ready <= 1'b1;
+      end
+    end
+  end
+
+  // Record low word, cleared for the marker beat
+  logic        low_clk;
+  logic        low_load;
+  logic        marker_pop;
+
+  assign marker_pop = pop_take & pop_end;
+  assign low_load   = fetch_stage[2] | marker_pop;
+
+  tcc_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (low_load),
+    .test_enable (test_mode),
+    .gclk        (low_clk)
+  );
+
+  always_ff @(posedge low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_low <= '0;
+    end else begin
+      record_low <= (cand_rdata[0] & {64{fetch_stage[2] & ~window_parity}})
+                  | (cand_rdata[1] & {64{fetch_stage[2] & window_parity}});
+    end
+  end
+
+  logic marking;
+
+  assign marking     = (state == MARK);
+  assign record_high = (cand_rdata[0] & {64{~marking & ~window_parity}})
+                     | (cand_rdata[1] & {64{~marking & window_parity}});
+
+  // ------------------------------------------------------------------------
+  // Hit select
+  // ------------------------------------------------------------------------
+
+  // Reads take the hits from the fetched record, claim writes take them from
+  // the output buffer, because the next record is fetched during the writes.
+  logic [111:0] hit_source;
+
+  assign hit_source = write_busy ? sent_hits : {record_high[47:0], record_low};
+  assign hit_count  = hit_source[111:108];
+
+  always_comb begin
+    hit = hit_source[11:0];
+    for (int j = 1; j < 9; j++) begin
+      if (hit_slot == 4'(j)) begin
+        hit = hit_source[12 * j +: 12];
+      end
+    end
+  end
+
+  assign read_issue = (state == READ) & record_ready & ~write_busy;
+  assign slot_last  = ({1'b0, hit_slot} + 5'd1 >= {1'b0, hit_count});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_slot   <= '0;
+      write_busy <= 1'b0;
+    end else begin
+      if (state == DECIDE) begin
+        hit_slot <= '0;
+      end else if (write_busy) begin
+        hit_slot <= slot_last ? 4'd0 : hit_slot + 4'd1;
+      end else if (read_issue) begin
+        hit_slot <= slot_last ? 4'd0 : hit_slot + 4'd1;
+      end
+      if (inc_candidates) begin
+        write_busy <= 1'b1;
+      end else if (slot_last) begin
+        write_busy <= 1'b0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Claimed-flag check
+  // ------------------------------------------------------------------------
+
+  logic [2:0]       check_valid;
+  logic [2:0][3:0]  check_bit;
+  logic [15:0]      flags;
+
+  assign flags = window_parity ? claim_rdata[1] : claim_rdata[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid <= '0;
+      check_bit   <= '0;
+      claimed     <= 1'b0;
+    end else begin
+      check_valid <= {check_valid[1:0], read_issue};
+      check_bit   <= {check_bit[1:0], hit[3:0]};
+      if (fetch_start) begin
+        claimed <= 1'b0;
+      end else if (check_valid[2] & flags[check_bit[2]]) begin
+        claimed <= 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Chain sequence
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (pop_take) begin
+            state <= pop_end ? MARK : READ;
+          end
+        end
+        DECIDE: begin
+          if (pop_take) begin
+            state <= pop_end ? MARK : READ;
+          end else if (decided) begin
+            state <= IDLE;
+          end
+        end
+        READ: begin
+          if (read_issue & slot_last) begin
+            state <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (!check_valid[0] && !check_valid[1]) begin
+            state <= DECIDE;
+          end
+        end
+        MARK: begin
+          if (out_ready && !write_busy) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign inc_rejected   = (state == DECIDE) & claimed;
+  assign inc_candidates = (state == DECIDE) & ~claimed & out_ready;
+  assign out_valid      = ((state == DECIDE) & ~claimed) | (marking & ~write_busy);
+  assign out_last       = marking;
+  assign out_data       = {record_high, record_low};
+
+  // ------------------------------------------------------------------------
+  // Claimed-hit clears
+  // ------------------------------------------------------------------------
+
+  logic marker_sent;
+
+  assign marker_sent = marking & out_ready & ~write_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_busy <= 2'b11;
+      clear_addr <= '0;
+      clear_done <= 1'b0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (marker_sent && window_parity == 1'(p)) begin
+          clear_busy[p] <= 1'b1;
+          clear_addr[p] <= '0;
+        end else if (clear_busy[p]) begin
+          clear_busy[p] <= (clear_addr[p] != 8'hff);
+          clear_addr[p] <= clear_addr[p] + 8'd1;
+        end
+      end
+      if (clear_busy == 2'b00) begin
+        clear_done <= 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Candidate and claimed-hit SRAMs
+  // ------------------------------------------------------------------------
+
+  logic        fetch_issue;
+  logic        fetch_parity;
+  logic [7:0]  fetch_addr;
+  logic [15:0] claim_mask;
+
+  assign fetch_issue  = fetch_start | fetch_stage[0];
+  assign fetch_parity = fetch_start ? pop_parity : window_parity;
+  assign fetch_addr   = fetch_start ? {pop_record, 1'b0} : {record, 1'b1};
+  assign claim_mask   = 16'd1 << hit[3:0];
+
+  for (genvar p = 0; p < 2; p++) begin : g_parity
+    logic        cand_write;
+    logic        cand_enable;
+    logic        claim_access;
+    logic        claim_enable;
+    logic        claim_write;
+    logic [7:0]  claim_addr;
+    logic [15:0] claim_wdata;
+    logic [15:0] claim_wmask;
+
+    // Extractor writes and fetches never meet on one parity
+    assign cand_write  = rec_valid & (rec_parity == 1'(p));
+    assign cand_enable = cand_write | (fetch_issue & (fetch_parity == 1'(p)));
+
+    tcc_sram_256x64 u_cand_sram (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .enable    (cand_enable),
+      .write     (cand_write),
+      .addr      (cand_write ? {rec_index, rec_phase} : fetch_addr),
+      .wdata     (rec_phase ? rec_data[127:64] : rec_data[63:0]),
+      .wmask     ({64{1'b1}}),
+      .rdata     (cand_rdata[p])
+    );
+
+    assign claim_access = (read_issue | write_busy) & (window_parity == 1'(p));
+    assign claim_enable = clear_busy[p] | claim_access;
+    assign claim_write  = clear_busy[p] | write_busy;
+    assign claim_addr   = clear_busy[p] ? clear_addr[p] : hit[11:4];
+    assign claim_wdata  = {16{~clear_busy[p]}};
+    assign claim_wmask  = claim_mask | {16{clear_busy[p]}};
+
+    tcc_sram_256x16 u_claim_sram (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .enable    (claim_enable),
+      .write     (claim_write),
+      .addr      (claim_addr),
+      .wdata     (claim_wdata),
+      .wmask     (claim_wmask),
+      .rdata     (claim_rdata[p])
+    );
+  end
 
 endmodule

@@ -20,11 +20,11 @@ module tcc_counter_bank (
   // Own read port for the lane's current cell
   input  logic [6:0]   own_slot,
   output logic [2:0]   own_count,
-  output logic         own_raised,
 
   // Rise write from the lane evaluator
   input  logic         rise_valid,
   input  logic [6:0]   rise_slot,
+  input  logic [2:0]   rise_count,
   input  logic [1:0]   rise_pred,
 
   // Used flag from the extractor
@@ -35,5 +35,74 @@ module tcc_counter_bank (
   input  logic [2:0]   top_value,
   output logic [127:0] top_mask
 );
+
+  logic [127:0][2:0] count;
+  logic [127:0]      raised;
+  logic [127:0][1:0] pred;
+  logic [127:0]      used;
+
+  // ------------------------------------------------------------------------
+  // Bank clock gate
+  // ------------------------------------------------------------------------
+
+  logic write_enable;
+  logic gclk;
+
+  assign write_enable = clear_all | clear_raised | rise_valid | use_valid;
+
+  tcc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_mode),
+    .gclk        (gclk)
+  );
+
+  // ------------------------------------------------------------------------
+  // Entries
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      count  <= '0;
+      raised <= '0;
+      pred   <= '0;
+      used   <= '0;
+    end else if (clear_all) begin
+      count  <= '0;
+      raised <= '0;
+      pred   <= '0;
+      used   <= '0;
+    end else begin
+      for (int slot = 0; slot < 128; slot++) begin
+        if (rise_valid && rise_slot == 7'(slot)) begin
+          count[slot]  <= rise_count;
+          raised[slot] <= 1'b1;
+          pred[slot]   <= rise_pred;
+        end else if (clear_raised) begin
+          raised[slot] <= 1'b0;
+        end
+        if (use_valid && use_slot == 7'(slot)) begin
+          used[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Read ports
+  // ------------------------------------------------------------------------
+
+  assign rd_count   = count[rd_slot];
+  assign rd_raised  = raised[rd_slot];
+  assign rd_pred    = pred[rd_slot];
+  assign rd_used    = used[rd_slot];
+
+  assign own_count  = count[own_slot];
+
+  always_comb begin
+    for (int slot = 0; slot < 128; slot++) begin
+      top_mask[slot] = count[slot] == top_value && !used[slot];
+    end
+  end
 
 endmodule

@@ -1,8 +1,1007 @@
+// ==========================================================================
+// tcc_tb.sv: self-checking top-level testbench of tcc
+// ==========================================================================
 module tcc_tb;
-  logic clk = 0;
+
+  // ------------------------------------------------------------------------
+  // Sizes, limits and register map
+  // ------------------------------------------------------------------------
+  localparam int CELL_DEPTH     = 8192;
+  localparam int CAND_DEPTH     = 8192;
+  localparam int WINDOW_DEPTH   = 64;
+  localparam int TIMING_DEPTH   = 256;
+
+  localparam int WINDOW_LIMIT   = 4096;
+  localparam int LATENCY_LIMIT  = 4200;
+  localparam int CLEAR_CYCLES   = 256;
+  localparam int STALL_CYCLES   = 4500;
+  localparam int QUIET_LIMIT    = 12000;
+  localparam int CYCLE_LIMIT    = 300000;
+  localparam int APB_WAIT_LIMIT = 64;
+  localparam int TAIL_CYCLES    = 300;
+  localparam int MAX_ERRORS     = 10;
+
+  localparam logic [11:0] ID_ADDR         = 12'h000;
+  localparam logic [11:0] GEOMETRY_ADDR   = 12'h004;
+  localparam logic [11:0] WEIGHT0_ADDR    = 12'h010;
+  localparam logic [11:0] CORE_ADDR       = 12'h020;
+  localparam logic [11:0] WINDOWS_ADDR    = 12'h040;
+
+  localparam logic [31:0] ID_VALUE        = 32'h5443_4341;
+  localparam logic [31:0] GEOMETRY_VALUE  = 32'h0004_0200;
+  localparam logic [31:0] WEIGHT_DEFAULT  = 32'h1010_1010;
+
+  // Status registers in address order, WINDOWS to ITERATIONS
+  localparam int STATUS_COUNT    = 9;
+  localparam int CONFLICTS_INDEX = 7;
+  string status_name [STATUS_COUNT] = '{"WINDOWS", "CELLS_DROPPED", "CHAINS", "CHAINS_BLOCKED",
+                                        "OVERFLOWS", "CANDIDATES", "REJECTED", "CONFLICTS",
+                                        "ITERATIONS"};
+
+  // ------------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------------
+  real  clk_half_ns = 3.571;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
   initial begin
-    #100;
-    $display("BENCH PASS");
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      clk_half_ns = period_ns / 2.0;
+    forever #(clk_half_ns) clk = ~clk;
+  end
+
+  // pclk starts 3 ns late so that its edges do not line up with clk at start
+  initial begin
+    #3.0;
+    forever #10.0 pclk = ~pclk;
+  end
+
+  // ------------------------------------------------------------------------
+  // Device under test
+  // ------------------------------------------------------------------------
+  logic          rst_n = 1'b1;
+  logic          cell_valid = 1'b0;
+  logic          cell_ready;
+  logic          cell_first = 1'b0;
+  logic          cell_last = 1'b0;
+  logic [95:0]   cell_data = '0;
+  logic          cand_valid;
+  logic          cand_ready = 1'b1;
+  logic          cand_last;
+  logic [127:0]  cand_data;
+  logic          presetn = 1'b1;
+  logic          psel = 1'b0;
+  logic          penable = 1'b0;
+  logic          pwrite = 1'b0;
+  logic [11:0]   paddr = '0;
+  logic [31:0]   pwdata = '0;
+  logic [31:0]   prdata;
+  logic          pready;
+  logic          pslverr;
+  logic [7:0]    scan_out;
+
+  tcc dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .cell_valid (cell_valid),
+    .cell_ready (cell_ready),
+    .cell_first (cell_first),
+    .cell_last  (cell_last),
+    .cell_data  (cell_data),
+    .cand_valid (cand_valid),
+    .cand_ready (cand_ready),
+    .cand_last  (cand_last),
+    .cand_data  (cand_data),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .psel       (psel),
+    .penable    (penable),
+    .pwrite     (pwrite),
+    .paddr      (paddr),
+    .pwdata     (pwdata),
+    .prdata     (prdata),
+    .pready     (pready),
+    .pslverr    (pslverr),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (8'h00),
+    .scan_out   (scan_out)
+  );
+
+  // ------------------------------------------------------------------------
+  // Failures
+  // ------------------------------------------------------------------------
+  int errors = 0;
+  bit stopping = 1'b0;
+
+  task automatic fail(input string message);
+    if (stopping)
+      return;
+    errors++;
+    $display("BENCH FAIL %s", message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL stopped after %0d errors", errors);
+      stopping = 1'b1;
+      $finish;
+    end
+  endtask
+
+  // The calling process runs on to the end of the time step after $finish,
+  // so later messages are suppressed.
+  task automatic abort(input string message);
+    if (stopping)
+      return;
+    errors++;
+    $display("BENCH FAIL %s", message);
+    stopping = 1'b1;
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Random numbers
+  // ------------------------------------------------------------------------
+  // Own xorshift generators keep every run the same on any simulator.
+  logic [31:0] cell_state = 32'h1234_5678;
+  logic [31:0] ready_state = 32'h9abc_def1;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic int cell_random(input int range);
+    cell_state = xorshift(cell_state);
+    return int'(cell_state % range);
+  endfunction
+
+  function automatic int ready_random(input int range);
+    ready_state = xorshift(ready_state);
+    return int'(ready_state % range);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Case files
+  // ------------------------------------------------------------------------
+  logic [99:0]  cell_mem   [CELL_DEPTH];
+  logic [131:0] cand_mem   [CAND_DEPTH];
+  logic [31:0]  weight_mem [4 * WINDOW_DEPTH];
+  logic [31:0]  meta_mem   [16];
+  logic [31:0]  window_mem [WINDOW_DEPTH];
+
+  string case_name;
+  int    cell_total;
+  int    cand_total;
+  int    window_total;
+  int    window_first [WINDOW_DEPTH + 1];
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string prefix;
+    string suffix [5] = '{".cells.hex", ".cands.hex", ".weights.hex", ".meta.hex", ".windows.hex"};
+    int    cell_sum;
+    int    cand_sum;
+    int    cand_at;
+
+    case_name = name;
+    prefix = {"tests/cases/", name};
+    foreach (suffix[i])
+      if (!file_exists({prefix, suffix[i]}))
+        abort($sformatf("case file %s%s is missing", prefix, suffix[i]));
+
+    // All ones marks an unread line, which no valid entry can be
+    foreach (cell_mem[i])   cell_mem[i] = '1;
+    foreach (cand_mem[i])   cand_mem[i] = '1;
+    foreach (weight_mem[i]) weight_mem[i] = '1;
+    foreach (meta_mem[i])   meta_mem[i] = '1;
+    foreach (window_mem[i]) window_mem[i] = '1;
+    $readmemh({prefix, ".cells.hex"}, cell_mem);
+    $readmemh({prefix, ".cands.hex"}, cand_mem);
+    $readmemh({prefix, ".weights.hex"}, weight_mem);
+    $readmemh({prefix, ".meta.hex"}, meta_mem);
+    $readmemh({prefix, ".windows.hex"}, window_mem);
+
+    // Sizes
+    if (meta_mem[10] == '1 || meta_mem[11] != '1)
+      abort($sformatf("case %s: meta file does not hold 11 words", name));
+    cell_total = int'(meta_mem[0]);
+    cand_total = int'(meta_mem[1]);
+    window_total = int'(meta_mem[2]);
+    if (cell_total < 1 || cell_total >= CELL_DEPTH || cand_total < 1 || cand_total >= CAND_DEPTH
+        || window_total < 1 || window_total >= WINDOW_DEPTH)
+      abort($sformatf("case %s: sizes %0d cells, %0d candidates, %0d windows out of range",
+                      name, cell_total, cand_total, window_total));
+    if (cell_mem[cell_total - 1] == '1 || cell_mem[cell_total] != '1)
+      abort($sformatf("case %s: cell file does not hold %0d beats", name, cell_total));
+    if (cand_mem[cand_total - 1] == '1 || cand_mem[cand_total] != '1)
+      abort($sformatf("case %s: candidate file does not hold %0d beats", name, cand_total));
+    if (window_mem[window_total - 1] == '1 || window_mem[window_total] != '1)
+      abort($sformatf("case %s: window file does not hold %0d lines", name, window_total));
+    if (weight_mem[4 * window_total - 1] == '1 || weight_mem[4 * window_total] != '1)
+      abort($sformatf("case %s: weight file does not hold %0d lines", name, 4 * window_total));
+
+    // Window framing
+    cell_sum = 0;
+    cand_sum = 0;
+    for (int w = 0; w < window_total; w++) begin
+      int cells;
+      int cands;
+      cells = int'(window_mem[w][31:16]);
+      cands = int'(window_mem[w][15:0]);
+      window_first[w] = cell_sum;
+      if (cells < 1 || cands < 1)
+        abort($sformatf("case %s: window %0d is empty", name, w));
+      for (int i = cell_sum; i < cell_sum + cells; i++)
+        if (cell_mem[i][99:98] != 2'b00 || cell_mem[i][97] != (i == cell_sum)
+            || cell_mem[i][96] != (i == cell_sum + cells - 1))
+          abort($sformatf("case %s: cell beat %0d breaks the framing of window %0d", name, i, w));
+      for (int i = cand_sum; i < cand_sum + cands; i++) begin
+        cand_at = i;
+        if (cand_mem[i][131:129] != 3'b000 || cand_mem[i][128] != (i == cand_sum + cands - 1))
+          abort($sformatf("case %s: candidate beat %0d breaks the framing of window %0d", name, i, w));
+      end
+      if (cand_mem[cand_at][127:0] != '0)
+        abort($sformatf("case %s: marker beat %0d of window %0d is not zero", name, cand_at, w));
+      cell_sum += cells;
+      cand_sum += cands;
+    end
+    window_first[window_total] = cell_sum;
+    if (cell_sum != cell_total || cand_sum != cand_total)
+      abort($sformatf("case %s: window lines add up to %0d cells and %0d candidates", name,
+                      cell_sum, cand_sum));
+  endtask
+
+  function automatic bit uniform_weights();
+    for (int i = 4; i < 4 * window_total; i++)
+      if (weight_mem[i] != weight_mem[i % 4])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit default_weights();
+    for (int i = 0; i < 4 * window_total; i++)
+      if (weight_mem[i] != WEIGHT_DEFAULT)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Reset models
+  // ------------------------------------------------------------------------
+  // Each internal reset follows its port two edges late in both directions,
+  // so an output is judged against the port value of two edges before.
+  // Outputs are not judged before the third edge, when the reset has acted.
+  logic [1:0] core_sync = 2'b00;
+  logic [1:0] apb_sync = 2'b00;
+  int         pclk_edges = 0;
+  int         release_age = 0;
+
+  always @(posedge pclk) begin
+    apb_sync <= {apb_sync[0], presetn};
+    if (pclk_edges < 3)
+      pclk_edges <= pclk_edges + 1;
+    else if (!apb_sync[1] && pready)
+      fail("pready high while the APB reset is asserted");
+  end
+
+  // ------------------------------------------------------------------------
+  // Stream monitors
+  // ------------------------------------------------------------------------
+  int unsigned cycle = 0;
+  int          quiet_cycles = 0;
+  int          stall_cycles = 0;
+
+  int          cells_accepted = 0;
+  int          cell_windows = 0;
+  int          cell_last_cycle [TIMING_DEPTH];
+
+  int          cand_repeats = 1;
+  int          cand_index = 0;
+  int          cand_windows = 0;
+  int          cand_window_beats = 0;
+  int          cand_first_cycle [TIMING_DEPTH];
+  bit          check_stability = 1'b1;
+  bit          held_valid = 1'b0;
+  logic [128:0] held_word = '0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    core_sync <= {core_sync[0], rst_n};
+
+    // Watchdogs
+    if (cycle > CYCLE_LIMIT)
+      abort($sformatf("watchdog: run still going after %0d cycles", cycle));
+    if ((cell_valid && cell_ready) || (cand_valid && cand_ready))
+      quiet_cycles <= 0;
+    else
+      quiet_cycles <= quiet_cycles + 1;
+    if (quiet_cycles > QUIET_LIMIT)
+      abort($sformatf("watchdog: no stream transfer for %0d cycles (%0d of %0d candidate beats)",
+                      quiet_cycles, cand_index, cand_total * cand_repeats));
+
+    // Core reset
+    if (cycle >= 3 && !core_sync[1]) begin
+      if (cell_ready)
+        fail($sformatf("cell_ready high while the core reset is asserted (cycle %0d)", cycle));
+      if (cand_valid)
+        fail($sformatf("cand_valid high while the core reset is asserted (cycle %0d)", cycle));
+    end
+    if (!core_sync[1])
+      release_age <= 0;
+    else if (release_age < CLEAR_CYCLES)
+      release_age <= release_age + 1;
+    if (cycle >= 3 && core_sync[1] && release_age < CLEAR_CYCLES && cell_ready)
+      fail($sformatf("cell_ready high %0d cycles after the core reset release", release_age));
+
+    // Cell transfers
+    if (cell_valid && !cell_ready)
+      stall_cycles <= stall_cycles + 1;
+    else
+      stall_cycles <= 0;
+    if (cell_valid && cell_ready) begin
+      cells_accepted <= cells_accepted + 1;
+      if (cell_last) begin
+        if (cell_windows < TIMING_DEPTH)
+          cell_last_cycle[cell_windows] <= cycle;
+        cell_windows <= cell_windows + 1;
+      end
+    end
+
+    // Candidate transfers
+    if (cycle >= 3 && cand_valid && cand_ready) begin
+      if (cand_index >= cand_total * cand_repeats) begin
+        fail($sformatf("extra candidate beat after %0d expected: last %b data %h",
+                       cand_index, cand_last, cand_data));
+      end else begin
+        logic [128:0] expected;
+        expected = cand_mem[cand_index % cand_total][128:0];
+        if ({cand_last, cand_data} != expected)
+          fail($sformatf("candidate beat %0d (window %0d, beat %0d): expected last %b data %h, got last %b data %h",
+                         cand_index, cand_windows, cand_window_beats, expected[128], expected[127:0],
+                         cand_last, cand_data));
+      end
+      if (cand_window_beats == 0 && cand_windows < TIMING_DEPTH)
+        cand_first_cycle[cand_windows] <= cycle;
+      if (cand_last) begin
+        cand_windows <= cand_windows + 1;
+        cand_window_beats <= 0;
+      end else begin
+        cand_window_beats <= cand_window_beats + 1;
+      end
+      cand_index <= cand_index + 1;
+    end
+
+    // A waiting beat keeps its word and its valid
+    if (cycle >= 3 && check_stability && held_valid) begin
+      if (!cand_valid)
+        fail($sformatf("cand_valid fell before candidate beat %0d transferred", cand_index));
+      else if ({cand_last, cand_data} != held_word)
+        fail($sformatf("candidate beat %0d changed while waiting: was last %b data %h, now last %b data %h",
+                       cand_index, held_word[128], held_word[127:0], cand_last, cand_data));
+    end
+    held_valid <= cand_valid && !cand_ready;
+    held_word <= {cand_last, cand_data};
+  end
+
+  // Candidate backpressure: 100 keeps cand_ready high, 0 keeps it low
+  int ready_percent = 100;
+
+  always @(posedge clk) begin
+    if (ready_percent >= 100)
+      cand_ready <= 1'b1;
+    else if (ready_percent <= 0)
+      cand_ready <= 1'b0;
+    else
+      cand_ready <= ready_random(100) < ready_percent;
+  end
+
+  // Called between phases, when no candidate beat can transfer
+  task automatic start_phase(input int repeats);
+    cand_repeats = repeats;
+    cand_index = 0;
+    cand_windows = 0;
+    cand_window_beats = 0;
+    cells_accepted = 0;
+    cell_windows = 0;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Cell driver
+  // ------------------------------------------------------------------------
+  int gap_percent = 0;
+  int feed_index = 0;
+
+  task automatic present_beat(input int index);
+    cell_valid = 1'b1;
+    cell_first = cell_mem[index][97];
+    cell_last = cell_mem[index][96];
+    cell_data = cell_mem[index][95:0];
+  endtask
+
+  task automatic idle_beat();
+    cell_valid = 1'b0;
+    cell_first = 1'b0;
+    cell_last = 1'b0;
+    cell_data = '0;
+  endtask
+
+  // Inputs change at falling edges and outputs are sampled a quarter cycle
+  // later. Verilator lets a process resumed at a rising edge see the
+  // design's updates of that edge, so nothing is sampled at rising edges.
+  realtime driver_time = -1.0;
+
+  task automatic send_beats(input int first, input int last);
+    bit taken;
+    if ($realtime != driver_time)
+      @(negedge clk);
+    for (int index = first; index < last; index++) begin
+      feed_index = index;
+      if (gap_percent > 0)
+        while (cell_random(100) < gap_percent) begin
+          idle_beat();
+          @(negedge clk);
+        end
+      present_beat(index);
+      do begin
+        #(clk_half_ns / 2.0);
+        taken = cell_ready;
+        @(negedge clk);
+      end while (!taken);
+    end
+    feed_index = last;
+    idle_beat();
+    driver_time = $realtime;
+  endtask
+
+  task automatic send_case(input int repeats);
+    for (int pass = 0; pass < repeats; pass++)
+      send_beats(0, cell_total);
+  endtask
+
+  task automatic wait_cands_done();
+    while (cand_index < cand_total * cand_repeats)
+      @(posedge clk);
+    repeat (TAIL_CYCLES)
+      @(posedge clk);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // APB master
+  // ------------------------------------------------------------------------
+  // With now set the setup phase starts at the current falling edge of pclk,
+  // else at the next one. Unless may_wait is set the access must take two
+  // cycles.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            input bit now, input bit may_wait,
+                            output logic [31:0] read_data, output logic error);
+    int    waits;
+    bit    done;
+    string kind;
+    kind = "read";
+    if (write)
+      kind = "write";
+    if (!now)
+      @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? data : 32'h0;
+    @(negedge pclk);
+    penable = 1'b1;
+    waits = 0;
+    forever begin
+      #5.0;
+      read_data = prdata;
+      error = pslverr;
+      done = pready;
+      @(negedge pclk);
+      if (done)
+        break;
+      waits++;
+      if (waits > APB_WAIT_LIMIT)
+        abort($sformatf("APB %s of %h never completed", kind, address));
+    end
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    if (!may_wait && waits != 0)
+      fail($sformatf("APB %s of %h took %0d wait states", kind, address, waits));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    logic        error;
+    apb_access(1'b1, address, data, 1'b0, 1'b0, ignored, error);
+    if (error)
+      fail($sformatf("pslverr on write of %h to %h", data, address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_access(1'b0, address, 32'h0, 1'b0, 1'b0, data, error);
+    if (error)
+      fail($sformatf("pslverr on read of %h", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (value != expected)
+      fail($sformatf("%s (%h) reads %h, expected %h", name, address, value, expected));
+  endtask
+
+  // Error response, and the register keeps its value
+  task automatic apb_refused(input bit write, input logic [11:0] address);
+    logic [31:0] ignored;
+    logic        error;
+    apb_access(write, address, 32'hdead_beef, 1'b0, 1'b0, ignored, error);
+    if (!error && write)
+      fail($sformatf("no pslverr on write of %h", address));
+    else if (!error)
+      fail($sformatf("no pslverr on read of %h", address));
+  endtask
+
+  task automatic write_weights(input int window);
+    for (int j = 0; j < 4; j++)
+      apb_write(WEIGHT0_ADDR + 12'(4 * j), weight_mem[4 * window + j]);
+  endtask
+
+  // Weights of a case that keeps one set for all windows
+  task automatic set_case_weights();
+    if (!uniform_weights())
+      abort($sformatf("case %s changes its weights between windows", case_name));
+    if (!default_weights())
+      write_weights(0);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Status checks
+  // ------------------------------------------------------------------------
+  function automatic logic [31:0] expected_status(input int index, input int repeats, input int dropped);
+    logic [31:0] total;
+    if (index == STATUS_COUNT - 1)
+      return {16'h0, meta_mem[10][15:0]};
+    total = meta_mem[3 + index] * repeats;
+    if (index == 1)
+      total += dropped;
+    return {16'h0, total[15:0]};
+  endfunction
+
+  // Reads every status register and returns CONFLICTS
+  task automatic check_status(input int repeats, input int dropped, output logic [31:0] conflicts);
+    logic [31:0] value;
+
+    // The snapshot crosses to pclk after the last marker beat
+    repeat (10)
+      @(posedge pclk);
+    for (int k = 0; k < STATUS_COUNT; k++) begin
+      apb_read(WINDOWS_ADDR + 12'(4 * k), value);
+      if (k == CONFLICTS_INDEX) begin
+        conflicts = value;
+        if (value[31:16] != 16'h0)
+          fail($sformatf("CONFLICTS reads %h, upper half not zero", value));
+      end else if (value != expected_status(k, repeats, dropped)) begin
+        fail($sformatf("%s reads %h after case %s, expected %h", status_name[k], value, case_name,
+                       expected_status(k, repeats, dropped)));
+      end
+    end
+  endtask
+
+  task automatic check_reset_values(input logic [31:0] core_value);
+    apb_expect(ID_ADDR, ID_VALUE, "ID");
+    apb_expect(GEOMETRY_ADDR, GEOMETRY_VALUE, "GEOMETRY");
+    for (int j = 0; j < 4; j++)
+      apb_expect(WEIGHT0_ADDR + 12'(4 * j), WEIGHT_DEFAULT, $sformatf("WEIGHT%0d", j));
+    for (int k = 0; k < STATUS_COUNT; k++)
+      apb_expect(WINDOWS_ADDR + 12'(4 * k), 32'h0, status_name[k]);
+    apb_expect(CORE_ADDR, core_value, "CORE");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Figures
+  // ------------------------------------------------------------------------
+  function automatic int largest_spacing(input int from_window);
+    int largest;
+    largest = 0;
+    for (int w = from_window; w < cell_windows && w < TIMING_DEPTH; w++)
+      if (cell_last_cycle[w] - cell_last_cycle[w - 1] > largest)
+        largest = cell_last_cycle[w] - cell_last_cycle[w - 1];
+    return largest;
+  endfunction
+
+  function automatic int largest_latency();
+    int largest;
+    largest = 0;
+    for (int w = 0; w < cand_windows && w < cell_windows && w < TIMING_DEPTH; w++)
+      if (cand_first_cycle[w] - cell_last_cycle[w] > largest)
+        largest = cand_first_cycle[w] - cell_last_cycle[w];
+    return largest;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Reset at power-up
+  // ------------------------------------------------------------------------
+  // Both resets are held for twelve pclk cycles with both clocks running.
+  // The first APB access starts at the edge at which presetn rises.
+  task automatic power_up(input bit release_core);
+    logic [31:0] value;
+    logic        error;
+
+    // Both resets start high so that the synchronized resets fall with a
+    // clock running, as at a real power-up; a reset held low from time 0
+    // gives no edge to flops behind a closed clock gate in simulation.
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (3)
+      @(negedge pclk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (12)
+      @(negedge pclk);
+    presetn = 1'b1;
+    apb_access(1'b0, ID_ADDR, 32'h0, 1'b1, 1'b1, value, error);
+    if (value != ID_VALUE || error)
+      fail($sformatf("first access after the APB reset: ID reads %h, pslverr %b", value, error));
+    if (release_core) begin
+      @(negedge clk);
+      rst_n = 1'b1;
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Runs
+  // ------------------------------------------------------------------------
+  // A case sent whole, then its status
+  task automatic play_case(input string name, input int repeats, output logic [31:0] conflicts);
+    load_case(name);
+    set_case_weights();
+    start_phase(repeats);
+    fork
+      send_case(repeats);
+      wait_cands_done();
+    join
+    check_status(repeats, 0, conflicts);
+  endtask
+
+  task automatic run_workload();
+    logic [31:0] conflicts;
+    int          spacing;
+    int          latency;
+
+    play_case("workload", 1, conflicts);
+    if (window_total < 3)
+      abort("case workload needs at least three windows");
+    spacing = largest_spacing(2);
+    latency = largest_latency();
+    $display("FIGURE window_cycles %0d", spacing);
+    $display("FIGURE first_candidate_cycles %0d", latency);
+    $display("CONFLICTS %0d", conflicts);
+    if (spacing > WINDOW_LIMIT)
+      fail($sformatf("window_cycles %0d exceeds %0d", spacing, WINDOW_LIMIT));
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("first_candidate_cycles %0d exceeds %0d", latency, LATENCY_LIMIT));
+  endtask
+
+  task automatic run_random();
+    logic [31:0] conflicts;
+    int          seed;
+
+    if ($value$plusargs("seed=%d", seed)) begin
+      cell_state = xorshift(32'(seed) ^ 32'h1234_5678) | 32'h1;
+      ready_state = xorshift(32'(seed) ^ 32'h9abc_def1) | 32'h1;
+    end
+    gap_percent = 25;
+    ready_percent = 60;
+    play_case("random", 1, conflicts);
+    $display("CONFLICTS %0d", conflicts);
+    if (conflicts == 0)
+      fail("CONFLICTS reads 0 after case random");
+  endtask
+
+  task automatic run_limits();
+    logic [31:0] conflicts;
+    bit          fed;
+
+    load_case("limits");
+    set_case_weights();
+    start_phase(1);
+    ready_percent = 0;
+    fed = 1'b0;
+    fork
+      begin
+        send_case(1);
+        fed = 1'b1;
+      end
+
+      // Backpressure until the input has stalled longer than a core busy time
+      begin
+        while (stall_cycles < STALL_CYCLES && !fed)
+          @(posedge clk);
+        if (fed)
+          fail("every cell beat was accepted while cand_ready was held low");
+        else
+          $display("LIMITS input stalled at cycle %0d with %0d of %0d candidate beats out",
+                   cycle, cand_index, cand_total);
+        ready_percent = 100;
+      end
+
+      wait_cands_done();
+    join
+    check_status(1, 0, conflicts);
+  endtask
+
+  task automatic run_single(input string name, input string label, input bit judge_latency);
+    logic [31:0] conflicts;
+    int          latency;
+
+    play_case(name, 1, conflicts);
+    latency = largest_latency();
+    $display("%s first_candidate_cycles %0d", label, latency);
+    if (judge_latency && latency > LATENCY_LIMIT)
+      fail($sformatf("%s first_candidate_cycles %0d exceeds %0d", name, latency, LATENCY_LIMIT));
+  endtask
+
+  task automatic run_track();
+    logic [31:0] conflicts;
+    int          repeats;
+
+    // A one-window case is sent twice to give one spacing
+    load_case("track");
+    repeats = window_total < 2 ? 2 : 1;
+    play_case("track", repeats, conflicts);
+    $display("TRACK first_candidate_cycles %0d", largest_latency());
+    $display("TRACK window_cycles %0d", largest_spacing(cell_windows >= 3 ? 2 : 1));
+    $display("CONFLICTS %0d", conflicts);
+  endtask
+
+  task automatic run_config();
+    logic [31:0] conflicts;
+
+    load_case("config");
+    if (uniform_weights())
+      abort("case config keeps one set of weights");
+    start_phase(1);
+    write_weights(0);
+    fork
+      for (int w = 0; w < window_total; w++) begin
+        if (w > 0) begin
+          repeat (10)
+            @(posedge pclk);
+          write_weights(w);
+          repeat (4)
+            @(posedge pclk);
+        end
+        send_beats(window_first[w], window_first[w + 1]);
+      end
+      wait_cands_done();
+    join
+    check_status(1, 0, conflicts);
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] value;
+    logic [31:0] conflicts;
+    logic [31:0] pattern [4];
+    logic [11:0] unmapped [8] = '{12'h008, 12'h00C, 12'h024, 12'h030, 12'h03C, 12'h064, 12'h400, 12'hFFC};
+    logic [11:0] read_only [12] = '{ID_ADDR, GEOMETRY_ADDR, CORE_ADDR, 12'h040, 12'h044, 12'h048,
+                                    12'h04C, 12'h050, 12'h054, 12'h058, 12'h05C, 12'h060};
+    int          polls;
+
+    // Reset values, with the core still in reset
+    check_reset_values(32'h0);
+
+    // Bits 1:0 of the address are ignored
+    apb_expect(12'h001, ID_VALUE, "ID at 001");
+    apb_expect(12'h006, GEOMETRY_VALUE, "GEOMETRY at 006");
+    apb_expect(12'h01B, WEIGHT_DEFAULT, "WEIGHT2 at 01B");
+
+    // Weight registers hold what is written
+    pattern = '{32'h0123_4567, 32'h89AB_CDEF, 32'hFEDC_BA98, 32'h7654_3210};
+    for (int j = 0; j < 4; j++)
+      apb_write(WEIGHT0_ADDR + 12'(4 * j), pattern[j]);
+    for (int j = 0; j < 4; j++)
+      apb_expect(WEIGHT0_ADDR + 12'(4 * j), pattern[j], $sformatf("WEIGHT%0d", j));
+    for (int j = 0; j < 4; j++) begin
+      apb_write(WEIGHT0_ADDR + 12'(4 * j) + 12'(j), 32'hFFFF_FFFF);
+      apb_expect(WEIGHT0_ADDR + 12'(4 * j), 32'hFFFF_FFFF, $sformatf("WEIGHT%0d", j));
+      apb_write(WEIGHT0_ADDR + 12'(4 * j), 32'h0000_0000);
+      apb_expect(WEIGHT0_ADDR + 12'(4 * j), 32'h0000_0000, $sformatf("WEIGHT%0d", j));
+      apb_write(WEIGHT0_ADDR + 12'(4 * j), pattern[3 - j]);
+    end
+    for (int j = 0; j < 4; j++)
+      apb_expect(WEIGHT0_ADDR + 12'(4 * j), pattern[3 - j], $sformatf("WEIGHT%0d", j));
+
+    // Unmapped addresses and read-only registers answer with an error
+    foreach (unmapped[i]) begin
+      apb_refused(1'b0, unmapped[i]);
+      apb_refused(1'b1, unmapped[i]);
+    end
+    foreach (read_only[i])
+      apb_refused(1'b1, read_only[i]);
+    for (int j = 0; j < 4; j++)
+      apb_expect(WEIGHT0_ADDR + 12'(4 * j), pattern[3 - j], $sformatf("WEIGHT%0d after refused writes", j));
+    apb_expect(ID_ADDR, ID_VALUE, "ID after a refused write");
+    apb_expect(GEOMETRY_ADDR, GEOMETRY_VALUE, "GEOMETRY after a refused write");
+    for (int k = 0; k < STATUS_COUNT; k++)
+      apb_expect(WINDOWS_ADDR + 12'(4 * k), 32'h0, {status_name[k], " after a refused write"});
+    apb_expect(CORE_ADDR, 32'h0, "CORE in core reset");
+
+    // Core out of reset, CORE rises once the SRAMs are cleared
+    @(negedge clk);
+    rst_n = 1'b1;
+    polls = 0;
+    do begin
+      apb_read(CORE_ADDR, value);
+      polls++;
+      if (polls > 200)
+        abort("CORE never read 1 after the core reset release");
+    end while (value != 32'h1);
+
+    // Status after a case
+    load_case("short");
+    if (!uniform_weights())
+      abort("case short changes its weights between windows");
+    write_weights(0);
+    start_phase(1);
+    fork
+      send_case(1);
+      wait_cands_done();
+    join
+    check_status(1, 0, conflicts);
+    $display("CONFLICTS %0d", conflicts);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] conflicts;
+    logic [31:0] value;
+    logic        error;
+    int          cut;
+    int          window_end;
+    int          tail;
+
+    load_case("short");
+    if (!default_weights())
+      abort("case short must use the default weights");
+    if (window_total < 2 || window_first[2] - window_first[1] < 8)
+      abort("case short needs a second window of at least eight cells");
+
+    // Window 0 at power-up, sent from the first cycle after the release
+    start_phase(1);
+    fork
+      send_case(1);
+      wait_cands_done();
+    join
+    check_status(1, 0, conflicts);
+
+    // Core reset alone: window 0 waits at the output, window 1 half loaded
+    start_phase(1);
+    ready_percent = 0;
+    send_beats(0, window_first[1]);
+    cut = window_first[1] + (window_first[2] - window_first[1]) / 2;
+    window_end = window_first[2];
+    send_beats(window_first[1], cut);
+    while (!cand_valid)
+      @(posedge clk);
+
+    // The tail of window 1 is held valid through the reset and after it
+    tail = 0;
+    fork
+      send_beats(cut, window_end);
+
+      begin
+        @(negedge clk);
+        check_stability = 1'b0;
+        rst_n = 1'b0;
+        repeat (4)
+          @(posedge clk);
+
+        // The open candidate window is discarded
+        start_phase(1);
+        ready_percent = 100;
+
+        // Accesses complete during a core reset and show the last snapshot
+        check_status(1, 0, conflicts);
+        apb_expect(CORE_ADDR, 32'h0, "CORE in core reset");
+        @(negedge clk);
+        rst_n = 1'b1;
+        tail = window_end - feed_index;
+        repeat (4)
+          @(posedge clk);
+        check_stability = 1'b1;
+      end
+    join
+    if (tail < 1)
+      abort("no beat of window 1 was left after the core reset");
+    $display("RESETS core reset cut window 1 with %0d beats left", tail);
+
+    // Whole windows after the release
+    start_phase(1);
+    fork
+      send_case(1);
+      wait_cands_done();
+    join
+    check_status(1, tail, conflicts);
+
+    // APB reset alone while windows flow
+    start_phase(1);
+    fork
+      send_case(1);
+      wait_cands_done();
+      begin
+        while (cells_accepted < window_first[1] + 2)
+          @(posedge clk);
+        ready_percent = 0;
+        repeat (30)
+          @(negedge pclk);
+        presetn = 1'b0;
+
+        // An access offered during the reset is never answered
+        repeat (3)
+          @(negedge pclk);
+        psel = 1'b1;
+        paddr = ID_ADDR;
+        @(negedge pclk);
+        penable = 1'b1;
+        repeat (5)
+          @(negedge pclk);
+        psel = 1'b0;
+        penable = 1'b0;
+        @(negedge pclk);
+        presetn = 1'b1;
+        apb_access(1'b0, ID_ADDR, 32'h0, 1'b1, 1'b1, value, error);
+        if (value != ID_VALUE || error)
+          fail($sformatf("first access after the APB reset: ID reads %h, pslverr %b", value, error));
+        check_reset_values(32'h1);
+        ready_percent = 100;
+      end
+    join
+    check_status(2, tail, conflicts);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------------------
+  initial begin
+    string test;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    power_up(test != "apb");
+
+    case (test)
+      "workload": run_workload();
+      "random":   run_random();
+      "limits":   run_limits();
+      "trunk":    run_single("trunk", "TRUNK", 1'b0);
+      "ghost":    run_single("ghost", "GHOST", 1'b1);
+      "short":    run_single("short", "SHORT", 1'b0);
+      "fork":     run_single("fork", "FORK", 1'b0);
+      "track":    run_track();
+      "config":   run_config();
+      "resets":   run_resets();
+      "apb":      run_apb();
+      default:    abort($sformatf("unknown test %s", test));
+    endcase
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    else if (!stopping)
+      $display("BENCH FAIL %0d errors in run %s", errors, test);
     $finish;
   end
+
 endmodule
