@@ -19,22 +19,26 @@ SG13G2 with the kit's single-port SRAM macros and is implemented flat.
 
 The sizing parameter is ``LANES`` (3 to 6), the number of update lanes. Each
 lane holds 128 cells of a window, so the window capacity is ``128 x LANES``
-cells. The block is built with ``LANES = 4`` (section 9 records the choice),
-which gives a capacity of 512 cells and the 12 SRAM macros below.
+cells. The lane count was set after the first synthesis of the full RTL to the
+value whose cell count lies nearest the planned 32,000 cells (section 9). That
+is ``LANES = 3``, which gives a capacity of 384 cells and ten SRAM macros.
 
-.. table:: Derived sizes at ``LANES = 4``
+.. table:: Derived sizes at ``LANES = 3``
 
    ==============================  ==========  ==================================
    Quantity                        Value       Derivation
    ==============================  ==========  ==================================
-   Window capacity                 512 cells   128 slots x 4 lanes
-   Cell number width               9 bits      0 to 511
-   Counter bank entries            4 x 128     count 3, raised 1, pred 2, used 1
-   Link and cell-list SRAMs        4 + 4       256x48, two halves of 128 words
+   Window capacity                 384 cells   128 slots x 3 lanes
+   Cell number width               9 bits      0 to 383
+   Counter bank entries            3 x 128     count 3, raised 1, pred 2, used 1
+   Link and cell-list SRAMs        3 + 3       256x48, two halves of 128 words
    Claimed-hit SRAMs               2           256x16 = 4,096 hit flags
    Candidate SRAMs                 2           256x64 = 128 records of 128 bits
    Sorter                          128 keys    length 4, chi-square 15, record 7
    ==============================  ==========  ==================================
+
+With 384 cells a window holds at most 128 disjoint chains of three cells, so
+the record limit of section 4.3 is reached only by such a window.
 
 2 Clocks, resets and modes
 ==========================
@@ -144,9 +148,10 @@ issues one counter request per cycle, one for each used neighbor in order of
 ``j``, or one idle cycle for a cell without used neighbors. Each bank grants
 one request per cycle to the lowest requesting lane (revision A), and a losing
 lane repeats its request. Every cycle in which a lane's request loses counts
-one in ``CONFLICTS``. The counter loop is two cycles: in cycle A the request
-is arbitrated, the bank entry is read and routed to the lane's read register;
-in cycle B the lane compares and writes its own entry back. A read returns
+one in ``CONFLICTS``. The counter loop is two cycles. In cycle A the lane's
+registered request is arbitrated and the bank entry is read into a register
+beside the bank. In cycle B the value crosses the crossbar to the lane's
+evaluator, which compares it and writes its own entry back. A read returns
 count minus raised, which is the count at the start of the iteration whether
 or not the entry was already updated, so the result does not depend on
 arbitration order.
@@ -173,10 +178,16 @@ flag clear.
    on, and counted in ``CHAINS``. When the 128th chain of a window has been
    recorded, extraction of that window ends and ``OVERFLOWS`` counts one.
 
-The hardware runs several walks at once, but the used flags are claimed in the
-order of the sequential procedure: of two walks that reach one cell, the one
-with the lower top number gets it. Each cell-list and link word is read at most
-once per window.
+The hardware runs up to eight walks at once. Walks are issued in ascending top
+order and retire in that order, so record numbers, keys and counts follow the
+sequential procedure. Within one value a walk meets a cell only at the depth
+``k - count``, so the only hazard is two walks of one value reaching one cell
+at the same depth. A walk may claim its cell at depth ``s`` only after every
+older active walk has claimed or ended at depth ``s``, which gives the cell to
+the lower top number whatever the SRAM timing. A word is read only for a cell
+that its walk has claimed, so each cell-list and link word is read at most
+once per window. Walks advance and stall independently, so a window whose
+tops all lie in one lane keeps every lane SRAM busy (second review, case S2).
 
 A chain of ``L`` cells (3 to 8) gives a record of ``L + 1`` hits, outermost
 first: the outer hit of the top, then the inner hit of each cell from the top
@@ -199,7 +210,11 @@ start.
 -----------
 
 Chains are ranked by length (longer first), then chi-square (smaller first),
-then record number (smaller first).
+then record number (smaller first). The sorter stores each key at the entry of
+its record number and keeps the best key as keys arrive, so the first key is
+ready as soon as the window closes. Each further key is found by a search of
+two key bits per cycle over the entries still held, ten cycles, which is
+shorter than the cleaner's shortest chain.
 
 4.6 Cleaning
 ------------
@@ -229,35 +244,39 @@ its registers into a snapshot register on the first ``pclk`` edge after the
 synchronized request, and acknowledges. The core copies the snapshot when the
 synchronized acknowledge arrives. A weight write that completes more than
 three ``pclk`` cycles before the window's ``cell_last`` transfer applies to
-that window. A write that completes later applies either to that window or to
-the next one, and the order is free.
+that window. A write that completes more than six ``pclk`` cycles after the
+window's ``cell_last`` transfer never applies to it. A write between the two
+bounds applies either to that window or to the next one, and the order is
+free.
 
 5 Cycle budget
 ==============
 
-The budget is stated for four lanes and for the reference window that the
-testbench uses for throughput and power: 512 cells forming 64 tracks of eight
-cells, numbered layer by layer from the innermost (cell ``64 l + t`` is layer
-``l`` of track ``t``). Every cell above layer 0 lists four neighbors one layer
-inward: its own track in ``nb0`` and tracks ``t+1``, ``t+2`` and ``t+3``
-(modulo 64) in ``nb1`` to ``nb3``, so that the four lanes never request one
-bank in the same cycle.
+The budget is stated for three lanes and for the reference window that the
+testbench uses for throughput and power: 384 cells forming 48 tracks of eight
+cells, numbered layer by layer from the innermost (cell ``48 l + t`` is layer
+``l`` of track ``t``, so track ``t`` lies in lane ``t mod 3``). Every cell
+above layer 0 lists four neighbors one layer inward: its own track in ``nb0``
+and tracks ``t+1``, ``t+2`` and ``t+3`` (modulo 48) in ``nb1`` to ``nb3``.
+Neighbor ``j`` of a cell in lane ``x`` then lies in lane ``(x + j) mod 3``, so
+lanes that run in step never request one bank in the same cycle.
 
-.. table:: Cycle budget at four lanes
+.. table:: Cycle budget at three lanes
 
    ==========================================  ================  ===============
    Phase                                       Reference window  Bound
    ==========================================  ================  ===============
    Evolution, 7 iterations                     3,276             3,612
-   Extraction and scoring                      420               480
-   Counter core busy per window                3,696             4,092
+   Extraction and scoring                      480               480
+   Counter core busy per window                3,756             4,092
    Sorter drain, first clean, output register  30                30
-   Last cell to first candidate                3,726             4,122
+   Last cell to first candidate                3,786             4,122
    ==========================================  ================  ===============
 
 An iteration costs the lane with most work plus four cycles: 7 x (112 x 4 +
 16 + 4) = 3,276 for the reference window and 7 x (128 x 4 + 4) = 3,612 with
-four neighbors on every cell. Because the last beat of a window is accepted
+four neighbors on every cell. Extraction is bounded by 128 reads of each lane
+SRAM plus the walks' pipeline. Because the last beat of a window is accepted
 only when the core can start it, the first candidate leaves within 4,200
 cycles of the last cell. The testbench prints ``FIGURE window_cycles N``, the
 largest spacing between consecutive ``cell_last`` transfers after the second
@@ -265,7 +284,8 @@ window with the input always valid and ``cand_ready`` high, and
 ``FIGURE first_candidate_cycles N``, the largest latency from a window's
 ``cell_last`` transfer to its first candidate beat (the marker for a window
 without survivors) over the same run. The specification's limits are 4,096
-and 4,200 cycles.
+and 4,200 cycles. Measured figures are kept in ``runs/`` with the run that
+made them.
 
 6 Timing plan
 =============
@@ -290,7 +310,7 @@ longer than one cycle is fixed in the RTL.
 ===========
 
 The outline is a 2:1 rectangle, long side west to east, sized so that the
-standard cells of the scan-inserted netlist and the twelve macros fill 46% of
+standard cells of the scan-inserted netlist and the ten macros fill 46% of
 the core at the floorplan. The outline is fixed at RTL freeze.
 
 .. table:: Macro placement
@@ -298,8 +318,8 @@ the core at the floorplan. The outline is fixed at RTL freeze.
    ========================  =====  ==============  ==============================  ==========
    Macro                     Count  Size (um)       Place                           Pins face
    ========================  =====  ==============  ==============================  ==========
-   Link SRAM 256x48          4      596.5 x 118.8   north row, lanes 0 to 3 W to E  south
-   Cell-list SRAM 256x48     4      596.5 x 118.8   south row, lanes 0 to 3 W to E  north
+   Link SRAM 256x48          3      596.5 x 118.8   north row, lanes 0 to 2 W to E  south
+   Cell-list SRAM 256x48     3      596.5 x 118.8   south row, lanes 0 to 2 W to E  north
    Claimed-hit SRAM 256x16   2      236.8 x 118.8   middle band, east of centre     cleaner
    Candidate SRAM 256x64     2      784.5 x 118.8   east end of the middle band     cleaner
    ========================  =====  ==============  ==============================  ==========

@@ -8,13 +8,16 @@ import filecmp
 import random
 import sys
 import tempfile
+from itertools import zip_longest
 from pathlib import Path
 
-from tcc_model import (CAPACITY, COUNTER_NAMES, DEFAULT_WEIGHTS, Cell, Status,
-                       chi_square, neighbor, process_window)
+from tcc_model import (CAPACITY, COUNTER_NAMES, DEFAULT_WEIGHTS, LANES, Cell, Status,
+                       chi_square, neighbor, process_window, used_neighbors)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 INVALID = 0
+LAYERS = 8
+TRACKS = CAPACITY // LAYERS
 
 
 class Window:
@@ -58,7 +61,7 @@ def distinct_track_slopes(rng, tracks, layers):
     return result
 
 
-def reference_window(rng, tracks=64, layers=8):
+def reference_window(rng, tracks=TRACKS, layers=LAYERS):
     """Cell tracks * l + t is layer l of track t, with three false neighbors."""
     slopes = distinct_track_slopes(rng, tracks, layers)
     cells = []
@@ -70,11 +73,24 @@ def reference_window(rng, tracks=64, layers=8):
                 inward = tracks * (layer - 1)
                 links = tuple(neighbor(inward + (track + k) % tracks) for k in range(4))
             slope_a, slope_b = slopes[track][layer]
-            cells.append(Cell(hit_inner=64 * layer + track,
-                              hit_outer=64 * (layer + 1) + track,
+            cells.append(Cell(hit_inner=tracks * layer + track,
+                              hit_outer=tracks * (layer + 1) + track,
                               layer=layer, slope_a=slope_a, slope_b=slope_b,
                               neighbors=links))
     return cells
+
+
+def lockstep_clash(cells):
+    """First cycle in which two lanes running in step ask one bank, else None."""
+    requests = [[] for _ in range(LANES)]
+    for number in range(len(cells)):
+        banks = [m % LANES for _j, m in used_neighbors(cells, number)]
+        requests[number % LANES] += banks or [None]
+    for cycle, banks in enumerate(zip_longest(*requests)):
+        asked = [bank for bank in banks if bank is not None]
+        if len(asked) != len(set(asked)):
+            return cycle
+    return None
 
 
 def workload_case(rng):
@@ -83,7 +99,8 @@ def workload_case(rng):
         result = window.result
         assert distinct_chi2(window)
         assert result.iterations == 7
-        assert len(result.chains) == 64 and len(result.survivors) == 64
+        assert lockstep_clash(window.cells) is None
+        assert len(result.chains) == TRACKS and len(result.survivors) == TRACKS
         assert all(chain.length == 8 for chain in result.chains)
     return windows
 
@@ -138,7 +155,7 @@ def random_window(rng, size):
 
 
 def random_case(rng):
-    sizes = [40, 512] + [rng.randint(40, 512) for _ in range(6)]
+    sizes = [40, CAPACITY] + [rng.randint(40, CAPACITY) for _ in range(6)]
     windows = [random_window(rng, size) for size in sizes]
     assert sum(len(window.result.rejected) for window in windows) > 0
     assert sum(window.result.blocked for window in windows) > 0
@@ -204,7 +221,7 @@ def short_track_window(rng, tracks, layers):
     return cells
 
 
-def long_track_window(rng, tracks=40, layers=10):
+def long_track_window(rng, tracks=38, layers=10):
     """Tracks of ten layers sent layer by layer, so counts still rise at the cap."""
     slopes = [smooth_slopes(rng, layers, 8, 10) for _ in range(tracks)]
     cells = []
@@ -225,12 +242,12 @@ def long_track_window(rng, tracks=40, layers=10):
 
 def limits_case(rng):
     full = Window(reference_window(rng))
-    assert len(full.cells) == CAPACITY and len(full.result.survivors) == 64
+    assert len(full.cells) == CAPACITY and len(full.result.survivors) == TRACKS
 
     # the dropped cell would complete a ninth layer if it were kept
     over_cells = reference_window(rng)
     over_cells.append(Cell(hit_inner=600, hit_outer=4000, layer=8, slope_a=5, slope_b=-5,
-                           neighbors=(neighbor(CAPACITY - 64), neighbor(CAPACITY - 63),
+                           neighbors=(neighbor(CAPACITY - TRACKS), neighbor(CAPACITY - TRACKS + 1),
                                       INVALID, INVALID)))
     over = Window(over_cells)
     assert over.result.cells_dropped == 1
@@ -243,12 +260,13 @@ def limits_case(rng):
     assert odd.result.iterations == 6 and len(odd.result.survivors) == 8
     assert odd.result.blocked == 0 and max(odd.result.counts[-4:]) == 0
 
-    overflow = Window(short_track_window(rng, tracks=170, layers=3))
+    overflow = Window(short_track_window(rng, tracks=CAPACITY // 3, layers=3))
     assert overflow.result.overflow and len(overflow.result.chains) == 128
     assert len(overflow.result.survivors) == 128
 
     long_tracks = Window(long_track_window(rng))
-    assert long_tracks.result.iterations == 7 and len(long_tracks.result.survivors) == 40
+    assert len(long_tracks.cells) <= CAPACITY
+    assert long_tracks.result.iterations == 7 and len(long_tracks.result.survivors) == 38
 
     return [full, over, single, odd, overflow, long_tracks]
 
@@ -259,18 +277,18 @@ def limits_case(rng):
 
 def trunk_case(rng):
     """Lane 0 holds a seven-cell trunk and 121 cells that all list it."""
-    trunk = [4 * slot for slot in range(7)]
+    trunk = [LANES * slot for slot in range(7)]
     cells = []
     for number in range(CAPACITY):
         slope_a = rng.randint(-30, 30)
         slope_b = rng.randint(-30, 30)
-        if number % 4 == 0 and number in trunk:
-            links = (neighbor(number - 4) if number else INVALID, INVALID, INVALID, INVALID)
-        elif number % 4 == 0:
+        if number in trunk:
+            links = (neighbor(number - LANES) if number else INVALID, INVALID, INVALID, INVALID)
+        elif number % LANES == 0:
             links = tuple(neighbor(trunk[6 - k]) for k in range(4))
         else:
             links = (INVALID,) * 4
-        cells.append(Cell(hit_inner=number, hit_outer=2048 + number, layer=min(number // 4, 7),
+        cells.append(Cell(hit_inner=number, hit_outer=2048 + number, layer=min(number // LANES, 7),
                           slope_a=slope_a, slope_b=slope_b, neighbors=links))
     window = Window(cells)
     assert window.result.blocked == 120 and len(window.result.survivors) == 1
@@ -278,29 +296,29 @@ def trunk_case(rng):
 
 
 def ghost_case(rng):
-    """The best track and 63 tracks that each share one of its hits."""
+    """The best track and every other track sharing one of its hits."""
     best = 37
     while True:
         cells = reference_window(rng)
-        for layer in range(8):
-            cells[64 * layer + best].slope_a = 40
-            cells[64 * layer + best].slope_b = -25
-        for track in range(64):
+        for layer in range(LAYERS):
+            cells[TRACKS * layer + best].slope_a = 40
+            cells[TRACKS * layer + best].slope_b = -25
+        for track in range(TRACKS):
             if track == best:
                 continue
             position = track % 9
             if position == 0:
-                top = cells[64 * 7 + track]
-                top.hit_outer = cells[64 * 7 + best].hit_outer
+                top = cells[TRACKS * 7 + track]
+                top.hit_outer = cells[TRACKS * 7 + best].hit_outer
             else:
                 layer = 8 - position
-                cells[64 * layer + track].hit_inner = cells[64 * layer + best].hit_inner
+                cells[TRACKS * layer + track].hit_inner = cells[TRACKS * layer + best].hit_inner
         window = Window(cells)
         if min(chain.chi2 for chain in window.result.chains if chain.record != best) > 0:
             break
     result = window.result
     assert result.ranked[0].record == best
-    assert len(result.survivors) == 1 and len(result.rejected) == 63
+    assert len(result.survivors) == 1 and len(result.rejected) == TRACKS - 1
     return [window]
 
 
@@ -362,11 +380,11 @@ def fork_case(rng):
 
 
 def track_case(rng):
-    """64 tracks sent track by track (cell 8t + l) with false neighbors one layer inward."""
-    slopes = distinct_track_slopes(rng, 64, 8)
+    """Tracks sent track by track (cell 8t + l) with false neighbors one layer inward."""
+    slopes = distinct_track_slopes(rng, TRACKS, LAYERS)
     cells = []
-    for track in range(64):
-        for layer in range(8):
+    for track in range(TRACKS):
+        for layer in range(LAYERS):
             if layer == 0:
                 links = (INVALID,) * 4
             else:
@@ -374,12 +392,13 @@ def track_case(rng):
                     neighbor(8 * (track - k) + layer - 1) if track >= k else INVALID
                     for k in (1, 2, 3))
             slope_a, slope_b = slopes[track][layer]
-            cells.append(Cell(hit_inner=64 * layer + track, hit_outer=64 * (layer + 1) + track,
+            cells.append(Cell(hit_inner=TRACKS * layer + track,
+                              hit_outer=TRACKS * (layer + 1) + track,
                               layer=layer, slope_a=slope_a, slope_b=slope_b,
                               neighbors=links))
     window = Window(cells)
     assert distinct_chi2(window)
-    assert len(window.result.survivors) == 64
+    assert len(window.result.survivors) == TRACKS
     return [window]
 
 

@@ -7,7 +7,7 @@ import argparse
 import sys
 from dataclasses import dataclass
 
-LANES = 4
+LANES = 3
 CAPACITY = 128 * LANES
 MAX_ITERATIONS = 7
 MAX_RECORDS = 128

@@ -2,9 +2,12 @@
 # test_model.py: unit tests of the tcc model on small windows
 # ==========================================================================
 
-from tcc_model import (CAPACITY, Cell, Chain, Status, chi_square, clean, evolve,
-                       extract, neighbor, process_window, rank, split_windows,
-                       used_neighbors)
+import random
+
+from gen_cases import TRACKS, lockstep_clash, reference_window
+from tcc_model import (CAPACITY, LANES, MAX_RECORDS, Cell, Chain, Status, chi_square,
+                       clean, evolve, extract, neighbor, process_window, rank,
+                       split_windows, used_neighbors)
 
 NONE = 0
 
@@ -149,10 +152,11 @@ def test_short_walk_is_dropped_silently_and_keeps_its_cells_used():
 
 def test_overflow_after_128th_record():
     cells = []
-    for track in range(130):
+    for track in range(MAX_RECORDS):
         base = 3 * track
         cells += [cell(hit_inner=track), cell(base, hit_inner=track + 1024),
                   cell(base + 1, hit_inner=track + 2048, hit_outer=track + 3072)]
+    assert len(cells) <= CAPACITY
     result = run(cells)
     assert len(result.chains) == 128
     assert result.overflow
@@ -257,6 +261,11 @@ def test_window_ranks_then_cleans():
 # Capacity, framing and status
 # ==========================================================================
 
+def test_capacity_is_128_slots_a_lane():
+    assert LANES == 3
+    assert CAPACITY == 128 * LANES == 384
+
+
 def test_cells_past_capacity_are_dropped():
     cells = line(3) + [cell() for _ in range(CAPACITY - 3)] + [cell(2), cell(CAPACITY)]
     result = run(cells)
@@ -284,3 +293,23 @@ def test_status_counters_wrap_at_16_bits():
     assert status["WINDOWS"] == 1
     assert status["CHAINS"] == 1
     assert status["ITERATIONS"] == 3
+
+
+# ==========================================================================
+# Reference window
+# ==========================================================================
+
+def test_reference_window_lanes_never_share_a_bank():
+    cells = reference_window(random.Random(1))
+    assert len(cells) == CAPACITY == 8 * TRACKS
+    assert lockstep_clash(cells) is None
+
+
+def test_lockstep_clash_is_found():
+    # Every lane lists a cell of lane 0 in nb1 at slot 1, cycle 2.
+    cells = [cell() for _ in range(LANES)]
+    cells += [cell(lane, 0) for lane in range(LANES)]
+    assert lockstep_clash(cells) == 2
+    cells = [cell() for _ in range(LANES)]
+    cells += [cell(lane, (lane + 1) % LANES) for lane in range(LANES)]
+    assert lockstep_clash(cells) is None

@@ -2,7 +2,7 @@
 // tcc.sv: Kunsan-TCC sector engine top level
 // ==========================================================================
 module tcc #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   // Core clock and reset
   input  logic          clk,

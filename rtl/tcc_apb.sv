@@ -2,7 +2,7 @@
 // tcc_apb.sv: APB registers, status snapshot and configuration copy
 // ==========================================================================
 module tcc_apb #(
-  parameter int LANES = 4,
+  parameter int LANES = 3,
   parameter int LW    = 2
 ) (
   // APB domain

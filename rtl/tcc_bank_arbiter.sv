@@ -2,7 +2,7 @@
 // tcc_bank_arbiter.sv: one grant per bank and cycle
 // ==========================================================================
 module tcc_bank_arbiter #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic             clk,
   input  logic             rst_n,

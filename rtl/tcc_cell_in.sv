@@ -2,7 +2,7 @@
 // tcc_cell_in.sv: west skid buffer and window framing
 // ==========================================================================
 module tcc_cell_in #(
-  parameter int LANES = 4,
+  parameter int LANES = 3,
   parameter int CW    = 9
 ) (
   input  logic          clk,

@@ -2,7 +2,7 @@
 // tcc_counter_core.sv: counter banks, crossbar, arbiters and evaluators
 // ==========================================================================
 module tcc_counter_core #(
-  parameter int LANES = 4,
+  parameter int LANES = 3,
   parameter int LW    = 2
 ) (
   input  logic                        clk,

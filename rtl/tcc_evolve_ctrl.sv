@@ -2,7 +2,7 @@
 // tcc_evolve_ctrl.sv: window sequencing, iterations and convergence
 // ==========================================================================
 module tcc_evolve_ctrl #(
-  parameter int LANES = 4,
+  parameter int LANES = 3,
   parameter int CW    = 9,
   parameter int LW    = 2
 ) (

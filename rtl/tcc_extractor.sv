@@ -2,7 +2,7 @@
 // tcc_extractor.sv: chain tops, parallel walks and chain records
 // ==========================================================================
 module tcc_extractor #(
-  parameter int LANES   = 4,
+  parameter int LANES   = 3,
   parameter int LW      = 2,
   parameter int LINKW   = 40,
   parameter int WALKERS = 8,

@@ -2,7 +2,7 @@
 // tcc_lane.sv: lane sequencer with its link and cell-list SRAMs
 // ==========================================================================
 module tcc_lane #(
-  parameter int LANES = 4,
+  parameter int LANES = 3,
   parameter int LW    = 2,
   parameter int LINKW = 40
 ) (

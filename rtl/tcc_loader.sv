@@ -2,7 +2,7 @@
 // tcc_loader.sv: deals cells to lanes and writes lane SRAMs
 // ==========================================================================
 module tcc_loader #(
-  parameter int LANES = 4,
+  parameter int LANES = 3,
   parameter int CW    = 9,
   parameter int LW    = 2,
   parameter int LINKW = 40

@@ -28,7 +28,7 @@ module tcc_tb;
   localparam logic [11:0] WINDOWS_ADDR    = 12'h040;
 
   localparam logic [31:0] ID_VALUE        = 32'h5443_4341;
-  localparam logic [31:0] GEOMETRY_VALUE  = 32'h0004_0200;
+  localparam logic [31:0] GEOMETRY_VALUE  = 32'h0003_0180;
   localparam logic [31:0] WEIGHT_DEFAULT  = 32'h1010_1010;
 
   // Status registers in address order, WINDOWS to ITERATIONS
