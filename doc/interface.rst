@@ -105,7 +105,7 @@ Reserved bits read 0.
    Address   Name            Type  Reset         Contents
    ========  ==============  ====  ============  ==================================================
    0x000     ID              RO    0x54434341    block identifier, revision A
-   0x004     GEOMETRY        RO    0x00040200    lanes in 19:16, window capacity in 15:0
+   0x004     GEOMETRY        RO    0x00030180    lanes in 19:16, window capacity in 15:0
    0x010     WEIGHT0         RW    0x10101010    weights of layers 0 to 3, layer ``j`` in byte ``j``
    0x014     WEIGHT1         RW    0x10101010    weights of layers 4 to 7
    0x018     WEIGHT2         RW    0x10101010    weights of layers 8 to 11
@@ -145,7 +145,10 @@ The reset of each domain acts alone as follows.
 
 Both resets act two clock edges after their port changes, in both directions
 (section 2 of the specification). An access in the first cycle after a reset
-ends completes normally.
+ends completes normally. While the core reset is asserted ``cell_ready``,
+``cand_valid``, ``cand_last`` and ``cand_data`` are 0, and while the APB reset
+is asserted ``pready``, ``pslverr`` and ``prdata`` are 0. With ``test_mode``
+at 1 each reset acts at once from its port, without the two-edge delay.
 
 6 Shared resources
 ==================

@@ -179,13 +179,27 @@ module tcc_sorter (
     end
   end
 
+  // Lowest surviving entry, found in a tree of seven stages because a
+  // priority loop over 128 entries maps to a ripple chain of 4 ns
+  logic [DEPTH-1:0]        level_any   [8];
+  logic [DEPTH-1:0][6:0]   level_index [8];
+
   always_comb begin
-    first_survivor = '0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (survivor[i]) begin
-        first_survivor = 7'(i);
+    level_any[0]   = survivor;
+    level_index[0] = '0;
+    for (int stage = 1; stage < 8; stage++) begin
+      level_any[stage]   = '0;
+      level_index[stage] = '0;
+      for (int group = 0; group < (DEPTH >> stage); group++) begin
+        level_any[stage][group] = level_any[stage - 1][2 * group] | level_any[stage - 1][2 * group + 1];
+        if (level_any[stage - 1][2 * group]) begin
+          level_index[stage][group] = level_index[stage - 1][2 * group];
+        end else begin
+          level_index[stage][group] = level_index[stage - 1][2 * group + 1] | (7'd1 << (stage - 1));
+        end
       end
     end
+    first_survivor = level_any[7][0] ? level_index[7][0] : 7'd0;
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry

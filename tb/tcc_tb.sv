@@ -19,6 +19,8 @@ module tcc_tb;
   localparam int CYCLE_LIMIT    = 300000;
   localparam int APB_WAIT_LIMIT = 64;
   localparam int TAIL_CYCLES    = 300;
+  localparam int HOLD_CYCLES    = 4500;
+  localparam int POLL_LIMIT     = 200;
   localparam int MAX_ERRORS     = 10;
 
   localparam logic [11:0] ID_ADDR         = 12'h000;
@@ -68,7 +70,7 @@ module tcc_tb;
   logic          cell_last = 1'b0;
   logic [95:0]   cell_data = '0;
   logic          cand_valid;
-  logic          cand_ready = 1'b1;
+  logic          cand_ready;
   logic          cand_last;
   logic [127:0]  cand_data;
   logic          presetn = 1'b1;
@@ -80,6 +82,7 @@ module tcc_tb;
   logic [31:0]   prdata;
   logic          pready;
   logic          pslverr;
+  logic          test_mode = 1'b0;
   logic [7:0]    scan_out;
 
   tcc dut (
@@ -104,7 +107,7 @@ module tcc_tb;
     .prdata     (prdata),
     .pready     (pready),
     .pslverr    (pslverr),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    (8'h00),
     .scan_out   (scan_out)
@@ -284,17 +287,30 @@ module tcc_tb;
   // Each internal reset follows its port two edges late in both directions,
   // so an output is judged against the port value of two edges before.
   // Outputs are not judged before the third edge, when the reset has acted.
+  // In test mode the port acts at once.
   logic [1:0] core_sync = 2'b00;
   logic [1:0] apb_sync = 2'b00;
   int         pclk_edges = 0;
   int         release_age = 0;
 
+  task automatic check_core_quiet(input string when);
+    if (cell_ready || cand_valid || cand_last || cand_data != '0)
+      fail($sformatf("%s: cell_ready %b cand_valid %b cand_last %b cand_data %h, expected all 0",
+                     when, cell_ready, cand_valid, cand_last, cand_data));
+  endtask
+
+  task automatic check_apb_quiet(input string when);
+    if (pready || pslverr || prdata != '0)
+      fail($sformatf("%s: pready %b pslverr %b prdata %h, expected all 0", when, pready, pslverr,
+                     prdata));
+  endtask
+
   always @(posedge pclk) begin
     apb_sync <= {apb_sync[0], presetn};
     if (pclk_edges < 3)
       pclk_edges <= pclk_edges + 1;
-    else if (!apb_sync[1] && pready)
-      fail("pready high while the APB reset is asserted");
+    else if (test_mode ? !presetn : !apb_sync[1])
+      check_apb_quiet($sformatf("APB reset asserted at %0t", $realtime));
   end
 
   // ------------------------------------------------------------------------
@@ -313,6 +329,7 @@ module tcc_tb;
   int          cand_windows = 0;
   int          cand_window_beats = 0;
   int          cand_first_cycle [TIMING_DEPTH];
+  int          marker_cycle [TIMING_DEPTH];
   bit          check_stability = 1'b1;
   bit          held_valid = 1'b0;
   logic [128:0] held_word = '0;
@@ -333,12 +350,8 @@ module tcc_tb;
                       quiet_cycles, cand_index, cand_total * cand_repeats));
 
     // Core reset
-    if (cycle >= 3 && !core_sync[1]) begin
-      if (cell_ready)
-        fail($sformatf("cell_ready high while the core reset is asserted (cycle %0d)", cycle));
-      if (cand_valid)
-        fail($sformatf("cand_valid high while the core reset is asserted (cycle %0d)", cycle));
-    end
+    if (cycle >= 3 && (test_mode ? !rst_n : !core_sync[1]))
+      check_core_quiet($sformatf("core reset asserted in cycle %0d", cycle));
     if (!core_sync[1])
       release_age <= 0;
     else if (release_age < CLEAR_CYCLES)
@@ -376,6 +389,8 @@ module tcc_tb;
       if (cand_window_beats == 0 && cand_windows < TIMING_DEPTH)
         cand_first_cycle[cand_windows] <= cycle;
       if (cand_last) begin
+        if (cand_windows < TIMING_DEPTH)
+          marker_cycle[cand_windows] <= cycle;
         cand_windows <= cand_windows + 1;
         cand_window_beats <= 0;
       end else begin
@@ -396,17 +411,22 @@ module tcc_tb;
     held_word <= {cand_last, cand_data};
   end
 
-  // Candidate backpressure: 100 keeps cand_ready high, 0 keeps it low
-  int ready_percent = 100;
+  // Candidate backpressure: 100 keeps cand_ready high, 0 keeps it low.
+  // With hold_markers set a waiting marker beat is refused.
+  int   ready_percent = 100;
+  bit   hold_markers = 1'b0;
+  logic ready_drive = 1'b1;
 
   always @(posedge clk) begin
     if (ready_percent >= 100)
-      cand_ready <= 1'b1;
+      ready_drive <= 1'b1;
     else if (ready_percent <= 0)
-      cand_ready <= 1'b0;
+      ready_drive <= 1'b0;
     else
-      cand_ready <= ready_random(100) < ready_percent;
+      ready_drive <= ready_random(100) < ready_percent;
   end
+
+  assign cand_ready = ready_drive && !(hold_markers && cand_valid && cand_last);
 
   // Called between phases, when no candidate beat can transfer
   task automatic start_phase(input int repeats);
@@ -611,6 +631,18 @@ module tcc_tb;
     apb_expect(CORE_ADDR, core_value, "CORE");
   endtask
 
+  task automatic wait_core_running();
+    logic [31:0] value;
+    int          polls;
+    polls = 0;
+    do begin
+      apb_read(CORE_ADDR, value);
+      polls++;
+      if (polls > POLL_LIMIT)
+        abort("CORE never read 1 after the core reset release");
+    end while (value != 32'h1);
+  endtask
+
   // ------------------------------------------------------------------------
   // Figures
   // ------------------------------------------------------------------------
@@ -660,6 +692,78 @@ module tcc_tb;
       @(negedge clk);
       rst_n = 1'b1;
     end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Resets in test mode
+  // ------------------------------------------------------------------------
+  // Called at a quiet moment. Each reset is pulled low between clock edges
+  // and must have acted before the next edge of its clock.
+  task automatic test_mode_resets();
+    logic [31:0] value;
+    logic        error;
+
+    // Core reset
+    @(negedge clk);
+    if (!cell_ready)
+      fail("cell_ready low at a quiet moment before the test-mode core reset");
+    test_mode = 1'b1;
+    #(clk_half_ns / 2.0);
+    rst_n = 1'b0;
+    #(clk_half_ns / 4.0);
+    check_core_quiet("before the next clk edge after rst_n fell in test mode");
+
+    // APB reset in the access phase of a refused write
+    @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b1;
+    paddr = ID_ADDR;
+    pwdata = 32'hdead_beef;
+    @(negedge pclk);
+    penable = 1'b1;
+    #5.0;
+    if (!pready || !pslverr)
+      fail($sformatf("refused write in test mode: pready %b pslverr %b in the access phase", pready,
+                     pslverr));
+    presetn = 1'b0;
+    #2.0;
+    check_apb_quiet("before the next pclk edge after presetn fell in test mode");
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    pwdata = 32'h0;
+
+    // Test mode ends while both synchronizers hold their resets. Releasing a
+    // reset in test mode would start the claimed-hit clear with the SRAM
+    // enables held inactive, so both are released in functional mode.
+    repeat (3)
+      @(negedge pclk);
+    test_mode = 1'b0;
+    repeat (3)
+      @(negedge pclk);
+    presetn = 1'b1;
+    apb_access(1'b0, ID_ADDR, 32'h0, 1'b1, 1'b1, value, error);
+    if (value != ID_VALUE || error)
+      fail($sformatf("first access after the test-mode APB reset: ID reads %h, pslverr %b", value,
+                     error));
+    check_reset_values(32'h0);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_running();
+  endtask
+
+  // Both resets at the end of every run, after the last marker beat and a
+  // read, so that the reset values of the outputs are seen
+  task automatic closing_resets();
+    logic [31:0] value;
+    apb_read(ID_ADDR, value);
+    @(negedge clk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (8)
+      @(negedge pclk);
   endtask
 
   // ------------------------------------------------------------------------
@@ -755,6 +859,33 @@ module tcc_tb;
       fail($sformatf("%s first_candidate_cycles %0d exceeds %0d", name, latency, LATENCY_LIMIT));
   endtask
 
+  // The first window's marker beat waits until the second window is cleaned,
+  // so the two snapshot requests fall within one handshake
+  task automatic run_trunk();
+    logic [31:0] conflicts;
+
+    run_single("trunk", "TRUNK", 1'b0);
+    start_phase(2);
+    hold_markers = 1'b1;
+    fork
+      send_case(2);
+
+      begin
+        while (cell_windows < 2)
+          @(posedge clk);
+        repeat (HOLD_CYCLES)
+          @(posedge clk);
+        if (cand_windows != 0 || !cand_valid || !cand_last)
+          fail("the first marker beat of the held pair is not waiting");
+        hold_markers = 1'b0;
+      end
+
+      wait_cands_done();
+    join
+    $display("TRUNK marker_spacing %0d", marker_cycle[1] - marker_cycle[0]);
+    check_status(3, 0, conflicts);
+  endtask
+
   task automatic run_track();
     logic [31:0] conflicts;
     int          repeats;
@@ -799,7 +930,6 @@ module tcc_tb;
     logic [11:0] unmapped [8] = '{12'h008, 12'h00C, 12'h024, 12'h030, 12'h03C, 12'h064, 12'h400, 12'hFFC};
     logic [11:0] read_only [12] = '{ID_ADDR, GEOMETRY_ADDR, CORE_ADDR, 12'h040, 12'h044, 12'h048,
                                     12'h04C, 12'h050, 12'h054, 12'h058, 12'h05C, 12'h060};
-    int          polls;
 
     // Reset values, with the core still in reset
     check_reset_values(32'h0);
@@ -843,13 +973,7 @@ module tcc_tb;
     // Core out of reset, CORE rises once the SRAMs are cleared
     @(negedge clk);
     rst_n = 1'b1;
-    polls = 0;
-    do begin
-      apb_read(CORE_ADDR, value);
-      polls++;
-      if (polls > 200)
-        abort("CORE never read 1 after the core reset release");
-    end while (value != 32'h1);
+    wait_core_running();
 
     // Status after a case
     load_case("short");
@@ -880,6 +1004,15 @@ module tcc_tb;
       abort("case short needs a second window of at least eight cells");
 
     // Window 0 at power-up, sent from the first cycle after the release
+    start_phase(1);
+    fork
+      send_case(1);
+      wait_cands_done();
+    join
+    check_status(1, 0, conflicts);
+
+    // Both resets in test mode, then the case again from a cleared core
+    test_mode_resets();
     start_phase(1);
     fork
       send_case(1);
@@ -986,7 +1119,7 @@ module tcc_tb;
       "workload": run_workload();
       "random":   run_random();
       "limits":   run_limits();
-      "trunk":    run_single("trunk", "TRUNK", 1'b0);
+      "trunk":    run_trunk();
       "ghost":    run_single("ghost", "GHOST", 1'b1);
       "short":    run_single("short", "SHORT", 1'b0);
       "fork":     run_single("fork", "FORK", 1'b0);
@@ -996,6 +1129,7 @@ module tcc_tb;
       "apb":      run_apb();
       default:    abort($sformatf("unknown test %s", test));
     endcase
+    closing_resets();
 
     if (errors == 0)
       $display("BENCH PASS");
