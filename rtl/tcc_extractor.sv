@@ -269,7 +269,7 @@ module tcc_extractor #(
 
   // Lowest slot not yet visited in this value
   always_comb begin
-    pending        = settle ? '0 : slot_any & ~visited;
+    pending        = slot_any & ~visited;
     pending_prefix = pending;
     pending_prefix = pending_prefix | (pending_prefix << 1);
     pending_prefix = pending_prefix | (pending_prefix << 2);
@@ -287,7 +287,9 @@ module tcc_extractor #(
     end
   end
 
-  assign find_load = running && !stop && pending != '0 && (!find_valid || row_load);
+  // The settle cycle is kept out of the pending mask and applied here, so
+  // that its fanout does not sit in front of the 128-bit search
+  assign find_load = running && !stop && !settle && pending != '0 && (!find_valid || row_load);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
