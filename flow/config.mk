@@ -1,0 +1,123 @@
+# ==========================================================================
+# config.mk: OpenROAD-flow-scripts settings of block tcc
+# ==========================================================================
+
+TCC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export TCC_ROOT
+export TCC_FLOW = $(TCC_ROOT)/flow
+export TCC_RTL ?= $(TCC_ROOT)/rtl
+
+# ==========================================================================
+# Design
+# ==========================================================================
+
+export DESIGN_NAME     = tcc
+export DESIGN_NICKNAME = tcc
+export PLATFORM        = ihp-sg13g2
+export NUM_CORES      ?= 8
+
+RTL_FILES := $(shell $(or $(PYTHON_EXE),python3) -c 'import json; print(" ".join(json.load(open("$(TCC_ROOT)/design.json"))["files"]))')
+export VERILOG_FILES = $(addprefix $(TCC_RTL)/,$(notdir $(RTL_FILES)))
+export SYNTH_HDL_FRONTEND = slang
+
+# Flow constraints: the functional mode with scan_en left free
+export SDC_FILE     = $(TCC_FLOW)/tcc.sdc
+export TCC_FUNC_SDC = $(TCC_ROOT)/constraints/func.sdc
+
+# ==========================================================================
+# Libraries
+# ==========================================================================
+
+# The kit's SRAM folder holds all three macros, and its Liberty files give
+# the output capacitance limits in the library's unit.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS    = RM_IHPSG13_1P_256x48_c2_bm_bist \
+           RM_IHPSG13_1P_256x16_c2_bm_bist \
+           RM_IHPSG13_1P_256x64_c2_bm_bist
+CELL_LIB = $(PLATFORM_HOME)/$(PLATFORM)/lib/sg13g2_stdcell
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB)_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(CELL_LIB)_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Synthesis maps against the slow corner, where setup binds
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+export ABC_AREA           = 1
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+export REMOVE_ABC_BUFFERS = 1
+
+# The arbiters and the cleaner keep their own hierarchy, so that the late
+# changes find their cells by name and placement can leave room beside them.
+export TCC_ECO_MODULES        = tcc_bank_arbiter tcc_cleaner
+export TCC_ECO_INSTANCES      = u_core.g_arbiter* u_cleaner
+export TCC_ECO_NEIGHBOURS     = u_core.g_arbiter*
+export SYNTH_CANONICALIZE_TCL = $(TCC_FLOW)/synth_keep.tcl
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+export TCC_UTILIZATION   = 0.46
+export TCC_SCAN_AREA     = 15
+export TCC_CHANNEL       = 40
+export TCC_PIN_CLEARANCE = 150
+export TCC_CORE_MARGIN   = 10
+export PRE_FLOORPLAN_TCL = $(TCC_FLOW)/floorplan.tcl
+
+# Scan flops replace plain ones before the power grid exists
+export TCC_RESET_PORTS    = rst_n presetn
+export POST_FLOORPLAN_TCL = $(TCC_FLOW)/scan_replace.tcl
+
+export MACRO_PLACEMENT_TCL = $(TCC_FLOW)/macros.tcl
+
+export TCC_ROW_MIN_WIDTH = 80
+export TAPCELL_TCL       = $(TCC_FLOW)/rows.tcl
+
+export PDN_TCL      = $(TCC_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TCC_FLOW)/check_pdn.tcl
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+# The checks after placement report slack, so the stock metrics are skipped
+export SKIP_REPORT_METRICS = 1
+
+export PLACE_DENSITY   = 0.60
+export TCC_ECO_PADDING = 3
+export TCC_PIN_PITCH   = 4
+
+# Seven chains on clk and one on pclk, numbered in this order
+export TCC_SCAN_CHAINS = clk 7 pclk 1
+export TCC_SCAN_ENABLE = scan_en
+export TCC_SCAN_IN     = scan_in
+export TCC_SCAN_OUT    = scan_out
+export TCC_SCAN_COLUMN = 30
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TCC_FLOW)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(TCC_FLOW)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(TCC_FLOW)/eco_room.tcl
+export PRE_DETAIL_PLACE_TCL          = $(TCC_FLOW)/eco_room.tcl
+export POST_DETAIL_PLACE_TCL         = $(TCC_FLOW)/check_pdn.tcl
+
+# ==========================================================================
+# Clock tree and routing
+# ==========================================================================
+
+# Liberty's fanout limit of 8 binds the clock tree too
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
