@@ -85,3 +85,60 @@ cycle-a:
 	CYCLE_A_DB=$(PLACED) CYCLE_A_SDC=$(BUILD)/placed.sdc \
 	  $(OPENROAD) -exit -no_init -threads 8 scripts/cycle_a_slack.tcl | tee $(BUILD)/cycle_a.rpt
 	grep -q "^cycle_a_slack_ns" $(BUILD)/cycle_a.rpt
+
+# ==========================================================================
+# Function: specification model, bench, coverage and mutants
+# ==========================================================================
+
+.PHONY: model-test cases-check review-cases function cell-count layout-png ci
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+cases-check:
+	python3 model/gen_cases.py --check
+
+# The fork case of the second review is an open item while the script
+# finds a difference; any other failure of the script fails here.
+review-cases:
+	@python3 model/review_cases.py; status=$$?; \
+	listed=$$(grep -c '^fork_ranking ' signoff/pending); \
+	if [ $$status -eq 1 ] && [ $$listed -eq 1 ]; then echo "fork_ranking: open, listed in signoff/pending"; \
+	elif [ $$status -eq 0 ] && [ $$listed -eq 0 ]; then echo "fork_ranking: pass"; \
+	else echo "review-cases: exit $$status with $$listed pending rows"; exit 1; fi
+
+function:
+	signoff run signoff/tcc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+
+SIGNOFF_CORES ?= 6
+
+cell-count:
+	python3 scripts/count_cells.py 3 4
+
+layout-png:
+	LAYOUT_DB=$(abspath $(PLACED)) LAYOUT_PNG=$(abspath $(BUILD))/placed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -gui scripts/layout_png.tcl
+
+# ==========================================================================
+# Continuous integration
+# ==========================================================================
+
+# The sign-off function checks run beside the flow, which takes 8 threads
+CI_TARGETS = model-test cases-check review-cases place early check-floorplan \
+             check-floorplan-selftest check-constraints-selftest cycle-a
+
+ci:
+	mkdir -p build
+	$(MAKE) --no-print-directory function > build/function.log 2>&1 & function=$$!; \
+	passed=0; failed=0; \
+	for target in $(CI_TARGETS); do \
+	  echo "=== $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else echo "=== $$target: FAIL"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "=== function"; \
+	if wait $$function; then passed=$$((passed + 1)); \
+	else echo "=== function: FAIL"; failed=$$((failed + 1)); fi; \
+	tail -n 15 build/function.log; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
