@@ -324,6 +324,14 @@ the core at the floorplan. The outline is fixed at RTL freeze.
    Candidate SRAM 256x64     2      784.5 x 118.8   east end of the middle band     cleaner
    ========================  =====  ==============  ==============================  ==========
 
+The floorplan script derives the outline from the synthesized netlist: the
+cell area without synthesis buffers, 15 um2 more for every flop that becomes
+a scan flop, and the macro area give 46% of a 2:1 core. Run 03 gave a core of
+2,828.16 x 1,417.50 um (45.9% at the floorplan) in a die of 2,848.32 x
+1,440.18 um. In each SRAM row lanes 0 and 1 are packed from the west edge and
+lane 2 sits at the east edge, which leaves the gap for the south ports. The
+outline is not frozen yet.
+
 Macros sit flush with the core edges where they meet them, keep channels of
 at least 40 um, and never face their pin edge to another macro. The middle
 band holds, from west to east, the cell input and loader, the lane sequencers
@@ -351,3 +359,13 @@ arbiters and the cleaner, for ECO 1 (a lane that lost at one bank twice in a
 row wins it next, lowest lane first) and ECO 2 (a chain whose only reused hit
 is its innermost is kept with that hit removed, unchanged chi-square and the
 flag set, if four hits remain).
+
+9 Implementation record
+=======================
+
+The lane count, the cell counts per unit and every run that decided
+something are recorded in ``runs/``. The first synthesis gave 52,662 mapped
+cells at four lanes and 45,997 at three (run 01), so ``LANES`` is 3. The
+plan's insertion sorter was replaced by the selection sorter of section 4.5
+before that count, and the plan's lockstep walks by the ordered walks of
+section 4.3.

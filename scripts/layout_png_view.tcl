@@ -12,7 +12,7 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# About 1,400 pixels across the long side
+# About 800 pixels across the long side
 set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-save_image -resolution [expr {$width / 1400.0}] $::env(LAYOUT_PNG)
+save_image -resolution [expr {$width / 800.0}] $::env(LAYOUT_PNG)
 gui::hide
