@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 PLACED = $(BUILD)/placed.odb
 
-.PHONY: synth place check-constraints check-constraints-selftest early check-floorplan check-floorplan-selftest cycle-a clean-flow
+.PHONY: synth place check-constraints check-constraints-selftest early check-floorplan check-floorplan-selftest cycle-a cycle-a-final sram-offset clean-flow
 
 # ==========================================================================
 # Flow
@@ -57,8 +57,34 @@ check-constraints-selftest:
 	grep -q "^FAIL unmatched: get_ports cell_vld" $(BUILD)/selftest/func.log
 	@echo "check_constraints rejected the bad SDC"
 
+# ==========================================================================
+# Back end: clock tree, routing, fill, GDS
+# ==========================================================================
+
+FINAL = $(BUILD)/final.odb
+
+.PHONY: cts route layout power-sources
+
+# Each stage starts from the database of the one before, so a change to a
+# stage's hook needs only that stage and the later ones run again
+cts:
+	$(ORFS) clean_cts clean_route clean_finish
+	$(ORFS) cts
+	cp $(ORFS_RESULTS)/4_cts.odb $(BUILD)/cts.odb
+
+route:
+	$(ORFS) clean_route clean_finish
+	$(ORFS) route
+	cp $(ORFS_RESULTS)/5_route.odb $(BUILD)/route.odb
+
+layout:
+	$(ORFS) finish
+	cp $(ORFS_RESULTS)/6_final.odb $(FINAL)
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(ORFS_RESULTS)/6_final.sdc $(BUILD)/final.sdc
+
 clean-flow:
-	rm -rf $(ORFS_WORK) $(BUILD)/synth.v $(PLACED) $(BUILD)/placed.sdc
+	rm -rf $(ORFS_WORK) $(BUILD)/synth.v $(PLACED) $(BUILD)/placed.sdc $(BUILD)/cts.odb $(BUILD)/route.odb $(FINAL) $(BUILD)/final.gds $(BUILD)/final.sdc
 
 # ==========================================================================
 # Checks
@@ -81,10 +107,34 @@ check-floorplan-selftest:
 	grep -q "^FAIL routing_layers" $(BUILD)/selftest/check_floorplan.log
 	@echo "check_floorplan rejected the bad settings"
 
+# Feed points for the IR drop check, where the chip top's TopMetal2 straps
+# cross the block's TopMetal1 straps; regenerate when the outline changes
+power-sources:
+	$(OPENROAD) -python -exit scripts/power_sources.py $(ORFS_RESULTS)/2_floorplan.odb signoff/tcc.sources.toml
+
+# At placement on the flow SDC; after sign-off on the routed database with
+# the functional SDC and sign-off's slow-corner parasitics
 cycle-a:
 	CYCLE_A_DB=$(PLACED) CYCLE_A_SDC=$(BUILD)/placed.sdc \
 	  $(OPENROAD) -exit -no_init -threads 8 scripts/cycle_a_slack.tcl | tee $(BUILD)/cycle_a.rpt
 	grep -q "^cycle_a_slack_ns" $(BUILD)/cycle_a.rpt
+
+SLOW_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/slow*.spef))
+FAST_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/fast*.spef))
+
+cycle-a-final:
+	test -n "$(SLOW_SPEF)" || { echo "no slow-corner parasitics in $(SIGNOFF_OUT)"; exit 1; }
+	CYCLE_A_DB=$(FINAL) CYCLE_A_SDC=constraints/func.sdc CYCLE_A_SPEF=$(SLOW_SPEF) \
+	  $(OPENROAD) -exit -no_init -threads 8 scripts/cycle_a_slack.tcl | tee $(BUILD)/cycle_a_final.rpt
+	grep -q "^cycle_a_slack_ns" $(BUILD)/cycle_a_final.rpt
+
+# The SRAM clock pins must lead the registers' mean clock by their input hold
+sram-offset:
+	test -n "$(SLOW_SPEF)" -a -n "$(FAST_SPEF)" || { echo "no parasitics in $(SIGNOFF_OUT)"; exit 1; }
+	OFFSET_DB=$(FINAL) OFFSET_SDC=constraints/func.sdc OFFSET_SPEF=$(SLOW_SPEF) OFFSET_CORNER=slow \
+	  $(OPENROAD) -exit -no_init scripts/sram_clock_offset.tcl | tee $(BUILD)/sram_offset_slow.rpt
+	OFFSET_DB=$(FINAL) OFFSET_SDC=constraints/func.sdc OFFSET_SPEF=$(FAST_SPEF) OFFSET_CORNER=fast \
+	  $(OPENROAD) -exit -no_init scripts/sram_clock_offset.tcl | tee $(BUILD)/sram_offset_fast.rpt
 
 # ==========================================================================
 # Function: specification model, bench, coverage and mutants
@@ -115,17 +165,63 @@ SIGNOFF_CORES ?= 6
 cell-count:
 	python3 scripts/count_cells.py 3 4
 
+# LAYOUT_STAGE=placed or final
+LAYOUT_STAGE ?= placed
+
 layout-png:
-	LAYOUT_DB=$(abspath $(PLACED)) LAYOUT_PNG=$(abspath $(BUILD))/placed.png QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DB=$(abspath $(BUILD))/$(LAYOUT_STAGE).odb LAYOUT_PNG=$(abspath $(BUILD))/$(LAYOUT_STAGE).png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -gui scripts/layout_png.tcl
+
+# ==========================================================================
+# Sign-off: the whole build from a clean checkout, then every check
+# ==========================================================================
+
+SIGNOFF_OUT ?= build/signoff/tcc
+
+.PHONY: signoff signoff-run signoff-scripts
+
+signoff:
+	$(MAKE) --no-print-directory place NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory layout NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory signoff-scripts
+
+NUM_CORES ?= 8
+
+SIGNOFF_FLAGS ?=
+
+signoff-run:
+	signoff run signoff/tcc.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# The project's own checks on the routed design, each run whatever the
+# others give
+SIGNOFF_SCRIPTS = check-floorplan-final scan-sim-final xprop-sim cycle-a-final sram-offset
+
+signoff-scripts:
+	@passed=0; failed=0; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  echo "=== $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else echo "=== $$target: FAIL"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+check-floorplan-final:
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(FINAL)
+
+scan-sim-final:
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FINAL)
+
+include mk/checks.mk
 
 # ==========================================================================
 # Continuous integration
 # ==========================================================================
 
 # The sign-off function checks run beside the flow, which takes 8 threads
-CI_TARGETS = model-test cases-check review-cases place early check-floorplan \
-             check-floorplan-selftest check-constraints-selftest cycle-a
+CI_TARGETS = model-test cases-check review-cases xprop-sim xprop-sim-selftest place early check-floorplan \
+             check-floorplan-selftest check-constraints-selftest cycle-a scan-sim scan-sim-selftest
 
 ci:
 	mkdir -p build

@@ -74,6 +74,7 @@ export TCC_CHANNEL       = 40
 export TCC_PIN_CLEARANCE = 150
 export TCC_CORE_MARGIN   = 10
 export PRE_FLOORPLAN_TCL = $(TCC_FLOW)/floorplan.tcl
+export MAKE_TRACKS       = $(TCC_FLOW)/tracks.tcl
 
 # Scan flops replace plain ones before the power grid exists
 export TCC_RESET_PORTS    = rst_n presetn
@@ -95,6 +96,10 @@ export POST_PDN_TCL = $(TCC_FLOW)/check_pdn.tcl
 export SKIP_REPORT_METRICS = 1
 
 export PLACE_DENSITY   = 0.60
+
+# The placement optimizer after legalization ignores the ECO padding and
+# fails the padding check, so legalization alone places the cells
+export ENABLE_DPO = 0
 export TCC_ECO_PADDING = 3
 export TCC_PIN_PITCH   = 4
 
@@ -119,5 +124,23 @@ export POST_DETAIL_PLACE_TCL         = $(TCC_FLOW)/check_pdn.tcl
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 100
 
+# The SRAMs leave the register tree and get an early branch of their own;
+# timing repair runs once the constraints see the built tree
+export TCC_SRAM_CLOCK_BUFFER  = sg13g2_buf_16
+export PRE_CTS_TCL            = $(TCC_FLOW)/cts_detach_srams.tcl
+export POST_CTS_TCL           = $(TCC_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN  = 0.08
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL     = $(TCC_FLOW)/fastroute.tcl
+
+# Fill without decap cells, which break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

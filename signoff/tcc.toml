@@ -1,4 +1,4 @@
-include = "signoff/tcc.limits.toml"
+include = ["signoff/tcc.limits.toml", "signoff/tcc.sources.toml"]
 design = "design.json"
 
 [files]
@@ -55,12 +55,36 @@ name = "rst_n"
 modes = ["func"]
 driver = "sg13g2_buf_4"
 
+# APB registers are word aligned, so the byte address bits are not decoded
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses; paddr[1:0] select bytes, which the register map does not use"
+
 # Scan, stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops after the floorplan and stitches eight chains after global placement; the RTL ties scan_out low"
+
+# Clock domain crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_ack", "u_apb.cfg_request", "u_apb.status_ack", "u_apb.status_req", "u_evolve.core_running"]
+reason = "request and acknowledge of the configuration and status handshakes, and the core's running flag, each a single bit through a two-flop tcc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_snapshot"]
+to = ["u_apb.weights"]
+reason = "the configuration snapshot is held in the pclk domain while the core takes it on the synchronized acknowledge (u_cfg_ack_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snapshot"]
+to = ["u_apb.status"]
+reason = "the status snapshot is held in the clk domain while the APB side takes it on the synchronized request (u_status_req_sync)"
 
 # Resets
 [[crossing]]

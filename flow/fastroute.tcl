@@ -1,0 +1,12 @@
+# ==========================================================================
+# fastroute.tcl: global routing layers and capacity
+# ==========================================================================
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Metal2 carries most pin access under the cells, so global routing leaves
+# it the larger share of reserve, which keeps the detailed router short.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,0 +1,16 @@
+# ==========================================================================
+# tracks.tcl: routing tracks on the standard-cell grid
+# ==========================================================================
+
+# The stock tracks of Metal1 to Metal5 miss the cells' pin grid (0.48 um
+# sites, 0.42 um pin rows), which costs the detailed router most of its
+# time on pin access. These put every signal layer on that grid.
+make_tracks Metal1    -x_offset 0.0  -x_pitch 0.48 -y_offset 0.0  -y_pitch 0.42
+make_tracks Metal2    -x_offset 0.0  -x_pitch 0.48 -y_offset 0.0  -y_pitch 0.42
+make_tracks Metal3    -x_offset 0.0  -x_pitch 0.48 -y_offset 0.0  -y_pitch 0.42
+make_tracks Metal4    -x_offset 0.0  -x_pitch 0.48 -y_offset 0.0  -y_pitch 0.42
+make_tracks Metal5    -x_offset 0.0  -x_pitch 0.48 -y_offset 0.0  -y_pitch 0.42
+
+# Supply layers as the kit sets them
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
