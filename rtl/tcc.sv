@@ -107,6 +107,7 @@ module tcc #(
   logic [LANES-1:0][LANES-1:0]  rq_bank;
   logic [LANES-1:0][6:0]        rq_slot;
   logic [LANES-1:0][6:0]        rq_own;
+  logic [LANES-1:0][6:0]        visit_slot;
   logic [LANES-1:0][1:0]        rq_index;
   logic [LANES-1:0]             rq_first;
   logic [LANES-1:0]             rq_grant;
@@ -251,6 +252,7 @@ module tcc #(
       .rq_bank    (rq_bank[lane]),
       .rq_slot    (rq_slot[lane]),
       .rq_own     (rq_own[lane]),
+      .visit_slot (visit_slot[lane]),
       .rq_index   (rq_index[lane]),
       .rq_first   (rq_first[lane]),
       .rq_grant   (rq_grant[lane]),
@@ -273,6 +275,7 @@ module tcc #(
     .rq_bank      (rq_bank),
     .rq_slot      (rq_slot),
     .rq_own       (rq_own),
+    .visit_slot   (visit_slot),
     .rq_index     (rq_index),
     .rq_first     (rq_first),
     .rq_grant     (rq_grant),

@@ -14,8 +14,11 @@ module tcc_counter_bank (
   input  logic [6:0]   rd_slot,
   output logic [2:0]   rd_count,
   output logic         rd_raised,
-  output logic [1:0]   rd_pred,
-  output logic         rd_used,
+
+  // Extractor read port for the walk fields
+  input  logic [6:0]   ex_slot,
+  output logic [1:0]   ex_pred,
+  output logic         ex_used,
 
   // Own read port for the lane's current cell
   input  logic [6:0]   own_slot,
@@ -32,6 +35,7 @@ module tcc_counter_bank (
   input  logic [6:0]   use_slot,
 
   // Extraction top search
+  input  logic         top_enable,
   input  logic [2:0]   top_value,
   output logic [127:0] top_mask
 );
@@ -94,14 +98,35 @@ module tcc_counter_bank (
 
   assign rd_count   = count[rd_slot];
   assign rd_raised  = raised[rd_slot];
-  assign rd_pred    = pred[rd_slot];
-  assign rd_used    = used[rd_slot];
+
+  assign ex_pred    = pred[ex_slot];
+  assign ex_used    = used[ex_slot];
 
   assign own_count  = count[own_slot];
 
-  always_comb begin
-    for (int slot = 0; slot < 128; slot++) begin
-      top_mask[slot] = count[slot] == top_value && !used[slot];
+  // ------------------------------------------------------------------------
+  // Top mask
+  // ------------------------------------------------------------------------
+
+  // The mask is registered beside the entries, so the broadcast of the
+  // search value ends here and the extractor reads a register. It trails
+  // the value and the used flags by one cycle.
+  logic top_clk;
+
+  tcc_clock_gate u_top_gate (
+    .clk         (clk),
+    .enable      (top_enable),
+    .test_enable (test_mode),
+    .gclk        (top_clk)
+  );
+
+  always_ff @(posedge top_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      top_mask <= '0;
+    end else begin
+      for (int slot = 0; slot < 128; slot++) begin
+        top_mask[slot] <= count[slot] == top_value && !used[slot];
+      end
     end
   end
 

@@ -14,6 +14,7 @@ module tcc_counter_core #(
   input  logic [LANES-1:0][LANES-1:0] rq_bank,
   input  logic [LANES-1:0][6:0]       rq_slot,
   input  logic [LANES-1:0][6:0]       rq_own,
+  input  logic [LANES-1:0][6:0]       visit_slot,
   input  logic [LANES-1:0][1:0]       rq_index,
   input  logic [LANES-1:0]            rq_first,
   output logic [LANES-1:0]            rq_grant,
@@ -64,11 +65,13 @@ module tcc_counter_core #(
     );
   end
 
-  // The extractor owns the read ports while no lane requests
+  // The extractor owns the read ports while no lane requests. Its read slot
+  // register is zero in every cycle without a read, so it is ORed in without
+  // a mode select in front of the bank read.
   for (genvar bank = 0; bank < LANES; bank++) begin : g_slot
     always_comb begin
       logic [6:0] slot;
-      slot = ex_mode ? ex_rd_slot[bank] : 7'd0;
+      slot = ex_rd_slot[bank];
       for (int lane = 0; lane < LANES; lane++) begin
         slot = slot | ({7{bank_grant[bank][lane]}} & rq_slot[lane]);
       end
@@ -80,6 +83,23 @@ module tcc_counter_core #(
     rq_grant = '0;
     for (int bank = 0; bank < LANES; bank++) begin
       rq_grant = rq_grant | bank_grant[bank];
+    end
+  end
+
+  // Own slot copied beside the banks. It follows the lane's visit slot under
+  // the lane's advance condition, so it equals rq_own whenever a request is
+  // valid, and the own count read starts at a local register.
+  logic [LANES-1:0][6:0] own_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_slot <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!rq_valid[lane] || rq_grant[lane]) begin
+          own_slot[lane] <= visit_slot[lane];
+        end
+      end
     end
   end
 
@@ -105,9 +125,10 @@ module tcc_counter_core #(
       .rd_slot      (bank_slot[bank]),
       .rd_count     (rd_count[bank]),
       .rd_raised    (rd_raised[bank]),
-      .rd_pred      (ex_rd_pred[bank]),
-      .rd_used      (ex_rd_used[bank]),
-      .own_slot     (rq_own[bank]),
+      .ex_slot      (ex_rd_slot[bank]),
+      .ex_pred      (ex_rd_pred[bank]),
+      .ex_used      (ex_rd_used[bank]),
+      .own_slot     (own_slot[bank]),
       .own_count    (own_count[bank]),
       .rise_valid   (rise[bank]),
       .rise_slot    (eval_own[bank]),
@@ -115,12 +136,11 @@ module tcc_counter_core #(
       .rise_pred    (eval_index[bank]),
       .use_valid    (ex_use_valid[bank]),
       .use_slot     (ex_use_slot[bank]),
+      .top_enable   (ex_mode),
       .top_value    (ex_value),
       .top_mask     (ex_tops[bank])
     );
   end
-
-  assign ex_rd_count = rd_count;
 
   // ------------------------------------------------------------------------
   // Cycle B: crossbar and evaluators
@@ -128,7 +148,8 @@ module tcc_counter_core #(
 
   // Count and raised flag are registered beside their bank, so the crossbar
   // and the subtraction both sit in cycle B. The own count is taken on the
-  // first request of a cell, before the cell can have risen.
+  // first request of a cell, before the cell can have risen. The extractor
+  // takes its count from the same read register.
   logic [LANES-1:0][2:0]       bank_count;
   logic [LANES-1:0]            bank_raised;
   logic [LANES-1:0]            eval_valid;
@@ -166,6 +187,8 @@ module tcc_counter_core #(
       end
     end
   end
+
+  assign ex_rd_count = bank_count;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_cross
     always_comb begin

@@ -72,6 +72,7 @@ module tcc_extractor #(
   logic                                parity;
   logic [2:0]                          value;
   logic                                settle;
+  logic                                settle_late;
   logic                                values_done;
   logic                                stop;
   logic [7:0]                          records;
@@ -181,13 +182,19 @@ module tcc_extractor #(
 
   // Retirement
   logic                                head_ready;
-  logic                                head_recorded;
   logic                                head_blocked;
   logic [3:0]                          head_length;
   logic [11:0]                         head_outer;
   logic [95:0]                         head_inner;
   logic [107:0]                        head_hits;
   logic [14:0]                         head_sum;
+  logic                                held_ready;
+  logic                                held_recorded;
+  logic                                held_blocked;
+  logic [3:0]                          held_length;
+  logic [11:0]                         held_outer;
+  logic [95:0]                         held_inner;
+  logic [14:0]                         held_sum;
   logic                                rec_free;
 
   // ==========================================================================
@@ -195,7 +202,7 @@ module tcc_extractor #(
   // ==========================================================================
 
   // A value ends when its tops are issued and its walks have stopped
-  assign value_end = running && !settle && !values_done && !stop
+  assign value_end = running && !settle && !settle_late && !values_done && !stop
                   && pending == '0 && !find_valid && !row_valid && w_active == '0;
 
   assign close_now = running && !closing && (values_done || stop)
@@ -207,14 +214,16 @@ module tcc_extractor #(
       parity      <= 1'b0;
       value       <= 3'd7;
       settle      <= 1'b0;
+      settle_late <= 1'b0;
       values_done <= 1'b0;
       closing     <= 1'b0;
       ex_done     <= 1'b0;
       key_close   <= 1'b0;
     end else begin
-      ex_done   <= 1'b0;
-      key_close <= 1'b0;
-      settle    <= 1'b0;
+      ex_done     <= 1'b0;
+      key_close   <= 1'b0;
+      settle      <= 1'b0;
+      settle_late <= settle;
       if (ex_start && !running) begin
         running     <= 1'b1;
         parity      <= ex_parity;
@@ -251,7 +260,8 @@ module tcc_extractor #(
   // Top search
   // ==========================================================================
 
-  // Slots holding a top, sampled one cycle after ex_value settles
+  // Slots holding a top. The banks register their masks, so the tops of a
+  // new value reach slot_any at the end of the second settle cycle.
   always_comb begin
     slot_top = '0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -287,9 +297,9 @@ module tcc_extractor #(
     end
   end
 
-  // The settle cycle is kept out of the pending mask and applied here, so
-  // that its fanout does not sit in front of the 128-bit search
-  assign find_load = running && !stop && !settle && pending != '0 && (!find_valid || row_load);
+  // The settle cycles are kept out of the pending mask and applied here, so
+  // that their fanout does not sit in front of the 128-bit search
+  assign find_load = running && !stop && !settle && !settle_late && pending != '0 && (!find_valid || row_load);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -475,7 +485,6 @@ module tcc_extractor #(
         check_slot[lane]   <= '0;
         check_expect[lane] <= '0;
         check_top[lane]    <= 1'b0;
-        check_count[lane]  <= '0;
         check_pred[lane]   <= '0;
         check_used[lane]   <= 1'b0;
       end else begin
@@ -484,11 +493,13 @@ module tcc_extractor #(
         check_slot[lane]   <= read_slot[lane];
         check_expect[lane] <= read_expect[lane];
         check_top[lane]    <= read_top[lane];
-        check_count[lane]  <= ex_rd_count[lane];
         check_pred[lane]   <= ex_rd_pred[lane];
         check_used[lane]   <= ex_rd_used[lane] || bypass;
       end
     end
+
+    // The count arrives in the core's own read register
+    assign check_count[lane] = ex_rd_count[lane];
 
     // Decision: claim, end at a count gap, or block at a used cell
     assign check_match[lane] = check_top[lane] || check_count[lane] == check_expect[lane];
@@ -827,24 +838,46 @@ module tcc_extractor #(
         head_sum     = w_sum[walker];
       end
     end
-    head_recorded = !head_blocked && head_length >= 4'd3;
   end
+
+  // Head walker's fields, copied every cycle. A ready walker no longer
+  // changes, so the copy is exact once the head has stayed put for a cycle,
+  // and the 8-to-1 select of 128 bits ends at a register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_ready   <= 1'b0;
+      held_blocked <= 1'b0;
+      held_length  <= '0;
+      held_outer   <= '0;
+      held_inner   <= '0;
+      held_sum     <= '0;
+    end else begin
+      held_ready   <= head_ready && !retire_now;
+      held_blocked <= head_blocked;
+      held_length  <= head_length;
+      held_outer   <= head_outer;
+      held_inner   <= head_inner;
+      held_sum     <= head_sum;
+    end
+  end
+
+  assign held_recorded = !held_blocked && held_length >= 4'd3;
 
   // Record order: outer hit of the top, then inner hits from the top down
   always_comb begin
     head_hits        = '0;
-    head_hits[11:0]  = head_outer;
+    head_hits[11:0]  = held_outer;
     for (int length = 1; length < 9; length++) begin
       for (int hit = 1; hit < 9; hit++) begin
-        if (head_length == 4'(length) && hit <= length) begin
-          head_hits[12 * hit +: 12] = head_inner[12 * (length - hit) +: 12];
+        if (held_length == 4'(length) && hit <= length) begin
+          head_hits[12 * hit +: 12] = held_inner[12 * (length - hit) +: 12];
         end
       end
     end
   end
 
   assign rec_free   = !rec_valid || rec_ready;
-  assign retire_now = running && head_ready && (stop || !head_recorded || rec_free);
+  assign retire_now = running && held_ready && (stop || !held_recorded || rec_free);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -862,17 +895,17 @@ module tcc_extractor #(
         rec_valid <= 1'b0;
       end
       if (retire_now && !stop) begin
-        if (head_recorded) begin
+        if (held_recorded) begin
           rec_valid <= 1'b1;
           rec_index <= records[6:0];
-          rec_data  <= {1'b0, head_sum, head_length + 4'd1, head_hits};
+          rec_data  <= {1'b0, held_sum, held_length + 4'd1, head_hits};
           records   <= records + 8'd1;
           if (records == 8'd127) begin
             stop         <= 1'b1;
             inc_overflow <= 1'b1;
           end
         end
-        inc_blocked <= head_blocked;
+        inc_blocked <= held_blocked;
       end
       if (ex_start && !running) begin
         records <= '0;

@@ -30,6 +30,7 @@ module tcc_lane #(
   output logic [LANES-1:0] rq_bank,
   output logic [6:0]       rq_slot,
   output logic [6:0]       rq_own,
+  output logic [6:0]       visit_slot,
   output logic [1:0]       rq_index,
   output logic             rq_first,
   input  logic             rq_grant,
@@ -286,6 +287,8 @@ module tcc_lane #(
       end
     end
   end
+
+  assign visit_slot = cell_slot;
 
   // ------------------------------------------------------------------------
   // Iteration end
