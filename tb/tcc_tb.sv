@@ -292,6 +292,7 @@ module tcc_tb;
   logic [1:0] apb_sync = 2'b00;
   int         pclk_edges = 0;
   int         release_age = 0;
+  bit         core_reset_seen = 1'b0;
 
   task automatic check_core_quiet(input string when);
     if (cell_ready || cand_valid || cand_last || cand_data != '0)
@@ -352,11 +353,15 @@ module tcc_tb;
     // Core reset
     if (cycle >= 3 && (test_mode ? !rst_n : !core_sync[1]))
       check_core_quiet($sformatf("core reset asserted in cycle %0d", cycle));
+    // Before the first reset has acted the outputs are not judged, since a
+    // netlist may power up in any state
+    if (!core_sync[1])
+      core_reset_seen <= 1'b1;
     if (!core_sync[1])
       release_age <= 0;
     else if (release_age < CLEAR_CYCLES)
       release_age <= release_age + 1;
-    if (cycle >= 3 && core_sync[1] && release_age < CLEAR_CYCLES && cell_ready)
+    if (core_reset_seen && core_sync[1] && release_age < CLEAR_CYCLES && cell_ready)
       fail($sformatf("cell_ready high %0d cycles after the core reset release", release_age));
 
     // Cell transfers
