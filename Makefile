@@ -140,7 +140,7 @@ sram-offset:
 # Function: specification model, bench, coverage and mutants
 # ==========================================================================
 
-.PHONY: model-test cases-check review-cases function cell-count layout-png ci
+.PHONY: model-test cases-check review-cases function cell-count layout-png routed-png ci
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -165,12 +165,47 @@ SIGNOFF_CORES ?= 6
 cell-count:
 	python3 scripts/count_cells.py 3 4
 
-# LAYOUT_STAGE=placed or final
-LAYOUT_STAGE ?= placed
-
 layout-png:
-	LAYOUT_DB=$(abspath $(BUILD))/$(LAYOUT_STAGE).odb LAYOUT_PNG=$(abspath $(BUILD))/$(LAYOUT_STAGE).png QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DB=$(abspath $(PLACED)) LAYOUT_PNG=$(abspath $(BUILD))/placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -gui scripts/layout_png.tcl
+
+# The routed picture is drawn from the GDS, with the kit's layer colours
+routed-png:
+	klayout -zz -r scripts/gds_png.py -rd gds=$(BUILD)/final.gds -rd png=$(BUILD)/final.png \
+	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+
+# ==========================================================================
+# Repair on the routed database
+# ==========================================================================
+
+# Sign-off's parasitics of the routed database drive one round of repair
+# (flow/route_eco.tcl), written as the flow variant "eco", whose final stage
+# gives the new database and GDS
+ECO_WORK     = build/signoff/eco_parasitics
+ECO_RESULTS  = $(ORFS_WORK)/results/ihp-sg13g2/tcc/eco
+ECO_REPORTS  = $(ORFS_WORK)/reports/ihp-sg13g2/tcc/eco
+
+.PHONY: route-eco
+
+flow_setting = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+
+route-eco:
+	signoff run signoff/tcc.toml --only parasitics --out $(ECO_WORK)
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ORFS_WORK)/logs/ihp-sg13g2/tcc/eco
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ORFS_WORK)/logs/ihp-sg13g2/tcc/eco
+	cp $(FINAL) $(BUILD)/final_pre_eco.odb
+	FILL_CELLS="$(call flow_setting,FILL_CELLS)" SLEW_MARGIN=$(call flow_setting,SLEW_MARGIN) CAP_MARGIN=$(call flow_setting,CAP_MARGIN) \
+	  FLOW_HOME=$(FLOW_HOME) TCC_FLOW=$(CURDIR)/flow TCC_FUNC_SDC=$(CURDIR)/constraints/func.sdc NUM_CORES=$(NUM_CORES) \
+	  ECO_IN=$(ORFS_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
+	  ECO_SLOW_SPEF=$(ECO_WORK)/parasitics/slow_1p08V_125C.spef ECO_FAST_SPEF=$(ECO_WORK)/parasitics/fast_1p32V_m40C.spef \
+	  ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.05 \
+	  $(OPENROAD) -exit -no_init flow/route_eco.tcl > $(BUILD)/route_eco.log 2>&1 || { tail -20 $(BUILD)/route_eco.log; exit 1; }
+	grep "^ECO\|^worst slack\|^tns" $(BUILD)/route_eco.log
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(FINAL)
+	cp $(ECO_RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(ECO_RESULTS)/6_final.sdc $(BUILD)/final.sdc
 
 # ==========================================================================
 # Sign-off: the whole build from a clean checkout, then every check

@@ -79,3 +79,20 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports presetn]
 # presetn has no hold relation to the shift clock
 set_false_path -hold -from [get_ports presetn]
+
+# ==========================================================================
+# Clock domain crossings
+# ==========================================================================
+
+# The functional paths between clk and pclk end on data inputs that the
+# scan multiplexers do not select in this mode, and the tester's two shift
+# clocks have no fixed phase, so only their delay is bounded, as in the
+# functional mode.
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The two shift clocks are not phase related, so no hold check applies
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Configuration copy and status snapshot, pclk to clk, bounded as above
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# The two shift clocks are not phase related, so no hold check applies
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

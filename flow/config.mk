@@ -131,8 +131,13 @@ export PRE_CTS_TCL            = $(TCC_FLOW)/cts_detach_srams.tcl
 export POST_CTS_TCL           = $(TCC_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN  = 0.08
+# Sign-off's slow corner has 12% more wire capacitance than the flow's
+# estimates, and the flow repairs nothing after detailed routing, so repair
+# keeps margins on slack, slew and capacitance
+export SETUP_SLACK_MARGIN = 0.25
+export HOLD_SLACK_MARGIN  = 0.10
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
 
 # ==========================================================================
 # Routing

@@ -77,6 +77,59 @@ foreach half {west east} {
     [$inst findITerm A_CLK] connect $leaf_net
   }
 }
+
+# ==========================================================================
+# Clock fanout
+# ==========================================================================
+
+# The tree builder leaves some buffers of the small gated trees with more
+# sinks than the kit's fanout limit of 8. Their sinks are split by position
+# into groups of at most 8, each behind a buffer of its own.
+set limit 8
+set split 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {[$iterm getInst] ne $inst} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+  }
+  if {[llength $sinks] <= $limit} {
+    continue
+  }
+  set groups [expr {int(ceil([llength $sinks] / double($limit)))}]
+  set size   [expr {int(ceil([llength $sinks] / double($groups)))}]
+  set sinks  [lsort -integer -index 0 $sinks]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x 0
+    set y 0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 0]}]
+      set y [expr {$y + [lindex $member 1]}]
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set group_net [place_buffer "clksplit_${split}" $x $y $net]
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    incr split
+  }
+}
+puts "CTS: $split buffers added where a clock buffer drove more than $limit sinks"
 global_connect
 
 # ==========================================================================

@@ -5,10 +5,12 @@
 # openroad -exit -no_init scripts/cycle_a_slack.tcl, with CYCLE_A_DB and
 # CYCLE_A_SDC set, and CYCLE_A_SPEF for extracted parasitics
 
-# Cycle A starts at the lanes' request registers and at the counter banks,
-# passes the bank arbiters, and ends at the core's read registers.
-set start_patterns {{g_lane\[*\].u_lane.rq_*} {u_core.g_bank\[*\].u_bank.*}}
-set end_patterns   {u_core.bank_* u_core.eval_*}
+# Cycle A starts at the lanes' request registers, the core's copy of the
+# own slot and the counter banks, passes the bank arbiters, and ends at the
+# core's read registers. Synthesis may merge the extractor's copy of a bank
+# read with the core's register and keep the extractor's name.
+set start_patterns {{g_lane\[*\].u_lane.rq_*} {u_core.g_bank\[*\].u_bank.*} {u_core.own_slot*}}
+set end_patterns   {u_core.bank_* u_core.eval_* u_core.ex_rd_count* u_extractor.check_count*}
 
 source [file dirname [file normalize [info script]]]/../flow/libraries.tcl
 read_db $::env(CYCLE_A_DB)

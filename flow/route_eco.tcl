@@ -1,0 +1,119 @@
+# ==========================================================================
+# route_eco.tcl: repair on the routed database with sign-off parasitics
+# ==========================================================================
+
+source $::env(TCC_FLOW)/libraries.tcl
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_thread_count $::env(NUM_CORES)
+
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(TCC_FLOW)/tcc.sdc
+set_propagated_clock [all_clocks]
+
+# The flow's estimates read about 0.7 ns more optimistic than sign-off's
+# extraction at the slow corner, so repair starts from sign-off's own
+# parasitics of this database
+read_spef -corner slow $::env(ECO_SLOW_SPEF)
+read_spef -corner fast $::env(ECO_FAST_SPEF)
+
+puts "ECO: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ==========================================================================
+# Connections and places before repair
+# ==========================================================================
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+remove_fillers
+
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set before_nets [$net getName] [net_signature $net]
+}
+set before_places [dict create]
+foreach inst [$block getInsts] {
+  dict set before_places [$inst getName] [$inst getLocation]
+}
+
+# ==========================================================================
+# Repair
+# ==========================================================================
+
+global_route -start_incremental
+
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement
+
+# Wires go from every net whose pins changed or whose cells moved, so that
+# the router builds them again
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_places $name] || [dict get $before_places $name] ne [$inst getLocation]} {
+    lappend moved $inst
+  }
+}
+set touched [dict create]
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
+    dict set touched $name $net
+  }
+}
+foreach {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $moved] cells moved or added, [dict size $touched] nets to route again"
+
+global_route -end_incremental
+
+# ==========================================================================
+# Detailed routing, antennas, fill
+# ==========================================================================
+
+detailed_route -output_drc $::env(ECO_REPORTS)/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(ECO_REPORTS)/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(ECO_OUT)
