@@ -218,6 +218,7 @@ SIGNOFF_OUT ?= build/signoff/tcc
 signoff:
 	$(MAKE) --no-print-directory place NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory layout NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory route-eco NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory signoff-scripts
 
