@@ -181,7 +181,7 @@ routed-png:
 # Sign-off's parasitics of the routed database drive one round of repair
 # (flow/route_eco.tcl), written as the flow variant "eco", whose final stage
 # gives the new database and GDS
-ECO_WORK     = build/signoff/eco_parasitics
+ECO_WORK     = $(BUILD)/eco_parasitics
 ECO_RESULTS  = $(ORFS_WORK)/results/ihp-sg13g2/tcc/eco
 ECO_REPORTS  = $(ORFS_WORK)/reports/ihp-sg13g2/tcc/eco
 
@@ -190,7 +190,7 @@ ECO_REPORTS  = $(ORFS_WORK)/reports/ihp-sg13g2/tcc/eco
 flow_setting = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 
 route-eco:
-	signoff run signoff/tcc.toml --only parasitics --out $(ECO_WORK)
+	signoff run signoff/tcc.toml -D build=$(BUILD) --only parasitics --out $(ECO_WORK)
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ORFS_WORK)/logs/ihp-sg13g2/tcc/eco
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ORFS_WORK)/logs/ihp-sg13g2/tcc/eco
 	cp $(FINAL) $(BUILD)/final_pre_eco.odb
@@ -227,7 +227,7 @@ NUM_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff-run:
-	signoff run signoff/tcc.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run signoff/tcc.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # The project's own checks on the routed design, each run whatever the
 # others give

@@ -68,6 +68,11 @@ export SYNTH_CANONICALIZE_TCL = $(TCC_FLOW)/synth_keep.tcl
 # Floorplan
 # ==========================================================================
 
+# Outline fixed at RTL freeze (commit d230a88): the floorplan script sized
+# it from run 05's synthesized netlist to 45.9% at the floorplan
+export CORE_AREA = 10.08 11.34 2862.24 1440.18
+export DIE_AREA  = 0 0 2872.32 1451.52
+
 export TCC_UTILIZATION   = 0.46
 export TCC_SCAN_AREA     = 15
 export TCC_CHANNEL       = 40
@@ -83,6 +88,7 @@ export POST_FLOORPLAN_TCL = $(TCC_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TCC_FLOW)/macros.tcl
 
 export TCC_ROW_MIN_WIDTH = 80
+export TCC_ROW_HALO_Y    = 2.5
 export TAPCELL_TCL       = $(TCC_FLOW)/rows.tcl
 
 export PDN_TCL      = $(TCC_FLOW)/pdn.tcl

@@ -3,10 +3,10 @@
 # ==========================================================================
 
 source $::env(TCC_FLOW)/libraries.tcl
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_thread_count $::env(NUM_CORES)
 
 read_db $::env(ECO_IN)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1

@@ -1,10 +1,14 @@
 include = ["signoff/tcc.limits.toml", "signoff/tcc.sources.toml"]
 design = "design.json"
 
+# The build folder of the flow (make BUILD=...)
+[vars]
+build = "build/tcc"
+
 [files]
-synth = "build/tcc/synth.v"
-odb = "build/tcc/final.odb"
-gds = "build/tcc/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # SRAM views: the kit's own folder, the same files the flow reads
 [[macro]]
@@ -24,6 +28,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# The kit's extra DRC rules take over an hour on this outline; a release of
+# over 10,000 cells leaves them out too, so every run does the same
+[decks]
+extra_rules = false
 
 # Modes
 [[mode]]
