@@ -68,9 +68,9 @@ and run on the design as it stands.
    S3    high      the first window after a power-up reset is    fixed: ``cell_first`` marks a window's first    bench run ``resets`` (window 0 processed,
                    dropped, and the fitter's window order slips  beat, and after a reset only beats before it    realignment after a core reset)
                                                                  are dropped
-   S4    medium    an asynchronous reset changes ``cand_valid``  fixed: both resets are asserted and released   bench runs check every output in reset;
-                   and ``cell_ready`` between clock edges, and   synchronously; the core copies weights from a   reset-to-port paths are timed from the
-                   an APB reset mixes default and old weights    snapshot that no reset changes                  synchronizer flops in ``func.sdc``
+   S4    medium    an asynchronous reset changes ``cand_valid``  fixed: both resets are asserted and             bench runs check every output in reset;
+                   and ``cell_ready`` between clock edges, and   released synchronously; the core copies         reset-to-port paths are timed from the
+                   an APB reset mixes default and old weights    weights from a snapshot that no reset changes   synchronizer flops in ``func.sdc``
    ====  ========  ============================================  ==============================================  ============================================
 
 For S2, the track-ordered window at four lanes extracted in 465 cycles in

@@ -48,12 +48,12 @@ equal the port names.
 
 .. table:: Clocks
 
-   =============  ======  ====================  =============  ===========================
-   Clock          Port    Functional            Scan shift     Domain
-   =============  ======  ====================  =============  ===========================
-   Core clock     clk     140 MHz (7.142 ns)    25 MHz (40 ns) everything but APB
-   APB clock      pclk    50 MHz (20 ns), async 25 MHz (40 ns) APB slave and its registers
-   =============  ======  ====================  =============  ===========================
+   ===========  ====  ============================  ==============  ===========================
+   Clock        Port  Functional                    Scan shift      Domain
+   ===========  ====  ============================  ==============  ===========================
+   Core clock   clk   140 MHz (7.142 ns)            25 MHz (40 ns)  everything but APB
+   APB clock    pclk  50 MHz (20 ns), asynchronous  25 MHz (40 ns)  APB slave and its registers
+   ===========  ====  ============================  ==============  ===========================
 
 Each domain has an active-low reset port (``rst_n`` for the core, ``presetn``
 for APB). In functional mode the reset is passed through a two-flop
@@ -300,6 +300,19 @@ register clock, which meets hold on the SRAM inputs and leaves read data about
 2 ns to its register. SRAM address, data and enables come from registers in
 the wrapper, so a read issued in cycle 0 gives data in a register in cycle 3.
 
+The register tree of each clock is built by the tool from its port with
+``sg13g2_buf_16`` buffers and at most eight sinks to a buffer, the kit's
+fanout limit, which a split after the tree also enforces on the small gated
+trees. The SRAM clock pins are taken off the clock net before the tree is
+built and get a branch of their own from the ``clk`` port: one buffer beside
+the port, one for each half of the die and one beside each macro. The branch
+is three buffers deep and the register tree about twenty, because the tool
+balances the gated branches with delay buffers at its root, so the SRAMs see
+the edge well ahead of the registers. SRAM inputs are driven from wrapper
+registers, so a lead larger than the hold requirement costs no setup.
+``scripts/sram_clock_offset.tcl`` holds every SRAM's lead over the mean
+register arrival to at least its input hold at each corner.
+
 Cycle A of the counter loop (arbitration, 128-to-1 bank read, crossbar, read
 register) is the designed critical path, and revision A keeps at least 0.8 ns
 of setup slack on it at the slow corner, for ECO 1's extra mux level and its
@@ -326,11 +339,26 @@ the core at the floorplan. The outline is fixed at RTL freeze.
 
 The floorplan script derives the outline from the synthesized netlist: the
 cell area without synthesis buffers, 15 um2 more for every flop that becomes
-a scan flop, and the macro area give 46% of a 2:1 core. Run 03 gave a core of
-2,828.16 x 1,417.50 um (45.9% at the floorplan) in a die of 2,848.32 x
-1,440.18 um. In each SRAM row lanes 0 and 1 are packed from the west edge and
-lane 2 sits at the east edge, which leaves the gap for the south ports. The
-outline is not frozen yet.
+a scan flop, and the macro area give 46% of a 2:1 core. For the frozen RTL
+(run 05) that is 1,019,261 um2 of cells, 183,060 um2 for 12,204 scan flops
+and 667,715 um2 of macros. The outline is fixed at RTL freeze and set in the
+flow's settings:
+
+.. table:: Frozen outline
+
+   =====  =========================  ========================================
+   Area   Size (um)                  Corners (um)
+   =====  =========================  ========================================
+   Core   2,852.16 x 1,428.84        (10.08, 11.34) to (2,862.24, 1,440.18)
+   Die    2,872.32 x 1,451.52        (0, 0) to (2,872.32, 1,451.52)
+   =====  =========================  ========================================
+
+The core is 1.996 times as wide as it is high and 45.9% filled at the
+floorplan. In each SRAM row lanes 0 and 1 are packed from the west edge and
+lane 2 sits at the east edge, which leaves the gap for the south ports. Cell
+rows stop 2.5 um short of the top and bottom edges of every macro, because a
+cell's n-well reaches 0.39 um past its row and must keep 1.8 um from the
+SRAM's n-well (rule NW.b1).
 
 Macros sit flush with the core edges where they meet them, keep channels of
 at least 40 um, and never face their pin edge to another macro. The middle
@@ -369,3 +397,13 @@ cells at four lanes and 45,997 at three (run 01), so ``LANES`` is 3. The
 plan's insertion sorter was replaced by the selection sorter of section 4.5
 before that count, and the plan's lockstep walks by the ordered walks of
 section 4.3.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d230a88``. That commit took the last changes
+that sign-off of run 04 called for (the extractor's mode select and record
+paths and the counter core's own-count read). The outline above is fixed
+with it. A later change to ``rtl/`` needs a reason from a report, a review
+or a failing test, and is recorded in ``runs/``. The two late changes of
+section 8 are applied as scripts on the routed database of this RTL.

@@ -15,22 +15,22 @@ commit ``0fe9d20``, whose RTL differs from ``1b6ebe9`` only in the default of
 
 .. table:: Mapped cells per unit
 
-   ==================  =========  =========
-   Unit                LANES = 3  LANES = 4
-   ==================  =========  =========
-   u_core              14,278     19,022
-   u_extractor         14,091     14,788
-   u_sorter            8,098      8,104
-   g_lane (all)        4,379      5,864
-   u_cleaner           1,716      1,733
-   u_apb               1,567      1,567
-   u_cell_in           827        830
-   u_loader            583        388
-   u_evolve            314        222
-   u_cand_out          138        138
-   reset synchronizers 6          6
-   total               45,997     52,662
-   ==================  =========  =========
+   ====================  =========  =========
+   Unit                  LANES = 3  LANES = 4
+   ====================  =========  =========
+   u_core                14,278     19,022
+   u_extractor           14,091     14,788
+   u_sorter              8,098      8,104
+   g_lane (all)          4,379      5,864
+   u_cleaner             1,716      1,733
+   u_apb                 1,567      1,567
+   u_cell_in             827        830
+   u_loader              583        388
+   u_evolve              314        222
+   u_cand_out            138        138
+   reset synchronizers   6          6
+   total                 45,997     52,662
+   ====================  =========  =========
 
 Both counts lie above the planned 32,000 cells and below the specification's
 ceiling of 64,000. Three lanes lie nearest the plan, so ``LANES`` was set to 3
