@@ -205,7 +205,7 @@ route-eco:
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(FINAL)
 	cp $(ECO_RESULTS)/6_final.gds $(BUILD)/final.gds
-	cp $(ECO_RESULTS)/6_final.sdc $(BUILD)/final.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(BUILD)/final.sdc
 
 # ==========================================================================
 # Sign-off: the whole build from a clean checkout, then every check
