@@ -292,6 +292,7 @@ module tcc_tb;
   logic [1:0] apb_sync = 2'b00;
   int         pclk_edges = 0;
   int         release_age = 0;
+  bit         core_port_low = 1'b0;
   bit         core_reset_seen = 1'b0;
 
   task automatic check_core_quiet(input string when);
@@ -354,8 +355,11 @@ module tcc_tb;
     if (cycle >= 3 && (test_mode ? !rst_n : !core_sync[1]))
       check_core_quiet($sformatf("core reset asserted in cycle %0d", cycle));
     // Before the first reset has acted the outputs are not judged, since a
-    // netlist may power up in any state
-    if (!core_sync[1])
+    // netlist may power up in any state. The model of the synchronizer
+    // starts low, so the port itself must have been seen low first.
+    if (!rst_n)
+      core_port_low <= 1'b1;
+    if (core_port_low && !core_sync[1])
       core_reset_seen <= 1'b1;
     if (!core_sync[1])
       release_age <= 0;
