@@ -178,10 +178,9 @@ routed-png:
 # Repair on the routed database
 # ==========================================================================
 
-# Sign-off's parasitics of the routed database drive one round of repair
-# (flow/route_eco.tcl), written as the flow variant "eco", whose final stage
-# gives the new database and GDS
-ECO_WORK     = $(BUILD)/eco_parasitics
+# One round of repair on the routed database (flow/route_eco.tcl), with
+# margins set against sign-off's extraction, written as the flow variant
+# "eco", whose final stage gives the new database and GDS
 ECO_RESULTS  = $(ORFS_WORK)/results/ihp-sg13g2/tcc/eco
 ECO_REPORTS  = $(ORFS_WORK)/reports/ihp-sg13g2/tcc/eco
 
@@ -190,15 +189,13 @@ ECO_REPORTS  = $(ORFS_WORK)/reports/ihp-sg13g2/tcc/eco
 flow_setting = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 
 route-eco:
-	signoff run signoff/tcc.toml -D build=$(BUILD) --only parasitics --out $(ECO_WORK)
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ORFS_WORK)/logs/ihp-sg13g2/tcc/eco
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ORFS_WORK)/logs/ihp-sg13g2/tcc/eco
 	cp $(FINAL) $(BUILD)/final_pre_eco.odb
-	FILL_CELLS="$(call flow_setting,FILL_CELLS)" SLEW_MARGIN=$(call flow_setting,SLEW_MARGIN) CAP_MARGIN=$(call flow_setting,CAP_MARGIN) \
+	FILL_CELLS="$(call flow_setting,FILL_CELLS)" SLEW_MARGIN=30 CAP_MARGIN=30 \
 	  FLOW_HOME=$(FLOW_HOME) TCC_FLOW=$(CURDIR)/flow TCC_FUNC_SDC=$(CURDIR)/constraints/func.sdc NUM_CORES=$(NUM_CORES) \
 	  ECO_IN=$(ORFS_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
-	  ECO_SLOW_SPEF=$(ECO_WORK)/parasitics/slow_1p08V_125C.spef ECO_FAST_SPEF=$(ECO_WORK)/parasitics/fast_1p32V_m40C.spef \
-	  ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.05 \
+	  ECO_SETUP_MARGIN=0.45 ECO_HOLD_MARGIN=0.05 \
 	  $(OPENROAD) -exit -no_init flow/route_eco.tcl > $(BUILD)/route_eco.log 2>&1 || { tail -20 $(BUILD)/route_eco.log; exit 1; }
 	grep "^ECO\|^worst slack\|^tns" $(BUILD)/route_eco.log
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc

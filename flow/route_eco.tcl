@@ -1,5 +1,5 @@
 # ==========================================================================
-# route_eco.tcl: repair on the routed database with sign-off parasitics
+# route_eco.tcl: timing and electrical repair on the routed database
 # ==========================================================================
 
 source $::env(TCC_FLOW)/libraries.tcl
@@ -13,11 +13,11 @@ set ::clock_tree_built 1
 source $::env(TCC_FLOW)/tcc.sdc
 set_propagated_clock [all_clocks]
 
-# The flow's estimates read about 0.7 ns more optimistic than sign-off's
-# extraction at the slow corner, so repair starts from sign-off's own
-# parasitics of this database
-read_spef -corner slow $::env(ECO_SLOW_SPEF)
-read_spef -corner fast $::env(ECO_FAST_SPEF)
+# Repair works on placement estimates, which cannot be mixed with read
+# parasitics in one session, so every net it adds is estimated alike. On
+# run 06 these estimates read +0.18 ns where sign-off's extraction of the
+# same database read -0.20 ns, so the setup margin covers that gap.
+estimate_parasitics -placement
 
 puts "ECO: before repair"
 report_worst_slack -max
