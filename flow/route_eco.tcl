@@ -9,6 +9,9 @@ read_db $::env(ECO_IN)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set block [ord::get_db_block]
 
+# Fill goes before any parasitics exist, which would otherwise go stale
+remove_fillers
+
 set ::clock_tree_built 1
 source $::env(TCC_FLOW)/tcc.sdc
 set_propagated_clock [all_clocks]
@@ -39,8 +42,6 @@ proc net_signature {net} {
   }
   return [lsort $pins]
 }
-
-remove_fillers
 
 set before_nets [dict create]
 foreach net [$block getNets] {
