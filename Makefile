@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 PLACED = $(BUILD)/placed.odb
 
-.PHONY: synth place check-constraints check-constraints-selftest early check-floorplan check-floorplan-selftest cycle-a cycle-a-final sram-offset clean-flow
+.PHONY: synth place check-constraints check-constraints-selftest early check-floorplan check-floorplan-selftest cycle-a cycle-a-final sram-offset sram-offset-selftest clean-flow
 
 # ==========================================================================
 # Flow
@@ -135,6 +135,18 @@ sram-offset:
 	  $(OPENROAD) -exit -no_init scripts/sram_clock_offset.tcl | tee $(BUILD)/sram_offset_slow.rpt
 	OFFSET_DB=$(FINAL) OFFSET_SDC=constraints/func.sdc OFFSET_SPEF=$(FAST_SPEF) OFFSET_CORNER=fast \
 	  $(OPENROAD) -exit -no_init scripts/sram_clock_offset.tcl | tee $(BUILD)/sram_offset_fast.rpt
+	grep -q "^sram_clock_offset: 0 failed" $(BUILD)/sram_offset_slow.rpt
+	grep -q "^sram_clock_offset: 0 failed" $(BUILD)/sram_offset_fast.rpt
+
+# A hold requirement of 5 ns, which no SRAM's lead meets, must fail
+sram-offset-selftest:
+	test -n "$(SLOW_SPEF)" || { echo "no parasitics in $(SIGNOFF_OUT)"; exit 1; }
+	OFFSET_DB=$(FINAL) OFFSET_SDC=constraints/func.sdc OFFSET_SPEF=$(SLOW_SPEF) OFFSET_CORNER=slow OFFSET_HOLD_NS=5.0 \
+	  $(OPENROAD) -exit -no_init scripts/sram_clock_offset.tcl > $(BUILD)/sram_offset_selftest.rpt; \
+	  status=$$?; [ $$status -ne 0 ]
+	grep -q "^FAIL .*A_CLK: arrival" $(BUILD)/sram_offset_selftest.rpt
+	grep -q "^sram_clock_offset: 10 failed" $(BUILD)/sram_offset_selftest.rpt
+	@echo "sram_clock_offset rejected the 5 ns hold requirement"
 
 # ==========================================================================
 # Function: specification model, bench, coverage and mutants
@@ -228,7 +240,7 @@ signoff-run:
 
 # The project's own checks on the routed design, each run whatever the
 # others give
-SIGNOFF_SCRIPTS = check-floorplan-final scan-sim-final xprop-sim cycle-a-final sram-offset
+SIGNOFF_SCRIPTS = check-floorplan-final scan-sim-final xprop-sim cycle-a-final sram-offset sram-offset-selftest
 
 signoff-scripts:
 	@passed=0; failed=0; \

@@ -12,6 +12,9 @@ set srams {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IH
 
 # Input hold of the SRAMs at each corner (timing plan, section 6)
 set hold_ns [dict create slow 1.08 fast 0.42]
+if {[info exists ::env(OFFSET_HOLD_NS)]} {
+  dict set hold_ns $::env(OFFSET_CORNER) $::env(OFFSET_HOLD_NS)
+}
 set suffix  [dict create slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}]
 
 # One corner a session, so that no corner's delays leak into the other
@@ -49,8 +52,8 @@ sta::worst_slack_cmd max
 # Mean arrival over the register clock pins of clk
 set total 0.0
 set count 0
-foreach pin [sta::all_registers -clock_pins -clocks [get_clocks clk]] {
-  if {[string match RM_IHPSG13_* [[[$pin instance] cell] name]]} {
+foreach pin [all_registers -clock_pins -clock clk] {
+  if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
   set time [clock_arrival $pin]
