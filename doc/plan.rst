@@ -311,7 +311,9 @@ balances the gated branches with delay buffers at its root, so the SRAMs see
 the edge well ahead of the registers. SRAM inputs are driven from wrapper
 registers, so a lead larger than the hold requirement costs no setup.
 ``scripts/sram_clock_offset.tcl`` holds every SRAM's lead over the mean
-register arrival to at least its input hold at each corner.
+register arrival to at least its input hold at each corner. In run 07 the
+smallest lead was 1.489 ns at the slow corner and 0.592 ns at the fast
+corner.
 
 Cycle A of the counter loop (arbitration, 128-to-1 bank read, crossbar, read
 register) is the designed critical path, and revision A keeps at least 0.8 ns

@@ -20,8 +20,18 @@ tree; the functional sign-off SDC is given in the records.
    01   0fe9d20     synthesis        --        --        --         --        --     45,997 cells (3 lanes)
    02   9fddd6c     placement        -0.247    -4.12     +0.069     --        --     4.0 mm2 core, 48.7%
    03   6bb86a2     placement        -0.345    -0.446    +0.069     --        --     4.01 mm2 core, 46%
+   04   426295e     sign-off         -0.710    -4.89     -1.40      0         3      4.01 mm2 core, 53%
+   05   d230a88     placement        -6.691    -13,163   +0.069     --        --     region trials, dropped
+   06   d230a88     sign-off         -0.804    -2.81     +0.051     0         0      4.08 mm2 core, 53.2%
+   07   0244cc1     sign-off         +0.020    0.000     +0.040     0         0      4.08 mm2 core, 53.2%
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
-Run 03 (``03_ci_placement.rst``) is the continuous-integration flow (``make ci``) in a clean clone.
-Global routing has not been run, so there is no overflow figure yet, and
-there is no layout to check for DRC.
+Runs 01 to 03 and 05 give placement timing with placement parasitics on the
+flow SDC. Runs 04, 06 and 07 give sign-off's figures on the routed database
+(extracted parasitics, both modes, three corners): WNS and TNS of setup and
+the worst hold over all modes and corners; overflow is global routing's and
+DRC the markers of the kit's main rules. Run 03 (``03_ci_placement.rst``)
+is the continuous-integration flow (``make ci``) in a clean clone. Run 05
+(``05_core_region_trials.rst``) lists the best of three placement trials.
+Run 07 is the reference of ``runs/signoff.csv``, which ``signoff run
+--record`` wrote and which later sign-off runs are compared with.

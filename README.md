@@ -9,83 +9,121 @@ track candidates east to the track fitter. Configuration and status sit
 behind APB. The specification is `doc/plan.rst`, the ports and registers are
 in `doc/interface.rst`.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-*Placed layout of run 03: link SRAMs along the north edge, cell-list SRAMs
-along the south edge, claimed-hit and candidate SRAMs at the east end of the
-middle band, cell stream pins west, candidate stream pins east.*
+*Routed layout of run 07, drawn from its GDS: link SRAMs along the north
+edge, cell-list SRAMs along the south edge, claimed-hit and candidate SRAMs
+at the east end of the middle band, cell stream pins west, candidate stream
+pins east, APB and test pins south.*
 
 ## Targets and results
 
-The block is not signed off. It has been taken through placement; clock
-tree, routing, GDS and the full sign-off run are the next work. Each figure
-names the run that made it (records in `runs/`).
+**The block is not signed off.** The last full run, `make signoff` at
+commit `0244cc1` with the post-route repair of commit `e0c1099` (run 07),
+ends in SIGNOFF FAIL: 27 checks pass, one slew at an SRAM enable pin fails,
+and the mutant bar is open. Each figure below names the run that made it
+(records in `runs/`).
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.142 ns, WNS >= 0 at sign-off; >= -0.36 ns at placement | WNS -0.345 ns at placement (planned SRAM clock offset modelled), -0.716 ns with ideal clocks | run 03, `6bb86a2` |
-| APB clock | 20 ns | met at placement (pclk group slack > 0) | run 03, `6bb86a2` |
-| Scan shift | 40 ns | met at placement (shift WNS 0) | run 03, `6bb86a2` |
-| Counter loop cycle A slack | >= 0.8 ns | 0.525 ns at placement (open) | run 03, `6bb86a2` |
-| Window spacing, back-to-back reference windows | <= 4,096 cycles | 3,650 | bench `workload`, `9fddd6c` |
-| Last cell to first candidate | <= 4,200 cycles | 3,666 | bench `workload`, `9fddd6c` |
-| Cell count | about 32,000 (ceiling 64,000) | 45,997 mapped cells at `LANES = 3` | run 01, `0fe9d20` |
-| SRAM macros | 12 planned at four lanes | 10 at `LANES = 3` | run 01 |
-| Outline | 2:1, 46% at the floorplan | core 2,828.16 x 1,417.50 um, 45.9% | run 03, `6bb86a2` |
-| Port edges, layers, scan chains | cell W, cand E, APB and test S; Metal2 to Metal5; 8 chains | `make check-floorplan` passes | run 03, `6bb86a2` |
-| Static IR drop | 1.5% per rail (block share) | not run | |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 (open) | `make function`, `9fddd6c` |
-| Coverage | 90% lines and branches | passes | `make function`, `9fddd6c` |
+| Core clock, slow corner, 5% OCV, 0.2 ns setup uncertainty | 7.142 ns | setup slack +0.020 ns (typical +0.692, fast +0.857) | run 07, `0244cc1` |
+| Hold, 50 ps uncertainty, every corner | >= 0 | +0.040 ns (fast corner) | run 07, `0244cc1` |
+| APB clock, asynchronous | 20 ns | met, included in the slack above; crossings check passes | run 07, `0244cc1` |
+| Scan shift | 40 ns | setup +1.726 ns, hold +0.040 ns | run 07, `0244cc1` |
+| Port budgets (2.9, 3.2, 10 ns) | against the mean clock arrival | met; port register skew 0.163 ns | run 07, `0244cc1` |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | one pin over: 0.663 ns slew at an SRAM `A_REN` (limit 0.595) | run 07, `0244cc1` |
+| Counter loop cycle A slack | >= 0.8 ns | 0.347 ns after routing (open) | run 07, `0244cc1` |
+| Window spacing, back-to-back reference windows | <= 4,096 cycles | 3,661 | bench `workload`, `d230a88` |
+| Last cell to first candidate | <= 4,200 cycles | 3,677 | bench `workload`, `d230a88` |
+| Cell count | about 32,000 (ceiling 64,000) | 60,774 logic cells at `LANES = 3` | run 07, `0244cc1` |
+| SRAM macros | 12 planned at four lanes | 10 at `LANES = 3` | run 01, `0fe9d20` |
+| Outline | 2:1, 46% at the floorplan | core 2,852.16 x 1,428.84 um (1.996:1), 45.9%; frozen | run 06, `d230a88` |
+| Edges, layers, scan chains | cell W, cand E, APB and test S; Metal2 to Metal5; 8 chains | `make check-floorplan-final` passes; chains 7 x 1,679 to 1,680 and 444 | run 07, `0244cc1` |
+| Static IR drop | 1.5% per rail (block share) | 0.113% (1.35 mV) | run 07, `0244cc1` |
+| DRC, LVS | no marker, no waiver | 0 markers (main rules), LVS passes | run 07, `0244cc1` |
+| Power (workload run) | none set | 75.6 mW, 42.3 mW of it in the clock network | run 07, `0244cc1` |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 | run 07, `0244cc1` |
+| Coverage | 90% lines and branches | 99.7%, 99.6% | run 07, `0244cc1` |
 
 ## Closed and open
 
-Closed: the full RTL of every unit, the reference model and its cases, the
-self-checking testbench (eleven runs against the model, both cycle goals
-met), constraints for the `func` and `shift` modes, and the flow through
-placement on the designed floorplan with scan, clock gates and the power
-grid.
+The RTL is frozen at commit `d230a88`, and the outline with it: core
+2,852.16 x 1,428.84 um, die 2,872.32 x 1,451.52 um, long side west to east,
+45.9% filled at the floorplan by the scan-inserted netlist and the ten
+macros. The outline is set in `flow/config.mk` (`CORE_AREA`, `DIE_AREA`).
+A later RTL change needs a reason from a report, a review or a failing test.
+
+Closed: the full RTL, the reference model and its cases, the self-checking
+testbench (eleven runs, both cycle goals met), constraints by mode, the
+flow from synthesis to GDS with scan, clock gates, an early SRAM clock
+branch, the power grid, antenna repair and fill, and a scripted repair on
+the routed database. Sign-off passes timing in both modes at the slow,
+typical and fast corners, gate-level simulation of the synthesized and
+final netlists, equivalence, crossings, clocks, power grid, IR drop, DRC
+and LVS.
 
 Open items are listed in `signoff/pending`:
 
+- one slew miss at an SRAM enable pin (0.663 ns against 0.595 ns);
 - the mutant bar (25 of 30 caught; the survivors are argued unobservable at
   the ports there);
-- the counter loop's cycle A slack at placement (below 0.8 ns);
+- the counter loop's cycle A slack (0.347 ns after routing, against 0.8 ns
+  kept for ECO 1);
 - case S1 of the second review (`doc/design_review.rst`): the
   specification's extraction can block a better chain that shares a cell
-  with a worse one before ranking;
-- everything from the clock tree on (routing, GDS, DRC, LVS, IR drop,
-  sign-off timing with extracted parasitics).
+  with a worse one before ranking.
+
+The kit's extra DRC rules are left out of every sign-off run
+(`[decks] extra_rules = false`), as a release of this size does; they were
+stopped unfinished after 75 minutes in run 04. Hand-off views (LEF,
+Liberty, SPEF, abstracts) are not built yet.
 
 ## Test command
 
 `make ci` is the test command, and `.ci/run` calls it after installing what
 it needs. It runs the model's unit tests, the case check, the second-review
-script, the flow through placement with its constraint, supply, floorplan
-and cycle A checks, `signoff run --early` on the placed database, and, beside
-the flow, `signoff run signoff/tcc.toml --only lock,design,bench,coverage,mutants`.
-It ends with a line `N passed, N failed`.
+script, the four-state reset simulation and its selftest, the flow through
+placement with its constraint, supply, floorplan, cycle A and scan shift
+checks and their selftests, `signoff run --early` on the placed database,
+and, beside the flow, `signoff run signoff/tcc.toml --only
+lock,design,bench,coverage,mutants`. It ends with a line `N passed, N failed`.
 
-Other targets: `make synth`, `make place`, `make function`, `make early`,
-`make cell-count`, `make layout-png`.
+`make signoff` rebuilds everything from a clean checkout to GDS (synthesis,
+placement, clock tree, routing, fill, GDS, `make route-eco`), runs
+`signoff run signoff/tcc.toml` whole, and then the project's own checks
+(`make signoff-scripts`). It takes about two hours on 8 threads. The own
+checks cover what the sign-off command does not: the floorplan and scan
+targets (`scripts/check_floorplan.py`), a shift simulation through every
+chain (`scripts/scan_shift_sim.py`), a four-state reset simulation in Icarus
+(`scripts/xprop_sim.sh`), the counter loop's cycle A slack
+(`scripts/cycle_a_slack.tcl`) and the SRAM clock lead
+(`scripts/sram_clock_offset.tcl`). Each has a selftest target that shows it
+failing on a bad input.
+
+Other targets: `make synth`, `make place`, `make cts`, `make route`,
+`make layout`, `make route-eco`, `make function`, `make early`,
+`make power-sources`, `make cell-count`, `make layout-png`, `make routed-png`.
 
 ## Tools
 
 The project needs the `signoff` command (the sign-off tool; only its
 `SIGNOFF PASS` is a sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP
 SG13G2 kit in `$PDK_ROOT`, Yosys with `read_slang`, OpenROAD, Verilator,
-Python 3 with pytest, and GNU make.
+Icarus Verilog, KLayout, Python 3 with pytest, and GNU make.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench and its pending list |
+| `tb/` | top-level testbench |
+| `tests/scan/`, `tests/xprop/` | benches of the scan shift and reset simulations |
+| `mk/` | make targets of the own simulations |
 | `model/` | reference model, case generator, unit tests, review script |
 | `tests/cases/` | generated test cases (see their README) |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts settings and hooks |
-| `scripts/` | floorplan check, cycle A slack, cell count, layout picture |
+| `scripts/` | own checks, feed points, cell count, layout pictures |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and records of the runs that decided something |
