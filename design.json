@@ -36,8 +36,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=limits", "+test=trunk",
-                 "+test=ghost", "+test=short", "+test=fork", "+test=track", "+test=config",
-                 "+test=resets", "+test=apb"]
+                 "+test=ghost", "+test=short", "+test=fork", "+test=track", "+test=ordered",
+                 "+test=config", "+test=resets", "+test=apb"]
   },
   "spec": "doc/plan.rst",
   "model": "model/tcc_model.py",

@@ -61,24 +61,53 @@ and run on the design as it stands.
    ====  ========  ============================================  ==============================================  ============================================
    S1    medium    two cells of count 5 share a predecessor;     open: the walk order gives the shared cell to   bench run ``fork`` (specification);
                    the lower-numbered one has the worse          the lower top, so the better chain is blocked   ``make review-cases`` shows the
-                   chi-square and takes the shared cell, so the  before ranking; walks through used cells        difference, listed in ``signoff/pending``
-                   better chain is dropped before ranking        would break the read bound of R1
-   S2    high      cells sent track by track put every top in    fixed: walks advance and stall independently,   bench run ``track`` prints its figures
-                   one lane, so lockstep walks serialize and     with claims kept in top order (section 4.3 of
-                   extraction takes about 768 cycles             the specification)
+                   chi-square and takes the shared cell, so the  before ranking; walks through used cells        difference and the 968 reads, listed in
+                   better chain is dropped before ranking        would read lane 0's SRAM 968 times in R1's      ``signoff/pending``
+                                                                 window
+   S2    high      cells sent track by track put every top in    fixed: walks advance and stall independently,   bench run ``ordered`` judges both cycle
+                   one lane, so lockstep walks serialize and     with claims kept in top order (section 4.3 of   limits: 3,427 and 3,441 cycles, no
+                   extraction takes about 768 cycles             the specification)                              bank conflict
    S3    high      the first window after a power-up reset is    fixed: ``cell_first`` marks a window's first    bench run ``resets`` (window 0 processed,
                    dropped, and the fitter's window order slips  beat, and after a reset only beats before it    realignment after a core reset)
                                                                  are dropped
-   S4    medium    an asynchronous reset changes ``cand_valid``  fixed: both resets are asserted and             bench runs check every output in reset;
-                   and ``cell_ready`` between clock edges, and   released synchronously; the core copies         reset-to-port paths are timed from the
-                   an APB reset mixes default and old weights    weights from a snapshot that no reset changes   synchronizer flops in ``func.sdc``
+   S4    medium    an asynchronous reset changes ``cand_valid``  fixed: both resets are asserted and             every bench run checks that outputs move
+                   and ``cell_ready`` between clock edges, and   released synchronously; the core copies         only next to a rising edge; run ``resets``
+                   an APB reset mixes default and old weights    weights from a snapshot that no reset changes   asserts each reset 0.1 ns before an edge
+                                                                                                                 and pulses ``presetn`` across the copy
+                                                                                                                 (case ``snapshot``)
    ====  ========  ============================================  ==============================================  ============================================
 
 For S2, the track-ordered window at four lanes extracted in 465 cycles in
 the extractor's unit bench, inside the 480-cycle bound, and the bench's
 ``track`` run at commit ``1b6ebe9`` (four lanes) gave a first candidate
 4,029 cycles after the last cell. At three lanes the case's numbering
-(cell ``8 t + l``) no longer puts the tops in one lane, and it causes bank
-conflicts (2,604 in the bench's ``track`` run at commit ``9fddd6c``), so its
-latency of 4,869 cycles falls outside the limit, which holds only without
-bank conflicts.
+(cell ``8 t + l``) no longer puts the tops in one lane and causes bank
+conflicts, so the ``track`` run only prints its figures (4,882 and 4,866
+cycles), since the limit holds only without bank conflicts. The three-lane
+form of the case is the ``ordered`` window: 64 tracks of six cells sent
+track by track (cell ``6 t + l``), so every top lies in lane 2 and every
+lane reads only the bank of the lane below. Four such windows back to back
+gave a window spacing of 3,427 cycles and a latency of 3,441 cycles with no
+bank conflict. ``make review-cases`` puts lockstep walks in groups of four
+at 576 cycles of extraction on this window, over the 480-cycle bound.
+
+For S4 every bench run checks that ``cell_ready``, ``cand_valid``,
+``cand_last`` and ``cand_data`` move only within 1 ns after a rising edge
+of ``clk``, and ``pready``, ``pslverr`` and ``prdata`` only after one of
+``pclk``. The ``resets`` run pulls each reset low 0.1 ns before a rising
+edge in mid-traffic, and then pulses ``presetn`` 32 times at steps of
+2.5 ns across the core's configuration copy. Each window must match in
+full either its result with the written weights or its result with the
+reset weights; 12 windows took the written weights and 20 the reset ones.
+A copy of the reset synchronizer that asserts asynchronously fails the
+edge check, and a copy of the APB registers whose upper weight words keep
+their value in reset fails the window check.
+
+For S1 the suggested fix, walks that pass through used cells with the
+reuse left to the cleaner, is not taken. On the shared-trunk window of R1
+it reads lane 0's cell-list SRAM 968 times instead of 128, which with the
+evolution bound of 3,612 cycles gives a latency of at least 4,610 cycles,
+over the limit of 4,200. Keeping both the requirements' order and the read
+bound needs each walk to reuse the part of an earlier chain below a shared
+cell (its hits and its chi-square), which is an architecture change with a
+review of its own.

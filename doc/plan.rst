@@ -284,7 +284,9 @@ window with the input always valid and ``cand_ready`` high, and
 ``FIGURE first_candidate_cycles N``, the largest latency from a window's
 ``cell_last`` transfer to its first candidate beat (the marker for a window
 without survivors) over the same run. The specification's limits are 4,096
-and 4,200 cycles. Measured figures are kept in ``runs/`` with the run that
+and 4,200 cycles. The same limits are judged on back-to-back windows of 64
+six-cell tracks sent track by track (cell ``6 t + l``), whose tops all lie
+in lane 2, so that every walk starts on one lane SRAM. Measured figures are kept in ``runs/`` with the run that
 made them.
 
 6 Timing plan

@@ -379,27 +379,55 @@ def fork_case(rng):
     return [window]
 
 
-def track_case(rng):
-    """Tracks sent track by track (cell 8t + l) with false neighbors one layer inward."""
-    slopes = distinct_track_slopes(rng, TRACKS, LAYERS)
+def track_order_cells(rng, tracks, layers):
+    """Tracks sent track by track (cell layers * t + l) with false neighbors one layer inward."""
+    slopes = distinct_track_slopes(rng, tracks, layers)
     cells = []
-    for track in range(TRACKS):
-        for layer in range(LAYERS):
+    for track in range(tracks):
+        for layer in range(layers):
             if layer == 0:
                 links = (INVALID,) * 4
             else:
-                links = (neighbor(8 * track + layer - 1),) + tuple(
-                    neighbor(8 * (track - k) + layer - 1) if track >= k else INVALID
+                links = (neighbor(layers * track + layer - 1),) + tuple(
+                    neighbor(layers * (track - k) + layer - 1) if track >= k else INVALID
                     for k in (1, 2, 3))
             slope_a, slope_b = slopes[track][layer]
-            cells.append(Cell(hit_inner=TRACKS * layer + track,
-                              hit_outer=TRACKS * (layer + 1) + track,
+            cells.append(Cell(hit_inner=tracks * layer + track,
+                              hit_outer=tracks * (layer + 1) + track,
                               layer=layer, slope_a=slope_a, slope_b=slope_b,
                               neighbors=links))
-    window = Window(cells)
+    return cells
+
+
+def track_case(rng):
+    window = Window(track_order_cells(rng, TRACKS, LAYERS))
     assert distinct_chi2(window)
     assert len(window.result.survivors) == TRACKS
     return [window]
+
+
+ORDERED_TRACKS = 64
+ORDERED_LAYERS = 6
+
+
+def ordered_case(rng):
+    """Six-cell tracks sent track by track, so every top lies in the last lane."""
+    windows = [Window(track_order_cells(rng, ORDERED_TRACKS, ORDERED_LAYERS)) for _ in range(4)]
+    for window in windows:
+        cells = window.cells
+        result = window.result
+        assert len(cells) == CAPACITY
+        assert distinct_chi2(window)
+        assert result.iterations == ORDERED_LAYERS
+        assert len(result.survivors) == ORDERED_TRACKS
+        assert all(chain.length == ORDERED_LAYERS for chain in result.chains)
+        assert all(chain.cells[0] % LANES == LANES - 1 for chain in result.chains)
+
+        # each lane reads only the bank of the lane below it
+        assert all(m % LANES == (n - 1) % LANES
+                   for n in range(len(cells)) for _j, m in used_neighbors(cells, n))
+        assert lockstep_clash(cells) is None
+    return windows
 
 
 # ==========================================================================
@@ -444,6 +472,22 @@ def config_case(rng):
     return windows
 
 
+def snapshot_case(rng):
+    """One cell window with written weights, then with the reset weights."""
+    written = CONFIG_WEIGHTS[2]
+    cells = config_cells(rng)
+    windows = [Window(cells, written), Window(cells, DEFAULT_WEIGHTS)]
+    expected = [window.result.beats() for window in windows]
+    assert expected[0] != expected[1]
+
+    # every mix of written and reset words must differ from both
+    for mask in range(1, 15):
+        mixed = tuple(written[word] if mask >> word & 1 else DEFAULT_WEIGHTS[word]
+                      for word in range(4))
+        assert Window(cells, mixed).result.beats() not in expected
+    return windows
+
+
 CASES = {
     "workload": workload_case,
     "random": random_case,
@@ -454,6 +498,8 @@ CASES = {
     "fork": fork_case,
     "track": track_case,
     "config": config_case,
+    "ordered": ordered_case,
+    "snapshot": snapshot_case,
 }
 
 

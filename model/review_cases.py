@@ -28,8 +28,8 @@ class CaseError(Exception):
 # Requirements' order
 # ==========================================================================
 
-def requirements_chains(cells, counts, preds, weights):
-    """Walks that pass through used cells, then rank and clean."""
+def requirements_walks(cells, counts, preds):
+    """Walks that pass through used cells, each reading every cell it holds."""
     used = [False] * len(cells)
     records = []
     for value in range(MAX_ITERATIONS, 1, -1):
@@ -47,6 +47,12 @@ def requirements_chains(cells, counts, preds, weights):
                 used[number] = True
             if len(walk) >= 3:
                 records.append(walk)
+    return records
+
+
+def requirements_chains(cells, counts, preds, weights):
+    """Walks that pass through used cells, then rank and clean."""
+    records = requirements_walks(cells, counts, preds)
     chains = [make_chain(cells, record, walk, weights) for record, walk in enumerate(records)]
     return clean(rank(chains))
 
@@ -108,6 +114,28 @@ def fork_case():
     return False
 
 
+def shared_trunk_reads():
+    """Reads of each lane SRAM on the shared-trunk window when walks pass used cells."""
+    print("Case 1, cost of walks through used cells: shared-trunk window")
+    words = first_window("trunk")
+    result = process_window(words, DEFAULT_WEIGHTS)
+    walks = requirements_walks(result.cells, result.counts, result.preds)
+    reads = [0] * LANES
+    for walk in walks:
+        for number in walk:
+            reads[number % LANES] += 1
+    own = [0] * LANES
+    for walk in result.walks:
+        for number in walk.cells:
+            own[number % LANES] += 1
+    print(f"  reads per lane SRAM, walks through used cells: {reads}")
+    print(f"  reads per lane SRAM, specification:            {own}")
+    print(f"  the bound allows 128 reads per lane SRAM; with the evolution bound of "
+          f"{7 * (128 * 4 + ITERATION_OVERHEAD)} cycles the busiest lane alone gives a latency of "
+          f"at least {7 * (128 * 4 + ITERATION_OVERHEAD) + max(reads) + OUTPUT_CYCLES}")
+    return False
+
+
 # ==========================================================================
 # Lockstep walk time
 # ==========================================================================
@@ -151,7 +179,7 @@ def walk_time_case():
     print(f"  each step {READ_CYCLES} cycles plus one for every further walk on one lane SRAM")
     print(f"  budget {BUDGET_EXTRACTION} cycles, bound {BOUND_EXTRACTION} cycles")
     print("  window                 walks  cells   G=1   G=2   G=4   G=8  evolution  latency (G=4)")
-    for label, name in (("reference (workload)", "workload"), ("track", "track")):
+    for label, name in (("reference (workload)", "workload"), ("track", "track"), ("ordered", "ordered")):
         result = process_window(first_window(name), DEFAULT_WEIGHTS)
         if not result.walks:
             raise CaseError(f"the {name} window gives no walks")
@@ -169,7 +197,7 @@ def walk_time_case():
 
 def main():
     status = 0
-    for case in (fork_case, walk_time_case):
+    for case in (fork_case, shared_trunk_reads, walk_time_case):
         try:
             if case():
                 status = max(status, 1)

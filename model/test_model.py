@@ -4,7 +4,7 @@
 
 import random
 
-from gen_cases import TRACKS, lockstep_clash, reference_window
+from gen_cases import TRACKS, lockstep_clash, reference_window, track_order_cells
 from tcc_model import (CAPACITY, LANES, MAX_RECORDS, Cell, Chain, Status, chi_square,
                        clean, evolve, extract, neighbor, process_window, rank,
                        split_windows, used_neighbors)
@@ -313,3 +313,14 @@ def test_lockstep_clash_is_found():
     cells = [cell() for _ in range(LANES)]
     cells += [cell(lane, (lane + 1) % LANES) for lane in range(LANES)]
     assert lockstep_clash(cells) is None
+
+
+def test_track_order_with_six_layers_reads_one_bank_a_lane():
+    cells = track_order_cells(random.Random(1), 64, 6)
+    assert len(cells) == CAPACITY
+    banks = [set() for _ in range(LANES)]
+    for n in range(len(cells)):
+        banks[n % LANES].update(m % LANES for _j, m in used_neighbors(cells, n))
+    assert banks == [{2}, {0}, {1}]
+    result = process_window([c.encode() for c in cells])
+    assert {chain.cells[0] % LANES for chain in result.chains} == {2}

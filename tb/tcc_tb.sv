@@ -23,6 +23,13 @@ module tcc_tb;
   localparam int POLL_LIMIT     = 200;
   localparam int MAX_ERRORS     = 10;
 
+  localparam realtime EDGE_WINDOW_NS    = 1.0;
+  localparam realtime DRIVE_DELAY_NS    = 0.5;
+  localparam realtime EARLY_RESET_NS    = 0.1;
+  localparam int      SNAPSHOT_SHOTS    = 32;
+  localparam realtime SNAPSHOT_START_NS = 70.0;
+  localparam realtime SNAPSHOT_STEP_NS  = 2.5;
+
   localparam logic [11:0] ID_ADDR         = 12'h000;
   localparam logic [11:0] GEOMETRY_ADDR   = 12'h004;
   localparam logic [11:0] WEIGHT0_ADDR    = 12'h010;
@@ -316,6 +323,38 @@ module tcc_tb;
   end
 
   // ------------------------------------------------------------------------
+  // Output edge monitor
+  // ------------------------------------------------------------------------
+  // In functional mode every output moves only just after a rising edge of
+  // its own clock, whatever the time at which a reset port changes. Outputs
+  // are judged once their domain's reset has acted.
+  realtime clk_rise_ns = 0.0;
+  realtime pclk_rise_ns = 0.0;
+  bit      apb_port_low = 1'b0;
+  bit      apb_reset_seen = 1'b0;
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
+
+  always @(posedge pclk) begin
+    pclk_rise_ns = $realtime;
+    if (!presetn)
+      apb_port_low <= 1'b1;
+    if (apb_port_low && !apb_sync[1])
+      apb_reset_seen <= 1'b1;
+  end
+
+  always @(cell_ready or cand_valid or cand_last or cand_data)
+    if (core_reset_seen && !test_mode && $realtime - clk_rise_ns > EDGE_WINDOW_NS)
+      fail($sformatf("core outputs changed at %0t, %0.3f ns after the rising clk edge: cell_ready %b cand_valid %b cand_last %b",
+                     $realtime, $realtime - clk_rise_ns, cell_ready, cand_valid, cand_last));
+
+  always @(pready or pslverr or prdata)
+    if (apb_reset_seen && !test_mode && $realtime - pclk_rise_ns > EDGE_WINDOW_NS)
+      fail($sformatf("APB outputs changed at %0t, %0.3f ns after the rising pclk edge: pready %b pslverr %b prdata %h",
+                     $realtime, $realtime - pclk_rise_ns, pready, pslverr, prdata));
+
+  // ------------------------------------------------------------------------
   // Stream monitors
   // ------------------------------------------------------------------------
   int unsigned cycle = 0;
@@ -335,6 +374,16 @@ module tcc_tb;
   bit          check_stability = 1'b1;
   bit          held_valid = 1'b0;
   logic [128:0] held_word = '0;
+
+  // With alternatives set every candidate window must equal, in full, either
+  // the case's first window or its second
+  bit          alternatives = 1'b0;
+  int          first_beats = 0;
+  int          second_beats = 0;
+  bit          first_alike = 1'b1;
+  bit          second_alike = 1'b1;
+  int          first_windows = 0;
+  int          second_windows = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -384,7 +433,28 @@ module tcc_tb;
 
     // Candidate transfers
     if (cycle >= 3 && cand_valid && cand_ready) begin
-      if (cand_index >= cand_total * cand_repeats) begin
+      if (alternatives) begin
+        bit first_same;
+        bit second_same;
+        first_same = first_alike && cand_window_beats < first_beats
+                     && {cand_last, cand_data} == cand_mem[cand_window_beats][128:0];
+        second_same = second_alike && cand_window_beats < second_beats
+                      && {cand_last, cand_data} == cand_mem[first_beats + cand_window_beats][128:0];
+        if (cand_last) begin
+          if (first_same)
+            first_windows <= first_windows + 1;
+          else if (second_same)
+            second_windows <= second_windows + 1;
+          else
+            fail($sformatf("candidate window %0d (%0d beats) matches neither expected window",
+                           cand_windows, cand_window_beats + 1));
+          first_alike <= 1'b1;
+          second_alike <= 1'b1;
+        end else begin
+          first_alike <= first_same;
+          second_alike <= second_same;
+        end
+      end else if (cand_index >= cand_total * cand_repeats) begin
         fail($sformatf("extra candidate beat after %0d expected: last %b data %h",
                        cand_index, cand_last, cand_data));
       end else begin
@@ -467,27 +537,34 @@ module tcc_tb;
     cell_data = '0;
   endtask
 
-  // Inputs change at falling edges and outputs are sampled a quarter cycle
-  // later. Verilator lets a process resumed at a rising edge see the
-  // design's updates of that edge, so nothing is sampled at rising edges.
+  // Inputs change DRIVE_DELAY_NS after a rising edge, because cell_ready
+  // follows cell_last through logic and must move only next to the edge.
+  // Outputs are sampled three quarters of a cycle after the edge. Verilator
+  // lets a process resumed at a rising edge see the design's updates of
+  // that edge, so nothing is sampled at rising edges.
   realtime driver_time = -1.0;
+
+  task automatic drive_point();
+    @(posedge clk);
+    #(DRIVE_DELAY_NS);
+  endtask
 
   task automatic send_beats(input int first, input int last);
     bit taken;
     if ($realtime != driver_time)
-      @(negedge clk);
+      drive_point();
     for (int index = first; index < last; index++) begin
       feed_index = index;
       if (gap_percent > 0)
         while (cell_random(100) < gap_percent) begin
           idle_beat();
-          @(negedge clk);
+          drive_point();
         end
       present_beat(index);
       do begin
-        #(clk_half_ns / 2.0);
+        #(1.5 * clk_half_ns - DRIVE_DELAY_NS);
         taken = cell_ready;
-        @(negedge clk);
+        drive_point();
       end while (!taken);
     end
     feed_index = last;
@@ -790,23 +867,40 @@ module tcc_tb;
     check_status(repeats, 0, conflicts);
   endtask
 
-  task automatic run_workload();
-    logic [31:0] conflicts;
-    int          spacing;
-    int          latency;
+  // Windows back to back with the input always valid and cand_ready high,
+  // judged against both cycle limits
+  task automatic play_limited(input string name, input string label, output logic [31:0] conflicts);
+    int spacing;
+    int latency;
 
-    play_case("workload", 1, conflicts);
+    play_case(name, 1, conflicts);
     if (window_total < 3)
-      abort("case workload needs at least three windows");
+      abort($sformatf("case %s needs at least three windows", name));
     spacing = largest_spacing(2);
     latency = largest_latency();
+    $display("%s window_cycles %0d", label, spacing);
+    $display("%s first_candidate_cycles %0d", label, latency);
     $display("FIGURE window_cycles %0d", spacing);
     $display("FIGURE first_candidate_cycles %0d", latency);
     $display("CONFLICTS %0d", conflicts);
     if (spacing > WINDOW_LIMIT)
-      fail($sformatf("window_cycles %0d exceeds %0d", spacing, WINDOW_LIMIT));
+      fail($sformatf("%s window_cycles %0d exceeds %0d", name, spacing, WINDOW_LIMIT));
     if (latency > LATENCY_LIMIT)
-      fail($sformatf("first_candidate_cycles %0d exceeds %0d", latency, LATENCY_LIMIT));
+      fail($sformatf("%s first_candidate_cycles %0d exceeds %0d", name, latency, LATENCY_LIMIT));
+  endtask
+
+  task automatic run_workload();
+    logic [31:0] conflicts;
+    play_limited("workload", "WORKLOAD", conflicts);
+  endtask
+
+  // Every top lies in the last lane and every lane reads only the bank of
+  // the lane below, so no request can lose
+  task automatic run_ordered();
+    logic [31:0] conflicts;
+    play_limited("ordered", "ORDERED", conflicts);
+    if (conflicts != 0)
+      fail($sformatf("CONFLICTS reads %0d after case ordered, expected 0", conflicts));
   endtask
 
   task automatic run_random();
@@ -1044,8 +1138,16 @@ module tcc_tb;
     fork
       send_beats(cut, window_end);
 
+      // The port falls just before a rising edge while a candidate beat
+      // and a cell beat both wait
       begin
         @(negedge clk);
+        while (!cell_valid)
+          @(negedge clk);
+        #(clk_half_ns - EARLY_RESET_NS);
+        if (!cand_valid || cand_ready || !cell_valid)
+          fail($sformatf("core reset: cand_valid %b cand_ready %b cell_valid %b, expected 1 0 1",
+                         cand_valid, cand_ready, cell_valid));
         check_stability = 1'b0;
         rst_n = 1'b0;
         repeat (4)
@@ -1089,7 +1191,23 @@ module tcc_tb;
         ready_percent = 0;
         repeat (30)
           @(negedge pclk);
+
+        // The port falls just before the rising edge that ends a read
+        psel = 1'b1;
+        penable = 1'b0;
+        pwrite = 1'b0;
+        paddr = ID_ADDR;
+        @(negedge pclk);
+        penable = 1'b1;
+        #5.0;
+        if (!pready || pslverr || prdata != ID_VALUE)
+          fail($sformatf("read cut by the APB reset: pready %b pslverr %b prdata %h", pready,
+                         pslverr, prdata));
+        #(5.0 - EARLY_RESET_NS);
         presetn = 1'b0;
+        @(negedge pclk);
+        psel = 1'b0;
+        penable = 1'b0;
 
         // An access offered during the reset is never answered
         repeat (3)
@@ -1112,6 +1230,69 @@ module tcc_tb;
       end
     join
     check_status(2, tail, conflicts);
+
+    snapshot_shots();
+  endtask
+
+  // One cell window sent again and again with written weights, and the APB
+  // reset pulsed at a later point each time around the core's configuration
+  // copy. Each candidate window must be the written weights' or the reset
+  // weights' result in full, never a mix.
+  task automatic snapshot_shots();
+    logic [31:0] value;
+    logic        error;
+    int          cells;
+    int          accepted;
+
+    load_case("snapshot");
+    cells = window_first[1];
+    if (window_total != 2 || window_first[2] != 2 * cells || cells < 16)
+      abort("case snapshot must hold one cell window twice");
+    if (default_weights() || weight_mem[4] != WEIGHT_DEFAULT)
+      abort("case snapshot needs written weights, then the reset weights");
+    start_phase(1);
+    first_beats = int'(window_mem[0][15:0]);
+    second_beats = int'(window_mem[1][15:0]);
+    first_windows = 0;
+    second_windows = 0;
+    alternatives = 1'b1;
+
+    for (int shot = 0; shot < SNAPSHOT_SHOTS; shot++) begin
+      write_weights(0);
+      accepted = cells_accepted;
+      fork
+        send_beats(0, cells);
+
+        // Timed from eight beats before cell_last, later at every shot
+        begin
+          while (cells_accepted < accepted + cells - 8)
+            @(posedge clk);
+          @(negedge clk);
+          #(SNAPSHOT_START_NS + shot * SNAPSHOT_STEP_NS);
+          presetn = 1'b0;
+          repeat (4)
+            @(negedge pclk);
+          presetn = 1'b1;
+          apb_access(1'b0, ID_ADDR, 32'h0, 1'b1, 1'b1, value, error);
+          if (value != ID_VALUE || error)
+            fail($sformatf("first access after APB reset shot %0d: ID reads %h, pslverr %b", shot,
+                           value, error));
+        end
+      join
+      while (cand_windows <= shot)
+        @(posedge clk);
+    end
+    repeat (TAIL_CYCLES)
+      @(posedge clk);
+    alternatives = 1'b0;
+
+    $display("RESETS configuration copy: %0d windows with the written weights, %0d with the reset weights",
+             first_windows, second_windows);
+    if (first_windows + second_windows != SNAPSHOT_SHOTS)
+      fail($sformatf("%0d of %0d APB reset shots gave a whole window", first_windows + second_windows,
+                     SNAPSHOT_SHOTS));
+    if (first_windows == 0 || second_windows == 0)
+      fail("the APB reset shots never straddled the configuration copy");
   endtask
 
   // ------------------------------------------------------------------------
@@ -1133,6 +1314,7 @@ module tcc_tb;
       "short":    run_single("short", "SHORT", 1'b0);
       "fork":     run_single("fork", "FORK", 1'b0);
       "track":    run_track();
+      "ordered":  run_ordered();
       "config":   run_config();
       "resets":   run_resets();
       "apb":      run_apb();
