@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 PLACED = $(BUILD)/placed.odb
 
-.PHONY: synth place check-constraints check-constraints-selftest early check-floorplan check-floorplan-selftest cycle-a cycle-a-final sram-offset sram-offset-selftest clean-flow
+.PHONY: synth place check-constraints check-constraints-selftest early check-floorplan check-floorplan-selftest cycle-a cycle-a-final cycle-a-selftest sram-offset sram-offset-selftest clean-flow
 
 # ==========================================================================
 # Flow
@@ -24,7 +24,7 @@ PLACED = $(BUILD)/placed.odb
 
 synth: $(BUILD)/synth.v
 
-$(BUILD)/synth.v: $(wildcard $(RTL)/*.sv) design.json flow/config.mk flow/synth_keep.tcl flow/tcc.sdc constraints/func.sdc
+$(BUILD)/synth.v: $(wildcard $(RTL)/*.sv) design.json flow/config.mk flow/synth_keep.tcl flow/tcc.sdc flow/cycle_a_registers.tcl constraints/func.sdc
 	mkdir -p $(BUILD)
 	$(ORFS) clean_synth
 	$(ORFS) synth
@@ -42,7 +42,7 @@ place: $(BUILD)/synth.v
 check-constraints:
 	for sdc in flow/tcc.sdc constraints/func.sdc constraints/shift.sdc; do \
 	  out=$(BUILD)/constraints_$$(basename $$sdc .sdc); \
-	  TCC_ROOT=$(CURDIR) TCC_FUNC_SDC=$(CURDIR)/constraints/func.sdc CHECK_DB=$(PLACED) CHECK_SDC=$$sdc CHECK_OUT=$$out \
+	  TCC_ROOT=$(CURDIR) TCC_FLOW=$(CURDIR)/flow TCC_FUNC_SDC=$(CURDIR)/constraints/func.sdc CHECK_DB=$(PLACED) CHECK_SDC=$$sdc CHECK_OUT=$$out \
 	    $(OPENROAD) -exit -no_init -threads 8 flow/check_constraints.tcl > $$out.log 2>&1; \
 	  status=$$?; grep "^slack\|^PASS\|^FAIL" $$out.log; \
 	  [ $$status -eq 0 ] || { echo "constraint check failed: $$out.log"; exit 1; }; \
@@ -124,9 +124,18 @@ FAST_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/fast*.spef))
 
 cycle-a-final:
 	test -n "$(SLOW_SPEF)" || { echo "no slow-corner parasitics in $(SIGNOFF_OUT)"; exit 1; }
-	CYCLE_A_DB=$(FINAL) CYCLE_A_SDC=constraints/func.sdc CYCLE_A_SPEF=$(SLOW_SPEF) \
-	  $(OPENROAD) -exit -no_init -threads 8 scripts/cycle_a_slack.tcl | tee $(BUILD)/cycle_a_final.rpt
+	CYCLE_A_DB=$(FINAL) CYCLE_A_SDC=constraints/func.sdc CYCLE_A_SPEF=$(SLOW_SPEF) CYCLE_A_MIN_NS=0.8 \
+	  $(OPENROAD) -exit -no_init -threads 8 scripts/cycle_a_slack.tcl > $(BUILD)/cycle_a_final.rpt; \
+	  status=$$?; grep "^cycle_a_slack_ns\|^FAIL" $(BUILD)/cycle_a_final.rpt; [ $$status -eq 0 ]
 	grep -q "^cycle_a_slack_ns" $(BUILD)/cycle_a_final.rpt
+
+# A least slack of 7 ns, which no cycle A path has, must fail
+cycle-a-selftest:
+	CYCLE_A_DB=$(PLACED) CYCLE_A_SDC=$(BUILD)/placed.sdc CYCLE_A_MIN_NS=7.0 \
+	  $(OPENROAD) -exit -no_init -threads 8 scripts/cycle_a_slack.tcl > $(BUILD)/cycle_a_selftest.rpt; \
+	  status=$$?; [ $$status -ne 0 ]
+	grep -q "^FAIL cycle A slack" $(BUILD)/cycle_a_selftest.rpt
+	@echo "cycle_a_slack rejected the 7 ns requirement"
 
 # The SRAM clock pins must lead the registers' mean clock by their input hold
 sram-offset:
@@ -192,11 +201,15 @@ routed-png:
 
 # One round of repair on the routed database (flow/route_eco.tcl), with
 # margins set against sign-off's extraction, written as the flow variant
-# "eco", whose final stage gives the new database and GDS
+# "eco", whose final stage gives the new database and GDS. Repair judges
+# slew at the driver, and extraction read SRAM input pins up to 1.59 times
+# the estimate there (run 07), so the slew margin is 45%.
 ECO_RESULTS  = $(ORFS_WORK)/results/ihp-sg13g2/tcc/eco
 ECO_REPORTS  = $(ORFS_WORK)/reports/ihp-sg13g2/tcc/eco
 
 .PHONY: route-eco
+
+ECO_SLEW_MARGIN ?= 45
 
 flow_setting = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 
@@ -204,7 +217,7 @@ route-eco:
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ORFS_WORK)/logs/ihp-sg13g2/tcc/eco
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ORFS_WORK)/logs/ihp-sg13g2/tcc/eco
 	cp $(FINAL) $(BUILD)/final_pre_eco.odb
-	FILL_CELLS="$(call flow_setting,FILL_CELLS)" SLEW_MARGIN=30 CAP_MARGIN=30 \
+	FILL_CELLS="$(call flow_setting,FILL_CELLS)" SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=30 \
 	  FLOW_HOME=$(FLOW_HOME) TCC_FLOW=$(CURDIR)/flow TCC_FUNC_SDC=$(CURDIR)/constraints/func.sdc NUM_CORES=$(NUM_CORES) \
 	  ECO_IN=$(ORFS_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
 	  ECO_SETUP_MARGIN=0.45 ECO_HOLD_MARGIN=0.05 \
@@ -224,12 +237,15 @@ SIGNOFF_OUT ?= build/signoff/tcc
 
 .PHONY: signoff signoff-run signoff-scripts
 
+# Sign-off and the own checks both run whatever the other gives
 signoff:
 	$(MAKE) --no-print-directory place NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory layout NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory route-eco NUM_CORES=$(NUM_CORES)
-	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory signoff-scripts
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory signoff-run; run=$$?; \
+	$(MAKE) --no-print-directory signoff-scripts; scripts=$$?; \
+	[ $$run -eq 0 ] && [ $$scripts -eq 0 ]
 
 NUM_CORES ?= 8
 
@@ -259,6 +275,7 @@ scan-sim-final:
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FINAL)
 
 include mk/checks.mk
+include mk/handoff.mk
 
 # ==========================================================================
 # Continuous integration
@@ -266,7 +283,7 @@ include mk/checks.mk
 
 # The sign-off function checks run beside the flow, which takes 8 threads
 CI_TARGETS = model-test cases-check review-cases xprop-sim xprop-sim-selftest place early check-floorplan \
-             check-floorplan-selftest check-constraints-selftest cycle-a scan-sim scan-sim-selftest
+             check-floorplan-selftest check-constraints-selftest cycle-a cycle-a-selftest scan-sim scan-sim-selftest
 
 ci:
 	mkdir -p build

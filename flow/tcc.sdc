@@ -22,3 +22,13 @@ if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
   set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
   set_clock_latency -1.0 [get_pins -of_objects $srams -filter "lib_pin_name == A_CLK"]
 }
+
+# Cycle A of the counter loop keeps 0.8 ns of setup slack at the slow
+# corner for ECO 1's extra grant level. The flow gives its paths 0.8 ns
+# less than the period, so that placement and repair treat them as
+# critical. This tightens the check and is not read by sign-off.
+source $::env(TCC_FLOW)/cycle_a_registers.tcl
+set cycle_a_budget [expr {[get_property [get_clocks clk] period] - 0.8}]
+set_max_delay $cycle_a_budget \
+  -from [cycle_a_registers $::cycle_a_start_patterns] \
+  -to [cycle_a_registers $::cycle_a_end_patterns]
