@@ -24,10 +24,12 @@ tree; the functional sign-off SDC is given in the records.
    05   d230a88     placement        -6.691    -13,163   +0.069     --        --     region trials, dropped
    06   d230a88     sign-off         -0.804    -2.81     +0.051     0         0      4.08 mm2 core, 53.2%
    07   0244cc1     sign-off         +0.020    0.000     +0.040     0         0      4.08 mm2 core, 53.2%
+   08   a774add     route ECO        +0.029    0.000     +0.041     --        --     run 07's database, timing only
+   09   db1d097     sign-off         +0.068    0.000     +0.039     0         0      4.08 mm2 core, 53.2%
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
-flow SDC. Runs 04, 06 and 07 give sign-off's figures on the routed database
+flow SDC. Runs 04, 06, 07 and 09 give sign-off's figures on the routed database
 (extracted parasitics, both modes, three corners): WNS and TNS of setup and
 the worst hold over all modes and corners; overflow is global routing's and
 DRC the markers of the kit's main rules. Run 03 (``03_ci_placement.rst``)
@@ -35,3 +37,6 @@ is the continuous-integration flow (``make ci``) in a clean clone. Run 05
 (``05_core_region_trials.rst``) lists the best of three placement trials.
 Run 07 is the reference of ``runs/signoff.csv``, which ``signoff run
 --record`` wrote and which later sign-off runs are compared with.
+Run 08 repeated only the post-route repair on run 07's routed database and
+ran sign-off's timing group. Run 09 is the first ``make signoff`` that ran
+end to end without a stop, and the reference of the README.

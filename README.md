@@ -11,7 +11,7 @@ in `doc/interface.rst`.
 
 ![Routed layout](runs/routed.png)
 
-*Routed layout of run 07, drawn from its GDS: link SRAMs along the north
+*Routed layout of run 09, drawn from its GDS: link SRAMs along the north
 edge, cell-list SRAMs along the south edge, claimed-hit and candidate SRAMs
 at the east end of the middle band, cell stream pins west, candidate stream
 pins east, APB and test pins south.*
@@ -19,31 +19,32 @@ pins east, APB and test pins south.*
 ## Targets and results
 
 **The block is not signed off.** The last full run, `make signoff` at
-commit `0244cc1` with the post-route repair of commit `e0c1099` (run 07),
-ends in SIGNOFF FAIL: 27 checks pass, one slew at an SRAM enable pin fails,
-and the mutant bar is open. Each figure below names the run that made it
-(records in `runs/`).
+commit `db1d097` (run 09), ran end to end and ends in SIGNOFF OPEN: 29
+checks pass and the mutant bar is open. Of the own checks, cycle A of the
+counter loop misses its 0.8 ns of slack. Both are listed in
+`signoff/pending`. Each figure below names the run that made it (records
+in `runs/`).
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.2 ns setup uncertainty | 7.142 ns | setup slack +0.020 ns (typical +0.692, fast +0.857) | run 07, `0244cc1` |
-| Hold, 50 ps uncertainty, every corner | >= 0 | +0.040 ns (fast corner) | run 07, `0244cc1` |
-| APB clock, asynchronous | 20 ns | met, included in the slack above; crossings check passes | run 07, `0244cc1` |
-| Scan shift | 40 ns | setup +1.726 ns, hold +0.040 ns | run 07, `0244cc1` |
-| Port budgets (2.9, 3.2, 10 ns) | against the mean clock arrival | met; port register skew 0.163 ns | run 07, `0244cc1` |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | one pin over: 0.663 ns slew at an SRAM `A_REN` (limit 0.595) | run 07, `0244cc1` |
-| Counter loop cycle A slack | >= 0.8 ns | 0.347 ns after routing (open) | run 07, `0244cc1` |
-| Window spacing, back-to-back reference windows | <= 4,096 cycles | 3,661 | bench `workload`, `d230a88` |
-| Last cell to first candidate | <= 4,200 cycles | 3,677 | bench `workload`, `d230a88` |
-| Cell count | about 32,000 (ceiling 64,000) | 60,774 logic cells at `LANES = 3` | run 07, `0244cc1` |
+| Core clock, slow corner, 5% OCV, 0.2 ns setup uncertainty | 7.142 ns | setup slack +0.068 ns (typical +0.685, fast +0.853) | run 09, `db1d097` |
+| Hold, 50 ps uncertainty, every corner | >= 0 | +0.039 ns (fast corner) | run 09, `db1d097` |
+| APB clock, asynchronous | 20 ns | met, included in the slack above; crossings check passes | run 09, `db1d097` |
+| Scan shift | 40 ns | setup +1.900 ns, hold +0.039 ns | run 09, `db1d097` |
+| Port budgets (2.9, 3.2, 10 ns) | against the mean clock arrival | met; port register skew 0.163 ns | run 09, `db1d097` |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | met | run 09, `db1d097` |
+| Counter loop cycle A slack | >= 0.8 ns | 0.697 ns after routing (open) | run 09, `db1d097` |
+| Window spacing, back-to-back reference windows | <= 4,096 cycles | 3,661 (3,427 on the track-ordered windows) | bench `workload` and `ordered`, run 09 |
+| Last cell to first candidate | <= 4,200 cycles | 3,677 (3,441 on the track-ordered windows) | bench `workload` and `ordered`, run 09 |
+| Cell count | about 32,000 (ceiling 64,000) | 60,774 logic cells at `LANES = 3` | run 09, `db1d097` |
 | SRAM macros | 12 planned at four lanes | 10 at `LANES = 3` | run 01, `0fe9d20` |
 | Outline | 2:1, 46% at the floorplan | core 2,852.16 x 1,428.84 um (1.996:1), 45.9%; frozen | run 06, `d230a88` |
-| Edges, layers, scan chains | cell W, cand E, APB and test S; Metal2 to Metal5; 8 chains | `make check-floorplan-final` passes; chains 7 x 1,679 to 1,680 and 444 | run 07, `0244cc1` |
-| Static IR drop | 1.5% per rail (block share) | 0.113% (1.35 mV) | run 07, `0244cc1` |
-| DRC, LVS | no marker, no waiver | 0 markers (main rules), LVS passes | run 07, `0244cc1` |
-| Power (workload run) | none set | 75.6 mW, 42.3 mW of it in the clock network | run 07, `0244cc1` |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 | run 07, `0244cc1` |
-| Coverage | 90% lines and branches | 99.7%, 99.6% | run 07, `0244cc1` |
+| Edges, layers, scan chains | cell W, cand E, APB and test S; Metal2 to Metal5; 8 chains | `make check-floorplan-final` passes; chains 7 x 1,679 to 1,680 and 444 | run 09, `db1d097` |
+| Static IR drop | 1.5% per rail (block share) | 0.113% (1.36 mV) | run 09, `db1d097` |
+| DRC, LVS | no marker, no waiver | 0 markers (main rules), LVS passes | run 09, `db1d097` |
+| Power (workload run) | none set | 75.6 mW, 42.3 mW of it in the clock network | run 09, `db1d097` |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 | run 09, `db1d097` |
+| Coverage | 90% lines and branches | 99.7%, 99.6% | run 09, `db1d097` |
 
 ## Closed and open
 
@@ -54,20 +55,20 @@ macros. The outline is set in `flow/config.mk` (`CORE_AREA`, `DIE_AREA`).
 A later RTL change needs a reason from a report, a review or a failing test.
 
 Closed: the full RTL, the reference model and its cases, the self-checking
-testbench (eleven runs, both cycle goals met), constraints by mode, the
+testbench (twelve runs, both cycle goals met), constraints by mode, the
 flow from synthesis to GDS with scan, clock gates, an early SRAM clock
 branch, the power grid, antenna repair and fill, and a scripted repair on
-the routed database. Sign-off passes timing in both modes at the slow,
-typical and fast corners, gate-level simulation of the synthesized and
-final netlists, equivalence, crossings, clocks, power grid, IR drop, DRC
-and LVS.
+the routed database, and the hand-off views. Sign-off passes every check
+but the mutant bar: timing in both modes at the slow, typical and fast
+corners, slew, capacitance and fanout, gate-level simulation of the
+synthesized and final netlists, equivalence, crossings, clocks, power grid,
+IR drop, DRC and LVS.
 
 Open items are listed in `signoff/pending`:
 
-- one slew miss at an SRAM enable pin (0.663 ns against 0.595 ns);
 - the mutant bar (25 of 30 caught; the survivors are argued unobservable at
   the ports there);
-- the counter loop's cycle A slack (0.347 ns after routing, against 0.8 ns
+- the counter loop's cycle A slack (0.697 ns after routing, against 0.8 ns
   kept for ECO 1);
 - case S1 of the second review (`doc/design_review.rst`): the
   specification's extraction can block a better chain that shares a cell
@@ -75,8 +76,18 @@ Open items are listed in `signoff/pending`:
 
 The kit's extra DRC rules are left out of every sign-off run
 (`[decks] extra_rules = false`), as a release of this size does; they were
-stopped unfinished after 75 minutes in run 04. Hand-off views (LEF,
-Liberty, SPEF, abstracts) are not built yet.
+stopped unfinished after 75 minutes in run 04.
+
+## Hand-off views
+
+`make handoff` writes the views for the chip top from the routed database
+into `$(BUILD)/handoff`: the GDS, an abstract LEF, the netlist with and
+without supply pins, SPEF and Liberty timing models for the slow, typical
+and fast corners (each corner written in an OpenROAD session of its own),
+and the `func` and `shift` constraints in a form that any STA reads.
+`make signoff` builds them after the post-route repair. Their contents,
+and where they differ from sign-off's own extraction, are given in
+`doc/integration.rst`.
 
 ## Test command
 
@@ -84,14 +95,14 @@ Liberty, SPEF, abstracts) are not built yet.
 it needs. It runs the model's unit tests, the case check, the second-review
 script, the four-state reset simulation and its selftest, the flow through
 placement with its constraint, supply, floorplan, cycle A and scan shift
-checks and their selftests, `signoff run --early` on the placed database,
+checks and their selftests (twelve bench runs), `signoff run --early` on the placed database,
 and, beside the flow, `signoff run signoff/tcc.toml --only
 lock,design,bench,coverage,mutants`. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (synthesis,
-placement, clock tree, routing, fill, GDS, `make route-eco`), runs
-`signoff run signoff/tcc.toml` whole, and then the project's own checks
-(`make signoff-scripts`). It takes about two hours on 8 threads. The own
+placement, clock tree, routing, fill, GDS, `make route-eco`), writes the
+hand-off views (`make handoff`), runs `signoff run signoff/tcc.toml` whole,
+and then the project's own checks (`make signoff-scripts`). It takes about two hours on 8 threads. The own
 checks cover what the sign-off command does not: the floorplan and scan
 targets (`scripts/check_floorplan.py`), a shift simulation through every
 chain (`scripts/scan_shift_sim.py`), a four-state reset simulation in Icarus
@@ -101,7 +112,7 @@ chain (`scripts/scan_shift_sim.py`), a four-state reset simulation in Icarus
 failing on a bad input.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
-`make layout`, `make route-eco`, `make function`, `make early`,
+`make layout`, `make route-eco`, `make handoff`, `make function`, `make early`,
 `make power-sources`, `make cell-count`, `make layout-png`, `make routed-png`.
 
 ## Tools
@@ -118,7 +129,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, and GNU make.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
 | `tests/scan/`, `tests/xprop/` | benches of the scan shift and reset simulations |
-| `mk/` | make targets of the own simulations |
+| `mk/` | make targets of the own simulations and of the hand-off views |
 | `model/` | reference model, case generator, unit tests, review script |
 | `tests/cases/` | generated test cases (see their README) |
 | `constraints/` | SDC of the `func` and `shift` modes |
