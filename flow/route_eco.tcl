@@ -52,26 +52,62 @@ foreach net [$block getNets] {
 }
 set before_places [dict create]
 foreach inst [$block getInsts] {
-  dict set before_places [$inst getName] [$inst getLocation]
+  dict set before_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+global_route -start_incremental
+
+# ==========================================================================
+# Cycle A fanout trees
+# ==========================================================================
+
+# Placement drives the fanout of the own-slot and request registers through
+# chains of sg13g2_buf_1, about 0.5 ns a stage, whose wires the estimates
+# read 0.5 ns short of extraction over a chain (run 09). Every buffer of
+# strength 1 or 2 in the fanout trees of cycle A's start registers is sized
+# to sg13g2_buf_4 before repair.
+source $::env(TCC_FLOW)/cycle_a_registers.tcl
+set drivers [get_pins -of_objects [cycle_a_registers $::cycle_a_start_patterns] -filter "direction == output"]
+set sized 0
+set seen [dict create]
+while {[llength $drivers]} {
+  set next {}
+  foreach driver $drivers {
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set name [get_full_name $cell]
+      if {[dict exists $seen $name] || ![string match "sg13g2_buf_*" [get_property $cell ref_name]]} {
+        continue
+      }
+      dict set seen $name 1
+      if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
+        replace_cell $cell sg13g2_buf_4
+        incr sized
+      }
+      lappend next [get_pins -of_objects $cell -filter "direction == output"]
+    }
+  }
+  set drivers $next
+}
+puts "ECO: [dict size $seen] buffers in cycle A fanout trees, $sized sized to sg13g2_buf_4"
+estimate_parasitics -placement
 
 # ==========================================================================
 # Repair
 # ==========================================================================
-
-global_route -start_incremental
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement
 
-# Wires go from every net whose pins changed or whose cells moved, so that
-# the router builds them again
+# Wires go from every net whose pins changed or whose cells moved or were
+# sized, so that the router builds them again
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_places $name] || [dict get $before_places $name] ne [$inst getLocation]} {
+  set place [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {![dict exists $before_places $name] || [dict get $before_places $name] ne $place} {
     lappend moved $inst
   }
 }
@@ -99,7 +135,7 @@ foreach {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [llength $moved] cells moved or added, [dict size $touched] nets to route again"
+puts "ECO: [llength $moved] cells moved, sized or added, [dict size $touched] nets to route again"
 
 global_route -end_incremental
 
