@@ -34,17 +34,17 @@ testbench.
                    window from 0 and leaves the candidate        and counted; the open candidate window is
                    window open                                   discarded by the fitter
    R6    high      scan shifts a 0 into a reset synchronizer     test mode takes each reset from its port, and   ``make scan-sim-final``: 8 chains shift,
-                   and clears the chains                         the synchronizer flops stay off the chains      4 synchronizer flops off them (run 09)
+                   and clears the chains                         the synchronizer flops stay off the chains      4 synchronizer flops off them (run 10)
    R7    medium    the sizing rule can pick 5 or 6 lanes, whose  the floorplan and budgets are redrawn if the    first synthesis record in ``runs/``
                    SRAM rows do not fit a 2:1 core               first synthesis moves ``LANES``
    R8    medium    the block took the whole 3% IR-drop limit     the block's share is 1.5% per rail, fed at the  sign-off ``ir`` with feed points: 0.113%
-                                                                 top's TopMetal2 crossings                       (run 09)
+                                                                 top's TopMetal2 crossings                       (run 10)
    R9    medium    ECO 1 written plainly uses the slack          ECO 1's qualification is registered early, and  ``scripts/cycle_a_slack.tcl`` at placement
-                   reserved on cycle A                           cycle A keeps 0.8 ns of slack                   and routing: 0.697 ns (run 09), open
+                   reserved on cycle A                           cycle A keeps 0.8 ns of slack                   and routing: 0.859 ns (run 10)
    R10   low       the latency rows added four unexplained       totals corrected                                none needed
                    cycles
    R11   low       the plan called every SRAM setup negative     wording corrected                               sign-off timing of the SRAM enable paths
-                                                                                                                 (met, run 09)
+                                                                                                                 (met, run 10)
    ====  ========  ============================================  ==============================================  ============================================
 
 2 Second review of the plan

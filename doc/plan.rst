@@ -313,18 +313,22 @@ balances the gated branches with delay buffers at its root, so the SRAMs see
 the edge well ahead of the registers. SRAM inputs are driven from wrapper
 registers, so a lead larger than the hold requirement costs no setup.
 ``scripts/sram_clock_offset.tcl`` holds every SRAM's lead over the mean
-register arrival to at least its input hold at each corner. In run 09 the
-smallest lead was 1.514 ns at the slow corner and 0.603 ns at the fast
+register arrival to at least its input hold at each corner. In run 10 the
+smallest lead was 1.509 ns at the slow corner and 0.600 ns at the fast
 corner.
 
 Cycle A of the counter loop (arbitration, 128-to-1 bank read, crossbar, read
 register) is the designed critical path, and revision A keeps at least 0.8 ns
 of setup slack on it at the slow corner, for ECO 1's extra mux level and its
 wiring. The flow's own SDC gives these paths 0.8 ns less than the period,
-so that repair after the clock tree and after routing works on them, and
+so that repair after the clock tree and after routing works on them. The
+post-route repair also sizes the buffers in the fanout of cycle A's start
+registers to at least ``sg13g2_buf_4``, because placement estimates read
+chains of small buffers about 0.5 ns faster than extraction.
 ``scripts/cycle_a_slack.tcl`` measures the slack on the routed database
-with sign-off's slow-corner parasitics and the propagated clock tree. The chi-square multipliers are pipelined in two stages. Any path
-longer than one cycle is fixed in the RTL.
+with sign-off's slow-corner parasitics and the propagated clock tree. The
+chi-square multipliers are pipelined in two stages. Any path longer than
+one cycle is fixed in the RTL.
 
 7 Floorplan
 ===========

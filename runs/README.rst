@@ -26,10 +26,11 @@ tree; the functional sign-off SDC is given in the records.
    07   0244cc1     sign-off         +0.020    0.000     +0.040     0         0      4.08 mm2 core, 53.2%
    08   a774add     route ECO        +0.029    0.000     +0.041     --        --     run 07's database, timing only
    09   db1d097     sign-off         +0.068    0.000     +0.039     0         0      4.08 mm2 core, 53.2%
+   10   b65e9f8     sign-off         +0.112    0.000     +0.040     0         0      4.08 mm2 core, 53.2%
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
-flow SDC. Runs 04, 06, 07 and 09 give sign-off's figures on the routed database
+flow SDC. Runs 04, 06, 07, 09 and 10 give sign-off's figures on the routed database
 (extracted parasitics, both modes, three corners): WNS and TNS of setup and
 the worst hold over all modes and corners; overflow is global routing's and
 DRC the markers of the kit's main rules. Run 03 (``03_ci_placement.rst``)
@@ -39,4 +40,6 @@ Run 07 is the reference of ``runs/signoff.csv``, which ``signoff run
 --record`` wrote and which later sign-off runs are compared with.
 Run 08 repeated only the post-route repair on run 07's routed database and
 ran sign-off's timing group. Run 09 is the first ``make signoff`` that ran
-end to end without a stop, and the reference of the README.
+end to end without a stop. Run 10 repeated the post-route repair of run 09,
+with the cycle A fanout sizing, and every later step of ``make signoff`` on
+run 09's routed database; it is the reference of the README.

@@ -11,40 +11,41 @@ in `doc/interface.rst`.
 
 ![Routed layout](runs/routed.png)
 
-*Routed layout of run 09, drawn from its GDS: link SRAMs along the north
+*Routed layout of run 10, drawn from its GDS: link SRAMs along the north
 edge, cell-list SRAMs along the south edge, claimed-hit and candidate SRAMs
 at the east end of the middle band, cell stream pins west, candidate stream
 pins east, APB and test pins south.*
 
 ## Targets and results
 
-**The block is not signed off.** The last full run, `make signoff` at
-commit `db1d097` (run 09), ran end to end and ends in SIGNOFF OPEN: 29
-checks pass and the mutant bar is open. Of the own checks, cycle A of the
-counter loop misses its 0.8 ns of slack. Both are listed in
-`signoff/pending`. Each figure below names the run that made it (records
-in `runs/`).
+**The block is not signed off.** `make signoff` ran end to end at commit
+`db1d097` (run 09). Its post-route repair and every later step were then
+run again with the cycle A fanout sizing of commit `b65e9f8` on the same
+routed database (run 10), which ends in SIGNOFF OPEN: 29 checks pass and
+the mutant bar is open, listed in `signoff/pending`. Every own check
+passes. `make signoff` at `b65e9f8` has not been run end to end. Each
+figure below names the run that made it (records in `runs/`).
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.2 ns setup uncertainty | 7.142 ns | setup slack +0.068 ns (typical +0.685, fast +0.853) | run 09, `db1d097` |
-| Hold, 50 ps uncertainty, every corner | >= 0 | +0.039 ns (fast corner) | run 09, `db1d097` |
-| APB clock, asynchronous | 20 ns | met, included in the slack above; crossings check passes | run 09, `db1d097` |
-| Scan shift | 40 ns | setup +1.900 ns, hold +0.039 ns | run 09, `db1d097` |
-| Port budgets (2.9, 3.2, 10 ns) | against the mean clock arrival | met; port register skew 0.163 ns | run 09, `db1d097` |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | met | run 09, `db1d097` |
-| Counter loop cycle A slack | >= 0.8 ns | 0.697 ns after routing (open) | run 09, `db1d097` |
-| Window spacing, back-to-back reference windows | <= 4,096 cycles | 3,661 (3,427 on the track-ordered windows) | bench `workload` and `ordered`, run 09 |
-| Last cell to first candidate | <= 4,200 cycles | 3,677 (3,441 on the track-ordered windows) | bench `workload` and `ordered`, run 09 |
-| Cell count | about 32,000 (ceiling 64,000) | 60,774 logic cells at `LANES = 3` | run 09, `db1d097` |
+| Core clock, slow corner, 5% OCV, 0.2 ns setup uncertainty | 7.142 ns | setup slack +0.112 ns (typical +0.684, fast +0.853) | run 10, `b65e9f8` |
+| Hold, 50 ps uncertainty, every corner | >= 0 | +0.040 ns (fast corner) | run 10, `b65e9f8` |
+| APB clock, asynchronous | 20 ns | met, included in the slack above; crossings check passes | run 10, `b65e9f8` |
+| Scan shift | 40 ns | setup +1.846 ns, hold +0.040 ns | run 10, `b65e9f8` |
+| Port budgets (2.9, 3.2, 10 ns) | against the mean clock arrival | met; port register skew 0.162 ns | run 10, `b65e9f8` |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | met | run 10, `b65e9f8` |
+| Counter loop cycle A slack | >= 0.8 ns | 0.859 ns after routing | run 10, `b65e9f8` |
+| Window spacing, back-to-back reference windows | <= 4,096 cycles | 3,661 (3,427 on the track-ordered windows) | bench `workload` and `ordered`, run 10 |
+| Last cell to first candidate | <= 4,200 cycles | 3,677 (3,441 on the track-ordered windows) | bench `workload` and `ordered`, run 10 |
+| Cell count | about 32,000 (ceiling 64,000) | 60,774 logic cells at `LANES = 3` | run 10, `b65e9f8` |
 | SRAM macros | 12 planned at four lanes | 10 at `LANES = 3` | run 01, `0fe9d20` |
 | Outline | 2:1, 46% at the floorplan | core 2,852.16 x 1,428.84 um (1.996:1), 45.9%; frozen | run 06, `d230a88` |
-| Edges, layers, scan chains | cell W, cand E, APB and test S; Metal2 to Metal5; 8 chains | `make check-floorplan-final` passes; chains 7 x 1,679 to 1,680 and 444 | run 09, `db1d097` |
-| Static IR drop | 1.5% per rail (block share) | 0.113% (1.36 mV) | run 09, `db1d097` |
-| DRC, LVS | no marker, no waiver | 0 markers (main rules), LVS passes | run 09, `db1d097` |
-| Power (workload run) | none set | 75.6 mW, 42.3 mW of it in the clock network | run 09, `db1d097` |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 | run 09, `db1d097` |
-| Coverage | 90% lines and branches | 99.7%, 99.6% | run 09, `db1d097` |
+| Edges, layers, scan chains | cell W, cand E, APB and test S; Metal2 to Metal5; 8 chains | `make check-floorplan-final` passes; chains 7 x 1,679 to 1,680 and 444 | run 10, `b65e9f8` |
+| Static IR drop | 1.5% per rail (block share) | 0.113% (1.36 mV) | run 10, `b65e9f8` |
+| DRC, LVS | no marker, no waiver | 0 markers (main rules), LVS passes | run 10, `b65e9f8` |
+| Power (workload run) | none set | 75.7 mW, 42.3 mW of it in the clock network | run 10, `b65e9f8` |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 | run 10, `b65e9f8` |
+| Coverage | 90% lines and branches | 99.7%, 99.6% | run 10, `b65e9f8` |
 
 ## Closed and open
 
@@ -68,8 +69,6 @@ Open items are listed in `signoff/pending`:
 
 - the mutant bar (25 of 30 caught; the survivors are argued unobservable at
   the ports there);
-- the counter loop's cycle A slack (0.697 ns after routing, against 0.8 ns
-  kept for ECO 1);
 - case S1 of the second review (`doc/design_review.rst`): the
   specification's extraction can block a better chain that shares a cell
   with a worse one before ranking.
