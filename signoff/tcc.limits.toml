@@ -75,3 +75,14 @@ max = 4096
 [[goal]]
 figure = "bench_first_candidate_cycles"    # FIGURE first_candidate_cycles: last cell in to first candidate out
 max = 4200
+
+# Outline, fixed at RTL freeze: die 2,872.32 x 1,451.52 um at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4169230
+
+[[goal]]
+figure = "die_aspect"                      # long side west to east, about 2:1
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1
