@@ -242,10 +242,10 @@ signoff:
 	$(MAKE) --no-print-directory place NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory layout NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory route-eco NUM_CORES=$(NUM_CORES)
-	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory signoff-run; run=$$?; \
+	$(MAKE) --no-print-directory handoff; views=$$?; \
 	$(MAKE) --no-print-directory signoff-scripts; scripts=$$?; \
-	[ $$run -eq 0 ] && [ $$scripts -eq 0 ]
+	[ $$run -eq 0 ] && [ $$views -eq 0 ] && [ $$scripts -eq 0 ]
 
 NUM_CORES ?= 8
 

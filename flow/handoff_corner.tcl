@@ -15,12 +15,10 @@ foreach file [corner_liberty $corner] {
 }
 
 # Parasitics
-# The platform's extraction rules hold one process corner, so every corner
-# is extracted with model 0 and nothing is scaled
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $view.spef
-
+# The views take sign-off's own extraction of this corner, so that the top
+# times the block on the same parasitics that signed it off
+set spef [corner_parasitics $corner $::env(HANDOFF_PARASITICS)]
+file copy -force $spef $view.spef
 read_spef $view.spef
 
 # Functional mode

@@ -25,3 +25,14 @@ proc corner_liberty {corner} {
   }
   return $files
 }
+
+# Sign-off's parasitics of a corner, one file or none
+proc corner_parasitics {corner folder} {
+  global corner_views
+  set cell_view [lindex [dict get $corner_views $corner] 0]
+  set files [glob -nocomplain $folder/$cell_view.spef]
+  if {[llength $files] != 1} {
+    error "no sign-off parasitics for corner $corner in $folder"
+  }
+  return [lindex $files 0]
+}

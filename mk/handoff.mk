@@ -13,8 +13,10 @@ HANDOFF_VIEWS  = $(HANDOFF)/tcc.gds $(HANDOFF_LAYOUT) \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tcc_$(corner).spef $(HANDOFF)/tcc_$(corner).lib) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/tcc_$(mode).sdc)
 
+HANDOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+
 HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) HANDOFF_DB=$(abspath $(BUILD)/final.odb) HANDOFF_DIR=$(abspath $(HANDOFF)) \
-              HANDOFF_WORK=$(abspath $(HANDOFF_WORK))
+              HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) HANDOFF_PARASITICS=$(abspath $(HANDOFF_PARASITICS))
 
 # Each OpenROAD step writes a log, and a failed step removes its outputs
 handoff_run = $(OPENROAD) -exit -no_init -no_splash -threads $(HANDOFF_THREADS) $(1) > $(2) 2>&1 \
@@ -44,6 +46,9 @@ $(HANDOFF_LAYOUT) &: $(BUILD)/final.odb flow/handoff_layout.tcl
 # ==========================================================================
 # Parasitics and timing models, one session for each corner
 # ==========================================================================
+
+# The parasitics are sign-off's own, so a sign-off run on the same database
+# comes first (make signoff runs it ahead of the views)
 
 # The models are written without the input driver, because
 # write_timing_model counts the clock port's driving cell into every arc

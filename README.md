@@ -84,9 +84,10 @@ into `$(BUILD)/handoff`: the GDS, an abstract LEF, the netlist with and
 without supply pins, SPEF and Liberty timing models for the slow, typical
 and fast corners (each corner written in an OpenROAD session of its own),
 and the `func` and `shift` constraints in a form that any STA reads.
-`make signoff` builds them after the post-route repair. Their contents,
-and where they differ from sign-off's own extraction, are given in
-`doc/integration.rst`.
+Their SPEF files are sign-off's own extraction of each corner, so
+`make signoff` writes the views after the sign-off run, and the views then
+read the same slacks as sign-off within 0.03 ns (run 10's database).
+Their contents are given in `doc/integration.rst`.
 
 ## Test command
 
