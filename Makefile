@@ -161,7 +161,7 @@ sram-offset-selftest:
 # Function: specification model, bench, coverage and mutants
 # ==========================================================================
 
-.PHONY: model-test cases-check review-cases function cell-count layout-png routed-png ci
+.PHONY: model-test cases-check review-cases function cell-count cell-count-flow layout-png routed-png ci
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -185,6 +185,13 @@ SIGNOFF_CORES ?= 6
 
 cell-count:
 	python3 scripts/count_cells.py 3 4
+
+# The flow's own synthesis, once flat as the layout uses it and once with
+# every unit kept as its own hierarchy for the table by unit
+cell-count-flow: $(BUILD)/synth.v
+	python3 scripts/count_cells.py --netlist $(BUILD)/synth.v
+	$(MAKE) --no-print-directory synth BUILD=$(BUILD)-units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
+	python3 scripts/count_cells.py --stat $(BUILD)-units/orfs/reports/ihp-sg13g2/tcc/base/synth_stat.txt
 
 layout-png:
 	LAYOUT_DB=$(abspath $(PLACED)) LAYOUT_PNG=$(abspath $(BUILD))/placed.png QT_QPA_PLATFORM=offscreen \

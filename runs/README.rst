@@ -27,6 +27,7 @@ tree; the functional sign-off SDC is given in the records.
    08   a774add     route ECO        +0.029    0.000     +0.041     --        --     run 07's database, timing only
    09   db1d097     sign-off         +0.068    0.000     +0.039     0         0      4.08 mm2 core, 53.2%
    10   b65e9f8     sign-off         +0.112    0.000     +0.040     0         0      4.08 mm2 core, 53.2%
+   11   a25e51b     synthesis        --        --        --         --        --     60,786 logic cells (flow)
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -42,4 +43,6 @@ Run 08 repeated only the post-route repair on run 07's routed database and
 ran sign-off's timing group. Run 09 is the first ``make signoff`` that ran
 end to end without a stop. Run 10 repeated the post-route repair of run 09,
 with the cycle A fanout sizing, and every later step of ``make signoff`` on
-run 09's routed database; it is the reference of the README.
+run 09's routed database; it is the reference of the README. Run 11
+(``11_cell_count.rst``) counts the cells of the frozen RTL by unit with the
+first synthesis's script and with the flow's.

@@ -4,7 +4,11 @@
 # ==========================================================================
 """Synthesizes the RTL with yosys and abc at the slow corner and prints the
 mapped cells of every unit under the top level, macros and clock gates
-included. Usage: count_cells.py LANES [LANES ...]"""
+included. With --stat, reads the statistics of a hierarchical flow
+synthesis instead and prints every unit with and without buffers.
+Usage: count_cells.py LANES [LANES ...]
+       count_cells.py --stat synth_stat.txt
+       count_cells.py --netlist synth.v"""
 
 import json
 import os
@@ -66,9 +70,64 @@ def units(text):
     return counts
 
 
+def buffers(text):
+    blocks = re.split(r"\n=== (.+?) ===\n", text)
+    counts = {}
+    for index in range(1, len(blocks), 2):
+        module, _, path = blocks[index].partition("$")
+        if not path:
+            continue
+        parts = path.split(".")
+        unit = re.sub(r"\[\d+\]", "", parts[1]) if len(parts) > 1 else "tcc"
+        found = re.findall(r"^\s+(\d+)\s+\S+\s+sg13g2_buf_\d+$", blocks[index + 1], re.M)
+        counts[unit] = counts.get(unit, 0) + sum(int(number) for number in found)
+    return counts
+
+
+def flow_table(path):
+    with open(path) as handle:
+        text = handle.read()
+    cells = units(text)
+    buffered = buffers(text)
+    print(f"{'unit':24s}{'cells':>10s}{'buffers':>10s}{'logic':>10s}")
+    for name in sorted(cells, key=lambda unit: -cells[unit]):
+        print(f"{name:24s}{cells[name]:10d}{buffered.get(name, 0):10d}{cells[name] - buffered.get(name, 0):10d}")
+    total = sum(cells.values())
+    total_buffers = sum(buffered.values())
+    print(f"{'total':24s}{total:10d}{total_buffers:10d}{total - total_buffers:10d}")
+
+
+def netlist_table(path):
+    masters = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s", line)
+            if match:
+                masters[match.group(1)] = masters.get(match.group(1), 0) + 1
+    if not masters:
+        sys.exit(f"no cells found in {path}")
+    total = sum(masters.values())
+    buffered = sum(count for name, count in masters.items() if name.startswith("sg13g2_buf_"))
+    macros = sum(count for name, count in masters.items() if name.startswith("RM_IHPSG13_"))
+    print(f"mapped cells  {total:8d}")
+    print(f"buffers       {buffered:8d}")
+    print(f"macros        {macros:8d}")
+    print(f"logic cells   {total - buffered - macros:8d}")
+
+
 def main():
     if len(sys.argv) < 2:
         sys.exit(__doc__)
+    if sys.argv[1] == "--netlist":
+        if len(sys.argv) != 3:
+            sys.exit(__doc__)
+        netlist_table(sys.argv[2])
+        return
+    if sys.argv[1] == "--stat":
+        if len(sys.argv) != 3:
+            sys.exit(__doc__)
+        flow_table(sys.argv[2])
+        return
     with open("design.json") as handle:
         files = json.load(handle)["files"]
     table = {}
