@@ -161,7 +161,7 @@ sram-offset-selftest:
 # Function: specification model, bench, coverage and mutants
 # ==========================================================================
 
-.PHONY: model-test cases-check review-cases function cell-count cell-count-flow layout-png routed-png ci
+.PHONY: model-test cases-check review-cases function cell-count cell-count-flow layout-png floorplan-png routed-png ci
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -196,6 +196,10 @@ cell-count-flow: $(BUILD)/synth.v
 layout-png:
 	LAYOUT_DB=$(abspath $(PLACED)) LAYOUT_PNG=$(abspath $(BUILD))/placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -gui scripts/layout_png.tcl
+
+# Macros, cell density and pins, drawn from the GDS
+floorplan-png:
+	klayout -zz -r scripts/floorplan_png.py -rd gds=$(BUILD)/final.gds -rd png=$(BUILD)/floorplan.png
 
 # The routed picture is drawn from the GDS, with the kit's layer colours
 routed-png:

@@ -9,12 +9,16 @@ track candidates east to the track fitter. Configuration and status sit
 behind APB. The specification is `doc/plan.rst`, the ports and registers are
 in `doc/interface.rst`.
 
-![Routed layout](runs/routed.png)
+![Floorplan of run 10](runs/floorplan.png)
 
-*Routed layout of run 10, drawn from its GDS: link SRAMs along the north
-edge, cell-list SRAMs along the south edge, claimed-hit and candidate SRAMs
-at the east end of the middle band, cell stream pins west, candidate stream
-pins east, APB and test pins south.*
+*Run 10, drawn from its GDS by `make floorplan-png`: SRAM macros in red
+with their sizes (256x48 link SRAMs along the north edge and cell-list
+SRAMs along the south edge, lanes 0 and 1 west and lane 2 east; 256x16
+claimed-hit and 256x64 candidate SRAMs at the east end of the middle band),
+standard-cell density in 20 um bins in shades of blue, cell stream pins
+west (green), candidate stream pins east (orange), APB, clock, reset and
+test pins south (purple). The routed layout of the same run, with every
+layer, is in `runs/routed.png`.*
 
 ## Targets and results
 
@@ -113,7 +117,8 @@ failing on a bad input.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make layout`, `make route-eco`, `make handoff`, `make function`, `make early`,
-`make power-sources`, `make cell-count`, `make layout-png`, `make routed-png`.
+`make power-sources`, `make cell-count`, `make cell-count-flow`, `make layout-png`,
+`make floorplan-png`, `make routed-png`.
 
 ## Tools
 
