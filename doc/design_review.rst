@@ -50,20 +50,22 @@ testbench.
 2 Second review of the plan
 ===========================
 
-A second reading of the plan and the requirements raised four cases. Each
-was worked through the specification, given a directed test or timing check,
-and run on the design as it stands.
+A second reading of the plan and the requirements raised cases S1 to S4.
+Each was worked through the specification, given a directed test or timing
+check, and run on the design as it stands. Case S5 came from simulation of
+the frozen RTL on windows built for S1, and its bench run is added with the
+case.
 
 .. table:: Cases of the second review
 
    ====  ========  ============================================  ==============================================  ============================================
    ID    Severity  Failing case                                  Outcome                                         Covered by
    ====  ========  ============================================  ==============================================  ============================================
-   S1    medium    two cells of count 5 share a predecessor;     open: the walk order gives the shared cell to   bench run ``fork`` (specification);
-                   the lower-numbered one has the worse          the lower top, so the better chain is blocked   ``make review-cases`` shows the
-                   chi-square and takes the shared cell, so the  before ranking; walks through used cells        difference and the 968 reads, listed in
-                   better chain is dropped before ranking        would read lane 0's SRAM 968 times in R1's      ``signoff/pending``
-                                                                 window
+   S1    medium    two cells of count 5 share a predecessor;     open: the change that ranks every chain, with   bench run ``fork`` (specification);
+                   the lower-numbered one has the worse          joins that take the claimer's cells below a     ``make review-cases`` shows the difference
+                   chi-square and takes the shared cell, so the  shared cell, is specified in section 10 of the  and the 968 reads, listed in
+                   better chain is dropped before ranking        specification and reviewed (third table); the   ``signoff/pending``; the windows of section
+                                                                 RTL is not changed and implements section 4.3   10.5 once the RTL is changed
    S2    high      cells sent track by track put every top in    fixed: walks advance and stall independently,   bench run ``ordered`` judges both cycle
                    one lane, so lockstep walks serialize and     with claims kept in top order (section 4.3 of   limits: 3,427 and 3,441 cycles, no
                    extraction takes about 768 cycles             the specification)                              bank conflict
@@ -75,6 +77,15 @@ and run on the design as it stands.
                    an APB reset mixes default and old weights    weights from a snapshot that no reset changes   asserts each reset 0.1 ns before an edge
                                                                                                                  and pulses ``presetn`` across the copy
                                                                                                                  (case ``snapshot``)
+   S5    high      12 or 16 chains of eight cells, each          open: the frozen RTL misses the customer's      bench run ``ring`` with the three windows of
+                   followed in top order by 7 to 14 tops whose   latency of 4,200 cycles without bank            section 5, added with the case, judged on
+                   walk reaches it after one or two cells, no    conflicts; section 5 states the windows for     both cycle limits
+                   bank conflict: walkers are freed in top       which the 480-cycle budget holds and gives
+                   order (ring of eight), so the long walks run  these figures; releasing walkers in any order,
+                   one after another; extraction 804 to 1,167    part of the change of section 10, gives an
+                   cycles, first candidate 4,318 to 4,681        estimated 384 to 484 cycles
+                   (limit 4,200), spacing 4,302 to 4,665 (limit
+                   4,096), frozen RTL in simulation
    ====  ========  ============================================  ==============================================  ============================================
 
 For S2, the track-ordered window at four lanes extracted in 465 cycles in
@@ -111,3 +122,82 @@ over the limit of 4,200. Keeping both the requirements' order and the read
 bound needs each walk to reuse the part of an earlier chain below a shared
 cell (its hits and its chi-square), which is an architecture change with a
 review of its own.
+
+The change that keeps both the requirements' order and the read bound is
+now specified in section 10 of the specification, and its review follows in
+section 3. The RTL change is not made in this state of the design, so the
+RTL still blocks the better chain of the ``fork`` case and section 4.3
+describes it as built.
+
+For S5 the windows hold chains of eight cells whose tops are each followed
+by short walks. Under the ring of eight walkers a long walk holds the seven
+walks behind it, so the long walks of the window never overlap. The figures
+were measured by simulation of the frozen RTL on these windows, which are
+not yet bench cases.
+
+3 Review of the extraction change
+=================================
+
+The extraction change of section 10 of the specification was reviewed
+against the requirements and the specification alone, by working concrete
+cases through it with a small model of the rule and of its cycles. The table
+gives each fault, its severity, the failing case, the fix taken into
+section 10 or the reason it stays open, and the directed test planned for
+the RTL change. These tests are planned and have not been run, because the
+RTL has not been changed. Cycle figures in the table are estimates from the
+review's model.
+
+.. table:: Findings on the extraction change
+
+   ====  ========  ============================================  ==============================================  ============================================
+   ID    Severity  Failing case                                  Fix in section 10                               Planned test
+   ====  ========  ============================================  ==============================================  ============================================
+   J1    high      chain 0-10-20-40-60-90-150-200 (counts 0 to   a value starts only when every walk of the      this window back to back: CHAINS 2,
+                   7) and top 201 on cell 90: with checks        value above has made its last check, checks     CHAINS_JOINED 1, record 1 is 201 and then 90
+                   ordered by depth and no drain between         are ordered by count, and a join after two or   down; a watchdog on 1,000 cycles without
+                   values, the younger walk of 201 claims 90     more own cells is numbered at once (section     extraction progress; an assertion that every
+                   first, an older walk joins a younger          10.3)                                           claimer is older than its joiner
+                   claimer, and the numbering can deadlock
+   J2    high      12 cascades of seven joins, each waiting on   resolved and last flags are written one step    the cascade and the 8 x 16 windows back to
+                   the one before; a walk of its top alone       after the claim, so a top-only join is          back with ``cand_ready`` high, judged on
+                   holds the numbering until its claimer writes  numbered without waiting (sections 10.2 and     ``FIGURE window_cycles`` (4,096) and
+                   back: extraction about 912 cycles, spacing    10.3); the cascade window then estimates 505    ``FIGURE first_candidate_cycles`` (4,200)
+                   4,431, latency 4,447                          cycles. Open: 8 chains each joined by 15 tops
+                                                                 of one cell still estimate 599 cycles and a
+                                                                 spacing of 4,118, and sixteen walkers are not
+                                                                 shown to be enough
+   J3    medium    rereads ordered by walker number: a younger   rereads take the lowest priority of the bank    an extractor-level run that forces that
+                   walk rereading every cycle starves an older   read port, oldest walk first (sections 10.3     walker assignment, and a top-level watchdog
+                   waiting walk, the numbering stops, and the    and 10.4)                                       on extraction progress
+                   younger wait never ends
+   J4    medium    a seven-cell trunk with 250 tops that join    open: the loss order is stated as a departure   this window: the candidate and CHAINS 128,
+                   it: only the first 128 walks are recorded,    from the requirements (section 10.1); lost      CHAINS_JOINED 127, OVERFLOWS 1, REJECTED 127
+                   the best chain (chi-square 2,510) is never    walks cannot be counted without making them,
+                   ranked, and the one candidate has 3,730       and keeping the 128 best would replace records
+                                                                 that later joins read
+   J5    medium    write-back rewrites each cell's predecessor   the store is sized from the link-word fields    joins at depths 1 to 6 on one claimer, with
+                   hit, but the 16 x 153-bit store held only     it writes, 16 x 235 bits (section 10.2), and    the candidate hits checked against the model
+                   kink terms and cell addresses; a claimer of   the area estimate rises to about 498,000 um2
+                   eight cells needs 72 more bits and its
+                   record number
+   J6    medium    a settled cell of count 4 reads as 3 under    in extraction the bank returns the stored       this window: CHAINS 2, CHAINS_JOINED 1
+                   count minus raised, so a value-5 walk that    count and the flags (section 10.2)
+                   should join there ends with one cell
+   J7    low       CHAINS_JOINED counted at detection reaches    counted when the numbering pointer passes a     the window of J4: CHAINS_JOINED 127
+                   142 instead of 127 in the window of J4, and   walk; port bounds of 398 include discarded
+                   discarded walks add 15 reads to each port     walks, within 472 (sections 10.3 and 10.5)
+                   bound
+   J8    low       with consistent hits, a chain that joins at   the rule is restated in section 10.6 and        a consistent-hit window of that shape under
+                   its own innermost cell shares two hits with   replaces the shared-cell bullet of section 8.3  revision B: the joined chain is rejected
+                   its claimer, not one, so revision B rejects   when the change is made
+                   it too
+   J9    low       the ordered window's neighbor lists and the   neighbor rule and hits given, slopes taken      the bench builds both windows from the rules
+                   slopes and hits of both budget windows were   from the case generator, join windows added to  and reproduces evolution of 3,280 and 3,028
+                   not given, and no join window was judged on   the budget table (section 10.5)                 cycles
+                   the limits
+   J10   low       the sorter's search can outlast the cleaning  cleaning is at most about 2,816 cycles a        the 8 x 16 window followed by the
+                   of a rejected chain, and the budget left out  window by the RTL's state sequence, within      shared-trunk window, checking spacing and
+                   the wait for an empty sorter; no failing      3,616 cycles of evolution; the search sets the  latency
+                   case found                                    pace by one cycle for rejected chains of four
+                                                                 hits (section 10.5)
+   ====  ========  ============================================  ==============================================  ============================================

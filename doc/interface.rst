@@ -10,7 +10,10 @@ Kunsan-TCC sector engine: interface
 =======
 
 Every port of ``tcc`` is listed below. Budgets are the specification's, in
-functional mode, counted from the mean clock arrival at the registers.
+functional mode, counted from the mean clock arrival at the registers. Both
+revisions have the same ports. Revision B differs from revision A only in the
+candidate word's bit 127, the cleaner's outcome (section 3) and the order of
+grants at a counter bank (section 6).
 
 .. table:: Ports
 
@@ -87,8 +90,15 @@ beat transfers, and the word is stable while it waits.
                           unused slots zero
    count         111:108  number of hits, 4 to 9 (0 in the marker beat)
    chi2          126:112  chi-square, saturated at 32,767
-   shortened     127      0 in revision A
+   shortened     127      0 in revision A, 1 on a shortened candidate in revision B
    ============  =======  =========================================================
+
+In revision B a chain whose only claimed hit is its innermost, with ``n``
+hits and ``n`` at least 5, leaves as a shortened candidate. Its word holds the
+first ``n-1`` hits, a count of ``n-1`` with slot ``n-1`` zero, the chi-square
+of the whole chain and bit 127 set (specification section 8.3). It leaves at
+the chain's place in the rank order, so it can be followed by a candidate with
+more hits. Every other candidate has bit 127 clear in both revisions.
 
 4 APB registers
 ===============
@@ -104,7 +114,7 @@ Reserved bits read 0.
    ========  ==============  ====  ============  ==================================================
    Address   Name            Type  Reset         Contents
    ========  ==============  ====  ============  ==================================================
-   0x000     ID              RO    0x54434341    block identifier, revision A
+   0x000     ID              RO    0x54434341    block identifier, both revisions
    0x004     GEOMETRY        RO    0x00030180    lanes in 19:16, window capacity in 15:0
    0x010     WEIGHT0         RW    0x10101010    weights of layers 0 to 3, layer ``j`` in byte ``j``
    0x014     WEIGHT1         RW    0x10101010    weights of layers 4 to 7
@@ -125,6 +135,15 @@ Reserved bits read 0.
 Status registers 0x040 to 0x060 are 16 bits wide in 15:0 and show the snapshot
 taken when the last marker beat left. ``CORE`` is synchronized from the core
 domain and lags it by up to three ``pclk`` cycles.
+
+The register map is the same in both revisions. In revision B ``CANDIDATES``
+counts shortened candidates as well and ``REJECTED`` does not count them, and
+no separate counter is kept: the shortened candidates are the beats with bit
+127 set. ``CONFLICTS`` counts every cycle in which a lane's request loses in
+both revisions, including a loss to a lane granted under the revision B rule.
+Because the grant order differs, its value can differ between the revisions
+on a window with bank conflicts. No other status value depends on the grant
+order.
 
 5 Resets
 ========
@@ -161,12 +180,16 @@ follows.
    ==============================  ===============================================================
    Resource                        Outcome
    ==============================  ===============================================================
-   Counter bank                    one grant per cycle, to the lowest requesting lane; losers repeat;
-                                   the value read does not depend on the order (section 4.2)
+   Counter bank                    one grant per cycle; losers repeat; revision A grants the lowest
+                                   requesting lane; revision B grants the lowest lane that lost at the
+                                   bank in each of the two cycles before, else the lowest requesting
+                                   lane (section 8.2); the value read does not depend on the order
    Lane SRAM port                  extraction read first, then evolution read, then loader write;
                                    the loader waits and cell_ready is low for that cycle
    Cell shared by two chains       the chain of the lower top number keeps it; the other is blocked
-   Hit claimed by two chains       the higher-ranked chain keeps it; the other is rejected
+   Hit claimed by two chains       the higher-ranked chain keeps it; the other is rejected, except in
+                                   revision B when the hit is the other's innermost and only claimed
+                                   hit and four hits remain: it is then sent without it (section 8.3)
    Candidate and claimed SRAMs     used by alternate windows; a window's cleaning starts only after
                                    the clear of its claimed-hit SRAM, and extraction only when the
                                    sorter is empty

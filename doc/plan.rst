@@ -154,7 +154,7 @@ beside the bank. In cycle B the value crosses the crossbar to the lane's
 evaluator, which compares it and writes its own entry back. A read returns
 count minus raised, which is the count at the start of the iteration whether
 or not the entry was already updated, so the result does not depend on
-arbitration order.
+arbitration order. Revision B changes the grant order (section 8.2).
 
 4.3 Extraction
 --------------
@@ -188,6 +188,14 @@ the lower top number whatever the SRAM timing. A word is read only for a cell
 that its walk has claimed, so each cell-list and link word is read at most
 once per window. Walks advance and stall independently, so a window whose
 tops all lie in one lane keeps every lane SRAM busy (second review, case S2).
+
+The eight walkers form a ring. A walker is taken for each top in order and is
+freed only when its walk retires, and a walk retires only after every older
+walk has. A walk of eight cells at the head of the ring therefore holds the
+seven walks behind it, and the next top is issued only when it retires. Long
+walks that lie more than seven places apart in top order run one after the
+other, and section 5 gives the windows in which this sets the extraction
+time.
 
 A chain of ``L`` cells (3 to 8) gives a record of ``L + 1`` hits, outermost
 first: the outer hit of the top, then the inner hit of each cell from the top
@@ -225,7 +233,8 @@ of its hits are claimed and the chain leaves as a candidate, counted in
 ``CANDIDATES``. A chain may repeat one of its own hits without being dropped.
 After the last chain the window's marker beat (hit count 0, ``cand_last``)
 leaves, and ``WINDOWS`` counts one. A window without survivors sends the
-marker alone.
+marker alone. Revision B keeps a chain whose only claimed hit is its
+innermost, without that hit (section 8.3).
 
 4.7 Status
 ----------
@@ -264,7 +273,7 @@ lanes that run in step never request one bank in the same cycle.
 .. table:: Cycle budget at three lanes
 
    ==========================================  ================  ===============
-   Phase                                       Reference window  Bound
+   Phase                                       Reference window  Budget
    ==========================================  ================  ===============
    Evolution, 7 iterations                     3,276             3,612
    Extraction and scoring                      480               480
@@ -275,10 +284,42 @@ lanes that run in step never request one bank in the same cycle.
 
 An iteration costs the lane with most work plus four cycles: 7 x (112 x 4 +
 16 + 4) = 3,276 for the reference window and 7 x (128 x 4 + 4) = 3,612 with
-four neighbors on every cell. Extraction is bounded by 128 reads of each lane
-SRAM plus the walks' pipeline. Because the last beat of a window is accepted
-only when the core can start it, the first candidate leaves within 4,200
-cycles of the last cell. The testbench prints ``FIGURE window_cycles N``, the
+four neighbors on every cell, which is a bound. Counted from the window start,
+evolution takes four cycles more. The counter core is free for the next
+window eight cycles after extraction ends, and the first candidate leaves 24
+cycles after it. Because the last beat of a window is accepted only when the
+core can start it, both limits hold when evolution and extraction of a window
+take at most 4,088 cycles together. With evolution at its bound this leaves
+472 cycles for extraction, eight fewer than the table's budget.
+
+The extraction budget of 480 cycles is met by windows whose long walks lie
+close together in top order. The reference window, the ordered window below
+and the shared-trunk window of the first review (R1) were measured at 373,
+391 and 314 cycles. It is not a bound. Because walkers are freed in top order
+(section 4.3), a window in which every chain of eight cells is followed in
+top order by many short walks extracts its long chains one after the other.
+The windows below hold 12 or 16 chains of eight cells, each followed in cell
+order by 7 to 14 tops of count 7 whose walk reaches the chain after one or
+two cells. Their neighbors follow the lane rule of the reference window, so
+they evolve in 3,490 cycles without a bank conflict. On the frozen RTL they
+miss both limits (review case S5).
+
+.. table:: Windows of long chains followed by short walks, frozen RTL
+
+   ===============================  ==========  ===========  ===============
+   Window                           Extraction  Spacing      First candidate
+   ===============================  ==========  ===========  ===============
+   16 chains, 14 tops of one cell   1,167       4,665        4,681
+   16 chains, 7 tops of two cells   933         4,431        4,447
+   12 chains, 10 tops of two cells  804         4,302        4,318
+   ===============================  ==========  ===========  ===============
+
+Extraction and the first candidate were measured in simulation of the frozen
+RTL. The spacing is evolution plus extraction plus eight cycles. Releasing
+walkers in any order brings these windows to an estimated 384 to 484 cycles
+of extraction, which is part of the change in section 10.
+
+The testbench prints ``FIGURE window_cycles N``, the
 largest spacing between consecutive ``cell_last`` transfers after the second
 window with the input always valid and ``cand_ready`` high, and
 ``FIGURE first_candidate_cycles N``, the largest latency from a window's
@@ -366,7 +407,27 @@ flow's settings:
 
 The core is 1.996 times as wide as it is high and 45.9% filled at the
 floorplan. In each SRAM row lanes 0 and 1 are packed from the west edge and
-lane 2 sits at the east edge, which leaves the gap for the south ports. Cell
+lane 2 sits at the east edge. Three lane SRAMs side by side cover 1,870 um
+of each 2,852 um edge, so packed together they would leave free edge only at
+one end. Split this way, the gap of 1,022 um lies at the centre, under the
+counter core, and takes the APB, clock, reset and test pins on the south
+edge, so that the clock and reset enter next to the logic they drive. The
+split also spreads the lane sequencers, each between its own two SRAMs,
+along the core instead of crowding them into its west half beside the cell
+input.
+
+The split lengthens two groups of wires. The loader sits beside the cell
+input at the west end (flops centred at x = 608 um in run 10) and writes
+lane 2's SRAMs at x = 2,265 to 2,862 um, about 1.7 to 2.2 mm away. The
+longest single buffered net of that path ends at lane 2's address registers
+and runs 1.49 mm. The crossbar joins each lane's evaluator with every bank,
+and banks 0 and 1 (centred at x = 620 and 731 um) lie about 1.0 to 1.3 mm
+from lane 2's sequencer and bank 2 (x = 1,886 and 1,628 um). Both paths are
+registered at each end and take a full cycle. The crossbar is cycle B of
+the counter loop. Both met in run 10, whose worst setup slack was +0.112 ns
+at the slow corner. The figures are placement centres of
+each unit's flops and the farthest sink of each net on run 10's routed
+database. Cell
 rows stop 2.5 um short of the top and bottom edges of every macro, because a
 cell's n-well reaches 0.39 um past its row and must keep 1.8 um from the
 SRAM's n-well (rule NW.b1).
@@ -399,12 +460,173 @@ row wins it next, lowest lane first) and ECO 2 (a chain whose only reused hit
 is its innermost is kept with that hit removed, unchanged chi-square and the
 flag set, if four hits remain).
 
+8.1 Revision B
+--------------
+
+Revision A is the RTL frozen in section 9. Revision B is revision A with two
+functional changes, ECO 1 in the bank arbiters and ECO 2 in the cleaner. Each
+is a script on revision A's routed database, with its RTL change kept as a
+patch in ``eco/`` that is applied to a copy of the RTL. Each is proved
+equivalent to its patched RTL and signed off against the same limits.
+Floorplan, macros, pins and clock tree stay as in revision A, each ECO adds or
+moves at most 300 cells, and new flops are placed on existing clock leaves and
+scan chains. Both revisions have the same ports. They differ at the ports and
+registers only as listed below.
+
+.. table:: Differences between the revisions
+
+   ===========================  =======================  ===============================================
+   Item                         Revision A               Revision B
+   ===========================  =======================  ===============================================
+   Counter bank grant           lowest requesting lane   lowest lane that lost twice in a row, else
+                                                         lowest requesting lane (section 8.2)
+   Only innermost hit claimed   chain rejected           chain sent without that hit (section 8.3)
+   Candidate word bit 127       0                        1 on a shortened candidate
+   ===========================  =======================  ===============================================
+
+8.2 ECO 1: bank arbitration
+---------------------------
+
+A request of a lane to bank ``b`` loses in a cycle in which another lane is
+granted ``b``, and the losing lane repeats the same request in the next cycle
+(section 4.2). The streak of a lane at bank ``b`` is the number of consecutive
+cycles, up to the last one, in which its request to ``b`` lost. The streak
+returns to 0 in a cycle in which the lane is granted ``b`` or does not request
+``b``, at a window start and at a core reset. A lane whose streak at ``b`` is
+at least 2 at the start of a cycle is qualified at ``b`` in that cycle. Each
+bank grants one request per cycle as follows:
+
+1. If any lane is qualified at the bank, the lowest qualified lane is granted.
+2. Otherwise the lowest requesting lane is granted, as in revision A.
+
+A qualified lane that loses stays qualified. Banks are independent, so a grant
+at one bank never changes the order at another. A request that revision A
+would have granted can lose to a qualified lane. That loss counts in
+``CONFLICTS`` and starts the losing lane's own streak.
+
+With three lanes a request of lane 0 or lane 1 loses in at most two
+consecutive cycles, and a request of lane 2 in at most three, so every request
+is granted by the fourth cycle in which it is presented. A qualified lane
+loses only to a lower qualified lane, which then leaves the qualified set, and
+lanes 0 and 1 are never qualified at one bank in the same cycle. That would
+need lane 2 to win the two cycles before against both of them, and lane 2 can
+win against them only as a qualified lane, which it is not in the cycle after
+a win. Lane 2 reaches three
+losses when lane 0 wins two consecutive requests to the bank while lanes 1
+and 2 wait, and lane 1 then wins as the lower qualified lane. In revision A a
+request waits for as long as lower lanes keep requesting its bank.
+
+Each bank arbiter holds two flops per lane: the lane's loss at the bank in the
+last cycle, and its qualification, which is set at the end of a cycle in which
+the lane lost after a loss in the cycle before. Because a losing lane repeats
+its request, a qualified lane always requests the bank, so the grant is the
+lowest set qualification flop when any is set and the lowest request
+otherwise. The qualification is known at the start of cycle A, and ECO 1 adds
+one 2:1 multiplexer to the request-to-grant path, which the 0.8 ns kept on
+cycle A (section 6) covers. At three lanes this is 18 flops. No request is
+pending at a window start, so every streak is already 0 there, and the core
+reset clears the flops.
+
+``CONFLICTS`` keeps its definition: every cycle in which a lane's request
+loses counts one, whichever rule granted the bank. A read returns count minus
+raised, which is the count at the start of the iteration whatever the order
+of grants. Counts, predecessor slots, chains, candidates and every status
+counter except ``CONFLICTS`` are therefore the same in both revisions, and
+ECO 1 changes only the cycle timing of evolution and the value of
+``CONFLICTS``.
+
+8.3 ECO 2: cleaning rule
+------------------------
+
+Let the hits of a chain be ``h0`` (outermost) to ``h(n-1)`` (innermost), with
+``n`` from 4 to 9. A hit is claimed when an earlier candidate of the same
+window has claimed it. As in revision A the cleaner reads the flags of all
+``n`` hits before it claims any, so a hit that a chain repeats is never
+claimed by that chain's own earlier position. The outcome depends on the
+positions that are claimed.
+
+.. table:: Cleaning outcome
+
+   ===========================  ==========  ===========  ==============================
+   Claimed positions            n           Revision A   Revision B
+   ===========================  ==========  ===========  ==============================
+   none                         4 to 9      candidate    candidate
+   ``h(n-1)`` only              5 to 9      rejected     shortened candidate
+   ``h(n-1)`` only              4           rejected     rejected
+   any of ``h0`` to ``h(n-2)``  4 to 9      rejected     rejected
+   ===========================  ==========  ===========  ==============================
+
+A shortened candidate carries ``h0`` to ``h(n-2)`` in slots 0 to ``n-2``, a
+hit count of ``n-1`` with slot ``n-1`` zero, the chi-square of the whole
+chain, and bit 127 set. It claims ``h0`` to ``h(n-2)``, and ``h(n-1)`` stays
+claimed by the earlier candidate. It leaves at the chain's place in the rank
+order, which was set by the chain's full length, so it can be followed by a
+candidate with more hits. It counts in ``CANDIDATES`` and not in
+``REJECTED``.
+
+No status counter is added, and the register map and the ``ID`` register
+are the same in both revisions, so that ECO 2 changes the cleaner alone.
+The shortened candidates of a window are exactly its beats with bit 127
+set, while a counter with its snapshot in both clock domains would take 48
+flops and about a third of the ECO's 300 cells.
+
+The cases beside the rule are settled as follows:
+
+- A chain that repeats one of its own hits and whose only claimed hit is its
+  innermost is shortened, and the repeated hit appears twice in the candidate.
+- A chain of five hits whose innermost hit is claimed leaves with four hits. A
+  chain of four hits is rejected, because three hits would remain.
+- A chain whose innermost hit equals one of its own earlier hits is sent whole
+  when that hit is not claimed. When it is claimed, the earlier position is
+  claimed too, and the chain is rejected.
+- No two recorded chains share a cell (section 4.3), but they can share
+  hits, as neighboring doublets do. Such a chain is judged by the rules
+  above on the positions of its claimed hits. Section 10.6 gives the case of
+  chains that share cells, which arises only with the extraction change for
+  case S1.
+- The first chain of a window finds no hit claimed, so it is never shortened.
+
+8.4 Cycle budget of revision B
+------------------------------
+
+The budget of section 5 holds for revision B unchanged. The reference window
+has no bank conflict, so no lane loses or becomes qualified, and the first
+chain of a window is never shortened. The effect of each change by phase is
+given below.
+
+.. table:: Budget effects of the ECOs
+
+   ============================  ========================================  ========================================
+   Phase                         ECO 1                                     ECO 2
+   ============================  ========================================  ========================================
+   Evolution                     none without bank conflicts, earlier or   none
+                                 later end of an iteration with them
+   Extraction and scoring        none                                      none
+   Cleaning of one chain         none                                      the same ``n`` flag reads, and ``n-1``
+                                                                           claim writes for a shortened chain
+   Last cell to first candidate  none without bank conflicts               none
+   ============================  ========================================  ========================================
+
+With bank conflicts every losing cycle delays its lane by one cycle. ECO 1
+moves losing cycles from higher lanes to lower ones and bounds the wait of
+each request, so an iteration ends earlier when a higher lane was the last to
+finish and later when lane 0 was. The limits of section 5 are stated without
+bank conflicts in both revisions. A shortened chain costs one claim write
+fewer than a kept chain of the same length and more than a rejected one, so a
+window's cleaning in revision B never takes longer than it would if every
+chain were kept.
+
 9 Implementation record
 =======================
 
 The lane count, the cell counts per unit and every run that decided
 something are recorded in ``runs/``. The first synthesis gave 52,662 mapped
-cells at four lanes and 45,997 at three (run 01), so ``LANES`` is 3. The
+cells at four lanes and 45,997 at three (run 01), so ``LANES`` is 3.
+Those counts used ABC's default script. The flow maps for delay, and with
+its script the frozen RTL holds 60,786 logic cells at ``LANES = 3``
+(buffers and macros not counted, run 11), which is the planned size of
+the block. The rise from run 01 is 470 cells of RTL changes and the rest
+the flow's mapping, by unit as run 11 gives it. The
 plan's insertion sorter was replaced by the selection sorter of section 4.5
 before that count, and the plan's lockstep walks by the ordered walks of
 section 4.3.
@@ -418,3 +640,321 @@ paths and the counter core's own-count read). The outline above is fixed
 with it. A later change to ``rtl/`` needs a reason from a report, a review
 or a failing test, and is recorded in ``runs/``. The two late changes of
 section 8 are applied as scripts on the routed database of this RTL.
+
+10 Extraction change for case S1
+================================
+
+This section replaces section 4.3 and the extraction rows of section 5 when
+the RTL change for review case S1 is made, and until then the RTL implements
+section 4.3.
+
+Under section 4.3 a walk that reaches a cell of an earlier chain is blocked
+before ranking, so the better of two chains that share a cell can be lost.
+Under this change every chain is extracted, scored and ranked, and reuse of a
+hit is settled only by the cleaner, in rank order, as the requirements ask.
+The change has been reviewed (design review, third table) but not built, and
+its cycle budget rests on estimates that do not yet establish it
+(section 10.5).
+
+10.1 Extraction rule
+--------------------
+
+Extraction gives the same chain set as the following sequential procedure.
+Every cell starts with its used flag clear.
+
+1. For each value ``k`` from 7 down to 2, and for each cell with count ``k``
+   and used flag clear in ascending cell number (a top), walk a chain.
+2. A walk starts with the top. From the last cell ``c`` of the chain the walk
+   ends if count(c) is 0. Otherwise the predecessor ``p`` is neighbor
+   ``pred(c)`` of ``c``. The walk ends, keeping ``c`` as the last cell, if
+   count(p) is not count(c) - 1. Otherwise ``p`` is appended, whether or not
+   it is used, and the walk goes on from ``p``.
+3. Every cell of the chain is marked used. A used cell is excluded only as a
+   top.
+4. A chain of fewer than three cells is dropped. Other chains are recorded in
+   walk order with record numbers 0, 1, 2 and so on, and counted in
+   ``CHAINS``. A walk that reached a cell used by an earlier walk is counted in
+   ``CHAINS_JOINED``, whether its chain is recorded or dropped. When the 128th
+   chain of a window has been recorded, extraction of that window ends and
+   ``OVERFLOWS`` counts one.
+
+A chain of ``L`` cells (3 to 8) leaves with ``L + 1`` hits, the outer hit of
+the top and then the inner hit of each cell from the top down.
+
+Because each cell has one predecessor slot, the part of a chain from a cell
+downward depends on that cell alone. The first used cell ``x`` that a walk
+reaches is its junction, and the earlier walk that first reached ``x`` is its
+claimer. The walk shares every cell from ``x`` down with the claimer, so the
+hardware stops walking at ``x`` and takes that part from the claimer. Three
+properties follow from the walk order and are relied on below.
+
+* A junction is never a top. A walk of value ``k`` reaches only cells of count
+  below ``k``, while every earlier top has a count of ``k`` or more.
+* The junction is at least as deep in the claimer's chain as in the joining
+  chain, so a joined chain is never longer than its claimer's.
+* A claimer that was dropped with ``x`` not its top has exactly two cells and
+  ends at ``x``. A walk that joins it therefore also has two cells and is
+  dropped.
+
+The joined chain's chi-square is the sum of its own kink terms, the term
+between its last own cell and ``x``, and the chi-square of the claimer's chain
+from ``x`` down. The sum saturates at 32,767 either way, so storing the lower
+part saturated loses nothing.
+
+With shared cells 128 chains need as few as 136 cells, so real windows can
+reach the record limit. The chains past it are lost in walk order, whatever
+their chi-square, which departs from the requirement that every chain be
+ranked. A seven-cell trunk with 250 tops that join it records its first 128
+walks, and its best chain (chi-square 2,510) is never ranked while the one
+candidate has 3,730. ``OVERFLOWS`` shows that a window lost chains but not how
+many, because the walks past the limit are never made. Keeping the 128 best
+chains instead would replace records that later joins read, so no fix is
+taken and the loss order stands as an open question on the requirements.
+
+10.2 Storage
+------------
+
+A cell-list and a link word are read when a walk claims the cell, and once
+more for each join at the cell. The link word's neighbor fields are dead once
+the claim has read them, so the cell's own data for later joins is written
+into that word. The cell-list word is never written in extraction. The bank
+entry keeps its seven bits, and in extraction its raised bit and predecessor
+slot, no longer needed once the claim has read them, hold three flags. The
+data kept for joins is listed below.
+
+.. table:: Data kept for joins
+
+   ==============================  ==========================  ==========================================
+   Item                            Kept in                     Written
+   ==============================  ==========================  ==========================================
+   used flag                       bank entry, used bit        when a walk claims the cell
+   resolved flag                   bank entry, pred bit 1      when the claimer has checked the cell below,
+                                                               at the claim for a count of 0
+   last flag (chain ends here)     bank entry, pred bit 0      with the resolved flag
+   settled flag                    bank entry, raised bit      at the claimer's write-back
+   chi-square from the cell down   link word bits 14:0         at the claimer's write-back
+   claimer's record number         link word bits 21:15        at the claimer's write-back
+   cells from the cell down        link word bits 24:22        at the claimer's write-back
+   inner hit of its predecessor    link word bits 36:25        at the claimer's write-back
+   slopes and inner hit            cell-list word              by the loader
+   ==============================  ==========================  ==========================================
+
+The raised bits are cleared when extraction starts. The bank's rise write
+port, idle in extraction, writes the resolved, last and settled flags and
+rewrites the count unchanged, at most twice per claimed cell. In extraction a bank read returns the stored
+count and the four flags. Count minus raised is an evolution read only, and
+in extraction it would show a settled cell one count low and end a walk that
+should join there.
+
+Records are kept in the candidate SRAM with their hits in reverse order. Slot
+``i`` (bits ``12 i + 11 : 12 i``) holds the inner hit of the cell ``i`` places
+above the bottom of the chain, and slot ``L`` holds the outer hit of the top.
+Count and chi-square keep their bits of the candidate word, and the cleaner
+restores the order of section 3 of the interface when it sends a record. The
+``b`` cells from any cell down then fill slots 0 to ``b - 1`` of the
+claimer's record, and slots 0 to 4 lie in its word 0. The ECO 2 patch of
+section 8.3 names the innermost hit as interface slot ``n-1``, which becomes
+stored slot 0, so that patch must follow this change if both are taken.
+
+Each walker keeps what its write-back needs until the write-back ends. The
+added sizes at ``LANES = 3`` are given below.
+
+.. table:: Added sizes at ``LANES = 3``
+
+   ==============================  ==========  ===============================================
+   Quantity                        Value       Derivation
+   ==============================  ==========  ===============================================
+   Walkers                         16          released in any order (section 10.3)
+   Walker write-back store         16 x 235    6 kink terms x 15, 7 cells x 9, 6 hits x 12,
+                                               record 7, cells below the junction 3
+   Link word after write-back      37 bits     sum 15, record 7, cells 3, hit 12
+   ==============================  ==========  ===============================================
+
+By hand count, not synthesis, the change adds about 5,860 flops and 126,000
+um2 of logic, about 498,000 um2 in all or 12% of the frozen core. The
+starting fill of the frozen outline would rise from 45.9% to about 58%. The
+change adds about 12,800 cells, which on the flow's count of the frozen RTL
+(60,786, section 9) passes the ceiling of 64,000 cells in the
+specification's limits. The outline and the cell ceiling must be checked
+again before the change is taken.
+
+10.3 Walks in hardware
+----------------------
+
+The hardware runs up to sixteen walks at once. Walks are issued in ascending
+top order, and the tops of a value are issued only when every walk of the
+value above has checked its last cell (ended or found its junction). A walk
+may check a cell of count ``c`` only after every older walk that is still
+checking has checked its own cell of count ``c``. A walk that has ended or
+found its junction holds back no younger walk. This makes the lower top the
+claimer of a shared cell whatever the SRAM timing, so a claimer is always
+older than the walks that join it.
+
+A walk reads both words of every cell it claims. A walk whose next cell ``x``
+has the expected count but is used joins at ``x`` as follows.
+
+1. If ``x``'s resolved flag is clear, the walker rereads ``x``'s bank entry
+   until it is set.
+2. If the walk has only its top and ``x`` has its last flag set or a count of
+   0, the chain has two cells and is dropped without a read.
+3. Otherwise the chain is recorded. The walker rereads ``x``'s bank entry
+   until its settled flag is set, then reads ``x``'s two words once. It sends
+   the kink between its last own cell and ``x`` to the chi-square unit and
+   adds the stored chi-square of ``x``. With ``b`` cells from ``x`` down, it
+   takes ``x``'s inner hit from the cell-list word, the inner hit below it
+   from the link word, and for ``b`` of 3 or more the other ``b - 2`` hits
+   from slots 0 to ``b - 3`` of word 0 of the claimer's record (one candidate
+   SRAM read).
+
+Rereads take the lowest priority of the bank's read port, and among waiting
+walkers the oldest walk is served first. The claimer of the oldest waiting
+walk waits for no one, so its write-back, and with it the oldest wait, always
+ends. A fixed order by walker number can starve an older walk while a younger
+one rereads and so stop the numbering below.
+
+Walkers are released in any order. A pointer passes the walks in walk order
+and gives each its record number as soon as it is known to be recorded or
+dropped. A walk is known to be recorded when it has claimed three cells, when
+it finds its junction after two or more own cells, or, with only its top,
+when ``x`` is resolved and not last. A walk that has only its top therefore
+never waits for its claimer's write-back to be numbered, and a long walk
+delays neither the records nor the release of the walks behind it.
+``CHAINS`` and ``CHAINS_JOINED`` count as the pointer passes a walk. Each
+record is written in two cycles of the candidate SRAM port, and its key goes
+to the sorter, which stores keys by record number and must take them in any
+order.
+
+After its record is written, a walker writes back every cell it claimed below
+its top, bottom first, at most one cell per lane SRAM per cycle. Each write
+rewrites the link word and sets the settled flag. A dropped walk that claimed
+a cell below its top (a two-cell chain) sets only that cell's settled flag.
+The walker is released when its write-back ends.
+
+Extraction of a window ends when every walk up to the one numbered 127 has
+written its record. Younger walks are then discarded, including any that
+wait for a flag, and write-backs still pending are not made.
+
+10.4 Registers and contention
+-----------------------------
+
+One status register is renamed, with the same address and width.
+
+.. table:: Register change
+
+   ========  ==============  ====  =====  ======================================================
+   Address   Name            Type  Reset  Contents
+   ========  ==============  ====  =====  ======================================================
+   0x04C     CHAINS_JOINED   RO    0      walks that reached a cell of an earlier walk, counted
+                                          when the numbering pointer passes them
+   ========  ==============  ====  =====  ======================================================
+
+The contention rules of the interface change as follows.
+
+.. table:: Changed contention rules
+
+   ==============================  ===============================================================
+   Resource                        Outcome
+   ==============================  ===============================================================
+   Lane SRAM port                  extraction read first, then extraction write-back, then
+                                   evolution read, then loader write; the loader waits and
+                                   cell_ready is low for that cycle
+   Cell shared by two chains       both chains are recorded if long enough; the later walk takes the
+                                   cells, hits and chi-square below the shared cell from the earlier
+                                   one and counts in CHAINS_JOINED; reuse of hits is settled by the
+                                   cleaner
+   Counter bank read, extraction   walk steps first, then rereads of waiting walks, oldest walk first
+   Candidate SRAM in extraction    record writes and reads of an earlier record share the port in
+                                   either order; a read is made only after that record's write
+   ==============================  ===============================================================
+
+10.5 Cycle budget
+-----------------
+
+The hand-off constants of section 5 stay, so extraction has 472 cycles after
+the evolution bound. Extraction is limited by three shared ports and by the
+walkers. Each port serves one operation per cycle. The counts below follow
+from section 10.3, and they include the up to fifteen younger walks that can
+make their join reads before record 127 ends extraction.
+
+.. table:: Port operations of one window's extraction
+
+   ========================  =======================================  =====  ==================
+   Port                      Operations                               Bound  Worst window built
+   ========================  =======================================  =====  ==================
+   Lane SRAMs of one lane    claim reads (128), write-backs (128),    398    362
+                             join reads (142)
+   Candidate SRAM            record writes (2 x 128), reads of a      398    377
+                             claimer's word 0 (142)
+   Counter bank read, one    walk steps, joins and rereads, rereads   --     not limiting
+   lane                      at the lowest priority
+   ========================  =======================================  =====  ==================
+
+The ports leave room within the 472 cycles and the walkers may not. A join on
+a chain still being walked waits for that walk and its write-back, about 6
+cycles per cell, and holds its walker meanwhile. The windows below have no
+bank conflict. Their figures are estimates from two cycle models of the
+extractor. The first uses the RTL's latencies and read 3% to 12% fewer
+extraction cycles than the frozen RTL on blocked walks. The second models
+neither the check order nor bank-port contention.
+
+.. table:: Estimated extraction with joins and sixteen walkers
+
+   ===================================  =========  ==========  =======  ========  =====
+   Window                               Evolution  Extraction  Spacing  Latency   Model
+   ===================================  =========  ==========  =======  ========  =====
+   Reference                            3,280      306         3,594    3,610     1
+   Ordered                              3,028      288         3,324    3,340     1
+   Shared trunk (R1)                    3,469      432         3,909    3,925     1
+   16 chains, 14 tops of one cell       3,490      543         4,041    4,057     1
+   16 chains, 7 tops of two cells       3,490      576         4,074    4,090     1
+   12 chains, 10 tops of two cells      3,490      540         4,038    4,054     1
+   12 cascades of 7 joins               3,511      505         4,024    4,040     2
+   8 chains, 15 tops of one cell each   3,511      599         4,118    4,134     2
+   ===================================  =========  ==========  =======  ========  =====
+
+A cascade is a chain of eight cells joined at its count-1 cell by a walk of
+six own cells, which is joined at its bottom cell by a walk of five, and so
+on down to a walk of its top alone, with neighborless count-0 cells as fill.
+With eight walkers released in any order, the three windows of 12 or 16
+chains estimate 789, 973 and 900 cycles. The last window spaces windows 22 cycles over
+4,096, and the 4,074 of the fifth becomes about 4,143 if the model is 12%
+low. The budget is therefore not established for joins, and sixteen walkers
+are not shown to be enough. The change is taken only when the RTL measures
+every window of this table within both limits.
+
+A window's extraction starts only when the sorter is empty, that is when
+both its own evolution and the previous window's cleaning have ended. By the
+cleaner's state sequence a chain of ``n`` hits is
+decided ``n + 7`` cycles after its key is popped, a kept chain holds the
+next chain's flag reads for ``n - 3`` cycles more while it writes its
+claims, and the sorter's search gives the next key 12 cycles after a pop. A
+rejected chain of four hits therefore takes 12 cycles, set by the search,
+and a kept chain of nine hits about 22. A window of 128 records cleans in at
+most about 2,816 cycles with ``cand_ready`` high, less than the 3,616 cycles
+of the evolution bound, so extraction still starts within 3,616 cycles of the
+window start and both limits hold when it stays within 472 cycles. These
+cleaning figures are read from the RTL and not measured.
+
+The reference window's hits are ``48 l + t`` (inner) and ``48 (l + 1) + t``
+(outer) for layer ``l`` of track ``t``. In the ordered window cell
+``6 t + l`` lists its own track in ``nb0`` and tracks ``t - 1`` to
+``t - 3`` of layer ``l - 1`` in ``nb1`` to ``nb3``, invalid below track 0,
+with hits ``64 l + t`` and ``64 (l + 1) + t``. The slopes of both windows
+follow a straight line per track with random start, turn and noise, drawn by
+the case generator and redrawn until no two tracks share a chi-square, and
+the case files in ``tests/cases/`` are the reference for chi-square and rank
+order.
+
+10.6 Cleaning with shared cells
+-------------------------------
+
+Two chains that share cells below a junction share the inner hit of every
+shared cell. Doublets that are neighbors also share a hit, the inner hit of
+the outer cell being the outer hit of the inner one, so when the hits of a
+window are consistent the two cells just above the junction carry the same
+inner hit. A joined chain then shares at least two hits with its claimer and
+is rejected behind it in both revisions. A chain that joins at its own
+innermost cell shares only its innermost hit only when its cell above the
+junction carries a different inner hit from the claimer's, and only then can
+revision B send it shortened. When this change is made, this rule replaces
+the bullet on shared cells in section 8.3.
