@@ -287,6 +287,7 @@ scan-sim-final:
 
 include mk/checks.mk
 include mk/handoff.mk
+include mk/bench.mk
 
 # ==========================================================================
 # Continuous integration

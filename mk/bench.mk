@@ -7,7 +7,7 @@ BENCH_JOBS  ?= 4
 SRAM_MODELS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 DESIGN_RTL   = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_RUNS   = $(shell python3 -c "import json; print(' '.join(','.join(t.lstrip('+') for t in a.split()) for a in json.load(open('design.json'))['bench']['plusargs']))")
-PROBE_RUNS   = test=trunk test=random,seed=1 test=ordered test=resets
+PROBE_RUNS   = $(shell python3 -c "import tomllib; print(' '.join(','.join(t.lstrip('+') for t in a.split()) for b in tomllib.load(open('signoff/tcc.toml', 'rb'))['extra_bench'] if b['top'] == 'tcc_probe_tb' for a in b['plusargs']))")
 BENCH_MODELS = $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
@@ -24,24 +24,25 @@ VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
 # Builds
 # ==========================================================================
 
+# $(1) folder, $(2) top, $(3) RTL folder, $(4) bench files
+define bench_build
+	mkdir -p $(1)
+	$(VERILATOR_BENCH) --Mdir $(1) --top-module $(2) -o bench \
+	  $(BENCH_MODELS) $(addprefix $(3)/,$(notdir $(DESIGN_RTL))) $(4) > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; exit 1; }
+endef
+
 $(BENCH_OUT)/tcc_tb/bench: $(DESIGN_RTL) tb/tcc_tb.sv
-	mkdir -p $(BENCH_OUT)/tcc_tb
-	$(VERILATOR_BENCH) --Mdir $(BENCH_OUT)/tcc_tb --top-module tcc_tb -o bench \
-	  $(BENCH_MODELS) $(DESIGN_RTL) tb/tcc_tb.sv > $(BENCH_OUT)/tcc_tb/build.log 2>&1 \
-	  || { tail -20 $(BENCH_OUT)/tcc_tb/build.log; exit 1; }
+	$(call bench_build,$(BENCH_OUT)/tcc_tb,tcc_tb,rtl,tb/tcc_tb.sv)
 
 $(BENCH_OUT)/tcc_probe_tb/bench: $(DESIGN_RTL) tb/tcc_tb.sv tb/tcc_probe_tb.sv
-	mkdir -p $(BENCH_OUT)/tcc_probe_tb
-	$(VERILATOR_BENCH) --Mdir $(BENCH_OUT)/tcc_probe_tb --top-module tcc_probe_tb -o bench \
-	  $(BENCH_MODELS) $(DESIGN_RTL) tb/tcc_tb.sv tb/tcc_probe_tb.sv > $(BENCH_OUT)/tcc_probe_tb/build.log 2>&1 \
-	  || { tail -20 $(BENCH_OUT)/tcc_probe_tb/build.log; exit 1; }
+	$(call bench_build,$(BENCH_OUT)/tcc_probe_tb,tcc_probe_tb,rtl,tb/tcc_tb.sv tb/tcc_probe_tb.sv)
 
 # ==========================================================================
 # Runs
 # ==========================================================================
 
-# One log per run, named after its plusargs; a run passes on a last line of
-# BENCH PASS with no BENCH FAIL anywhere
+# A run passes on a last line of BENCH PASS with no BENCH FAIL anywhere
 define bench_runs
 	@passed=0; failed=0; \
 	for run in $(2); do \
@@ -61,17 +62,43 @@ bench: $(BENCH_OUT)/tcc_tb/bench
 bench-probe: $(BENCH_OUT)/tcc_probe_tb/bench
 	$(call bench_runs,tcc_probe_tb,$(PROBE_RUNS))
 
-# Each injected fault must stop the probe bench with its own message
-bench-probe-selftest: $(BENCH_OUT)/tcc_probe_tb/bench
-	@for fault in reread stray edge; do \
-	  log=$(BENCH_OUT)/tcc_probe_tb/inject_$$fault.log; \
-	  $(BENCH_OUT)/tcc_probe_tb/bench +test=trunk +inject=$$fault +period_ns=7.142 > $$log 2>&1; \
+# ==========================================================================
+# Probe self-test
+# ==========================================================================
+
+# Three faulty copies of the RTL, each of which the probe bench must reject
+# in run trunk with its own message:
+#   reread  a blocked walk reads the used cell again
+#   stray   the lane cell-list SRAMs are enabled in every cycle
+#   edge    the walkers' outer-hit gates run on the inverted clock
+FAULT_reread = -e 's/assign xr_valid\[lane\]     = check_claim\[lane\];/assign xr_valid[lane]     = check_claim[lane] || check_block[lane];/'
+FAULT_stray  = -e 's/\.enable    (xr_valid || write),/.enable    (1'"'"'b1),/'
+FAULT_edge   = -e '/tcc_clock_gate u_top_gate (/,/);/s/(clk)/(!clk)/'
+FILE_reread  = tcc_extractor.sv
+FILE_stray   = tcc_lane.sv
+FILE_edge    = tcc_extractor.sv
+EXPECT_reread = lane [0-9] [a-z-]* SRAM word [0-9a-f]* read 2 times in cycle
+EXPECT_stray  = lane [0-9] cell-list SRAM word [0-9a-f]* read in cycle [0-9]* before a window wrote it
+EXPECT_edge   = walker [0-9] outer hit clock rose at [0-9.]* ns with clk 0
+
+bench-probe-selftest:
+	@status=0; \
+	for fault in reread stray edge; do \
+	  folder=$(BENCH_OUT)/fault_$$fault; \
+	  rm -rf $$folder; mkdir -p $$folder/rtl; cp rtl/*.sv $$folder/rtl; \
 	  case $$fault in \
-	    reread) expected="SRAM word [0-9a-f]* read 2 times in window" ;; \
-	    stray)  expected="cell-list SRAM word [0-9a-f]* read in cycle [0-9]*, which no walk asked for" ;; \
-	    edge)   expected="walker 0 cell data changed at .* ns after the rising clk edge" ;; \
+	    reread) sed -i $(FAULT_reread) $$folder/rtl/$(FILE_reread); file=$(FILE_reread); expected="$(EXPECT_reread)" ;; \
+	    stray)  sed -i $(FAULT_stray) $$folder/rtl/$(FILE_stray); file=$(FILE_stray); expected="$(EXPECT_stray)" ;; \
+	    edge)   sed -i $(FAULT_edge) $$folder/rtl/$(FILE_edge); file=$(FILE_edge); expected="$(EXPECT_edge)" ;; \
 	  esac; \
-	  if grep -q "BENCH FAIL $$expected" $$log; then echo "$$fault: rejected: $$(grep -m1 "BENCH FAIL $$expected" $$log)"; \
-	  else echo "FAIL $$fault was not rejected, see $$log"; exit 1; fi; \
-	done
-	@echo "the probe bench rejected every injected fault"
+	  if cmp -s rtl/$$file $$folder/rtl/$$file; then echo "FAIL $$fault: the edit did not apply"; status=1; continue; fi; \
+	  $(MAKE) --no-print-directory -f mk/bench.mk fault-build FAULT_FOLDER=$$folder || { status=1; continue; }; \
+	  $$folder/bench +test=trunk +period_ns=7.142 > $$folder/trunk.log 2>&1; \
+	  if grep -q "BENCH FAIL $$expected" $$folder/trunk.log; then \
+	    echo "$$fault: rejected: $$(grep -m1 "BENCH FAIL $$expected" $$folder/trunk.log)"; \
+	  else echo "FAIL $$fault was not rejected, see $$folder/trunk.log"; status=1; fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "the probe bench rejected every faulty copy"
+
+fault-build:
+	$(call bench_build,$(FAULT_FOLDER),tcc_probe_tb,$(FAULT_FOLDER)/rtl,tb/tcc_tb.sv tb/tcc_probe_tb.sv)

@@ -34,6 +34,14 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 [decks]
 extra_rules = false
 
+# Probe bench: the top-level bench with monitors on the lane SRAM reads and
+# the walker clocks, which reach inside the design and so stay out of the
+# design's own bench
+[[extra_bench]]
+top = "tcc_probe_tb"
+files = ["tb/tcc_tb.sv", "tb/tcc_probe_tb.sv"]
+plusargs = ["+test=trunk", "+test=random +seed=1", "+test=ordered", "+test=resets"]
+
 # Modes
 [[mode]]
 name = "func"

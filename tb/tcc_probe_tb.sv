@@ -1,194 +1,231 @@
 // ==========================================================================
-// tcc_probe_tb.sv: lane SRAM reads and walker clocking inside tcc
+// tcc_probe_tb.sv: lane SRAM reads and walker clock gates
 // ==========================================================================
-module tcc_probe_tb;
 
-  localparam int LANES   = 3;
-  localparam int WALKERS = 8;
-  localparam int WORDS   = 256;
+// The probes are bound into the SRAM macros and the clock gate cells, which
+// keep their instance names in the RTL and in a flattened netlist alike, and
+// meet the bench through this package.
+package tcc_probe_pkg;
+
+  localparam int LANES = 3;
+  localparam int LINK  = 0;
+  localparam int CELL  = 1;
+
+  // Bench state, written by tcc_probe_tb
+  bit          judged = 1'b0;
+  realtime     clk_rise_ns = 0.0;
+  realtime     clk_period_ns = 7.142;
+  bit          clk_level = 1'b0;
+
+  // Macro pins of the last falling clk edge, written by tcc_sram_probe
+  bit          sram_seen  [LANES][2];
+  bit          sram_read  [LANES][2];
+  bit          sram_write [LANES][2];
+  logic [7:0]  sram_word  [LANES][2];
+
+  // Failures found inside the design, reported by tcc_probe_tb
+  string       failures [$];
+
+  function automatic int number_after(input string path, input string key);
+    for (int at = 0; at + key.len() < path.len(); at++)
+      if (path.substr(at, at + key.len() - 1) == key && path[at + key.len()] inside {["0":"9"]})
+        return path[at + key.len()] - "0";
+    return -1;
+  endfunction
+
+  function automatic bit contains(input string path, input string key);
+    for (int at = 0; at + key.len() <= path.len(); at++)
+      if (path.substr(at, at + key.len() - 1) == key)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+endpackage
+
+// ==========================================================================
+// Probe of one 256x48 macro
+// ==========================================================================
+module tcc_sram_probe (
+  input logic       clk,
+  input logic       men,
+  input logic       ren,
+  input logic       wen,
+  input logic [7:0] address
+);
+
+  import tcc_probe_pkg::*;
+
+  int lane;
+  int sram;
+
+  initial begin
+    lane = number_after($sformatf("%m"), "g_lane[");
+    sram = contains($sformatf("%m"), "u_cell_sram") ? CELL : LINK;
+    if (lane >= 0 && lane < LANES)
+      sram_seen[lane][sram] = 1'b1;
+  end
+
+  // Pins are stable at the falling edge, half a cycle before the macro
+  // samples them
+  always @(negedge clk)
+    if (lane >= 0 && lane < LANES) begin
+      sram_read[lane][sram] = men && ren && !wen;
+      sram_write[lane][sram] = men && wen;
+      sram_word[lane][sram] = address;
+    end
+
+endmodule
+
+// ==========================================================================
+// Probe of one clock gate
+// ==========================================================================
+module tcc_gate_probe (
+  input logic gclk
+);
+
+  import tcc_probe_pkg::*;
 
   localparam realtime EDGE_WINDOW_NS = 1.0;
 
-  localparam int LINK = 0;
-  localparam int CELL = 1;
+  int    walker;
+  string name;
+
+  initial begin
+    walker = contains($sformatf("%m"), "u_extractor") ? number_after($sformatf("%m"), "g_walker[") : -1;
+    name = contains($sformatf("%m"), "u_top_gate") ? "outer hit" : "cell data";
+  end
+
+  // A gated clock rises only with clk. If the rise of clk is not yet
+  // recorded in this time step, the last one recorded is a period old.
+  always @(posedge gclk)
+    if (walker >= 0 && judged) begin
+      realtime late;
+      late = $realtime - clk_rise_ns;
+      if (!clk_level || (late > EDGE_WINDOW_NS && late < clk_period_ns - 0.001))
+        failures.push_back($sformatf("walker %0d %s clock rose at %0.3f ns with clk %b, %0.3f ns after the rising clk edge",
+                                     walker, name, $realtime, clk_level, late));
+    end
+
+endmodule
+
+bind RM_IHPSG13_1P_256x48_c2_bm_bist tcc_sram_probe sram_probe (
+  .clk     (A_CLK),
+  .men     (A_MEN),
+  .ren     (A_REN),
+  .wen     (A_WEN),
+  .address (A_ADDR)
+);
+
+bind sg13g2_slgcp_1 tcc_gate_probe gate_probe (
+  .gclk (GCLK)
+);
+
+// ==========================================================================
+// Bench with probes
+// ==========================================================================
+module tcc_probe_tb;
+
+  import tcc_probe_pkg::*;
+
+  localparam int      WORDS = 256;
+  localparam realtime SETTLE_NS = 0.1;
+
   string sram_name [2] = '{"link", "cell-list"};
 
   // The whole top-level bench, with every run and check of its own
   tcc_tb bench ();
 
   // ------------------------------------------------------------------------
+  // Bench state for the probes
+  // ------------------------------------------------------------------------
+  always @(posedge bench.clk)
+    clk_rise_ns = $realtime;
+
+  always @(bench.clk) begin
+    clk_level = bench.clk;
+    clk_period_ns = 2.0 * bench.clk_half_ns;
+    judged = bench.core_reset_seen && !bench.test_mode && bench.rst_n;
+  end
+
+  // ------------------------------------------------------------------------
   // Read rule
   // ------------------------------------------------------------------------
-  // Every cell-list and link word is read at most once per window in
-  // extraction, and only for a cell that its walk has claimed.
+  // A word is written once per window by the loader, and extraction reads
+  // each cell-list and link word of the window at most once, for the walk
+  // that claimed the cell. Reads allowed per word and window:
   function automatic int reads_allowed(input int lane, input int sram, input int address);
     return 1;
   endfunction
 
   // ------------------------------------------------------------------------
-  // Phase and window
-  // ------------------------------------------------------------------------
-  // Sampled at falling edges, where every register of the last rising edge
-  // has settled.
-  int unsigned window = 0;
-  bit          extracting = 1'b0;
-  bit          extracted = 1'b0;
-
-  function automatic bit judged();
-    return bench.core_reset_seen && !bench.test_mode && bench.rst_n;
-  endfunction
-
-  // ------------------------------------------------------------------------
   // Read monitor
   // ------------------------------------------------------------------------
-  // The wrapper registers its inputs, so a walk's request in one cycle is
-  // the macro read of the next.
-  logic [1:0]       sram_read    [LANES];
-  logic [1:0][7:0]  sram_address [LANES];
+  // The cell-list SRAM is read by extraction alone. A walk reads both words
+  // of its cell in one cycle, so a link read is a walk's when the cell-list
+  // SRAM of its lane reads the same word; the other link reads are
+  // evolution's. The loader writes both words of a cell together, and the
+  // counts of the cell start again there. A link write alone is not a new
+  // window, because the joined-chain extraction writes link words back. A
+  // core reset frees every word.
+  bit          written    [LANES][2][WORDS];
+  int          read_count [LANES][2][WORDS];
+  int unsigned walk_reads = 0;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign sram_read[lane][LINK] = bench.dut.g_lane[lane].u_lane.u_link_sram.u_macro.A_MEN
-                                   && bench.dut.g_lane[lane].u_lane.u_link_sram.u_macro.A_REN
-                                   && !bench.dut.g_lane[lane].u_lane.u_link_sram.u_macro.A_WEN;
-    assign sram_read[lane][CELL] = bench.dut.g_lane[lane].u_lane.u_cell_sram.u_macro.A_MEN
-                                   && bench.dut.g_lane[lane].u_lane.u_cell_sram.u_macro.A_REN
-                                   && !bench.dut.g_lane[lane].u_lane.u_cell_sram.u_macro.A_WEN;
-    assign sram_address[lane][LINK] = bench.dut.g_lane[lane].u_lane.u_link_sram.u_macro.A_ADDR;
-    assign sram_address[lane][CELL] = bench.dut.g_lane[lane].u_lane.u_cell_sram.u_macro.A_ADDR;
-  end
-
-  int         read_count    [LANES][2][WORDS];
-  logic       request_valid [LANES];
-  logic [7:0] request_word  [LANES];
-
-  always @(negedge bench.clk) begin
-    // Window start clears the counts
-    if (bench.dut.ex_start) begin
-      window++;
-      foreach (read_count[lane, sram, word])
-        read_count[lane][sram][word] = 0;
+  task automatic free_words();
+    foreach (read_count[lane, sram, word]) begin
+      written[lane][sram][word] = 1'b0;
+      read_count[lane][sram][word] = 0;
     end
-
-    // Reads of this cycle against the requests of the last
-    if (judged())
-      for (int lane = 0; lane < LANES; lane++)
-        for (int sram = 0; sram < 2; sram++) begin
-          bit asked;
-          logic [7:0] word;
-          word = sram_address[lane][sram];
-          asked = request_valid[lane] && word == request_word[lane];
-          if (sram_read[lane][sram] && asked) begin
-            read_count[lane][sram][word]++;
-            if (read_count[lane][sram][word] > reads_allowed(lane, sram, int'(word)))
-              bench.fail($sformatf("lane %0d %s SRAM word %h read %0d times in window %0d, cycle %0d",
-                                   lane, sram_name[sram], word, read_count[lane][sram][word], window,
-                                   bench.cycle));
-          end else if (sram_read[lane][sram] && (sram == CELL || extracted)) begin
-            bench.fail($sformatf("lane %0d %s SRAM word %h read in cycle %0d, which no walk asked for",
-                                 lane, sram_name[sram], word, bench.cycle));
-          end
-        end
-
-    // Requests and phase for the next cycle
-    for (int lane = 0; lane < LANES; lane++) begin
-      request_valid[lane] = bench.dut.xr_valid[lane];
-      request_word[lane] = {bench.dut.core_half, bench.dut.xr_slot[lane]};
-    end
-    extracted = extracting;
-    extracting = bench.dut.ex_mode;
-  end
-
-  // ------------------------------------------------------------------------
-  // Walker clock edges
-  // ------------------------------------------------------------------------
-  // Walker registers move only just after a rising edge of clk, like the
-  // outputs. Test mode resets them between edges, so it is left out.
-  realtime clk_rise_ns = 0.0;
-
-  always @(posedge bench.clk)
-    clk_rise_ns = $realtime;
-
-  task automatic check_edge(input string what);
-    if (judged() && $realtime - clk_rise_ns > EDGE_WINDOW_NS)
-      bench.fail($sformatf("%s changed at %0t, %0.3f ns after the rising clk edge", what, $realtime,
-                           $realtime - clk_rise_ns));
   endtask
 
-  for (genvar walker = 0; walker < WALKERS; walker++) begin : g_walker
-    always @(bench.dut.u_extractor.g_walker[walker].outer)
-      check_edge($sformatf("walker %0d outer hit", walker));
+  initial
+    free_words();
 
-    always @(bench.dut.u_extractor.g_walker[walker].inner
-             or bench.dut.u_extractor.g_walker[walker].prev_a
-             or bench.dut.u_extractor.g_walker[walker].prev_b
-             or bench.dut.u_extractor.g_walker[walker].prev_layer
-             or bench.dut.u_extractor.g_walker[walker].delta_a
-             or bench.dut.u_extractor.g_walker[walker].delta_b
-             or bench.dut.u_extractor.g_walker[walker].delta_layer)
-      check_edge($sformatf("walker %0d cell data", walker));
-  end
-
-  always @(bench.dut.u_extractor.w_alloc or bench.dut.u_extractor.w_active
-           or bench.dut.u_extractor.w_want or bench.dut.u_extractor.w_top
-           or bench.dut.u_extractor.w_blocked or bench.dut.u_extractor.w_pend
-           or bench.dut.u_extractor.w_lane or bench.dut.u_extractor.w_slot
-           or bench.dut.u_extractor.w_expect or bench.dut.u_extractor.w_length
-           or bench.dut.u_extractor.w_flight or bench.dut.u_extractor.w_sum)
-    check_edge("walker state");
-
-  // ------------------------------------------------------------------------
-  // Fault injection
-  // ------------------------------------------------------------------------
-  // +inject=reread repeats a walk's read of lane 0, +inject=stray reads the
-  // lane 0 cell-list SRAM while evolution runs, and +inject=edge clocks one
-  // walker's cell data gate from the inverted clock. Each must fail.
-  initial begin
-    string inject;
-    logic [6:0] slot;
-
-    if ($value$plusargs("inject=%s", inject)) begin
-      $display("PROBE injecting %s", inject);
-      case (inject)
-        "reread": begin
-          do
-            @(negedge bench.clk);
-          while (!(bench.core_reset_seen && bench.dut.xr_valid[0]));
-          slot = bench.dut.xr_slot[0];
-          do
-            @(negedge bench.clk);
-          while (bench.dut.xr_valid[0]);
-          @(posedge bench.clk);
-          #0.5;
-          force bench.dut.g_lane[0].u_lane.xr_valid = 1'b1;
-          force bench.dut.g_lane[0].u_lane.xr_slot = slot;
-          @(posedge bench.clk);
-          #0.5;
-          release bench.dut.g_lane[0].u_lane.xr_valid;
-          release bench.dut.g_lane[0].u_lane.xr_slot;
+  always @(negedge bench.clk) begin
+    #(SETTLE_NS);
+    if (!judged) begin
+      free_words();
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit walk;
+        walk = sram_read[lane][CELL];
+        if (sram_write[lane][CELL])
+          for (int sram = 0; sram < 2; sram++) begin
+            written[lane][sram][sram_word[lane][CELL]] = 1'b1;
+            read_count[lane][sram][sram_word[lane][CELL]] = 0;
+          end
+        for (int sram = 0; sram < 2; sram++) begin
+          logic [7:0] word;
+          word = sram_word[lane][sram];
+          if (sram_read[lane][sram] && walk && word == sram_word[lane][CELL]) begin
+            walk_reads++;
+            if (!written[lane][sram][word])
+              failures.push_back($sformatf("lane %0d %s SRAM word %h read in cycle %0d before a window wrote it, which no walk asks for",
+                                           lane, sram_name[sram], word, bench.cycle));
+            else if (++read_count[lane][sram][word] > reads_allowed(lane, sram, int'(word)))
+              failures.push_back($sformatf("lane %0d %s SRAM word %h read %0d times in cycle %0d since its window wrote it",
+                                           lane, sram_name[sram], word, read_count[lane][sram][word],
+                                           bench.cycle));
+          end
         end
-
-        "stray": begin
-          do
-            @(negedge bench.clk);
-          while (!(bench.core_reset_seen && bench.dut.u_evolve.state == 3'd3
-                   && !bench.dut.g_lane[0].u_lane.u_cell_sram.enable));
-          @(posedge bench.clk);
-          #0.5;
-          force bench.dut.g_lane[0].u_lane.u_cell_sram.enable = 1'b1;
-          force bench.dut.g_lane[0].u_lane.u_cell_sram.write = 1'b0;
-          @(posedge bench.clk);
-          #0.5;
-          release bench.dut.g_lane[0].u_lane.u_cell_sram.enable;
-          release bench.dut.g_lane[0].u_lane.u_cell_sram.write;
-        end
-
-        "edge": begin
-          force bench.dut.u_extractor.g_walker[0].u_data_gate.clk = !bench.clk;
-        end
-
-        default: bench.abort($sformatf("unknown injection %s", inject));
-      endcase
+      end
     end
+
+    while (failures.size() > 0)
+      bench.fail(failures.pop_front());
   end
+
+  // Every macro must carry its probe, and a monitor that never saw a walk
+  // read has judged nothing
+  initial begin
+    #1.0;
+    foreach (sram_seen[lane, sram])
+      if (!sram_seen[lane][sram])
+        bench.abort($sformatf("no probe on the lane %0d %s SRAM", lane, sram_name[sram]));
+  end
+
+  final
+    if (walk_reads == 0)
+      $display("BENCH FAIL the read monitor saw no walk read");
 
 endmodule
