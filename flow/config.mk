@@ -126,13 +126,24 @@ export POST_DETAIL_PLACE_TCL         = $(TCC_FLOW)/check_pdn.tcl
 # Clock tree and routing
 # ==========================================================================
 
-# Liberty's fanout limit of 8 binds the clock tree too
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
+# Liberty's fanout limit of 8 binds the clock tree too. Trunk repeaters
+# stand 200 um apart, since at 100 um they made the register tree twenty
+# buffers deep. A leaf drives at most eight flops within 50 um, so it gets
+# sg13g2_buf_4 in place of the trunk's sg13g2_buf_16, and the tree gets no
+# dummy loads. CTS_ARGS replaces the stock flags, so all of them are given.
+export CTS_CLUSTER_SIZE      = 8
+export CTS_BUF_DISTANCE      = 200
+export TCC_CLOCK_LEAF_BUFFER = sg13g2_buf_4
+export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets \
+                               -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                               -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                               -sink_clustering_buffer $(TCC_CLOCK_LEAF_BUFFER) \
+                               -dont_use_dummy_load
 
 # The SRAMs leave the register tree and get an early branch of their own;
 # timing repair runs once the constraints see the built tree
 export TCC_SRAM_CLOCK_BUFFER  = sg13g2_buf_16
+export TCC_SRAM_REPEATER_UM   = 500
 export PRE_CTS_TCL            = $(TCC_FLOW)/cts_detach_srams.tcl
 export POST_CTS_TCL           = $(TCC_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -2,21 +2,22 @@
 # cts_post.tcl: SRAM clock branch, propagated constraints, repair
 # ==========================================================================
 
-set block  [ord::get_db_block]
-set dbu    [$block getDbUnitsPerMicron]
-set die    [$block getDieArea]
-set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ==========================================================================
 # SRAM clock branch
 # ==========================================================================
 
-# The SRAM clock pins are driven from the clock port through three levels
-# of buffers, a root beside the port, one buffer for each half of the die
-# and one beside each macro. The register tree is several levels deeper,
-# so the macros see the edge about 1 ns earlier at the slow corner, which
-# covers their input hold and leaves the read data time to its register.
-set clock_buffer [[ord::get_db] findMaster $::env(TCC_SRAM_CLOCK_BUFFER)]
+# The SRAM clock pins are driven from the clock port by a spine of
+# repeaters that runs north from the port through the gap between the macro
+# rows. A tap on the spine at each row of macro clock pins feeds runs west
+# and east along the row, with a leaf buffer beside each macro. Repeaters
+# keep every wire of the branch shorter than TCC_SRAM_REPEATER_UM, because
+# an unbuffered wire across half the die took 0.76 ns on placement
+# estimates, and the lead over the register tree must cover the SRAMs'
+# input hold.
+set step [expr {$::env(TCC_SRAM_REPEATER_UM) * $dbu}]
 
 proc place_buffer {name x y input} {
   set block  [ord::get_db_block]
@@ -31,18 +32,21 @@ proc place_buffer {name x y input} {
   return $output
 }
 
-proc centre {points} {
-  set x 0
-  set y 0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
+# Repeaters on a straight run from one point to another
+proc place_run {name x0 y0 x1 y1 input step} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count  [expr {int(ceil($length / double($step))) - 1}]
+  set net $input
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / double($count + 1)}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / double($count + 1)}]
+    set net [place_buffer "${name}_$i" $x $y $net]
   }
-  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  return $net
 }
 
-# Leaf buffers sit just off each macro's clock pin, toward the logic
-set halves {west {} east {}}
+# Leaf positions just off each macro clock pin, grouped by row
+set rows {}
 foreach inst [$block getInsts] {
   if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} {
     continue
@@ -55,27 +59,45 @@ foreach inst [$block getInsts] {
   } else {
     set y [expr {[$box yMax] + 4 * $dbu}]
   }
-  set half [expr {$x < $middle ? "west" : "east"}]
-  dict lappend halves $half [list $x $y $inst]
+  dict lappend rows $y [list $x $inst]
 }
 
 set port_net [[$block findBTerm clk] getNet]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set root_net [place_buffer clk_sram_root [$port_box xMin] [expr {[$port_box yMax] + 20 * $dbu}] $port_net]
+set spine_x  [$port_box xMin]
+set spine_y  [expr {[$port_box yMax] + 20 * $dbu}]
+set spine_net [place_buffer clk_sram_root $spine_x $spine_y $port_net]
 
-foreach half {west east} {
-  set leaves [dict get $halves $half]
-  if {[llength $leaves] == 0} {
-    continue
+# Spine north with a tap buffer at each row, runs west and east from it
+set row_index 0
+foreach y [lsort -integer [dict keys $rows]] {
+  set spine_net [place_run clk_sram_spine_$row_index $spine_x $spine_y $spine_x $y $spine_net $step]
+  set spine_y $y
+  set tap_net [place_buffer clk_sram_tap_$row_index $spine_x $y $spine_net]
+  foreach side {west east} {
+    set leaves {}
+    foreach leaf [dict get $rows $y] {
+      set x [lindex $leaf 0]
+      if {($side eq "west") == ($x < $spine_x)} {
+        lappend leaves $leaf
+      }
+    }
+    set leaves [lsort -integer -index 0 $leaves]
+    if {$side eq "west"} {
+      set leaves [lreverse $leaves]
+    }
+    set run_net $tap_net
+    set run_x $spine_x
+    foreach leaf $leaves {
+      lassign $leaf x inst
+      set run_net [place_run clk_sram_run_${row_index}_${side}_[expr {int($x / $dbu)}] $run_x $y $x $y $run_net $step]
+      set run_x $x
+      set name "clk_sram_leaf_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+      set leaf_net [place_buffer $name $x $y $run_net]
+      [$inst findITerm A_CLK] connect $leaf_net
+    }
   }
-  lassign [centre $leaves] x y
-  set half_net [place_buffer clk_sram_$half $x $y $root_net]
-  foreach leaf $leaves {
-    lassign $leaf x y inst
-    set name "clk_sram_leaf_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
-    set leaf_net [place_buffer $name $x $y $half_net]
-    [$inst findITerm A_CLK] connect $leaf_net
-  }
+  incr row_index
 }
 
 # ==========================================================================
