@@ -265,9 +265,10 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run signoff/tcc.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-# The project's own checks on the routed design, each run whatever the
-# others give
-SIGNOFF_SCRIPTS = check-floorplan-final scan-sim-final xprop-sim cycle-a-final sram-offset sram-offset-selftest
+# The project's own checks on the routed design and on the ring run, each
+# run whatever the others give
+SIGNOFF_SCRIPTS = check-floorplan-final scan-sim-final xprop-sim cycle-a-final sram-offset sram-offset-selftest \
+                  ring-latency ring-latency-selftest
 
 signoff-scripts:
 	@passed=0; failed=0; \

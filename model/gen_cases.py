@@ -431,6 +431,71 @@ def ordered_case(rng):
 
 
 # ==========================================================================
+# Walker ring windows
+# ==========================================================================
+
+RING_BOTTOMS = 18
+RING_WINDOWS = ((16, 14, 1), (16, 7, 2), (12, 10, 2))
+
+
+def ring_links(number, pred=None):
+    """Neighbor j of a cell in lane x lies in lane (x + j) mod 3, where it is the
+    predecessor or else the last bottom cell of that lane."""
+    lane = number % LANES
+    links = []
+    for j in range(4):
+        link_lane = (lane + j) % LANES
+        if pred is not None and pred % LANES == link_lane and pred not in links:
+            links.append(pred)
+        else:
+            links.append(RING_BOTTOMS - LANES + link_lane)
+    return tuple(neighbor(m) for m in links)
+
+
+def ring_window(rng, chains, tops, depth):
+    """Chains of eight cells on neighborless bottoms, each followed in cell order
+    by tops whose walk meets the chain's cell of count 7 - depth after depth cells."""
+    links = [(INVALID,) * 4] * RING_BOTTOMS
+    bottoms = [LANES * slot + lane for lane in range(LANES) for slot in range(RING_BOTTOMS // LANES)]
+    for index in range(chains):
+        chain = [bottoms[index % RING_BOTTOMS]]
+
+        # the count-1 cell takes its bottom in nb0, so both share a lane
+        while len(links) % LANES != chain[0] % LANES:
+            links.append(ring_links(len(links)))
+        for _count in range(1, 8):
+            chain.append(len(links))
+            links.append(ring_links(len(links), chain[-2]))
+
+        for _top in range(tops):
+            pred = chain[7 - depth]
+            for _cell in range(depth):
+                links.append(ring_links(len(links), pred))
+                pred = len(links) - 1
+
+    assert len(links) <= CAPACITY
+    while len(links) < CAPACITY:
+        links.append(ring_links(len(links)))
+    return [Cell(hit_inner=number, hit_outer=2048 + number, layer=rng.randrange(16),
+                 slope_a=rng.randint(-60, 60), slope_b=rng.randint(-60, 60), neighbors=cell_links)
+            for number, cell_links in enumerate(links)]
+
+
+def ring_case(rng):
+    windows = []
+    for chains, tops, depth in RING_WINDOWS:
+        window = Window(ring_window(rng, chains, tops, depth))
+        result = window.result
+        assert result.iterations == 7
+        assert lockstep_clash(window.cells) is None
+        assert result.blocked == chains * tops
+        assert len(result.chains) == chains and len(result.survivors) == chains
+        assert all(chain.length == 8 for chain in result.chains)
+        windows.append(window)
+    return windows
+
+
+# ==========================================================================
 # Configuration
 # ==========================================================================
 
@@ -500,6 +565,7 @@ CASES = {
     "config": config_case,
     "ordered": ordered_case,
     "snapshot": snapshot_case,
+    "ring": ring_case,
 }
 
 

@@ -34,13 +34,14 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 [decks]
 extra_rules = false
 
-# Probe bench: the top-level bench with monitors on the lane SRAM reads and
-# the walker clocks, which reach inside the design and so stay out of the
-# design's own bench
+# Probe bench: the top-level bench with monitors on the lane SRAM reads, the
+# walker clocks and every SRAM enable in test mode, which reach inside the
+# design and so stay out of the design's own bench. Run ring is here too,
+# because the design's bench already holds the twelve runs allowed.
 [[extra_bench]]
 top = "tcc_probe_tb"
 files = ["tb/tcc_tb.sv", "tb/tcc_probe_tb.sv"]
-plusargs = ["+test=trunk", "+test=random +seed=1", "+test=ordered", "+test=resets"]
+plusargs = ["+test=trunk", "+test=random +seed=1", "+test=ordered", "+test=resets", "+test=testmode", "+test=ring"]
 
 # Modes
 [[mode]]

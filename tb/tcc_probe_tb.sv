@@ -1,5 +1,5 @@
 // ==========================================================================
-// tcc_probe_tb.sv: lane SRAM reads and walker clock gates
+// tcc_probe_tb.sv: SRAM accesses and walker clock gates
 // ==========================================================================
 
 // The probes are bound into the SRAM macros and the clock gate cells, which
@@ -7,9 +7,10 @@
 // meet the bench through this package.
 package tcc_probe_pkg;
 
-  localparam int LANES = 3;
-  localparam int LINK  = 0;
-  localparam int CELL  = 1;
+  localparam int LANES  = 3;
+  localparam int LINK   = 0;
+  localparam int CELL   = 1;
+  localparam int MACROS = 2 * LANES + 4;
 
   // Bench state, written by tcc_probe_tb
   bit          judged = 1'b0;
@@ -22,6 +23,12 @@ package tcc_probe_pkg;
   bit          sram_read  [LANES][2];
   bit          sram_write [LANES][2];
   logic [7:0]  sram_word  [LANES][2];
+
+  // Enable pins of every macro at the last falling edge of its clock,
+  // written by tcc_enable_probe: MEN, WEN, REN, then the four BIST enables
+  int          macro_count = 0;
+  string       macro_name    [MACROS];
+  logic [6:0]  macro_enables [MACROS];
 
   // Failures found inside the design, reported by tcc_probe_tb
   string       failures [$];
@@ -108,12 +115,84 @@ module tcc_gate_probe (
 
 endmodule
 
+// ==========================================================================
+// Enable probe of any SRAM macro
+// ==========================================================================
+module tcc_enable_probe (
+  input logic clk,
+  input logic men,
+  input logic wen,
+  input logic ren,
+  input logic bist_en,
+  input logic bist_men,
+  input logic bist_wen,
+  input logic bist_ren
+);
+
+  import tcc_probe_pkg::*;
+
+  int    index;
+  string path;
+
+  initial begin
+    path = $sformatf("%m");
+    for (int at = path.len() - 1; at > 0; at--)
+      if (path[at] == ".") begin
+        path = path.substr(0, at - 1);
+        break;
+      end
+    index = macro_count++;
+    if (index < MACROS) begin
+      macro_name[index] = path;
+      macro_enables[index] = '0;
+    end
+  end
+
+  always @(negedge clk)
+    if (index < MACROS)
+      macro_enables[index] = {bist_ren, bist_wen, bist_men, bist_en, ren, wen, men};
+
+endmodule
+
 bind RM_IHPSG13_1P_256x48_c2_bm_bist tcc_sram_probe sram_probe (
   .clk     (A_CLK),
   .men     (A_MEN),
   .ren     (A_REN),
   .wen     (A_WEN),
   .address (A_ADDR)
+);
+
+bind RM_IHPSG13_1P_256x48_c2_bm_bist tcc_enable_probe enable_probe (
+  .clk      (A_CLK),
+  .men      (A_MEN),
+  .wen      (A_WEN),
+  .ren      (A_REN),
+  .bist_en  (A_BIST_EN),
+  .bist_men (A_BIST_MEN),
+  .bist_wen (A_BIST_WEN),
+  .bist_ren (A_BIST_REN)
+);
+
+bind RM_IHPSG13_1P_256x16_c2_bm_bist tcc_enable_probe enable_probe (
+  .clk      (A_CLK),
+  .men      (A_MEN),
+  .wen      (A_WEN),
+  .ren      (A_REN),
+  .bist_en  (A_BIST_EN),
+  .bist_men (A_BIST_MEN),
+  .bist_wen (A_BIST_WEN),
+  .bist_ren (A_BIST_REN)
+);
+
+bind RM_IHPSG13_1P_256x64_c2_bm_bist tcc_enable_probe enable_probe (
+  .clk      (A_CLK),
+  .men      (A_MEN),
+  .wen      (A_WEN),
+  .ren      (A_REN),
+  .bist_en  (A_BIST_EN),
+  .bist_men (A_BIST_MEN),
+  .bist_wen (A_BIST_WEN),
+  .bist_ren (A_BIST_REN)
 );
 
 bind sg13g2_slgcp_1 tcc_gate_probe gate_probe (
@@ -215,17 +294,50 @@ module tcc_probe_tb;
       bench.fail(failures.pop_front());
   end
 
-  // Every macro must carry its probe, and a monitor that never saw a walk
+  // ------------------------------------------------------------------------
+  // SRAM enables in test mode
+  // ------------------------------------------------------------------------
+  // The wrappers register the enables, so a macro is judged from the second
+  // falling edge after test_mode rose, and only while it stays high.
+  string       enable_name [7] = '{"A_MEN", "A_WEN", "A_REN", "A_BIST_EN", "A_BIST_MEN",
+                                   "A_BIST_WEN", "A_BIST_REN"};
+  bit          test_held = 1'b0;
+  int unsigned test_cycles = 0;
+
+  always @(bench.test_mode)
+    test_held = 1'b0;
+
+  always @(negedge bench.clk) begin
+    #(SETTLE_NS);
+    if (bench.test_mode && test_held) begin
+      test_cycles++;
+      for (int index = 0; index < macro_count && index < MACROS; index++)
+        for (int pin = 0; pin < 7; pin++)
+          if (macro_enables[index][pin] !== 1'b0)
+            bench.fail($sformatf("SRAM %s %s is %b in cycle %0d with test_mode 1", macro_name[index],
+                                 enable_name[pin], macro_enables[index][pin], bench.cycle));
+    end
+    test_held = bench.test_mode;
+  end
+
+  // Every macro must carry its probes, and a monitor that never saw a walk
   // read has judged nothing
   initial begin
     #1.0;
     foreach (sram_seen[lane, sram])
       if (!sram_seen[lane][sram])
         bench.abort($sformatf("no probe on the lane %0d %s SRAM", lane, sram_name[sram]));
+    if (macro_count != MACROS)
+      bench.abort($sformatf("%0d SRAM macros carry an enable probe, expected %0d", macro_count, MACROS));
   end
 
-  final
+  final begin
+    string test;
     if (walk_reads == 0)
       $display("BENCH FAIL the read monitor saw no walk read");
+    if ($value$plusargs("test=%s", test) && test == "testmode" && test_cycles < bench.TEST_CYCLES)
+      $display("BENCH FAIL the enable monitor judged %0d cycles in test mode, expected %0d", test_cycles,
+               bench.TEST_CYCLES);
+  end
 
 endmodule

@@ -22,6 +22,7 @@ module tcc_tb;
   localparam int HOLD_CYCLES    = 4500;
   localparam int POLL_LIMIT     = 200;
   localparam int MAX_ERRORS     = 10;
+  localparam int TEST_CYCLES    = 2000;
 
   localparam realtime EDGE_WINDOW_NS    = 1.0;
   localparam realtime DRIVE_DELAY_NS    = 0.5;
@@ -372,6 +373,7 @@ module tcc_tb;
   int          cand_first_cycle [TIMING_DEPTH];
   int          marker_cycle [TIMING_DEPTH];
   bit          check_stability = 1'b1;
+  bit          judge_cands = 1'b1;
   bit          held_valid = 1'b0;
   logic [128:0] held_word = '0;
 
@@ -432,7 +434,7 @@ module tcc_tb;
     end
 
     // Candidate transfers
-    if (cycle >= 3 && cand_valid && cand_ready) begin
+    if (cycle >= 3 && judge_cands && cand_valid && cand_ready) begin
       if (alternatives) begin
         bit first_same;
         bit second_same;
@@ -568,6 +570,24 @@ module tcc_tb;
       end while (!taken);
     end
     feed_index = last;
+    idle_beat();
+    driver_time = $realtime;
+  endtask
+
+  // Offers the case's beats in turn for a number of cycles, whether or not
+  // they are taken
+  task automatic offer_beats(input int cycles);
+    int index;
+    index = 0;
+    if ($realtime != driver_time)
+      drive_point();
+    repeat (cycles) begin
+      present_beat(index);
+      #(1.5 * clk_half_ns - DRIVE_DELAY_NS);
+      if (cell_ready)
+        index = (index + 1) % cell_total;
+      drive_point();
+    end
     idle_beat();
     driver_time = $realtime;
   endtask
@@ -903,6 +923,26 @@ module tcc_tb;
       fail($sformatf("CONFLICTS reads %0d after case ordered, expected 0", conflicts));
   endtask
 
+  // Long chains each followed by short walks, sent twice so that the
+  // spacing after every window is seen. The cycle limits are judged by
+  // make ring-latency, not here, because the frozen RTL misses them.
+  task automatic run_ring();
+    logic [31:0] conflicts;
+
+    play_case("ring", 2, conflicts);
+    for (int w = 0; w < cell_windows && w < cand_windows; w++)
+      if (w == 0)
+        $display("RING window 0 first candidate %0d", cand_first_cycle[0] - cell_last_cycle[0]);
+      else
+        $display("RING window %0d first candidate %0d, spacing from window %0d %0d", w,
+                 cand_first_cycle[w] - cell_last_cycle[w], w - 1, cell_last_cycle[w] - cell_last_cycle[w - 1]);
+    $display("RING window_cycles %0d", largest_spacing(2));
+    $display("RING first_candidate_cycles %0d", largest_latency());
+    $display("CONFLICTS %0d", conflicts);
+    if (conflicts != 0)
+      fail($sformatf("CONFLICTS reads %0d after case ring, expected 0", conflicts));
+  endtask
+
   task automatic run_random();
     logic [31:0] conflicts;
     int          seed;
@@ -1090,6 +1130,61 @@ module tcc_tb;
     join
     check_status(1, 0, conflicts);
     $display("CONFLICTS %0d", conflicts);
+  endtask
+
+  // Test mode with scan_en low while both streams run. The outputs are not
+  // judged in test mode, where the probe bench checks that every SRAM
+  // enable stays low.
+  task automatic run_test_mode();
+    logic [31:0] conflicts;
+    logic [31:0] value;
+    logic        error;
+
+    // Window 0 waits at the output
+    load_case("short");
+    set_case_weights();
+    start_phase(1);
+    ready_percent = 0;
+    send_beats(0, window_first[1]);
+    while (!cand_valid)
+      @(posedge clk);
+
+    // Cleaning resumes and cells keep coming in test mode
+    @(negedge clk);
+    judge_cands = 1'b0;
+    check_stability = 1'b0;
+    test_mode = 1'b1;
+    ready_percent = 100;
+    offer_beats(TEST_CYCLES);
+
+    // Open clock gates load every register in test mode, so both resets
+    // follow, asserted in test mode and released in functional mode
+    @(negedge pclk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (3)
+      @(negedge pclk);
+    test_mode = 1'b0;
+    repeat (3)
+      @(negedge pclk);
+    presetn = 1'b1;
+    apb_access(1'b0, ID_ADDR, 32'h0, 1'b1, 1'b1, value, error);
+    if (value != ID_VALUE || error)
+      fail($sformatf("first access after the test-mode run: ID reads %h, pslverr %b", value, error));
+    check_reset_values(32'h0);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_running();
+    judge_cands = 1'b1;
+    check_stability = 1'b1;
+
+    // The case in full from a cleared core
+    start_phase(1);
+    fork
+      send_case(1);
+      wait_cands_done();
+    join
+    check_status(1, 0, conflicts);
   endtask
 
   task automatic run_resets();
@@ -1315,8 +1410,10 @@ module tcc_tb;
       "fork":     run_single("fork", "FORK", 1'b0);
       "track":    run_track();
       "ordered":  run_ordered();
+      "ring":     run_ring();
       "config":   run_config();
       "resets":   run_resets();
+      "testmode": run_test_mode();
       "apb":      run_apb();
       default:    abort($sformatf("unknown test %s", test));
     endcase
