@@ -161,7 +161,7 @@ sram-offset-selftest:
 # Function: specification model, bench, coverage and mutants
 # ==========================================================================
 
-.PHONY: model-test cases-check review-cases function cell-count cell-count-flow layout-png floorplan-png routed-png ci
+.PHONY: model-test cases-check review-cases revb-grant-enum revb-grant-enum-selftest function cell-count cell-count-flow layout-png floorplan-png routed-png ci
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -177,6 +177,19 @@ review-cases:
 	if [ $$status -eq 1 ] && [ $$listed -eq 1 ]; then echo "fork_ranking: open, listed in signoff/pending"; \
 	elif [ $$status -eq 0 ] && [ $$listed -eq 0 ]; then echo "fork_ranking: pass"; \
 	else echo "review-cases: exit $$status with $$listed pending rows"; exit 1; fi
+
+# The revision B grant rule against its wait bounds, over every request
+# pattern of three lanes at one bank; revision A's rule must fail them
+revb-grant-enum:
+	mkdir -p $(BUILD)
+	python3 model/revb_grant_enum.py > $(BUILD)/revb_grant_enum.txt; status=$$?; \
+	  grep "longest losing run per lane\|^FAIL\|^FAILURES" $(BUILD)/revb_grant_enum.txt; [ $$status -eq 0 ]
+
+revb-grant-enum-selftest:
+	mkdir -p $(BUILD)
+	! python3 model/revb_grant_enum.py --checked A > $(BUILD)/revb_grant_enum_a.txt
+	grep -q "FAIL lane 1 exceeds 2" $(BUILD)/revb_grant_enum_a.txt
+	@echo "revb_grant_enum rejected revision A's rule"
 
 function:
 	signoff run signoff/tcc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
@@ -295,7 +308,7 @@ include mk/bench.mk
 # ==========================================================================
 
 # The sign-off function checks run beside the flow, which takes 8 threads
-CI_TARGETS = model-test cases-check review-cases xprop-sim xprop-sim-selftest place early check-floorplan \
+CI_TARGETS = model-test cases-check review-cases revb-grant-enum revb-grant-enum-selftest xprop-sim xprop-sim-selftest place early check-floorplan \
              check-floorplan-selftest check-constraints-selftest cycle-a cycle-a-selftest scan-sim scan-sim-selftest
 
 ci:

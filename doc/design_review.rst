@@ -201,3 +201,56 @@ review's model.
                    case found                                    pace by one cycle for rejected chains of four
                                                                  hits (section 10.5)
    ====  ========  ============================================  ==============================================  ============================================
+
+4 Review of revision B
+======================
+
+The revision B rules of section 8 of the specification were reviewed against
+the requirements, the specification and the interface description alone,
+before any RTL patch was written. The review enumerated every request
+pattern of three lanes at one bank over eight cycles (876,268 patterns), ran
+a cycle model of the lanes that reproduces evolution of 3,280 and 3,028
+cycles for the reference and ordered windows, and swept 1,308,809 windows of
+chains through the cleaning rule. The stated wait bounds hold: the longest
+losing runs are 2, 2 and 3 cycles for lanes 0, 1 and 2, against 0, 8 and 8
+in revision A, and no swept window sends a claimed hit under the position
+reading of ECO 2. The table gives the faults found, the fix taken into the
+specification and the test that covers each.
+
+.. table:: Findings on revision B
+
+   ====  ========  ============================================  ==============================================  ============================================
+   ID    Severity  Failing case                                  Fix in the specification                        Test
+   ====  ========  ============================================  ==============================================  ============================================
+   K1    medium    a contended window ends evolution 3,514       candidates are the same for the same            planned: a weight write in flight on a
+                   cycles earlier in revision B, so a weight     configuration copy; a weight write or APB       contended window, weights assigned from the
+                   write 1,000 cycles after its ``cell_last``    reset while windows flow can reach another      observed ``cell_last`` times; not run
+                   reaches the next window in revision A and     window (sections 8.2 and interface 4)
+                   not in revision B
+   K2    medium    flops of the rule on a gated leaf miss a      the flops are clocked by the free-running       the ECO stage's report of the leaf of each
+                   loss in a closed cycle and lane 1 loses       ``clk`` tree (section 8.2)                      new flop; the probe's grant reference on
+                   three times                                                                                   the routed netlist in gate simulation
+   K3    medium    section 8.4 claimed the budget unchanged      revision B inherits the S5 misses, listed for   run ring and ``make ring-latency`` on
+                   while revision A misses it on the S5          both revisions; section 5's table restated      revision B
+                   windows; section 5's table disagreed with     from the measured reference window
+                   its text (480 and 4,092 against 472 and
+                   4,088)
+   K4    low       lanes 0 1 2 stepping b1 b2 - b1, b2 b2 - b0,  an iteration can end earlier or later with      a contended window in the revision B runs,
+                   b2 b2 b0 -: revision B ends at 12 cycles      bank conflicts; losses are not conserved        candidates against the model, CONFLICTS
+                   and revision A at 11, against the claim       (section 8.4)                                   printed
+                   that losses move to lower lanes
+   K5    low       [1,2,3,4,5] then [6,5,7,8,5]: read by hit     read by position, at least four hits remain     the two windows: the second chain rejected;
+                   value the second chain sends the claimed      (sections 4.6, 8.1, 8.3, interface 3 and 6)     and [6,7,6,8,5] shortened to [6,7,6,8]
+                   hit 5 again
+   K6    low       a qualification left by scan grants a lane    the grant takes the lowest qualified            a probe assertion that no qualified lane
+                   that does not request; a flop cleared only    requesting lane; the qualification is the       without a request is granted, and the grant
+                   on a grant can hold a bank for good           loss in this cycle and the one before,          reference with the wait bounds
+                                                                 written every cycle (section 8.2)
+   K7    low       at four lanes lane 3 loses in every cycle     rule defined for three lanes; the revision B    an elaboration at ``LANES`` = 4 fails
+                                                                 arbiter refuses other lane counts
+   K8    low       whether extraction reads and the own count    only evolution requests are arbitrated          reference and ordered windows give CONFLICTS
+                   take part in the grant rule was not stated    (section 4.2)                                   0 and the same figures in revision B
+   K9    low       section 6 put the crossbar into cycle A,      cycle A is arbitration and the bank read        ``make cycle-a-final`` on the ECO 1 database
+                   section 4.2 into cycle B, and no measured     (section 6); the measured cycle A slack is
+                   cycle A slack stood beside the 0.8 ns claim   given for both revisions in ``runs/``
+   ====  ========  ============================================  ==============================================  ============================================

@@ -93,8 +93,10 @@ beat transfers, and the word is stable while it waits.
    shortened     127      0 in revision A, 1 on a shortened candidate in revision B
    ============  =======  =========================================================
 
-In revision B a chain whose only claimed hit is its innermost, with ``n``
-hits and ``n`` at least 5, leaves as a shortened candidate. Its word holds the
+In revision B a chain whose only claimed position is its innermost, with
+``n`` hits and ``n`` at least 5, leaves as a shortened candidate. A hit that
+the chain repeats at an earlier position is claimed there too, and the chain
+is then rejected. Its word holds the
 first ``n-1`` hits, a count of ``n-1`` with slot ``n-1`` zero, the chi-square
 of the whole chain and bit 127 set (specification section 8.3). It leaves at
 the chain's place in the rank order, so it can be followed by a candidate with
@@ -143,7 +145,10 @@ no separate counter is kept: the shortened candidates are the beats with bit
 both revisions, including a loss to a lane granted under the revision B rule.
 Because the grant order differs, its value can differ between the revisions
 on a window with bank conflicts. No other status value depends on the grant
-order.
+order for a given configuration copy. With bank conflicts revision B can
+finish evolution earlier or later, so a weight write or an APB reset while
+windows flow can reach another window than in revision A (specification,
+section 8.2).
 
 5 Resets
 ========
@@ -181,15 +186,17 @@ follows.
    Resource                        Outcome
    ==============================  ===============================================================
    Counter bank                    one grant per cycle; losers repeat; revision A grants the lowest
-                                   requesting lane; revision B grants the lowest lane that lost at the
-                                   bank in each of the two cycles before, else the lowest requesting
-                                   lane (section 8.2); the value read does not depend on the order
+                                   requesting lane; revision B grants the lowest requesting lane
+                                   that lost at the bank in each of the two cycles before, else the
+                                   lowest requesting lane (section 8.2); the value read does not
+                                   depend on the order
    Lane SRAM port                  extraction read first, then evolution read, then loader write;
                                    the loader waits and cell_ready is low for that cycle
    Cell shared by two chains       the chain of the lower top number keeps it; the other is blocked
    Hit claimed by two chains       the higher-ranked chain keeps it; the other is rejected, except in
-                                   revision B when the hit is the other's innermost and only claimed
-                                   hit and four hits remain: it is then sent without it (section 8.3)
+                                   revision B when the other's innermost position is its only claimed
+                                   one and at least four hits remain: it is then sent without it
+                                   (section 8.3)
    Candidate and claimed SRAMs     used by alternate windows; a window's cleaning starts only after
                                    the clear of its claimed-hit SRAM, and extraction only when the
                                    sorter is empty

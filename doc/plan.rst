@@ -154,7 +154,10 @@ beside the bank. In cycle B the value crosses the crossbar to the lane's
 evaluator, which compares it and writes its own entry back. A read returns
 count minus raised, which is the count at the start of the iteration whether
 or not the entry was already updated, so the result does not depend on
-arbitration order. Revision B changes the grant order (section 8.2).
+arbitration order. Only these lane requests are arbitrated. Extraction reads
+the banks while no lane requests, and the lane's own count is read through a
+copy of its own slot kept beside the bank, so neither takes part in a grant
+or counts in ``CONFLICTS``. Revision B changes the grant order (section 8.2).
 
 4.3 Extraction
 --------------
@@ -233,8 +236,8 @@ of its hits are claimed and the chain leaves as a candidate, counted in
 ``CANDIDATES``. A chain may repeat one of its own hits without being dropped.
 After the last chain the window's marker beat (hit count 0, ``cand_last``)
 leaves, and ``WINDOWS`` counts one. A window without survivors sends the
-marker alone. Revision B keeps a chain whose only claimed hit is its
-innermost, without that hit (section 8.3).
+marker alone. Revision B keeps a chain whose only claimed position is its
+innermost, without that hit, if at least four hits remain (section 8.3).
 
 4.7 Status
 ----------
@@ -275,11 +278,10 @@ lanes that run in step never request one bank in the same cycle.
    ==========================================  ================  ===============
    Phase                                       Reference window  Budget
    ==========================================  ================  ===============
-   Evolution, 7 iterations                     3,276             3,612
-   Extraction and scoring                      480               480
-   Counter core busy per window                3,756             4,092
-   Sorter drain, first clean, output register  30                30
-   Last cell to first candidate                3,786             4,122
+   Evolution from the window start             3,280             3,616
+   Extraction and scoring                      373               472
+   Window spacing (core busy)                  3,661             4,096
+   Last cell to first candidate                3,677             4,112
    ==========================================  ================  ===============
 
 An iteration costs the lane with most work plus four cycles: 7 x (112 x 4 +
@@ -287,12 +289,14 @@ An iteration costs the lane with most work plus four cycles: 7 x (112 x 4 +
 four neighbors on every cell, which is a bound. Counted from the window start,
 evolution takes four cycles more. The counter core is free for the next
 window eight cycles after extraction ends, and the first candidate leaves 24
-cycles after it. Because the last beat of a window is accepted only when the
-core can start it, both limits hold when evolution and extraction of a window
-take at most 4,088 cycles together. With evolution at its bound this leaves
-472 cycles for extraction, eight fewer than the table's budget.
+cycles after it (sorter drain, first clean and output register). Because the
+last beat of a window is accepted only when the core can start it, both
+limits hold when evolution and extraction of a window take at most 4,088
+cycles together. With evolution at its bound this leaves 472 cycles for
+extraction. The extraction figure of the reference window is measured, and
+the two rows below it follow from it and match the bench's figures.
 
-The extraction budget of 480 cycles is met by windows whose long walks lie
+The extraction budget of 472 cycles is met by windows whose long walks lie
 close together in top order. The reference window, the ordered window below
 and the shared-trunk window of the first review (R1) were measured at 373,
 391 and 314 cycles. It is not a bound. Because walkers are freed in top order
@@ -358,8 +362,8 @@ register arrival to at least its input hold at each corner. In run 10 the
 smallest lead was 1.509 ns at the slow corner and 0.600 ns at the fast
 corner.
 
-Cycle A of the counter loop (arbitration, 128-to-1 bank read, crossbar, read
-register) is the designed critical path, and revision A keeps at least 0.8 ns
+Cycle A of the counter loop (arbitration and the 128-to-1 bank read into the
+register beside the bank, section 4.2) is the designed critical path, and revision A keeps at least 0.8 ns
 of setup slack on it at the slow corner, for ECO 1's extra mux level and its
 wiring. The flow's own SDC gives these paths 0.8 ns less than the period,
 so that repair after the clock tree and after routing works on them. The
@@ -480,7 +484,7 @@ registers only as listed below.
    ===========================  =======================  ===============================================
    Counter bank grant           lowest requesting lane   lowest lane that lost twice in a row, else
                                                          lowest requesting lane (section 8.2)
-   Only innermost hit claimed   chain rejected           chain sent without that hit (section 8.3)
+   Only innermost claimed       chain rejected           chain sent without that hit (section 8.3)
    Candidate word bit 127       0                        1 on a shortened candidate
    ===========================  =======================  ===============================================
 
@@ -489,14 +493,16 @@ registers only as listed below.
 
 A request of a lane to bank ``b`` loses in a cycle in which another lane is
 granted ``b``, and the losing lane repeats the same request in the next cycle
-(section 4.2). The streak of a lane at bank ``b`` is the number of consecutive
-cycles, up to the last one, in which its request to ``b`` lost. The streak
-returns to 0 in a cycle in which the lane is granted ``b`` or does not request
-``b``, at a window start and at a core reset. A lane whose streak at ``b`` is
-at least 2 at the start of a cycle is qualified at ``b`` in that cycle. Each
-bank grants one request per cycle as follows:
+(section 4.2). Only the lane requests of evolution take part, as in revision
+A. The streak of a lane at bank ``b`` is the number of consecutive cycles, up
+to the last one, in which its request to ``b`` lost. The streak returns to 0
+in a cycle in which the lane is granted ``b`` or does not request ``b``, at a
+window start and at a core reset. A lane whose streak at ``b`` is at least 2
+at the start of a cycle is qualified at ``b`` in that cycle. Each bank grants
+one request per cycle as follows:
 
-1. If any lane is qualified at the bank, the lowest qualified lane is granted.
+1. If any requesting lane is qualified at the bank, the lowest such lane is
+   granted.
 2. Otherwise the lowest requesting lane is granted, as in revision A.
 
 A qualified lane that loses stays qualified. Banks are independent, so a grant
@@ -511,29 +517,43 @@ loses only to a lower qualified lane, which then leaves the qualified set, and
 lanes 0 and 1 are never qualified at one bank in the same cycle. That would
 need lane 2 to win the two cycles before against both of them, and lane 2 can
 win against them only as a qualified lane, which it is not in the cycle after
-a win. Lane 2 reaches three
-losses when lane 0 wins two consecutive requests to the bank while lanes 1
-and 2 wait, and lane 1 then wins as the lower qualified lane. In revision A a
-request waits for as long as lower lanes keep requesting its bank.
+a win. Lane 2 reaches three losses when lane 0 wins two consecutive requests
+to the bank while lanes 1 and 2 wait, and lane 1 then wins as the lower
+qualified lane. An enumeration of every request pattern of three lanes at one
+bank over eight cycles gives longest losing runs of 2, 2 and 3 cycles for
+lanes 0, 1 and 2 (``model/revb_grant_enum.py``). The rule is defined for
+three lanes only. At four lanes it does not bound the wait, since lanes 0 to
+2 can take turns as qualified lanes while lane 3 loses in every cycle, so the
+revision B arbiter refuses to elaborate with ``LANES`` other than 3. In
+revision A a request waits for as long as lower lanes keep requesting its
+bank.
 
-Each bank arbiter holds two flops per lane: the lane's loss at the bank in the
-last cycle, and its qualification, which is set at the end of a cycle in which
-the lane lost after a loss in the cycle before. Because a losing lane repeats
-its request, a qualified lane always requests the bank, so the grant is the
-lowest set qualification flop when any is set and the lowest request
-otherwise. The qualification is known at the start of cycle A, and ECO 1 adds
-one 2:1 multiplexer to the request-to-grant path, which the 0.8 ns kept on
-cycle A (section 6) covers. At three lanes this is 18 flops. No request is
-pending at a window start, so every streak is already 0 there, and the core
-reset clears the flops.
+Each bank arbiter holds two flops per lane, written in every cycle: the
+lane's loss at the bank in this cycle, and its qualification, which is the
+loss in this cycle and in the cycle before. A qualified lane always requests
+the bank in functional operation, because a losing lane repeats its request.
+The grant still masks the qualification with the request, so that a
+qualification left by a scan test or any other state is never granted, and
+a lane that stops requesting leaves the qualified set within one cycle.
+Functional operation after a scan test starts with a core reset, which
+clears the flops. The qualification is known at the start of cycle A, and
+ECO 1 adds one 2:1 multiplexer to the request-to-grant path, which the 0.8 ns
+kept on cycle A (section 6) covers. At three lanes this is 18 flops. They are
+clocked by the free-running ``clk`` tree, as the arbiters' clock is never
+gated, because a gated leaf would miss losses in a closed cycle and break the
+bound. No request is pending at a window start, so every streak is already 0
+there, and the flops are 0 outside evolution.
 
 ``CONFLICTS`` keeps its definition: every cycle in which a lane's request
 loses counts one, whichever rule granted the bank. A read returns count minus
 raised, which is the count at the start of the iteration whatever the order
-of grants. Counts, predecessor slots, chains, candidates and every status
-counter except ``CONFLICTS`` are therefore the same in both revisions, and
-ECO 1 changes only the cycle timing of evolution and the value of
-``CONFLICTS``.
+of grants. Counts, predecessor slots, chains and candidates of a window are
+therefore the same in both revisions for the same configuration copy, and
+every status counter except ``CONFLICTS`` counts the same. ECO 1 changes the
+cycle timing of evolution when lanes conflict, and with it the time of each
+``cell_last`` transfer. A weight write or an APB reset while windows flow can
+therefore reach a different window in revision B than in revision A (section
+4.8), and a status read at a fixed time can see another snapshot.
 
 8.3 ECO 2: cleaning rule
 ------------------------
@@ -542,8 +562,14 @@ Let the hits of a chain be ``h0`` (outermost) to ``h(n-1)`` (innermost), with
 ``n`` from 4 to 9. A hit is claimed when an earlier candidate of the same
 window has claimed it. As in revision A the cleaner reads the flags of all
 ``n`` hits before it claims any, so a hit that a chain repeats is never
-claimed by that chain's own earlier position. The outcome depends on the
-positions that are claimed.
+claimed by that chain's own earlier position. A position is claimed when its
+hit is claimed, so a repeated hit is claimed at each of its positions. The
+requirements keep a chain "whose only reused hit is its innermost one", which
+the specification reads by position: a chain is shortened only if ``h(n-1)``
+is its only claimed position and at least four hits remain. Read by value, a
+chain whose claimed innermost hit also stands at an earlier position would
+send a claimed hit again. The outcome depends on the positions that are
+claimed.
 
 .. table:: Cleaning outcome
 
@@ -589,10 +615,14 @@ The cases beside the rule are settled as follows:
 8.4 Cycle budget of revision B
 ------------------------------
 
-The budget of section 5 holds for revision B unchanged. The reference window
-has no bank conflict, so no lane loses or becomes qualified, and the first
-chain of a window is never shortened. The effect of each change by phase is
-given below.
+Neither change alters the figures of section 5. The reference window and the
+ordered window have no bank conflict, so no lane loses or becomes qualified,
+and their evolution and extraction take the same cycles in both revisions.
+The windows of case S5, which revision A misses, are missed by revision B by
+the same figures, since neither change touches extraction. They stay listed
+in ``signoff/pending`` for both revisions. The first chain of a window is
+never shortened, so ECO 2 does not move the first candidate. The effect of
+each change by phase is given below.
 
 .. table:: Budget effects of the ECOs
 
@@ -608,13 +638,13 @@ given below.
    ============================  ========================================  ========================================
 
 With bank conflicts every losing cycle delays its lane by one cycle. ECO 1
-moves losing cycles from higher lanes to lower ones and bounds the wait of
-each request, so an iteration ends earlier when a higher lane was the last to
-finish and later when lane 0 was. The limits of section 5 are stated without
-bank conflicts in both revisions. A shortened chain costs one claim write
-fewer than a kept chain of the same length and more than a rejected one, so a
-window's cleaning in revision B never takes longer than it would if every
-chain were kept.
+bounds the wait of each request, but it also changes when later requests are
+issued, so losses are not conserved between the revisions and an iteration
+can end earlier or later than in revision A. The limits of section 5 are
+stated without bank conflicts in both revisions. A shortened chain costs one
+claim write fewer than a kept chain of the same length and more than a
+rejected one, so a window's cleaning in revision B never takes longer than it
+would if every chain were kept.
 
 9 Implementation record
 =======================
