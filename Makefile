@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 PLACED = $(BUILD)/placed.odb
 
-.PHONY: synth place check-constraints check-constraints-selftest early check-floorplan check-floorplan-selftest cycle-a cycle-a-final cycle-a-selftest sram-offset sram-offset-selftest clean-flow
+.PHONY: clock-report synth place check-constraints check-constraints-selftest early check-floorplan check-floorplan-selftest cycle-a cycle-a-final cycle-a-selftest sram-offset sram-offset-selftest clean-flow
 
 # ==========================================================================
 # Flow
@@ -146,6 +146,19 @@ sram-offset:
 	  $(OPENROAD) -exit -no_init scripts/sram_clock_offset.tcl | tee $(BUILD)/sram_offset_fast.rpt
 	grep -q "^sram_clock_offset: 0 failed" $(BUILD)/sram_offset_slow.rpt
 	grep -q "^sram_clock_offset: 0 failed" $(BUILD)/sram_offset_fast.rpt
+
+# Levels, cells and latency of the clock trees at each corner, with
+# sign-off's parasitics; the integration notes take the latency from here
+clock-report:
+	@for corner in slow typ fast; do \
+	  spef=$$(ls $(SIGNOFF_OUT)/parasitics/$$corner*.spef 2>/dev/null | head -1); \
+	  test -n "$$spef" || { echo "no $$corner parasitics in $(SIGNOFF_OUT)"; exit 1; }; \
+	  TREE_DB=$(FINAL) TREE_SDC=constraints/func.sdc TREE_CORNER=$$corner TREE_SPEF=$$spef \
+	    $(OPENROAD) -exit -no_init -threads 4 scripts/clock_tree_report.tcl > $(BUILD)/clock_tree_$$corner.rpt 2>&1; \
+	  grep -q "^clock_tree_report: $$corner done" $(BUILD)/clock_tree_$$corner.rpt \
+	    || { grep "FAIL\|Error" $(BUILD)/clock_tree_$$corner.rpt; exit 1; }; \
+	  echo "--- $$corner"; grep "tree cells: .*total\|insertion\|levels\|skew" $(BUILD)/clock_tree_$$corner.rpt; \
+	done
 
 # A hold requirement of 5 ns, which no SRAM's lead meets, must fail
 sram-offset-selftest:
