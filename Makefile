@@ -315,6 +315,7 @@ scan-sim-final:
 include mk/checks.mk
 include mk/handoff.mk
 include mk/bench.mk
+include mk/revb.mk
 
 # ==========================================================================
 # Continuous integration

@@ -1,34 +1,42 @@
+diff -ruN a/rtl/tcc_bank_arbiter.sv b/rtl/tcc_bank_arbiter.sv
 --- a/rtl/tcc_bank_arbiter.sv
 +++ b/rtl/tcc_bank_arbiter.sv
-@@ -10,7 +10,29 @@
+@@ -10,7 +10,36 @@
    output logic [LANES-1:0] grant
  );
  
 -  // Lowest requesting lane wins. Clock and reset are unused in revision A.
 -  assign grant = request & (~request + 1'b1);
-+  logic [LANES-1:0] lost;
-+  logic [LANES-1:0] lost_last;
-+  logic [LANES-1:0] favoured;
-+  logic [LANES-1:0] favoured_request;
++  // The grant rule bounds every wait only at three lanes, so any other lane
++  // count stops elaboration on a negative replication
++  localparam int SELECT_WIDTH = (LANES == 3) ? 1 : -1;
 +
-+  // Loss streak
++  logic [LANES-1:0] lost;
++  logic [LANES-1:0] lost_before;
++  logic [LANES-1:0] qualified;
++  logic [LANES-1:0] qualified_request;
++  logic             favour;
++
++  // Losses at this bank
 +  assign lost = request & ~grant;
 +
-+  // A lane that lost in this cycle and the one before is favoured in the
-+  // next. The qualification is registered, so the grant gains one mux level.
++  // A lane qualifies after losing in this cycle and the one before, and
++  // stays qualified while it keeps losing
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      lost_last <= '0;
-+      favoured  <= '0;
++      lost_before <= '0;
++      qualified   <= '0;
 +    end else begin
-+      lost_last <= lost;
-+      favoured  <= lost & lost_last;
++      lost_before <= lost;
++      qualified   <= lost & lost_before;
 +    end
 +  end
 +
-+  // Lowest favoured lane first, else lowest requesting lane
-+  assign favoured_request = favoured & request;
-+  assign grant = (favoured_request != '0) ? favoured_request & (~favoured_request + 1'b1)
-+                                          : request & (~request + 1'b1);
++  // Lowest qualified requesting lane, else lowest requesting lane
++  assign qualified_request = qualified & request;
++  assign favour            = {SELECT_WIDTH{qualified_request != '0}};
++
++  assign grant = favour ? qualified_request & (~qualified_request + 1'b1)
++                        : request & (~request + 1'b1);
  
  endmodule

@@ -1,0 +1,355 @@
+diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
+--- a/tests/cases/README.rst
++++ b/tests/cases/README.rst
+@@ -28,15 +28,18 @@
+    NAME.cands.hex       33      one expected candidate beat in order: bit 128 ``cand_last``,
+                                 bits 127:0 ``cand_data``, bits 131:129 zero
+    NAME.weights.hex     8       WEIGHT0 to WEIGHT3 of each window, four lines a window
+-   NAME.meta.hex        8       the eleven words of the table below
++   NAME.meta.hex        8       the twelve words of the table below
+    NAME.windows.hex     8       one line a window: cell beats in 31:16, candidate beats in 15:0
+    ===================  ======  ==================================================================
+ 
+ Windows follow each other without gaps. The first beat of every window has
+ ``cell_first`` set, and every window's candidates end with its marker beat.
+ 
+-The meta file holds these words, in order. Words 3 to 9 are totals over the
+-case, modulo 2^16. ``CONFLICTS`` depends on cycle timing and is not predicted.
++The meta file holds these words, in order. Words 3 to 10 are totals over the
++case, modulo 2^16, in the order of the status registers. ``CONFLICTS`` is
++predicted for lanes that start every iteration in the same cycle and issue
++the same requests in every iteration, one a cycle in slot order and one idle
++cycle for a cell without used neighbors, under the grant rule of revision B.
+ 
+ .. table:: Meta words
+ 
+@@ -53,7 +56,8 @@
+    7     OVERFLOWS
+    8     CANDIDATES
+    9     REJECTED
+-   10    ITERATIONS of the last window
++   10    CONFLICTS
++   11    ITERATIONS of the last window
+    ====  ================================
+ 
+ 2 Cases
+@@ -70,8 +74,9 @@
+    ========  =======  ======================================================================
+    workload  6        reference windows of the cycle budget, 48 tracks of eight cells with
+                       three false neighbors each, all chains kept
+-   random    8        random windows of 40 to 384 cells linked mostly one layer inward, with
+-                      invalid and forward neighbors, repeated hits and bank conflicts
++   random    11       random windows of 40 to 384 cells linked mostly one layer inward, with
++                      invalid and forward neighbors, repeated hits and bank conflicts, then
++                      the three conflict windows of section 3
+    limits    6        a full window, a window of 385 cells, a single cell, invalid and
+                       forward neighbors, 128 three-cell tracks (overflow at the 128th chain),
+                       and ten-layer tracks that still rise in the seventh iteration
+@@ -101,3 +106,29 @@
+ 
+ The testbench sends ``ring`` twice, so that the spacing after each of its
+ three windows is measured after the second window.
++
++3 Revision B windows
++====================
++
++The conflict windows at the end of ``random`` have 36 cells each. The three
++cells of slot 0 have no neighbors. Every other cell lists as neighbor ``j``
++the cell ``j + 1`` slots below it in the lane of the ``j``-th bank given for
++its lane, where that slot exists.
++The table gives the predicted ``CONFLICTS`` of each window under both grant
++rules and the longest run of losses of lanes 0, 1 and 2 under revision B.
++
++.. table:: Conflict windows
++
++   ======  ==========  ==========  ==========  ==========  ==========  ==========
++   Window  Lane 0      Lane 1      Lane 2      Rev. B      Rev. A      Losses
++   ======  ==========  ==========  ==========  ==========  ==========  ==========
++   starve  2, 2, 2, 2  1           2, 2, 2, 2  392         266         1, 0, 2
++   pairs   0, 0, 1, 1  0, 0, 0, 0  0, 0, 0, 0  917         560         2, 2, 3
++   three   1, 1, 1, 1  1, 1, 1, 1  1, 1, 1, 1  1,561       798         2, 2, 3
++   ======  ==========  ==========  ==========  ==========  ==========  ==========
++
++In ``starve`` lane 0 keeps bank 2 busy, so under revision A lane 2 waits for
++every request of lane 0. In ``pairs`` lane 0 leaves bank 0 after two wins,
++so lanes 1 and 2 qualify together. In ``three`` every lane asks bank 1 in
++every cycle, and lane 2 reaches its bound of three losses. The probe bench
++checks every grant of the ``random`` run against the rule.
+diff -ruN a/tests/cases/config.meta.hex b/tests/cases/config.meta.hex
+--- a/tests/cases/config.meta.hex
++++ b/tests/cases/config.meta.hex
+@@ -8,4 +8,5 @@
+ 00000000
+ 00000018
+ 00000018
++00000000
+ 00000007
+diff -ruN a/tests/cases/fork.meta.hex b/tests/cases/fork.meta.hex
+--- a/tests/cases/fork.meta.hex
++++ b/tests/cases/fork.meta.hex
+@@ -9,3 +9,4 @@
+ 00000004
+ 00000000
+ 00000006
++00000006
+diff -ruN a/tests/cases/ghost.meta.hex b/tests/cases/ghost.meta.hex
+--- a/tests/cases/ghost.meta.hex
++++ b/tests/cases/ghost.meta.hex
+@@ -8,4 +8,5 @@
+ 00000000
+ 00000001
+ 0000002f
++00000000
+ 00000007
+diff -ruN a/tests/cases/limits.meta.hex b/tests/cases/limits.meta.hex
+--- a/tests/cases/limits.meta.hex
++++ b/tests/cases/limits.meta.hex
+@@ -8,4 +8,5 @@
+ 00000001
+ 0000010e
+ 00000000
++000000e7
+ 00000007
+diff -ruN a/tests/cases/ordered.meta.hex b/tests/cases/ordered.meta.hex
+--- a/tests/cases/ordered.meta.hex
++++ b/tests/cases/ordered.meta.hex
+@@ -8,4 +8,5 @@
+ 00000000
+ 00000100
+ 00000000
++00000000
+ 00000006
+diff -ruN a/tests/cases/random.cands.hex b/tests/cases/random.cands.hex
+--- a/tests/cases/random.cands.hex
++++ b/tests/cases/random.cands.hex
+@@ -36,3 +36,10 @@
+ 0013640000000000000007a111a11a0e3
+ 0024140000000000000006b3495c14281
+ 100000000000000000000000000000000
++00188900100400700a00d010013016816
++0020e900200500800b00e011014015815
++100000000000000000000000000000000
++0022c900000300600900c00f012015815
++100000000000000000000000000000000
++002dd900100400700a00d010013015815
++100000000000000000000000000000000
+diff -ruN a/tests/cases/random.cells.hex b/tests/cases/random.cells.hex
+--- a/tests/cases/random.cells.hex
++++ b/tests/cases/random.cells.hex
+@@ -1391,3 +1391,111 @@
+ 000000095394bf8026bb927ef
+ 095595592d90e7f82b1fd45da
+ 100090f92c9066e3072f88b8c
++2000000000000fb81e0800000
++0000000000000f8be20801001
++0000000000000fc3f40802002
++000000000080205c1e1803003
++0000000000801013e91804004
++0000000000802034101805005
++0000000802805057f02806006
++0000000000804fa7e42807007
++0000000802805fdffd2808008
++0000802805808fcbf83809009
++0000000000807fcfff380a00a
++000080280580801c0e380b00b
++080280580880b0640d480c00c
++000000000080afc01b480d00d
++080280580880bfdbfb480e00e
++080580880b80e05418580f00f
++000000000080d064145810010
++080580880b80ef93e95811011
++080880b80e811fcbf96812012
++0000000000810033fe6813013
++080880b80e81103c0b6814014
++080b80e811814fb40b7815015
++0000000000813febf87816016
++080b80e811814fd7fb7817017
++080e811814817f88128818018
++0000000000816028098819019
++080e811814817ffbe3881a01a
++081181481781a03006981b01b
++0000000000819fc7e3981c01c
++081181481781af9c19981d01d
++081481781a81d04c04a81e01e
++000000000081cfd80fa81f01f
++081481781a81d00004a820020
++081781a81d820fd7e8b821021
++000000000081f03c0db822022
++181781a81d82007005b823023
++200000000000002c080800000
++00000000000000701c0801001
++0000000000000fdbfa0802002
++0000000000800fcff51803003
++000000000080004bf51804004
++000000000080004ff41805005
++0000000800803fdc092806006
++0000000800803fec092807007
++0000000800803fdc192808008
++0000801803806077f13809009
++0000800803806047e5380a00a
++0000800803806023e2380b00b
++0801804806809fc3ea480c00c
++0800803806809fabed480d00d
++0800803806809fac10480e00e
++080480780980c02be4580f00f
++080380680980cfec1d5810010
++080380680980c047e25811011
++080780a80c80ffac0a6812012
++080680980c80f074056813013
++080680980c80f0240d6814014
++080a80d80f812fd3f97815015
++080980c80f812057e97816016
++080980c80f812fbc187817017
++080d810812815ffc168818018
++080c80f812815017e28819019
++080c80f812815fec10881a01a
++08108138158180000d981b01b
++080f812815818fc81a981c01c
++080f8128158180341e981d01d
++081381681881b0241da81e01e
++081281581881bfbbe4a81f01f
++081281581881bfd01ba820020
++081681981b81e02806b821021
++081581881b81ef9fe4b822022
++181581881b81eff419b823023
++200000000000004fe80800000
++0000000000000fec0b0801001
++0000000000000057ff0802002
++0000000000801047f01803003
++0000000000801028021804004
++0000000000801013e61805005
++0000000801804f97f52806006
++0000000801804054172807007
++0000000801804fd0062808008
++0000801804807070063809009
++0000801804807f901e380a00a
++0000801804807ffc11380b00b
++080180480780a0501d480c00c
++080180480780afb3e5480d00d
++080180480780a0140d480e00e
++080480780a80dfabf4580f00f
++080480780a80d063f75810010
++080480780a80d028005811011
++080780a80d810044006812012
++080780a80d810034196813013
++080780a80d810fcc1a6814014
++080a80d810813017f27815015
++080a80d810813fe7fd7816016
++080a80d810813ff00b7817017
++080d810813816fe3e58818018
++080d810813816043fe8819019
++080d81081381600c15881a01a
++0810813816819fb3f9981b01b
++0810813816819fc807981c01c
++0810813816819fdff5981d01d
++081381681981cfafffa81e01e
++081381681981cf8c08a81f01f
++081381681981c073e9a820020
++081681981c81f04415b821021
++081681981c81f0241eb822022
++181681981c81ffec17b823023
+diff -ruN a/tests/cases/random.meta.hex b/tests/cases/random.meta.hex
+--- a/tests/cases/random.meta.hex
++++ b/tests/cases/random.meta.hex
+@@ -1,11 +1,12 @@
+-00000571
++000005dd
++0000002d
++0000000b
++0000000b
++00000000
+ 00000026
+-00000008
+-00000008
++00000220
+ 00000000
+ 00000022
+-00000202
+-00000000
+-0000001e
+ 00000004
++00002dee
+ 00000007
+diff -ruN a/tests/cases/random.weights.hex b/tests/cases/random.weights.hex
+--- a/tests/cases/random.weights.hex
++++ b/tests/cases/random.weights.hex
+@@ -30,3 +30,15 @@
+ 10101010
+ 10101010
+ 10101010
++10101010
++10101010
++10101010
++10101010
++10101010
++10101010
++10101010
++10101010
++10101010
++10101010
++10101010
++10101010
+diff -ruN a/tests/cases/random.windows.hex b/tests/cases/random.windows.hex
+--- a/tests/cases/random.windows.hex
++++ b/tests/cases/random.windows.hex
+@@ -6,3 +6,6 @@
+ 00e00005
+ 007e0009
+ 017e0007
++00240003
++00240002
++00240002
+diff -ruN a/tests/cases/ring.meta.hex b/tests/cases/ring.meta.hex
+--- a/tests/cases/ring.meta.hex
++++ b/tests/cases/ring.meta.hex
+@@ -8,4 +8,5 @@
+ 00000000
+ 0000002c
+ 00000000
++00000000
+ 00000007
+diff -ruN a/tests/cases/short.meta.hex b/tests/cases/short.meta.hex
+--- a/tests/cases/short.meta.hex
++++ b/tests/cases/short.meta.hex
+@@ -8,4 +8,5 @@
+ 00000000
+ 0000002b
+ 00000000
++00000000
+ 00000005
+diff -ruN a/tests/cases/snapshot.meta.hex b/tests/cases/snapshot.meta.hex
+--- a/tests/cases/snapshot.meta.hex
++++ b/tests/cases/snapshot.meta.hex
+@@ -8,4 +8,5 @@
+ 00000000
+ 00000010
+ 00000010
++00000000
+ 00000007
+diff -ruN a/tests/cases/track.meta.hex b/tests/cases/track.meta.hex
+--- a/tests/cases/track.meta.hex
++++ b/tests/cases/track.meta.hex
+@@ -8,4 +8,5 @@
+ 00000000
+ 00000030
+ 00000000
++00000516
+ 00000007
+diff -ruN a/tests/cases/trunk.meta.hex b/tests/cases/trunk.meta.hex
+--- a/tests/cases/trunk.meta.hex
++++ b/tests/cases/trunk.meta.hex
+@@ -8,4 +8,5 @@
+ 00000000
+ 00000001
+ 00000000
++00000000
+ 00000007
+diff -ruN a/tests/cases/workload.meta.hex b/tests/cases/workload.meta.hex
+--- a/tests/cases/workload.meta.hex
++++ b/tests/cases/workload.meta.hex
+@@ -8,4 +8,5 @@
+ 00000000
+ 00000120
+ 00000000
++00000000
+ 00000007

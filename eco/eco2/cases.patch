@@ -1,0 +1,244 @@
+diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
+--- a/tests/cases/README.rst
++++ b/tests/cases/README.rst
+@@ -81,7 +81,9 @@
+                       forward neighbors, 128 three-cell tracks (overflow at the 128th chain),
+                       and ten-layer tracks that still rise in the seventh iteration
+    trunk     1        121 cells of lane 0 that list one seven-cell trunk, 120 blocked walks
+-   ghost     1        a best track and 47 chains that each share one of its hits
++   ghost     4        a best track and 47 chains that each share one of its hits, five of
++                      them only its innermost hit, then the three cleaning windows of
++                      section 3
+    short     8        windows of 10 to 30 cells that reuse the same hit indices
+    fork      1        two count-5 cells on one count-4 predecessor, the lower-numbered one
+                       with the larger chi-square, which keeps the shared cells
+@@ -132,3 +134,39 @@
+ so lanes 1 and 2 qualify together. In ``three`` every lane asks bank 1 in
+ every cycle, and lane 2 reaches its bound of three losses. The probe bench
+ checks every grant of the ``random`` run against the rule.
++
++The cleaning windows at the end of ``ghost`` hold tracks of the given hits,
++sent track by track with their own track in ``nb0``. Within one length the
++tracks rank in the order listed, and every track leaves whole, leaves
++shortened or is rejected as below. Hits are listed outermost first, and
++windows are numbered within the case from the ghost window, which is 0.
++
++.. table:: Cleaning windows
++
++   ======  ============================================  ==========  ==========================================
++   Window  Hits                                          Outcome     Reason
++   ======  ============================================  ==========  ==========================================
++   1       100 to 107, 37                                whole       first chain; 37 was claimed in ``ghost``
++   1       110 to 117, 37                                shortened   nine hits, slot 8 cleared
++   1       120 to 127, 4095                              whole       follows a shortened chain of eight hits
++   1       130 to 136, 100                               shortened   innermost is the outermost hit of another
++   1       140 to 145, 117                               shortened   innermost claimed by a shortened chain
++   1       220 to 225, 4095                              shortened   largest hit index as the innermost
++   1       190, 102, 191, 192, 193, 103                  rejected    innermost and another hit claimed
++   1       150 to 154, 37                                shortened   innermost claimed by the first chain
++   1       160 to 163, 130                               shortened   five hits leave as four
++   1       0, 170 to 173                                 whole       a cleared slot claims no hit 0
++   1       200, 201, 104, 202, 203                       rejected    a hit other than the innermost claimed
++   1       180, 181, 182, 101                            rejected    four hits would leave three
++   1       183, 184, 185, 180                            whole       180 belongs to a rejected chain only
++   2       1, 2, 3, 4, 5                                 whole
++   2       6, 5, 7, 8, 5                                 rejected    innermost repeats a claimed earlier hit
++   2       6, 7, 6, 8, 5                                 shortened   repeated hit kept twice
++   2       9, 10, 11, 12, 9                              whole       innermost repeats an unclaimed hit
++   3       40 to 44, 37, 37                              whole       first chain, repeats its innermost
++   3       46 to 49, 37                                  shortened   same innermost as the first chain
++   3       50 to 53, 50                                  whole       innermost repeats an unclaimed hit
++   ======  ============================================  ==========  ==========================================
++
++Windows 1 and 3 use one claimed-hit SRAM, so a flag left from window 1
++would reject the first chain of window 3.
+diff -ruN a/tests/cases/ghost.cands.hex b/tests/cases/ghost.cands.hex
+--- a/tests/cases/ghost.cands.hex
++++ b/tests/cases/ghost.cands.hex
+@@ -1,2 +1,26 @@
+ 0000090250550850b50e51151451751a5
++0802c800005c08c0bc0ec11c14c17c1ac
++0803780000530830b30e31131431731a3
++0805a80000410710a10d1101131161191
++08071800004a07a0aa0da10a13a16a19a
++0807280000380680980c80f8128158188
++100000000000000000000000000000000
++00007902506b06a069068067066065064
++0801c800007507407307207107006f06e
++0003f9fff07f07e07d07c07b07a079078
++080607000000088087086085084083082
++0807d600000000009109008f08e08d08c
++080b460000000000e10e00df0de0dd0dc
++08100500000000000009a099098097096
++080f340000000000000000a30a20a10a0
++0012c50000000000000ad0ac0ab0aa000
++0015240000000000000000b40b90b80b7
++100000000000000000000000000000000
++000035000000000000005004003002001
++0801b4000000000000000008006007006
++00030500000000000000900c00b00a009
++100000000000000000000000000000000
++00005700000002502502c02b02a029028
++0800c400000000000000003103002f02e
++0001b5000000000000032035034033032
+ 100000000000000000000000000000000
+diff -ruN a/tests/cases/ghost.cells.hex b/tests/cases/ghost.cells.hex
+--- a/tests/cases/ghost.cells.hex
++++ b/tests/cases/ghost.cells.hex
+@@ -382,3 +382,104 @@
+ 092094f94e94dd4fe371a517d
+ 092192094f94e2cc7e71ae175
+ 192292192094f10c6d71af17f
++200000000000000000006b025
++000000000080000004106a06b
++000000000080100008206906a
++00000000008020000c3068069
++0000000000803000104067068
++0000000000804000145066067
++0000000000805000186065066
++00000000008060001c7064065
++0000000000000000000075025
++0000000000808000081074075
++0000000000809000102073074
++000000000080a000183072073
++000000000080b000204071072
++000000000080c000285070071
++000000000080d00030606f070
++000000000080e00038706e06f
++000000000000000000007ffff
++00000000008100000c107e07f
++000000000081100018207d07e
++000000000081200024307c07d
++000000000081300030407b07c
++00000000008140003c507a07b
++000000000081500048607907a
++0000000000816000547078079
++0000000000000000000088064
++0000000000818000101087088
++0000000000819000202086087
++000000000081a000303085086
++000000000081b000404084085
++000000000081c000505083084
++000000000081d000606082083
++0000000000000000000091075
++000000000081f000141090091
++000000000082000028208f090
++00000000008210003c308e08f
++000000000082200050408d08e
++000000000082300064508c08d
++00000000000000000000e1fff
++00000000008250001810e00e1
++00000000008260003020df0e0
++00000000008270004830de0df
++00000000008280006040dd0de
++00000000008290007850dc0dd
++00000000000000000000c1067
++000000000082b0001c10c00c1
++000000000082c0003820bf0c0
++000000000082d0005430660bf
++000000000082e0007040be066
++000000000000000000009a025
++000000000083000020109909a
++0000000000831000402098099
++0000000000832000603097098
++0000000000833000804096097
++00000000000000000000a3082
++00000000008350002410a20a3
++00000000008360004820a10a2
++00000000008370006c30a00a1
++00000000000000000000ac0ad
++00000000008390002810ab0ac
++000000000083a0005020aa0ab
++000000000083b0007830000aa
++00000000000000000000ca0cb
++000000000083d0002c10680ca
++000000000083e0005820c9068
++000000000083f0008430c80c9
++00000000000000000000b6065
++00000000008410003010b50b6
++00000000008420006020b40b5
++00000000000000000000b90b4
++00000000008440003410b80b9
++10000000008450006820b70b8
++2000000000000000000004005
++0000000000800000041003004
++0000000000801000082002003
++00000000008020000c3001002
++0000000000000000000008005
++0000000000804000081007008
++0000000000805000102005007
++0000000000806000183006005
++0000000000000000000008005
++00000000008080000c1006008
++0000000000809000182007006
++000000000080a000243006007
++000000000000000000000c009
++000000000080c00010100b00c
++000000000080d00020200a00b
++100000000080e00030300900a
++2000000000000000000025025
++000000000080000004102c025
++000000000080100008202b02c
++00000000008020000c302a02b
++000000000080300010402902a
++0000000000804000145028029
++0000000000000000000031025
++0000000000806000081030031
++000000000080700010202f030
++000000000080800018302e02f
++0000000000000000000035032
++000000000080a0000c1034035
++000000000080b000182033034
++100000000080c000243032033
+diff -ruN a/tests/cases/ghost.meta.hex b/tests/cases/ghost.meta.hex
+--- a/tests/cases/ghost.meta.hex
++++ b/tests/cases/ghost.meta.hex
+@@ -1,12 +1,12 @@
+-00000180
+-00000002
+-00000001
+-00000001
++000001e5
++0000001a
++00000004
++00000004
+ 00000000
+-00000030
++00000044
+ 00000000
+ 00000000
+-00000001
+-0000002f
++00000016
++0000002e
+ 00000000
+-00000007
++00000006
+diff -ruN a/tests/cases/ghost.weights.hex b/tests/cases/ghost.weights.hex
+--- a/tests/cases/ghost.weights.hex
++++ b/tests/cases/ghost.weights.hex
+@@ -2,3 +2,15 @@
+ 10101010
+ 10101010
+ 10101010
++10101010
++10101010
++10101010
++10101010
++10101010
++10101010
++10101010
++10101010
++10101010
++10101010
++10101010
++10101010
+diff -ruN a/tests/cases/ghost.windows.hex b/tests/cases/ghost.windows.hex
+--- a/tests/cases/ghost.windows.hex
++++ b/tests/cases/ghost.windows.hex
+@@ -1 +1,4 @@
+-01800002
++01800007
++0047000b
++00100004
++000e0004

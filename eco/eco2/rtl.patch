@@ -1,0 +1,105 @@
+diff -ruN a/rtl/tcc_cleaner.sv b/rtl/tcc_cleaner.sv
+--- a/rtl/tcc_cleaner.sv
++++ b/rtl/tcc_cleaner.sv
+@@ -65,7 +65,10 @@
+   logic [3:0]        hit_count;
+   logic              read_issue;
+   logic              slot_last;
+-  logic              claimed;
++  logic              claimed_outer;
++  logic              claimed_inner;
++  logic              reject;
++  logic              shorten;
+   logic [63:0]       record_low;
+   logic [63:0]       record_high;
+   logic [1:0][63:0]  cand_rdata;
+@@ -97,7 +100,7 @@
+   // A window starts only when the clear of its claimed-hit SRAM is complete
+   logic decided;
+ 
+-  assign decided   = (state == DECIDE) & (claimed | out_ready);
++  assign decided   = (state == DECIDE) & (reject | out_ready);
+   assign pop_ready = ((state == IDLE) | decided) & ~clear_busy[pop_parity];
+ 
+   assign pop_take    = pop_valid & pop_ready;
+@@ -203,28 +206,44 @@
+   // Claimed-flag check
+   // ------------------------------------------------------------------------
+ 
++  // Every flag is read before the chain claims anything, so a hit that the
++  // chain repeats is claimed at all of its positions or at none
+   logic [2:0]       check_valid;
+   logic [2:0][3:0]  check_bit;
++  logic [2:0]       check_last;
+   logic [15:0]      flags;
+ 
+   assign flags = window_parity ? claim_rdata[1] : claim_rdata[0];
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      check_valid <= '0;
+-      check_bit   <= '0;
+-      claimed     <= 1'b0;
++      check_valid   <= '0;
++      check_bit     <= '0;
++      check_last    <= '0;
++      claimed_outer <= 1'b0;
++      claimed_inner <= 1'b0;
+     end else begin
+       check_valid <= {check_valid[1:0], read_issue};
+       check_bit   <= {check_bit[1:0], hit[3:0]};
+-      if (fetch_start) begin
+-        claimed <= 1'b0;
++      check_last  <= {check_last[1:0], slot_last};
++      if (pop_take) begin
++        claimed_outer <= 1'b0;
++        claimed_inner <= 1'b0;
+       end else if (check_valid[2] & flags[check_bit[2]]) begin
+-        claimed <= 1'b1;
++        if (check_last[2]) begin
++          claimed_inner <= 1'b1;
++        end else begin
++          claimed_outer <= 1'b1;
++        end
+       end
+     end
+   end
+ 
++  // A chain whose only claimed hit is its innermost leaves without it when
++  // four hits remain
++  assign reject  = claimed_outer | (claimed_inner & (hit_count < 4'd5));
++  assign shorten = claimed_inner & ~reject;
++
+   // ------------------------------------------------------------------------
+   // Chain sequence
+   // ------------------------------------------------------------------------
+@@ -268,11 +287,25 @@
+     end
+   end
+ 
+-  assign inc_rejected   = (state == DECIDE) & claimed;
+-  assign inc_candidates = (state == DECIDE) & ~claimed & out_ready;
+-  assign out_valid      = ((state == DECIDE) & ~claimed) | (marking & ~write_busy);
++  assign inc_rejected   = (state == DECIDE) & reject;
++  assign inc_candidates = (state == DECIDE) & ~reject & out_ready;
++  assign out_valid      = ((state == DECIDE) & ~reject) | (marking & ~write_busy);
+   assign out_last       = marking;
+-  assign out_data       = {record_high, record_low};
++
++  // Shortened word: innermost slot cleared, count one lower, bit 127 set.
++  // The innermost of a shortened chain lies in slot 4 to 8.
++  logic [107:0] out_hits;
++
++  always_comb begin
++    out_hits = {record_high[43:0], record_low};
++    for (int slot = 4; slot < 9; slot++) begin
++      if (shorten && hit_count == 4'(slot + 1)) begin
++        out_hits[12 * slot +: 12] = '0;
++      end
++    end
++  end
++
++  assign out_data = {shorten, record_high[62:48], hit_count - 4'(shorten), out_hits};
+ 
+   // ------------------------------------------------------------------------
+   // Claimed-hit clears
