@@ -347,25 +347,36 @@ register clock, which meets hold on the SRAM inputs and leaves read data about
 2 ns to its register. SRAM address, data and enables come from registers in
 the wrapper, so a read issued in cycle 0 gives data in a register in cycle 3.
 
-The register tree of each clock is built by the tool from its port with
-``sg13g2_buf_16`` buffers and at most eight sinks to a buffer, the kit's
-fanout limit, which a split after the tree also enforces on the small gated
-trees. The SRAM clock pins are taken off the clock net before the tree is
-built and get a branch of their own from the ``clk`` port: one buffer beside
-the port, one for each half of the die and one beside each macro. The branch
-is three buffers deep and the register tree about twenty, because the tool
-balances the gated branches with delay buffers at its root, so the SRAMs see
-the edge well ahead of the registers. SRAM inputs are driven from wrapper
-registers, so a lead larger than the hold requirement costs no setup.
-``scripts/sram_clock_offset.tcl`` holds every SRAM's lead over the mean
-register arrival to at least its input hold at each corner. In run 10 the
-smallest lead was 1.509 ns at the slow corner and 0.600 ns at the fast
-corner.
+The register tree of each clock is built by the tool from its port, with
+``sg13g2_buf_16`` repeaters at most 200 um apart on the trunk and
+``sg13g2_buf_4`` leaves that drive at most eight sinks (the kit's fanout
+limit, which a split after the tree also enforces on the small gated trees),
+and without dummy loads. The SRAM clock pins are taken off the clock net
+before the tree is built and get a branch of their own from the ``clk`` port:
+a spine of ``sg13g2_buf_16`` repeaters at most 500 um apart runs north from
+the port through the gap between the macro rows, a tap on the spine at each
+row of macro clock pins feeds runs west and east along the row, and a leaf
+buffer stands beside each macro. The branch is three to six buffers deep and
+the register tree 12 to 18, so the SRAMs see the edge ahead of the
+registers. SRAM inputs are driven from wrapper registers, so a lead larger
+than the hold requirement costs no setup. ``scripts/sram_clock_offset.tcl``
+holds every SRAM's lead over the mean register arrival to at least its input
+hold at each corner. In run 12 the smallest lead was 1.179 ns at the slow
+corner and 0.524 ns at the fast corner, both at lane 0's link SRAM, the
+macro farthest from the clock port.
+
+That lead sets the floor of the register tree. The mean register arrival
+must stay at least 1.08 ns after the latest SRAM edge at the slow corner,
+and lane 0's link SRAM, about 2,660 um of wire from the port, sees its edge
+at 1.27 ns, so the register tree cannot come much below 2.35 ns of
+insertion at the slow corner. Run 12 gives 2.45 ns (2.17 to 2.71 ns over
+the registers), 1.56 ns at the typical corner and 1.07 ns at the fast one.
 
 Cycle A of the counter loop (arbitration and the 128-to-1 bank read into the
-register beside the bank, section 4.2) is the designed critical path, and revision A keeps at least 0.8 ns
-of setup slack on it at the slow corner, for ECO 1's extra mux level and its
-wiring. The flow's own SDC gives these paths 0.8 ns less than the period,
+register beside the bank, section 4.2) is the designed critical path, and
+revision A keeps at least 0.8 ns of setup slack on it at the slow corner, for
+ECO 1's extra mux level and its wiring. Run 12 measured 0.827 ns. The
+flow's own SDC gives these paths 0.8 ns less than the period,
 so that repair after the clock tree and after routing works on them. The
 post-route repair also sizes the buffers in the fanout of cycle A's start
 registers to at least ``sg13g2_buf_4``, because placement estimates read

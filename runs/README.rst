@@ -28,21 +28,23 @@ tree; the functional sign-off SDC is given in the records.
    09   db1d097     sign-off         +0.068    0.000     +0.039     0         0      4.08 mm2 core, 53.2%
    10   b65e9f8     sign-off         +0.112    0.000     +0.040     0         0      4.08 mm2 core, 53.2%
    11   a25e51b     synthesis        --        --        --         --        --     60,786 logic cells (flow)
+   12   64910f0     sign-off         +0.049    0.000     +0.061     0         0      4.08 mm2 core, 51.6%
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
-flow SDC. Runs 04, 06, 07, 09 and 10 give sign-off's figures on the routed database
+flow SDC. Runs 04, 06, 07, 09, 10 and 12 give sign-off's figures on the routed database
 (extracted parasitics, both modes, three corners): WNS and TNS of setup and
 the worst hold over all modes and corners; overflow is global routing's and
 DRC the markers of the kit's main rules. Run 03 (``03_ci_placement.rst``)
 is the continuous-integration flow (``make ci``) in a clean clone. Run 05
 (``05_core_region_trials.rst``) lists the best of three placement trials.
-Run 07 is the reference of ``runs/signoff.csv``, which ``signoff run
---record`` wrote and which later sign-off runs are compared with.
 Run 08 repeated only the post-route repair on run 07's routed database and
 ran sign-off's timing group. Run 09 is the first ``make signoff`` that ran
 end to end without a stop. Run 10 repeated the post-route repair of run 09,
 with the cycle A fanout sizing, and every later step of ``make signoff`` on
-run 09's routed database; it is the reference of the README. Run 11
+run 09's routed database. Run 11
 (``11_cell_count.rst``) counts the cells of the frozen RTL by unit with the
-first synthesis's script and with the flow's.
+first synthesis's script and with the flow's. Run 12
+(``12_clean_signoff.rst``) is ``make signoff`` in a clean clone with the
+shortened clock tree, the first SIGNOFF PASS, and the reference of
+``runs/signoff.csv`` and of the README.
