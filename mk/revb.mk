@@ -103,8 +103,8 @@ revb-model: revb-copy
 FAULTS_eco1    = arbiter once
 FAULTS_eco2    = arbiter once cleaner count inner
 FAULT_once     = s/qualified   <= lost \& lost_before;/qualified   <= lost;/
-FAULT_count    = s/hit_count - 4.(shorten)/hit_count/
-FAULT_inner    = s/if (check_last\[2\]) begin/if (1'"'"'b0) begin/
+FAULT_count    = s/shorten ? short_count : hit_count/hit_count/
+FAULT_inner    = s/if (check_inner\[2\]) begin/if (1'"'"'b0) begin/
 EXPECT_GRANT   = BENCH FAIL bank [0-9]: grant [01]* for requests
 EXPECT_WORD    = BENCH FAIL candidate beat [0-9]* (window [0-9]
 

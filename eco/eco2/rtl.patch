@@ -22,7 +22,7 @@ diff -ruN a/rtl/tcc_cleaner.sv b/rtl/tcc_cleaner.sv
    assign pop_ready = ((state == IDLE) | decided) & ~clear_busy[pop_parity];
  
    assign pop_take    = pop_valid & pop_ready;
-@@ -203,28 +206,44 @@
+@@ -203,28 +206,55 @@
    // Claimed-flag check
    // ------------------------------------------------------------------------
  
@@ -30,7 +30,9 @@ diff -ruN a/rtl/tcc_cleaner.sv b/rtl/tcc_cleaner.sv
 +  // chain repeats is claimed at all of its positions or at none
    logic [2:0]       check_valid;
    logic [2:0][3:0]  check_bit;
-+  logic [2:0]       check_last;
++  logic [2:0]       check_inner;
++  logic [3:0]       inner_slot;
++  logic [3:0]       short_count;
    logic [15:0]      flags;
  
    assign flags = window_parity ? claim_rdata[1] : claim_rdata[0];
@@ -42,7 +44,9 @@ diff -ruN a/rtl/tcc_cleaner.sv b/rtl/tcc_cleaner.sv
 -      claimed     <= 1'b0;
 +      check_valid   <= '0;
 +      check_bit     <= '0;
-+      check_last    <= '0;
++      check_inner   <= '0;
++      inner_slot    <= '0;
++      short_count   <= '0;
 +      claimed_outer <= 1'b0;
 +      claimed_inner <= 1'b0;
      end else begin
@@ -50,13 +54,17 @@ diff -ruN a/rtl/tcc_cleaner.sv b/rtl/tcc_cleaner.sv
        check_bit   <= {check_bit[1:0], hit[3:0]};
 -      if (fetch_start) begin
 -        claimed <= 1'b0;
-+      check_last  <= {check_last[1:0], slot_last};
++      check_inner <= {check_inner[1:0], slot_last & (hit_count > 4'd4)};
++      if (read_issue & slot_last) begin
++        inner_slot  <= hit_slot;
++        short_count <= hit_count - 4'd1;
++      end
 +      if (pop_take) begin
 +        claimed_outer <= 1'b0;
 +        claimed_inner <= 1'b0;
        end else if (check_valid[2] & flags[check_bit[2]]) begin
 -        claimed <= 1'b1;
-+        if (check_last[2]) begin
++        if (check_inner[2]) begin
 +          claimed_inner <= 1'b1;
 +        end else begin
 +          claimed_outer <= 1'b1;
@@ -66,14 +74,17 @@ diff -ruN a/rtl/tcc_cleaner.sv b/rtl/tcc_cleaner.sv
    end
  
 +  // A chain whose only claimed hit is its innermost leaves without it when
-+  // four hits remain
-+  assign reject  = claimed_outer | (claimed_inner & (hit_count < 4'd5));
-+  assign shorten = claimed_inner & ~reject;
++  // four hits remain. The hit count comes from the SRAM's read data, so the
++  // innermost of a shorter chain is flagged as an outer hit at the read and
++  // the shortened count and slot are registered there, which keeps the count
++  // compare out of the decision cycle.
++  assign reject  = claimed_outer;
++  assign shorten = claimed_inner & ~claimed_outer;
 +
    // ------------------------------------------------------------------------
    // Chain sequence
    // ------------------------------------------------------------------------
-@@ -268,11 +287,25 @@
+@@ -268,11 +298,25 @@
      end
    end
  
@@ -93,13 +104,13 @@ diff -ruN a/rtl/tcc_cleaner.sv b/rtl/tcc_cleaner.sv
 +  always_comb begin
 +    out_hits = {record_high[43:0], record_low};
 +    for (int slot = 4; slot < 9; slot++) begin
-+      if (shorten && hit_count == 4'(slot + 1)) begin
++      if (shorten && inner_slot == 4'(slot)) begin
 +        out_hits[12 * slot +: 12] = '0;
 +      end
 +    end
 +  end
 +
-+  assign out_data = {shorten, record_high[62:48], hit_count - 4'(shorten), out_hits};
++  assign out_data = {shorten, record_high[62:48], shorten ? short_count : hit_count, out_hits};
  
    // ------------------------------------------------------------------------
    // Claimed-hit clears
