@@ -29,6 +29,7 @@ tree; the functional sign-off SDC is given in the records.
    10   b65e9f8     sign-off         +0.112    0.000     +0.040     0         0      4.08 mm2 core, 53.2%
    11   a25e51b     synthesis        --        --        --         --        --     60,786 logic cells (flow)
    12   64910f0     sign-off         +0.049    0.000     +0.061     0         0      4.08 mm2 core, 51.6%
+   13   5a1c651     release          +0.049    0.000     +0.061     0         0      run 12's database, mutants 25/30
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -47,4 +48,6 @@ run 09's routed database. Run 11
 first synthesis's script and with the flow's. Run 12
 (``12_clean_signoff.rst``) is ``make signoff`` in a clean clone with the
 shortened clock tree, the first SIGNOFF PASS, and the reference of
-``runs/signoff.csv`` and of the README.
+``runs/signoff.csv`` and of the README. Run 13 (``13_release_a.rst``) is
+``signoff run --release`` on run 12's database, which fails only the mutant
+bar of the design's own bench.
