@@ -274,15 +274,23 @@ SIGNOFF_OUT ?= build/signoff/tcc
 
 .PHONY: signoff signoff-run signoff-scripts
 
-# Sign-off and the own checks both run whatever the other gives
+# Revision A from scratch, then revision B by the two changes on its routed
+# database. Each sign-off run, the views and the own checks run whatever
+# the others give.
 signoff:
 	$(MAKE) --no-print-directory place NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory layout NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory route-eco NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory signoff-run; run=$$?; \
+	$(MAKE) --no-print-directory eco1 ECO_THREADS=$(NUM_CORES) && \
+	  $(MAKE) --no-print-directory eco1-signoff ECO_THREADS=$(SIGNOFF_CORES); eco1=$$?; \
+	$(MAKE) --no-print-directory eco2 ECO_THREADS=$(NUM_CORES) && \
+	  $(MAKE) --no-print-directory eco2-signoff ECO_THREADS=$(SIGNOFF_CORES); eco2=$$?; \
 	$(MAKE) --no-print-directory handoff; views=$$?; \
 	$(MAKE) --no-print-directory signoff-scripts; scripts=$$?; \
-	[ $$run -eq 0 ] && [ $$views -eq 0 ] && [ $$scripts -eq 0 ]
+	$(MAKE) --no-print-directory eco-scripts; eco_scripts=$$?; \
+	echo "sign-off A $$run, ECO 1 $$eco1, ECO 2 $$eco2, views $$views, own checks A $$scripts, B $$eco_scripts"; \
+	[ $$run -eq 0 ] && [ $$eco1 -eq 0 ] && [ $$eco2 -eq 0 ] && [ $$views -eq 0 ] && [ $$scripts -eq 0 ] && [ $$eco_scripts -eq 0 ]
 
 NUM_CORES ?= 8
 
@@ -316,6 +324,7 @@ include mk/checks.mk
 include mk/handoff.mk
 include mk/bench.mk
 include mk/revb.mk
+include mk/eco.mk
 
 # ==========================================================================
 # Continuous integration

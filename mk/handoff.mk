@@ -23,10 +23,18 @@ handoff_run = $(OPENROAD) -exit -no_init -no_splash -threads $(HANDOFF_THREADS) 
               || { tail -n 20 $(2); rm -f $(3); exit 1; }
 handoff_need = for view in $(1); do test -s $$view || { echo "missing or empty: $$view"; rm -f $(1); exit 1; }; done
 
-.PHONY: handoff handoff-check handoff-check-selftest
+.PHONY: handoff handoff-views handoff-check handoff-check-selftest
 
-handoff: handoff-check
+# Views of one routed database (BUILD), then both revisions: revision A from
+# BUILD and revision B from ECO 2's folder, whose abstracts must have the
+# same outline and pins
+handoff-views: handoff-check
 	@ls -l $(HANDOFF_VIEWS)
+
+handoff:
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-views BUILD=$(ECO2_OUT) SIGNOFF_OUT=$(ECO2_SIGNOFF)
+	python3 flow/eco_abstract.py $(BUILD)/handoff/tcc.lef $(ECO2_OUT)/handoff/tcc.lef
 
 # ==========================================================================
 # Layout, abstract and netlists
