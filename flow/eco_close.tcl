@@ -32,6 +32,65 @@ proc changed_nets {block} {
 }
 
 # ==========================================================================
+# Sizing ahead of repair
+# ==========================================================================
+
+# The estimates read chains of sg13g2_buf_1 about 0.5 ns faster than
+# extraction (run 09), and ECO 1's arbiter lies on cycle A, where such a
+# chain made sign-off 0.5 ns worse than the change's own estimate (run 14).
+# A new gate of strength 1 that drives more than three loads is sized to
+# strength 2, and every buffer of strength 1 or 2 on a path through a new
+# cell with less than 0.7 ns of estimated slack is sized to sg13g2_buf_4.
+# Sizing every such buffer downstream of the change instead moved 289 cells.
+set db [ord::get_db]
+set new_names [dict create]
+set strengthened 0
+foreach inst [$block getInsts] {
+  if {[dict exists $::eco_start_places [$inst getName]] || [[$inst getMaster] isFiller]} {
+    continue
+  }
+  dict set new_names [string map {\\ {}} [$inst getName]] 1
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_[a-z0-9]+)_1$} $master -> base] || [regexp {dfrbp|lgcp|dll} $master]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+    }
+  }
+  set stronger [$db findMaster ${base}_2]
+  if {$loads > 3 && $stronger ne "NULL"} {
+    $inst swapMaster $stronger
+    incr strengthened
+  }
+}
+
+estimate_parasitics -placement
+set through {}
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_hierarchical] && [dict exists $new_names [string map {\\ {}} [get_full_name $cell]]]} {
+    lappend through {*}[get_pins -of_objects $cell -filter "direction == output"]
+  }
+}
+set buffered [dict create]
+if {[llength $through]} {
+  foreach path [find_timing_paths -through $through -path_delay max -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max 0.7] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -of_objects [get_property $point pin]]
+      set name [get_full_name $cell]
+      if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2} && ![dict exists $buffered $name]} {
+        replace_cell $cell sg13g2_buf_4
+        dict set buffered $name 1
+      }
+    }
+  }
+}
+puts "ECO: $strengthened new gates sized to strength 2, [dict size $buffered] buffers on near-critical paths sized to sg13g2_buf_4"
+
+# ==========================================================================
 # Repair of the change alone
 # ==========================================================================
 
