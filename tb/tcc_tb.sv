@@ -434,7 +434,7 @@ module tcc_tb;
     end
 
     // Candidate transfers
-    if (cycle >= 3 && judge_cands && cand_valid && cand_ready) begin
+    if (core_reset_seen && judge_cands && cand_valid && cand_ready) begin
       if (alternatives) begin
         bit first_same;
         bit second_same;
@@ -481,7 +481,7 @@ module tcc_tb;
     end
 
     // A waiting beat keeps its word and its valid
-    if (cycle >= 3 && check_stability && held_valid) begin
+    if (core_reset_seen && check_stability && held_valid) begin
       if (!cand_valid)
         fail($sformatf("cand_valid fell before candidate beat %0d transferred", cand_index));
       else if ({cand_last, cand_data} != held_word)
