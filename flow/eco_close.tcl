@@ -74,21 +74,34 @@ foreach cell [get_cells -hierarchical *] {
     lappend through {*}[get_pins -of_objects $cell -filter "direction == output"]
   }
 }
+# A change whose logic drives long wires also sizes the other gates of
+# strength 1 on those paths (ECO_SIZE_GATES, with its own slack bound)
+set size_gates [expr {[info exists ::env(ECO_SIZE_GATES)] && $::env(ECO_SIZE_GATES)}]
+set size_slack [expr {[info exists ::env(ECO_SIZE_SLACK)] ? $::env(ECO_SIZE_SLACK) : 0.7}]
 set buffered [dict create]
+set gated [dict create]
 if {[llength $through]} {
   foreach path [find_timing_paths -through $through -path_delay max -group_path_count 1000 \
-                  -endpoint_path_count 1 -slack_max 0.7] {
+                  -endpoint_path_count 1 -slack_max $size_slack] {
     foreach point [get_property $path points] {
       set cell [get_cells -of_objects [get_property $point pin]]
       set name [get_full_name $cell]
-      if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2} && ![dict exists $buffered $name]} {
+      set ref  [get_property $cell ref_name]
+      if {[dict exists $buffered $name] || [dict exists $gated $name]} {
+        continue
+      }
+      if {$ref in {sg13g2_buf_1 sg13g2_buf_2}} {
         replace_cell $cell sg13g2_buf_4
         dict set buffered $name 1
+      } elseif {$size_gates && [regexp {^(sg13g2_[a-z0-9]+)_1$} $ref -> base] && ![regexp {dfrbp|lgcp|dll} $ref]
+                && [$db findMaster ${base}_2] ne "NULL"} {
+        replace_cell $cell ${base}_2
+        dict set gated $name 1
       }
     }
   }
 }
-puts "ECO: $strengthened new gates sized to strength 2, [dict size $buffered] buffers on near-critical paths sized to sg13g2_buf_4"
+puts "ECO: $strengthened new gates sized to strength 2, [dict size $buffered] buffers and [dict size $gated] gates on near-critical paths sized up"
 
 # ==========================================================================
 # Repair of the change alone

@@ -45,6 +45,12 @@ $(ECO2_TARGETS): ECO_OWN_PATCHES = $(ECO2_PATCHES)
 $(ECO2_TARGETS): ECO_START       = $(ECO1_OUT)/final.odb
 $(ECO2_TARGETS): ECO_START_SCAN  = $(ECO1_OUT)/scan_chains.rpt
 
+# ECO 2's word and claim logic drives long wires towards the claimed-hit
+# SRAMs and the output register, where sign-off read 0.9 ns more delay than
+# the estimates (run 14), so its stage also sizes gates on the paths through
+# its new cells, out to 1.0 ns of estimated slack
+$(ECO2_TARGETS): ECO_SIZE      = ECO_SIZE_GATES=1 ECO_SIZE_SLACK=1.0
+
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
            WORK_HOME=$(abspath $(ECO_OUT))/orfs TCC_RTL=$(abspath $(ECO_OUT))/rtl NUM_CORES=$(ECO_THREADS)
 ECO_ORFS_RESULTS = $(abspath $(ECO_OUT))/orfs/results/ihp-sg13g2/tcc
@@ -96,7 +102,7 @@ eco1 eco2:
 	  ECO_NETLIST_A=$(abspath $(BUILD_A))/synth.v ECO_NETLIST=$(abspath $(ECO_OUT))/synth.v ECO_MODULES="$(ECO_MODULES)" \
 	  ECO_SCAN_IN=$(abspath $(ECO_START_SCAN)) ECO_SCAN_OUT=$(abspath $(ECO_OUT))/scan_chains.rpt \
 	  FILL_CELLS="$(call flow_setting,FILL_CELLS)" SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=30 \
-	  ECO_SETUP_MARGIN=0.45 ECO_HOLD_MARGIN=0.05 \
+	  ECO_SETUP_MARGIN=0.45 ECO_HOLD_MARGIN=0.05 $(ECO_SIZE) \
 	  $(OPENROAD) -python -exit -no_init -threads $(ECO_THREADS) flow/eco_stage.py > $(ECO_OUT)/eco_stage.log 2>&1 \
 	  || { grep "^ECO" $(ECO_OUT)/eco_stage.log; tail -20 $(ECO_OUT)/eco_stage.log; exit 1; }
 	grep "^ECO:\|^worst slack\|^tns" $(ECO_OUT)/eco_stage.log
