@@ -682,6 +682,29 @@ with it. A later change to ``rtl/`` needs a reason from a report, a review
 or a failing test, and is recorded in ``runs/``. The two late changes of
 section 8 are applied as scripts on the routed database of this RTL.
 
+Revision B
+----------
+
+Revision B was built by ``make eco1`` and ``make eco2`` on the routed
+database of run 12 (run 14). ECO 1 added 90 cells, removed 6, sized 4 and
+moved 1, and its 18 flops joined chains 1 to 3. ECO 2 added 241 cells,
+removed 90, sized 36 and moved 21, and its 13 new flops replaced one. Both
+stay within the 300 cells of section 8.1, and the outline, pins and clock
+tree of revision A are kept, with the new flops on existing leaves of the
+free-running tree. Cycle A keeps 0.310 ns of setup slack after ECO 1 at the
+slow corner, so the 0.8 ns kept in revision A covered the change. ECO 2
+misses setup at the slow corner by 0.166 ns on one path of the cleaner
+(``signoff/pending``).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``ea2fc16``. Revision B's release run was made at that
+commit, and revision A's at commit ``108790c``, whose files of revision A
+are the same. The outcome of each check is given in ``runs/`` and in the
+README. Neither revision is signed off for release while
+``signoff/pending`` lists open items.
+
 10 Extraction change for case S1
 ================================
 

@@ -30,6 +30,8 @@ tree; the functional sign-off SDC is given in the records.
    11   a25e51b     synthesis        --        --        --         --        --     60,786 logic cells (flow)
    12   64910f0     sign-off         +0.049    0.000     +0.061     0         0      4.08 mm2 core, 51.6%
    13   5a1c651     release          +0.049    0.000     +0.061     0         0      run 12's database, mutants 25/30
+   14   ea2fc16     ECO sign-off     -0.166    -0.166    +0.057     0         0      revision B; ECO 1 +0.049, PASS
+   15   ea2fc16     release          -0.166    -0.166    +0.060     0         0      A and B: mutants 25/30
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -50,4 +52,6 @@ first synthesis's script and with the flow's. Run 12
 shortened clock tree, the first SIGNOFF PASS, and the reference of
 ``runs/signoff.csv`` and of the README. Run 13 (``13_release_a.rst``) is
 ``signoff run --release`` on run 12's database, which fails only the mutant
-bar of the design's own bench.
+bar of the design's own bench. Run 14 (``14_revision_b.rst``) builds and signs
+off ECO 1 and ECO 2 on run 12's database, and run 15 (``15_release.rst``)
+is the release run of both revisions.

@@ -9,9 +9,9 @@ track candidates east to the track fitter. Configuration and status sit
 behind APB. The specification is `doc/plan.rst`, the ports and registers are
 in `doc/interface.rst`.
 
-![Floorplan of run 10](runs/floorplan.png)
+![Floorplan of run 12](runs/floorplan.png)
 
-*Run 10, drawn from its GDS by `make floorplan-png`: SRAM macros in red
+*Run 12, drawn from its GDS by `make floorplan-png`: SRAM macros in red
 with their sizes (256x48 link SRAMs along the north edge and cell-list
 SRAMs along the south edge, lanes 0 and 1 west and lane 2 east; 256x16
 claimed-hit and 256x64 candidate SRAMs at the east end of the middle band),
@@ -20,105 +20,147 @@ west (green), candidate stream pins east (orange), APB, clock, reset and
 test pins south (purple). The routed layout of the same run, with every
 layer, is in `runs/routed.png`.*
 
+The block comes in two revisions with the same outline, pins and clock
+tree. Revision A is the frozen RTL. Revision B adds two late changes as
+scripted ECOs on revision A's routed database: ECO 1 lets a lane that lost
+a counter bank twice in a row win it next, and ECO 2 sends a chain whose
+only claimed hit is its innermost without that hit, marked in bit 127
+(specification, section 8).
+
+## Release 1.0
+
+Release 1.0 is commit `ea2fc16`, marked as such in the specification
+(section 9). **Neither revision is signed off for release.** Revision A
+passes every check of a normal sign-off run (run 12, SIGNOFF PASS) and every
+check of its release run but the mutant bar, which counts the design's own
+bench alone (run 15: 25 of 30 against 26). Revision B misses setup at the
+slow corner by 0.166 ns on one endpoint after ECO 2 (run 14), and its
+release run fails that check and the mutant bar (25 of 30) too (run 15). Each miss is listed in
+`signoff/pending` with its figure and cause, beside the two open review
+cases S1 and S5, which both revisions share.
+
 ## Targets and results
 
-**The block is not signed off.** `make signoff` ran end to end at commit
-`db1d097` (run 09). Its post-route repair and every later step were then
-run again with the cycle A fanout sizing of commit `b65e9f8` on the same
-routed database (run 10), which ends in SIGNOFF OPEN: 29 checks pass and
-the mutant bar is open, listed in `signoff/pending`. Every own check
-passes. `make signoff` at `b65e9f8` has not been run end to end. Each
-figure below names the run that made it (records in `runs/`).
+Each figure names the run that made it (records in `runs/`). Revision A's
+figures come from run 12, `make signoff` in a clean clone at commit
+`64910f0`, and its release run 13. Revision B's come from run 14 (ECO 1 and ECO 2 at commits `e553a4c` and `ea2fc16`, signed off at `108790c` and `ea2fc16`) and its release run 15.
 
-| Target | Specification | Result | Run, commit |
+| Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.2 ns setup uncertainty | 7.142 ns | setup slack +0.112 ns (typical +0.684, fast +0.853) | run 10, `b65e9f8` |
-| Hold, 50 ps uncertainty, every corner | >= 0 | +0.040 ns (fast corner) | run 10, `b65e9f8` |
-| APB clock, asynchronous | 20 ns | met, included in the slack above; crossings check passes | run 10, `b65e9f8` |
-| Scan shift | 40 ns | setup +1.846 ns, hold +0.040 ns | run 10, `b65e9f8` |
-| Port budgets (2.9, 3.2, 10 ns) | against the mean clock arrival | met; port register skew 0.162 ns | run 10, `b65e9f8` |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | met | run 10, `b65e9f8` |
-| Counter loop cycle A slack | >= 0.8 ns | 0.859 ns after routing | run 10, `b65e9f8` |
-| Window spacing, back-to-back reference windows | <= 4,096 cycles | 3,661 (3,427 on the track-ordered windows) | bench `workload` and `ordered`, run 10 |
-| Last cell to first candidate | <= 4,200 cycles | 3,677 (3,441 on the track-ordered windows) | bench `workload` and `ordered`, run 10 |
-| Cell count | about 32,000 (ceiling 64,000) | 60,774 logic cells at `LANES = 3` | run 10, `b65e9f8` |
-| SRAM macros | 12 planned at four lanes | 10 at `LANES = 3` | run 01, `0fe9d20` |
-| Outline | 2:1, 46% at the floorplan | core 2,852.16 x 1,428.84 um (1.996:1), 45.9%; frozen | run 06, `d230a88` |
-| Edges, layers, scan chains | cell W, cand E, APB and test S; Metal2 to Metal5; 8 chains | `make check-floorplan-final` passes; chains 7 x 1,679 to 1,680 and 444 | run 10, `b65e9f8` |
-| Static IR drop | 1.5% per rail (block share) | 0.113% (1.36 mV) | run 10, `b65e9f8` |
-| DRC, LVS | no marker, no waiver | 0 markers (main rules), LVS passes | run 10, `b65e9f8` |
-| Power (workload run) | none set | 75.7 mW, 42.3 mW of it in the clock network | run 10, `b65e9f8` |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 | run 10, `b65e9f8` |
-| Coverage | 90% lines and branches | 99.7%, 99.6% | run 10, `b65e9f8` |
+| Core clock, slow corner, 5% OCV, 0.2 ns setup uncertainty | 7.142 ns | setup slack +0.049 ns (typical +0.682, fast +0.850), run 12 | **-0.166 ns** at one endpoint after ECO 2 (listed); +0.049 ns after ECO 1, run 14 |
+| Hold, 50 ps uncertainty, every corner | >= 0 | +0.061 ns (fast corner), run 12 | +0.057 ns after ECO 1 (run 14), +0.060 ns after ECO 2 (run 15) |
+| APB clock, asynchronous | 20 ns | met, in the slack above; crossings check passes, run 12 | crossings check passes, run 14 |
+| Scan shift | 40 ns | setup +1.844 ns, run 12 | met after both changes, run 14 |
+| Port budgets (2.9, 3.2, 10 ns) | against the mean clock arrival | met; port register skew 0.252 ns, run 12 | met, run 14 |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | met, run 12 | met, run 14 |
+| Counter loop cycle A slack | >= 0.8 ns in A, >= 0 after ECO 1 | 0.827 ns, run 12 | 0.310 ns after ECO 1 and after ECO 2, run 14 |
+| Window spacing, back-to-back reference windows | <= 4,096 cycles | 3,661 (3,427 on the track-ordered windows), run 12 | 3,661 (3,427), revision B bench, run 14 |
+| Last cell to first candidate | <= 4,200 cycles | 3,677 (3,441 on the track-ordered windows), run 12 | 3,677 (3,441), revision B bench, run 14 |
+| Windows of long chains followed by short walks (review case S5) | <= 4,096 and <= 4,200 cycles | missed: 4,666 and 4,682, run 12 (`make ring-latency`) | missed as in revision A: 4,666 and 4,682 (probe run `ring`) |
+| Cell count | about 32,000 (ceiling 64,000) | 60,774 logic cells at `LANES = 3`, run 12 | revision A plus 331 cells added and 96 removed by the two changes, run 14 |
+| ECO size | cells added + moved <= 300 per change | -- | ECO 1: 90 added, 1 moved (4 resized, 6 removed); ECO 2: 241 added, 21 moved (36 resized, 90 removed; the sign-off tool counts 236 and 21), runs 14, 15 |
+| SRAM macros | 12 planned at four lanes | 10 at `LANES = 3`, run 01 | 10 |
+| Outline | 2:1, 46% at the floorplan | die 2,872.32 x 1,451.52 um (1.979:1), core 51.6% used, run 12 | the same outline and pins (abstracts compared by `flow/eco_abstract.py`), run 14 |
+| Edges, layers, scan chains | cell W, cand E, APB and test S; Metal2 to Metal5; 8 chains | checks pass; chains 7 x 1,679 to 1,680 and 444, run 12 | chains 1,679 to 1,691 and 444 (12,230 flops); shift simulation passes, run 14 |
+| Clock latency, clk, mean at the registers | none set | 2.447 / 1.560 / 1.065 ns slow / typical / fast, run 12 | 2.448 / 1.561 / 1.066 ns, run 14 |
+| Static IR drop | 1.5% per rail (block share) | 0.088% (1.05 mV), run 12 | 0.088% (1.05 mV), run 15 |
+| DRC, LVS | no marker, no waiver | 0 markers (main rules), LVS passes, run 12 | 0 markers (main rules), LVS passes, run 15 |
+| Power (workload run) | none set | 58.1 mW, 24.9 mW of it in the clock network, run 12 | 58.3 mW, 25.0 mW in the clock network, run 15 |
+| Mutants, all benches | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20, run 12 | ECO 1: 28 of 30, 20 of 20, run 14 |
+| Mutants, design bench alone (release) | 26 of 30 | 25 of 30 (missed), 19 of 20, run 13 | ECO 1: 28 of 30, 20 of 20, run 14_REL_VALUE |
+| Coverage | 90% lines and branches | 99.7%, 99.6%, run 12 | 99.7%, 99.6%, run 15 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (run 12); release run FAIL on the mutant bar (run 13) | ECO 1: SIGNOFF PASS (run 14); ECO 2 and release: FAIL on setup and mutants (runs 14, 15) |
 
 ## Closed and open
 
 The RTL is frozen at commit `d230a88`, and the outline with it: core
-2,852.16 x 1,428.84 um, die 2,872.32 x 1,451.52 um, long side west to east,
-45.9% filled at the floorplan by the scan-inserted netlist and the ten
-macros. The outline is set in `flow/config.mk` (`CORE_AREA`, `DIE_AREA`).
-A later RTL change needs a reason from a report, a review or a failing test.
+2,852.16 x 1,428.84 um, die 2,872.32 x 1,451.52 um, long side west to east.
+The outline is set in `flow/config.mk` (`CORE_AREA`, `DIE_AREA`).
+Revision B's RTL changes are the patches in `eco/`, applied to a copy.
 
 Closed: the full RTL, the reference model and its cases, the self-checking
-testbench (twelve runs, both cycle goals met), constraints by mode, the
-flow from synthesis to GDS with scan, clock gates, an early SRAM clock
-branch, the power grid, antenna repair and fill, and a scripted repair on
-the routed database, and the hand-off views. Sign-off passes every check
-but the mutant bar: timing in both modes at the slow, typical and fast
-corners, slew, capacitance and fanout, gate-level simulation of the
-synthesized and final netlists, equivalence, crossings, clocks, power grid,
-IR drop, DRC and LVS.
+testbench with a probe bench beside it, constraints by mode, the flow from
+synthesis to GDS with scan, clock gates, a repeated SRAM clock branch, the
+power grid, antenna repair and fill, a scripted repair on the routed
+database, both ECO stages, and the hand-off views of both revisions.
+Sign-off passes every check on revision A in a normal run: timing in both
+modes at three corners, slew, capacitance and fanout, gate-level simulation,
+equivalence, crossings, clocks, power grid, IR drop, DRC, LVS, coverage and
+mutants.
 
 Open items are listed in `signoff/pending`:
 
-- the mutant bar (25 of 30 caught; the survivors are argued unobservable at
-  the ports there);
-- case S1 of the second review (`doc/design_review.rst`): the
-  specification's extraction can block a better chain that shares a cell
-  with a worse one before ranking.
+- review case S1 (`fork_ranking`): the specification's extraction blocks a
+  better chain that shares a cell with a worse one before ranking. The fix
+  is specified and reviewed (specification, section 10), but not built,
+  because its estimate of about 12,800 more cells takes the block over the
+  ceiling of 64,000 cells;
+- review case S5 (`ring_latency`): windows in which every chain of eight
+  cells is followed by many short walks miss both cycle limits, in both
+  revisions;
+- the release bar on mutants (`release_mutants`): the design's own bench
+  catches 25 of 30 in both revisions, and the remaining survivors change no
+  output at the ports;
+- setup after ECO 2 (`tcc_eco2:slack`): -0.166 ns at the slow corner on one
+  path of the cleaner, whose kept gates of strength 1 drive long wires after
+  the change; ECO 1 is signed off (SIGNOFF PASS, run 14).
 
-The kit's extra DRC rules are left out of every sign-off run
-(`[decks] extra_rules = false`), as a release of this size does; they were
-stopped unfinished after 75 minutes in run 04.
+**The block is therefore not signed off for release.** The kit's extra DRC
+rules are left out of every sign-off run (`[decks] extra_rules = false`),
+as a release of this size does.
 
 ## Hand-off views
 
-`make handoff` writes the views for the chip top from the routed database
-into `$(BUILD)/handoff`: the GDS, an abstract LEF, the netlist with and
-without supply pins, SPEF and Liberty timing models for the slow, typical
-and fast corners (each corner written in an OpenROAD session of its own),
-and the `func` and `shift` constraints in a form that any STA reads.
-Their SPEF files are sign-off's own extraction of each corner, so
-`make signoff` writes the views after the sign-off run, and the views then
-read the same slacks as sign-off within 0.03 ns (run 10's database).
-Their contents are given in `doc/integration.rst`.
+`make handoff` writes the views for the chip top from each revision's
+routed database: into `build/tcc/handoff` for revision A and
+`build/eco2/handoff` for revision B. Each holds the GDS, an abstract LEF,
+the netlist with and without supply pins, SPEF and Liberty timing models for
+the slow, typical and fast corners (each corner written in an OpenROAD
+session of its own), and the `func` and `shift` constraints in a form that
+any STA reads. The SPEF files are sign-off's own extraction of each corner,
+so the views read the same slacks as sign-off within about 0.03 ns (run 12).
+`flow/eco_abstract.py` shows that both abstracts have the same outline and
+pin shapes. Their use is described in `doc/integration.rst`.
 
 ## Test command
 
 `make ci` is the test command, and `.ci/run` calls it after installing what
 it needs. It runs the model's unit tests, the case check, the second-review
-script, the four-state reset simulation and its selftest, the flow through
-placement with its constraint, supply, floorplan, cycle A and scan shift
-checks and their selftests (twelve bench runs), `signoff run --early` on the placed database,
-and, beside the flow, `signoff run signoff/tcc.toml --only
-lock,design,bench,coverage,mutants`. It ends with a line `N passed, N failed`.
+script, the enumeration of the revision B grant rule and its selftest, the
+four-state reset simulation and its selftest, the flow through placement
+with its constraint, supply, floorplan, cycle A and scan shift checks and
+their selftests, `signoff run --early` on the placed database, and, beside
+the flow, `signoff run signoff/tcc.toml --only
+lock,design,bench,coverage,mutants` (twelve design bench runs and six probe
+bench runs). It ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds everything from a clean checkout to GDS (synthesis,
-placement, clock tree, routing, fill, GDS, `make route-eco`), writes the
-hand-off views (`make handoff`), runs `signoff run signoff/tcc.toml` whole,
-and then the project's own checks (`make signoff-scripts`). It takes about two hours on 8 threads. The own
-checks cover what the sign-off command does not: the floorplan and scan
-targets (`scripts/check_floorplan.py`), a shift simulation through every
-chain (`scripts/scan_shift_sim.py`), a four-state reset simulation in Icarus
-(`scripts/xprop_sim.sh`), the counter loop's cycle A slack
-(`scripts/cycle_a_slack.tcl`) and the SRAM clock lead
-(`scripts/sram_clock_offset.tcl`). Each has a selftest target that shows it
-failing on a bad input.
+`make signoff` rebuilds revision A from a clean checkout to GDS (synthesis,
+placement, clock tree, routing, fill, GDS, `make route-eco`) and runs
+`signoff run signoff/tcc.toml` whole. It then makes ECO 1 and ECO 2 on that
+database (`make eco1`, `make eco2`) and signs each off with its own
+configuration (`signoff/tcc_eco1.toml`, `signoff/tcc_eco2.toml`), writes the
+views of both revisions (`make handoff`), and runs the project's own checks
+of revision A (`make signoff-scripts`) and of both changes
+(`make eco-scripts`). Run 12 took 1 h 35 min on 8 threads for revision A.
+The own checks cover what the sign-off command does not: the floorplan and
+scan targets (`scripts/check_floorplan.py`), a shift simulation through
+every chain (`scripts/scan_shift_sim.py`), a four-state reset simulation in
+Icarus (`scripts/xprop_sim.sh`), the counter loop's cycle A slack
+(`scripts/cycle_a_slack.tcl`), the SRAM clock lead
+(`scripts/sram_clock_offset.tcl`), the cycle figures of the ring windows
+(`make ring-latency`) and the comparison of both revisions' abstracts
+(`flow/eco_abstract.py`). Each has a selftest target that shows it failing
+on a bad input. `make clock-report` gives the levels, cells and latency of
+the clock trees at each corner.
+
+Revision B's sources are built by `make revb-copy ECO=eco1|eco2`, and
+`make revb-bench`, `make revb-model` and `make revb-selftest` run its
+benches, its model tests and its faulty copies.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
-`make layout`, `make route-eco`, `make handoff`, `make function`, `make early`,
-`make power-sources`, `make cell-count`, `make cell-count-flow`, `make layout-png`,
-`make floorplan-png`, `make routed-png`.
+`make layout`, `make route-eco`, `make handoff-views`, `make function`,
+`make early`, `make power-sources`, `make cell-count`, `make cell-count-flow`,
+`make layout-png`, `make floorplan-png`, `make routed-png`.
 
 ## Tools
 
@@ -134,8 +176,9 @@ Icarus Verilog, KLayout, Python 3 with pytest, and GNU make.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
 | `tests/scan/`, `tests/xprop/` | benches of the scan shift and reset simulations |
-| `mk/` | make targets of the own simulations and of the hand-off views |
-| `model/` | reference model, case generator, unit tests, review script |
+| `mk/` | make targets of the benches, the own simulations, revision B and the hand-off views |
+| `eco/` | revision B as patches to the RTL, model, bench and cases |
+| `model/` | reference model, case generator, unit tests, review scripts |
 | `tests/cases/` | generated test cases (see their README) |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts settings and hooks |
