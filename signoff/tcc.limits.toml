@@ -1,7 +1,7 @@
 # Kunsan-TCC sector engine: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                      # ceiling: twice the planned 32,000 cells
+cells = 64000                      # twice the estimate of 32,000; the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 1.5                  # the block's share of the 3% per rail; the chip top keeps 1.5%
@@ -74,6 +74,15 @@ max = 4096
 
 [[goal]]
 figure = "bench_first_candidate_cycles"    # FIGURE first_candidate_cycles: last cell in to first candidate out
+max = 4200
+
+# The same limits on every run that prints them: each window form without bank conflicts
+[[goal]]
+figure = "bench_max_window_cycles"
+max = 4096
+
+[[goal]]
+figure = "bench_max_first_candidate_cycles"
 max = 4200
 
 # Outline, fixed at RTL freeze: die 2,872.32 x 1,451.52 um at 46% starting utilization
