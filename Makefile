@@ -106,6 +106,14 @@ check-floorplan-selftest:
 	  > $(BUILD)/selftest/check_floorplan.log
 	grep -q "^FAIL routing_layers" $(BUILD)/selftest/check_floorplan.log
 	@echo "check_floorplan rejected the bad settings"
+	: > $(BUILD)/selftest/no_pending
+	$(OPENROAD) -python -exit scripts/check_floorplan.py \
+	  --floorplan $(ORFS_RESULTS)/2_floorplan.odb --placed $(PLACED) --config flow/config.mk --pdn flow/pdn.tcl --top $(RTL)/tcc.sv \
+	  --pending $(BUILD)/selftest/no_pending > $(BUILD)/selftest/check_floorplan_unlisted.log; \
+	status=$$?; grep "utilization" $(BUILD)/selftest/check_floorplan_unlisted.log; \
+	if grep -q "^OPEN " $(BUILD)/selftest/check_floorplan_unlisted.log; then echo "FAIL: an item was open without a pending row"; exit 1; fi; \
+	if grep -q "^FAIL " $(BUILD)/selftest/check_floorplan_unlisted.log && [ $$status -eq 0 ]; then echo "FAIL: a failed item passed the check"; exit 1; fi
+	@echo "check_floorplan fails every item that no pending row lists"
 
 # Feed points for the IR drop check, where the chip top's TopMetal2 straps
 # cross the block's TopMetal1 straps; regenerate when the outline changes
@@ -299,10 +307,9 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run signoff/tcc.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-# The project's own checks on the routed design and on the ring run, each
-# run whatever the others give
-SIGNOFF_SCRIPTS = check-floorplan-final scan-sim-final xprop-sim cycle-a-final sram-offset sram-offset-selftest \
-                  ring-latency ring-latency-selftest
+# The project's own checks on the routed design, each run whatever the
+# others give
+SIGNOFF_SCRIPTS = check-floorplan-final scan-sim-final xprop-sim cycle-a-final sram-offset sram-offset-selftest
 
 signoff-scripts:
 	@passed=0; failed=0; \

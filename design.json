@@ -36,7 +36,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=limits", "+test=trunk",
-                 "+test=ghost", "+test=short", "+test=fork", "+test=track", "+test=ordered",
+                 "+test=directed", "+test=ordered", "+test=ring", "+test=joins", "+test=junctions",
                  "+test=config", "+test=resets", "+test=apb"]
   },
   "spec": "doc/plan.rst",

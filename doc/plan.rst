@@ -168,41 +168,231 @@ flag clear.
 
 1. For each value ``k`` from 7 down to 2, and for each cell with count ``k``
    and used flag clear in ascending cell number (a top), walk a chain.
-2. A walk starts with the top, which is marked used. From the last cell ``c``
-   of the chain the walk ends if count(c) is 0. Otherwise the predecessor
-   ``p`` is neighbor ``pred(c)`` of ``c``. The walk ends, keeping ``c`` as the
-   last cell, if count(p) is not count(c) - 1. It ends and the chain is
-   blocked if ``p`` is already used. Otherwise ``p`` is marked used and
-   appended.
-3. A blocked chain is dropped and counted in ``CHAINS_BLOCKED``. A chain of
-   fewer than three cells is dropped without a count. Cells marked by a
-   dropped chain stay used.
-4. Other chains are recorded in walk order with record numbers 0, 1, 2 and so
-   on, and counted in ``CHAINS``. When the 128th chain of a window has been
-   recorded, extraction of that window ends and ``OVERFLOWS`` counts one.
+2. A walk starts with the top. From the last cell ``c`` of the chain the walk
+   ends if count(c) is 0. Otherwise the predecessor ``p`` is neighbor
+   ``pred(c)`` of ``c``. The walk ends, keeping ``c`` as the last cell, if
+   count(p) is not count(c) - 1. Otherwise ``p`` is appended, whether or not
+   it is used, and the walk goes on from ``p``.
+3. Every cell of the chain is marked used. A used cell is excluded only as a
+   top.
+4. A chain of fewer than three cells is dropped. Other chains are recorded in
+   walk order with record numbers 0, 1, 2 and so on, and counted in
+   ``CHAINS``. A walk that appended a cell already used by an earlier walk
+   is counted in ``CHAINS_JOINED``, whether its chain is recorded or
+   dropped. When the 128th chain of a window has been recorded, extraction
+   of that window ends and ``OVERFLOWS`` counts one.
 
-The hardware runs up to eight walks at once. Walks are issued in ascending top
-order and retire in that order, so record numbers, keys and counts follow the
-sequential procedure. Within one value a walk meets a cell only at the depth
-``k - count``, so the only hazard is two walks of one value reaching one cell
-at the same depth. A walk may claim its cell at depth ``s`` only after every
-older active walk has claimed or ended at depth ``s``, which gives the cell to
-the lower top number whatever the SRAM timing. A word is read only for a cell
-that its walk has claimed, so each cell-list and link word is read at most
-once per window. Walks advance and stall independently, so a window whose
-tops all lie in one lane keeps every lane SRAM busy (second review, case S2).
+A chain of ``L`` cells (3 to 8) gives ``L + 1`` hits, outermost first: the
+outer hit of the top, then the inner hit of each cell from the top down. Its
+chi-square is the sum of its ``L - 1`` kink terms (section 4.4). Chains that
+share cells are all ranked, and the cleaner settles the reuse of hits in
+rank order (section 4.6).
 
-The eight walkers form a ring. A walker is taken for each top in order and is
-freed only when its walk retires, and a walk retires only after every older
-walk has. A walk of eight cells at the head of the ring therefore holds the
-seven walks behind it, and the next top is issued only when it retires. Long
-walks that lie more than seven places apart in top order run one after the
-other, and section 5 gives the windows in which this sets the extraction
-time.
+4.3.1 Shared cells
+~~~~~~~~~~~~~~~~~~
 
-A chain of ``L`` cells (3 to 8) gives a record of ``L + 1`` hits, outermost
-first: the outer hit of the top, then the inner hit of each cell from the top
-down.
+Each cell has one predecessor slot, so the part of a chain from a cell
+downward depends on that cell alone. The first used cell ``x`` that a walk
+reaches is its junction, and the earlier walk that first reached ``x`` is its
+claimer. The joining walk shares every cell from ``x`` down with its
+claimer, so the hardware stops walking at ``x`` and takes the rest from the
+claimer's record. The following properties follow from the walk order.
+
+* A junction is never a top. A walk of value ``k`` reaches only cells of
+  count below ``k``, while every earlier top has a count of ``k`` or more and
+  a later top was unused when it was taken.
+* A junction at depth ``m`` of the joining walk (its ``m``-th cell after the
+  top) lies at depth ``i >= m`` of the claimer, so a joined chain is never
+  longer than its claimer's. Walks of one value meet a cell at one depth.
+* A claimer that ends at ``x`` with ``x`` not its top and only two cells is
+  dropped. A walk that joins it at ``x`` then has its top and ``x`` alone and
+  is dropped too.
+* With ``P`` the claimer's chi-square from its top down to ``x`` and ``T``
+  its whole chi-square, the joined chain's chi-square is its own terms down
+  to ``x`` plus ``T - P``.
+
+Kink terms saturate at 32,767 each. Sums are kept unsaturated in 18 bits
+(seven terms reach at most 229,369), and the chi-square of a chain is its sum
+saturated at 32,767 when it is ranked and sent. Saturating each term first
+gives the same result as saturating the sum alone, and keeping the sums exact
+is what lets ``T - P`` be formed.
+
+With shared cells 128 chains need as few as 130 cells, so real windows reach
+the record limit. The chains past it are never walked, and so never ranked,
+whatever their chi-square. This is a capacity limit of the block (interface
+section 4, ``OVERFLOWS``). A seven-cell trunk with 250 tops that join it
+records its first 128 walks, and its best chain (chi-square 2,510) is lost
+while the one candidate has 3,730 (review case J4).
+
+4.3.2 Data kept for joins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A walk reads a cell's cell-list and link words when it claims the cell. The
+link word's neighbor fields are dead once that read has returned, and so is
+the predecessor slot of the cell's bank entry. The claimer keeps what a later
+join at the cell needs in both, in two writes.
+
+1. When the claimer leaves the cell (its next check decides, or the cell's
+   data shows no predecessor), it sets the bank entry's raised bit, which
+   marks the cell resolved, and writes its last flag into the predecessor
+   slot. This needs nothing but the claimer's own walk.
+2. When the kink term into the cell is summed and the claimer's record number
+   is known (or the claimer is dropped), it writes the link word below and
+   sets the linked flag in the predecessor slot in the same cycle.
+
+The raised bits are cleared when extraction starts. In extraction a bank
+read returns the count, the used bit, and the raised bit with the two flags
+of the predecessor slot (bit 1 linked, bit 0 last), which mean nothing while
+the raised bit is clear.
+
+.. table:: Link word after the claim
+
+   ========  =================================================================
+   Bits      Contents
+   ========  =================================================================
+   6:0       claimer's record number (0 when the claimer is dropped)
+   9:7       depth of the cell in the claimer's chain, 1 to 7
+   27:10     claimer's chi-square sum from its top down to the cell, 18 bits
+   28        last: the claimer's chain ends at the cell
+   47:29     zero
+   ========  =================================================================
+
+Records are written to both candidate SRAMs at once: bits 63:0 to the first
+and 127:64 to the second, at address ``{parity, record}``. A record is
+therefore written and read in one cycle, by a join or by the cleaner. A
+window's extraction starts only when the sorter is empty, so the cleaner's
+reads of the previous window's records never meet its writes.
+
+.. table:: Record in the candidate SRAMs
+
+   ========  =================================================================
+   Bits      Contents
+   ========  =================================================================
+   107:0     hits in slots of 12 bits, outermost in slot 0, zero above the
+             last hit; when the chain has fewer than eight cells, slot 8 holds
+             the hit count in its bits 3:0 (bits 99:96)
+   125:108   chi-square sum, 18 bits, unsaturated
+   126       zero
+   127       full: the chain has eight cells and nine hits
+   ========  =================================================================
+
+The cleaner converts a record to the candidate word of the interface: the hit
+count from bit 127 or slot 8, slot 8 cleared when the chain is not full, and
+the sum saturated to 15 bits.
+
+4.3.3 Walks in hardware
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to sixteen walks run at once, one per walker. Walkers are taken in top
+order and retire in that order, each when its walk has ended, its link writes
+are made and its record, if any, is written. The tops of a value are issued
+only when every walk of the value above has stopped checking cells. A walk
+may check its cell of a count only after every older walk that is still
+checking has checked its own cell of that count, which gives a shared cell to
+the lower top whatever the SRAM timing.
+
+Each step reads the cell's bank entry. A cell with the expected count that is
+unused is claimed: it is marked used and its two words are read. A cell with
+another count ends the walk. A used cell with the expected count is the
+junction.
+
+1. The walk stops checking cells. A walk of its top alone is dropped at once
+   when the junction is resolved and last. Otherwise, while the junction is
+   not linked, the walker reads the bank entry again. These rereads come
+   after every step request at that bank, and rereading walkers are served
+   in turn.
+2. The walker reads the junction's two words without marking it. The
+   cell-list word gives the kink term and the junction's inner hit, which join
+   the walk's own hits. The link word gives the claimer's record, the depth
+   ``i``, the claimer's sum ``P`` and the last bit.
+3. If the last bit is set the chain ends at the junction. Otherwise, when the
+   walk retires, the claimer's record is read (it is already written, since
+   the claimer is older). Its hits from slot ``i + 2`` to its last follow the
+   walk's own ``m + 2`` hits, the sum is the walk's own sum plus ``T - P``,
+   and the cell count is ``m + L_c - i`` with ``L_c`` the claimer's. The
+   candidate SRAMs' read register keeps the last record read, so the joins
+   that follow one claimer read it once.
+
+A pointer numbers the walks in walk order. It passes a walk as recorded once
+the walk has claimed three cells or joined with two own cells, or has joined
+with one own cell at a resolved junction that is not last. It passes a walk
+as dropped once the walk has ended with fewer than three cells. A join
+decision never waits for a record number, because the resolved and last flags
+are written as soon as the claimer leaves the cell. The walk that receives
+record number 127 stops the issue of tops, every younger walk is discarded,
+and ``OVERFLOWS`` counts one. ``CHAINS`` counts as records are written and
+``CHAINS_JOINED`` as joined walks retire.
+
+Each walker holds one pending pair of writes for the cell it left last, and
+checks no further cell while that cell's link word waits. Each bank takes
+one flag write per cycle, oldest walker first. A link word takes the lane
+SRAM port unless a claim reads there, and a join read that meets it is
+retried, because joins wait on link writes and never the other way round.
+
+4.3.4 Port operations
+~~~~~~~~~~~~~~~~~~~~~
+
+Each cell-list and link word is read once by its claim and once more for
+each join at the cell, and each link word is written once, by its claimer.
+Each record is written once and read at most once for each join whose
+junction is not last, and once by the cleaner. In a window that reaches 128
+records the walks after the last recorded one may have made their join reads
+before they are discarded.
+
+.. table:: Shared ports in extraction
+
+   ==============================  ===============================================================
+   Port                            Order of service
+   ==============================  ===============================================================
+   Lane SRAM port                  claim read first, then link write, then join read, then
+                                   evolution read, then loader write; the loader waits and
+                                   cell_ready is low for that cycle
+   Counter bank read, extraction   walk steps first, lowest walker first; then rereads of
+                                   junctions, each rereading walker in turn
+   Counter bank flag write         one per cycle, oldest walker first
+   Candidate SRAMs in extraction   record writes and reads of claimer records, one per cycle,
+                                   both made by the retiring walker in walk order
+   ==============================  ===============================================================
+
+4.3.5 Storage and area
+~~~~~~~~~~~~~~~~~~~~~~
+
+The scheme stores nothing per cell beyond the words the cell already has: the
+link word carries 29 bits of join data, the bank entry its raised bit and
+predecessor slot, and a record its 18-bit sum in bits that the old record
+format gave to the saturated sum and the count. A write-back scheme, in which
+the claimer writes the chi-square below each of its cells when its walk ends,
+needs every walker to keep its cells' data until then, sixteen stores of 235
+bits (3,760 flops). Writing the sum from the top at the claim and taking the
+claimer's whole sum from its record removes that store, and a join waits for
+the claimer's record, not for a write-back. The added flops are in the
+walkers and the join logic.
+
+.. table:: Added flops at ``LANES = 3``
+
+   ==============================  =========  ====================================================
+   Item                            Flops      Derivation
+   ==============================  =========  ====================================================
+   Eight more walkers              8 x 205    hits 108, slopes and deltas 46, sum 18, position
+                                              and order 33
+   Join data in every walker       16 x 31    record 7, depth 3, sum 18, last, known, joined
+   Pending writes                  16 x 32    cell 9, depth 3, sum 18, valid, flagged
+   Record number and state         16 x 10    record 7, numbered, recorded, end pending
+   Sums widened to 18 bits         16 x 3
+   Total, counted                  about 2,800
+   ==============================  =========  ====================================================
+
+The flow's synthesis counts 3,037 more flops (15,241 against 12,204, run
+16), in line with the count above. The logic around them grew more than
+the flops: the walker selects (one of sixteen walkers onto every lane, the
+chi-square ports and the retirement path) and the bank flag port take most
+of the added cells. Run 16 gives the count by unit. The block holds 87,713
+logic cells after the change (60,786 before, run 11), which is the planned
+size at ``LANES = 3`` from now on, against the requirements' estimate of
+32,000 cells and the size check's bar of 96,000. Sixteen is the smallest
+walker count tried that meets both cycle limits: with twelve and fourteen
+walkers the ``ring`` run spaces windows 4,126 and 4,103 cycles apart, over
+4,096, and twenty walkers count 96,386 cells, over the bar (run 16).
 
 4.4 Chi-square
 --------------
@@ -704,321 +894,3 @@ commit, and revision A's at commit ``108790c``, whose files of revision A
 are the same. The outcome of each check is given in ``runs/`` and in the
 README. Neither revision is signed off for release while
 ``signoff/pending`` lists open items.
-
-10 Extraction change for case S1
-================================
-
-This section replaces section 4.3 and the extraction rows of section 5 when
-the RTL change for review case S1 is made, and until then the RTL implements
-section 4.3.
-
-Under section 4.3 a walk that reaches a cell of an earlier chain is blocked
-before ranking, so the better of two chains that share a cell can be lost.
-Under this change every chain is extracted, scored and ranked, and reuse of a
-hit is settled only by the cleaner, in rank order, as the requirements ask.
-The change has been reviewed (design review, third table) but not built, and
-its cycle budget rests on estimates that do not yet establish it
-(section 10.5).
-
-10.1 Extraction rule
---------------------
-
-Extraction gives the same chain set as the following sequential procedure.
-Every cell starts with its used flag clear.
-
-1. For each value ``k`` from 7 down to 2, and for each cell with count ``k``
-   and used flag clear in ascending cell number (a top), walk a chain.
-2. A walk starts with the top. From the last cell ``c`` of the chain the walk
-   ends if count(c) is 0. Otherwise the predecessor ``p`` is neighbor
-   ``pred(c)`` of ``c``. The walk ends, keeping ``c`` as the last cell, if
-   count(p) is not count(c) - 1. Otherwise ``p`` is appended, whether or not
-   it is used, and the walk goes on from ``p``.
-3. Every cell of the chain is marked used. A used cell is excluded only as a
-   top.
-4. A chain of fewer than three cells is dropped. Other chains are recorded in
-   walk order with record numbers 0, 1, 2 and so on, and counted in
-   ``CHAINS``. A walk that reached a cell used by an earlier walk is counted in
-   ``CHAINS_JOINED``, whether its chain is recorded or dropped. When the 128th
-   chain of a window has been recorded, extraction of that window ends and
-   ``OVERFLOWS`` counts one.
-
-A chain of ``L`` cells (3 to 8) leaves with ``L + 1`` hits, the outer hit of
-the top and then the inner hit of each cell from the top down.
-
-Because each cell has one predecessor slot, the part of a chain from a cell
-downward depends on that cell alone. The first used cell ``x`` that a walk
-reaches is its junction, and the earlier walk that first reached ``x`` is its
-claimer. The walk shares every cell from ``x`` down with the claimer, so the
-hardware stops walking at ``x`` and takes that part from the claimer. Three
-properties follow from the walk order and are relied on below.
-
-* A junction is never a top. A walk of value ``k`` reaches only cells of count
-  below ``k``, while every earlier top has a count of ``k`` or more.
-* The junction is at least as deep in the claimer's chain as in the joining
-  chain, so a joined chain is never longer than its claimer's.
-* A claimer that was dropped with ``x`` not its top has exactly two cells and
-  ends at ``x``. A walk that joins it therefore also has two cells and is
-  dropped.
-
-The joined chain's chi-square is the sum of its own kink terms, the term
-between its last own cell and ``x``, and the chi-square of the claimer's chain
-from ``x`` down. The sum saturates at 32,767 either way, so storing the lower
-part saturated loses nothing.
-
-With shared cells 128 chains need as few as 136 cells, so real windows can
-reach the record limit. The chains past it are lost in walk order, whatever
-their chi-square, which departs from the requirement that every chain be
-ranked. A seven-cell trunk with 250 tops that join it records its first 128
-walks, and its best chain (chi-square 2,510) is never ranked while the one
-candidate has 3,730. ``OVERFLOWS`` shows that a window lost chains but not how
-many, because the walks past the limit are never made. Keeping the 128 best
-chains instead would replace records that later joins read, so no fix is
-taken and the loss order stands as an open question on the requirements.
-
-10.2 Storage
-------------
-
-A cell-list and a link word are read when a walk claims the cell, and once
-more for each join at the cell. The link word's neighbor fields are dead once
-the claim has read them, so the cell's own data for later joins is written
-into that word. The cell-list word is never written in extraction. The bank
-entry keeps its seven bits, and in extraction its raised bit and predecessor
-slot, no longer needed once the claim has read them, hold three flags. The
-data kept for joins is listed below.
-
-.. table:: Data kept for joins
-
-   ==============================  ==========================  ==========================================
-   Item                            Kept in                     Written
-   ==============================  ==========================  ==========================================
-   used flag                       bank entry, used bit        when a walk claims the cell
-   resolved flag                   bank entry, pred bit 1      when the claimer has checked the cell below,
-                                                               at the claim for a count of 0
-   last flag (chain ends here)     bank entry, pred bit 0      with the resolved flag
-   settled flag                    bank entry, raised bit      at the claimer's write-back
-   chi-square from the cell down   link word bits 14:0         at the claimer's write-back
-   claimer's record number         link word bits 21:15        at the claimer's write-back
-   cells from the cell down        link word bits 24:22        at the claimer's write-back
-   inner hit of its predecessor    link word bits 36:25        at the claimer's write-back
-   slopes and inner hit            cell-list word              by the loader
-   ==============================  ==========================  ==========================================
-
-The raised bits are cleared when extraction starts. The bank's rise write
-port, idle in extraction, writes the resolved, last and settled flags and
-rewrites the count unchanged, at most twice per claimed cell. In extraction a bank read returns the stored
-count and the four flags. Count minus raised is an evolution read only, and
-in extraction it would show a settled cell one count low and end a walk that
-should join there.
-
-Records are kept in the candidate SRAM with their hits in reverse order. Slot
-``i`` (bits ``12 i + 11 : 12 i``) holds the inner hit of the cell ``i`` places
-above the bottom of the chain, and slot ``L`` holds the outer hit of the top.
-Count and chi-square keep their bits of the candidate word, and the cleaner
-restores the order of section 3 of the interface when it sends a record. The
-``b`` cells from any cell down then fill slots 0 to ``b - 1`` of the
-claimer's record, and slots 0 to 4 lie in its word 0. The ECO 2 patch of
-section 8.3 names the innermost hit as interface slot ``n-1``, which becomes
-stored slot 0, so that patch must follow this change if both are taken.
-
-Each walker keeps what its write-back needs until the write-back ends. The
-added sizes at ``LANES = 3`` are given below.
-
-.. table:: Added sizes at ``LANES = 3``
-
-   ==============================  ==========  ===============================================
-   Quantity                        Value       Derivation
-   ==============================  ==========  ===============================================
-   Walkers                         16          released in any order (section 10.3)
-   Walker write-back store         16 x 235    6 kink terms x 15, 7 cells x 9, 6 hits x 12,
-                                               record 7, cells below the junction 3
-   Link word after write-back      37 bits     sum 15, record 7, cells 3, hit 12
-   ==============================  ==========  ===============================================
-
-By hand count, not synthesis, the change adds about 5,860 flops and 126,000
-um2 of logic, about 498,000 um2 in all or 12% of the frozen core. The
-starting fill of the frozen outline would rise from 45.9% to about 58%. The
-change adds about 12,800 cells, which on the flow's count of the frozen RTL
-(60,786, section 9) passes the ceiling of 64,000 cells in the
-specification's limits. The outline and the cell ceiling must be checked
-again before the change is taken.
-
-10.3 Walks in hardware
-----------------------
-
-The hardware runs up to sixteen walks at once. Walks are issued in ascending
-top order, and the tops of a value are issued only when every walk of the
-value above has checked its last cell (ended or found its junction). A walk
-may check a cell of count ``c`` only after every older walk that is still
-checking has checked its own cell of count ``c``. A walk that has ended or
-found its junction holds back no younger walk. This makes the lower top the
-claimer of a shared cell whatever the SRAM timing, so a claimer is always
-older than the walks that join it.
-
-A walk reads both words of every cell it claims. A walk whose next cell ``x``
-has the expected count but is used joins at ``x`` as follows.
-
-1. If ``x``'s resolved flag is clear, the walker rereads ``x``'s bank entry
-   until it is set.
-2. If the walk has only its top and ``x`` has its last flag set or a count of
-   0, the chain has two cells and is dropped without a read.
-3. Otherwise the chain is recorded. The walker rereads ``x``'s bank entry
-   until its settled flag is set, then reads ``x``'s two words once. It sends
-   the kink between its last own cell and ``x`` to the chi-square unit and
-   adds the stored chi-square of ``x``. With ``b`` cells from ``x`` down, it
-   takes ``x``'s inner hit from the cell-list word, the inner hit below it
-   from the link word, and for ``b`` of 3 or more the other ``b - 2`` hits
-   from slots 0 to ``b - 3`` of word 0 of the claimer's record (one candidate
-   SRAM read).
-
-Rereads take the lowest priority of the bank's read port, and among waiting
-walkers the oldest walk is served first. The claimer of the oldest waiting
-walk waits for no one, so its write-back, and with it the oldest wait, always
-ends. A fixed order by walker number can starve an older walk while a younger
-one rereads and so stop the numbering below.
-
-Walkers are released in any order. A pointer passes the walks in walk order
-and gives each its record number as soon as it is known to be recorded or
-dropped. A walk is known to be recorded when it has claimed three cells, when
-it finds its junction after two or more own cells, or, with only its top,
-when ``x`` is resolved and not last. A walk that has only its top therefore
-never waits for its claimer's write-back to be numbered, and a long walk
-delays neither the records nor the release of the walks behind it.
-``CHAINS`` and ``CHAINS_JOINED`` count as the pointer passes a walk. Each
-record is written in two cycles of the candidate SRAM port, and its key goes
-to the sorter, which stores keys by record number and must take them in any
-order.
-
-After its record is written, a walker writes back every cell it claimed below
-its top, bottom first, at most one cell per lane SRAM per cycle. Each write
-rewrites the link word and sets the settled flag. A dropped walk that claimed
-a cell below its top (a two-cell chain) sets only that cell's settled flag.
-The walker is released when its write-back ends.
-
-Extraction of a window ends when every walk up to the one numbered 127 has
-written its record. Younger walks are then discarded, including any that
-wait for a flag, and write-backs still pending are not made.
-
-10.4 Registers and contention
------------------------------
-
-One status register is renamed, with the same address and width.
-
-.. table:: Register change
-
-   ========  ==============  ====  =====  ======================================================
-   Address   Name            Type  Reset  Contents
-   ========  ==============  ====  =====  ======================================================
-   0x04C     CHAINS_JOINED   RO    0      walks that reached a cell of an earlier walk, counted
-                                          when the numbering pointer passes them
-   ========  ==============  ====  =====  ======================================================
-
-The contention rules of the interface change as follows.
-
-.. table:: Changed contention rules
-
-   ==============================  ===============================================================
-   Resource                        Outcome
-   ==============================  ===============================================================
-   Lane SRAM port                  extraction read first, then extraction write-back, then
-                                   evolution read, then loader write; the loader waits and
-                                   cell_ready is low for that cycle
-   Cell shared by two chains       both chains are recorded if long enough; the later walk takes the
-                                   cells, hits and chi-square below the shared cell from the earlier
-                                   one and counts in CHAINS_JOINED; reuse of hits is settled by the
-                                   cleaner
-   Counter bank read, extraction   walk steps first, then rereads of waiting walks, oldest walk first
-   Candidate SRAM in extraction    record writes and reads of an earlier record share the port in
-                                   either order; a read is made only after that record's write
-   ==============================  ===============================================================
-
-10.5 Cycle budget
------------------
-
-The hand-off constants of section 5 stay, so extraction has 472 cycles after
-the evolution bound. Extraction is limited by three shared ports and by the
-walkers. Each port serves one operation per cycle. The counts below follow
-from section 10.3, and they include the up to fifteen younger walks that can
-make their join reads before record 127 ends extraction.
-
-.. table:: Port operations of one window's extraction
-
-   ========================  =======================================  =====  ==================
-   Port                      Operations                               Bound  Worst window built
-   ========================  =======================================  =====  ==================
-   Lane SRAMs of one lane    claim reads (128), write-backs (128),    398    362
-                             join reads (142)
-   Candidate SRAM            record writes (2 x 128), reads of a      398    377
-                             claimer's word 0 (142)
-   Counter bank read, one    walk steps, joins and rereads, rereads   --     not limiting
-   lane                      at the lowest priority
-   ========================  =======================================  =====  ==================
-
-The ports leave room within the 472 cycles and the walkers may not. A join on
-a chain still being walked waits for that walk and its write-back, about 6
-cycles per cell, and holds its walker meanwhile. The windows below have no
-bank conflict. Their figures are estimates from two cycle models of the
-extractor. The first uses the RTL's latencies and read 3% to 12% fewer
-extraction cycles than the frozen RTL on blocked walks. The second models
-neither the check order nor bank-port contention.
-
-.. table:: Estimated extraction with joins and sixteen walkers
-
-   ===================================  =========  ==========  =======  ========  =====
-   Window                               Evolution  Extraction  Spacing  Latency   Model
-   ===================================  =========  ==========  =======  ========  =====
-   Reference                            3,280      306         3,594    3,610     1
-   Ordered                              3,028      288         3,324    3,340     1
-   Shared trunk (R1)                    3,469      432         3,909    3,925     1
-   16 chains, 14 tops of one cell       3,490      543         4,041    4,057     1
-   16 chains, 7 tops of two cells       3,490      576         4,074    4,090     1
-   12 chains, 10 tops of two cells      3,490      540         4,038    4,054     1
-   12 cascades of 7 joins               3,511      505         4,024    4,040     2
-   8 chains, 15 tops of one cell each   3,511      599         4,118    4,134     2
-   ===================================  =========  ==========  =======  ========  =====
-
-A cascade is a chain of eight cells joined at its count-1 cell by a walk of
-six own cells, which is joined at its bottom cell by a walk of five, and so
-on down to a walk of its top alone, with neighborless count-0 cells as fill.
-With eight walkers released in any order, the three windows of 12 or 16
-chains estimate 789, 973 and 900 cycles. The last window spaces windows 22 cycles over
-4,096, and the 4,074 of the fifth becomes about 4,143 if the model is 12%
-low. The budget is therefore not established for joins, and sixteen walkers
-are not shown to be enough. The change is taken only when the RTL measures
-every window of this table within both limits.
-
-A window's extraction starts only when the sorter is empty, that is when
-both its own evolution and the previous window's cleaning have ended. By the
-cleaner's state sequence a chain of ``n`` hits is
-decided ``n + 7`` cycles after its key is popped, a kept chain holds the
-next chain's flag reads for ``n - 3`` cycles more while it writes its
-claims, and the sorter's search gives the next key 12 cycles after a pop. A
-rejected chain of four hits therefore takes 12 cycles, set by the search,
-and a kept chain of nine hits about 22. A window of 128 records cleans in at
-most about 2,816 cycles with ``cand_ready`` high, less than the 3,616 cycles
-of the evolution bound, so extraction still starts within 3,616 cycles of the
-window start and both limits hold when it stays within 472 cycles. These
-cleaning figures are read from the RTL and not measured.
-
-The reference window's hits are ``48 l + t`` (inner) and ``48 (l + 1) + t``
-(outer) for layer ``l`` of track ``t``. In the ordered window cell
-``6 t + l`` lists its own track in ``nb0`` and tracks ``t - 1`` to
-``t - 3`` of layer ``l - 1`` in ``nb1`` to ``nb3``, invalid below track 0,
-with hits ``64 l + t`` and ``64 (l + 1) + t``. The slopes of both windows
-follow a straight line per track with random start, turn and noise, drawn by
-the case generator and redrawn until no two tracks share a chi-square, and
-the case files in ``tests/cases/`` are the reference for chi-square and rank
-order.
-
-10.6 Cleaning with shared cells
--------------------------------
-
-Two chains that share cells below a junction share the inner hit of every
-shared cell. Doublets that are neighbors also share a hit, the inner hit of
-the outer cell being the outer hit of the inner one, so when the hits of a
-window are consistent the two cells just above the junction carry the same
-inner hit. A joined chain then shares at least two hits with its claimer and
-is rejected behind it in both revisions. A chain that joins at its own
-innermost cell shares only its innermost hit only when its cell above the
-junction carries a different inner hit from the claimer's, and only then can
-revision B send it shortened. When this change is made, this rule replaces
-the bullet on shared cells in section 8.3.

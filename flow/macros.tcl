@@ -94,9 +94,10 @@ for {set lane 1} {$lane < $lanes} {incr lane} {
 
 # Parity 0 sits above the centre line with its pins facing south, parity 1
 # below it facing north, so that all four face the cleaner between them.
+# The candidate SRAMs hold words 0 and 1 of every record in the same places.
 # Each keeps the pin clearance from the lane SRAM row across from its back
 # edge, and the candidate stream ports pass between them.
-set cands  [sram_instances RM_IHPSG13_1P_256x64_c2_bm_bist {u_cleaner[./]g_parity\[(\d+)\][./]u_cand_sram}]
+set cands  [sram_instances RM_IHPSG13_1P_256x64_c2_bm_bist {u_cleaner[./]g_word\[(\d+)\][./]u_cand_sram}]
 set claims [sram_instances RM_IHPSG13_1P_256x16_c2_bm_bist {u_cleaner[./]g_parity\[(\d+)\][./]u_claim_sram}]
 
 lassign [master_size RM_IHPSG13_1P_256x64_c2_bm_bist] cand_width cand_height

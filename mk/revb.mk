@@ -7,6 +7,8 @@ ECO             ?= eco2
 OUT             ?= build/revb/$(ECO)
 REVB_AREAS       = rtl tb model tests/cases design.json
 REVB_PROBE_RUNS  = test=trunk test=random,seed=1 test=ordered test=resets test=testmode test=ring
+REVB_RUN_LIMIT  ?= 12
+REVB_SECONDS    ?= $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['seconds'])")
 
 # ECO 2 is made on top of ECO 1, so revision B carries both
 REVB_ECOS_eco1 = eco1
@@ -56,27 +58,37 @@ endef
 # Runs start in the repository root, as sign-off's do, and the bench finds
 # the copy's cases beside its own folder. A run passes on a last line of
 # BENCH PASS with no BENCH FAIL anywhere. A probe run must also have judged
-# the grants, which it skips when no arbiter is found in the hierarchy.
+# the grants, which it skips when no arbiter is found in the hierarchy. The
+# design bench keeps revision A's limits on its run count and on the total
+# time of its runs.
 revb-bench: revb-copy
 	$(call revb_build,tcc_tb,$(OUT)/tb/tcc_tb.sv)
 	$(call revb_build,tcc_probe_tb,$(OUT)/tb/tcc_tb.sv $(OUT)/tb/tcc_probe_tb.sv)
 	@status=0; \
 	design_runs=$$(python3 -c "import json; print(' '.join(','.join(t.lstrip('+') for t in a.split()) for a in json.load(open('$(OUT)/design.json'))['bench']['plusargs']))"); \
+	count=$$(echo $$design_runs | wc -w); \
+	if [ $$count -gt $(REVB_RUN_LIMIT) ]; then echo "FAIL $(ECO) tcc_tb: $$count runs, limit $(REVB_RUN_LIMIT)"; status=1; fi; \
 	for top in tcc_tb tcc_probe_tb; do \
 	  runs="$(REVB_PROBE_RUNS)"; \
 	  [ $$top = tcc_tb ] && runs="$$design_runs"; \
-	  passed=0; failed=0; \
+	  passed=0; failed=0; total_ms=0; \
 	  for run in $$runs; do \
 	    log=$(OUT)/bench/$$top/$$run.log; \
+	    start=$$(date +%s%N); \
 	    $(OUT)/bench/$$top/bench $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=7.142 > $$log 2>&1; \
+	    run_ms=$$((($$(date +%s%N) - start) / 1000000)); total_ms=$$((total_ms + run_ms)); \
+	    grep "^FIGURE" $$log | sed "s/^/  $$run: /"; \
 	    if [ $$top = tcc_probe_tb ] && ! grep -q "^ARBITER bank 0:" $$log; then \
 	      echo "FAIL $(ECO) $$top $$run: no grant judged"; failed=$$((failed + 1)); \
 	    elif [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
-	      echo "PASS $(ECO) $$top $$run"; passed=$$((passed + 1)); \
-	    else echo "FAIL $(ECO) $$top $$run: $$(grep -m1 'BENCH FAIL\|%Error' $$log)"; failed=$$((failed + 1)); fi; \
+	      echo "PASS $(ECO) $$top $$run ($$run_ms ms)"; passed=$$((passed + 1)); \
+	    else echo "FAIL $(ECO) $$top $$run ($$run_ms ms): $$(grep -m1 'BENCH FAIL\|%Error' $$log)"; failed=$$((failed + 1)); fi; \
 	  done; \
-	  echo "$(ECO) $$top: $$passed passed, $$failed failed"; \
+	  echo "$(ECO) $$top: $$passed passed, $$failed failed, $$total_ms ms"; \
 	  [ $$failed -eq 0 ] || status=1; \
+	  if [ $$top = tcc_tb ] && [ $$total_ms -gt $$(($(REVB_SECONDS) * 1000)) ]; then \
+	    echo "FAIL $(ECO) tcc_tb: runs took $$total_ms ms, limit $(REVB_SECONDS) s"; status=1; \
+	  fi; \
 	done; \
 	exit $$status
 
@@ -99,12 +111,15 @@ revb-model: revb-copy
 #   cleaner     revision A cleaner (design bench, ghost)
 #   count       shortened word keeps the full hit count (design bench, ghost)
 #   inner       a claimed innermost hit counts as any other (design bench, ghost)
+#   stored      slots taken from the stored record, not the candidate word
+#               (design bench, ghost)
 # and the arbiter must refuse to elaborate with four lanes.
 FAULTS_eco1    = arbiter once
-FAULTS_eco2    = arbiter once cleaner count inner
+FAULTS_eco2    = arbiter once cleaner count inner stored
 FAULT_once     = s/qualified   <= lost \& lost_before;/qualified   <= lost;/
-FAULT_count    = s/shorten ? short_count : hit_count/hit_count/
+FAULT_count    = s/shorten ? short_count : candidate\[111:108\]/candidate[111:108]/
 FAULT_inner    = s/if (check_inner\[2\]) begin/if (1'"'"'b0) begin/
+FAULT_stored   = s/out_hits = candidate\[107:0\];/out_hits = {record_high[43:0], record_low};/
 EXPECT_GRANT   = BENCH FAIL bank [0-9]: grant [01]* for requests
 EXPECT_WORD    = BENCH FAIL candidate beat [0-9]* (window [0-9]
 
@@ -118,13 +133,14 @@ revb-selftest: revb-copy
 	  rm -rf $$folder; mkdir -p $$folder; cp -r $(OUT)/rtl $$folder/rtl; \
 	  top=tcc_probe_tb; run=random; file=tcc_bank_arbiter.sv; expected="$(EXPECT_GRANT)"; \
 	  case $$fault in \
-	    cleaner|count|inner) top=tcc_tb; run=ghost; file=tcc_cleaner.sv; expected="$(EXPECT_WORD)" ;; \
+	    cleaner|count|inner|stored) top=tcc_tb; run=ghost; file=tcc_cleaner.sv; expected="$(EXPECT_WORD)" ;; \
 	  esac; \
 	  case $$fault in \
 	    arbiter|cleaner) cp rtl/$$file $$folder/rtl ;; \
 	    once)  sed -i '$(FAULT_once)' $$folder/rtl/$$file ;; \
 	    count) sed -i '$(FAULT_count)' $$folder/rtl/$$file ;; \
 	    inner) sed -i '$(FAULT_inner)' $$folder/rtl/$$file ;; \
+	    stored) sed -i '$(FAULT_stored)' $$folder/rtl/$$file ;; \
 	  esac; \
 	  if cmp -s $(OUT)/rtl/$$file $$folder/rtl/$$file; then echo "FAIL $$fault: the edit did not apply"; status=1; continue; fi; \
 	  benches="$(OUT)/tb/tcc_tb.sv"; [ $$top = tcc_probe_tb ] && benches="$$benches $(OUT)/tb/tcc_probe_tb.sv"; \

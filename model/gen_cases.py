@@ -11,8 +11,8 @@ import tempfile
 from itertools import zip_longest
 from pathlib import Path
 
-from tcc_model import (CAPACITY, COUNTER_NAMES, DEFAULT_WEIGHTS, LANES, Cell, Status,
-                       chi_square, neighbor, process_window, used_neighbors)
+from tcc_model import (CAPACITY, COUNTER_NAMES, DEFAULT_WEIGHTS, LANES, MAX_RECORDS, Cell,
+                       Status, chi_square, neighbor, process_window, used_neighbors)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 INVALID = 0
@@ -158,7 +158,7 @@ def random_case(rng):
     sizes = [40, CAPACITY] + [rng.randint(40, CAPACITY) for _ in range(6)]
     windows = [random_window(rng, size) for size in sizes]
     assert sum(len(window.result.rejected) for window in windows) > 0
-    assert sum(window.result.blocked for window in windows) > 0
+    assert sum(window.result.joined for window in windows) > 0
     assert any(chain.chi2 == 32767 for window in windows for chain in window.result.chains)
     return windows
 
@@ -258,7 +258,7 @@ def limits_case(rng):
 
     odd = Window(odd_neighbor_window(rng))
     assert odd.result.iterations == 6 and len(odd.result.survivors) == 8
-    assert odd.result.blocked == 0 and max(odd.result.counts[-4:]) == 0
+    assert odd.result.joined == 0 and max(odd.result.counts[-4:]) == 0
 
     overflow = Window(short_track_window(rng, tracks=CAPACITY // 3, layers=3))
     assert overflow.result.overflow and len(overflow.result.chains) == 128
@@ -275,7 +275,7 @@ def limits_case(rng):
 # Design review windows
 # ==========================================================================
 
-def trunk_case(rng):
+def trunk_cells(rng):
     """Lane 0 holds a seven-cell trunk and 121 cells that all list it."""
     trunk = [LANES * slot for slot in range(7)]
     cells = []
@@ -290,8 +290,16 @@ def trunk_case(rng):
             links = (INVALID,) * 4
         cells.append(Cell(hit_inner=number, hit_outer=2048 + number, layer=min(number // LANES, 7),
                           slope_a=slope_a, slope_b=slope_b, neighbors=links))
-    window = Window(cells)
-    assert window.result.blocked == 120 and len(window.result.survivors) == 1
+    return cells
+
+
+def trunk_case(rng):
+    window = Window(trunk_cells(rng))
+    result = window.result
+    assert len(result.chains) == 121 and result.joined == 120
+    assert all(chain.length == 8 for chain in result.chains)
+    assert len(result.survivors) == 1 and len(result.rejected) == 120
+    assert lockstep_clash(window.cells) is None
     return [window]
 
 
@@ -374,8 +382,10 @@ def fork_cells():
 def fork_case(rng):
     window = Window(fork_cells())
     result = window.result
-    assert result.blocked == 1
-    assert [5, 4, 3, 2, 1, 0] in [chain.cells for chain in result.survivors]
+    by_top = {chain.cells[0]: chain for chain in result.chains}
+    assert result.joined == 1 and by_top[6].cells == [6, 4, 3, 2, 1, 0]
+    assert (by_top[5].chi2, by_top[6].chi2) == (898, 20)
+    assert by_top[6] in result.survivors and by_top[5] in result.rejected
     return [window]
 
 
@@ -481,18 +491,315 @@ def ring_window(rng, chains, tops, depth):
             for number, cell_links in enumerate(links)]
 
 
+def check_ring(window, chains, tops):
+    """Every walk gives a chain of eight cells until record 127."""
+    result = window.result
+    walks = min(chains * (tops + 1), MAX_RECORDS)
+    assert result.iterations == 7
+    assert lockstep_clash(window.cells) is None
+    assert len(result.chains) == walks and all(chain.length == 8 for chain in result.chains)
+    assert result.joined == walks - -(-walks // (tops + 1))
+    assert result.overflow == (chains * (tops + 1) >= MAX_RECORDS)
+    assert len(result.survivors) == -(-walks // (tops + 1))
+
+
 def ring_case(rng):
     windows = []
     for chains, tops, depth in RING_WINDOWS:
         window = Window(ring_window(rng, chains, tops, depth))
-        result = window.result
-        assert result.iterations == 7
-        assert lockstep_clash(window.cells) is None
-        assert result.blocked == chains * tops
-        assert len(result.chains) == chains and len(result.survivors) == chains
-        assert all(chain.length == 8 for chain in result.chains)
+        check_ring(window, chains, tops)
         windows.append(window)
     return windows
+
+
+# ==========================================================================
+# Join windows
+# ==========================================================================
+
+CASCADES = 12
+CASCADE_WALKS = 7
+
+
+def cascade_window(rng, cascades=CASCADES):
+    """Chains of eight cells, each joined at its count-1 cell by a walk of six
+    own cells, which is joined at its bottom cell by a walk of five, and so on
+    down to a walk of its top alone. Neighbors follow the ring windows' lane rule."""
+    links = [(INVALID,) * 4] * RING_BOTTOMS
+    bottoms = [LANES * slot + lane for lane in range(LANES) for slot in range(RING_BOTTOMS // LANES)]
+    for index in range(cascades):
+        chain = [bottoms[index % RING_BOTTOMS]]
+        while len(links) % LANES != chain[0] % LANES:
+            links.append(ring_links(len(links)))
+        for _count in range(1, 8):
+            chain.append(len(links))
+            links.append(ring_links(len(links), chain[-2]))
+
+        # each walk's cells by count, sharing the ones below its junction
+        for own in range(CASCADE_WALKS - 1, 0, -1):
+            walk = chain[:8 - own]
+            for _count in range(8 - own, 8):
+                links.append(ring_links(len(links), walk[-1]))
+                walk.append(len(links) - 1)
+            chain = walk
+
+    assert len(links) <= CAPACITY
+    while len(links) < CAPACITY:
+        links.append(ring_links(len(links)))
+    return [Cell(hit_inner=number, hit_outer=2048 + number, layer=rng.randrange(16),
+                 slope_a=rng.randint(-60, 60), slope_b=rng.randint(-60, 60), neighbors=cell_links)
+            for number, cell_links in enumerate(links)]
+
+
+def check_cascade(window):
+    result = window.result
+    assert result.iterations == 7
+    assert lockstep_clash(window.cells) is None
+    assert len(result.chains) == CASCADES * CASCADE_WALKS and not result.overflow
+    assert result.joined == CASCADES * (CASCADE_WALKS - 1)
+    assert all(chain.length == 8 for chain in result.chains)
+    for walk in result.walks:
+        if walk.joined:
+            claimer = result.walks[walk.claimer]
+            assert walk.claimer == result.walks.index(walk) - 1
+            expected = CASCADE_WALKS - 1 if not claimer.joined else len(claimer.own_cells) - 1
+            assert len(walk.own_cells) == expected
+    assert len(result.survivors) == CASCADES
+
+
+SPREAD = (8, 15, 1)
+
+
+def joins_case(rng):
+    """The cascade window, eight chains each joined by fifteen tops of one
+    cell, and the shared-trunk window, back to back."""
+    cascade = Window(cascade_window(rng))
+    check_cascade(cascade)
+    spread = Window(ring_window(rng, *SPREAD))
+    check_ring(spread, SPREAD[0], SPREAD[1])
+    assert spread.result.overflow and spread.result.joined == 120
+    trunk = Window(trunk_cells(rng))
+    assert trunk.result.joined == 120 and lockstep_clash(trunk.cells) is None
+    return [cascade, spread, trunk]
+
+
+# ==========================================================================
+# Directed join windows
+# ==========================================================================
+
+def filled(cells, size):
+    """Neighborless cells up to the given size, each with its own hits."""
+    while len(cells) < size:
+        number = len(cells)
+        cells.append(Cell(hit_inner=3000 + number, hit_outer=3500 + number,
+                          layer=number % 16))
+    return cells
+
+
+def chain_cell(number, below, slope_a=0, slope_b=0, layer=None):
+    return Cell(hit_inner=number, hit_outer=2048 + number,
+                layer=number % 16 if layer is None else layer,
+                slope_a=slope_a, slope_b=slope_b,
+                neighbors=(neighbor(below) if below is not None else INVALID, INVALID, INVALID, INVALID))
+
+
+def place(cells, number, cell):
+    while len(cells) < number:
+        filled(cells, len(cells) + 1)
+    if len(cells) == number:
+        cells.append(cell)
+    else:
+        cells[number] = cell
+
+
+def j1_cells(rng):
+    """Chain 0-10-20-40-60-90-150-200 of counts 0 to 7, and top 201 on cell 90."""
+    cells = []
+    numbers = [0, 10, 20, 40, 60, 90, 150, 200]
+    for count, number in enumerate(numbers):
+        place(cells, number, chain_cell(number, numbers[count - 1] if count else None,
+                                        rng.randint(-40, 40), rng.randint(-40, 40)))
+    place(cells, 201, chain_cell(201, 90, rng.randint(-40, 40), rng.randint(-40, 40)))
+    return filled(cells, 210)
+
+
+def j1_case(rng):
+    windows = [Window(j1_cells(rng)) for _ in range(3)]
+    for window in windows:
+        result = window.result
+        assert [chain.cells for chain in result.chains] == [[200, 150, 90, 60, 40, 20, 10, 0],
+                                                            [201, 90, 60, 40, 20, 10, 0]]
+        assert result.joined == 1 and result.walks[1].junction == 90
+        assert len(result.survivors) == 1 and len(result.rejected) == 1
+    return windows
+
+
+def depth_cells(winner):
+    """A claimer of eight cells and one top of count 7 for each junction depth
+    1 to 6; the joiner at depth winner has the smallest chi-square."""
+    cells = [chain_cell(n, n - 1 if n else None, slope_a=10 * n) for n in range(7)]
+    cells.append(chain_cell(7, 6, slope_a=70 + 300))
+    for depth in range(1, 7):
+        below = 7 - depth
+        for count in range(8 - depth, 8):
+            number = len(cells)
+            slope = 10 * count
+            if count == 7 and depth != winner:
+                slope += 250 + 10 * depth
+            cells.append(chain_cell(number, below, slope_a=slope, slope_b=depth))
+            below = number
+    return filled(cells, 60)
+
+
+def depths_case(rng):
+    windows = [Window(depth_cells(winner)) for winner in range(1, 7)]
+    for winner, window in enumerate(windows, start=1):
+        result = window.result
+        assert len(result.chains) == 7 and result.joined == 6
+        assert all(chain.length == 8 for chain in result.chains)
+        for depth, walk in enumerate(result.walks[1:], start=1):
+            assert len(walk.own_cells) == depth and walk.claimer == 0
+        assert [chain.record for chain in result.survivors] == [winner]
+    return windows
+
+
+def nested_cells(winner):
+    """Walk A of eight cells, B joining A at its count-3 cell, C joining B at
+    its count-5 cell and D joining C at its count-6 cell. The chosen walk has
+    the smallest chi-square."""
+    cells = []
+    line = []
+    for count in range(8):
+        number = len(cells)
+        cells.append(chain_cell(number, line[-1] if line else None, slope_a=5 * count))
+        line.append(number)
+    walks = [line]
+    for junction, name in ((3, "B"), (5, "C"), (6, "D")):
+        walk = walks[-1][:junction + 1]
+        for count in range(junction + 1, 8):
+            number = len(cells)
+            slope = 5 * count + (0 if name == winner or count < 7 else 200 + 7 * junction)
+            cells.append(chain_cell(number, walk[-1], slope_a=slope, slope_b=junction))
+            walk.append(number)
+        walks.append(walk)
+    cells[line[7]].slope_a += 0 if winner == "A" else 180
+    return filled(cells, 40)
+
+
+def nested_case(rng):
+    windows = [Window(nested_cells(winner)) for winner in "ABCD"]
+    for index, window in enumerate(windows):
+        result = window.result
+        assert len(result.chains) == 4 and result.joined == 3
+        assert [walk.claimer for walk in result.walks] == [None, 0, 1, 2]
+        assert [len(walk.own_cells) for walk in result.walks] == [8, 4, 2, 1]
+        assert [chain.record for chain in result.survivors] == [index]
+    return windows
+
+
+def racing_cells(rng, pairs):
+    """Long claimers, each followed in top order by a joiner of its top alone
+    with the smaller chi-square."""
+    cells = []
+    for pair in range(pairs):
+        line = []
+        for count in range(8):
+            number = len(cells)
+            slope = rng.randint(-20, 20) + 4 * count
+            if count == 7:
+                slope += 120
+            cells.append(chain_cell(number, line[-1] if line else None, slope_a=slope,
+                                    slope_b=pair))
+            line.append(number)
+        number = len(cells)
+        cells.append(chain_cell(number, line[6], slope_a=cells[line[6]].slope_a + pair,
+                                slope_b=pair))
+    return filled(cells, 9 * pairs + 6)
+
+
+def racing_case(rng):
+    pairs = 10
+    windows = [Window(racing_cells(rng, pairs)) for _ in range(2)]
+    for window in windows:
+        result = window.result
+        assert len(result.chains) == 2 * pairs and result.joined == pairs
+        assert all(walk.claimer == index - 1 for index, walk in enumerate(result.walks) if walk.joined)
+        assert all(chain.record % 2 == 1 for chain in result.survivors)
+        assert len(result.survivors) == pairs
+    return windows
+
+
+J4_TOPS = 250
+J4_BEST = 200
+
+
+def j4_cells(rng):
+    """A seven-cell trunk in lane 0 and 250 tops on its count-6 cell. The first
+    walk's chi-square is 3,730 and the best, past the record limit, 2,510."""
+    trunk = [LANES * slot for slot in range(7)]
+    cells = []
+    for count, number in enumerate(trunk):
+        place(cells, number, chain_cell(number, trunk[count - 1] if count else None, layer=count))
+    filled(cells, trunk[-1] + 1)
+    for index in range(J4_TOPS):
+        if index == 0:
+            slopes = (244, 12)
+        elif index == J4_BEST:
+            slopes = (200, 13)
+        else:
+            slopes = (rng.randint(250, 500) * rng.choice((-1, 1)), rng.randint(-100, 100))
+        number = len(cells)
+        cells.append(chain_cell(number, trunk[-1], *slopes, layer=7))
+    return cells
+
+
+def j4_case(rng):
+    window = Window(j4_cells(rng))
+    result = window.result
+    assert len(result.chains) == MAX_RECORDS and result.joined == MAX_RECORDS - 1
+    assert result.overflow and len(result.survivors) == 1 and len(result.rejected) == 127
+    assert result.survivors[0].record == 0 and result.survivors[0].chi2 == 3730
+    assert chi_square(result.cells, [len(result.cells) - J4_TOPS + J4_BEST] + list(range(18, -1, -3)),
+                      DEFAULT_WEIGHTS) == 2510
+    return [window]
+
+
+def j6_cells(rng):
+    """A value-6 walk, and a value-5 walk that joins it at its count-4 cell."""
+    cells = [chain_cell(n, n - 1 if n else None, rng.randint(-30, 30), rng.randint(-30, 30))
+             for n in range(7)]
+    cells.append(chain_cell(7, 4, rng.randint(-30, 30), rng.randint(-30, 30)))
+    return filled(cells, 12)
+
+
+def j6_case(rng):
+    windows = [Window(j6_cells(rng)) for _ in range(2)]
+    for window in windows:
+        result = window.result
+        assert [chain.cells for chain in result.chains] == [[6, 5, 4, 3, 2, 1, 0], [7, 4, 3, 2, 1, 0]]
+        assert result.joined == 1
+    return windows
+
+
+def wide_sum_cells():
+    """The claimer's five upper kinks saturate, so its sum down to the junction
+    (count 2) is 163,835, past 2^17, while the joined chain stays small."""
+    slopes = [0, 200, 400, -500, 500, -500, 500, -500]
+    cells = [chain_cell(n, n - 1 if n else None, slope_a=slope) for n, slope in enumerate(slopes)]
+    below = 2
+    for slope in (420, 440, 460, 480, 500):
+        number = len(cells)
+        cells.append(chain_cell(number, below, slope_a=slope))
+        below = number
+    return filled(cells, 20)
+
+
+def wide_sum_case(rng):
+    window = Window(wide_sum_cells())
+    result = window.result
+    claimer, joined = result.chains
+    assert claimer.total > 1 << 17 and claimer.chi2 == 32767
+    assert 5000 < joined.total < 32767 and result.survivors == [joined]
+    return [window]
 
 
 # ==========================================================================
@@ -566,6 +873,14 @@ CASES = {
     "ordered": ordered_case,
     "snapshot": snapshot_case,
     "ring": ring_case,
+    "joins": joins_case,
+    "j1": j1_case,
+    "depths": depths_case,
+    "nested": nested_case,
+    "racing": racing_case,
+    "j4": j4_case,
+    "j6": j6_case,
+    "wide_sum": wide_sum_case,
 }
 
 
@@ -592,6 +907,7 @@ def case_files(windows):
         status.add(window.result)
 
     meta = [len(cell_lines), len(cand_lines), len(windows)]
+    budgets = join_budgets(windows)
     meta += [status[name] for name in COUNTER_NAMES]
     meta.append(status["ITERATIONS"])
     return {
@@ -600,7 +916,21 @@ def case_files(windows):
         "weights": weight_lines,
         "meta": [f"{value:08x}" for value in meta],
         "windows": window_lines,
+        "joins": [f"{len(budgets):08x}"] + [f"{budget:04x}{word:012x}"
+                                            for word, budget in sorted(budgets.items())],
     }
+
+
+def join_budgets(windows):
+    """Reads allowed for each cell-list word past one, keyed by the word."""
+    budgets = {}
+    for window in windows:
+        for number, cell in enumerate(window.cells[:CAPACITY]):
+            word = cell.encode() & ((1 << 48) - 1)
+            budget = 1 + window.result.joins.get(number, 0)
+            if budgets.setdefault(word, budget) != budget:
+                raise ValueError(f"cell-list word {word:012x} needs two read budgets")
+    return {word: budget for word, budget in budgets.items() if budget > 1}
 
 
 def write_cases(folder, names):
@@ -617,13 +947,13 @@ def write_cases(folder, names):
 
 
 def print_summary(summary):
-    print("case      windows  cells  candidates  chains  blocked  rejected  overflows  iterations")
+    print("case      windows  cells  candidates  chains  joined  rejected  overflows  iterations")
     for name, windows in summary:
         results = [window.result for window in windows]
         print(f"{name:8s}  {len(windows):7d}  {sum(len(window.cells) for window in windows):5d}  "
               f"{sum(len(result.survivors) for result in results):10d}  "
               f"{sum(len(result.chains) for result in results):6d}  "
-              f"{sum(result.blocked for result in results):7d}  "
+              f"{sum(result.joined for result in results):6d}  "
               f"{sum(len(result.rejected) for result in results):8d}  "
               f"{sum(result.overflow for result in results):9d}  "
               f"{results[-1].iterations:10d}")

@@ -94,9 +94,8 @@ def fork_case():
             return dropped[top]
         raise CaseError(f"chain of top {top} is neither kept nor dropped")
 
-    blocked = {walk.top: "blocked" for walk in result.walks if walk.blocked}
     spec_kept = [chain.cells[0] for chain in result.survivors]
-    spec_dropped = dict(blocked, **{chain.cells[0]: "rejected" for chain in result.rejected})
+    spec_dropped = {chain.cells[0]: "rejected" for chain in result.rejected}
     req_kept = [chain.cells[0] for chain in survivors]
     req_dropped = {chain.cells[0]: "rejected" for chain in rejected}
     spec = (verdict(first, spec_kept, spec_dropped), verdict(second, spec_kept, spec_dropped))
@@ -126,10 +125,12 @@ def shared_trunk_reads():
             reads[number % LANES] += 1
     own = [0] * LANES
     for walk in result.walks:
-        for number in walk.cells:
+        for number in walk.own_cells:
             own[number % LANES] += 1
+        if walk.joined:
+            own[walk.junction % LANES] += 1
     print(f"  reads per lane SRAM, walks through used cells: {reads}")
-    print(f"  reads per lane SRAM, specification:            {own}")
+    print(f"  reads per lane SRAM, specification (claims and joins): {own}")
     print(f"  the bound allows 128 reads per lane SRAM; with the evolution bound of "
           f"{7 * (128 * 4 + ITERATION_OVERHEAD)} cycles the busiest lane alone gives a latency of "
           f"at least {7 * (128 * 4 + ITERATION_OVERHEAD) + max(reads) + OUTPUT_CYCLES}")
@@ -147,8 +148,8 @@ def lockstep_cycles(walks, counts, group_size):
         tops = [walk for walk in walks if counts[walk.top] == value]
         for start in range(0, len(tops), group_size):
             group = tops[start:start + group_size]
-            for step in range(max(len(walk.cells) for walk in group)):
-                lanes = [walk.cells[step] % LANES for walk in group if step < len(walk.cells)]
+            for step in range(max(len(walk.own_cells) for walk in group)):
+                lanes = [walk.own_cells[step] % LANES for walk in group if step < len(walk.own_cells)]
                 extra = sum(lanes.count(lane) - 1 for lane in set(lanes))
                 total += READ_CYCLES + extra
     return total
@@ -184,7 +185,7 @@ def walk_time_case():
         if not result.walks:
             raise CaseError(f"the {name} window gives no walks")
         estimates = [lockstep_cycles(result.walks, result.counts, size) for size in (1, 2, 4, 8)]
-        cells = sum(len(walk.cells) for walk in result.walks)
+        cells = sum(len(walk.own_cells) for walk in result.walks)
         evolution = evolution_cycles(result)
         latency = evolution + estimates[2] + OUTPUT_CYCLES
         print(f"  {label:21s}  {len(result.walks):5d}  {cells:5d}  "

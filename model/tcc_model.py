@@ -13,7 +13,9 @@ MAX_ITERATIONS = 7
 MAX_RECORDS = 128
 CHI2_MAX = 32767
 DEFAULT_WEIGHTS = (0x10101010, 0x10101010, 0x10101010, 0x10101010)
-COUNTER_NAMES = ("WINDOWS", "CELLS_DROPPED", "CHAINS", "CHAINS_BLOCKED",
+SUM_BITS = 18
+WALKERS = 16
+COUNTER_NAMES = ("WINDOWS", "CELLS_DROPPED", "CHAINS", "CHAINS_JOINED",
                  "OVERFLOWS", "CANDIDATES", "REJECTED")
 NEIGHBOR_VALID = 0x800
 
@@ -120,22 +122,33 @@ def evolve(cells):
 class Walk:
     top: int
     cells: list
-    blocked: bool = False
+    junction: int = None
+    claimer: int = None
     record: int = None
 
+    @property
+    def joined(self):
+        return self.junction is not None
 
-def extract(cells, counts, preds):
-    used = [False] * len(cells)
-    walks = []
-    records = []
-    overflow = False
+    @property
+    def own_cells(self):
+        """Cells above the junction, or the whole chain when not joined."""
+        if self.junction is None:
+            return list(self.cells)
+        return self.cells[:self.cells.index(self.junction)]
 
+
+def walk_order(cells, counts, preds):
+    """Every walk of the sequential procedure in walk order, without the
+    record limit. Each walk goes on through used cells, and its first used
+    cell is its junction."""
+    first_walk = [None] * len(cells)
+    index = 0
     for value in range(MAX_ITERATIONS, 1, -1):
         for top in range(len(cells)):
-            if counts[top] != value or used[top]:
+            if counts[top] != value or first_walk[top] is not None:
                 continue
             walk = Walk(top=top, cells=[top])
-            used[top] = True
 
             # follow predecessors
             while True:
@@ -145,22 +158,47 @@ def extract(cells, counts, preds):
                 previous = cells[current].neighbors[preds[current]] & 0x7FF
                 if counts[previous] != counts[current] - 1:
                     break
-                if used[previous]:
-                    walk.blocked = True
-                    break
-                used[previous] = True
+                if walk.junction is None and first_walk[previous] is not None:
+                    walk.junction = previous
+                    walk.claimer = first_walk[previous]
                 walk.cells.append(previous)
 
-            walks.append(walk)
-            if walk.blocked or len(walk.cells) < 3:
-                continue
-            walk.record = len(records)
-            records.append(walk.cells)
-            if len(records) == MAX_RECORDS:
-                overflow = True
-                return records, walks, overflow
+            for number in walk.cells:
+                if first_walk[number] is None:
+                    first_walk[number] = index
+            index += 1
+            yield walk
 
-    return records, walks, overflow
+
+def extract(cells, counts, preds):
+    walks = []
+    records = []
+    for walk in walk_order(cells, counts, preds):
+        walks.append(walk)
+        if len(walk.cells) < 3:
+            continue
+        walk.record = len(records)
+        records.append(walk.cells)
+        if len(records) == MAX_RECORDS:
+            return records, walks, True
+    return records, walks, False
+
+
+def junction_reads(cells, counts, preds, walks, overflow):
+    """Joins at each cell, counting the younger walks that the walkers can
+    hold when record 127 stops extraction, since their join reads can be
+    made before they are discarded."""
+    joins = {}
+    later = []
+    if overflow:
+        order = walk_order(cells, counts, preds)
+        for _ in range(len(walks)):
+            next(order)
+        later = [walk for _, walk in zip(range(WALKERS - 1), order)]
+    for walk in walks + later:
+        if walk.joined:
+            joins[walk.junction] = joins.get(walk.junction, 0) + 1
+    return joins
 
 
 # ==========================================================================
@@ -172,11 +210,15 @@ class Chain:
     record: int
     cells: list
     hits: list
-    chi2: int
+    total: int
 
     @property
     def length(self):
         return len(self.cells)
+
+    @property
+    def chi2(self):
+        return min(self.total, CHI2_MAX)
 
     def word(self):
         data = 0
@@ -186,22 +228,53 @@ class Chain:
         data |= self.chi2 << 112
         return data
 
+    def stored(self):
+        """The 128-bit record as extraction writes it to the candidate SRAMs."""
+        data = 0
+        for j, hit in enumerate(self.hits):
+            data |= hit << (12 * j)
+        if len(self.hits) < 9:
+            data |= len(self.hits) << 96
+        data |= self.total << 108
+        data |= int(len(self.hits) == 9) << 127
+        return data
 
-def chi_square(cells, chain_cells, weights):
-    total = 0
+
+def candidate_from_stored(data):
+    """The cleaner's conversion of a stored record to the candidate word."""
+    full = data >> 127 & 1
+    count = 9 if full else data >> 96 & 0xF
+    hits = data & ((1 << 108) - 1)
+    if not full:
+        hits &= (1 << 96) - 1
+    total = data >> 108 & ((1 << SUM_BITS) - 1)
+    return hits | count << 108 | min(total, CHI2_MAX) << 112
+
+
+def kink_terms(cells, chain_cells, weights):
+    """One term per pair of consecutive cells, each saturated at 32,767."""
+    terms = []
     for outer, inner in zip(chain_cells, chain_cells[1:]):
         c = cells[outer]
         d = cells[inner]
         kink = (c.slope_a - d.slope_a) ** 2 + (c.slope_b - d.slope_b) ** 2
-        total += (weight_of(weights, c.layer) * kink) >> 8
-    return min(total, CHI2_MAX)
+        terms.append(min((weight_of(weights, c.layer) * kink) >> 8, CHI2_MAX))
+    return terms
+
+
+def chain_sum(cells, chain_cells, weights):
+    return sum(kink_terms(cells, chain_cells, weights))
+
+
+def chi_square(cells, chain_cells, weights):
+    return min(chain_sum(cells, chain_cells, weights), CHI2_MAX)
 
 
 def make_chain(cells, record, chain_cells, weights):
     hits = [cells[chain_cells[0]].hit_outer]
     hits += [cells[n].hit_inner for n in chain_cells]
     return Chain(record=record, cells=list(chain_cells), hits=hits,
-                 chi2=chi_square(cells, chain_cells, weights))
+                 total=chain_sum(cells, chain_cells, weights))
 
 
 # ==========================================================================
@@ -243,9 +316,11 @@ class WindowResult:
     survivors: list
     rejected: list
 
+    joins: dict = None
+
     @property
-    def blocked(self):
-        return sum(1 for walk in self.walks if walk.blocked)
+    def joined(self):
+        return sum(1 for walk in self.walks if walk.joined)
 
     def beats(self):
         """Candidate beats of the window as (cand_last, cand_data)."""
@@ -255,7 +330,7 @@ class WindowResult:
         return {"WINDOWS": 1,
                 "CELLS_DROPPED": self.cells_dropped,
                 "CHAINS": len(self.chains),
-                "CHAINS_BLOCKED": self.blocked,
+                "CHAINS_JOINED": self.joined,
                 "OVERFLOWS": int(self.overflow),
                 "CANDIDATES": len(self.survivors),
                 "REJECTED": len(self.rejected)}
@@ -274,11 +349,12 @@ def process_window(words, weights=DEFAULT_WEIGHTS):
               for record, chain_cells in enumerate(records)]
     ranked = rank(chains)
     survivors, rejected = clean(ranked)
+    joins = junction_reads(cells, counts, preds, walks, overflow)
 
     return WindowResult(cells=cells, cells_dropped=dropped, counts=counts, preds=preds,
                         iterations=iterations, walks=walks, chains=chains,
                         overflow=overflow, ranked=ranked, survivors=survivors,
-                        rejected=rejected)
+                        rejected=rejected, joins=joins)
 
 
 class Status:
@@ -342,12 +418,12 @@ def main(argv=None):
 
     status = Status()
     lines = []
-    print("window  cells  dropped  iterations  chains  blocked  overflow  candidates  rejected")
+    print("window  cells  dropped  iterations  chains  joined  overflow  candidates  rejected")
     for index, (words, weights) in enumerate(zip(windows, weight_sets)):
         result = process_window(words, weights)
         status.add(result)
         print(f"{index:6d}  {len(words):5d}  {result.cells_dropped:7d}  {result.iterations:10d}  "
-              f"{len(result.chains):6d}  {result.blocked:7d}  {int(result.overflow):8d}  "
+              f"{len(result.chains):6d}  {result.joined:6d}  {int(result.overflow):8d}  "
               f"{len(result.survivors):10d}  {len(result.rejected):8d}")
         lines += [f"{(last << 128) | data:033x}" for last, data in result.beats()]
 

@@ -4,10 +4,11 @@
 
 import random
 
-from gen_cases import TRACKS, lockstep_clash, reference_window, track_order_cells
-from tcc_model import (CAPACITY, LANES, MAX_RECORDS, Cell, Chain, Status, chi_square,
-                       clean, evolve, extract, neighbor, process_window, rank,
-                       split_windows, used_neighbors)
+from gen_cases import (TRACKS, fork_cells, lockstep_clash, random_window, reference_window,
+                       track_order_cells)
+from tcc_model import (CAPACITY, CHI2_MAX, LANES, MAX_RECORDS, SUM_BITS, Cell, Chain, Status,
+                       candidate_from_stored, chi_square, clean, evolve, extract, kink_terms,
+                       neighbor, process_window, rank, split_windows, used_neighbors)
 
 NONE = 0
 
@@ -103,13 +104,14 @@ def test_unused_neighbor_is_not_a_predecessor():
 # Extraction
 # ==========================================================================
 
-def test_lower_top_takes_shared_cell_and_other_is_blocked():
+def test_later_walk_goes_on_through_a_used_cell():
     cells = [cell(), cell(0), cell(1), cell(1)]
     result = run(cells)
-    assert [chain.cells for chain in result.chains] == [[2, 1, 0]]
-    assert [(walk.top, walk.cells, walk.blocked) for walk in result.walks] == [
-        (2, [2, 1, 0], False), (3, [3], True)]
-    assert result.blocked == 1
+    assert [chain.cells for chain in result.chains] == [[2, 1, 0], [3, 1, 0]]
+    assert [(walk.top, walk.cells, walk.junction, walk.claimer) for walk in result.walks] == [
+        (2, [2, 1, 0], None, None), (3, [3, 1, 0], 1, 0)]
+    assert result.joined == 1
+    assert result.counters()["CHAINS_JOINED"] == 1
 
 
 def test_tops_by_value_then_cell_number():
@@ -121,33 +123,222 @@ def test_tops_by_value_then_cell_number():
     assert [chain.record for chain in result.chains] == [0, 1]
 
 
-def test_walk_ends_at_count_gap_without_blocking():
+def test_walk_ends_at_count_gap_without_joining():
     # Cells 8 and 9 reach the cap with a predecessor of equal count.
     result = run(line(10))
-    assert [(walk.top, walk.cells, walk.blocked) for walk in result.walks] == [
+    assert [(walk.top, walk.cells, walk.joined) for walk in result.walks] == [
         (7, [7, 6, 5, 4, 3, 2, 1, 0], False), (8, [8], False), (9, [9], False)]
     assert len(result.chains) == 1
-    assert result.blocked == 0
+    assert result.joined == 0
 
 
-def test_blocked_chain_keeps_its_cells_used():
-    # Top 6 takes cells 5 and 4, then meets cell 0 of the first chain.
-    # Cell 5 stays used, so it is not walked again as a top of count 2.
+def test_used_cell_is_never_a_top_again():
+    # Top 6 passes cells 5 and 4, then joins the first chain at cell 0.
+    # Cell 5 is then used, so it is not walked again as a top of count 2.
     cells = line(4) + [cell(0), cell(4), cell(5)]
     result = run(cells)
     assert result.counts == [0, 1, 2, 3, 1, 2, 3]
-    assert [(walk.top, walk.cells, walk.blocked) for walk in result.walks] == [
-        (3, [3, 2, 1, 0], False), (6, [6, 5, 4], True)]
-    assert result.blocked == 1
+    assert [(walk.top, walk.cells, walk.junction) for walk in result.walks] == [
+        (3, [3, 2, 1, 0], None), (6, [6, 5, 4, 0], 0)]
+    assert [chain.record for chain in result.chains] == [0, 1]
 
 
-def test_short_walk_is_dropped_silently_and_keeps_its_cells_used():
+def test_short_walk_is_dropped_and_keeps_its_cells_used():
     # Counts and predecessors as evolution can leave them at the iteration cap.
     cells = [cell(), cell(0), cell(1)]
     records, walks, overflow = extract(cells, [0, 6, 7], [None, 0, 0])
     assert records == []
-    assert [(walk.top, walk.cells, walk.blocked) for walk in walks] == [(2, [2, 1], False)]
+    assert [(walk.top, walk.cells, walk.joined) for walk in walks] == [(2, [2, 1], False)]
     assert not overflow
+
+
+def test_dropped_join_counts_as_joined():
+    # Cell 2 ends at cell 1 (count 6 over a count-0 cell) with two cells and
+    # is dropped; cell 3 joins it at cell 1 and is dropped as well.
+    cells = [cell(), cell(0), cell(1), cell(1)]
+    records, walks, _ = extract(cells, [0, 6, 7, 7], [None, 0, 0, 0])
+    assert records == []
+    assert [(walk.cells, walk.junction) for walk in walks] == [([2, 1], None), ([3, 1], 1)]
+    assert sum(walk.joined for walk in walks) == 1
+
+
+def test_join_at_every_depth_takes_the_claimer_cells_below():
+    # Claimer 7..0 and one top of count 7 for each junction depth 1 to 6.
+    cells = line(8)
+    for depth in range(1, 7):
+        below = 7 - depth
+        for _ in range(depth - 1):
+            cells.append(cell(below))
+            below = len(cells) - 1
+        cells.append(cell(below))
+    result = run(cells)
+    claimer = list(range(7, -1, -1))
+    assert result.chains[0].cells == claimer
+    assert len(result.chains) == 7 and result.joined == 6
+    for depth, chain in enumerate(result.chains[1:], start=1):
+        walk = result.walks[chain.record]
+        assert len(walk.own_cells) == depth
+        assert walk.junction == 7 - depth and walk.claimer == 0
+        assert chain.cells[depth:] == claimer[depth:]
+
+
+def test_joined_chi_square_from_the_claimer_sums():
+    # The claimer's upper kinks saturate every term, and its sum passes 2^17.
+    slopes = [0, 20, 40, -500, 500, -500, 500, -500]
+    cells = [cell(n - 1, slope_a=slope) if n else cell(slope_a=slope)
+             for n, slope in enumerate(slopes)]
+    for below, slope in ((2, 45), (8, 50), (9, 55), (10, 60), (11, 65)):
+        cells.append(cell(below, slope_a=slope))
+    result = run(cells)
+    claimer, joined = result.chains
+    weights = (0x10101010,) * 4
+    assert claimer.total > 1 << 17 and claimer.chi2 == 32767
+    assert joined.cells == [12, 11, 10, 9, 8, 2, 1, 0]
+    top_part = kink_terms(result.cells, claimer.cells[:claimer.cells.index(2) + 1], weights)
+    own_part = kink_terms(result.cells, joined.cells[:joined.cells.index(2) + 1], weights)
+    assert joined.total == sum(own_part) + claimer.total - sum(top_part)
+    assert joined.total < 32767 and joined.chi2 == joined.total
+    assert joined.total.bit_length() <= SUM_BITS and claimer.total.bit_length() <= SUM_BITS
+
+
+def test_joined_walks_rank_and_the_cleaner_settles_reuse():
+    # The later walk has the smaller chi-square, ranks first and leaves.
+    result = run(fork_cells())
+    by_top = {chain.cells[0]: chain for chain in result.chains}
+    assert (by_top[5].chi2, by_top[6].chi2) == (898, 20)
+    assert 6 in [chain.cells[0] for chain in result.survivors]
+    assert 5 in [chain.cells[0] for chain in result.rejected]
+    assert result.joined == 1
+
+
+def shared_cell_windows():
+    windows = [random_window(random.Random(seed), size).result
+               for seed, size in enumerate((40, 120, 250, CAPACITY, CAPACITY, 300, 200, 90))]
+    windows.append(run(fork_cells()))
+    return windows
+
+
+def test_claimer_is_an_earlier_walk_through_the_junction():
+    for result in shared_cell_windows():
+        for index, walk in enumerate(result.walks):
+            if not walk.joined:
+                continue
+            claimer = result.walks[walk.claimer]
+            assert walk.claimer < index
+            assert walk.junction in claimer.cells
+            assert not any(walk.junction in earlier.cells for earlier in result.walks[:walk.claimer])
+
+
+def test_junction_is_never_a_top():
+    for result in shared_cell_windows():
+        tops = {walk.top for walk in result.walks}
+        assert all(walk.junction not in tops for walk in result.walks if walk.joined)
+
+
+def test_joined_chain_shares_the_claimer_cells_below_and_is_never_longer():
+    joined = 0
+    for result in shared_cell_windows():
+        for walk in result.walks:
+            if not walk.joined:
+                continue
+            joined += 1
+            claimer = result.walks[walk.claimer]
+            depth = walk.cells.index(walk.junction)
+            claimer_depth = claimer.cells.index(walk.junction)
+            assert depth >= 1 and claimer_depth >= depth
+            assert walk.cells[depth:] == claimer.cells[claimer_depth:]
+            assert len(walk.cells) <= len(claimer.cells)
+    assert joined > 50
+
+
+def test_join_on_a_dropped_claimer_is_dropped():
+    for result in shared_cell_windows():
+        for walk in result.walks:
+            claimer = result.walks[walk.claimer] if walk.joined else None
+            if claimer is not None and len(claimer.cells) == 2 and claimer.cells[-1] == walk.junction:
+                assert walk.cells == [walk.top, walk.junction]
+                assert walk.record is None
+    _, walks, _ = extract([cell(), cell(0), cell(1), cell(1)], [0, 6, 7, 7], [None, 0, 0, 0])
+    assert walks[1].cells == [3, 1] and walks[1].record is None
+
+
+def test_joined_sum_is_own_terms_plus_claimer_remainder():
+    weights = (0x10101010,) * 4
+    for result in shared_cell_windows():
+        chains = {chain.record: chain for chain in result.chains}
+        for walk in result.walks:
+            if not walk.joined or walk.record is None:
+                continue
+            claimer = result.walks[walk.claimer]
+            cells = result.cells
+            above = claimer.cells[:claimer.cells.index(walk.junction) + 1]
+            own = walk.cells[:walk.cells.index(walk.junction) + 1]
+            remainder = sum(kink_terms(cells, claimer.cells, weights)) - sum(kink_terms(cells, above, weights))
+            assert chains[walk.record].total == sum(kink_terms(cells, own, weights)) + remainder
+
+
+def test_saturating_each_term_first_gives_the_sum_saturated():
+    rng = random.Random(7)
+    for _ in range(2000):
+        length = rng.randint(2, 8)
+        cells = [Cell(layer=rng.randrange(16), slope_a=rng.randint(-512, 511),
+                      slope_b=rng.randint(-512, 511)) for _ in range(length)]
+        weights = tuple(rng.getrandbits(32) for _ in range(4))
+        order = list(range(length))
+        raw_sum = sum((((weights[cells[c].layer // 4] >> (8 * (cells[c].layer % 4))) & 0xFF)
+                       * ((cells[c].slope_a - cells[d].slope_a) ** 2
+                          + (cells[c].slope_b - cells[d].slope_b) ** 2)) >> 8
+                      for c, d in zip(order, order[1:]))
+        terms = kink_terms(cells, order, weights)
+        assert all(term <= CHI2_MAX for term in terms)
+        assert sum(terms) < 1 << SUM_BITS
+        assert chi_square(cells, order, weights) == min(raw_sum, CHI2_MAX)
+
+
+def test_stored_record_gives_the_candidate_word():
+    for result in shared_cell_windows():
+        for chain in result.chains:
+            assert candidate_from_stored(chain.stored()) == chain.word()
+    full = Chain(record=0, cells=list(range(8)), hits=list(range(1, 10)), total=200000)
+    assert full.stored() >> 127 == 1 and full.stored() >> 108 & 0x3FFFF == 200000
+    assert candidate_from_stored(full.stored()) == full.word()
+
+
+def blocking_extract(cells, counts, preds):
+    """The rule before joins: a walk that reaches a used cell is dropped."""
+    used = [False] * len(cells)
+    records = []
+    for value in range(7, 1, -1):
+        for top in range(len(cells)):
+            if counts[top] != value or used[top]:
+                continue
+            walk = [top]
+            used[top] = True
+            blocked = False
+            while counts[walk[-1]] > 0:
+                previous = cells[walk[-1]].neighbors[preds[walk[-1]]] & 0x7FF
+                if counts[previous] != counts[walk[-1]] - 1:
+                    break
+                if used[previous]:
+                    blocked = True
+                    break
+                used[previous] = True
+                walk.append(previous)
+            if not blocked and len(walk) >= 3:
+                records.append(walk)
+                if len(records) == MAX_RECORDS:
+                    return records
+    return records
+
+
+def test_windows_without_shared_cells_extract_as_before():
+    windows = [reference_window(random.Random(3)), track_order_cells(random.Random(4), 64, 6),
+               line(3) + [cell(), cell(3), cell(4), cell(5), cell(6)]]
+    for cells in windows:
+        result = run(cells)
+        assert result.joined == 0
+        assert [chain.cells for chain in result.chains] == blocking_extract(
+            result.cells, result.counts, result.preds)
 
 
 def test_overflow_after_128th_record():
@@ -220,7 +411,7 @@ def test_chi_square_of_zero_weight_layer():
 
 def chain(record, length, chi2, hits=None):
     hits = hits if hits is not None else [1000 + 10 * record + j for j in range(length + 1)]
-    return Chain(record=record, cells=list(range(length)), hits=hits, chi2=chi2)
+    return Chain(record=record, cells=list(range(length)), hits=hits, total=chi2)
 
 
 def test_rank_by_length_then_chi_square_then_record():
@@ -253,7 +444,7 @@ def test_window_ranks_then_cleans():
     assert [(c.record, c.chi2) for c in result.ranked] == [(1, 2), (0, 312)]
     assert [c.record for c in result.survivors] == [1]
     assert result.counters() == {"WINDOWS": 1, "CELLS_DROPPED": 0, "CHAINS": 2,
-                                 "CHAINS_BLOCKED": 0, "OVERFLOWS": 0, "CANDIDATES": 1,
+                                 "CHAINS_JOINED": 0, "OVERFLOWS": 0, "CANDIDATES": 1,
                                  "REJECTED": 1}
 
 

@@ -128,20 +128,32 @@ module tcc #(
   logic [LANES-1:0][2:0]        ex_rd_count;
   logic [LANES-1:0][1:0]        ex_rd_pred;
   logic [LANES-1:0]             ex_rd_used;
+  logic [LANES-1:0]             ex_rd_resolved;
   logic [LANES-1:0]             ex_use_valid;
   logic [LANES-1:0][6:0]        ex_use_slot;
+  logic                         ex_link_clear;
+  logic [LANES-1:0]             ex_flag_valid;
+  logic [LANES-1:0][6:0]        ex_flag_slot;
+  logic [LANES-1:0]             ex_flag_linked;
+  logic [LANES-1:0]             ex_flag_last;
 
   logic [LANES-1:0]             xr_valid;
   logic [LANES-1:0][6:0]        xr_slot;
   logic [LANES-1:0]             xr_rvalid;
   logic [LANES-1:0][47:0]       xr_cell;
   logic [LANES-1:0][LINKW-1:0]  xr_link;
+  logic [LANES-1:0]             xw_valid;
+  logic [LANES-1:0][6:0]        xw_slot;
+  logic [LANES-1:0][LINKW-1:0]  xw_link;
 
   logic                         rec_valid;
   logic                         rec_ready;
   logic                         rec_parity;
   logic [6:0]                   rec_index;
   logic [127:0]                 rec_data;
+  logic                         merge_valid;
+  logic [6:0]                   merge_index;
+  logic [127:0]                 merge_data;
 
   logic                         key_valid;
   logic [3:0]                   key_length;
@@ -165,7 +177,7 @@ module tcc #(
   logic                         inc_windows;
   logic                         inc_dropped;
   logic                         inc_chains;
-  logic                         inc_blocked;
+  logic                         inc_joined;
   logic                         inc_overflow;
   logic                         inc_candidates;
   logic                         inc_rejected;
@@ -260,7 +272,10 @@ module tcc #(
       .xr_slot    (xr_slot[lane]),
       .xr_rvalid  (xr_rvalid[lane]),
       .xr_cell    (xr_cell[lane]),
-      .xr_link    (xr_link[lane])
+      .xr_link    (xr_link[lane]),
+      .xw_valid   (xw_valid[lane]),
+      .xw_slot    (xw_slot[lane]),
+      .xw_link    (xw_link[lane])
     );
   end
 
@@ -291,6 +306,12 @@ module tcc #(
     .ex_rd_count  (ex_rd_count),
     .ex_rd_pred   (ex_rd_pred),
     .ex_rd_used   (ex_rd_used),
+    .ex_rd_resolved (ex_rd_resolved),
+    .ex_link_clear (ex_link_clear),
+    .ex_flag_valid (ex_flag_valid),
+    .ex_flag_slot (ex_flag_slot),
+    .ex_flag_linked (ex_flag_linked),
+    .ex_flag_last (ex_flag_last),
     .ex_use_valid (ex_use_valid),
     .ex_use_slot  (ex_use_slot)
   );
@@ -349,18 +370,30 @@ module tcc #(
     .ex_rd_count  (ex_rd_count),
     .ex_rd_pred   (ex_rd_pred),
     .ex_rd_used   (ex_rd_used),
+    .ex_rd_resolved (ex_rd_resolved),
     .ex_use_valid (ex_use_valid),
     .ex_use_slot  (ex_use_slot),
+    .ex_link_clear (ex_link_clear),
+    .ex_flag_valid (ex_flag_valid),
+    .ex_flag_slot (ex_flag_slot),
+    .ex_flag_linked (ex_flag_linked),
+    .ex_flag_last (ex_flag_last),
     .xr_valid     (xr_valid),
     .xr_slot      (xr_slot),
     .xr_rvalid    (xr_rvalid),
     .xr_cell      (xr_cell),
     .xr_link      (xr_link),
+    .xw_valid     (xw_valid),
+    .xw_slot      (xw_slot),
+    .xw_link      (xw_link),
     .rec_valid    (rec_valid),
     .rec_ready    (rec_ready),
     .rec_parity   (rec_parity),
     .rec_index    (rec_index),
     .rec_data     (rec_data),
+    .merge_valid  (merge_valid),
+    .merge_index  (merge_index),
+    .merge_data   (merge_data),
     .key_valid    (key_valid),
     .key_length   (key_length),
     .key_chi2     (key_chi2),
@@ -368,7 +401,7 @@ module tcc #(
     .key_close    (key_close),
     .key_parity   (key_parity),
     .inc_chains   (inc_chains),
-    .inc_blocked  (inc_blocked),
+    .inc_joined   (inc_joined),
     .inc_overflow (inc_overflow)
   );
 
@@ -400,6 +433,9 @@ module tcc #(
     .rec_parity     (rec_parity),
     .rec_index      (rec_index),
     .rec_data       (rec_data),
+    .merge_valid    (merge_valid),
+    .merge_index    (merge_index),
+    .merge_data     (merge_data),
     .pop_valid      (pop_valid),
     .pop_ready      (pop_ready),
     .pop_record     (pop_record),
@@ -457,7 +493,7 @@ module tcc #(
     .inc_windows    (inc_windows),
     .inc_dropped    (inc_dropped),
     .inc_chains     (inc_chains),
-    .inc_blocked    (inc_blocked),
+    .inc_joined     (inc_joined),
     .inc_overflow   (inc_overflow),
     .inc_candidates (inc_candidates),
     .inc_rejected   (inc_rejected),

@@ -30,7 +30,7 @@ module tcc_apb #(
   input  logic          inc_windows,
   input  logic          inc_dropped,
   input  logic          inc_chains,
-  input  logic          inc_blocked,
+  input  logic          inc_joined,
   input  logic          inc_overflow,
   input  logic          inc_candidates,
   input  logic          inc_rejected,
@@ -60,7 +60,7 @@ module tcc_apb #(
     counter_next[0] = counter[0] + 16'(inc_windows);
     counter_next[1] = counter[1] + 16'(inc_dropped);
     counter_next[2] = counter[2] + 16'(inc_chains);
-    counter_next[3] = counter[3] + 16'(inc_blocked);
+    counter_next[3] = counter[3] + 16'(inc_joined);
     counter_next[4] = counter[4] + 16'(inc_overflow);
     counter_next[5] = counter[5] + 16'(inc_candidates);
     counter_next[6] = counter[6] + 16'(inc_rejected);

@@ -16,6 +16,11 @@ module tcc_cleaner (
   input  logic [6:0]    rec_index,
   input  logic [127:0]  rec_data,
 
+  // Reads of earlier records by the extractor
+  input  logic          merge_valid,
+  input  logic [6:0]    merge_index,
+  output logic [127:0]  merge_data,
+
   // Ranked keys from the sorter
   input  logic          pop_valid,
   output logic          pop_ready,
@@ -52,7 +57,6 @@ module tcc_cleaner (
   // ------------------------------------------------------------------------
 
   logic              window_parity;
-  logic [6:0]        record;
   logic              pop_take;
   logic              fetch_start;
   logic [2:0]        fetch_stage;
@@ -75,20 +79,12 @@ module tcc_cleaner (
   // Record writes from the extractor
   // ------------------------------------------------------------------------
 
-  // The low word is written in the first cycle of a record and the high word
-  // in the second, when the record is accepted. The extractor holds rec_data
-  // while rec_valid waits, so no copy of the high word is kept here.
-  logic rec_phase;
+  // A record is written to both candidate SRAMs in one cycle. Extraction
+  // starts only when the sorter is empty, so record writes and fetches never
+  // meet, and a fetch still takes the port first.
+  logic fetch_issue;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rec_phase <= 1'b0;
-    end else begin
-      rec_phase <= rec_valid & ~rec_phase;
-    end
-  end
-
-  assign rec_ready = rec_phase;
+  assign rec_ready = ~fetch_issue;
 
   // ------------------------------------------------------------------------
   // Key pops and record fetch
@@ -103,19 +99,16 @@ module tcc_cleaner (
   assign pop_take    = pop_valid & pop_ready;
   assign fetch_start = pop_take & ~pop_end;
 
-  // Word 0 is read in the pop cycle and word 1 in the next. Word 0 is kept
-  // in record_low, word 1 stays in the SRAM wrapper's read register until
-  // the next fetch.
+  // Both words are read in the pop cycle. Word 0 is kept in record_low, word
+  // 1 stays in the SRAM wrapper's read register until the next fetch.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_parity <= 1'b0;
-      record        <= '0;
       fetch_stage   <= '0;
       record_ready  <= 1'b0;
     end else begin
       if (pop_take) begin
         window_parity <= pop_parity;
-        record        <= pop_record;
       end
       fetch_stage <= {fetch_stage[1:0], fetch_start};
       if (fetch_start) begin
@@ -145,16 +138,37 @@ module tcc_cleaner (
     if (!rst_n) begin
       record_low <= '0;
     end else begin
-      record_low <= (cand_rdata[0] & {64{fetch_stage[2] & ~window_parity}})
-                  | (cand_rdata[1] & {64{fetch_stage[2] & window_parity}});
+      record_low <= cand_rdata[0] & {64{fetch_stage[2]}};
     end
   end
 
   logic marking;
 
   assign marking     = (state == MARK);
-  assign record_high = (cand_rdata[0] & {64{~marking & ~window_parity}})
-                     | (cand_rdata[1] & {64{~marking & window_parity}});
+  assign record_high = cand_rdata[1] & {64{~marking}};
+
+  // ------------------------------------------------------------------------
+  // Stored record to candidate word
+  // ------------------------------------------------------------------------
+
+  // A record keeps its sum unsaturated and, below nine hits, its hit count in
+  // slot 8. The candidate word takes the count, a clear slot 8 and the
+  // chi-square saturated to 15 bits.
+  logic         record_full;
+  logic [17:0]  record_sum;
+  logic [3:0]   record_count;
+  logic [14:0]  record_chi2;
+  logic [107:0] record_hits;
+  logic [127:0] candidate;
+
+  assign record_full  = record_high[63];
+  assign record_sum   = record_high[61:44];
+  assign record_count = record_full ? 4'd9 : record_high[35:32];
+  assign record_chi2  = (record_sum > 18'd32767) ? 15'h7FFF : record_sum[14:0];
+  assign record_hits  = {record_high[43:36] & {8{record_full}},
+                         record_high[35:32] & {4{record_full}},
+                         record_high[31:0], record_low};
+  assign candidate    = {1'b0, record_chi2, record_count, record_hits};
 
   // ------------------------------------------------------------------------
   // Hit select
@@ -164,7 +178,7 @@ module tcc_cleaner (
   // the output buffer, because the next record is fetched during the writes.
   logic [111:0] hit_source;
 
-  assign hit_source = write_busy ? sent_hits : {record_high[47:0], record_low};
+  assign hit_source = write_busy ? sent_hits : candidate[111:0];
   assign hit_count  = hit_source[111:108];
 
   always_comb begin
@@ -272,7 +286,7 @@ module tcc_cleaner (
   assign inc_candidates = (state == DECIDE) & ~claimed & out_ready;
   assign out_valid      = ((state == DECIDE) & ~claimed) | (marking & ~write_busy);
   assign out_last       = marking;
-  assign out_data       = {record_high, record_low};
+  assign out_data       = candidate;
 
   // ------------------------------------------------------------------------
   // Claimed-hit clears
@@ -307,41 +321,46 @@ module tcc_cleaner (
   // Candidate and claimed-hit SRAMs
   // ------------------------------------------------------------------------
 
-  logic        fetch_issue;
-  logic        fetch_parity;
-  logic [7:0]  fetch_addr;
+  logic [7:0]  cand_addr;
   logic [15:0] claim_mask;
 
-  assign fetch_issue  = fetch_start | fetch_stage[0];
-  assign fetch_parity = fetch_start ? pop_parity : window_parity;
-  assign fetch_addr   = fetch_start ? {pop_record, 1'b0} : {record, 1'b1};
-  assign claim_mask   = 16'd1 << hit[3:0];
+  assign fetch_issue = fetch_start;
+  assign claim_mask  = 16'd1 << hit[3:0];
+
+  always_comb begin
+    if (fetch_issue) begin
+      cand_addr = {pop_parity, pop_record};
+    end else if (rec_valid) begin
+      cand_addr = {rec_parity, rec_index};
+    end else begin
+      cand_addr = {rec_parity, merge_index};
+    end
+  end
+
+  // Word k of every record sits in candidate SRAM k
+  for (genvar k = 0; k < 2; k++) begin : g_word
+    tcc_sram_256x64 u_cand_sram (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .enable    (fetch_issue | rec_valid | merge_valid),
+      .write     (~fetch_issue & rec_valid),
+      .addr      (cand_addr),
+      .wdata     (rec_data[64 * k +: 64]),
+      .wmask     ({64{1'b1}}),
+      .rdata     (cand_rdata[k])
+    );
+  end
+
+  assign merge_data = {cand_rdata[1], cand_rdata[0]};
 
   for (genvar p = 0; p < 2; p++) begin : g_parity
-    logic        cand_write;
-    logic        cand_enable;
     logic        claim_access;
     logic        claim_enable;
     logic        claim_write;
     logic [7:0]  claim_addr;
     logic [15:0] claim_wdata;
     logic [15:0] claim_wmask;
-
-    // Extractor writes and fetches never meet on one parity
-    assign cand_write  = rec_valid & (rec_parity == 1'(p));
-    assign cand_enable = cand_write | (fetch_issue & (fetch_parity == 1'(p)));
-
-    tcc_sram_256x64 u_cand_sram (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .test_mode (test_mode),
-      .enable    (cand_enable),
-      .write     (cand_write),
-      .addr      (cand_write ? {rec_index, rec_phase} : fetch_addr),
-      .wdata     (rec_phase ? rec_data[127:64] : rec_data[63:0]),
-      .wmask     ({64{1'b1}}),
-      .rdata     (cand_rdata[p])
-    );
 
     assign claim_access = (read_issue | write_busy) & (window_parity == 1'(p));
     assign claim_enable = clear_busy[p] | claim_access;

@@ -34,6 +34,13 @@ module tcc_counter_bank (
   input  logic         use_valid,
   input  logic [6:0]   use_slot,
 
+  // Join flags of a claimed cell in extraction: raised marks the cell
+  // resolved, pred holds its linked and last flags
+  input  logic         flag_valid,
+  input  logic [6:0]   flag_slot,
+  input  logic         flag_linked,
+  input  logic         flag_last,
+
   // Extraction top search
   input  logic         top_enable,
   input  logic [2:0]   top_value,
@@ -52,7 +59,7 @@ module tcc_counter_bank (
   logic write_enable;
   logic gclk;
 
-  assign write_enable = clear_all | clear_raised | rise_valid | use_valid;
+  assign write_enable = clear_all | clear_raised | rise_valid | use_valid | flag_valid;
 
   tcc_clock_gate u_clock_gate (
     .clk         (clk),
@@ -82,6 +89,9 @@ module tcc_counter_bank (
           count[slot]  <= rise_count;
           raised[slot] <= 1'b1;
           pred[slot]   <= rise_pred;
+        end else if (flag_valid && flag_slot == 7'(slot)) begin
+          raised[slot] <= 1'b1;
+          pred[slot]   <= {flag_linked, flag_last};
         end else if (clear_raised) begin
           raised[slot] <= 1'b0;
         end

@@ -34,6 +34,12 @@ module tcc_counter_core #(
   output logic [LANES-1:0][2:0]       ex_rd_count,
   output logic [LANES-1:0][1:0]       ex_rd_pred,
   output logic [LANES-1:0]            ex_rd_used,
+  output logic [LANES-1:0]            ex_rd_resolved,
+  input  logic                        ex_link_clear,
+  input  logic [LANES-1:0]            ex_flag_valid,
+  input  logic [LANES-1:0][6:0]       ex_flag_slot,
+  input  logic [LANES-1:0]            ex_flag_linked,
+  input  logic [LANES-1:0]            ex_flag_last,
   input  logic [LANES-1:0]            ex_use_valid,
   input  logic [LANES-1:0][6:0]       ex_use_slot
 );
@@ -121,7 +127,7 @@ module tcc_counter_core #(
       .rst_n        (rst_n),
       .test_mode    (test_mode),
       .clear_all    (clear_all),
-      .clear_raised (clear_raised),
+      .clear_raised (clear_raised | ex_link_clear),
       .rd_slot      (bank_slot[bank]),
       .rd_count     (rd_count[bank]),
       .rd_raised    (rd_raised[bank]),
@@ -136,6 +142,10 @@ module tcc_counter_core #(
       .rise_pred    (eval_index[bank]),
       .use_valid    (ex_use_valid[bank]),
       .use_slot     (ex_use_slot[bank]),
+      .flag_valid   (ex_flag_valid[bank]),
+      .flag_slot    (ex_flag_slot[bank]),
+      .flag_linked  (ex_flag_linked[bank]),
+      .flag_last    (ex_flag_last[bank]),
       .top_enable   (ex_mode),
       .top_value    (ex_value),
       .top_mask     (ex_tops[bank])
@@ -188,7 +198,8 @@ module tcc_counter_core #(
     end
   end
 
-  assign ex_rd_count = bank_count;
+  assign ex_rd_count  = bank_count;
+  assign ex_rd_resolved = bank_raised;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_cross
     always_comb begin

@@ -1,11 +1,11 @@
 // ==========================================================================
-// tcc_extractor.sv: chain tops, parallel walks and chain records
+// tcc_extractor.sv: chain tops, parallel walks, joins and records
 // ==========================================================================
 module tcc_extractor #(
   parameter int LANES   = 3,
   parameter int LW      = 2,
   parameter int LINKW   = 40,
-  parameter int WALKERS = 8,
+  parameter int WALKERS = 16,
   parameter int PAIRS   = 2
 ) (
   input  logic                         clk,
@@ -26,22 +26,34 @@ module tcc_extractor #(
   input  logic [LANES-1:0][2:0]        ex_rd_count,
   input  logic [LANES-1:0][1:0]        ex_rd_pred,
   input  logic [LANES-1:0]             ex_rd_used,
+  input  logic [LANES-1:0]             ex_rd_resolved,
   output logic [LANES-1:0]             ex_use_valid,
   output logic [LANES-1:0][6:0]        ex_use_slot,
+  output logic                         ex_link_clear,
+  output logic [LANES-1:0]             ex_flag_valid,
+  output logic [LANES-1:0][6:0]        ex_flag_slot,
+  output logic [LANES-1:0]             ex_flag_linked,
+  output logic [LANES-1:0]             ex_flag_last,
 
-  // Lane SRAM reads
+  // Lane SRAM reads and link writes
   output logic [LANES-1:0]             xr_valid,
   output logic [LANES-1:0][6:0]        xr_slot,
   input  logic [LANES-1:0]             xr_rvalid,
   input  logic [LANES-1:0][47:0]       xr_cell,
   input  logic [LANES-1:0][LINKW-1:0]  xr_link,
+  output logic [LANES-1:0]             xw_valid,
+  output logic [LANES-1:0][6:0]        xw_slot,
+  output logic [LANES-1:0][LINKW-1:0]  xw_link,
 
-  // Chain records to the candidate SRAM
+  // Chain records to the candidate SRAMs, and reads of earlier records
   output logic                         rec_valid,
   input  logic                         rec_ready,
   output logic                         rec_parity,
   output logic [6:0]                   rec_index,
   output logic [127:0]                 rec_data,
+  output logic                         merge_valid,
+  output logic [6:0]                   merge_index,
+  input  logic [127:0]                 merge_data,
 
   // Keys to the sorter
   output logic                         key_valid,
@@ -53,7 +65,7 @@ module tcc_extractor #(
 
   // Status
   output logic                         inc_chains,
-  output logic                         inc_blocked,
+  output logic                         inc_joined,
   output logic                         inc_overflow
 );
 
@@ -79,6 +91,7 @@ module tcc_extractor #(
   logic                                closing;
   logic                                value_end;
   logic                                close_now;
+  logic                                start_now;
 
   // Top search
   logic [127:0]                        slot_top;
@@ -101,23 +114,39 @@ module tcc_extractor #(
   logic [LW-1:0]                       row_lane;
   logic                                row_load;
 
-  // Walker pool
+  // Walker ring
   logic [WW-1:0]                       head;
+  logic [WALKERS-1:0]                  head_hot;
   logic [WW-1:0]                       tail;
+  logic [WW-1:0]                       number_at;
   logic [WW:0]                         walkers_busy;
   logic                                alloc_now;
   logic                                retire_now;
+  logic                                number_now;
+  logic [WW-1:0]                       turn;
 
   // Walker state
   logic [WALKERS-1:0]                  w_alloc;
   logic [WALKERS-1:0]                  w_active;
   logic [WALKERS-1:0]                  w_want;
   logic [WALKERS-1:0]                  w_top;
-  logic [WALKERS-1:0]                  w_blocked;
+  logic [WALKERS-1:0]                  w_join;
+  logic [WALKERS-1:0]                  w_join_read;
+  logic [WALKERS-1:0]                  w_join_done;
+  logic [WALKERS-1:0]                  w_join_last;
+  logic [WALKERS-1:0]                  w_join_known;
+  logic [WALKERS-1:0][6:0]             w_join_record;
+  logic [WALKERS-1:0][2:0]             w_join_depth;
+  logic [WALKERS-1:0][17:0]            w_join_sum;
+  logic [WALKERS-1:0]                  w_numbered;
+  logic [WALKERS-1:0]                  w_recorded;
+  logic [WALKERS-1:0][6:0]             w_record;
   logic [WALKERS-1:0]                  w_pend;
   logic [WALKERS-1:0][3:0]             w_carry;
   logic [WALKERS-1:0][LW-1:0]          w_lane;
   logic [WALKERS-1:0][6:0]             w_slot;
+  logic [WALKERS-1:0][LW-1:0]          w_prev_lane;
+  logic [WALKERS-1:0][6:0]             w_prev_slot;
   logic [WALKERS-1:0][3:0]             w_expect;
   logic [WALKERS-1:0][3:0]             w_length;
   logic [WALKERS-1:0][11:0]            w_outer;
@@ -126,24 +155,56 @@ module tcc_extractor #(
   logic [WALKERS-1:0][10:0]            w_delta_b;
   logic [WALKERS-1:0][3:0]             w_delta_layer;
   logic [WALKERS-1:0][1:0]             w_flight;
-  logic [WALKERS-1:0][14:0]            w_sum;
+  logic [WALKERS-1:0][2:0]             w_scored;
+  logic [WALKERS-1:0][17:0]            w_sum;
+
+  // Pending link write of each walker
+  logic [WALKERS-1:0]                  wb_valid;
+  logic [WALKERS-1:0]                  wb_sum_ok;
+  logic [WALKERS-1:0]                  wb_flagged;
+  logic [WALKERS-1:0]                  wb_link;
+  logic [WALKERS-1:0]                  wb_last;
+  logic [WALKERS-1:0][LW-1:0]          wb_lane;
+  logic [WALKERS-1:0][6:0]             wb_slot;
+  logic [WALKERS-1:0][2:0]             wb_depth;
+  logic [WALKERS-1:0][17:0]            wb_sum;
+  logic [WALKERS-1:0]                  wb_grant;
+  logic [WALKERS-1:0]                  wb_done;
+  logic [WALKERS-1:0]                  wb_end;
 
   // Walker events
   logic [WALKERS-1:0][3:0]             order_level;
   logic [WALKERS-1:0]                  order_wait;
-  logic [WALKERS-1:0]                  request;
+  logic [WALKERS-1:0]                  discard;
+  logic [WALKERS-1:0]                  walk_done;
+  logic [WALKERS-1:0]                  recorded_now;
+  logic [WALKERS-1:0]                  step_request;
+  logic [WALKERS-1:0]                  reread_request;
+  logic [WALKERS-1:0]                  step_grant;
   logic [WALKERS-1:0]                  grant;
   logic [WALKERS-1:0]                  claimed;
   logic [WALKERS-1:0]                  ended;
-  logic [WALKERS-1:0]                  blocked;
+  logic [WALKERS-1:0]                  junction;
+  logic [WALKERS-1:0]                  junction_read;
+  logic [WALKERS-1:0]                  retry;
+  logic [WALKERS-1:0]                  junction_drop;
+  logic [WALKERS-1:0]                  junction_flags;
+  logic [WALKERS-1:0]                  junction_last;
+  logic [WALKERS-1:0]                  single;
   logic [WALKERS-1:0]                  arrive;
+  logic [WALKERS-1:0]                  arrive_join;
   logic [WALKERS-1:0]                  issue;
   logic [WALKERS-1:0]                  scored;
   logic [WALKERS-1:0][14:0]            scored_term;
 
   // Bank read and decision, one pipeline per lane
-  logic [LANES-1:0][WALKERS-1:0]       lane_request;
+  logic [LANES-1:0][WALKERS-1:0]       lane_step;
+  logic [LANES-1:0][WALKERS-1:0]       lane_reread;
   logic [LANES-1:0][WALKERS-1:0]       lane_grant;
+  logic [LANES-1:0][WALKERS-1:0]       lane_write;
+  logic [LANES-1:0][WALKERS-1:0]       lane_writer;
+  logic [LANES-1:0][WALKERS-1:0]       lane_linker;
+  logic [LANES-1:0]                    lane_busy;
   logic [LANES-1:0]                    read_valid;
   logic [LANES-1:0][WW-1:0]            read_walker;
   logic [LANES-1:0][6:0]               read_slot;
@@ -157,13 +218,20 @@ module tcc_extractor #(
   logic [LANES-1:0][2:0]               check_count;
   logic [LANES-1:0][1:0]               check_pred;
   logic [LANES-1:0]                    check_used;
+  logic [LANES-1:0]                    check_resolved;
+  logic [LANES-1:0]                    check_linked;
+  logic [LANES-1:0]                    check_last;
+  logic [LANES-1:0]                    check_drop;
+  logic [LANES-1:0]                    join_read;
   logic [LANES-1:0]                    check_match;
   logic [LANES-1:0]                    check_claim;
-  logic [LANES-1:0]                    check_block;
+  logic [LANES-1:0]                    check_junction;
+  logic [LANES-1:0]                    check_read;
   logic [LANES-1:0]                    check_end;
 
   // Outstanding SRAM reads, one queue per lane
   logic [LANES-1:0][WW-1:0]            queue_head;
+  logic [LANES-1:0]                    queue_join;
   logic [LANES-1:0][NBW-1:0]           link_pick;
   logic [LANES-1:0]                    next_valid;
   logic [LANES-1:0][LW-1:0]            next_lane;
@@ -182,31 +250,50 @@ module tcc_extractor #(
 
   // Retirement
   logic                                head_ready;
-  logic                                head_blocked;
+  logic                                head_discard;
+  logic                                head_recorded;
+  logic                                head_join;
+  logic                                head_join_last;
+  logic [6:0]                          head_join_record;
+  logic [2:0]                          head_join_depth;
+  logic [17:0]                         head_join_sum;
+  logic [6:0]                          head_record;
   logic [3:0]                          head_length;
   logic [11:0]                         head_outer;
   logic [95:0]                         head_inner;
-  logic [107:0]                        head_hits;
-  logic [14:0]                         head_sum;
-  logic                                held_ready;
-  logic                                held_recorded;
-  logic                                held_blocked;
-  logic [3:0]                          held_length;
-  logic [11:0]                         held_outer;
-  logic [95:0]                         held_inner;
-  logic [14:0]                         held_sum;
+  logic [17:0]                         head_sum;
+  logic [107:0]                        own_hits;
+  logic                                merge_need;
+  logic                                merge_hit;
+  logic                                cache_valid;
+  logic [6:0]                          cache_record;
+  logic [2:0]                          merge_pipe;
   logic                                rec_free;
+
+  // Lowest request at or above a starting walker, else the lowest of all
+  function automatic logic [WALKERS-1:0] rotate_pick(input logic [WALKERS-1:0] request,
+                                                     input logic [WW-1:0]      first);
+    logic [WALKERS-1:0] upper;
+    upper = request & ~((WALKERS'(1) << first) - WALKERS'(1));
+    if (upper != '0) begin
+      return upper & ~(upper - WALKERS'(1));
+    end
+    return request & ~(request - WALKERS'(1));
+  endfunction
 
   // ==========================================================================
   // Window control
   // ==========================================================================
 
-  // A value ends when its tops are issued and its walks have stopped
+  assign start_now     = ex_start && !running;
+  assign ex_link_clear = start_now;
+
+  // A value ends when its tops are issued and its walks have stopped checking
   assign value_end = running && !settle && !settle_late && !values_done && !stop
                   && pending == '0 && !find_valid && !row_valid && w_active == '0;
 
   assign close_now = running && !closing && (values_done || stop)
-                  && walkers_busy == '0 && !rec_valid && !key_valid;
+                  && walkers_busy == '0 && lane_busy == '0 && !rec_valid && !key_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,7 +311,7 @@ module tcc_extractor #(
       key_close   <= 1'b0;
       settle      <= 1'b0;
       settle_late <= settle;
-      if (ex_start && !running) begin
+      if (start_now) begin
         running     <= 1'b1;
         parity      <= ex_parity;
         value       <= 3'd7;
@@ -361,31 +448,94 @@ module tcc_extractor #(
   end
 
   // ==========================================================================
-  // Walker pool
+  // Walker ring and numbering
   // ==========================================================================
 
-  // Walkers are taken at the tail in top order and retire at the head
+  // Walkers are taken at the tail in top order, numbered in that order as
+  // each walk is known to be recorded or dropped, and retire at the head.
+  // Walks discarded at the record limit are never numbered, so the pointer
+  // restarts at the tail with each window.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head         <= '0;
+      head_hot     <= WALKERS'(1);
       tail         <= '0;
+      number_at    <= '0;
       walkers_busy <= '0;
+      turn         <= '0;
     end else begin
       if (alloc_now) begin
         tail <= tail == WW'(WALKERS - 1) ? '0 : tail + WW'(1);
       end
       if (retire_now) begin
-        head <= head == WW'(WALKERS - 1) ? '0 : head + WW'(1);
+        head     <= head == WW'(WALKERS - 1) ? '0 : head + WW'(1);
+        head_hot <= {head_hot[WALKERS-2:0], head_hot[WALKERS-1]};
+      end
+      if (start_now) begin
+        number_at <= tail;
+      end else if (number_now) begin
+        number_at <= number_at == WW'(WALKERS - 1) ? '0 : number_at + WW'(1);
       end
       walkers_busy <= walkers_busy + (WW+1)'(alloc_now) - (WW+1)'(retire_now);
+      turn         <= turn == WW'(WALKERS - 1) ? '0 : turn + WW'(1);
     end
   end
 
-  // Ordering: a walker checks a level only after every older active walker
-  // has been granted that level, so the lower top claims a shared cell first.
-  // Older walkers never trail younger ones, so the nearest older active walker
-  // decides. An ended walker passes on its neighbor's level one cycle late,
-  // which can only delay a grant.
+  // A walk is recorded once it has three cells, or has joined after two own
+  // cells, or after its top alone at a junction that is not last
+  always_comb begin
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      walk_done[walker]    = !w_active[walker] && (!w_join[walker] || w_join_done[walker]);
+      single[walker]       = w_length[walker] == 4'd1;
+      recorded_now[walker] = w_length[walker] >= 4'd3
+                          || (w_join[walker] && w_length[walker] == 4'd2
+                              && !(w_join_done[walker] && w_join_last[walker]))
+                          || (w_join[walker] && w_length[walker] == 4'd1
+                              && w_join_known[walker] && !w_join_last[walker]);
+      discard[walker]      = stop && !w_numbered[walker];
+    end
+  end
+
+  logic number_recorded;
+
+  always_comb begin
+    number_now      = 1'b0;
+    number_recorded = 1'b0;
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      if (number_at == WW'(walker)) begin
+        number_now      = running && !stop && w_alloc[walker] && !w_numbered[walker]
+                       && (recorded_now[walker] || walk_done[walker]);
+        number_recorded = recorded_now[walker];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      records      <= '0;
+      stop         <= 1'b0;
+      inc_overflow <= 1'b0;
+    end else begin
+      inc_overflow <= 1'b0;
+      if (number_now && number_recorded) begin
+        records <= records + 8'd1;
+        if (records == 8'd127) begin
+          stop         <= 1'b1;
+          inc_overflow <= 1'b1;
+        end
+      end
+      if (start_now) begin
+        records <= '0;
+        stop    <= 1'b0;
+      end
+    end
+  end
+
+  // Ordering: a walker checks a level only after every older walker still
+  // checking has been granted that level, so the lower top claims a shared
+  // cell first. Older walkers never trail younger ones, so the nearest older
+  // walker decides. A walker that has stopped checking passes on its
+  // neighbor's level one cycle late, which can only delay a grant.
   always_comb begin
     for (int walker = 0; walker < WALKERS; walker++) begin
       order_level[walker] = w_active[walker] ? w_expect[walker] : w_carry[walker];
@@ -406,27 +556,45 @@ module tcc_extractor #(
     end
   end
 
-  // A pending kink must leave before the next cell can overwrite it
-  assign request = w_want & ~order_wait & (~w_pend | issue);
+  // A pending kink must leave before the next cell can overwrite it, and a
+  // walker leaves no cell while its last cell's link write waits
+  assign step_request   = w_want & w_active & w_alloc & ~order_wait & (~w_pend | issue) & ~wb_valid & ~discard;
+  assign reread_request = w_want & w_join & ~w_active & w_alloc & ~discard;
 
   // ==========================================================================
   // Bank read: arbitration, read register, decision
   // ==========================================================================
 
-  // Lowest requesting walker first, as the order rule is already met
+  // Steps go first, lowest walker first, as the order rule is already met.
+  // Rereads take what is left, starting at a walker that moves every cycle,
+  // so that no rereading walker waits for good behind another.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_request
+    logic [WALKERS-1:0] reread_pick;
+
     for (genvar walker = 0; walker < WALKERS; walker++) begin : g_walker
       localparam logic [WALKERS-1:0] LOWER = WALKERS'((1 << walker) - 1);
-      assign lane_request[lane][walker] = request[walker] && w_lane[walker] == LW'(lane);
-      assign lane_grant[lane][walker]   = lane_request[lane][walker]
-                                       && (lane_request[lane] & LOWER) == '0;
+      assign lane_step[lane][walker]   = step_request[walker] && w_lane[walker] == LW'(lane);
+      assign lane_reread[lane][walker] = reread_request[walker] && w_lane[walker] == LW'(lane);
+      assign lane_write[lane][walker]  = wb_valid[walker] && !discard[walker] && wb_lane[walker] == LW'(lane)
+                                      && (!wb_flagged[walker] || wb_link[walker]);
+    end
+
+    assign reread_pick = rotate_pick(lane_reread[lane], turn);
+
+    for (genvar walker = 0; walker < WALKERS; walker++) begin : g_grant
+      localparam logic [WALKERS-1:0] LOWER = WALKERS'((1 << walker) - 1);
+      assign lane_grant[lane][walker] = lane_step[lane] != '0
+                                     ? lane_step[lane][walker] && (lane_step[lane] & LOWER) == '0
+                                     : reread_pick[walker];
     end
   end
 
   always_comb begin
-    grant = '0;
+    grant      = '0;
+    step_grant = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      grant = grant | lane_grant[lane];
+      grant      = grant | lane_grant[lane];
+      step_grant = step_grant | (lane_grant[lane] & lane_step[lane]);
     end
   end
 
@@ -441,6 +609,7 @@ module tcc_extractor #(
 
     assign granted = lane_grant[lane];
 
+    // A reread checks the junction again, one count above the walker's next
     always_comb begin
       grant_walker = '0;
       grant_slot   = '0;
@@ -450,7 +619,7 @@ module tcc_extractor #(
         if (granted[walker]) begin
           grant_walker = grant_walker | WW'(walker);
           grant_slot   = grant_slot | w_slot[walker];
-          grant_expect = grant_expect | 3'(w_expect[walker]);
+          grant_expect = grant_expect | (w_join[walker] ? 3'(w_expect[walker] + 4'd1) : 3'(w_expect[walker]));
           grant_top    = grant_top | w_top[walker];
         end
       end
@@ -465,7 +634,7 @@ module tcc_extractor #(
         read_expect[lane] <= '0;
         read_top[lane]    <= 1'b0;
       end else begin
-        read_valid[lane]  <= lane_grant[lane] != '0;
+        read_valid[lane]  <= granted != '0;
         read_walker[lane] <= grant_walker;
         read_slot[lane]   <= grant_slot;
         read_expect[lane] <= grant_expect;
@@ -498,21 +667,98 @@ module tcc_extractor #(
       end
     end
 
-    // The count arrives in the core's own read register
-    assign check_count[lane] = ex_rd_count[lane];
+    // Count and resolved flag arrive in the core's own read registers. The
+    // predecessor slot of a resolved cell holds its linked and last flags.
+    assign check_count[lane]    = ex_rd_count[lane];
+    assign check_resolved[lane] = ex_rd_resolved[lane];
+    assign check_linked[lane]   = ex_rd_resolved[lane] && check_pred[lane][1];
+    assign check_last[lane]     = check_pred[lane][0];
 
-    // Decision: claim, end at a count gap, or block at a used cell
-    assign check_match[lane] = check_top[lane] || check_count[lane] == check_expect[lane];
-    assign check_claim[lane] = check_valid[lane] && check_match[lane]
-                            && (check_top[lane] || !check_used[lane]);
-    assign check_block[lane] = check_valid[lane] && check_match[lane]
-                            && !check_top[lane] && check_used[lane];
-    assign check_end[lane]   = check_valid[lane] && !check_match[lane];
+    // Decision: claim, end at a count gap, or join at a used cell. A junction
+    // whose link word is not yet written is read again later. A walk of its
+    // top alone is dropped at a junction where its claimer ends.
+    assign check_match[lane]    = check_top[lane] || check_count[lane] == check_expect[lane];
+    assign check_claim[lane]    = check_valid[lane] && check_match[lane]
+                               && (check_top[lane] || !check_used[lane]);
+    assign check_junction[lane] = check_valid[lane] && check_match[lane]
+                               && !check_top[lane] && check_used[lane];
+    assign check_drop[lane]     = check_junction[lane] && check_resolved[lane] && check_last[lane]
+                               && single[check_walker[lane]];
+    assign join_read[lane]      = check_junction[lane] && check_linked[lane] && !check_drop[lane]
+                               && !xw_valid[lane];
+    assign check_read[lane]     = check_claim[lane] || join_read[lane];
+    assign check_end[lane]      = check_valid[lane] && !check_match[lane];
 
     assign ex_use_valid[lane] = check_claim[lane];
     assign ex_use_slot[lane]  = check_slot[lane];
-    assign xr_valid[lane]     = check_claim[lane];
+    assign xr_valid[lane]     = check_read[lane];
     assign xr_slot[lane]      = check_slot[lane];
+
+    // One flag write a cycle at each bank, oldest walker first. The write is
+    // chosen a cycle ahead into registers, so that the bank and SRAM enables
+    // start at flops. A link word that is ready leaves its walker when it is
+    // chosen and also takes the lane SRAM port, marking the cell linked. It
+    // waits in the register while a claim reads there. A join read that
+    // meets it is retried, because joins wait on link writes and not the
+    // other way round.
+    logic [WALKERS-1:0] choice;
+    logic               choice_link;
+    logic               hold;
+    logic [WALKERS-1:0] writer;
+    logic               writer_link;
+    logic               write_flag;
+    logic               write_link;
+    logic               write_last;
+    logic [6:0]         write_slot;
+    logic [28:0]        write_word;
+
+    assign hold   = writer != '0 && writer_link && check_claim[lane];
+    assign choice = hold ? '0 : rotate_pick(lane_write[lane] & ~writer, head);
+
+    always_comb begin
+      choice_link = 1'b0;
+      for (int walker = 0; walker < WALKERS; walker++) begin
+        choice_link = choice_link | (choice[walker] && wb_link[walker]);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        writer      <= '0;
+        writer_link <= 1'b0;
+        write_last  <= 1'b0;
+        write_slot  <= '0;
+        write_word  <= '0;
+      end else if (!hold) begin
+        writer      <= running ? choice : '0;
+        writer_link <= 1'b0;
+        write_last  <= 1'b0;
+        write_slot  <= '0;
+        write_word  <= '0;
+        for (int walker = 0; walker < WALKERS; walker++) begin
+          if (choice[walker]) begin
+            writer_link <= wb_link[walker];
+            write_last  <= wb_last[walker];
+            write_slot  <= wb_slot[walker];
+            write_word  <= {wb_last[walker], wb_sum[walker], wb_depth[walker],
+                            w_recorded[walker] ? w_record[walker] : 7'd0};
+          end
+        end
+      end
+    end
+
+    assign write_link           = writer_link && !check_claim[lane];
+    assign write_flag           = writer != '0 && !hold;
+    assign lane_writer[lane]    = writer & {WALKERS{write_flag && !writer_link}};
+    assign lane_linker[lane]    = choice & {WALKERS{choice_link}};
+    assign lane_busy[lane]      = writer != '0;
+    assign xw_valid[lane]       = write_link;
+    assign xw_slot[lane]        = write_slot;
+    assign xw_link[lane]        = LINKW'(write_word);
+    assign ex_flag_valid[lane]  = write_flag;
+    assign ex_flag_slot[lane]   = write_slot;
+    assign ex_flag_linked[lane] = write_link;
+    assign ex_flag_last[lane]   = write_last;
 
     // Outstanding reads in issue order
     logic [DW-1:0]             queue_fill;
@@ -521,6 +767,7 @@ module tcc_extractor #(
     logic [DEPTH-1:0][WW-1:0]  queue_walker;
     logic [DEPTH-1:0][1:0]     queue_pred;
     logic [DEPTH-1:0]          queue_last;
+    logic [DEPTH-1:0]          queue_joins;
 
     assign queue_base = queue_fill - DW'(xr_rvalid[lane]);
     assign queue_tail = queue_base[QW-1:0];
@@ -531,25 +778,29 @@ module tcc_extractor #(
         queue_walker <= '0;
         queue_pred   <= '0;
         queue_last   <= '0;
+        queue_joins  <= '0;
       end else begin
         if (xr_rvalid[lane]) begin
           for (int entry = 0; entry < DEPTH - 1; entry++) begin
             queue_walker[entry] <= queue_walker[entry + 1];
             queue_pred[entry]   <= queue_pred[entry + 1];
             queue_last[entry]   <= queue_last[entry + 1];
+            queue_joins[entry]  <= queue_joins[entry + 1];
           end
         end
-        if (check_claim[lane]) begin
+        if (check_read[lane]) begin
           queue_walker[queue_tail] <= check_walker[lane];
           queue_pred[queue_tail]   <= check_pred[lane];
           queue_last[queue_tail]   <= check_count[lane] == 3'd0;
+          queue_joins[queue_tail]  <= !check_claim[lane];
         end
-        queue_fill <= queue_base + DW'(check_claim[lane]);
+        queue_fill <= queue_base + DW'(check_read[lane]);
       end
     end
 
     // Predecessor link of the arriving cell
     assign queue_head[lane] = queue_walker[0];
+    assign queue_join[lane] = queue_joins[0];
     assign link_pick[lane]  = xr_link[lane][NBW * queue_pred[0] +: NBW];
     assign next_valid[lane] = !queue_last[0] && link_pick[lane][NBW-1]
                            && 32'(link_pick[lane][NBW-2:7]) < LANES;
@@ -558,21 +809,38 @@ module tcc_extractor #(
 
   end
 
-  // Decisions and arrivals per walker
+  // Decisions, arrivals and link write grants per walker
   always_comb begin
-    claimed = '0;
-    ended   = '0;
-    blocked = '0;
-    arrive  = '0;
+    claimed       = '0;
+    ended         = '0;
+    junction      = '0;
+    junction_read = '0;
+    retry          = '0;
+    junction_drop  = '0;
+    junction_flags = '0;
+    junction_last  = '0;
+    arrive         = '0;
+    arrive_join   = '0;
+    wb_grant      = '0;
+    wb_done       = '0;
     for (int lane = 0; lane < LANES; lane++) begin
+      wb_grant = wb_grant | lane_writer[lane];
+      wb_done  = wb_done | lane_linker[lane];
       for (int walker = 0; walker < WALKERS; walker++) begin
         if (check_walker[lane] == WW'(walker)) begin
-          claimed[walker] = claimed[walker] | check_claim[lane];
-          ended[walker]   = ended[walker] | check_end[lane] | check_block[lane];
-          blocked[walker] = blocked[walker] | check_block[lane];
+          claimed[walker]       = claimed[walker] | check_claim[lane];
+          ended[walker]         = ended[walker] | check_end[lane];
+          junction[walker]      = junction[walker] | check_junction[lane];
+          junction_read[walker]  = junction_read[walker] | join_read[lane];
+          retry[walker]          = retry[walker]
+                                | (check_junction[lane] && !check_drop[lane] && !join_read[lane]);
+          junction_drop[walker]  = junction_drop[walker] | check_drop[lane];
+          junction_flags[walker] = junction_flags[walker] | (check_junction[lane] && check_resolved[lane]);
+          junction_last[walker]  = junction_last[walker] | (check_junction[lane] && check_last[lane]);
         end
         if (queue_head[lane] == WW'(walker)) begin
-          arrive[walker] = arrive[walker] | xr_rvalid[lane];
+          arrive[walker]      = arrive[walker] | xr_rvalid[lane];
+          arrive_join[walker] = arrive_join[walker] | (xr_rvalid[lane] && queue_join[lane]);
         end
       end
     end
@@ -585,9 +853,13 @@ module tcc_extractor #(
   for (genvar walker = 0; walker < WALKERS; walker++) begin : g_walker
 
     logic [47:0]     cell_word;
+    logic [LINKW-1:0] link_word;
     logic            link_valid;
-    logic [15:0]     sum_next;
+    logic [17:0]     sum_next;
     logic            start;
+    logic            leave_step;
+    logic            leave_end;
+    logic            load_end;
     logic            data_clk;
     logic            top_clk;
     logic [11:0]     outer;
@@ -599,53 +871,95 @@ module tcc_extractor #(
     logic [10:0]     delta_b;
     logic [3:0]      delta_layer;
 
-    // Cell word of the walker's own read, from the lane it was issued to
+    // Cell and link words of the walker's own read, from the lane it was
+    // issued to
     assign cell_word  = xr_cell[w_lane[walker]];
+    assign link_word  = xr_link[w_lane[walker]];
     assign link_valid = next_valid[w_lane[walker]];
-    assign sum_next   = {1'b0, w_sum[walker]} + {1'b0, scored_term[walker]};
+    assign sum_next   = w_sum[walker] + 18'(scored_term[walker]);
     assign start      = alloc_now && tail == WW'(walker);
+
+    // The walk leaves its last claimed cell when the next check decides, or
+    // when that cell's data shows no predecessor. The top needs no link write.
+    assign leave_step = w_active[walker] && (claimed[walker] || ended[walker] || junction[walker])
+                     && w_length[walker] >= 4'd2;
+    assign leave_end  = arrive[walker] && !arrive_join[walker] && !link_valid && w_length[walker] >= 4'd2;
+    assign load_end   = wb_end[walker] && (!wb_valid[walker] || wb_done[walker]);
+    assign wb_link[walker] = wb_sum_ok[walker] && w_numbered[walker];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        w_alloc[walker]   <= 1'b0;
-        w_active[walker]  <= 1'b0;
-        w_want[walker]    <= 1'b0;
-        w_top[walker]     <= 1'b0;
-        w_blocked[walker] <= 1'b0;
-        w_lane[walker]    <= '0;
-        w_slot[walker]    <= '0;
-        w_expect[walker]  <= '0;
-        w_length[walker]  <= '0;
+        w_alloc[walker]     <= 1'b0;
+        w_active[walker]    <= 1'b0;
+        w_want[walker]      <= 1'b0;
+        w_top[walker]       <= 1'b0;
+        w_join[walker]      <= 1'b0;
+        w_join_read[walker] <= 1'b0;
+        w_join_done[walker] <= 1'b0;
+        w_numbered[walker]  <= 1'b0;
+        w_recorded[walker]  <= 1'b0;
+        w_record[walker]    <= '0;
+        w_lane[walker]      <= '0;
+        w_slot[walker]      <= '0;
+        w_prev_lane[walker] <= '0;
+        w_prev_slot[walker] <= '0;
+        w_expect[walker]    <= '0;
+        w_length[walker]    <= '0;
       end else if (start) begin
-        w_alloc[walker]   <= 1'b1;
-        w_active[walker]  <= 1'b1;
-        w_want[walker]    <= 1'b1;
-        w_top[walker]     <= 1'b1;
-        w_blocked[walker] <= 1'b0;
-        w_lane[walker]    <= row_lane;
-        w_slot[walker]    <= row_slot;
-        w_expect[walker]  <= {1'b0, value};
-        w_length[walker]  <= '0;
+        w_alloc[walker]     <= 1'b1;
+        w_active[walker]    <= 1'b1;
+        w_want[walker]      <= 1'b1;
+        w_top[walker]       <= 1'b1;
+        w_join[walker]      <= 1'b0;
+        w_join_read[walker] <= 1'b0;
+        w_join_done[walker] <= 1'b0;
+        w_numbered[walker]  <= 1'b0;
+        w_recorded[walker]  <= 1'b0;
+        w_lane[walker]      <= row_lane;
+        w_slot[walker]      <= row_slot;
+        w_expect[walker]    <= {1'b0, value};
+        w_length[walker]    <= '0;
       end else begin
-        if (retire_now && head == WW'(walker)) begin
-          w_alloc[walker] <= 1'b0;
+
+        if (number_now && number_at == WW'(walker)) begin
+          w_numbered[walker] <= 1'b1;
+          w_recorded[walker] <= number_recorded;
+          w_record[walker]   <= records[6:0];
         end
         if (grant[walker]) begin
-          w_want[walker]   <= 1'b0;
+          w_want[walker] <= 1'b0;
+        end
+        if (step_grant[walker]) begin
           w_expect[walker] <= w_expect[walker] - 4'd1;
         end
         if (claimed[walker]) begin
-          w_length[walker] <= w_length[walker] + 4'd1;
+          w_length[walker]    <= w_length[walker] + 4'd1;
+          w_prev_lane[walker] <= w_lane[walker];
+          w_prev_slot[walker] <= w_slot[walker];
         end
         if (ended[walker]) begin
           w_active[walker] <= 1'b0;
         end
-        if (blocked[walker]) begin
-          w_blocked[walker] <= 1'b1;
+        if (junction[walker]) begin
+          w_active[walker] <= 1'b0;
+          w_join[walker]   <= 1'b1;
+        end
+        if (junction_read[walker]) begin
+          w_join_read[walker] <= 1'b1;
+        end
+        if (retry[walker]) begin
+          w_want[walker] <= 1'b1;
+        end
+        if (junction_drop[walker]) begin
+          w_join_done[walker] <= 1'b1;
         end
         if (arrive[walker]) begin
           w_top[walker] <= 1'b0;
-          if (link_valid) begin
+          if (arrive_join[walker]) begin
+            w_length[walker]    <= w_length[walker] + 4'd1;
+            w_join_read[walker] <= 1'b0;
+            w_join_done[walker] <= 1'b1;
+          end else if (link_valid) begin
             w_want[walker] <= 1'b1;
             w_lane[walker] <= next_lane[w_lane[walker]];
             w_slot[walker] <= next_slot[w_lane[walker]];
@@ -653,6 +967,95 @@ module tcc_extractor #(
             w_active[walker] <= 1'b0;
           end
         end
+
+        // A walk discarded at the record limit retires while still active
+        if (retire_now && head == WW'(walker)) begin
+          w_alloc[walker]  <= 1'b0;
+          w_active[walker] <= 1'b0;
+          w_want[walker]   <= 1'b0;
+        end
+      end
+    end
+
+    // Join data from the junction's flags and link word
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        w_join_known[walker]  <= 1'b0;
+        w_join_last[walker]   <= 1'b0;
+        w_join_record[walker] <= '0;
+        w_join_depth[walker]  <= '0;
+        w_join_sum[walker]    <= '0;
+      end else if (start) begin
+        w_join_known[walker]  <= 1'b0;
+        w_join_last[walker]   <= 1'b0;
+      end else if (arrive_join[walker]) begin
+        w_join_known[walker]  <= 1'b1;
+        w_join_last[walker]   <= link_word[28];
+        w_join_record[walker] <= link_word[6:0];
+        w_join_depth[walker]  <= link_word[9:7];
+        w_join_sum[walker]    <= link_word[27:10];
+      end else if (junction_flags[walker]) begin
+        w_join_known[walker]  <= 1'b1;
+        w_join_last[walker]   <= junction_last[walker];
+      end
+    end
+
+    // Link write of the cell the walk has left. Its sum is the walk's sum
+    // after the kink into that cell, which may still be in the pipeline.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wb_valid[walker]   <= 1'b0;
+        wb_sum_ok[walker]  <= 1'b0;
+        wb_flagged[walker] <= 1'b0;
+        wb_last[walker]    <= 1'b0;
+        wb_lane[walker]   <= '0;
+        wb_slot[walker]   <= '0;
+        wb_depth[walker]  <= '0;
+        wb_sum[walker]    <= '0;
+      end else if (start || discard[walker]) begin
+        wb_valid[walker]   <= 1'b0;
+        wb_sum_ok[walker]  <= 1'b0;
+        wb_flagged[walker] <= 1'b0;
+      end else if (leave_step || load_end) begin
+        wb_valid[walker]   <= 1'b1;
+        wb_flagged[walker] <= 1'b0;
+        wb_last[walker]  <= load_end || ended[walker];
+        wb_lane[walker]  <= load_end ? w_lane[walker] : w_prev_lane[walker];
+        wb_slot[walker]  <= load_end ? w_slot[walker] : w_prev_slot[walker];
+        wb_depth[walker] <= 3'(w_length[walker] - 4'd1);
+        if (scored[walker] && w_scored[walker] + 3'd1 == 3'(w_length[walker] - 4'd1)) begin
+          wb_sum_ok[walker] <= 1'b1;
+          wb_sum[walker]    <= sum_next;
+        end else begin
+          wb_sum_ok[walker] <= w_scored[walker] == 3'(w_length[walker] - 4'd1);
+          wb_sum[walker]    <= w_sum[walker];
+        end
+      end else begin
+        if (wb_done[walker]) begin
+          wb_valid[walker]  <= 1'b0;
+          wb_sum_ok[walker] <= 1'b0;
+        end else if (wb_grant[walker]) begin
+          wb_flagged[walker] <= 1'b1;
+        end
+        if (wb_valid[walker] && !wb_sum_ok[walker] && scored[walker]
+            && w_scored[walker] + 3'd1 == wb_depth[walker]) begin
+          wb_sum_ok[walker] <= 1'b1;
+          wb_sum[walker]    <= sum_next;
+        end
+      end
+    end
+
+    // A walk that ends at its cell's data may still wait on the write of
+    // the cell before, so its own write is loaded when the register is free
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wb_end[walker] <= 1'b0;
+      end else if (start || discard[walker]) begin
+        wb_end[walker] <= 1'b0;
+      end else if (leave_end) begin
+        wb_end[walker] <= 1'b1;
+      end else if (load_end) begin
+        wb_end[walker] <= 1'b0;
       end
     end
 
@@ -706,15 +1109,18 @@ module tcc_extractor #(
     assign w_delta_b[walker]     = delta_b;
     assign w_delta_layer[walker] = delta_layer;
 
-    // Kink bookkeeping, cleared at the start of each walk
+    // Kink bookkeeping, cleared at the start of each walk. Terms saturate
+    // at 32,767 each and the sum is kept whole in 18 bits.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         w_pend[walker]   <= 1'b0;
         w_flight[walker] <= '0;
+        w_scored[walker] <= '0;
         w_sum[walker]    <= '0;
       end else if (start) begin
         w_pend[walker]   <= 1'b0;
         w_flight[walker] <= '0;
+        w_scored[walker] <= '0;
         w_sum[walker]    <= '0;
       end else begin
         if (arrive[walker] && !w_top[walker]) begin
@@ -724,7 +1130,8 @@ module tcc_extractor #(
         end
         w_flight[walker] <= w_flight[walker] + 2'(issue[walker]) - 2'(scored[walker]);
         if (scored[walker]) begin
-          w_sum[walker] <= sum_next[15] ? 15'h7FFF : sum_next[14:0];
+          w_scored[walker] <= w_scored[walker] + 3'd1;
+          w_sum[walker]    <= sum_next;
         end
       end
     end
@@ -822,112 +1229,155 @@ module tcc_extractor #(
   // ==========================================================================
 
   always_comb begin
-    head_ready    = 1'b0;
-    head_blocked  = 1'b0;
-    head_length   = '0;
-    head_outer    = '0;
-    head_inner    = '0;
-    head_sum      = '0;
+    head_ready       = 1'b0;
+    head_discard     = 1'b0;
+    head_recorded    = 1'b0;
+    head_join        = 1'b0;
+    head_join_last   = 1'b0;
+    head_join_record = '0;
+    head_join_depth  = '0;
+    head_join_sum    = '0;
+    head_record      = '0;
+    head_length      = '0;
+    head_outer       = '0;
+    head_inner       = '0;
+    head_sum         = '0;
+    // The head's fields are selected by a one-hot copy of the head pointer,
+    // because the select fans out to some 250 bits of every walker
     for (int walker = 0; walker < WALKERS; walker++) begin
-      if (head == WW'(walker)) begin
-        head_ready   = w_alloc[walker] && !w_active[walker] && !w_pend[walker] && w_flight[walker] == '0;
-        head_blocked = w_blocked[walker];
-        head_length  = w_length[walker];
-        head_outer   = w_outer[walker];
-        head_inner   = w_inner[walker];
-        head_sum     = w_sum[walker];
+      if (head_hot[walker]) begin
+        head_discard     = discard[walker];
+        head_ready       = w_alloc[walker]
+                        && (discard[walker]
+                            || (w_numbered[walker] && walk_done[walker] && !w_pend[walker]
+                                && w_flight[walker] == '0 && !wb_valid[walker] && !wb_end[walker]));
+        head_recorded    = w_recorded[walker];
+        head_join        = w_join[walker];
+        head_join_last   = w_join_last[walker];
+        head_join_record = w_join_record[walker];
+        head_join_depth  = w_join_depth[walker];
+        head_join_sum    = w_join_sum[walker];
+        head_record      = w_record[walker];
+        head_length      = w_length[walker];
+        head_outer       = w_outer[walker];
+        head_inner       = w_inner[walker];
+        head_sum         = w_sum[walker];
       end
     end
   end
 
-  // Head walker's fields, copied every cycle. A ready walker no longer
-  // changes, so the copy is exact once the head has stayed put for a cycle,
-  // and the 8-to-1 select of 128 bits ends at a register.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_ready   <= 1'b0;
-      held_blocked <= 1'b0;
-      held_length  <= '0;
-      held_outer   <= '0;
-      held_inner   <= '0;
-      held_sum     <= '0;
-    end else begin
-      held_ready   <= head_ready && !retire_now;
-      held_blocked <= head_blocked;
-      held_length  <= head_length;
-      held_outer   <= head_outer;
-      held_inner   <= head_inner;
-      held_sum     <= head_sum;
-    end
-  end
-
-  assign held_recorded = !held_blocked && held_length >= 4'd3;
-
-  // Record order: outer hit of the top, then inner hits from the top down
+  // Own hits in record order: outer hit of the top, then inner hits from the
+  // top down, the junction's last
   always_comb begin
-    head_hits        = '0;
-    head_hits[11:0]  = held_outer;
+    own_hits        = '0;
+    own_hits[11:0]  = head_outer;
     for (int length = 1; length < 9; length++) begin
       for (int hit = 1; hit < 9; hit++) begin
-        if (held_length == 4'(length) && hit <= length) begin
-          head_hits[12 * hit +: 12] = held_inner[12 * (length - hit) +: 12];
+        if (head_length == 4'(length) && hit <= length) begin
+          own_hits[12 * hit +: 12] = head_inner[12 * (length - hit) +: 12];
         end
       end
     end
   end
 
-  assign rec_free   = !rec_valid || rec_ready;
-  assign retire_now = running && held_ready && (stop || !held_recorded || rec_free);
+  // Claimer record read. The read register of the candidate SRAMs keeps the
+  // last record read, so the joins that follow one claimer read it once.
+  assign merge_need = head_recorded && head_join && !head_join_last && !head_discard;
+  assign merge_hit  = (cache_valid || merge_pipe[2]) && cache_record == head_join_record;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rec_valid    <= 1'b0;
-      rec_index    <= '0;
-      rec_data     <= '0;
-      records      <= '0;
-      stop         <= 1'b0;
-      inc_blocked  <= 1'b0;
-      inc_overflow <= 1'b0;
+      cache_valid  <= 1'b0;
+      cache_record <= '0;
+      merge_pipe   <= '0;
     end else begin
-      inc_blocked  <= 1'b0;
-      inc_overflow <= 1'b0;
-      if (rec_valid && rec_ready) begin
-        rec_valid <= 1'b0;
+      merge_pipe <= {merge_pipe[1:0], merge_valid};
+      if (merge_valid) begin
+        cache_valid  <= 1'b0;
+        cache_record <= head_join_record;
+      end else if (merge_pipe[2]) begin
+        cache_valid <= 1'b1;
       end
-      if (retire_now && !stop) begin
-        if (held_recorded) begin
-          rec_valid <= 1'b1;
-          rec_index <= records[6:0];
-          rec_data  <= {1'b0, held_sum, held_length + 4'd1, head_hits};
-          records   <= records + 8'd1;
-          if (records == 8'd127) begin
-            stop         <= 1'b1;
-            inc_overflow <= 1'b1;
-          end
-        end
-        inc_blocked <= held_blocked;
-      end
-      if (ex_start && !running) begin
-        records <= '0;
-        stop    <= 1'b0;
+      if (start_now) begin
+        cache_valid <= 1'b0;
       end
     end
   end
 
-  // Key follows its record into the candidate SRAM
+  assign merge_valid = running && head_ready && merge_need && !merge_hit && merge_pipe == '0
+                    && !rec_valid;
+  assign merge_index = head_join_record;
+
+  // Merge of a joined chain. With m own cells before the junction at depth i
+  // of the claimer, the claimer's slots from i + 2 on follow the junction.
+  logic [17:0]  claimer_sum;
+  logic [3:0]   claimer_cells;
+  logic [3:0]   shift;
+  logic [3:0]   merged_length;
+  logic [107:0] claimer_hits;
+  logic [107:0] merged_hits;
+  logic [3:0]   rec_length;
+  logic [17:0]  rec_sum;
+  logic [107:0] rec_hits;
+
+  assign claimer_sum   = merge_data[125:108];
+  assign claimer_cells = merge_data[127] ? 4'd8 : merge_data[99:96] - 4'd1;
+  assign shift         = 4'(head_join_depth) + 4'd1 - head_length;
+  assign merged_length = head_length + claimer_cells - 4'(head_join_depth) - 4'd1;
+  assign claimer_hits  = merge_data[107:0] >> (12 * shift);
+
+  always_comb begin
+    merged_hits = own_hits;
+    for (int hit = 1; hit < 9; hit++) begin
+      if (4'(hit) > head_length && 4'(hit) <= merged_length) begin
+        merged_hits[12 * hit +: 12] = claimer_hits[12 * hit +: 12];
+      end
+    end
+  end
+
+  assign rec_length = merge_need ? merged_length : head_length;
+  assign rec_sum    = merge_need ? head_sum + claimer_sum - head_join_sum : head_sum;
+
+  always_comb begin
+    rec_hits = merge_need ? merged_hits : own_hits;
+    if (rec_length != 4'd8) begin
+      rec_hits[107:96] = {8'd0, rec_length + 4'd1};
+    end
+  end
+
+  // A recorded walk retires when its record can be written
+  assign rec_free   = !rec_valid || rec_ready;
+  assign retire_now = running && head_ready
+                   && (head_discard || !head_recorded || (rec_free && (!merge_need || merge_hit)));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      rec_valid  <= 1'b0;
+      rec_index  <= '0;
+      rec_data   <= '0;
       key_valid  <= 1'b0;
       key_length <= '0;
       key_chi2   <= '0;
       key_record <= '0;
       inc_chains <= 1'b0;
+      inc_joined <= 1'b0;
     end else begin
+      inc_joined <= retire_now && !head_discard && head_join;
+      if (rec_valid && rec_ready) begin
+        rec_valid <= 1'b0;
+      end
+      if (retire_now && !head_discard && head_recorded) begin
+        rec_valid <= 1'b1;
+        rec_index <= head_record;
+        rec_data  <= {rec_length == 4'd8, 1'b0, rec_sum, rec_hits};
+      end
+
+      // Key follows its record into the candidate SRAMs
       key_valid  <= rec_valid && rec_ready;
       inc_chains <= rec_valid && rec_ready;
       if (rec_valid && rec_ready) begin
-        key_length <= rec_data[111:108];
-        key_chi2   <= rec_data[126:112];
+        key_length <= rec_data[127] ? 4'd9 : rec_data[99:96];
+        key_chi2   <= rec_data[125:108] > 18'd32767 ? 15'h7FFF : rec_data[122:108];
         key_record <= rec_index;
       end
     end

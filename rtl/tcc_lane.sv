@@ -40,7 +40,12 @@ module tcc_lane #(
   input  logic [6:0]       xr_slot,
   output logic             xr_rvalid,
   output logic [47:0]      xr_cell,
-  output logic [LINKW-1:0] xr_link
+  output logic [LINKW-1:0] xr_link,
+
+  // Extraction link writes, after extraction reads
+  input  logic             xw_valid,
+  input  logic [6:0]       xw_slot,
+  input  logic [LINKW-1:0] xw_link
 );
 
   localparam int NW    = 8 + LW;
@@ -83,11 +88,13 @@ module tcc_lane #(
   end
 
   assign wr_ready = !buffer_valid;
-  assign write    = buffer_valid && !xr_valid && !fetch;
+  assign write    = buffer_valid && !xr_valid && !xw_valid && !fetch;
 
   always_comb begin
     if (xr_valid) begin
       link_addr = {core_half, xr_slot};
+    end else if (xw_valid) begin
+      link_addr = {core_half, xw_slot};
     end else if (fetch) begin
       link_addr = {core_half, fetch_slot};
     end else begin
@@ -101,10 +108,10 @@ module tcc_lane #(
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .enable    (xr_valid || fetch || write),
-    .write     (write),
+    .enable    (xr_valid || xw_valid || fetch || write),
+    .write     (!xr_valid && (xw_valid || write)),
     .addr      (link_addr),
-    .wdata     (48'(buffer_link)),
+    .wdata     (xw_valid ? 48'(xw_link) : 48'(buffer_link)),
     .wmask     ({48{1'b1}}),
     .rdata     (link_rdata)
   );

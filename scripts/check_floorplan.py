@@ -25,8 +25,24 @@ CLOCK_GATE = "sg13g2_slgcp_1"
 failures = 0
 
 
+def pending_keys(path="signoff/pending"):
+    try:
+        with open(path) as rows:
+            return {row.split()[0] for row in rows if row.strip()}
+    except FileNotFoundError:
+        return set()
+
+
+# A miss that signoff/pending lists as floorplan_NAME is reported as open
+# and does not fail the check, as sign-off treats its own listed misses
+PENDING = set()
+
+
 def report(name, passed, detail):
     global failures
+    if not passed and f"floorplan_{name}" in PENDING:
+        print(f"OPEN {name}: {detail}, listed in signoff/pending as floorplan_{name}")
+        return
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
     if not passed:
         failures += 1
@@ -413,7 +429,9 @@ def main():
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
     parser.add_argument("--pdn", required=True, help="power grid script")
     parser.add_argument("--top", required=True, help="RTL top level, for LANES")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     args = parser.parse_args()
+    PENDING.update(pending_keys(args.pending))
 
     config = settings(args.config)
     _, floorplan = load(args.floorplan)

@@ -17,4 +17,5 @@ gds = "$build/final.gds"
 [[extra_bench]]
 top = "tcc_probe_tb"
 files = ["tb/tcc_tb.sv", "tb/tcc_probe_tb.sv"]
-plusargs = ["+test=trunk", "+test=random +seed=1", "+test=ordered", "+test=resets", "+test=testmode", "+test=ring"]
+plusargs = ["+test=trunk", "+test=random +seed=1", "+test=ordered", "+test=resets", "+test=testmode", "+test=ring",
+            "+test=joins", "+test=junctions"]

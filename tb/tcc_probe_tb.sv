@@ -23,6 +23,7 @@ package tcc_probe_pkg;
   bit          sram_read  [LANES][2];
   bit          sram_write [LANES][2];
   logic [7:0]  sram_word  [LANES][2];
+  logic [47:0] sram_data  [LANES][2];
 
   // Enable pins of every macro at the last falling edge of its clock,
   // written by tcc_enable_probe: MEN, WEN, REN, then the four BIST enables
@@ -53,11 +54,12 @@ endpackage
 // Probe of one 256x48 macro
 // ==========================================================================
 module tcc_sram_probe (
-  input logic       clk,
-  input logic       men,
-  input logic       ren,
-  input logic       wen,
-  input logic [7:0] address
+  input logic        clk,
+  input logic        men,
+  input logic        ren,
+  input logic        wen,
+  input logic [7:0]  address,
+  input logic [47:0] data
 );
 
   import tcc_probe_pkg::*;
@@ -79,6 +81,7 @@ module tcc_sram_probe (
       sram_read[lane][sram] = men && ren && !wen;
       sram_write[lane][sram] = men && wen;
       sram_word[lane][sram] = address;
+      sram_data[lane][sram] = data;
     end
 
 endmodule
@@ -159,7 +162,8 @@ bind RM_IHPSG13_1P_256x48_c2_bm_bist tcc_sram_probe sram_probe (
   .men     (A_MEN),
   .ren     (A_REN),
   .wen     (A_WEN),
-  .address (A_ADDR)
+  .address (A_ADDR),
+  .data    (A_DIN)
 );
 
 bind RM_IHPSG13_1P_256x48_c2_bm_bist tcc_enable_probe enable_probe (
@@ -227,33 +231,66 @@ module tcc_probe_tb;
   end
 
   // ------------------------------------------------------------------------
-  // Read rule
+  // Read budgets
   // ------------------------------------------------------------------------
-  // A word is written once per window by the loader, and extraction reads
-  // each cell-list and link word of the window at most once, for the walk
-  // that claimed the cell. Reads allowed per word and window:
-  function automatic int reads_allowed(input int lane, input int sram, input int address);
-    return 1;
-  endfunction
+  // A claim reads the cell-list and link words of its cell once, and every
+  // walk that joins at the cell reads both words once more. The case's
+  // NAME.joins.hex gives the reads allowed for each cell-list word that
+  // takes joins; every other word is read once.
+  localparam int BUDGET_DEPTH = 1024;
+
+  logic [63:0] budget_mem [BUDGET_DEPTH];
+  int          budget_of [logic [47:0]];
+  string       budget_case = "";
+
+  task automatic load_budgets(input string name);
+    string path;
+    int    entries;
+    path = {"tests/cases/", name, ".joins.hex"};
+    if (!bench.file_exists(path))
+      bench.abort($sformatf("case file %s is missing", path));
+    foreach (budget_mem[i])
+      budget_mem[i] = '1;
+    $readmemh(path, budget_mem);
+    entries = int'(budget_mem[0]);
+    if (entries < 0 || entries >= BUDGET_DEPTH || budget_mem[entries] == '1 || budget_mem[entries + 1] != '1)
+      bench.abort($sformatf("case file %s does not hold its %0d entries", path, entries));
+    budget_of.delete();
+    for (int i = 1; i <= entries; i++)
+      budget_of[budget_mem[i][47:0]] = int'(budget_mem[i][63:48]);
+    budget_case = name;
+  endtask
+
+  always @(negedge bench.clk)
+    if (bench.case_name != "" && bench.case_name != budget_case)
+      load_budgets(bench.case_name);
 
   // ------------------------------------------------------------------------
-  // Read monitor
+  // Read and link write monitor
   // ------------------------------------------------------------------------
   // The cell-list SRAM is read by extraction alone. A walk reads both words
   // of its cell in one cycle, so a link read is a walk's when the cell-list
   // SRAM of its lane reads the same word; the other link reads are
   // evolution's. The loader writes both words of a cell together, and the
-  // counts of the cell start again there. A link write alone is not a new
-  // window, because the joined-chain extraction writes link words back. A
-  // core reset frees every word.
+  // counts of the cell start again there. A link write alone is extraction's:
+  // the claimer writes the join data of the cell once, after its claim read
+  // and before any join reads the word. A core reset frees every word.
   bit          written    [LANES][2][WORDS];
   int          read_count [LANES][2][WORDS];
+  int          budget     [LANES][WORDS];
+  bit          join_data  [LANES][WORDS];
   int unsigned walk_reads = 0;
+  int unsigned join_reads = 0;
+  int unsigned link_writes = 0;
 
   task automatic free_words();
     foreach (read_count[lane, sram, word]) begin
       written[lane][sram][word] = 1'b0;
       read_count[lane][sram][word] = 0;
+    end
+    foreach (budget[lane, word]) begin
+      budget[lane][word] = 1;
+      join_data[lane][word] = 1'b0;
     end
   endtask
 
@@ -266,25 +303,53 @@ module tcc_probe_tb;
       free_words();
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        bit walk;
+        bit         walk;
+        logic [7:0] cell_word;
         walk = sram_read[lane][CELL];
-        if (sram_write[lane][CELL])
+        cell_word = sram_word[lane][CELL];
+
+        // Loader writes
+        if (sram_write[lane][CELL]) begin
           for (int sram = 0; sram < 2; sram++) begin
-            written[lane][sram][sram_word[lane][CELL]] = 1'b1;
-            read_count[lane][sram][sram_word[lane][CELL]] = 0;
+            written[lane][sram][cell_word] = 1'b1;
+            read_count[lane][sram][cell_word] = 0;
           end
+          budget[lane][cell_word] = budget_of.exists(sram_data[lane][CELL]) ? budget_of[sram_data[lane][CELL]] : 1;
+          join_data[lane][cell_word] = 1'b0;
+        end
+
+        // Link writes of extraction
+        if (sram_write[lane][LINK] && !sram_write[lane][CELL]) begin
+          logic [7:0] word;
+          word = sram_word[lane][LINK];
+          link_writes++;
+          if (!written[lane][LINK][word] || read_count[lane][LINK][word] == 0)
+            failures.push_back($sformatf("lane %0d link SRAM word %h written in cycle %0d before its claim read it",
+                                         lane, word, bench.cycle));
+          else if (join_data[lane][word])
+            failures.push_back($sformatf("lane %0d link SRAM word %h written twice in cycle %0d since its window wrote it",
+                                         lane, word, bench.cycle));
+          join_data[lane][word] = 1'b1;
+        end
+
+        // Walk reads
         for (int sram = 0; sram < 2; sram++) begin
           logic [7:0] word;
           word = sram_word[lane][sram];
-          if (sram_read[lane][sram] && walk && word == sram_word[lane][CELL]) begin
+          if (sram_read[lane][sram] && walk && word == cell_word) begin
             walk_reads++;
             if (!written[lane][sram][word])
               failures.push_back($sformatf("lane %0d %s SRAM word %h read in cycle %0d before a window wrote it, which no walk asks for",
                                            lane, sram_name[sram], word, bench.cycle));
-            else if (++read_count[lane][sram][word] > reads_allowed(lane, sram, int'(word)))
-              failures.push_back($sformatf("lane %0d %s SRAM word %h read %0d times in cycle %0d since its window wrote it",
+            else if (++read_count[lane][sram][word] > budget[lane][word])
+              failures.push_back($sformatf("lane %0d %s SRAM word %h read %0d times in cycle %0d since its window wrote it, %0d allowed",
                                            lane, sram_name[sram], word, read_count[lane][sram][word],
-                                           bench.cycle));
+                                           bench.cycle, budget[lane][word]));
+            else if (read_count[lane][sram][word] > 1 && !join_data[lane][word])
+              failures.push_back($sformatf("lane %0d %s SRAM word %h read by a join in cycle %0d before its claimer wrote the link word",
+                                           lane, sram_name[sram], word, bench.cycle));
+            if (sram == CELL && read_count[lane][sram][word] > 1)
+              join_reads++;
           end
         end
       end
@@ -335,6 +400,10 @@ module tcc_probe_tb;
     string test;
     if (walk_reads == 0)
       $display("BENCH FAIL the read monitor saw no walk read");
+    if ($value$plusargs("test=%s", test) && (test == "trunk" || test == "joins" || test == "junctions")
+        && (join_reads == 0 || link_writes == 0))
+      $display("BENCH FAIL run %s made %0d join reads and %0d link writes, expected joins", test,
+               join_reads, link_writes);
     if ($value$plusargs("test=%s", test) && test == "testmode" && test_cycles < bench.TEST_CYCLES)
       $display("BENCH FAIL the enable monitor judged %0d cycles in test mode, expected %0d", test_cycles,
                bench.TEST_CYCLES);

@@ -44,7 +44,7 @@ module tcc_tb;
   // Status registers in address order, WINDOWS to ITERATIONS
   localparam int STATUS_COUNT    = 9;
   localparam int CONFLICTS_INDEX = 7;
-  string status_name [STATUS_COUNT] = '{"WINDOWS", "CELLS_DROPPED", "CHAINS", "CHAINS_BLOCKED",
+  string status_name [STATUS_COUNT] = '{"WINDOWS", "CELLS_DROPPED", "CHAINS", "CHAINS_JOINED",
                                         "OVERFLOWS", "CANDIDATES", "REJECTED", "CONFLICTS",
                                         "ITERATIONS"};
 
@@ -697,17 +697,22 @@ module tcc_tb;
   // ------------------------------------------------------------------------
   // Status checks
   // ------------------------------------------------------------------------
+  // Cases played one after another without a core reset add to the counters,
+  // so each case is judged on top of the totals of the cases before it
+  logic [31:0] status_base [STATUS_COUNT] = '{default: '0};
+  logic [31:0] conflicts_read = '0;
+
   function automatic logic [31:0] expected_status(input int index, input int repeats, input int dropped);
     logic [31:0] total;
     if (index == STATUS_COUNT - 1)
       return {16'h0, meta_mem[10][15:0]};
-    total = meta_mem[3 + index] * repeats;
+    total = meta_mem[3 + index] * repeats + status_base[index];
     if (index == 1)
       total += dropped;
     return {16'h0, total[15:0]};
   endfunction
 
-  // Reads every status register and returns CONFLICTS
+  // Reads every status register and returns the CONFLICTS of this case
   task automatic check_status(input int repeats, input int dropped, output logic [31:0] conflicts);
     logic [31:0] value;
 
@@ -717,7 +722,8 @@ module tcc_tb;
     for (int k = 0; k < STATUS_COUNT; k++) begin
       apb_read(WINDOWS_ADDR + 12'(4 * k), value);
       if (k == CONFLICTS_INDEX) begin
-        conflicts = value;
+        conflicts_read = value;
+        conflicts = {16'h0, 16'(value[15:0] - status_base[k][15:0])};
         if (value[31:16] != 16'h0)
           fail($sformatf("CONFLICTS reads %h, upper half not zero", value));
       end else if (value != expected_status(k, repeats, dropped)) begin
@@ -725,6 +731,14 @@ module tcc_tb;
                        expected_status(k, repeats, dropped)));
       end
     end
+  endtask
+
+  // The next case starts from the counters that the last one left
+  task automatic keep_status(input int repeats, input int dropped);
+    for (int k = 0; k < STATUS_COUNT - 1; k++)
+      if (k != CONFLICTS_INDEX)
+        status_base[k] = expected_status(k, repeats, dropped);
+    status_base[CONFLICTS_INDEX] = conflicts_read;
   endtask
 
   task automatic check_reset_values(input logic [31:0] core_value);
@@ -888,59 +902,94 @@ module tcc_tb;
   endtask
 
   // Windows back to back with the input always valid and cand_ready high,
-  // judged against both cycle limits
-  task automatic play_limited(input string name, input string label, output logic [31:0] conflicts);
+  // judged against both cycle limits. The limits hold only without bank
+  // conflicts, so a run that has them prints its figures under other names.
+  task automatic play_limited(input string name, input string label, input int repeats,
+                              output logic [31:0] conflicts);
     int spacing;
     int latency;
 
-    play_case(name, 1, conflicts);
-    if (window_total < 3)
+    load_case(name);
+    if (window_total * repeats < 3)
       abort($sformatf("case %s needs at least three windows", name));
+    play_case(name, repeats, conflicts);
     spacing = largest_spacing(2);
     latency = largest_latency();
     $display("%s window_cycles %0d", label, spacing);
     $display("%s first_candidate_cycles %0d", label, latency);
-    $display("FIGURE window_cycles %0d", spacing);
-    $display("FIGURE first_candidate_cycles %0d", latency);
     $display("CONFLICTS %0d", conflicts);
-    if (spacing > WINDOW_LIMIT)
-      fail($sformatf("%s window_cycles %0d exceeds %0d", name, spacing, WINDOW_LIMIT));
-    if (latency > LATENCY_LIMIT)
-      fail($sformatf("%s first_candidate_cycles %0d exceeds %0d", name, latency, LATENCY_LIMIT));
+    if (conflicts != 0) begin
+      $display("FIGURE conflicted_window_cycles %0d", spacing);
+      $display("FIGURE conflicted_first_candidate_cycles %0d", latency);
+      fail($sformatf("CONFLICTS reads %0d after case %s, whose neighbors follow the lane rule",
+                     conflicts, name));
+    end else begin
+      $display("FIGURE window_cycles %0d", spacing);
+      $display("FIGURE first_candidate_cycles %0d", latency);
+      if (spacing > WINDOW_LIMIT)
+        fail($sformatf("%s window_cycles %0d exceeds %0d", name, spacing, WINDOW_LIMIT));
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("%s first_candidate_cycles %0d exceeds %0d", name, latency, LATENCY_LIMIT));
+    end
+  endtask
+
+  task automatic print_windows(input string label);
+    for (int w = 0; w < cell_windows && w < cand_windows && w < TIMING_DEPTH; w++)
+      if (w == 0)
+        $display("%s window 0 first candidate %0d", label, cand_first_cycle[0] - cell_last_cycle[0]);
+      else
+        $display("%s window %0d first candidate %0d, spacing from window %0d %0d", label, w,
+                 cand_first_cycle[w] - cell_last_cycle[w], w - 1, cell_last_cycle[w] - cell_last_cycle[w - 1]);
   endtask
 
   task automatic run_workload();
     logic [31:0] conflicts;
-    play_limited("workload", "WORKLOAD", conflicts);
+    play_limited("workload", "WORKLOAD", 1, conflicts);
   endtask
 
   // Every top lies in the last lane and every lane reads only the bank of
   // the lane below, so no request can lose
   task automatic run_ordered();
     logic [31:0] conflicts;
-    play_limited("ordered", "ORDERED", conflicts);
-    if (conflicts != 0)
-      fail($sformatf("CONFLICTS reads %0d after case ordered, expected 0", conflicts));
+    play_limited("ordered", "ORDERED", 1, conflicts);
   endtask
 
-  // Long chains each followed by short walks, sent twice so that the
-  // spacing after every window is seen. The cycle limits are judged by
-  // make ring-latency, not here, because the frozen RTL misses them.
+  // Long chains each joined by short walks, sent twice so that the spacing
+  // after every window is seen
   task automatic run_ring();
     logic [31:0] conflicts;
+    play_limited("ring", "RING", 2, conflicts);
+    print_windows("RING");
+  endtask
 
-    play_case("ring", 2, conflicts);
-    for (int w = 0; w < cell_windows && w < cand_windows; w++)
-      if (w == 0)
-        $display("RING window 0 first candidate %0d", cand_first_cycle[0] - cell_last_cycle[0]);
-      else
-        $display("RING window %0d first candidate %0d, spacing from window %0d %0d", w,
-                 cand_first_cycle[w] - cell_last_cycle[w], w - 1, cell_last_cycle[w] - cell_last_cycle[w - 1]);
-    $display("RING window_cycles %0d", largest_spacing(2));
-    $display("RING first_candidate_cycles %0d", largest_latency());
-    $display("CONFLICTS %0d", conflicts);
-    if (conflicts != 0)
-      fail($sformatf("CONFLICTS reads %0d after case ring, expected 0", conflicts));
+  // Cascades, eight chains joined by fifteen tops each, then the shared
+  // trunk, sent twice as well
+  task automatic run_joins();
+    logic [31:0] conflicts;
+    play_limited("joins", "JOINS", 2, conflicts);
+    print_windows("JOINS");
+  endtask
+
+  // Small join windows, one case after another. Their latency is judged
+  // only without bank conflicts.
+  task automatic run_junctions();
+    string       names [7] = '{"j1", "j4", "depths", "nested", "racing", "j6", "wide_sum"};
+    logic [31:0] conflicts;
+    int          latency;
+
+    foreach (names[i]) begin
+      play_case(names[i], 1, conflicts);
+      keep_status(1, 0);
+      latency = largest_latency();
+      if (conflicts != 0) begin
+        $display("JUNCTIONS %s conflicted_first_candidate_cycles %0d, CONFLICTS %0d", names[i],
+                 latency, conflicts);
+      end else begin
+        $display("JUNCTIONS %s first_candidate_cycles %0d", names[i], latency);
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("%s first_candidate_cycles %0d exceeds %0d", names[i], latency, LATENCY_LIMIT));
+      end
+    end
   endtask
 
   task automatic run_random();
@@ -1040,6 +1089,16 @@ module tcc_tb;
     $display("TRACK first_candidate_cycles %0d", largest_latency());
     $display("TRACK window_cycles %0d", largest_spacing(cell_windows >= 3 ? 2 : 1));
     $display("CONFLICTS %0d", conflicts);
+  endtask
+
+  task automatic run_directed();
+    run_single("ghost", "GHOST", 1'b1);
+    keep_status(1, 0);
+    run_single("fork", "FORK", 1'b0);
+    keep_status(1, 0);
+    run_single("short", "SHORT", 1'b0);
+    keep_status(1, 0);
+    run_track();
   endtask
 
   task automatic run_config();
@@ -1401,21 +1460,24 @@ module tcc_tb;
     power_up(test != "apb");
 
     case (test)
-      "workload": run_workload();
-      "random":   run_random();
-      "limits":   run_limits();
-      "trunk":    run_trunk();
-      "ghost":    run_single("ghost", "GHOST", 1'b1);
-      "short":    run_single("short", "SHORT", 1'b0);
-      "fork":     run_single("fork", "FORK", 1'b0);
-      "track":    run_track();
-      "ordered":  run_ordered();
-      "ring":     run_ring();
-      "config":   run_config();
-      "resets":   run_resets();
-      "testmode": run_test_mode();
-      "apb":      run_apb();
-      default:    abort($sformatf("unknown test %s", test));
+      "workload":  run_workload();
+      "random":    run_random();
+      "limits":    run_limits();
+      "trunk":     run_trunk();
+      "ghost":     run_single("ghost", "GHOST", 1'b1);
+      "short":     run_single("short", "SHORT", 1'b0);
+      "fork":      run_single("fork", "FORK", 1'b0);
+      "track":     run_track();
+      "ordered":   run_ordered();
+      "ring":      run_ring();
+      "joins":     run_joins();
+      "junctions": run_junctions();
+      "directed":  run_directed();
+      "config":    run_config();
+      "resets":    run_resets();
+      "testmode":  run_test_mode();
+      "apb":       run_apb();
+      default:     abort($sformatf("unknown test %s", test));
     endcase
     closing_resets();
 

@@ -16,7 +16,7 @@ diff -ruN a/tb/tcc_probe_tb.sv b/tb/tcc_probe_tb.sv
  package tcc_probe_pkg;
  
    localparam int LANES  = 3;
-@@ -30,6 +32,15 @@
+@@ -31,6 +33,15 @@
    string       macro_name    [MACROS];
    logic [6:0]  macro_enables [MACROS];
  
@@ -32,7 +32,7 @@ diff -ruN a/tb/tcc_probe_tb.sv b/tb/tcc_probe_tb.sv
    // Failures found inside the design, reported by tcc_probe_tb
    string       failures [$];
  
-@@ -116,6 +127,109 @@
+@@ -119,6 +130,109 @@
  endmodule
  
  // ==========================================================================
@@ -142,7 +142,7 @@ diff -ruN a/tb/tcc_probe_tb.sv b/tb/tcc_probe_tb.sv
  // Enable probe of any SRAM macro
  // ==========================================================================
  module tcc_enable_probe (
-@@ -199,6 +313,20 @@
+@@ -203,6 +317,20 @@
    .gclk (GCLK)
  );
  
@@ -163,7 +163,7 @@ diff -ruN a/tb/tcc_probe_tb.sv b/tb/tcc_probe_tb.sv
  // ==========================================================================
  // Bench with probes
  // ==========================================================================
-@@ -224,6 +352,8 @@
+@@ -228,6 +356,8 @@
      clk_level = bench.clk;
      clk_period_ns = 2.0 * bench.clk_half_ns;
      judged = bench.core_reset_seen && !bench.test_mode && bench.rst_n;
@@ -172,7 +172,16 @@ diff -ruN a/tb/tcc_probe_tb.sv b/tb/tcc_probe_tb.sv
    end
  
    // ------------------------------------------------------------------------
-@@ -329,8 +459,54 @@
+@@ -246,7 +376,7 @@
+   task automatic load_budgets(input string name);
+     string path;
+     int    entries;
+-    path = {"tests/cases/", name, ".joins.hex"};
++    path = {bench.case_folder(), name, ".joins.hex"};
+     if (!bench.file_exists(path))
+       bench.abort($sformatf("case file %s is missing", path));
+     foreach (budget_mem[i])
+@@ -394,8 +524,54 @@
          bench.abort($sformatf("no probe on the lane %0d %s SRAM", lane, sram_name[sram]));
      if (macro_count != MACROS)
        bench.abort($sformatf("%0d SRAM macros carry an enable probe, expected %0d", macro_count, MACROS));
@@ -273,39 +282,38 @@ diff -ruN a/tb/tcc_tb.sv b/tb/tcc_tb.sv
      cell_total = int'(meta_mem[0]);
      cand_total = int'(meta_mem[1]);
      window_total = int'(meta_mem[2]);
-@@ -700,14 +716,15 @@
+@@ -705,14 +721,16 @@
    function automatic logic [31:0] expected_status(input int index, input int repeats, input int dropped);
      logic [31:0] total;
      if (index == STATUS_COUNT - 1)
 -      return {16'h0, meta_mem[10][15:0]};
 +      return {16'h0, meta_mem[11][15:0]};
-     total = meta_mem[3 + index] * repeats;
+     total = meta_mem[3 + index] * repeats + status_base[index];
      if (index == 1)
        total += dropped;
      return {16'h0, total[15:0]};
    endfunction
  
--  // Reads every status register and returns CONFLICTS
-+  // Reads every status register and returns CONFLICTS. Lanes start every
-+  // iteration together, so the case predicts CONFLICTS as well.
+-  // Reads every status register and returns the CONFLICTS of this case
++  // Reads every status register and returns the CONFLICTS of this case.
++  // Lanes start every iteration together, so the case predicts CONFLICTS as
++  // well.
    task automatic check_status(input int repeats, input int dropped, output logic [31:0] conflicts);
      logic [31:0] value;
  
-@@ -716,11 +733,9 @@
-       @(posedge pclk);
-     for (int k = 0; k < STATUS_COUNT; k++) begin
-       apb_read(WINDOWS_ADDR + 12'(4 * k), value);
--      if (k == CONFLICTS_INDEX) begin
-+      if (k == CONFLICTS_INDEX)
-         conflicts = value;
+@@ -724,9 +742,8 @@
+       if (k == CONFLICTS_INDEX) begin
+         conflicts_read = value;
+         conflicts = {16'h0, 16'(value[15:0] - status_base[k][15:0])};
 -        if (value[31:16] != 16'h0)
 -          fail($sformatf("CONFLICTS reads %h, upper half not zero", value));
 -      end else if (value != expected_status(k, repeats, dropped)) begin
++      end
 +      if (value != expected_status(k, repeats, dropped)) begin
          fail($sformatf("%s reads %h after case %s, expected %h", status_name[k], value, case_name,
                         expected_status(k, repeats, dropped)));
        end
-@@ -1393,6 +1408,8 @@
+@@ -1452,6 +1469,8 @@
    // ------------------------------------------------------------------------
    // Main
    // ------------------------------------------------------------------------
@@ -314,7 +322,7 @@ diff -ruN a/tb/tcc_tb.sv b/tb/tcc_tb.sv
    initial begin
      string test;
  
-@@ -1419,6 +1436,10 @@
+@@ -1481,6 +1500,10 @@
      endcase
      closing_resets();
  

@@ -1,17 +1,18 @@
 diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -28,15 +28,18 @@
+@@ -28,7 +28,7 @@
     NAME.cands.hex       33      one expected candidate beat in order: bit 128 ``cand_last``,
                                  bits 127:0 ``cand_data``, bits 131:129 zero
     NAME.weights.hex     8       WEIGHT0 to WEIGHT3 of each window, four lines a window
 -   NAME.meta.hex        8       the eleven words of the table below
 +   NAME.meta.hex        8       the twelve words of the table below
     NAME.windows.hex     8       one line a window: cell beats in 31:16, candidate beats in 15:0
-    ===================  ======  ==================================================================
- 
- Windows follow each other without gaps. The first beat of every window has
- ``cell_first`` set, and every window's candidates end with its marker beat.
+    NAME.joins.hex       8, 16   the number of entries, then one line for each cell-list word that
+                                 takes joins: reads allowed in 63:48, the word in 47:0
+@@ -44,8 +44,11 @@
+ walks can be in flight when extraction stops. The generator fails when two
+ cells of one case have the same cell-list word and different counts.
  
 -The meta file holds these words, in order. Words 3 to 9 are totals over the
 -case, modulo 2^16. ``CONFLICTS`` depends on cycle timing and is not predicted.
@@ -23,7 +24,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  
  .. table:: Meta words
  
-@@ -53,7 +56,8 @@
+@@ -62,7 +65,8 @@
     7     OVERFLOWS
     8     CANDIDATES
     9     REJECTED
@@ -33,7 +34,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
     ====  ================================
  
  2 Cases
-@@ -70,8 +74,9 @@
+@@ -79,8 +83,9 @@
     ========  =======  ======================================================================
     workload  6        reference windows of the cycle budget, 48 tracks of eight cells with
                        three false neighbors each, all chains kept
@@ -45,10 +46,10 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
     limits    6        a full window, a window of 385 cells, a single cell, invalid and
                        forward neighbors, 128 three-cell tracks (overflow at the 128th chain),
                        and ten-layer tracks that still rise in the seventh iteration
-@@ -101,3 +106,29 @@
- 
- The testbench sends ``ring`` twice, so that the spacing after each of its
- three windows is measured after the second window.
+@@ -128,3 +133,29 @@
+ down to a walk of its top alone: seven walks, six of them joined. The
+ testbench sends ``ring`` and ``joins`` twice, so that the spacing after each
+ of their three windows is measured after the second window.
 +
 +3 Revision B windows
 +====================
@@ -84,12 +85,21 @@ diff -ruN a/tests/cases/config.meta.hex b/tests/cases/config.meta.hex
  00000018
 +00000000
  00000007
+diff -ruN a/tests/cases/depths.meta.hex b/tests/cases/depths.meta.hex
+--- a/tests/cases/depths.meta.hex
++++ b/tests/cases/depths.meta.hex
+@@ -8,4 +8,5 @@
+ 00000000
+ 00000006
+ 00000024
++000000fc
+ 00000007
 diff -ruN a/tests/cases/fork.meta.hex b/tests/cases/fork.meta.hex
 --- a/tests/cases/fork.meta.hex
 +++ b/tests/cases/fork.meta.hex
 @@ -9,3 +9,4 @@
  00000004
- 00000000
+ 00000001
  00000006
 +00000006
 diff -ruN a/tests/cases/ghost.meta.hex b/tests/cases/ghost.meta.hex
@@ -101,6 +111,42 @@ diff -ruN a/tests/cases/ghost.meta.hex b/tests/cases/ghost.meta.hex
  0000002f
 +00000000
  00000007
+diff -ruN a/tests/cases/j1.meta.hex b/tests/cases/j1.meta.hex
+--- a/tests/cases/j1.meta.hex
++++ b/tests/cases/j1.meta.hex
+@@ -8,4 +8,5 @@
+ 00000000
+ 00000003
+ 00000003
++00000000
+ 00000007
+diff -ruN a/tests/cases/j4.meta.hex b/tests/cases/j4.meta.hex
+--- a/tests/cases/j4.meta.hex
++++ b/tests/cases/j4.meta.hex
+@@ -8,4 +8,5 @@
+ 00000001
+ 00000001
+ 0000007f
++00000d9e
+ 00000007
+diff -ruN a/tests/cases/j6.meta.hex b/tests/cases/j6.meta.hex
+--- a/tests/cases/j6.meta.hex
++++ b/tests/cases/j6.meta.hex
+@@ -8,4 +8,5 @@
+ 00000000
+ 00000002
+ 00000002
++00000000
+ 00000007
+diff -ruN a/tests/cases/joins.meta.hex b/tests/cases/joins.meta.hex
+--- a/tests/cases/joins.meta.hex
++++ b/tests/cases/joins.meta.hex
+@@ -8,4 +8,5 @@
+ 00000001
+ 00000015
+ 00000138
++00000000
+ 00000007
 diff -ruN a/tests/cases/limits.meta.hex b/tests/cases/limits.meta.hex
 --- a/tests/cases/limits.meta.hex
 +++ b/tests/cases/limits.meta.hex
@@ -109,6 +155,15 @@ diff -ruN a/tests/cases/limits.meta.hex b/tests/cases/limits.meta.hex
  0000010e
  00000000
 +000000e7
+ 00000007
+diff -ruN a/tests/cases/nested.meta.hex b/tests/cases/nested.meta.hex
+--- a/tests/cases/nested.meta.hex
++++ b/tests/cases/nested.meta.hex
+@@ -8,4 +8,5 @@
+ 00000000
+ 00000004
+ 0000000c
++000000a8
  00000007
 diff -ruN a/tests/cases/ordered.meta.hex b/tests/cases/ordered.meta.hex
 --- a/tests/cases/ordered.meta.hex
@@ -119,19 +174,28 @@ diff -ruN a/tests/cases/ordered.meta.hex b/tests/cases/ordered.meta.hex
  00000000
 +00000000
  00000006
+diff -ruN a/tests/cases/racing.meta.hex b/tests/cases/racing.meta.hex
+--- a/tests/cases/racing.meta.hex
++++ b/tests/cases/racing.meta.hex
+@@ -8,4 +8,5 @@
+ 00000000
+ 00000014
+ 00000014
++00000126
+ 00000007
 diff -ruN a/tests/cases/random.cands.hex b/tests/cases/random.cands.hex
 --- a/tests/cases/random.cands.hex
 +++ b/tests/cases/random.cands.hex
-@@ -36,3 +36,10 @@
- 0013640000000000000007a111a11a0e3
- 0024140000000000000006b3495c14281
+@@ -32,3 +32,10 @@
+ 01def9317340f7d2234dbf79ca85cc400
+ 021ea7000000e303b42b62775ac6d51d0
  100000000000000000000000000000000
 +00188900100400700a00d010013016816
-+0020e900200500800b00e011014015815
++00200900200500800b00e011014017817
 +100000000000000000000000000000000
-+0022c900000300600900c00f012015815
++00222900000300600900c00f012017817
 +100000000000000000000000000000000
-+002dd900100400700a00d010013015815
++00298900100400700a00d010013017817
 +100000000000000000000000000000000
 diff -ruN a/tests/cases/random.cells.hex b/tests/cases/random.cells.hex
 --- a/tests/cases/random.cells.hex
@@ -248,26 +312,119 @@ diff -ruN a/tests/cases/random.cells.hex b/tests/cases/random.cells.hex
 +081681981c81f04415b821021
 +081681981c81f0241eb822022
 +181681981c81ffec17b823023
+diff -ruN a/tests/cases/random.joins.hex b/tests/cases/random.joins.hex
+--- a/tests/cases/random.joins.hex
++++ b/tests/cases/random.joins.hex
+@@ -1,4 +1,4 @@
+-0000008c
++0000009e
+ 0004000197708593
+ 0002003de9978fb9
+ 0002003f8e9027c4
+@@ -10,13 +10,19 @@
+ 0007017dd04c3b67
+ 00020180b0860f2e
+ 0004018228afcf1e
++000201c0e380b00b
+ 0002023eed2f8970
++0003028021804004
++000302be4580f00f
+ 000603015cd814db
+ 00020302885e0b6a
+ 00020340d5c0408b
+ 000c0340e58feeac
++0002034101805005
++0003034196813013
+ 0003037de4ec2260
+ 000203814d249f28
++000203c0b6814014
+ 0009047f313ecca8
+ 0003047f338a66dc
+ 00020480c6e29e86
+@@ -27,11 +33,13 @@
+ 0005053e982641fa
+ 0004053eda0495c3
+ 00080540c47e9bbe
++0003054172807007
+ 000205fff9e19052
+ 000406012fe32082
+ 000206019f43cd04
+ 000306027df740ca
+ 000b063d98586223
++0003063f75810010
+ 0004064035424f40
+ 00030640b2b265ac
+ 0002067dc2d2d400
+@@ -40,6 +48,7 @@
+ 00060681b3af3ae5
+ 000406828f99748b
+ 000206bf35e2dd63
++0003077f13809009
+ 0004077f480dcc21
+ 000307c2095e8f6e
+ 000307c236d47eaa
+@@ -98,7 +107,9 @@
+ 0004f881afc2fcc4
+ 0002f8c110251d08
+ 000af8fee9b1c218
++0003f901e380a00a
+ 0007f93ddbebd9a2
++0002f93e95811011
+ 0004f941fef38bcc
+ 001ff97df08e0012
+ 000ff9be2cfe6059
+@@ -113,15 +124,19 @@
+ 0002fabdc443f41c
+ 0004fabe13c83673
+ 0007fabecfae4327
++0003fac0a6812012
+ 0003fb022e30aed5
++0003fb3e5480d00d
+ 0002fb7d8af5d9d1
+ 0006fbc1fe6bb183
+ 000efc01c5fa8453
+ 000dfc3de2cbed0a
++0003fc3ea480c00c
+ 0002fc3ea5f8f1bf
+ 0003fc417ebd8741
+ 0002fc4252c04602
+ 0012fcc0452f36e8
++0003fcff51803003
+ 0002fd005eead56b
+ 0005fd010a06c78e
+ 0003fd01c2e35584
+@@ -129,6 +144,9 @@
+ 0002fd7e30371058
+ 0002fd814608751d
+ 0003fd8258d7ba03
++0002fdbfb480e00e
++0003fdc092806006
++0002fdffd2808008
+ 000afe7dd302ece7
+ 0005fe7e4814ee8c
+ 000dfe7f1973feae
 diff -ruN a/tests/cases/random.meta.hex b/tests/cases/random.meta.hex
 --- a/tests/cases/random.meta.hex
 +++ b/tests/cases/random.meta.hex
 @@ -1,11 +1,12 @@
 -00000571
+-00000022
+-00000008
+-00000008
 +000005dd
-+0000002d
++00000029
 +0000000b
 +0000000b
-+00000000
- 00000026
--00000008
--00000008
-+00000220
  00000000
- 00000022
--00000202
--00000000
--0000001e
- 00000004
+-000001fa
+-000001de
++0000021c
++000001fc
+ 00000002
+-0000001a
+-000001e0
++0000001e
++000001fe
 +00002dee
  00000007
 diff -ruN a/tests/cases/random.weights.hex b/tests/cases/random.weights.hex
@@ -295,7 +452,7 @@ diff -ruN a/tests/cases/random.windows.hex b/tests/cases/random.windows.hex
 @@ -6,3 +6,6 @@
  00e00005
  007e0009
- 017e0007
+ 017e0003
 +00240003
 +00240002
 +00240002
@@ -303,9 +460,9 @@ diff -ruN a/tests/cases/ring.meta.hex b/tests/cases/ring.meta.hex
 --- a/tests/cases/ring.meta.hex
 +++ b/tests/cases/ring.meta.hex
 @@ -8,4 +8,5 @@
- 00000000
- 0000002c
- 00000000
+ 00000003
+ 00000025
+ 0000015b
 +00000000
  00000007
 diff -ruN a/tests/cases/short.meta.hex b/tests/cases/short.meta.hex
@@ -341,8 +498,17 @@ diff -ruN a/tests/cases/trunk.meta.hex b/tests/cases/trunk.meta.hex
 @@ -8,4 +8,5 @@
  00000000
  00000001
- 00000000
+ 00000078
 +00000000
+ 00000007
+diff -ruN a/tests/cases/wide_sum.meta.hex b/tests/cases/wide_sum.meta.hex
+--- a/tests/cases/wide_sum.meta.hex
++++ b/tests/cases/wide_sum.meta.hex
+@@ -8,4 +8,5 @@
+ 00000000
+ 00000001
+ 00000001
++00000015
  00000007
 diff -ruN a/tests/cases/workload.meta.hex b/tests/cases/workload.meta.hex
 --- a/tests/cases/workload.meta.hex

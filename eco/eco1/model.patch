@@ -4,16 +4,16 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 @@ -12,7 +12,8 @@
  from pathlib import Path
  
- from tcc_model import (CAPACITY, COUNTER_NAMES, DEFAULT_WEIGHTS, LANES, Cell, Status,
--                       chi_square, neighbor, process_window, used_neighbors)
-+                       arbitrate, chi_square, lane_requests, neighbor, process_window,
+ from tcc_model import (CAPACITY, COUNTER_NAMES, DEFAULT_WEIGHTS, LANES, MAX_RECORDS, Cell,
+-                       Status, chi_square, neighbor, process_window, used_neighbors)
++                       Status, arbitrate, chi_square, lane_requests, neighbor, process_window,
 +                       used_neighbors)
  
  CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
  INVALID = 0
 @@ -160,7 +161,54 @@
      assert sum(len(window.result.rejected) for window in windows) > 0
-     assert sum(window.result.blocked for window in windows) > 0
+     assert sum(window.result.joined for window in windows) > 0
      assert any(chain.chi2 == 32767 for window in windows for chain in window.result.chains)
 -    return windows
 +    return windows + conflict_windows(rng)
@@ -67,17 +67,17 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  # ==========================================================================
-@@ -617,7 +665,7 @@
+@@ -947,7 +995,7 @@
  
  
  def print_summary(summary):
--    print("case      windows  cells  candidates  chains  blocked  rejected  overflows  iterations")
-+    print("case      windows  cells  candidates  chains  blocked  rejected  overflows  iterations  conflicts")
+-    print("case      windows  cells  candidates  chains  joined  rejected  overflows  iterations")
++    print("case      windows  cells  candidates  chains  joined  rejected  overflows  iterations  conflicts")
      for name, windows in summary:
          results = [window.result for window in windows]
          print(f"{name:8s}  {len(windows):7d}  {sum(len(window.cells) for window in windows):5d}  "
-@@ -626,7 +674,8 @@
-               f"{sum(result.blocked for result in results):7d}  "
+@@ -956,7 +1004,8 @@
+               f"{sum(result.joined for result in results):6d}  "
                f"{sum(len(result.rejected) for result in results):8d}  "
                f"{sum(result.overflow for result in results):9d}  "
 -              f"{results[-1].iterations:10d}")
@@ -89,17 +89,17 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 diff -ruN a/model/tcc_model.py b/model/tcc_model.py
 --- a/model/tcc_model.py
 +++ b/model/tcc_model.py
-@@ -14,7 +14,7 @@
- CHI2_MAX = 32767
- DEFAULT_WEIGHTS = (0x10101010, 0x10101010, 0x10101010, 0x10101010)
- COUNTER_NAMES = ("WINDOWS", "CELLS_DROPPED", "CHAINS", "CHAINS_BLOCKED",
+@@ -16,7 +16,7 @@
+ SUM_BITS = 18
+ WALKERS = 16
+ COUNTER_NAMES = ("WINDOWS", "CELLS_DROPPED", "CHAINS", "CHAINS_JOINED",
 -                 "OVERFLOWS", "CANDIDATES", "REJECTED")
 +                 "OVERFLOWS", "CANDIDATES", "REJECTED", "CONFLICTS")
  NEIGHBOR_VALID = 0x800
  
  
-@@ -124,6 +124,72 @@
-     record: int = None
+@@ -170,6 +170,72 @@
+             yield walk
  
  
 +# ==========================================================================
@@ -169,17 +169,17 @@ diff -ruN a/model/tcc_model.py b/model/tcc_model.py
 +
 +
  def extract(cells, counts, preds):
-     used = [False] * len(cells)
      walks = []
-@@ -242,6 +308,7 @@
+     records = []
+@@ -315,6 +381,7 @@
      ranked: list
      survivors: list
      rejected: list
 +    arbitration: Arbitration
  
-     @property
-     def blocked(self):
-@@ -251,6 +318,11 @@
+     joins: dict = None
+ 
+@@ -326,6 +393,11 @@
          """Candidate beats of the window as (cand_last, cand_data)."""
          return [(0, chain.word()) for chain in self.survivors] + [(1, 0)]
  
@@ -191,8 +191,8 @@ diff -ruN a/model/tcc_model.py b/model/tcc_model.py
      def counters(self):
          return {"WINDOWS": 1,
                  "CELLS_DROPPED": self.cells_dropped,
-@@ -258,7 +330,8 @@
-                 "CHAINS_BLOCKED": self.blocked,
+@@ -333,7 +405,8 @@
+                 "CHAINS_JOINED": self.joined,
                  "OVERFLOWS": int(self.overflow),
                  "CANDIDATES": len(self.survivors),
 -                "REJECTED": len(self.rejected)}
@@ -201,27 +201,27 @@ diff -ruN a/model/tcc_model.py b/model/tcc_model.py
  
  
  def process_window(words, weights=DEFAULT_WEIGHTS):
-@@ -278,7 +351,8 @@
+@@ -354,7 +427,8 @@
      return WindowResult(cells=cells, cells_dropped=dropped, counts=counts, preds=preds,
                          iterations=iterations, walks=walks, chains=chains,
                          overflow=overflow, ranked=ranked, survivors=survivors,
--                        rejected=rejected)
-+                        rejected=rejected,
+-                        rejected=rejected, joins=joins)
++                        rejected=rejected, joins=joins,
 +                        arbitration=arbitrate(lane_requests(cells)))
  
  
  class Status:
-@@ -342,13 +416,13 @@
+@@ -418,13 +492,13 @@
  
      status = Status()
      lines = []
--    print("window  cells  dropped  iterations  chains  blocked  overflow  candidates  rejected")
-+    print("window  cells  dropped  iterations  chains  blocked  overflow  candidates  rejected  conflicts")
+-    print("window  cells  dropped  iterations  chains  joined  overflow  candidates  rejected")
++    print("window  cells  dropped  iterations  chains  joined  overflow  candidates  rejected  conflicts")
      for index, (words, weights) in enumerate(zip(windows, weight_sets)):
          result = process_window(words, weights)
          status.add(result)
          print(f"{index:6d}  {len(words):5d}  {result.cells_dropped:7d}  {result.iterations:10d}  "
-               f"{len(result.chains):6d}  {result.blocked:7d}  {int(result.overflow):8d}  "
+               f"{len(result.chains):6d}  {result.joined:6d}  {int(result.overflow):8d}  "
 -              f"{len(result.survivors):10d}  {len(result.rejected):8d}")
 +              f"{len(result.survivors):10d}  {len(result.rejected):8d}  {result.conflicts:9d}")
          lines += [f"{(last << 128) | data:033x}" for last, data in result.beats()]
@@ -230,20 +230,19 @@ diff -ruN a/model/tcc_model.py b/model/tcc_model.py
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -5,9 +5,9 @@
- import random
- 
- from gen_cases import TRACKS, lockstep_clash, reference_window, track_order_cells
--from tcc_model import (CAPACITY, LANES, MAX_RECORDS, Cell, Chain, Status, chi_square,
--                       clean, evolve, extract, neighbor, process_window, rank,
--                       split_windows, used_neighbors)
-+from tcc_model import (CAPACITY, LANES, MAX_RECORDS, Cell, Chain, Status, arbitrate,
-+                       chi_square, clean, evolve, extract, lane_requests, neighbor,
-+                       process_window, rank, split_windows, used_neighbors)
+@@ -7,8 +7,9 @@
+ from gen_cases import (TRACKS, fork_cells, lockstep_clash, random_window, reference_window,
+                        track_order_cells)
+ from tcc_model import (CAPACITY, CHI2_MAX, LANES, MAX_RECORDS, SUM_BITS, Cell, Chain, Status,
+-                       candidate_from_stored, chi_square, clean, evolve, extract, kink_terms,
+-                       neighbor, process_window, rank, split_windows, used_neighbors)
++                       arbitrate, candidate_from_stored, chi_square, clean, evolve, extract,
++                       kink_terms, lane_requests, neighbor, process_window, rank, split_windows,
++                       used_neighbors)
  
  NONE = 0
  
-@@ -171,6 +171,64 @@
+@@ -362,6 +363,64 @@
  
  
  # ==========================================================================
@@ -308,10 +307,10 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  # Chain record and chi-square
  # ==========================================================================
  
-@@ -254,7 +312,7 @@
+@@ -445,7 +504,7 @@
      assert [c.record for c in result.survivors] == [1]
      assert result.counters() == {"WINDOWS": 1, "CELLS_DROPPED": 0, "CHAINS": 2,
-                                  "CHAINS_BLOCKED": 0, "OVERFLOWS": 0, "CANDIDATES": 1,
+                                  "CHAINS_JOINED": 0, "OVERFLOWS": 0, "CANDIDATES": 1,
 -                                 "REJECTED": 1}
 +                                 "REJECTED": 1, "CONFLICTS": 0}
  

@@ -26,7 +26,7 @@ diff -ruN a/tb/tcc_tb.sv b/tb/tcc_tb.sv
      cells_accepted = 0;
      cell_windows = 0;
    endtask
-@@ -1013,6 +1017,7 @@
+@@ -1064,6 +1068,7 @@
      play_case(name, 1, conflicts);
      latency = largest_latency();
      $display("%s first_candidate_cycles %0d", label, latency);

@@ -1,27 +1,27 @@
 diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -81,7 +81,9 @@
-                       forward neighbors, 128 three-cell tracks (overflow at the 128th chain),
+@@ -91,7 +91,9 @@
                        and ten-layer tracks that still rise in the seventh iteration
-    trunk     1        121 cells of lane 0 that list one seven-cell trunk, 120 blocked walks
+    trunk     1        121 cells of lane 0 that list one seven-cell trunk: 121 chains of eight
+                       cells, 120 of them joined at the trunk's count-6 cell
 -   ghost     1        a best track and 47 chains that each share one of its hits
-+   ghost     4        a best track and 47 chains that each share one of its hits, five of
-+                      them only its innermost hit, then the three cleaning windows of
++   ghost     5        a best track and 47 chains that each share one of its hits, five of
++                      them only its innermost hit, then the four cleaning windows of
 +                      section 3
     short     8        windows of 10 to 30 cells that reuse the same hit indices
-    fork      1        two count-5 cells on one count-4 predecessor, the lower-numbered one
-                       with the larger chi-square, which keeps the shared cells
-@@ -132,3 +134,39 @@
+    fork      1        two count-5 cells on one count-4 predecessor; the later walk joins,
+                       has chi-square 20 and leaves, the earlier one (898) is rejected
+@@ -159,3 +161,61 @@
  so lanes 1 and 2 qualify together. In ``three`` every lane asks bank 1 in
  every cycle, and lane 2 reaches its bound of three losses. The probe bench
  checks every grant of the ``random`` run against the rule.
 +
-+The cleaning windows at the end of ``ghost`` hold tracks of the given hits,
-+sent track by track with their own track in ``nb0``. Within one length the
-+tracks rank in the order listed, and every track leaves whole, leaves
-+shortened or is rejected as below. Hits are listed outermost first, and
-+windows are numbered within the case from the ghost window, which is 0.
++The cleaning windows at the end of ``ghost`` are numbered within the case
++from the ghost window, which is 0. Windows 1 to 3 hold tracks of the given
++hits, sent track by track with their own track in ``nb0``. Within one length
++the tracks rank in the order listed, and every track leaves whole, leaves
++shortened or is rejected as below. Hits are listed outermost first.
 +
 +.. table:: Cleaning windows
 +
@@ -52,10 +52,32 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +
 +Windows 1 and 3 use one claimed-hit SRAM, so a flag left from window 1
 +would reject the first chain of window 3.
++
++Window 4 holds two chains of eight cells, cells 0 to 7 and 12 to 19, each
++joined at its innermost cell (0 and 12) by a walk of four own cells. Cell
++``k`` of a claimer has count ``k`` and hits ``600 + k`` (inner) and
++``601 + k`` (outer) in the first pair, ``700 + k`` and ``701 + k`` in the
++second. The hits of the first pair are consistent, so the joiner's cell above
++the junction has inner hit 601, the junction's outer hit, and the joined
++chain shares two hits with its claimer. The joiner of the second pair has
++inner hit 749 there and shares only hit 700.
++
++The chains of window 4 rank in the order below.
++
++.. table:: Join at the innermost cell
++
++   ============  ======================  ==========
++   Cells         Hits                    Outcome
++   ============  ======================  ==========
++   7 to 0        608 to 600              whole
++   19 to 12      708 to 700              whole
++   11 to 8, 0    653 to 650, 601, 600    rejected
++   23 to 20, 12  753 to 749, 700         shortened
++   ============  ======================  ==========
 diff -ruN a/tests/cases/ghost.cands.hex b/tests/cases/ghost.cands.hex
 --- a/tests/cases/ghost.cands.hex
 +++ b/tests/cases/ghost.cands.hex
-@@ -1,2 +1,26 @@
+@@ -1,2 +1,30 @@
  0000090250550850b50e51151451751a5
 +0802c800005c08c0bc0ec11c14c17c1ac
 +0803780000530830b30e31131431731a3
@@ -81,11 +103,15 @@ diff -ruN a/tests/cases/ghost.cands.hex b/tests/cases/ghost.cands.hex
 +00005700000002502502c02b02a029028
 +0800c400000000000000003103002f02e
 +0001b5000000000000032035034033032
++100000000000000000000000000000000
++000af925825925a25b25c25d25e25f260
++000fc92bc2bd2be2bf2c02c12c22c32c4
++080e050000000000002ed2ee2ef2f02f1
  100000000000000000000000000000000
 diff -ruN a/tests/cases/ghost.cells.hex b/tests/cases/ghost.cells.hex
 --- a/tests/cases/ghost.cells.hex
 +++ b/tests/cases/ghost.cells.hex
-@@ -382,3 +382,104 @@
+@@ -382,3 +382,128 @@
  092094f94e94dd4fe371a517d
  092192094f94e2cc7e71ae175
  192292192094f10c6d71af17f
@@ -190,6 +216,38 @@ diff -ruN a/tests/cases/ghost.cells.hex b/tests/cases/ghost.cells.hex
 +000000000080a0000c1034035
 +000000000080b000182033034
 +100000000080c000243032033
++2000000000000000000259258
++000000000080000014125a259
++000000000080100028225b25a
++00000000008020003c325c25b
++000000000080300050425d25c
++000000000080400064525e25d
++000000000080500078625f25e
++00000000008060008c726025f
++0000000000800003e2128a259
++0000000000808003c4228b28a
++0000000000809003a6328c28b
++000000000080a00388428d28c
++00000000000000000002bd2bc
++000000000080c0041812be2bd
++000000000080d0043022bf2be
++000000000080e0044832c02bf
++000000000080f0046042c12c0
++00000000008100047852c22c1
++00000000008110049062c32c2
++0000000000812004a872c42c3
++000000000080c007e212ee2ed
++0000000000814007c422ef2ee
++0000000000815007a632f02ef
++10000000008160078842f12f0
+diff -ruN a/tests/cases/ghost.joins.hex b/tests/cases/ghost.joins.hex
+--- a/tests/cases/ghost.joins.hex
++++ b/tests/cases/ghost.joins.hex
+@@ -1 +1,3 @@
+-00000000
++00000002
++0002000000259258
++00020000002bd2bc
 diff -ruN a/tests/cases/ghost.meta.hex b/tests/cases/ghost.meta.hex
 --- a/tests/cases/ghost.meta.hex
 +++ b/tests/cases/ghost.meta.hex
@@ -198,29 +256,33 @@ diff -ruN a/tests/cases/ghost.meta.hex b/tests/cases/ghost.meta.hex
 -00000002
 -00000001
 -00000001
-+000001e5
-+0000001a
-+00000004
-+00000004
- 00000000
+-00000000
 -00000030
-+00000044
++000001fd
++0000001e
++00000005
++00000005
  00000000
++00000048
++00000002
  00000000
 -00000001
--0000002f
-+00000016
-+0000002e
- 00000000
--00000007
-+00000006
++00000019
+ 0000002f
+-00000000
++0000001c
+ 00000007
 diff -ruN a/tests/cases/ghost.weights.hex b/tests/cases/ghost.weights.hex
 --- a/tests/cases/ghost.weights.hex
 +++ b/tests/cases/ghost.weights.hex
-@@ -2,3 +2,15 @@
+@@ -2,3 +2,19 @@
  10101010
  10101010
  10101010
++10101010
++10101010
++10101010
++10101010
 +10101010
 +10101010
 +10101010
@@ -236,9 +298,72 @@ diff -ruN a/tests/cases/ghost.weights.hex b/tests/cases/ghost.weights.hex
 diff -ruN a/tests/cases/ghost.windows.hex b/tests/cases/ghost.windows.hex
 --- a/tests/cases/ghost.windows.hex
 +++ b/tests/cases/ghost.windows.hex
-@@ -1 +1,4 @@
+@@ -1 +1,5 @@
 -01800002
 +01800007
 +0047000b
 +00100004
 +000e0004
++00180004
+diff -ruN a/tests/cases/random.cands.hex b/tests/cases/random.cands.hex
+--- a/tests/cases/random.cands.hex
++++ b/tests/cases/random.cands.hex
+@@ -2,10 +2,14 @@
+ 03b46600000000045f9b4027f5a3cbb9b
+ 100000000000000000000000000000000
+ 0042896c6df36e87b1c6d0f8d9b663b1e
++0bd8a80005a0ae5eaa8a1f72c9ff0e7d7
++0fc668000187eac7fe2d3baa279b0c7fa
++0822a70000005f8d0a7c4d049e857bf90
+ 100000000000000000000000000000000
+ 069bd6000000000bdf51e9dec7bbcb7b9
+ 07fff6000000000d14e24e6745b2187cc
+ 002c8500000000000041c5495a41a49f2
++082d040000000000000005e37d9171d0f
+ 034d35000000000000e2bda611fa74aac
+ 0018f4000000000000000ef5bb9ee7ac9
+ 100000000000000000000000000000000
+@@ -24,6 +28,7 @@
+ 001bc600000000027945e5c36180bfcf8
+ 001ff6000000000fb9c3278e6fa176b3e
+ 002526000000000e7a7cd785f3486dd1f
++08c505000000000000abc48bbf50b95ca
+ 0558560000000007c7fc70529c17498e2
+ 055f46000000000eb50cac9b0d90a27e4
+ 07fff5000000000000873e1ba9be328fa
+diff -ruN a/tests/cases/random.meta.hex b/tests/cases/random.meta.hex
+--- a/tests/cases/random.meta.hex
++++ b/tests/cases/random.meta.hex
+@@ -1,12 +1,12 @@
+ 000005dd
+-00000029
++0000002e
+ 0000000b
+ 0000000b
+ 00000000
+ 0000021c
+ 000001fc
+ 00000002
+-0000001e
+-000001fe
++00000023
++000001f9
+ 00002dee
+ 00000007
+diff -ruN a/tests/cases/random.windows.hex b/tests/cases/random.windows.hex
+--- a/tests/cases/random.windows.hex
++++ b/tests/cases/random.windows.hex
+@@ -1,10 +1,10 @@
+ 00280003
+-01800002
+-00440006
++01800005
++00440007
+ 00560003
+ 00530003
+ 00e00005
+-007e0009
++007e000a
+ 017e0003
+ 00240003
+ 00240002

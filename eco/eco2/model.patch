@@ -1,7 +1,7 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -344,7 +344,8 @@
+@@ -352,7 +352,8 @@
  
  
  def ghost_case(rng):
@@ -11,7 +11,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      best = 37
      while True:
          cells = reference_window(rng)
-@@ -365,9 +366,76 @@
+@@ -373,9 +374,118 @@
          if min(chain.chi2 for chain in window.result.chains if chain.record != best) > 0:
              break
      result = window.result
@@ -25,7 +25,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    assert result.shortened == len(innermost) == 5
 +    assert len(result.survivors) == 1 + len(innermost)
 +    assert len(result.rejected) == TRACKS - 1 - len(innermost)
-+    return [window] + cleaning_windows()
++    return [window] + cleaning_windows() + [innermost_join_window()]
 +
 +
 +# ==========================================================================
@@ -88,15 +88,57 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +            hits for hits, outcome in tracks if outcome == "rejected"]
 +        windows.append(window)
 +    return windows
++
++
++def innermost_join_cells():
++    """Two claimers of eight cells, each joined at its innermost cell by a walk
++    of four own cells. The first pair has consistent hits, so its joiner shares
++    the inner hit of the cell above the junction with its claimer as well. In
++    the second pair that cell carries a hit of its own."""
++    cells = []
++    for pair in range(2):
++        base = 600 + 100 * pair
++        junction = len(cells)
++        cells.append(Cell(hit_inner=base, hit_outer=base + 1, layer=0,
++                          neighbors=(INVALID,) * 4))
++        for count in range(1, 8):
++            cells.append(Cell(hit_inner=base + count, hit_outer=base + count + 1, layer=count,
++                              slope_a=(20 + 4 * pair) * count, slope_b=pair,
++                              neighbors=(neighbor(len(cells) - 1), INVALID, INVALID, INVALID)))
++        below = junction
++        for count in range(1, 5):
++            inner = base + 48 + count
++            if count == 1 and pair == 0:
++                inner = base + 1
++            cells.append(Cell(hit_inner=inner, hit_outer=base + 49 + count, layer=count,
++                              slope_a=-30 * count, slope_b=pair,
++                              neighbors=(neighbor(below), INVALID, INVALID, INVALID)))
++            below = len(cells) - 1
++    return cells
++
++
++def innermost_join_window():
++    window = Window(innermost_join_cells())
++    result = window.result
++    assert [walk.junction for walk in result.walks] == [None, None, 0, 12]
++    claimers = result.chains[:2]
++    consistent, own = result.chains[2:]
++    assert [chain.length for chain in result.chains] == [8, 8, 5, 5]
++    assert sorted(result.survivors[:2], key=lambda chain: chain.record) == claimers
++    assert len(set(consistent.hits) & set(claimers[0].hits)) == 2
++    assert set(own.hits) & set(claimers[1].hits) == {own.hits[-1]}
++    assert result.rejected == [consistent] and result.survivors[2].record == own.record
++    assert result.survivors[2].shortened and result.shortened == 1
++    return window
  
  
  def short_case(rng):
-@@ -665,11 +733,13 @@
+@@ -995,11 +1105,13 @@
  
  
  def print_summary(summary):
--    print("case      windows  cells  candidates  chains  blocked  rejected  overflows  iterations  conflicts")
-+    print("case      windows  cells  candidates  shortened  chains  blocked  rejected  overflows  "
+-    print("case      windows  cells  candidates  chains  joined  rejected  overflows  iterations  conflicts")
++    print("case      windows  cells  candidates  shortened  chains  joined  rejected  overflows  "
 +          "iterations  conflicts")
      for name, windows in summary:
          results = [window.result for window in windows]
@@ -104,7 +146,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
                f"{sum(len(result.survivors) for result in results):10d}  "
 +              f"{sum(result.shortened for result in results):9d}  "
                f"{sum(len(result.chains) for result in results):6d}  "
-               f"{sum(result.blocked for result in results):7d}  "
+               f"{sum(result.joined for result in results):6d}  "
                f"{sum(len(result.rejected) for result in results):8d}  "
 diff -ruN a/model/tcc_model.py b/model/tcc_model.py
 --- a/model/tcc_model.py
@@ -118,15 +160,17 @@ diff -ruN a/model/tcc_model.py b/model/tcc_model.py
  
  LANES = 3
  CAPACITY = 128 * LANES
-@@ -239,17 +239,24 @@
+@@ -277,6 +277,7 @@
      cells: list
      hits: list
-     chi2: int
+     total: int
 +    shortened: bool = False
  
      @property
      def length(self):
-         return len(self.cells)
+@@ -286,12 +287,18 @@
+     def chi2(self):
+         return min(self.total, CHI2_MAX)
  
 +    @property
 +    def sent_hits(self):
@@ -144,8 +188,8 @@ diff -ruN a/model/tcc_model.py b/model/tcc_model.py
 +        data |= int(self.shortened) << 127
          return data
  
- 
-@@ -279,14 +286,20 @@
+     def stored(self):
+@@ -352,14 +359,20 @@
  
  
  def clean(ranked):
@@ -168,9 +212,9 @@ diff -ruN a/model/tcc_model.py b/model/tcc_model.py
          survivors.append(chain)
      return survivors, rejected
  
-@@ -314,6 +327,10 @@
-     def blocked(self):
-         return sum(1 for walk in self.walks if walk.blocked)
+@@ -389,6 +402,10 @@
+     def joined(self):
+         return sum(1 for walk in self.walks if walk.joined)
  
 +    @property
 +    def shortened(self):
@@ -179,17 +223,18 @@ diff -ruN a/model/tcc_model.py b/model/tcc_model.py
      def beats(self):
          """Candidate beats of the window as (cand_last, cand_data)."""
          return [(0, chain.word()) for chain in self.survivors] + [(1, 0)]
-@@ -416,13 +433,14 @@
+@@ -492,13 +509,15 @@
  
      status = Status()
      lines = []
--    print("window  cells  dropped  iterations  chains  blocked  overflow  candidates  rejected  conflicts")
-+    print("window  cells  dropped  iterations  chains  blocked  overflow  candidates  shortened  rejected  conflicts")
+-    print("window  cells  dropped  iterations  chains  joined  overflow  candidates  rejected  conflicts")
++    print("window  cells  dropped  iterations  chains  joined  overflow  candidates  shortened  rejected  "
++          "conflicts")
      for index, (words, weights) in enumerate(zip(windows, weight_sets)):
          result = process_window(words, weights)
          status.add(result)
          print(f"{index:6d}  {len(words):5d}  {result.cells_dropped:7d}  {result.iterations:10d}  "
-               f"{len(result.chains):6d}  {result.blocked:7d}  {int(result.overflow):8d}  "
+               f"{len(result.chains):6d}  {result.joined:6d}  {int(result.overflow):8d}  "
 -              f"{len(result.survivors):10d}  {len(result.rejected):8d}  {result.conflicts:9d}")
 +              f"{len(result.survivors):10d}  {result.shortened:9d}  {len(result.rejected):8d}  "
 +              f"{result.conflicts:9d}")
@@ -199,7 +244,15 @@ diff -ruN a/model/tcc_model.py b/model/tcc_model.py
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -301,6 +301,104 @@
+@@ -3,6 +3,7 @@
+ # ==========================================================================
+ 
+ import random
++from dataclasses import replace
+ 
+ from gen_cases import (TRACKS, fork_cells, lockstep_clash, random_window, reference_window,
+                        track_order_cells)
+@@ -493,6 +494,137 @@
      assert len(survivors) == 1 and rejected == []
  
  
@@ -299,6 +352,39 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    assert result.counters()["CANDIDATES"] == 2 and result.counters()["REJECTED"] == 0
 +    assert result.beats()[1] == (0, 0x204 | 0x203 << 12 | 0x202 << 24 | 0x201 << 36
 +                                 | 4 << 108 | 300 << 112 | 1 << 127)
++
++
++def test_shortened_word_from_the_stored_record():
++    # The cleaner shortens the candidate word converted from the stored record
++    for length in range(4, 9):
++        hits = [0x300 + j for j in range(length)] + [0xFFF]
++        full = Chain(record=0, cells=list(range(length)), hits=hits, total=40000 + length)
++        word = candidate_from_stored(full.stored())
++        count = (word >> 108) & 0xF
++        inner = 12 * (count - 1)
++        word &= ~((0xFFF << inner) | (0xF << 108))
++        word |= (count - 1) << 108 | 1 << 127
++        assert word == replace(full, shortened=True).word()
++        assert (word >> 112) & 0x7FFF == CHI2_MAX
++
++
++def test_chain_joined_at_its_innermost_cell():
++    # With consistent hits the joiner also shares the hit above the junction
++    # and is rejected; with a hit of its own there it leaves shortened.
++    for above, outcome in ((0x11, "rejected"), (0x30, "shortened")):
++        cells = [cell(hit_inner=0x10, hit_outer=0x11)]
++        cells += [cell(n, hit_inner=0x11 + n, hit_outer=0x12 + n, slope_a=10 * n) for n in range(5)]
++        cells += [cell(0, hit_inner=above, hit_outer=0x31)]
++        cells += [cell(6 + n, hit_inner=0x31 + n, hit_outer=0x32 + n) for n in range(3)]
++        result = run(cells)
++        assert [walk.junction for walk in result.walks] == [None, 0]
++        claimer, joined = result.chains
++        assert joined.cells == [9, 8, 7, 6, 0] and result.ranked == [claimer, joined]
++        if outcome == "rejected":
++            assert result.rejected == [joined] and result.shortened == 0
++        else:
++            assert sent(result.survivors) == [(0, claimer.hits, False),
++                                              (1, [0x34, 0x33, 0x32, 0x31, 0x30], True)]
 +
 +
  def test_window_ranks_then_cleans():

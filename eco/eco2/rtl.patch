@@ -1,7 +1,7 @@
 diff -ruN a/rtl/tcc_cleaner.sv b/rtl/tcc_cleaner.sv
 --- a/rtl/tcc_cleaner.sv
 +++ b/rtl/tcc_cleaner.sv
-@@ -65,7 +65,10 @@
+@@ -69,7 +69,10 @@
    logic [3:0]        hit_count;
    logic              read_issue;
    logic              slot_last;
@@ -13,7 +13,7 @@ diff -ruN a/rtl/tcc_cleaner.sv b/rtl/tcc_cleaner.sv
    logic [63:0]       record_low;
    logic [63:0]       record_high;
    logic [1:0][63:0]  cand_rdata;
-@@ -97,7 +100,7 @@
+@@ -93,7 +96,7 @@
    // A window starts only when the clear of its claimed-hit SRAM is complete
    logic decided;
  
@@ -22,7 +22,7 @@ diff -ruN a/rtl/tcc_cleaner.sv b/rtl/tcc_cleaner.sv
    assign pop_ready = ((state == IDLE) | decided) & ~clear_busy[pop_parity];
  
    assign pop_take    = pop_valid & pop_ready;
-@@ -203,28 +206,55 @@
+@@ -217,28 +220,55 @@
    // Claimed-flag check
    // ------------------------------------------------------------------------
  
@@ -74,17 +74,17 @@ diff -ruN a/rtl/tcc_cleaner.sv b/rtl/tcc_cleaner.sv
    end
  
 +  // A chain whose only claimed hit is its innermost leaves without it when
-+  // four hits remain. The hit count comes from the SRAM's read data, so the
-+  // innermost of a shorter chain is flagged as an outer hit at the read and
-+  // the shortened count and slot are registered there, which keeps the count
-+  // compare out of the decision cycle.
++  // four hits remain. The hit count is converted from the fetched record, so
++  // the innermost of a shorter chain is flagged as an outer hit at the read
++  // and the shortened count and slot are registered there, which keeps the
++  // count compare out of the decision cycle.
 +  assign reject  = claimed_outer;
 +  assign shorten = claimed_inner & ~claimed_outer;
 +
    // ------------------------------------------------------------------------
    // Chain sequence
    // ------------------------------------------------------------------------
-@@ -268,11 +298,25 @@
+@@ -282,11 +312,26 @@
      end
    end
  
@@ -95,14 +95,15 @@ diff -ruN a/rtl/tcc_cleaner.sv b/rtl/tcc_cleaner.sv
 +  assign inc_candidates = (state == DECIDE) & ~reject & out_ready;
 +  assign out_valid      = ((state == DECIDE) & ~reject) | (marking & ~write_busy);
    assign out_last       = marking;
--  assign out_data       = {record_high, record_low};
+-  assign out_data       = candidate;
 +
 +  // Shortened word: innermost slot cleared, count one lower, bit 127 set.
-+  // The innermost of a shortened chain lies in slot 4 to 8.
++  // The innermost of a shortened chain lies in slot 4 to 8 of the candidate
++  // word.
 +  logic [107:0] out_hits;
 +
 +  always_comb begin
-+    out_hits = {record_high[43:0], record_low};
++    out_hits = candidate[107:0];
 +    for (int slot = 4; slot < 9; slot++) begin
 +      if (shorten && inner_slot == 4'(slot)) begin
 +        out_hits[12 * slot +: 12] = '0;
@@ -110,7 +111,7 @@ diff -ruN a/rtl/tcc_cleaner.sv b/rtl/tcc_cleaner.sv
 +    end
 +  end
 +
-+  assign out_data = {shorten, record_high[62:48], shorten ? short_count : hit_count, out_hits};
++  assign out_data = {shorten, candidate[126:112], shorten ? short_count : candidate[111:108], out_hits};
  
    // ------------------------------------------------------------------------
    // Claimed-hit clears
