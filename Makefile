@@ -63,7 +63,7 @@ check-constraints-selftest:
 
 FINAL = $(BUILD)/final.odb
 
-.PHONY: cts route layout power-sources
+.PHONY: cts grt route layout power-sources
 
 # Each stage starts from the database of the one before, so a change to a
 # stage's hook needs only that stage and the later ones run again
@@ -71,6 +71,13 @@ cts:
 	$(ORFS) clean_cts clean_route clean_finish
 	$(ORFS) cts
 	cp $(ORFS_RESULTS)/4_cts.odb $(BUILD)/cts.odb
+
+# Global route alone, to judge a placement and its tree before detailed
+# routing
+grt:
+	$(ORFS) clean_route clean_finish
+	$(ORFS) grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(BUILD)/grt.odb
 
 route:
 	$(ORFS) clean_route clean_finish

@@ -25,9 +25,9 @@ testbench.
                    0's SRAM 968 times, busy 4,517 cycles         is read at most once per window
    R2    high      windows back to back wait in the block after  the ``cell_last`` beat is held at the port      bench run ``workload``,
                    their last cell, latency 6,900 to 7,700       until the core can start the window             ``FIGURE first_candidate_cycles``
-   R3    high      ``cand_last`` on the last survivor holds the  survivors leave when cleaned, and a marker      bench run ``ghost``
+   R3    high      ``cand_last`` on the last survivor holds the  survivors leave when cleaned, and a marker      case ``ghost``, run ``directed``
                    first survivor behind 63 rejected ghosts      beat closes every window
-   R4    high      short windows back to back reuse a claimed-   the claimed-hit SRAM is cleared after its       bench run ``short``
+   R4    high      short windows back to back reuse a claimed-   the claimed-hit SRAM is cleared after its       case ``short``, run ``directed``
                    hit SRAM before its clear ends, and fill the  window, cleaning waits for the clear, and
                    sorter before it drains                       extraction waits for an empty sorter
    R5    high      a core reset alone numbers the tail of a      cells are dropped up to the next window start   bench run ``resets``
@@ -61,11 +61,10 @@ case.
    ====  ========  ============================================  ==============================================  ============================================
    ID    Severity  Failing case                                  Outcome                                         Covered by
    ====  ========  ============================================  ==============================================  ============================================
-   S1    medium    two cells of count 5 share a predecessor;     open: the change that ranks every chain, with   bench run ``fork`` (specification);
-                   the lower-numbered one has the worse          joins that take the claimer's cells below a     ``make review-cases`` shows the difference
-                   chi-square and takes the shared cell, so the  shared cell, is specified in section 10 of the  and the 968 reads, listed in
-                   better chain is dropped before ranking        specification and reviewed (third table); the   ``signoff/pending``; the windows of section
-                                                                 RTL is not changed and implements section 4.3   10.5 once the RTL is changed
+   S1    medium    two cells of count 5 share a predecessor;     fixed (run 16): every chain is ranked; a walk   case ``fork`` in bench run ``directed``: the
+                   the lower-numbered one has the worse          that reaches a used cell takes the claimer's    chain of chi-square 20 leaves and the one of
+                   chi-square and takes the shared cell, so the  cells, hits and sum below it from the           898 is rejected; ``make review-cases``
+                   better chain is dropped before ranking        claimer's record (section 4.3)
    S2    high      cells sent track by track put every top in    fixed: walks advance and stall independently,   bench run ``ordered`` judges both cycle
                    one lane, so lockstep walks serialize and     with claims kept in top order (section 4.3 of   limits: 3,427 and 3,441 cycles, no
                    extraction takes about 768 cycles             the specification)                              bank conflict
@@ -77,13 +76,13 @@ case.
                    an APB reset mixes default and old weights    weights from a snapshot that no reset changes   asserts each reset 0.1 ns before an edge
                                                                                                                  and pulses ``presetn`` across the copy
                                                                                                                  (case ``snapshot``)
-   S5    high      12 or 16 chains of eight cells, each          open: the frozen RTL misses the customer's      bench run ``ring`` with the three windows of
-                   followed in top order by 7 to 14 tops whose   latency of 4,200 cycles without bank            section 5, added with the case, judged on
-                   walk reaches it after one or two cells, no    conflicts; section 5 states the windows for     both cycle limits
-                   bank conflict: walkers are freed in top       which the 480-cycle budget holds and gives
-                   order (ring of eight), so the long walks run  these figures; releasing walkers in any order,
-                   one after another; extraction 804 to 1,167    part of the change of section 10, gives an
-                   cycles, first candidate 4,318 to 4,681        estimated 384 to 484 cycles
+   S5    high      12 or 16 chains of eight cells, each          fixed (run 16): the short walks now join the    design bench run ``ring`` with the three
+                   followed in top order by 7 to 14 tops whose   chain and wait only for its record, sixteen     windows of section 5, judged on both cycle
+                   walk reaches it after one or two cells, no    walkers retire in top order, link writes are    limits: spacing at most 4,069 and latency
+                   bank conflict: walkers are freed in top       chosen oldest first and take the lane port      at most 4,085 cycles (run 16)
+                   order (ring of eight), so the long walks run  before join reads (section 4.3.3)
+                   one after another; extraction 804 to 1,167
+                   cycles, first candidate 4,318 to 4,681
                    (limit 4,200), spacing 4,302 to 4,665 (limit
                    4,096), frozen RTL in simulation
    ====  ========  ============================================  ==============================================  ============================================
@@ -114,26 +113,21 @@ A copy of the reset synchronizer that asserts asynchronously fails the
 edge check, and a copy of the APB registers whose upper weight words keep
 their value in reset fails the window check.
 
-For S1 the suggested fix, walks that pass through used cells with the
-reuse left to the cleaner, is not taken. On the shared-trunk window of R1
-it reads lane 0's cell-list SRAM 968 times instead of 128, which with the
+For S1 the first suggested fix, walks that pass through used cells and
+read every cell again, was not taken. On the shared-trunk window of R1 it
+reads lane 0's cell-list SRAM 968 times instead of 128, which with the
 evolution bound of 3,612 cycles gives a latency of at least 4,610 cycles,
-over the limit of 4,200. Keeping both the requirements' order and the read
-bound needs each walk to reuse the part of an earlier chain below a shared
-cell (its hits and its chi-square), which is an architecture change with a
-review of its own.
-
-The change that keeps both the requirements' order and the read bound is
-now specified in section 10 of the specification, and its review follows in
-section 3. The RTL change is not made in this state of the design, so the
-RTL still blocks the better chain of the ``fork`` case and section 4.3
-describes it as built.
+over the limit of 4,200. The change built in run 16 keeps both the
+requirements' order and the read bound: each walk reuses the part of an
+earlier chain below a shared cell (its hits and its chi-square), reading
+the junction once. Its reviews follow in sections 3 and 5.
 
 For S5 the windows hold chains of eight cells whose tops are each followed
-by short walks. Under the ring of eight walkers a long walk holds the seven
-walks behind it, so the long walks of the window never overlap. The figures
-were measured by simulation of the frozen RTL on these windows, which are
-not yet bench cases.
+by short walks. Under the ring of eight walkers of the frozen RTL a long
+walk held the seven walks behind it, so the long walks of the window never
+overlapped. Under the change the short walks join the long chain and wait
+for its record in any case, so the walkers still retire in top order, and
+sixteen of them let the long walks of neighboring chains overlap.
 
 3 Review of the extraction change
 =================================
@@ -141,11 +135,14 @@ not yet bench cases.
 The extraction change of section 10 of the specification was reviewed
 against the requirements and the specification alone, by working concrete
 cases through it with a small model of the rule and of its cycles. The table
-gives each fault, its severity, the failing case, the fix taken into
-section 10 or the reason it stays open, and the directed test planned for
-the RTL change. These tests are planned and have not been run, because the
-RTL has not been changed. Cycle figures in the table are estimates from the
-review's model.
+gives each fault, its severity, the failing case, the fix taken into the
+plan of the change or the reason it stays open, and the directed test
+planned for the RTL change. The change as built (section 4.3 of the
+specification) replaced that plan's write-back store with writes at the
+claim, and was reviewed again (section 5). The tests were written with the
+RTL change, and the last paragraph of this section names the run that
+covers each. Cycle figures in the table are estimates from the review's
+model.
 
 .. table:: Findings on the extraction change
 
@@ -202,6 +199,20 @@ review's model.
                                                                  hits (section 10.5)
    ====  ========  ============================================  ==============================================  ============================================
 
+Each planned test above now runs in the design bench (run 16). J1 is case
+``j1`` in run ``junctions``, which also holds the joins at depths 1 to 6 on
+one claimer (``depths``), joins onto joined chains (``nested``), joins made
+while the claimer still walks (``racing``), J4 (``j4``) and J6 (``j6``), each
+against the model with its status counters. J2 and J10 are the cascade and
+8 x 16 windows of run ``joins``, judged on both cycle limits, with the trunk
+window after them. J3 is covered by the bench's watchdog on every run; the
+extractor-level run that forces a walker assignment was not built. J5 and J7
+are checked by the candidates and counters of ``depths``, ``nested`` and
+``j4``. J8 is a window of revision B's ``directed`` run (``eco/eco2``). J9 is
+met by the case generator. J4 is accepted: the loss of chains past the 128th
+record is a capacity limit of the block, stated in the interface with
+``OVERFLOWS``.
+
 4 Review of revision B
 ======================
 
@@ -253,4 +264,44 @@ specification and the test that covers each.
    K9    low       section 6 put the crossbar into cycle A,      cycle A is arbitration and the bank read        ``make cycle-a-final`` on the ECO 1 database
                    section 4.2 into cycle B, and no measured     (section 6); the measured cycle A slack is
                    cycle A slack stood beside the 0.8 ns claim   given for both revisions in ``runs/``
+   ====  ========  ============================================  ==============================================  ============================================
+
+5 Review of the extraction as built
+===================================
+
+The extraction scheme of section 4.3 of the specification, with the claimer's
+writes at the claim in place of the write-back store, was reviewed against
+the requirements and that section alone, before any RTL, by working concrete
+cases through it with a model of the rule (3,000 random windows of 12 to 384
+cells against the sequential rule, 10,441 joins) and a model of its cycles.
+The table gives the faults found, the fix and the test that covers each.
+
+.. table:: Findings on the extraction as built
+
+   ====  ========  ============================================  ==============================================  ============================================
+   ID    Severity  Failing case                                  Fix                                             Covered by
+   ====  ========  ============================================  ==============================================  ============================================
+   M1    high      a claimer's link write waited for its record  a claimer writes its resolved and last flags    design bench runs ``ring`` and ``joins``
+                   number, and a walk of its top alone could be  into the bank entry as soon as it leaves the    (one-cell joins behind every chain), both
+                   numbered only after reading that word, so     cell, and a top-alone join is decided from      cycle limits met (run 16); the review's
+                   numbering ran serially through 64 such pairs  them (sections 4.3.2 and 4.3.3)                 64-pair window was not built as a case
+                   (model: 738 cycles of extraction)
+   M2    high      the change raises the starting fill of the    the outline stays frozen, as the ECOs need;     ``make check-floorplan``: 56.5% at the
+                   frozen outline from 45.9% to about 49.5%      the miss is listed (measured 56.5%, run 16)     floorplan, listed in ``signoff/pending``
+                   against the requirements' 46%
+   M3    medium    a walker that retires before its link write   a walker retires only after its writes are      runs ``junctions`` and ``trunk`` of the
+                   is made leaves its junction never linked and  made; a write chosen for the lane port is       probe bench, which check that every link
+                   a joiner rereading for good                   held in a register until made                   word is written before a join reads it
+   M4    low       the merge copied the claimer's slots with no  only slots up to the claimer's last hit are     cases ``depths`` and ``nested`` against the
+                   upper bound, so a claimer's count in slot 8   copied, and every slot above a record's last    model
+                   could land in a lower slot                    hit is zero (section 4.3.2)
+   M5    low       a window of exactly 128 chains counts one     none: ``OVERFLOWS`` marks that extraction       case ``limits`` (128 three-cell tracks)
+                   overflow though nothing is lost               stopped at the limit, as the interface states
+   M6    low       ``CHAINS_JOINED`` read as counting walks      wording: a walk that appended a cell already    the model's counts on every case
+                   that merely reach a used cell                 used (section 4.3)
+   M7    low       the plan gave 136 cells as the fewest for     corrected to 130                                none needed
+                   128 chains
+   M8    low       the order of the cleaner's reads of the       stated: extraction starts only when the         every run, with ``cand_ready`` high; the
+                   previous window against record writes was     sorter is empty, so they never meet             review's back-pressured case was not built
+                   not given
    ====  ========  ============================================  ==============================================  ============================================

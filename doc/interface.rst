@@ -126,7 +126,7 @@ Reserved bits read 0.
    0x040     WINDOWS         RO    0             windows whose marker beat left
    0x044     CELLS_DROPPED   RO    0             cells dropped past capacity or while realigning
    0x048     CHAINS          RO    0             chains recorded
-   0x04C     CHAINS_BLOCKED  RO    0             walks that reached a used cell
+   0x04C     CHAINS_JOINED   RO    0             walks that appended a cell of an earlier walk
    0x050     OVERFLOWS       RO    0             windows whose extraction stopped at 128 chains
    0x054     CANDIDATES      RO    0             candidates sent
    0x058     REJECTED        RO    0             chains dropped by the cleaner
@@ -137,6 +137,17 @@ Reserved bits read 0.
 Status registers 0x040 to 0x060 are 16 bits wide in 15:0 and show the snapshot
 taken when the last marker beat left. ``CORE`` is synchronized from the core
 domain and lags it by up to three ``pclk`` cycles.
+
+A window records at most 128 chains, in walk order (tops by count from 7
+down, then by cell number). When the 128th chain is recorded, extraction of
+the window ends and ``OVERFLOWS`` counts one. The walks that would follow are
+never made, so their chains are neither ranked nor counted in ``CHAINS`` or
+``CHAINS_JOINED``, whatever their chi-square, and a better chain among them
+is lost. This is a capacity limit of the block. Windows whose chains share
+cells reach it with as few as 130 cells. For example a seven-cell trunk with
+250 tops that join it records 128 chains, counts 127 joins and one overflow,
+and sends one candidate of chi-square 3,730, while its best chain (2,510) is
+among the walks not made.
 
 The register map is the same in both revisions. In revision B ``CANDIDATES``
 counts shortened candidates as well and ``REJECTED`` does not count them, and
@@ -190,9 +201,13 @@ follows.
                                    that lost at the bank in each of the two cycles before, else the
                                    lowest requesting lane (section 8.2); the value read does not
                                    depend on the order
-   Lane SRAM port                  extraction read first, then evolution read, then loader write;
-                                   the loader waits and cell_ready is low for that cycle
-   Cell shared by two chains       the chain of the lower top number keeps it; the other is blocked
+   Lane SRAM port                  extraction claim read first, then extraction link write, then
+                                   join read, then evolution read, then loader write; the loader
+                                   waits and cell_ready is low for that cycle
+   Cell shared by two chains       both chains are recorded if long enough; the later walk takes the
+                                   cells, hits and chi-square below the shared cell from the earlier
+                                   one and counts in CHAINS_JOINED; reuse of hits is settled by the
+                                   cleaner in rank order
    Hit claimed by two chains       the higher-ranked chain keeps it; the other is rejected, except in
                                    revision B when the other's innermost position is its only claimed
                                    one and at least four hits remain: it is then sent without it

@@ -379,7 +379,7 @@ walkers and the join logic.
    Pending writes                  16 x 32    cell 9, depth 3, sum 18, valid, flagged
    Record number and state         16 x 10    record 7, numbered, recorded, end pending
    Sums widened to 18 bits         16 x 3
-   Total, counted                  about 2,800
+   Total                           2,856
    ==============================  =========  ====================================================
 
 The flow's synthesis counts 3,037 more flops (15,241 against 12,204, run
@@ -468,10 +468,10 @@ lanes that run in step never request one bank in the same cycle.
    ==========================================  ================  ===============
    Phase                                       Reference window  Budget
    ==========================================  ================  ===============
-   Evolution from the window start             3,280             3,616
-   Extraction and scoring                      373               472
-   Window spacing (core busy)                  3,661             4,096
-   Last cell to first candidate                3,677             4,112
+   Evolution from the window start             3,282             3,616
+   Extraction and scoring                      303               472
+   Window spacing (core busy)                  3,593             4,096
+   Last cell to first candidate                3,609             4,112
    ==========================================  ================  ===============
 
 An iteration costs the lane with most work plus four cycles: 7 x (112 x 4 +
@@ -486,32 +486,41 @@ cycles together. With evolution at its bound this leaves 472 cycles for
 extraction. The extraction figure of the reference window is measured, and
 the two rows below it follow from it and match the bench's figures.
 
-The extraction budget of 472 cycles is met by windows whose long walks lie
-close together in top order. The reference window, the ordered window below
-and the shared-trunk window of the first review (R1) were measured at 373,
-391 and 314 cycles. It is not a bound. Because walkers are freed in top order
-(section 4.3), a window in which every chain of eight cells is followed in
-top order by many short walks extracts its long chains one after the other.
-The windows below hold 12 or 16 chains of eight cells, each followed in cell
-order by 7 to 14 tops of count 7 whose walk reaches the chain after one or
-two cells. Their neighbors follow the lane rule of the reference window, so
-they evolve in 3,490 cycles without a bank conflict. On the frozen RTL they
-miss both limits (review case S5).
+The extraction budget of 472 cycles is not a bound. Extraction is set by
+the longest walks and by the joins that wait for them, and the windows below
+were built to load it, each without a bank conflict. The ring windows (review
+case S5) hold 12 or 16 chains of eight cells, each followed in cell order by
+7 to 14 tops of count 7 whose walk joins the chain after one or two own
+cells. Their neighbors follow the lane rule of the reference window, so they
+evolve in about 3,490 cycles, and extraction may take up to about 598 cycles
+before the spacing limit. The join windows hold 12 cascades (a chain of eight
+cells joined at its count-1 cell by a walk of six own cells, that walk joined
+at its bottom cell by a walk of five, and so on), 8 chains each joined by 15
+walks of one own cell, and a seven-cell trunk joined by 121 tops. Every form
+but the trunk reaches the record limit.
 
-.. table:: Windows of long chains followed by short walks, frozen RTL
+.. table:: Windows measured on the RTL (run 16)
 
-   ===============================  ==========  ===========  ===============
-   Window                           Extraction  Spacing      First candidate
-   ===============================  ==========  ===========  ===============
-   16 chains, 14 tops of one cell   1,167       4,665        4,681
-   16 chains, 7 tops of two cells   933         4,431        4,447
-   12 chains, 10 tops of two cells  804         4,302        4,318
-   ===============================  ==========  ===========  ===============
+   =================================  =========  ==========  ==========  =======  ===============
+   Window                             Estimate   Extraction  Evolution   Spacing  First candidate
+   =================================  =========  ==========  ==========  =======  ===============
+   Reference                          306        303         3,282       3,593    3,609
+   Ordered (S2)                       288        322         3,030       3,360    3,374
+   Shared trunk (R1)                  432        298 to 306  3,463       --       3,793
+   16 chains, 14 tops of one cell     543        434 to 437  3,492       3,937    3,953
+   16 chains, 7 tops of two cells     576        527 to 569  3,492       4,069    4,085
+   12 chains, 10 tops of two cells    540        485 to 494  3,492       3,985    4,010
+   12 cascades of 6 joins             505        458 to 460  3,492       3,960    3,976
+   8 chains, 15 tops of one cell      599        506 to 509  3,492       4,009    4,025
+   =================================  =========  ==========  ==========  =======  ===============
 
-Extraction and the first candidate were measured in simulation of the frozen
-RTL. The spacing is evolution plus extraction plus eight cycles. Releasing
-walkers in any order brings these windows to an estimated 384 to 484 cycles
-of extraction, which is part of the change in section 10.
+The estimates are those of the reviewed plan of the change, from a cycle
+model. Extraction is counted from the extractor's start to its end, each
+window sent twice back to back, and the evolution is the spacing less
+extraction and eight cycles. The largest figures over the design bench's
+runs are 4,069 cycles of spacing and 4,085 of latency, both in the ring run.
+With twelve or fourteen walkers the ring run spaces windows 4,126 and 4,103
+cycles apart, so sixteen walkers are kept (section 4.3.5).
 
 The testbench prints ``FIGURE window_cycles N``, the
 largest spacing between consecutive ``cell_last`` transfers after the second
@@ -806,11 +815,16 @@ The cases beside the rule are settled as follows:
 - A chain whose innermost hit equals one of its own earlier hits is sent whole
   when that hit is not claimed. When it is claimed, the earlier position is
   claimed too, and the chain is rejected.
-- No two recorded chains share a cell (section 4.3), but they can share
-  hits, as neighboring doublets do. Such a chain is judged by the rules
-  above on the positions of its claimed hits. Section 10.6 gives the case of
-  chains that share cells, which arises only with the extraction change for
-  case S1.
+- Chains that share cells below a junction (section 4.3.1) share the inner
+  hit of every shared cell. Doublets that are neighbors also share a hit, the
+  inner hit of the outer cell being the outer hit of the inner one, so when
+  the hits of a window are consistent the two cells just above the junction
+  carry the same inner hit. A joined chain then shares at least two hits
+  with its claimer and is rejected behind it in both revisions. A chain that
+  joins at its own innermost cell shares only its innermost hit when its cell
+  above the junction carries another inner hit than the claimer's, and only
+  then can revision B send it shortened (review case J8). The rule is applied
+  to the candidate word that the cleaner forms from the stored record.
 - The first chain of a window finds no hit claimed, so it is never shortened.
 
 8.4 Cycle budget of revision B
@@ -819,9 +833,9 @@ The cases beside the rule are settled as follows:
 Neither change alters the figures of section 5. The reference window and the
 ordered window have no bank conflict, so no lane loses or becomes qualified,
 and their evolution and extraction take the same cycles in both revisions.
-The windows of case S5, which revision A misses, are missed by revision B by
-the same figures, since neither change touches extraction. They stay listed
-in ``signoff/pending`` for both revisions. The first chain of a window is
+The windows of section 5 that load extraction give the same figures in both
+revisions, since neither change touches extraction and none of them has a
+bank conflict. The first chain of a window is
 never shortened, so ECO 2 does not move the first candidate. The effect of
 each change by phase is given below.
 
@@ -894,3 +908,14 @@ commit, and revision A's at commit ``108790c``, whose files of revision A
 are the same. The outcome of each check is given in ``runs/`` and in the
 README. Neither revision is signed off for release while
 ``signoff/pending`` lists open items.
+
+Extraction change
+-----------------
+
+The RTL was changed after the freeze for review cases S1 and S5 (run 16,
+commit ``97ce3ea`` and the timing changes after it). Every chain is now
+extracted and ranked as section 4.3 states, and walks join at shared cells
+instead of being blocked. The change takes the block from 60,786 to about
+88,000 logic cells and the floorplan's fill of the frozen outline from 45.9%
+to about 56%, which is listed in ``signoff/pending``. Run 16 places the
+changed RTL in the frozen outline and routes it globally.

@@ -101,7 +101,10 @@ export POST_PDN_TCL = $(TCC_FLOW)/check_pdn.tcl
 # The checks after placement report slack, so the stock metrics are skipped
 export SKIP_REPORT_METRICS = 1
 
-export PLACE_DENSITY   = 0.60
+# The extraction change fills about 56% of the frozen core, so a target of
+# 0.60 spread the cells evenly and doubled the wire length (run 16); 0.72
+# lets tightly connected logic gather
+export PLACE_DENSITY   = 0.72
 
 # The placement optimizer after legalization ignores the ECO padding and
 # fails the padding check, so legalization alone places the cells

@@ -116,7 +116,6 @@ module tcc_extractor #(
 
   // Walker ring
   logic [WW-1:0]                       head;
-  logic [WALKERS-1:0]                  head_hot;
   logic [WW-1:0]                       tail;
   logic [WW-1:0]                       number_at;
   logic [WW:0]                         walkers_busy;
@@ -138,6 +137,7 @@ module tcc_extractor #(
   logic [WALKERS-1:0][6:0]             w_join_record;
   logic [WALKERS-1:0][2:0]             w_join_depth;
   logic [WALKERS-1:0][17:0]            w_join_sum;
+  logic [WALKERS-1:0][3:0]             w_shift;
   logic [WALKERS-1:0]                  w_numbered;
   logic [WALKERS-1:0]                  w_recorded;
   logic [WALKERS-1:0][6:0]             w_record;
@@ -255,7 +255,7 @@ module tcc_extractor #(
   logic                                head_join;
   logic                                head_join_last;
   logic [6:0]                          head_join_record;
-  logic [2:0]                          head_join_depth;
+  logic [3:0]                          head_shift;
   logic [17:0]                         head_join_sum;
   logic [6:0]                          head_record;
   logic [3:0]                          head_length;
@@ -458,7 +458,6 @@ module tcc_extractor #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head         <= '0;
-      head_hot     <= WALKERS'(1);
       tail         <= '0;
       number_at    <= '0;
       walkers_busy <= '0;
@@ -468,8 +467,7 @@ module tcc_extractor #(
         tail <= tail == WW'(WALKERS - 1) ? '0 : tail + WW'(1);
       end
       if (retire_now) begin
-        head     <= head == WW'(WALKERS - 1) ? '0 : head + WW'(1);
-        head_hot <= {head_hot[WALKERS-2:0], head_hot[WALKERS-1]};
+        head <= head == WW'(WALKERS - 1) ? '0 : head + WW'(1);
       end
       if (start_now) begin
         number_at <= tail;
@@ -1103,6 +1101,9 @@ module tcc_extractor #(
       end
     end
 
+    // Claimer slots that a merge moves down to follow the junction
+    assign w_shift[walker]       = 4'(w_join_depth[walker]) + 4'd1 - w_length[walker];
+
     assign w_outer[walker]       = outer;
     assign w_inner[walker]       = inner;
     assign w_delta_a[walker]     = delta_a;
@@ -1228,43 +1229,31 @@ module tcc_extractor #(
   // Retirement, records and keys
   // ==========================================================================
 
+  // Head walker's fields, each a balanced select on the head pointer
+  logic [WALKERS-1:0] walker_ready;
+
   always_comb begin
-    head_ready       = 1'b0;
-    head_discard     = 1'b0;
-    head_recorded    = 1'b0;
-    head_join        = 1'b0;
-    head_join_last   = 1'b0;
-    head_join_record = '0;
-    head_join_depth  = '0;
-    head_join_sum    = '0;
-    head_record      = '0;
-    head_length      = '0;
-    head_outer       = '0;
-    head_inner       = '0;
-    head_sum         = '0;
-    // The head's fields are selected by a one-hot copy of the head pointer,
-    // because the select fans out to some 250 bits of every walker
     for (int walker = 0; walker < WALKERS; walker++) begin
-      if (head_hot[walker]) begin
-        head_discard     = discard[walker];
-        head_ready       = w_alloc[walker]
-                        && (discard[walker]
-                            || (w_numbered[walker] && walk_done[walker] && !w_pend[walker]
-                                && w_flight[walker] == '0 && !wb_valid[walker] && !wb_end[walker]));
-        head_recorded    = w_recorded[walker];
-        head_join        = w_join[walker];
-        head_join_last   = w_join_last[walker];
-        head_join_record = w_join_record[walker];
-        head_join_depth  = w_join_depth[walker];
-        head_join_sum    = w_join_sum[walker];
-        head_record      = w_record[walker];
-        head_length      = w_length[walker];
-        head_outer       = w_outer[walker];
-        head_inner       = w_inner[walker];
-        head_sum         = w_sum[walker];
-      end
+      walker_ready[walker] = w_alloc[walker]
+                          && (discard[walker]
+                              || (w_numbered[walker] && walk_done[walker] && !w_pend[walker]
+                                  && w_flight[walker] == '0 && !wb_valid[walker] && !wb_end[walker]));
     end
   end
+
+  assign head_ready       = walker_ready[head];
+  assign head_discard     = discard[head];
+  assign head_recorded    = w_recorded[head];
+  assign head_join        = w_join[head];
+  assign head_join_last   = w_join_last[head];
+  assign head_join_record = w_join_record[head];
+  assign head_join_sum    = w_join_sum[head];
+  assign head_record      = w_record[head];
+  assign head_length      = w_length[head];
+  assign head_shift       = w_shift[head];
+  assign head_outer       = w_outer[head];
+  assign head_inner       = w_inner[head];
+  assign head_sum         = w_sum[head];
 
   // Own hits in record order: outer hit of the top, then inner hits from the
   // top down, the junction's last
@@ -1322,8 +1311,8 @@ module tcc_extractor #(
 
   assign claimer_sum   = merge_data[125:108];
   assign claimer_cells = merge_data[127] ? 4'd8 : merge_data[99:96] - 4'd1;
-  assign shift         = 4'(head_join_depth) + 4'd1 - head_length;
-  assign merged_length = head_length + claimer_cells - 4'(head_join_depth) - 4'd1;
+  assign shift         = head_shift;
+  assign merged_length = claimer_cells - head_shift;
   assign claimer_hits  = merge_data[107:0] >> (12 * shift);
 
   always_comb begin

@@ -20,6 +20,8 @@ module tcc_tb;
   localparam int APB_WAIT_LIMIT = 64;
   localparam int TAIL_CYCLES    = 300;
   localparam int HOLD_CYCLES    = 4500;
+  localparam int PAIR_SPACING   = 8;
+  localparam int PAIR_SETTLE    = 20;
   localparam int POLL_LIMIT     = 200;
   localparam int MAX_ERRORS     = 10;
   localparam int TEST_CYCLES    = 2000;
@@ -1051,31 +1053,56 @@ module tcc_tb;
       fail($sformatf("%s first_candidate_cycles %0d exceeds %0d", name, latency, LATENCY_LIMIT));
   endtask
 
-  // The first window's marker beat waits until the second window is cleaned,
-  // so the two snapshot requests fall within one handshake
+  // The trunk window alone, then case limits with the marker beat of its
+  // second window held until the third, which has no chain, is cleaned. The
+  // two snapshot requests then fall within one handshake. A window with
+  // chains to clean, such as the trunk's 121, takes longer than a handshake.
   task automatic run_trunk();
     logic [31:0] conflicts;
+    logic [31:0] value;
+    int          spacing;
 
     run_single("trunk", "TRUNK", 1'b0);
-    start_phase(2);
-    hold_markers = 1'b1;
+    keep_status(1, 0);
+
+    load_case("limits");
+    set_case_weights();
+    start_phase(1);
     fork
-      send_case(2);
+      send_case(1);
 
       begin
-        while (cell_windows < 2)
+        while (cand_windows < 1)
+          @(posedge clk);
+        hold_markers = 1'b1;
+        while (cell_windows < 3)
           @(posedge clk);
         repeat (HOLD_CYCLES)
           @(posedge clk);
-        if (cand_windows != 0 || !cand_valid || !cand_last)
-          fail("the first marker beat of the held pair is not waiting");
+        if (cand_windows != 1 || !cand_valid || !cand_last)
+          fail("the second marker beat of case limits is not waiting");
+        hold_markers = 1'b0;
+
+        // The fourth marker beat waits until WINDOWS shows the third
+        while (cand_windows < 3)
+          @(posedge clk);
+        hold_markers = 1'b1;
+        repeat (PAIR_SETTLE)
+          @(posedge pclk);
+        apb_read(WINDOWS_ADDR, value);
+        if (value != status_base[0] + 3)
+          fail($sformatf("WINDOWS reads %0d after the held marker pair, expected %0d", value,
+                         status_base[0] + 3));
         hold_markers = 1'b0;
       end
 
       wait_cands_done();
     join
-    $display("TRUNK marker_spacing %0d", marker_cycle[1] - marker_cycle[0]);
-    check_status(3, 0, conflicts);
+    spacing = marker_cycle[2] - marker_cycle[1];
+    $display("TRUNK marker_spacing %0d", spacing);
+    if (spacing > PAIR_SPACING)
+      fail($sformatf("held marker pair %0d cycles apart, more than %0d", spacing, PAIR_SPACING));
+    check_status(1, 0, conflicts);
   endtask
 
   task automatic run_track();
