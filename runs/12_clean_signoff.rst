@@ -26,11 +26,12 @@ developed on that copy.
    PASS  mutants      2 of 2 items passed, 1060 s
            note: all: 83.3% by the design's own bench alone, which is what binds at a release
    PASS  ir           2 of 2 items passed, 1139 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF PASS tcc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The lock check has nothing to compare in a clone outside the project's
-workspace. ``signoff lock`` passes in the workspace at the same commit.
+The lock check had nothing to compare in the clean clone, which lies
+outside the project's workspace, and reported itself not applicable; its
+line is left out above. ``signoff lock`` passes in the workspace at the same
+commit.
 
 .. table:: Flow stages
 

@@ -32,6 +32,7 @@ tree; the functional sign-off SDC is given in the records.
    13   5a1c651     release          +0.049    0.000     +0.061     0         0      run 12's database, mutants 25/30
    14   ea2fc16     ECO sign-off     -0.166    -0.166    +0.057     0         0      revision B; ECO 1 +0.049, PASS
    15   ea2fc16     release          -0.166    -0.166    +0.060     0         0      A and B: mutants 25/30
+   16   c55e7ab     global route     -0.41     -31.7     +0.10      0         --     88,274 cells, 56.2% at floorplan
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -54,4 +55,7 @@ shortened clock tree, the first SIGNOFF PASS, and the reference of
 ``signoff run --release`` on run 12's database, which fails only the mutant
 bar of the design's own bench. Run 14 (``14_revision_b.rst``) builds and signs
 off ECO 1 and ECO 2 on run 12's database, and run 15 (``15_release.rst``)
-is the release run of both revisions.
+is the release run of both revisions. Run 16 (``16_extraction_change.rst``)
+takes the extraction change through the clock tree and global route: WNS
+and TNS are the flow SDC's after the tree with propagated clocks and
+placement parasitics, and hold is the tree stage's own figure.

@@ -3,6 +3,7 @@
 # ==========================================================================
 #
 # klayout -zz -r scripts/floorplan_png.py -rd gds=GDS -rd png=PNG
+# klayout -zz -r scripts/floorplan_png.py -rd def=DEF -rd lefs=LEF,LEF -rd png=PNG
 
 import pya
 
@@ -10,35 +11,107 @@ WIDTH = 1000
 BIN_UM = 20.0
 EDGE_UM = 2.0
 
-source = pya.Layout()
-source.read(gds)
-top = source.top_cell()
-dbu = source.dbu
-die = top.bbox()
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif name and words[:1] == ["SIZE"]:
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
 
-# Macros, standard cells by bin, pins at the die edge
-macros = []
-bins = {}
-for instance in top.each_inst():
-    name = instance.cell.name
-    box = instance.bbox()
-    if name.startswith("RM_IHPSG13"):
-        macros.append((box, name))
-        continue
-    if any(word in name.lower() for word in ("fill", "decap", "tap", "antenna")):
-        continue
-    centre = box.center()
-    key = (int(centre.x * dbu / BIN_UM), int(centre.y * dbu / BIN_UM))
-    bins[key] = bins.get(key, 0.0) + box.width() * box.height() * dbu * dbu
 
-pins = []
-for layer in source.layer_indexes():
-    for shape in top.shapes(layer).each(pya.Shapes.STexts):
-        text = shape.text
-        point = pya.Point(text.x, text.y)
-        near = min(point.x - die.left, die.right - point.x, point.y - die.bottom, die.top - point.y)
-        if near * dbu <= EDGE_UM:
-            pins.append((point, text.string))
+def read_def(path):
+    units = 1000
+    area = None
+    cells = []
+    pins = []
+    section = None
+    pending = ""
+    for line in open(path):
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            units = int(words[3])
+        elif words[:1] == ["DIEAREA"]:
+            area = [int(word) for word in words if word.lstrip("-").isdigit()]
+        elif words[:1] in (["COMPONENTS"], ["PINS"]):
+            section = words[0]
+        elif words[:1] == ["END"]:
+            section = None
+        elif section:
+            pending += " " + line.strip()
+            if not pending.rstrip().endswith(";"):
+                continue
+            entry = pending.split()
+            pending = ""
+            place = [k for k, word in enumerate(entry) if word in ("PLACED", "FIXED")]
+            if entry[:1] != ["-"] or not place:
+                continue
+            x, y, orient = int(entry[place[0] + 2]), int(entry[place[0] + 3]), entry[place[0] + 5]
+            if section == "COMPONENTS":
+                cells.append((entry[2], x, y, orient))
+            else:
+                pins.append((entry[1], x, y))
+    return units, area, cells, pins
+
+
+# A placed design is read from its DEF, with cell sizes from the LEF files
+if "gds" in globals():
+    source = pya.Layout()
+    source.read(gds)
+    top = source.top_cell()
+    dbu = source.dbu
+    die = top.bbox()
+
+    # Macros, standard cells by bin, pins at the die edge
+    macros = []
+    bins = {}
+    for instance in top.each_inst():
+        name = instance.cell.name
+        box = instance.bbox()
+        if name.startswith("RM_IHPSG13"):
+            macros.append((box, name))
+            continue
+        if any(word in name.lower() for word in ("fill", "decap", "tap", "antenna")):
+            continue
+        centre = box.center()
+        key = (int(centre.x * dbu / BIN_UM), int(centre.y * dbu / BIN_UM))
+        bins[key] = bins.get(key, 0.0) + box.width() * box.height() * dbu * dbu
+
+    pins = []
+    for layer in source.layer_indexes():
+        for shape in top.shapes(layer).each(pya.Shapes.STexts):
+            text = shape.text
+            point = pya.Point(text.x, text.y)
+            near = min(point.x - die.left, die.right - point.x, point.y - die.bottom, die.top - point.y)
+            if near * dbu <= EDGE_UM:
+                pins.append((point, text.string))
+else:
+    gds = globals()["def"]
+    units, area, cells, def_pins = read_def(gds)
+    sizes = lef_sizes(lefs.split(","))
+    dbu = 1.0 / units
+    die = pya.Box(area[0], area[1], area[2], area[3])
+    macros = []
+    bins = {}
+    for master, x, y, orient in cells:
+        width, height = sizes.get(master, (0.0, 0.0))
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = pya.Box(x, y, x + int(width * units), y + int(height * units))
+        if master.startswith("RM_IHPSG13"):
+            macros.append((box, master))
+            continue
+        if any(word in master.lower() for word in ("fill", "decap", "tap", "antenna")):
+            continue
+        centre = box.center()
+        key = (int(centre.x * dbu / BIN_UM), int(centre.y * dbu / BIN_UM))
+        bins[key] = bins.get(key, 0.0) + width * height
+    pins = [(pya.Point(x, y), name) for name, x, y in def_pins]
+
 if not macros or not bins or not pins:
     raise RuntimeError(f"floorplan_png: {len(macros)} macros, {len(bins)} cell bins, {len(pins)} pins in {gds}")
 

@@ -35,11 +35,34 @@ passes every check of a normal sign-off run (run 12, SIGNOFF PASS) and every
 check of its release run but the mutant bar, which counts the design's own
 bench alone (run 15: 25 of 30 against 26). Revision B misses setup at the
 slow corner by 0.166 ns on one endpoint after ECO 2 (run 14), and its
-release run fails that check and the mutant bar (25 of 30) too (run 15). Each miss is listed in
-`signoff/pending` with its figure and cause, beside the two open review
-cases S1 and S5, which both revisions share.
+release run fails that check and the mutant bar (25 of 30) too (run 15). In
+release 1.0 both revisions also share the review cases S1 and S5, which the
+current RTL fixes.
 
-## Targets and results
+## Current RTL: every chain ranked
+
+After release 1.0 the extraction was changed so that every chain is ranked
+before the cleaner settles the reuse of hits (review cases S1 and S5,
+specification section 4.3), at commits `97ce3ea` and `c55e7ab`. Run 16 gives
+its figures on the RTL and through global route. The current RTL has been
+placed, given its clock tree and globally routed in the frozen outline, but
+not routed in detail or signed off, and the ECOs have not been made on it,
+so the table below still describes release 1.0.
+
+| Target | Specification | Current RTL (run 16, `c55e7ab`) |
+|---|---|---|
+| Cell count | about 32,000 (size check: 1.5 x 64,000 = 96,000) | 88,274 logic cells flat, 15,403 flops (60,786 before) |
+| Window spacing, every conflict-free form | <= 4,096 cycles | 4,069 at most (ring run); reference 3,593 |
+| Last cell to first candidate, every form | <= 4,200 cycles | 4,085 at most (ring run); reference 3,609 |
+| Fork case (S1) | the chain of chi-square 20 leaves | passes (run `directed`) |
+| Starting utilization | 46% at the floorplan | 56.2% in the frozen outline (listed as `floorplan_utilization`) |
+| Setup, slow corner, after the tree | aim -0.36 ns before routing | -0.41 ns (extractor paths), TNS -31.7 ns |
+| Global route overflow | 0 before detailed routing | 0 |
+| Cycle A reserve | 0.8 ns | kept: 0.722 ns against the period less 0.8 ns |
+| Mutants, design bench alone | 26 of 30, 14 of 20 | 24 of 30 (missed), 18 of 20 |
+| Coverage | 90% | 99.6% lines, 99.4% branches |
+
+## Targets and results of release 1.0
 
 Each figure names the run that made it (records in `runs/`). Revision A's
 figures come from run 12, `make signoff` in a clean clone at commit
@@ -56,7 +79,7 @@ figures come from run 12, `make signoff` in a clean clone at commit
 | Counter loop cycle A slack | >= 0.8 ns in A, >= 0 after ECO 1 | 0.827 ns, run 12 | 0.310 ns after ECO 1 and after ECO 2, run 14 |
 | Window spacing, back-to-back reference windows | <= 4,096 cycles | 3,661 (3,427 on the track-ordered windows), run 12 | 3,661 (3,427), revision B bench, run 14 |
 | Last cell to first candidate | <= 4,200 cycles | 3,677 (3,441 on the track-ordered windows), run 12 | 3,677 (3,441), revision B bench, run 14 |
-| Windows of long chains followed by short walks (review case S5) | <= 4,096 and <= 4,200 cycles | missed: 4,666 and 4,682, run 12 (`make ring-latency`) | missed as in revision A: 4,666 and 4,682 (probe run `ring`) |
+| Windows of long chains followed by short walks (review case S5) | <= 4,096 and <= 4,200 cycles | missed: 4,666 and 4,682, run 12 | missed as in revision A: 4,666 and 4,682 (probe run `ring`) |
 | Cell count | about 32,000 (ceiling 64,000) | 60,774 logic cells at `LANES = 3`, run 12 | revision A plus 331 cells added and 96 removed by the two changes, run 14 |
 | ECO size | cells added + moved <= 300 per change | -- | ECO 1: 90 added, 1 moved (4 resized, 6 removed); ECO 2: 241 added, 21 moved (36 resized, 90 removed; the sign-off tool counts 236 and 21), runs 14, 15 |
 | SRAM macros | 12 planned at four lanes | 10 at `LANES = 3`, run 01 | 10 |
@@ -67,7 +90,7 @@ figures come from run 12, `make signoff` in a clean clone at commit
 | DRC, LVS | no marker, no waiver | 0 markers (main rules), LVS passes, run 12 | 0 markers (main rules), LVS passes, run 15 |
 | Power (workload run) | none set | 58.1 mW, 24.9 mW of it in the clock network, run 12 | 58.3 mW, 25.0 mW in the clock network, run 15 |
 | Mutants, all benches | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20, run 12 | ECO 1: 28 of 30, 20 of 20, run 14 |
-| Mutants, design bench alone (release) | 26 of 30 | 25 of 30 (missed), 19 of 20, run 13 | ECO 1: 28 of 30, 20 of 20, run 14_REL_VALUE |
+| Mutants, design bench alone (release) | 26 of 30 | 25 of 30 (missed), 19 of 20, run 13 | 25 of 30 (missed) at the release run, run 15 |
 | Coverage | 90% lines and branches | 99.7%, 99.6%, run 12 | 99.7%, 99.6%, run 15 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (run 12); release run FAIL on the mutant bar (run 13) | ECO 1: SIGNOFF PASS (run 14); ECO 2 and release: FAIL on setup and mutants (runs 14, 15) |
 
@@ -90,20 +113,16 @@ mutants.
 
 Open items are listed in `signoff/pending`:
 
-- review case S1 (`fork_ranking`): the specification's extraction blocks a
-  better chain that shares a cell with a worse one before ranking. The fix
-  is specified and reviewed (specification, section 10), but not built,
-  because its estimate of about 12,800 more cells takes the block over the
-  ceiling of 64,000 cells;
-- review case S5 (`ring_latency`): windows in which every chain of eight
-  cells is followed by many short walks miss both cycle limits, in both
-  revisions;
+- the starting utilization (`floorplan_utilization`): the extraction change
+  fills 56.2% of the frozen outline, which was sized for 46% at the freeze;
 - the release bar on mutants (`release_mutants`): the design's own bench
-  catches 25 of 30 in both revisions, and the remaining survivors change no
-  output at the ports;
+  catches 24 of 30 on the current RTL (25 of 30 at release 1.0);
 - setup after ECO 2 (`tcc_eco2:slack`): -0.166 ns at the slow corner on one
-  path of the cleaner, whose kept gates of strength 1 drive long wires after
-  the change; ECO 1 is signed off (SIGNOFF PASS, run 14).
+  path of the cleaner in release 1.0; ECO 1 is signed off (SIGNOFF PASS,
+  run 14).
+
+The current RTL is not yet routed in detail or signed off, and both ECOs
+are still to be made on its routed database.
 
 **The block is therefore not signed off for release.** The kit's extra DRC
 rules are left out of every sign-off run (`[decks] extra_rules = false`),
@@ -131,7 +150,7 @@ four-state reset simulation and its selftest, the flow through placement
 with its constraint, supply, floorplan, cycle A and scan shift checks and
 their selftests, `signoff run --early` on the placed database, and, beside
 the flow, `signoff run signoff/tcc.toml --only
-lock,design,bench,coverage,mutants` (twelve design bench runs and six probe
+lock,design,bench,coverage,mutants` (twelve design bench runs and eight probe
 bench runs). It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds revision A from a clean checkout to GDS (synthesis,
@@ -147,8 +166,7 @@ scan targets (`scripts/check_floorplan.py`), a shift simulation through
 every chain (`scripts/scan_shift_sim.py`), a four-state reset simulation in
 Icarus (`scripts/xprop_sim.sh`), the counter loop's cycle A slack
 (`scripts/cycle_a_slack.tcl`), the SRAM clock lead
-(`scripts/sram_clock_offset.tcl`), the cycle figures of the ring windows
-(`make ring-latency`) and the comparison of both revisions' abstracts
+(`scripts/sram_clock_offset.tcl`) and the comparison of both revisions' abstracts
 (`flow/eco_abstract.py`). Each has a selftest target that shows it failing
 on a bad input. `make clock-report` gives the levels, cells and latency of
 the clock trees at each corner.
@@ -157,7 +175,7 @@ Revision B's sources are built by `make revb-copy ECO=eco1|eco2`, and
 `make revb-bench`, `make revb-model` and `make revb-selftest` run its
 benches, its model tests and its faulty copies.
 
-Other targets: `make synth`, `make place`, `make cts`, `make route`,
+Other targets: `make synth`, `make place`, `make cts`, `make grt`, `make route`,
 `make layout`, `make route-eco`, `make handoff-views`, `make function`,
 `make early`, `make power-sources`, `make cell-count`, `make cell-count-flow`,
 `make layout-png`, `make floorplan-png`, `make routed-png`.
