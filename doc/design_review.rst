@@ -305,3 +305,13 @@ The table gives the faults found, the fix and the test that covers each.
                    previous window against record writes was     sorter is empty, so they never meet             review's back-pressured case was not built
                    not given
    ====  ========  ============================================  ==============================================  ============================================
+
+The mutant analysis of run 16 showed that a walk of its top alone never
+meets a junction where its claimer ends. A cell's predecessor slot is set at
+its last rise, to a neighbor whose count was one less, and a neighbor that
+rose later would make the cell rise again, so a cell of count 1 to 6 is
+never the last of a chain, and a junction of a top-alone walk has a count of
+1 to 6. The drop of such a walk at a resolved last junction (section 4.3.3,
+step 1) is therefore never taken, and the third property of section 4.3.1
+describes a case that evolution does not build. The logic is left in place;
+no bench window can reach it.

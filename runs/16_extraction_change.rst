@@ -125,9 +125,11 @@ with no overflow (Metal2 57% and Metal3 68% used, 10.87 m of wire).
    Total          2536493       1158259           45.66%             0 /  0 /  0
 
 After the clock tree the worst setup slack at the slow corner is -0.41 ns
-(TNS -31.7 ns), against the aim of -0.36 ns. The flow's repair after global
-route, on global route's parasitics, stood at -0.488 ns (TNS -30.4 ns) after
-2,123 of its iterations. The worst paths all lie in the extractor:
+(TNS -31.7 ns), against the aim of -0.36 ns. The flow's setup repair after
+global route, on global route's parasitics, ended at -0.488 ns (TNS -29.9 ns)
+after sizing 770 cells and adding 297 buffers. Its hold repair, which
+followed with 2,261 endpoints under the flow's 0.1 ns margin, was stopped
+to free the machine, so the global route database was not written. The worst paths all lie in the extractor:
 
 .. table:: Worst setup paths after the clock tree, trial s3
 
@@ -157,6 +159,24 @@ placed database by ``scripts/floorplan_png.py``.
 
 .. image:: 16_placed.png
 
+Mutants
+=======
+
+``signoff run --only lock,design,bench,coverage,mutants`` at ``c55e7ab``
+passes its bars over both benches (26 of 30, 18 of 20), but the design's own
+bench alone, which binds at a release, catches 24 of 30 and 18 of 20.
+Coverage is 99.6% of lines and 99.4% of branches. A new check in the trunk
+run (two marker beats within one status handshake) catches the lost
+snapshot of survivor 93 of an earlier draw. The survivors that remain change
+only the order or timing of link writes and rereads (20, 25, 28), act on a
+case that evolution never builds (32, and 90 in control, see the design
+review, section 5), or are caught by the probe bench alone.
+
+.. code-block:: text
+
+   note: all: 80.0% by the design's own bench alone, which is what binds at a release
+   note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
 Not done
 ========
 
@@ -168,3 +188,4 @@ Not done
   revision B on this RTL were not run.
 - The review's window of 64 claimer and joiner pairs on one lane (finding
   M1) was not built as a bench case.
+- The mutant bar of the design bench alone (26 of 30) is not met.
