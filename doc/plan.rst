@@ -382,11 +382,11 @@ walkers and the join logic.
    Total                           2,856
    ==============================  =========  ====================================================
 
-The flow's synthesis counts 3,037 more flops (15,241 against 12,204, run
+The flow's synthesis counts 3,199 more flops (15,403 against 12,204, run
 16), in line with the count above. The logic around them grew more than
 the flops: the walker selects (one of sixteen walkers onto every lane, the
 chi-square ports and the retirement path) and the bank flag port take most
-of the added cells. Run 16 gives the count by unit. The block holds 87,713
+of the added cells. Run 16 gives the count by unit. The block holds 88,274
 logic cells after the change (60,786 before, run 11), which is the planned
 size at ``LANES = 3`` from now on, against the requirements' estimate of
 32,000 cells and the size check's bar of 96,000. Sixteen is the smallest
@@ -915,7 +915,7 @@ Extraction change
 The RTL was changed after the freeze for review cases S1 and S5 (run 16,
 commit ``97ce3ea`` and the timing changes after it). Every chain is now
 extracted and ranked as section 4.3 states, and walks join at shared cells
-instead of being blocked. The change takes the block from 60,786 to about
-88,000 logic cells and the floorplan's fill of the frozen outline from 45.9%
+instead of being blocked. The change takes the block from 60,786 to
+88,274 logic cells and the floorplan's fill of the frozen outline from 45.9%
 to about 56%, which is listed in ``signoff/pending``. Run 16 places the
 changed RTL in the frozen outline and routes it globally.
