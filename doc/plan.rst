@@ -654,6 +654,14 @@ chi-square and sorter, then the cleaner and the candidate output at the east
 pins. Both streams enter and leave at mid-height, and APB and test ports sit
 on the south edge.
 
+The walkers of the extraction change (section 4.3) stay in the extractor's
+place in the middle band, east of the counter core: north and south of them
+lie the lane SRAMs whose words they read and write, and east of them the
+candidate SRAMs that take their records. No region is set. With the fill of
+about 56% the placement density target is 0.72, so that the walkers, the
+banks and the sorter gather around their own wires instead of spreading
+over the free channels between the macro rows (run 16).
+
 Signals route on Metal2 to Metal5. The power grid uses Metal1 rails, Metal5
 horizontal straps that also cross the SRAMs' Metal4 supply pins, and
 TopMetal1 vertical straps that carry the block's supply pins. TopMetal2 stays
