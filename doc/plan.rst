@@ -655,9 +655,13 @@ pins. Both streams enter and leave at mid-height, and APB and test ports sit
 on the south edge.
 
 The walkers of the extraction change (section 4.3) stay in the extractor's
-place in the middle band, east of the counter core: north and south of them
-lie the lane SRAMs whose words they read and write, and east of them the
-candidate SRAMs that take their records. No region is set. With the fill of
+place at the centre of the middle band, between the counter core to the west
+and the sorter and cleaner to the east, in the gap of the two lane SRAM rows
+(flops centred at x = 1,585 um in run 16, against 530 um for the counter
+core and 2,203 and 2,505 um for the sorter and the cleaner). From there the
+lane SRAMs that they read and write lie west and east along both rows, and
+the candidate SRAMs that take their records at the east end. No region is
+set. With the fill of
 about 56% the placement density target is 0.72, so that the walkers, the
 banks and the sorter gather around their own wires instead of spreading
 over the free channels between the macro rows (run 16).
