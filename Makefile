@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 PLACED = $(BUILD)/placed.odb
 
-.PHONY: clock-report synth place check-constraints check-constraints-selftest early check-floorplan check-floorplan-selftest cycle-a cycle-a-final cycle-a-selftest sram-offset sram-offset-selftest clean-flow
+.PHONY: clock-report synth outline place check-constraints check-constraints-selftest early check-floorplan check-floorplan-selftest cycle-a cycle-a-final cycle-a-selftest sram-offset sram-offset-selftest clean-flow
 
 # ==========================================================================
 # Flow
@@ -36,6 +36,16 @@ place: $(BUILD)/synth.v
 	cp $(ORFS_RESULTS)/3_place.odb $(PLACED)
 	cp $(ORFS_RESULTS)/3_place.sdc $(BUILD)/placed.sdc
 	$(MAKE) --no-print-directory check-constraints
+
+# The outline that the floorplan script derives from the synthesized netlist
+# at TCC_UTILIZATION, with the settings' fixed outline left out
+outline: $(BUILD)/synth.v
+	rm -rf $(BUILD)/outline
+	mkdir -p $(BUILD)/outline/results/ihp-sg13g2/tcc/base
+	cp $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_synth.sdc $(BUILD)/outline/results/ihp-sg13g2/tcc/base/
+	$(ORFS) WORK_HOME=$(abspath $(BUILD))/outline CORE_AREA= DIE_AREA= do-2_1_floorplan > $(BUILD)/outline.log 2>&1 \
+	  || { tail -20 $(BUILD)/outline.log; exit 1; }
+	grep "^Outline:" $(BUILD)/outline.log
 
 # Every mode's SDC and the flow's own must name only what exists and leave
 # no endpoint unconstrained on the placed design

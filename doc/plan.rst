@@ -329,6 +329,25 @@ one flag write per cycle, oldest walker first. A link word takes the lane
 SRAM port unless a claim reads there, and a join read that meets it is
 retried, because joins wait on link writes and never the other way round.
 
+Three registers keep the longest decisions of extraction at flops, and
+none of them changes what the ports see. The top search finds the lowest
+pending slot in groups of eight, and a 16-bit register tracks which groups
+still hold a pending top. During a value its tops only lose visited slots,
+because a cell of count ``k`` becomes used only by its own walk, so the group
+found keeps a pending top exactly when it held two, and every other group
+keeps its state. The register is loaded from the new value's tops in the
+second settle cycle. Each walker's rank among the pending kinks (the number
+of lower walkers with a kink waiting, saturated at the two chi-square ports)
+is computed from the next pending mask into a register, so that the kink
+issue that gates a step request needs no priority search. The probe
+testbench checks both registers against what they summarize in every cycle.
+A retiring walk passes its fields through a register stage, selected by a
+one-hot copy of the head pointer, and the record's hit order and the merge
+with the claimer's record are made from the stage. A read of a claimer's
+record waits until the stage and the record register are empty, so that it
+never reads a record before its write, and the candidate SRAMs' read
+register keeps the claimer's record while the stage uses it.
+
 4.3.4 Port operations
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -386,10 +405,13 @@ The flow's synthesis counts 3,199 more flops (15,403 against 12,204, run
 16), in line with the count above. The logic around them grew more than
 the flops: the walker selects (one of sixteen walkers onto every lane, the
 chi-square ports and the retirement path) and the bank flag port take most
-of the added cells. Run 16 gives the count by unit. The block holds 88,274
-logic cells after the change (60,786 before, run 11), which is the planned
-size at ``LANES = 3`` from now on, against the requirements' estimate of
-32,000 cells and the size check's bar of 96,000. Sixteen is the smallest
+of the added cells. Run 16 gives the count by unit. The block held 88,274
+logic cells after the change (60,786 before, run 11). The three registers
+of section 4.3.3 add 206 flops, and with the shuffle of a record's hits
+after the retirement stage the frozen RTL holds 90,581 logic cells and
+15,607 flops (run 18), which is the planned size at ``LANES = 3`` from now
+on, against the requirements' estimate of 32,000 cells and the size check's
+bar of 96,000. Sixteen is the smallest
 walker count tried that meets both cycle limits: with twelve and fourteen
 walkers the ``ring`` run spaces windows 4,126 and 4,103 cycles apart, over
 4,096, and twenty walkers count 96,386 cells, over the bar (run 16).
@@ -517,10 +539,30 @@ but the trunk reaches the record limit.
 The estimates are those of the reviewed plan of the change, from a cycle
 model. Extraction is counted from the extractor's start to its end, each
 window sent twice back to back, and the evolution is the spacing less
-extraction and eight cycles. The largest figures over the design bench's
-runs are 4,069 cycles of spacing and 4,085 of latency, both in the ring run.
-With twelve or fourteen walkers the ring run spaces windows 4,126 and 4,103
-cycles apart, so sixteen walkers are kept (section 4.3.5).
+extraction and eight cycles. With twelve or fourteen walkers the ring run
+spaces windows 4,126 and 4,103 cycles apart, so sixteen walkers are kept
+(section 4.3.5).
+
+The registers of section 4.3.3 changed these figures on the frozen RTL
+(run 18). The table gives the design bench's figures of each run that
+prints them.
+
+.. table:: Design bench figures on the frozen RTL (run 18)
+
+   ============  =======  ===============
+   Run           Spacing  First candidate
+   ============  =======  ===============
+   ``workload``  3,593    3,609
+   ``ordered``   3,361    3,375
+   ``joins``     4,024    4,040
+   ``ring``      4,034    4,050
+   ============  =======  ===============
+
+The largest figures over the design bench's runs are 4,034 cycles of
+spacing and 4,050 of latency, both in the ring run, against 4,069 and 4,085
+before. Kinks now issue from registered ranks, which lets steps go on
+sooner, and the retirement stage delays a record write by one cycle, which
+the joins run shows as 15 more cycles.
 
 The testbench prints ``FIGURE window_cycles N``, the
 largest spacing between consecutive ``cell_last`` transfers after the second
@@ -590,81 +632,87 @@ one cycle is fixed in the RTL.
 
 The outline is a 2:1 rectangle, long side west to east, sized so that the
 standard cells of the scan-inserted netlist and the ten macros fill 46% of
-the core at the floorplan. The outline is fixed at RTL freeze.
+the core at the floorplan. The floorplan script derives it from the
+synthesized netlist: the cell area without synthesis buffers, 15 um2 more
+for every flop that becomes a scan flop, and the macro area give 46% of a
+2:1 core. ``make outline`` prints the result. The outline of release 1.0
+(die 2,872.32 x 1,451.52 um) was sized for the netlist of the first freeze
+and is replaced. For the netlist of the extraction change (commit
+``c55e7ab``, synthesized again in run 17) the script counts 1,391,855 um2
+of cells, 231,045 um2 for 15,403 scan flops and 667,715 um2 of macros. The
+outline below is set in the flow's settings, and the RTL freeze fixes it.
 
-.. table:: Macro placement
-
-   ========================  =====  ==============  ==============================  ==========
-   Macro                     Count  Size (um)       Place                           Pins face
-   ========================  =====  ==============  ==============================  ==========
-   Link SRAM 256x48          3      596.5 x 118.8   north row, lanes 0 to 2 W to E  south
-   Cell-list SRAM 256x48     3      596.5 x 118.8   south row, lanes 0 to 2 W to E  north
-   Claimed-hit SRAM 256x16   2      236.8 x 118.8   middle band, east of centre     cleaner
-   Candidate SRAM 256x64     2      784.5 x 118.8   east end of the middle band     cleaner
-   ========================  =====  ==============  ==============================  ==========
-
-The floorplan script derives the outline from the synthesized netlist: the
-cell area without synthesis buffers, 15 um2 more for every flop that becomes
-a scan flop, and the macro area give 46% of a 2:1 core. For the frozen RTL
-(run 05) that is 1,019,261 um2 of cells, 183,060 um2 for 12,204 scan flops
-and 667,715 um2 of macros. The outline is fixed at RTL freeze and set in the
-flow's settings:
-
-.. table:: Frozen outline
+.. table:: Outline
 
    =====  =========================  ========================================
    Area   Size (um)                  Corners (um)
    =====  =========================  ========================================
-   Core   2,852.16 x 1,428.84        (10.08, 11.34) to (2,862.24, 1,440.18)
-   Die    2,872.32 x 1,451.52        (0, 0) to (2,872.32, 1,451.52)
+   Core   3,156.48 x 1,580.04        (10.08, 11.34) to (3,166.56, 1,591.38)
+   Die    3,176.64 x 1,602.72        (0, 0) to (3,176.64, 1,602.72)
    =====  =========================  ========================================
 
-The core is 1.996 times as wide as it is high and 45.9% filled at the
-floorplan. In each SRAM row lanes 0 and 1 are packed from the west edge and
-lane 2 sits at the east edge. Three lane SRAMs side by side cover 1,870 um
-of each 2,852 um edge, so packed together they would leave free edge only at
-one end. Split this way, the gap of 1,022 um lies at the centre, under the
-counter core, and takes the APB, clock, reset and test pins on the south
-edge, so that the clock and reset enter next to the logic they drive. The
-split also spreads the lane sequencers, each between its own two SRAMs,
-along the core instead of crowding them into its west half beside the cell
-input.
+The core is 1.998 times as wide as it is high and 45.9% filled at the
+floorplan. The die covers 5.09 mm2.
 
-The split lengthens two groups of wires. The loader sits beside the cell
-input at the west end (flops centred at x = 608 um in run 10) and writes
-lane 2's SRAMs at x = 2,265 to 2,862 um, about 1.7 to 2.2 mm away. The
-longest single buffered net of that path ends at lane 2's address registers
-and runs 1.49 mm. The crossbar joins each lane's evaluator with every bank,
-and banks 0 and 1 (centred at x = 620 and 731 um) lie about 1.0 to 1.3 mm
-from lane 2's sequencer and bank 2 (x = 1,886 and 1,628 um). Both paths are
-registered at each end and take a full cycle. The crossbar is cycle B of
-the counter loop. Both met in run 10, whose worst setup slack was +0.112 ns
-at the slow corner. The figures are placement centres of
-each unit's flops and the farthest sink of each net on run 10's routed
-database. Cell
-rows stop 2.5 um short of the top and bottom edges of every macro, because a
-cell's n-well reaches 0.39 um past its row and must keep 1.8 um from the
-SRAM's n-well (rule NW.b1).
+The macros are placed by ``flow/macros.tcl`` from the data flow. The lane
+SRAMs form a row along the north edge (link SRAMs) and one along the south
+edge (cell-list SRAMs), each lane's cell-list SRAM under its link SRAM. The
+rows are centred on the core, so that every lane sequencer stays close to
+the counter core and the walkers in the middle of the core. Lanes 0 and 1
+stand west of a gap in each row and lane 2 east of it. The gap is sized for
+the south ports at 4 um each plus a 40 um channel at each side (103 ports,
+492 um). The pin placer puts the ports on its own track grid inside the
+412 um span, so the channels keep their 40 um. ``clk`` takes the west end
+of the span, nearest lane 0's link SRAM, which is the macro farthest from
+the port on the SRAM clock branch. The centre of the core lies over lane 1's
+cell-list SRAM, 72 um west of the gap, so the clock and reset enter about
+300 um east of the counter core.
 
-Macros sit flush with the core edges where they meet them, keep channels of
-at least 40 um, and never face their pin edge to another macro. The middle
-band holds, from west to east, the cell input and loader, the lane sequencers
-between their SRAMs, the counter core at the centre, the extractor,
-chi-square and sorter, then the cleaner and the candidate output at the east
-pins. Both streams enter and leave at mid-height, and APB and test ports sit
-on the south edge.
+The table gives each macro's lower left corner, with the sizes of the kit's
+views.
 
-The walkers of the extraction change (section 4.3) stay in the extractor's
-place at the centre of the middle band, between the counter core to the west
-and the sorter and cleaner to the east, in the gap of the two lane SRAM rows
-(flops centred at x = 1,585 um in run 16, against 530 um for the counter
-core and 2,203 and 2,505 um for the sorter and the cleaner). From there the
-lane SRAMs that they read and write lie west and east along both rows, and
-the candidate SRAMs that take their records at the east end. No region is
-set. With the fill of
-about 56% the placement density target is 0.72, so that the walkers, the
-banks and the sorter gather around their own wires instead of spreading
-over the free channels between the macro rows (run 16).
+.. table:: Macro placement
+
+   ========================  =====  ================  =====================================  ==========
+   Macro                     Count  Size (um)         Lower left corner (um)                 Pins face
+   ========================  =====  ================  =====================================  ==========
+   Link SRAM 256x48          3      596.48 x 118.78   north row: x = 427.68, 1,064.16,       south
+                                                      2,152.64; y = 1,472.60
+   Cell-list SRAM 256x48     3      596.48 x 118.78   south row: the same x; y = 11.34       north
+   Claimed-hit SRAM 256x16   2      236.80 x 118.78   (2,105.28, 1,203.82), (2,105.28,       cleaner
+                                                      280.12)
+   Candidate SRAM 256x64     2      784.48 x 118.78   (2,382.08, 1,203.82), (2,382.08,       cleaner
+                                                      280.12), flush with the east edge
+   ========================  =====  ================  =====================================  ==========
+
+From west to east each row holds a free strip of 417.6 um, lanes 0 and 1
+one channel apart, the gap of 492 um (x = 1,660.64 to 2,152.64 um), lane 2,
+and a free strip of 417.4 um. Cell rows run through the free strips and
+the gap. The channel between lanes 0 and 1 carries no pins and is kept free
+of cells. The claimed-hit and candidate SRAMs stand in the middle band, 150
+um from the pin edge of the lane row across from their back edge, parity 0
+above the centre line with its pins facing south and parity 1 below it
+facing north, so that all four face the cleaner between them. The
+candidate stream ports pass between the two candidate SRAMs. Both pairs lie
+under lane 2, so lane 2's SRAM pins face the back edges of the claimed-hit
+and candidate SRAMs across the 150 um strip. That strip holds lane 2's SRAM
+wrapper registers next to the pins, and the lane's other nets leave it
+through the 40 um channel between the two pairs and round the west end of
+the claimed-hit SRAMs. Cell rows stop
+2.5 um short of the top and bottom edges of every macro, because a cell's
+n-well reaches 0.39 um past its row and must keep 1.8 um from the SRAM's
+n-well (rule NW.b1).
+
+The middle band holds, from west to east, the cell input and loader at the
+west pins, the lane sequencers between their SRAMs, the counter core with
+its banks around the arbiters at the centre, the walkers of the extractor
+beside it, chi-square and the sorter, then the cleaner and the candidate
+output at the east pins. Both streams enter and leave at mid-height. No
+region is set: the placer gathers each unit around its own wires, with a
+density target of 0.72. The loader's write paths to the far lanes are
+registered at each end and take a full cycle, and the crossbar is cycle B of
+the counter loop, so only cycle A has to be short, and it lies inside the
+counter core.
 
 Signals route on Metal2 to Metal5. The power grid uses Metal1 rails, Metal5
 horizontal straps that also cross the SRAMs' Metal4 supply pins, and

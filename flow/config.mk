@@ -68,10 +68,10 @@ export SYNTH_CANONICALIZE_TCL = $(TCC_FLOW)/synth_keep.tcl
 # Floorplan
 # ==========================================================================
 
-# Outline fixed at RTL freeze (commit d230a88): the floorplan script sized
-# it from run 05's synthesized netlist to 45.9% at the floorplan
-export CORE_AREA = 10.08 11.34 2862.24 1440.18
-export DIE_AREA  = 0 0 2872.32 1451.52
+# Outline fixed at the RTL freeze after the extraction change: the
+# floorplan script (make outline) sizes it from run 18's netlist to 45.9%
+export CORE_AREA = 10.08 11.34 3187.68 1602.72
+export DIE_AREA  = 0 0 3197.76 1614.06
 
 export TCC_UTILIZATION   = 0.46
 export TCC_SCAN_AREA     = 15

@@ -51,24 +51,37 @@ proc keep_out {x1 y1 x2 y2} {
 # Lane SRAMs: link row north, cell-list row south
 # ==========================================================================
 
-# The first half of the lanes (rounded up) is packed one channel apart from
-# the west edge, the rest likewise from the east edge. The gap between the
-# two groups, at the centre, takes the APB, clock, reset and test ports in
-# the south row. Each lane's cell-list SRAM sits under its link SRAM.
+# The lanes sit at the middle of both rows, the first half (rounded up) west
+# of the gap that takes the south ports and the rest east of it, so that
+# every lane sequencer stays close to the counter core at the centre. Each
+# lane's cell-list SRAM sits under its link SRAM.
 set links [sram_instances RM_IHPSG13_1P_256x48_c2_bm_bist {g_lane\[(\d+)\][./]u_lane[./]u_link_sram}]
 set cells [sram_instances RM_IHPSG13_1P_256x48_c2_bm_bist {g_lane\[(\d+)\][./]u_lane[./]u_cell_sram}]
 lassign [master_size RM_IHPSG13_1P_256x48_c2_bm_bist] lane_width lane_height
 
-set lanes [llength [dict keys [dict merge $links $cells]]]
-set west_lanes [expr {($lanes + 1) / 2}]
-set lane_x {}
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  if {$lane < $west_lanes} {
-    lappend lane_x [expr {$left + $lane * ($lane_width + $channel)}]
-  } else {
-    lappend lane_x [expr {$right - ($lanes - $lane) * $lane_width - ($lanes - 1 - $lane) * $channel}]
+set south_ports 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match cell_* $name] && ![string match cand_* $name] && [$bterm getSigType] ni {POWER GROUND}} {
+    incr south_ports
   }
 }
+set port_gap [expr {$south_ports * $::env(TCC_PIN_PITCH) + 2 * $channel}]
+
+set lanes [llength [dict keys [dict merge $links $cells]]]
+set west_lanes [expr {($lanes + 1) / 2}]
+set row_width [expr {$lanes * $lane_width + ($lanes - 2) * $channel + $port_gap}]
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+set start [expr {$left + round(($right - $left - $row_width) / 2 / $site_width) * $site_width}]
+set lane_x {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set x [expr {$start + $lane * ($lane_width + $channel)}]
+  if {$lane >= $west_lanes} {
+    set x [expr {$x + $port_gap - $channel}]
+  }
+  lappend lane_x $x
+}
+puts [format "Macro: %d south ports, port gap %.1f um, lane rows %.2f to %.2f um" $south_ports $port_gap $start [expr {$start + $row_width}]]
 
 dict for {lane inst} $links {
   place_sram $inst [lindex $lane_x $lane] [expr {$top - $lane_height}] R0

@@ -71,21 +71,28 @@ set_io_pin_constraint -pin_names $east -region right:[centred [llength $east] $l
 # South: APB, clocks, resets and test in the gap of the cell-list row
 # ==========================================================================
 
+# The widest gap between neighbouring cell-list SRAMs
+set boxes [lsort -real -index 0 [sram_boxes {u_cell_sram}]]
 set low  0
-set high $die_width
-foreach box [sram_boxes {u_cell_sram}] {
-  lassign $box x1 y1 x2 y2
-  if {$x2 < $die_width / 2} {
-    set low [expr {max($low, $x2)}]
-  } else {
-    set high [expr {min($high, $x1)}]
+set high 0
+for {set index 1} {$index < [llength $boxes]} {incr index} {
+  set gap_low  [lindex $boxes [expr {$index - 1}] 2]
+  set gap_high [lindex $boxes $index 0]
+  if {$gap_high - $gap_low > $high - $low} {
+    set low  $gap_low
+    set high $gap_high
   }
 }
 set south {}
 foreach name [ports *] {
-  if {$name ni $west && $name ni $east} {
+  if {$name ni $west && $name ni $east && $name ne "clk"} {
     lappend south $name
   }
 }
-set_io_pin_constraint -pin_names $south -region bottom:[centred [llength $south] $low $high]
-puts "Pins: [llength $west] west, [llength $east] east, [llength $south] south"
+
+# clk takes the west end of the span, the end nearest lane 0's link SRAM,
+# the macro farthest from the port on the SRAM clock branch
+lassign [split [centred [expr {[llength $south] + 1}] $low $high] -] span_low span_high
+set_io_pin_constraint -pin_names clk -region bottom:[format "%.2f-%.2f" $span_low [expr {$span_low + $pitch}]]
+set_io_pin_constraint -pin_names $south -region bottom:[format "%.2f-%.2f" [expr {$span_low + $pitch}] $span_high]
+puts "Pins: [llength $west] west, [llength $east] east, [expr {[llength $south] + 1}] south, clk at x = $span_low um"

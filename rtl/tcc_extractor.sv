@@ -99,7 +99,11 @@ module tcc_extractor #(
   logic [127:0]                        tops_lane;
   logic [127:0]                        visited;
   logic [127:0]                        pending;
-  logic [127:0]                        pending_prefix;
+  logic [15:0]                         group_left;
+  logic [15:0]                         group_more;
+  logic [15:0]                         group_hot;
+  logic [15:0][7:0]                    local_hot;
+  logic [15:0][2:0]                    local_slot;
   logic [127:0]                        first_slot_hot;
   logic [6:0]                          first_slot;
   logic                                find_valid;
@@ -116,6 +120,7 @@ module tcc_extractor #(
 
   // Walker ring
   logic [WW-1:0]                       head;
+  logic [WALKERS-1:0]                  head_hot;
   logic [WW-1:0]                       tail;
   logic [WW-1:0]                       number_at;
   logic [WW:0]                         walkers_busy;
@@ -142,6 +147,7 @@ module tcc_extractor #(
   logic [WALKERS-1:0]                  w_recorded;
   logic [WALKERS-1:0][6:0]             w_record;
   logic [WALKERS-1:0]                  w_pend;
+  logic [WALKERS-1:0]                  w_pend_next;
   logic [WALKERS-1:0][3:0]             w_carry;
   logic [WALKERS-1:0][LW-1:0]          w_lane;
   logic [WALKERS-1:0][6:0]             w_slot;
@@ -269,16 +275,58 @@ module tcc_extractor #(
   logic [6:0]                          cache_record;
   logic [2:0]                          merge_pipe;
   logic                                rec_free;
+  logic                                stage_valid;
+  logic                                stage_merge;
+  logic [6:0]                          stage_record;
+  logic [3:0]                          stage_length;
+  logic [3:0]                          stage_shift;
+  logic [17:0]                         stage_sum;
+  logic [11:0]                         stage_outer;
+  logic [95:0]                         stage_inner;
+  logic                                stage_free;
 
-  // Lowest request at or above a starting walker, else the lowest of all
+  // Lowest set bit, by prefix OR in place of a borrow chain
+  function automatic logic [7:0] lowest8(input logic [7:0] request);
+    logic [7:0] below;
+    below = request << 1;
+    below = below | (below << 1);
+    below = below | (below << 2);
+    below = below | (below << 4);
+    return request & ~below;
+  endfunction
+
+  function automatic logic [15:0] lowest16(input logic [15:0] request);
+    logic [15:0] below;
+    below = request << 1;
+    below = below | (below << 1);
+    below = below | (below << 2);
+    below = below | (below << 4);
+    below = below | (below << 8);
+    return request & ~below;
+  endfunction
+
+  function automatic logic [WALKERS-1:0] lowest_walker(input logic [WALKERS-1:0] request);
+    logic [WALKERS-1:0] below;
+    below = request << 1;
+    for (int step = 1; step < WALKERS; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return request & ~below;
+  endfunction
+
+  // Lowest request at or above a starting walker, else the lowest of all,
+  // as the lowest bit of the requests above the start followed by all
   function automatic logic [WALKERS-1:0] rotate_pick(input logic [WALKERS-1:0] request,
                                                      input logic [WW-1:0]      first);
-    logic [WALKERS-1:0] upper;
-    upper = request & ~((WALKERS'(1) << first) - WALKERS'(1));
-    if (upper != '0) begin
-      return upper & ~(upper - WALKERS'(1));
+    logic [2*WALKERS-1:0] both;
+    logic [2*WALKERS-1:0] below;
+    both  = {request, request & ~((WALKERS'(1) << first) - WALKERS'(1))};
+    below = both << 1;
+    for (int step = 1; step < 2 * WALKERS; step = step * 2) begin
+      below = below | (below << step);
     end
-    return request & ~(request - WALKERS'(1));
+    both = both & ~below;
+    return both[WALKERS-1:0] | both[2*WALKERS-1:WALKERS];
   endfunction
 
   // ==========================================================================
@@ -290,10 +338,10 @@ module tcc_extractor #(
 
   // A value ends when its tops are issued and its walks have stopped checking
   assign value_end = running && !settle && !settle_late && !values_done && !stop
-                  && pending == '0 && !find_valid && !row_valid && w_active == '0;
+                  && group_left == '0 && !find_valid && !row_valid && w_active == '0;
 
   assign close_now = running && !closing && (values_done || stop)
-                  && walkers_busy == '0 && lane_busy == '0 && !rec_valid && !key_valid;
+                  && walkers_busy == '0 && lane_busy == '0 && !stage_valid && !rec_valid && !key_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -364,42 +412,58 @@ module tcc_extractor #(
     end
   end
 
-  // Lowest slot not yet visited in this value
+  // Lowest slot not yet visited in this value, found in groups of eight.
+  // group_left is a register that tracks which groups still hold a pending
+  // top, so that the search starts at flops. During a value its tops only
+  // lose visited slots, so the group found loses its lowest slot and every
+  // other group keeps its state. The summary is loaded in the second settle
+  // cycle, when slot_top holds the new value's tops and visited is clear.
   always_comb begin
-    pending        = slot_any & ~visited;
-    pending_prefix = pending;
-    pending_prefix = pending_prefix | (pending_prefix << 1);
-    pending_prefix = pending_prefix | (pending_prefix << 2);
-    pending_prefix = pending_prefix | (pending_prefix << 4);
-    pending_prefix = pending_prefix | (pending_prefix << 8);
-    pending_prefix = pending_prefix | (pending_prefix << 16);
-    pending_prefix = pending_prefix | (pending_prefix << 32);
-    pending_prefix = pending_prefix | (pending_prefix << 64);
-    first_slot_hot = pending & ~(pending_prefix << 1);
+    pending   = slot_any & ~visited;
+    group_hot = lowest16(group_left);
+    for (int group = 0; group < 16; group++) begin
+      local_hot[group]  = lowest8(pending[8 * group +: 8]);
+      group_more[group] = (pending[8 * group +: 8] & ~local_hot[group]) != '0;
+      local_slot[group] = '0;
+      for (int slot = 0; slot < 8; slot++) begin
+        if (local_hot[group][slot]) begin
+          local_slot[group] = local_slot[group] | 3'(slot);
+        end
+      end
+    end
+    first_slot_hot = '0;
     first_slot     = '0;
-    for (int slot = 0; slot < 128; slot++) begin
-      if (first_slot_hot[slot]) begin
-        first_slot = first_slot | 7'(slot);
+    for (int group = 0; group < 16; group++) begin
+      if (group_hot[group]) begin
+        first_slot_hot[8 * group +: 8] = local_hot[group];
+        first_slot                     = first_slot | {4'(group), local_slot[group]};
       end
     end
   end
 
   // The settle cycles are kept out of the pending mask and applied here, so
-  // that their fanout does not sit in front of the 128-bit search
-  assign find_load = running && !stop && !settle && !settle_late && pending != '0 && (!find_valid || row_load);
+  // that their fanout does not sit in front of the search
+  assign find_load = running && !stop && !settle && !settle_late && group_left != '0 && (!find_valid || row_load);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       visited    <= '0;
+      group_left <= '0;
       find_valid <= 1'b0;
       find_slot  <= '0;
     end else begin
       if (find_load) begin
         visited    <= visited | first_slot_hot;
+        group_left <= (group_left & ~group_hot) | (group_hot & group_more);
         find_valid <= 1'b1;
         find_slot  <= first_slot;
       end else if (row_load) begin
         find_valid <= 1'b0;
+      end
+      if (settle_late) begin
+        for (int group = 0; group < 16; group++) begin
+          group_left[group] <= slot_top[8 * group +: 8] != '0;
+        end
       end
       if (value_end || !running) begin
         visited <= '0;
@@ -458,6 +522,7 @@ module tcc_extractor #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head         <= '0;
+      head_hot     <= WALKERS'(1);
       tail         <= '0;
       number_at    <= '0;
       walkers_busy <= '0;
@@ -467,7 +532,8 @@ module tcc_extractor #(
         tail <= tail == WW'(WALKERS - 1) ? '0 : tail + WW'(1);
       end
       if (retire_now) begin
-        head <= head == WW'(WALKERS - 1) ? '0 : head + WW'(1);
+        head     <= head == WW'(WALKERS - 1) ? '0 : head + WW'(1);
+        head_hot <= {head_hot[WALKERS-2:0], head_hot[WALKERS-1]};
       end
       if (start_now) begin
         number_at <= tail;
@@ -710,13 +776,18 @@ module tcc_extractor #(
     logic [6:0]         write_slot;
     logic [28:0]        write_word;
 
+    // The registers below load only when no write is held, so they take the
+    // pick itself and the hold gates only what leaves the walkers
+    logic [WALKERS-1:0] pick;
+
     assign hold   = writer != '0 && writer_link && check_claim[lane];
-    assign choice = hold ? '0 : rotate_pick(lane_write[lane] & ~writer, head);
+    assign pick   = rotate_pick(lane_write[lane] & ~writer, head);
+    assign choice = hold ? '0 : pick;
 
     always_comb begin
       choice_link = 1'b0;
       for (int walker = 0; walker < WALKERS; walker++) begin
-        choice_link = choice_link | (choice[walker] && wb_link[walker]);
+        choice_link = choice_link | (pick[walker] && wb_link[walker]);
       end
     end
 
@@ -728,13 +799,13 @@ module tcc_extractor #(
         write_slot  <= '0;
         write_word  <= '0;
       end else if (!hold) begin
-        writer      <= running ? choice : '0;
+        writer      <= running ? pick : '0;
         writer_link <= 1'b0;
         write_last  <= 1'b0;
         write_slot  <= '0;
         write_word  <= '0;
         for (int walker = 0; walker < WALKERS; walker++) begin
-          if (choice[walker]) begin
+          if (pick[walker]) begin
             writer_link <= wb_link[walker];
             write_last  <= wb_last[walker];
             write_slot  <= wb_slot[walker];
@@ -1110,6 +1181,8 @@ module tcc_extractor #(
     assign w_delta_b[walker]     = delta_b;
     assign w_delta_layer[walker] = delta_layer;
 
+    assign w_pend_next[walker] = !start && ((arrive[walker] && !w_top[walker]) || (w_pend[walker] && !issue[walker]));
+
     // Kink bookkeeping, cleared at the start of each walk. Terms saturate
     // at 32,767 each and the sum is kept whole in 18 bits.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -1124,11 +1197,7 @@ module tcc_extractor #(
         w_scored[walker] <= '0;
         w_sum[walker]    <= '0;
       end else begin
-        if (arrive[walker] && !w_top[walker]) begin
-          w_pend[walker] <= 1'b1;
-        end else if (issue[walker]) begin
-          w_pend[walker] <= 1'b0;
-        end
+        w_pend[walker]   <= w_pend_next[walker];
         w_flight[walker] <= w_flight[walker] + 2'(issue[walker]) - 2'(scored[walker]);
         if (scored[walker]) begin
           w_scored[walker] <= w_scored[walker] + 3'd1;
@@ -1143,10 +1212,38 @@ module tcc_extractor #(
   // Chi-square
   // ==========================================================================
 
-  // Pending kinks, lowest walker first, one per pipeline
-  logic [PAIRS-1:0][WALKERS-1:0] score_left;
+  // Pending kinks, lowest walker first, one per pipeline. Each walker's
+  // rank, the number of pending kinks below it saturated at PAIRS, is kept
+  // in a register computed from the next pending mask, so that the issue
+  // that gates a step request starts at flops. Saturating sums combine, so
+  // the prefix is a tree of small adders.
+  localparam int RW = $clog2(PAIRS + 1);
 
-  assign score_left[0] = w_pend;
+  logic [WALKERS-1:0][RW-1:0] rank;
+  logic [WALKERS-1:0][RW-1:0] rank_next;
+
+  function automatic logic [RW-1:0] rank_add(input logic [RW-1:0] left, input logic [RW-1:0] right);
+    return (RW + 1)'(left) + (RW + 1)'(right) > (RW + 1)'(PAIRS) ? RW'(PAIRS) : RW'(left + right);
+  endfunction
+
+  always_comb begin
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      rank_next[walker] = walker == 0 ? '0 : RW'(w_pend_next[walker - 1]);
+    end
+    for (int step = 1; step < WALKERS; step = step * 2) begin
+      for (int walker = WALKERS - 1; walker >= step; walker--) begin
+        rank_next[walker] = rank_add(rank_next[walker], rank_next[walker - step]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rank <= '0;
+    end else begin
+      rank <= rank_next;
+    end
+  end
 
   for (genvar port = 0; port < PAIRS; port++) begin : g_score
 
@@ -1156,12 +1253,10 @@ module tcc_extractor #(
     logic [10:0]        delta_a;
     logic [10:0]        delta_b;
 
-    assign pick             = score_left[port] & ~(score_left[port] - WALKERS'(1));
-    assign score_pick[port] = pick;
-
-    if (port < PAIRS - 1) begin : g_next
-      assign score_left[port+1] = score_left[port] & ~pick;
+    for (genvar walker = 0; walker < WALKERS; walker++) begin : g_pick
+      assign pick[walker] = w_pend[walker] && rank[walker] == RW'(port);
     end
+    assign score_pick[port] = pick;
 
     always_comb begin
       tag     = '0;
@@ -1241,29 +1336,50 @@ module tcc_extractor #(
     end
   end
 
-  assign head_ready       = walker_ready[head];
-  assign head_discard     = discard[head];
-  assign head_recorded    = w_recorded[head];
-  assign head_join        = w_join[head];
-  assign head_join_last   = w_join_last[head];
-  assign head_join_record = w_join_record[head];
-  assign head_join_sum    = w_join_sum[head];
-  assign head_record      = w_record[head];
-  assign head_length      = w_length[head];
-  assign head_shift       = w_shift[head];
-  assign head_outer       = w_outer[head];
-  assign head_inner       = w_inner[head];
-  assign head_sum         = w_sum[head];
+  // The fields feed the retirement stage, so they are selected by a one-hot
+  // copy of the head pointer
+  always_comb begin
+    head_ready       = 1'b0;
+    head_discard     = 1'b0;
+    head_recorded    = 1'b0;
+    head_join        = 1'b0;
+    head_join_last   = 1'b0;
+    head_join_record = '0;
+    head_join_sum    = '0;
+    head_record      = '0;
+    head_length      = '0;
+    head_shift       = '0;
+    head_outer       = '0;
+    head_inner       = '0;
+    head_sum         = '0;
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      if (head_hot[walker]) begin
+        head_ready       = head_ready | walker_ready[walker];
+        head_discard     = head_discard | discard[walker];
+        head_recorded    = head_recorded | w_recorded[walker];
+        head_join        = head_join | w_join[walker];
+        head_join_last   = head_join_last | w_join_last[walker];
+        head_join_record = head_join_record | w_join_record[walker];
+        head_join_sum    = head_join_sum | w_join_sum[walker];
+        head_record      = head_record | w_record[walker];
+        head_length      = head_length | w_length[walker];
+        head_shift       = head_shift | w_shift[walker];
+        head_outer       = head_outer | w_outer[walker];
+        head_inner       = head_inner | w_inner[walker];
+        head_sum         = head_sum | w_sum[walker];
+      end
+    end
+  end
 
   // Own hits in record order: outer hit of the top, then inner hits from the
   // top down, the junction's last
   always_comb begin
     own_hits        = '0;
-    own_hits[11:0]  = head_outer;
+    own_hits[11:0]  = stage_outer;
     for (int length = 1; length < 9; length++) begin
       for (int hit = 1; hit < 9; hit++) begin
-        if (head_length == 4'(length) && hit <= length) begin
-          own_hits[12 * hit +: 12] = head_inner[12 * (length - hit) +: 12];
+        if (stage_length == 4'(length) && hit <= length) begin
+          own_hits[12 * hit +: 12] = stage_inner[12 * (length - hit) +: 12];
         end
       end
     end
@@ -1294,14 +1410,49 @@ module tcc_extractor #(
   end
 
   assign merge_valid = running && head_ready && merge_need && !merge_hit && merge_pipe == '0
-                    && !rec_valid;
+                    && !stage_valid && !rec_valid;
   assign merge_index = head_join_record;
+
+  // A recorded walk retires into a register stage that holds the head's
+  // fields, so that the head select and the record's ordering and merge take
+  // a cycle each. The stage takes the head's fields in every cycle that it is
+  // not holding a record, and moves on when the record register is free. A
+  // merge read waits until the stage and the record register are empty, so
+  // that it never reads a claimer's record before its write, and the read
+  // register keeps the claimer's record while the stage uses it.
+  assign rec_free   = !rec_valid || rec_ready;
+  assign stage_free = !stage_valid || rec_free;
+  assign retire_now = running && head_ready
+                   && (head_discard || !head_recorded || (stage_free && (!merge_need || merge_hit)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid  <= 1'b0;
+      stage_merge  <= 1'b0;
+      stage_record <= '0;
+      stage_length <= '0;
+      stage_shift  <= '0;
+      stage_sum    <= '0;
+      stage_outer  <= '0;
+      stage_inner  <= '0;
+    end else begin
+      if (stage_free) begin
+        stage_valid  <= retire_now && !head_discard && head_recorded;
+        stage_merge  <= merge_need;
+        stage_record <= head_record;
+        stage_length <= head_length;
+        stage_shift  <= head_shift;
+        stage_sum    <= merge_need ? head_sum - head_join_sum : head_sum;
+        stage_outer  <= head_outer;
+        stage_inner  <= head_inner;
+      end
+    end
+  end
 
   // Merge of a joined chain. With m own cells before the junction at depth i
   // of the claimer, the claimer's slots from i + 2 on follow the junction.
   logic [17:0]  claimer_sum;
   logic [3:0]   claimer_cells;
-  logic [3:0]   shift;
   logic [3:0]   merged_length;
   logic [107:0] claimer_hits;
   logic [107:0] merged_hits;
@@ -1311,33 +1462,27 @@ module tcc_extractor #(
 
   assign claimer_sum   = merge_data[125:108];
   assign claimer_cells = merge_data[127] ? 4'd8 : merge_data[99:96] - 4'd1;
-  assign shift         = head_shift;
-  assign merged_length = claimer_cells - head_shift;
-  assign claimer_hits  = merge_data[107:0] >> (12 * shift);
+  assign merged_length = claimer_cells - stage_shift;
+  assign claimer_hits  = merge_data[107:0] >> (12 * stage_shift);
 
   always_comb begin
     merged_hits = own_hits;
     for (int hit = 1; hit < 9; hit++) begin
-      if (4'(hit) > head_length && 4'(hit) <= merged_length) begin
+      if (4'(hit) > stage_length && 4'(hit) <= merged_length) begin
         merged_hits[12 * hit +: 12] = claimer_hits[12 * hit +: 12];
       end
     end
   end
 
-  assign rec_length = merge_need ? merged_length : head_length;
-  assign rec_sum    = merge_need ? head_sum + claimer_sum - head_join_sum : head_sum;
+  assign rec_length = stage_merge ? merged_length : stage_length;
+  assign rec_sum    = stage_merge ? stage_sum + claimer_sum : stage_sum;
 
   always_comb begin
-    rec_hits = merge_need ? merged_hits : own_hits;
+    rec_hits = stage_merge ? merged_hits : own_hits;
     if (rec_length != 4'd8) begin
       rec_hits[107:96] = {8'd0, rec_length + 4'd1};
     end
   end
-
-  // A recorded walk retires when its record can be written
-  assign rec_free   = !rec_valid || rec_ready;
-  assign retire_now = running && head_ready
-                   && (head_discard || !head_recorded || (rec_free && (!merge_need || merge_hit)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1355,9 +1500,9 @@ module tcc_extractor #(
       if (rec_valid && rec_ready) begin
         rec_valid <= 1'b0;
       end
-      if (retire_now && !head_discard && head_recorded) begin
+      if (stage_valid && rec_free) begin
         rec_valid <= 1'b1;
-        rec_index <= head_record;
+        rec_index <= stage_record;
         rec_data  <= {rec_length == 4'd8, 1'b0, rec_sum, rec_hits};
       end
 

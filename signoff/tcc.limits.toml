@@ -85,10 +85,12 @@ max = 4096
 figure = "bench_max_first_candidate_cycles"
 max = 4200
 
-# Outline, fixed at RTL freeze: die 2,872.32 x 1,451.52 um at 46% starting utilization
+# Outline, fixed at the RTL freeze after the extraction change: 46% starting utilization
+# of that netlist (2.29 mm2 of cells, scan flops and macros at run 16) gives a die of about
+# 3,177 x 1,603 um; the bound leaves 3% for the timing fixes of that RTL
 [[goal]]
 figure = "die_area_um2"
-max = 4169230
+max = 5240000
 
 [[goal]]
 figure = "die_aspect"                      # long side west to east, about 2:1
