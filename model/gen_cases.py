@@ -802,6 +802,67 @@ def wide_sum_case(rng):
     return [window]
 
 
+PAIRS = 63
+PAIR_WINDOWS = ((False, (1,)), (True, (1, 0)))
+
+
+def pairs_cells(rng, lone_top, gaps):
+    """63 claimers of three cells, each followed in top order by a joiner of its
+    top alone, with both tops in lane 2 and the junction in lane 0, and an
+    eight-cell chain with its own top-alone joiner. The joiner of claimer i
+    comes after the claimer of pair i + gaps[i], so that it reaches the junction
+    as the claimer writes it. With lone_top a further count-7 top lists the
+    chain's top, so its walk ends at once and is dropped."""
+    order = sorted([(pair, 0, pair) for pair in range(PAIRS)]
+                   + [(pair + gaps[pair % len(gaps)], 1, pair) for pair in range(PAIRS)])
+    spare = {lane: [n for n in range(4, CAPACITY) if n % LANES == lane] for lane in (0, 1)}
+    links = {}
+    junctions = {}
+    for slot, (_key, joiner, pair) in enumerate(order, start=2):
+        top = LANES * slot + 2
+        if not joiner:
+            bottom = spare[1].pop(0)
+            junctions[pair] = spare[0].pop(0)
+            assert bottom < junctions[pair] < top
+            links[bottom] = None
+            links[junctions[pair]] = bottom
+        links[top] = junctions[pair]
+
+    # eight-cell chain and its joiners in the cells left
+    free = [n for n in range(CAPACITY) if n not in links]
+    chain = free[:8]
+    links[chain[0]] = None
+    for below, number in zip(chain, chain[1:]):
+        links[number] = below
+    links[free[8]] = chain[6]
+    if lone_top:
+        links[free[9]] = chain[7]
+    return [chain_cell(n, links.get(n), rng.randint(-60, 60), rng.randint(-60, 60))
+            for n in range(CAPACITY)], chain
+
+
+def pairs_case(rng):
+    windows = []
+    for lone_top, gaps in PAIR_WINDOWS:
+        cells, chain = pairs_cells(rng, lone_top, gaps)
+        window = Window(cells)
+        result = window.result
+        assert result.overflow and len(result.chains) == MAX_RECORDS
+        assert len(result.walks) == MAX_RECORDS + lone_top and result.joined == PAIRS + 1
+        assert result.walks[0].cells == chain[::-1] and result.walks[1].junction == chain[6]
+        pair_walks = result.walks[2 + lone_top:]
+        for walk in pair_walks:
+            assert len(walk.cells) == 3 and walk.top % LANES == 2
+            assert not walk.joined or (len(walk.own_cells) == 1 and walk.junction % LANES == 0)
+
+        # one chain of each pair leaves, the joiner in about half of them
+        kept = {chain.record for chain in result.survivors}
+        joiners = [walk.joined for walk in pair_walks if walk.record in kept]
+        assert len(joiners) == PAIRS and 20 < sum(joiners) < PAIRS - 20
+        windows.append(window)
+    return windows
+
+
 # ==========================================================================
 # Configuration
 # ==========================================================================
@@ -881,6 +942,7 @@ CASES = {
     "j4": j4_case,
     "j6": j6_case,
     "wide_sum": wide_sum_case,
+    "pairs": pairs_case,
 }
 
 

@@ -975,7 +975,7 @@ module tcc_tb;
   // Small join windows, one case after another. Their latency is judged
   // only without bank conflicts.
   task automatic run_junctions();
-    string       names [7] = '{"j1", "j4", "depths", "nested", "racing", "j6", "wide_sum"};
+    string       names [8] = '{"j1", "j4", "depths", "nested", "racing", "j6", "wide_sum", "pairs"};
     logic [31:0] conflicts;
     int          latency;
 
