@@ -567,11 +567,65 @@ def check_cascade(window):
 
 
 SPREAD = (8, 15, 1)
+LANE_PAIRS = 61
+SIDE_PAIRS = 2
+
+
+def paired_window(rng):
+    """Claimers each followed at once in top order by a joiner of its top
+    alone, 128 walks in all: an eight-cell chain, two claimers of four cells
+    with their tops in lane 1, and 61 claimers of three cells with both tops
+    in lane 2 and the junction in lane 0, which share the bottoms of lane 0.
+    Neighbors follow the ring windows' lane rule."""
+    links = {number: (INVALID,) * 4 for number in range(RING_BOTTOMS)}
+    bottoms = [number for number in range(RING_BOTTOMS) if number % LANES == 0]
+    spare = list(range(RING_BOTTOMS, CAPACITY))
+
+    def take(lane, above, pred=None):
+        number = next(n for n in spare if n % LANES == lane and n > above)
+        spare.remove(number)
+        links[number] = ring_links(number, pred)
+        return number
+
+    def pair(lane, junction):
+        claimer = take(lane, junction, junction)
+        return take(lane, claimer, junction)
+
+    for index in range(LANE_PAIRS):
+        pair(2, take(0, -1, bottoms[index % len(bottoms)]))
+
+    # the chain climbs lanes 1 and 0 from bottom 1, its count-1 cell in lane 1
+    chain = [1]
+    while len(chain) < 8:
+        chain.append(take(len(chain) % 2, chain[-1], chain[-1]))
+    above = take(0, chain[-1], chain[6])
+    for index in range(SIDE_PAIRS):
+        below = take(0, above, bottoms[index])
+        above = pair(1, take(0, below, below))
+
+    for number in spare:
+        links[number] = ring_links(number)
+    return [Cell(hit_inner=number, hit_outer=2048 + number, layer=rng.randrange(16),
+                 slope_a=rng.randint(-60, 60), slope_b=rng.randint(-60, 60), neighbors=links[number])
+            for number in range(CAPACITY)]
+
+
+def check_paired(window):
+    result = window.result
+    walks = result.walks
+    assert result.iterations == 7 and lockstep_clash(window.cells) is None
+    assert len(walks) == MAX_RECORDS and len(result.chains) == MAX_RECORDS and result.overflow
+    assert [len(walk.cells) for walk in walks[:6]] == [8, 8, 4, 4, 4, 4]
+    for index in range(0, MAX_RECORDS, 2):
+        claimer, joiner = walks[index], walks[index + 1]
+        assert len(joiner.own_cells) == 1 and joiner.junction == claimer.cells[1]
+        assert joiner.claimer == index and claimer.cells[1] % LANES == 0
+    assert sum(walk.top % LANES == 2 for walk in walks) == 2 * LANE_PAIRS
 
 
 def joins_case(rng):
     """The cascade window, eight chains each joined by fifteen tops of one
-    cell, and the shared-trunk window, back to back."""
+    cell, the shared-trunk window and the paired window, back to back."""
     cascade = Window(cascade_window(rng))
     check_cascade(cascade)
     spread = Window(ring_window(rng, *SPREAD))
@@ -579,7 +633,9 @@ def joins_case(rng):
     assert spread.result.overflow and spread.result.joined == 120
     trunk = Window(trunk_cells(rng))
     assert trunk.result.joined == 120 and lockstep_clash(trunk.cells) is None
-    return [cascade, spread, trunk]
+    paired = Window(paired_window(rng))
+    check_paired(paired)
+    return [cascade, spread, trunk, paired]
 
 
 # ==========================================================================
