@@ -25,6 +25,9 @@ module tcc_tb;
   localparam int POLL_LIMIT     = 200;
   localparam int MAX_ERRORS     = 10;
   localparam int TEST_CYCLES    = 2000;
+  localparam int STRETCH_MIN    = 400;
+  localparam int STRETCH_MAX    = 4000;
+  localparam int OPEN_CYCLES    = 24;
 
   localparam realtime EDGE_WINDOW_NS    = 1.0;
   localparam realtime DRIVE_DELAY_NS    = 0.5;
@@ -495,18 +498,34 @@ module tcc_tb;
   end
 
   // Candidate backpressure: 100 keeps cand_ready high, 0 keeps it low.
-  // With hold_markers set a waiting marker beat is refused.
+  // With stretch_limit set cand_ready is low for stretches of
+  // STRETCH_MIN to stretch_limit cycles, each followed by at most
+  // OPEN_CYCLES cycles high. With hold_markers set a waiting marker beat is
+  // refused.
   int   ready_percent = 100;
+  int   stretch_limit = 0;
+  int   stretch_left = 0;
   bit   hold_markers = 1'b0;
   logic ready_drive = 1'b1;
 
   always @(posedge clk) begin
-    if (ready_percent >= 100)
+    if (stretch_limit > 0) begin
+      if (stretch_left > 0) begin
+        stretch_left <= stretch_left - 1;
+      end else if (ready_drive) begin
+        ready_drive <= 1'b0;
+        stretch_left <= STRETCH_MIN + ready_random(stretch_limit - STRETCH_MIN + 1);
+      end else begin
+        ready_drive <= 1'b1;
+        stretch_left <= ready_random(OPEN_CYCLES);
+      end
+    end else if (ready_percent >= 100) begin
       ready_drive <= 1'b1;
-    else if (ready_percent <= 0)
+    end else if (ready_percent <= 0) begin
       ready_drive <= 1'b0;
-    else
+    end else begin
       ready_drive <= ready_random(100) < ready_percent;
+    end
   end
 
   assign cand_ready = ready_drive && !(hold_markers && cand_valid && cand_last);
@@ -997,6 +1016,7 @@ module tcc_tb;
   task automatic run_random();
     logic [31:0] conflicts;
     int          seed;
+    int          longest_stall;
 
     if ($value$plusargs("seed=%d", seed)) begin
       cell_state = xorshift(32'(seed) ^ 32'h1234_5678) | 32'h1;
@@ -1008,6 +1028,27 @@ module tcc_tb;
     $display("CONFLICTS %0d", conflicts);
     if (conflicts == 0)
       fail("CONFLICTS reads 0 after case random");
+    keep_status(1, 0);
+
+    // Join windows back to back under long stretches of cand_ready low, so
+    // that the cleaner still holds a window's records when the next one has
+    // evolved and waits to extract
+    gap_percent = 0;
+    stretch_limit = STRETCH_MAX;
+    longest_stall = 0;
+    fork
+      play_case("joins", 1, conflicts);
+      while (stretch_limit > 0) begin
+        @(posedge clk);
+        if (stall_cycles > longest_stall)
+          longest_stall = stall_cycles;
+      end
+    join_any
+    stretch_limit = 0;
+    $display("RANDOM joins under held cand_ready: input stalled for up to %0d cycles", longest_stall);
+    if (longest_stall < STALL_CYCLES)
+      fail($sformatf("the input stalled for at most %0d cycles under held cand_ready, expected %0d",
+                     longest_stall, STALL_CYCLES));
   endtask
 
   task automatic run_limits();
