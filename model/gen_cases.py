@@ -977,6 +977,24 @@ def snapshot_case(rng):
     return windows
 
 
+INFLIGHT_WEIGHTS = (DEFAULT_WEIGHTS, (0x80402001,) + DEFAULT_WEIGHTS[1:])
+
+
+def inflight_case(rng):
+    """Two windows with bank conflicts, first with the reset weights and then
+    with WEIGHT0 changed. Each window's candidates differ between the two
+    weight sets while its status counts do not."""
+    while True:
+        cell_windows = [random_window(rng, rng.randint(60, 90)).cells for _ in range(2)]
+        windows = [Window(cells, weights) for weights in INFLIGHT_WEIGHTS for cells in cell_windows]
+        results = [window.result for window in windows]
+        if all(lockstep_clash(cells) is not None for cells in cell_windows) \
+                and all(results[w].counters() == results[w + 2].counters()
+                        and results[w].beats() != results[w + 2].beats()
+                        and len(results[w].survivors) >= 3 for w in range(2)):
+            return windows
+
+
 CASES = {
     "workload": workload_case,
     "random": random_case,
@@ -999,20 +1017,25 @@ CASES = {
     "j6": j6_case,
     "wide_sum": wide_sum_case,
     "pairs": pairs_case,
+    "inflight": inflight_case,
 }
+
+# Cases whose status words count only their first windows, once each, since
+# the rest are other results of the same cells
+STATUS_WINDOWS = {"inflight": 2}
 
 
 # ==========================================================================
 # Files
 # ==========================================================================
 
-def case_files(windows):
+def case_files(windows, status_windows=None):
     cell_lines = []
     cand_lines = []
     weight_lines = []
     window_lines = []
     status = Status()
-    for window in windows:
+    for position, window in enumerate(windows):
         words = [cell.encode() for cell in window.cells]
         for index, word in enumerate(words):
             first = int(index == 0)
@@ -1022,7 +1045,8 @@ def case_files(windows):
         cand_lines += [f"{(last << 128) | data:033x}" for last, data in beats]
         weight_lines += [f"{weight:08x}" for weight in window.weights]
         window_lines.append(f"{(len(words) << 16) | len(beats):08x}")
-        status.add(window.result)
+        if status_windows is None or position < status_windows:
+            status.add(window.result)
 
     meta = [len(cell_lines), len(cand_lines), len(windows)]
     budgets = join_budgets(windows)
@@ -1058,7 +1082,7 @@ def write_cases(folder, names):
         if name not in names:
             continue
         windows = CASES[name](random.Random(seed + 1))
-        for kind, lines in case_files(windows).items():
+        for kind, lines in case_files(windows, STATUS_WINDOWS.get(name)).items():
             (folder / f"{name}.{kind}.hex").write_text("\n".join(lines) + "\n")
         summary.append((name, windows))
     return summary

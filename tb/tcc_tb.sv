@@ -28,6 +28,10 @@ module tcc_tb;
   localparam int STRETCH_MIN    = 400;
   localparam int STRETCH_MAX    = 4000;
   localparam int OPEN_CYCLES    = 24;
+  localparam int INFLIGHT_SHOTS = 20;
+
+  localparam realtime INFLIGHT_LEAD_NS = 300.0;
+  localparam realtime INFLIGHT_STEP_NS = 30.0;
 
   localparam realtime EDGE_WINDOW_NS    = 1.0;
   localparam realtime DRIVE_DELAY_NS    = 0.5;
@@ -195,6 +199,7 @@ module tcc_tb;
   int    cand_total;
   int    window_total;
   int    window_first [WINDOW_DEPTH + 1];
+  int    window_cands [WINDOW_DEPTH + 1];
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -258,6 +263,7 @@ module tcc_tb;
       cells = int'(window_mem[w][31:16]);
       cands = int'(window_mem[w][15:0]);
       window_first[w] = cell_sum;
+      window_cands[w] = cand_sum;
       if (cells < 1 || cands < 1)
         abort($sformatf("case %s: window %0d is empty", name, w));
       for (int i = cell_sum; i < cell_sum + cells; i++)
@@ -275,6 +281,7 @@ module tcc_tb;
       cand_sum += cands;
     end
     window_first[window_total] = cell_sum;
+    window_cands[window_total] = cand_sum;
     if (cell_sum != cell_total || cand_sum != cand_total)
       abort($sformatf("case %s: window lines add up to %0d cells and %0d candidates", name,
                       cell_sum, cand_sum));
@@ -361,6 +368,52 @@ module tcc_tb;
                      $realtime, $realtime - pclk_rise_ns, pready, pslverr, prdata));
 
   // ------------------------------------------------------------------------
+  // Weight history
+  // ------------------------------------------------------------------------
+  // A weight write that completes more than three pclk cycles before a
+  // window's cell_last transfer applies to the window, one that completes
+  // more than six pclk cycles after it never does, and one in between may.
+  localparam realtime APPLIES_NS = 60.0;
+  localparam realtime MISSES_NS  = 120.0;
+
+  int      start_set = 0;
+  realtime write_done_ns [$];
+  int      write_set [$];
+  int      option_early [TIMING_DEPTH];
+  int      option_late [TIMING_DEPTH];
+  bit      took_later [TIMING_DEPTH];
+
+  function automatic int set_at(input realtime when, input bit inclusive);
+    int value;
+    value = start_set;
+    foreach (write_done_ns[i])
+      if (write_done_ns[i] < when || (inclusive && write_done_ns[i] == when))
+        value = write_set[i];
+    return value;
+  endfunction
+
+  // The case holds each cell window under weight set 0, then under set 1
+  task automatic choose_window(input int w);
+    realtime last_ns;
+    int      early;
+    int      late;
+    int      pair;
+    last_ns = cell_last_ns[w];
+    early = set_at(last_ns - APPLIES_NS, 1'b0);
+    late = set_at(last_ns + MISSES_NS, 1'b1);
+    foreach (write_done_ns[i])
+      if (i > 0 && write_done_ns[i - 1] >= last_ns - APPLIES_NS && write_done_ns[i] <= last_ns + MISSES_NS)
+        fail($sformatf("two weight writes around the cell_last transfer of window %0d", w));
+    option_early[w] = early;
+    option_late[w] = late;
+    pair = window_total / 2;
+    first_base = window_cands[w % pair + pair * early];
+    first_beats = window_cands[w % pair + pair * early + 1] - first_base;
+    second_base = window_cands[w % pair + pair * late];
+    second_beats = window_cands[w % pair + pair * late + 1] - second_base;
+  endtask
+
+  // ------------------------------------------------------------------------
   // Stream monitors
   // ------------------------------------------------------------------------
   int unsigned cycle = 0;
@@ -370,6 +423,7 @@ module tcc_tb;
   int          cells_accepted = 0;
   int          cell_windows = 0;
   int          cell_last_cycle [TIMING_DEPTH];
+  realtime     cell_last_ns [TIMING_DEPTH];
 
   int          cand_repeats = 1;
   int          cand_index = 0;
@@ -383,9 +437,14 @@ module tcc_tb;
   logic [128:0] held_word = '0;
 
   // With alternatives set every candidate window must equal, in full, either
-  // the case's first window or its second
+  // the case window at first_base or the one at second_base. With chosen
+  // set both are picked at each window's first beat from the weight writes
+  // around its cell_last transfer.
   bit          alternatives = 1'b0;
+  bit          chosen = 1'b0;
+  int          first_base = 0;
   int          first_beats = 0;
+  int          second_base = 0;
   int          second_beats = 0;
   bit          first_alike = 1'b1;
   bit          second_alike = 1'b1;
@@ -432,8 +491,10 @@ module tcc_tb;
     if (cell_valid && cell_ready) begin
       cells_accepted <= cells_accepted + 1;
       if (cell_last) begin
-        if (cell_windows < TIMING_DEPTH)
+        if (cell_windows < TIMING_DEPTH) begin
           cell_last_cycle[cell_windows] <= cycle;
+          cell_last_ns[cell_windows] <= $realtime;
+        end
         cell_windows <= cell_windows + 1;
       end
     end
@@ -443,10 +504,12 @@ module tcc_tb;
       if (alternatives) begin
         bit first_same;
         bit second_same;
+        if (chosen && cand_window_beats == 0)
+          choose_window(cand_windows);
         first_same = first_alike && cand_window_beats < first_beats
-                     && {cand_last, cand_data} == cand_mem[cand_window_beats][128:0];
+                     && {cand_last, cand_data} == cand_mem[first_base + cand_window_beats][128:0];
         second_same = second_alike && cand_window_beats < second_beats
-                      && {cand_last, cand_data} == cand_mem[first_beats + cand_window_beats][128:0];
+                      && {cand_last, cand_data} == cand_mem[second_base + cand_window_beats][128:0];
         if (cand_last) begin
           if (first_same)
             first_windows <= first_windows + 1;
@@ -455,6 +518,8 @@ module tcc_tb;
           else
             fail($sformatf("candidate window %0d (%0d beats) matches neither expected window",
                            cand_windows, cand_window_beats + 1));
+          if (cand_windows < TIMING_DEPTH)
+            took_later[cand_windows] <= !first_same && second_same;
           first_alike <= 1'b1;
           second_alike <= 1'b1;
         end else begin
@@ -1191,6 +1256,106 @@ module tcc_tb;
       wait_cands_done();
     join
     check_status(1, 0, conflicts);
+    keep_status(1, 0);
+    weights_in_flight();
+  endtask
+
+  // The two cell windows of case inflight back to back, again and again,
+  // with a write of the one weight word in which the case's two sets differ
+  // stepped across the cell_last transfer of the second window. The first
+  // shot starts from an idle core, so each write is timed from the spacing of
+  // the two transfers in the shot before, from the second shot on. Each
+  // window is judged against the sets that the writes around its own
+  // cell_last transfer allow.
+  task automatic weights_in_flight();
+    logic [31:0] conflicts;
+    logic [31:0] words [2];
+    int          word;
+    int          current;
+    int          cells;
+    realtime     spacing_ns;
+    realtime     target_ns;
+    int          applied;
+    int          missed;
+    int          free;
+    int          free_taken;
+
+    load_case("inflight");
+    if (window_total != 4)
+      abort("case inflight must hold two cell windows under two weight sets");
+    word = -1;
+    for (int j = 0; j < 4; j++) begin
+      if (weight_mem[4 + j] != weight_mem[j] || weight_mem[12 + j] != weight_mem[8 + j])
+        abort("case inflight changes its weights within a set");
+      if (weight_mem[8 + j] != weight_mem[j]) begin
+        if (word >= 0)
+          abort("the weight sets of case inflight differ in more than one word");
+        word = j;
+      end
+    end
+    if (word < 0)
+      abort("the weight sets of case inflight are the same");
+    words[0] = weight_mem[word];
+    words[1] = weight_mem[8 + word];
+    cells = window_first[2];
+
+    write_weights(0);
+    start_set = 0;
+    current = 0;
+    write_done_ns.delete();
+    write_set.delete();
+    start_phase(1);
+    alternatives = 1'b1;
+    chosen = 1'b1;
+    fork
+      for (int shot = 0; shot < INFLIGHT_SHOTS + 2; shot++)
+        send_beats(0, cells);
+
+      for (int shot = 2; shot < INFLIGHT_SHOTS + 2; shot++) begin
+        while (cell_windows < 2 * shot + 1)
+          @(posedge clk);
+        spacing_ns = cell_last_ns[2 * shot - 1] - cell_last_ns[2 * shot - 2];
+        target_ns = cell_last_ns[2 * shot] + spacing_ns - INFLIGHT_LEAD_NS + (shot - 2) * INFLIGHT_STEP_NS;
+        if (target_ns > $realtime)
+          #(target_ns - $realtime);
+        current = 1 - current;
+        apb_write(WEIGHT0_ADDR + 12'(4 * word), words[current]);
+        write_done_ns.push_back(pclk_rise_ns);
+        write_set.push_back(current);
+      end
+    join
+    while (cand_windows < 2 * (INFLIGHT_SHOTS + 2))
+      @(posedge clk);
+    repeat (TAIL_CYCLES)
+      @(posedge clk);
+    alternatives = 1'b0;
+    chosen = 1'b0;
+
+    // The second window of each shot against the write of that shot
+    applied = 0;
+    missed = 0;
+    free = 0;
+    free_taken = 0;
+    for (int shot = 2; shot < INFLIGHT_SHOTS + 2; shot++) begin
+      int w;
+      w = 2 * shot + 1;
+      if (option_early[w] != option_late[w]) begin
+        free++;
+        free_taken += took_later[w];
+      end else if (option_early[w] == write_set[shot - 2]) begin
+        applied++;
+      end else begin
+        missed++;
+      end
+    end
+    $display("CONFIG weight write in flight over %0d shots: applied to the next window %0d times, missed it %0d times, within the free bounds %0d times (taken %0d)",
+             INFLIGHT_SHOTS, applied, missed, free, free_taken);
+    if (applied == 0 || missed == 0 || free == 0)
+      fail("the weight writes did not straddle the cell_last transfer of the second window");
+    check_status(INFLIGHT_SHOTS + 2, 0, conflicts);
+    $display("CONFLICTS %0d", conflicts);
+    if (conflicts == 0)
+      fail("CONFLICTS reads 0 after case inflight");
   endtask
 
   task automatic run_apb();
@@ -1473,7 +1638,9 @@ module tcc_tb;
     if (default_weights() || weight_mem[4] != WEIGHT_DEFAULT)
       abort("case snapshot needs written weights, then the reset weights");
     start_phase(1);
+    first_base = 0;
     first_beats = int'(window_mem[0][15:0]);
+    second_base = first_beats;
     second_beats = int'(window_mem[1][15:0]);
     first_windows = 0;
     second_windows = 0;
