@@ -448,7 +448,7 @@ RING_BOTTOMS = 18
 RING_WINDOWS = ((16, 14, 1), (16, 7, 2), (12, 10, 2))
 
 
-def ring_links(number, pred=None):
+def ring_links(number, pred=None, bottoms=RING_BOTTOMS):
     """Neighbor j of a cell in lane x lies in lane (x + j) mod 3, where it is the
     predecessor or else the last bottom cell of that lane."""
     lane = number % LANES
@@ -458,7 +458,7 @@ def ring_links(number, pred=None):
         if pred is not None and pred % LANES == link_lane and pred not in links:
             links.append(pred)
         else:
-            links.append(RING_BOTTOMS - LANES + link_lane)
+            links.append(bottoms - LANES + link_lane)
     return tuple(neighbor(m) for m in links)
 
 
@@ -569,6 +569,7 @@ def check_cascade(window):
 SPREAD = (8, 15, 1)
 LANE_PAIRS = 61
 SIDE_PAIRS = 2
+PAIRED_BOTTOMS = 12
 
 
 def paired_window(rng):
@@ -576,15 +577,17 @@ def paired_window(rng):
     alone, 128 walks in all: an eight-cell chain, two claimers of four cells
     with their tops in lane 1, and 61 claimers of three cells with both tops
     in lane 2 and the junction in lane 0, which share the bottoms of lane 0.
-    Neighbors follow the ring windows' lane rule."""
-    links = {number: (INVALID,) * 4 for number in range(RING_BOTTOMS)}
-    bottoms = [number for number in range(RING_BOTTOMS) if number % LANES == 0]
-    spare = list(range(RING_BOTTOMS, CAPACITY))
+    Neighbors follow the ring windows' lane rule, with 12 bottom cells in
+    place of 18, so that the window evolves 42 cycles longer than a ring
+    window."""
+    links = {number: (INVALID,) * 4 for number in range(PAIRED_BOTTOMS)}
+    bottoms = [number for number in range(PAIRED_BOTTOMS) if number % LANES == 0]
+    spare = list(range(PAIRED_BOTTOMS, CAPACITY))
 
     def take(lane, above, pred=None):
         number = next(n for n in spare if n % LANES == lane and n > above)
         spare.remove(number)
-        links[number] = ring_links(number, pred)
+        links[number] = ring_links(number, pred, PAIRED_BOTTOMS)
         return number
 
     def pair(lane, junction):
@@ -604,7 +607,7 @@ def paired_window(rng):
         above = pair(1, take(0, below, below))
 
     for number in spare:
-        links[number] = ring_links(number)
+        links[number] = ring_links(number, bottoms=PAIRED_BOTTOMS)
     return [Cell(hit_inner=number, hit_outer=2048 + number, layer=rng.randrange(16),
                  slope_a=rng.randint(-60, 60), slope_b=rng.randint(-60, 60), neighbors=links[number])
             for number in range(CAPACITY)]
