@@ -289,7 +289,7 @@ The table gives the faults found, the fix and the test that covers each.
                    numbered only after reading that word, so     cell, and a top-alone join is decided from      61 with both tops in lane 2, no bank
                    numbering ran serially through 64 such pairs  them (sections 4.3.2 and 4.3.3)                 conflict, 4,072 and 4,095 cycles; a copy
                    (model: 738 cycles of extraction)                                                             that numbers such joiners after their join
-                                                                                                                 read gives 4,720 and 4,736. Case ``pairs``
+                                                                                                                 read gives 4,720 and 4,736. Case ``writes``
                                                                                                                  in run ``junctions``: joiners that reach the
                                                                                                                  junction as the claimer writes it, against
                                                                                                                  the model

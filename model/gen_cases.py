@@ -865,7 +865,7 @@ PAIRS = 63
 PAIR_WINDOWS = ((False, (1,)), (True, (1, 0)))
 
 
-def pairs_cells(rng, lone_top, gaps):
+def write_cells(rng, lone_top, gaps):
     """63 claimers of three cells, each followed in top order by a joiner of its
     top alone, with both tops in lane 2 and the junction in lane 0, and an
     eight-cell chain with its own top-alone joiner. The joiner of claimer i
@@ -900,10 +900,10 @@ def pairs_cells(rng, lone_top, gaps):
             for n in range(CAPACITY)], chain
 
 
-def pairs_case(rng):
+def writes_case(rng):
     windows = []
     for lone_top, gaps in PAIR_WINDOWS:
-        cells, chain = pairs_cells(rng, lone_top, gaps)
+        cells, chain = write_cells(rng, lone_top, gaps)
         window = Window(cells)
         result = window.result
         assert result.overflow and len(result.chains) == MAX_RECORDS
@@ -1019,7 +1019,7 @@ CASES = {
     "j4": j4_case,
     "j6": j6_case,
     "wide_sum": wide_sum_case,
-    "pairs": pairs_case,
+    "writes": writes_case,
     "inflight": inflight_case,
 }
 

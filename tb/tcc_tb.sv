@@ -1059,7 +1059,7 @@ module tcc_tb;
   // Small join windows, one case after another. Their latency is judged
   // only without bank conflicts.
   task automatic run_junctions();
-    string       names [8] = '{"j1", "j4", "depths", "nested", "racing", "j6", "wide_sum", "pairs"};
+    string       names [8] = '{"j1", "j4", "depths", "nested", "racing", "j6", "wide_sum", "writes"};
     logic [31:0] conflicts;
     int          latency;
 
