@@ -448,7 +448,7 @@ RING_BOTTOMS = 18
 RING_WINDOWS = ((16, 14, 1), (16, 7, 2), (12, 10, 2))
 
 
-def ring_links(number, pred=None):
+def ring_links(number, pred=None, bottoms=RING_BOTTOMS):
     """Neighbor j of a cell in lane x lies in lane (x + j) mod 3, where it is the
     predecessor or else the last bottom cell of that lane."""
     lane = number % LANES
@@ -458,7 +458,7 @@ def ring_links(number, pred=None):
         if pred is not None and pred % LANES == link_lane and pred not in links:
             links.append(pred)
         else:
-            links.append(RING_BOTTOMS - LANES + link_lane)
+            links.append(bottoms - LANES + link_lane)
     return tuple(neighbor(m) for m in links)
 
 
@@ -567,11 +567,68 @@ def check_cascade(window):
 
 
 SPREAD = (8, 15, 1)
+LANE_PAIRS = 61
+SIDE_PAIRS = 2
+PAIRED_BOTTOMS = 12
+
+
+def paired_window(rng):
+    """Claimers each followed at once in top order by a joiner of its top
+    alone, 128 walks in all: an eight-cell chain, two claimers of four cells
+    with their tops in lane 1, and 61 claimers of three cells with both tops
+    in lane 2 and the junction in lane 0, which share the bottoms of lane 0.
+    Neighbors follow the ring windows' lane rule, with 12 bottom cells in
+    place of 18, so that the window evolves 42 cycles longer than a ring
+    window."""
+    links = {number: (INVALID,) * 4 for number in range(PAIRED_BOTTOMS)}
+    bottoms = [number for number in range(PAIRED_BOTTOMS) if number % LANES == 0]
+    spare = list(range(PAIRED_BOTTOMS, CAPACITY))
+
+    def take(lane, above, pred=None):
+        number = next(n for n in spare if n % LANES == lane and n > above)
+        spare.remove(number)
+        links[number] = ring_links(number, pred, PAIRED_BOTTOMS)
+        return number
+
+    def pair(lane, junction):
+        claimer = take(lane, junction, junction)
+        return take(lane, claimer, junction)
+
+    for index in range(LANE_PAIRS):
+        pair(2, take(0, -1, bottoms[index % len(bottoms)]))
+
+    # the chain climbs lanes 1 and 0 from bottom 1, its count-1 cell in lane 1
+    chain = [1]
+    while len(chain) < 8:
+        chain.append(take(len(chain) % 2, chain[-1], chain[-1]))
+    above = take(0, chain[-1], chain[6])
+    for index in range(SIDE_PAIRS):
+        below = take(0, above, bottoms[index])
+        above = pair(1, take(0, below, below))
+
+    for number in spare:
+        links[number] = ring_links(number, bottoms=PAIRED_BOTTOMS)
+    return [Cell(hit_inner=number, hit_outer=2048 + number, layer=rng.randrange(16),
+                 slope_a=rng.randint(-60, 60), slope_b=rng.randint(-60, 60), neighbors=links[number])
+            for number in range(CAPACITY)]
+
+
+def check_paired(window):
+    result = window.result
+    walks = result.walks
+    assert result.iterations == 7 and lockstep_clash(window.cells) is None
+    assert len(walks) == MAX_RECORDS and len(result.chains) == MAX_RECORDS and result.overflow
+    assert [len(walk.cells) for walk in walks[:6]] == [8, 8, 4, 4, 4, 4]
+    for index in range(0, MAX_RECORDS, 2):
+        claimer, joiner = walks[index], walks[index + 1]
+        assert len(joiner.own_cells) == 1 and joiner.junction == claimer.cells[1]
+        assert joiner.claimer == index and claimer.cells[1] % LANES == 0
+    assert sum(walk.top % LANES == 2 for walk in walks) == 2 * LANE_PAIRS
 
 
 def joins_case(rng):
     """The cascade window, eight chains each joined by fifteen tops of one
-    cell, and the shared-trunk window, back to back."""
+    cell, the shared-trunk window and the paired window, back to back."""
     cascade = Window(cascade_window(rng))
     check_cascade(cascade)
     spread = Window(ring_window(rng, *SPREAD))
@@ -579,7 +636,9 @@ def joins_case(rng):
     assert spread.result.overflow and spread.result.joined == 120
     trunk = Window(trunk_cells(rng))
     assert trunk.result.joined == 120 and lockstep_clash(trunk.cells) is None
-    return [cascade, spread, trunk]
+    paired = Window(paired_window(rng))
+    check_paired(paired)
+    return [cascade, spread, trunk, paired]
 
 
 # ==========================================================================
@@ -802,6 +861,67 @@ def wide_sum_case(rng):
     return [window]
 
 
+PAIRS = 63
+PAIR_WINDOWS = ((False, (1,)), (True, (1, 0)))
+
+
+def write_cells(rng, lone_top, gaps):
+    """63 claimers of three cells, each followed in top order by a joiner of its
+    top alone, with both tops in lane 2 and the junction in lane 0, and an
+    eight-cell chain with its own top-alone joiner. The joiner of claimer i
+    comes after the claimer of pair i + gaps[i], so that it reaches the junction
+    as the claimer writes it. With lone_top a further count-7 top lists the
+    chain's top, so its walk ends at once and is dropped."""
+    order = sorted([(pair, 0, pair) for pair in range(PAIRS)]
+                   + [(pair + gaps[pair % len(gaps)], 1, pair) for pair in range(PAIRS)])
+    spare = {lane: [n for n in range(4, CAPACITY) if n % LANES == lane] for lane in (0, 1)}
+    links = {}
+    junctions = {}
+    for slot, (_key, joiner, pair) in enumerate(order, start=2):
+        top = LANES * slot + 2
+        if not joiner:
+            bottom = spare[1].pop(0)
+            junctions[pair] = spare[0].pop(0)
+            assert bottom < junctions[pair] < top
+            links[bottom] = None
+            links[junctions[pair]] = bottom
+        links[top] = junctions[pair]
+
+    # eight-cell chain and its joiners in the cells left
+    free = [n for n in range(CAPACITY) if n not in links]
+    chain = free[:8]
+    links[chain[0]] = None
+    for below, number in zip(chain, chain[1:]):
+        links[number] = below
+    links[free[8]] = chain[6]
+    if lone_top:
+        links[free[9]] = chain[7]
+    return [chain_cell(n, links.get(n), rng.randint(-60, 60), rng.randint(-60, 60))
+            for n in range(CAPACITY)], chain
+
+
+def writes_case(rng):
+    windows = []
+    for lone_top, gaps in PAIR_WINDOWS:
+        cells, chain = write_cells(rng, lone_top, gaps)
+        window = Window(cells)
+        result = window.result
+        assert result.overflow and len(result.chains) == MAX_RECORDS
+        assert len(result.walks) == MAX_RECORDS + lone_top and result.joined == PAIRS + 1
+        assert result.walks[0].cells == chain[::-1] and result.walks[1].junction == chain[6]
+        pair_walks = result.walks[2 + lone_top:]
+        for walk in pair_walks:
+            assert len(walk.cells) == 3 and walk.top % LANES == 2
+            assert not walk.joined or (len(walk.own_cells) == 1 and walk.junction % LANES == 0)
+
+        # one chain of each pair leaves, the joiner in about half of them
+        kept = {chain.record for chain in result.survivors}
+        joiners = [walk.joined for walk in pair_walks if walk.record in kept]
+        assert len(joiners) == PAIRS and 20 < sum(joiners) < PAIRS - 20
+        windows.append(window)
+    return windows
+
+
 # ==========================================================================
 # Configuration
 # ==========================================================================
@@ -860,6 +980,24 @@ def snapshot_case(rng):
     return windows
 
 
+INFLIGHT_WEIGHTS = (DEFAULT_WEIGHTS, (0x80402001,) + DEFAULT_WEIGHTS[1:])
+
+
+def inflight_case(rng):
+    """Two windows with bank conflicts, first with the reset weights and then
+    with WEIGHT0 changed. Each window's candidates differ between the two
+    weight sets while its status counts do not."""
+    while True:
+        cell_windows = [random_window(rng, rng.randint(60, 90)).cells for _ in range(2)]
+        windows = [Window(cells, weights) for weights in INFLIGHT_WEIGHTS for cells in cell_windows]
+        results = [window.result for window in windows]
+        if all(lockstep_clash(cells) is not None for cells in cell_windows) \
+                and all(results[w].counters() == results[w + 2].counters()
+                        and results[w].beats() != results[w + 2].beats()
+                        and len(results[w].survivors) >= 3 for w in range(2)):
+            return windows
+
+
 CASES = {
     "workload": workload_case,
     "random": random_case,
@@ -881,20 +1019,26 @@ CASES = {
     "j4": j4_case,
     "j6": j6_case,
     "wide_sum": wide_sum_case,
+    "writes": writes_case,
+    "inflight": inflight_case,
 }
+
+# Cases whose status words count only their first windows, once each, since
+# the rest are other results of the same cells
+STATUS_WINDOWS = {"inflight": 2}
 
 
 # ==========================================================================
 # Files
 # ==========================================================================
 
-def case_files(windows):
+def case_files(windows, status_windows=None):
     cell_lines = []
     cand_lines = []
     weight_lines = []
     window_lines = []
     status = Status()
-    for window in windows:
+    for position, window in enumerate(windows):
         words = [cell.encode() for cell in window.cells]
         for index, word in enumerate(words):
             first = int(index == 0)
@@ -904,7 +1048,8 @@ def case_files(windows):
         cand_lines += [f"{(last << 128) | data:033x}" for last, data in beats]
         weight_lines += [f"{weight:08x}" for weight in window.weights]
         window_lines.append(f"{(len(words) << 16) | len(beats):08x}")
-        status.add(window.result)
+        if status_windows is None or position < status_windows:
+            status.add(window.result)
 
     meta = [len(cell_lines), len(cand_lines), len(windows)]
     budgets = join_budgets(windows)
@@ -940,7 +1085,7 @@ def write_cases(folder, names):
         if name not in names:
             continue
         windows = CASES[name](random.Random(seed + 1))
-        for kind, lines in case_files(windows).items():
+        for kind, lines in case_files(windows, STATUS_WINDOWS.get(name)).items():
             (folder / f"{name}.{kind}.hex").write_text("\n".join(lines) + "\n")
         summary.append((name, windows))
     return summary
