@@ -338,34 +338,51 @@ join read. The table lists the mutants that the design bench does not catch.
 
 .. table:: Mutants that survive the design bench
 
-   ======  ==================================================  ===============================================================
-   Mutant  Change                                              Why it survives
-   ======  ==================================================  ===============================================================
-   20      bit 15 of the request inverted in the fallback      the fallback is taken only when no request lies at or above the
-           term of the link-write pick, lane 0                 head walker, so bit 15 is 0 there; the pick is the same for all
-                                                               2^20 request words and head values
-   25      a walker's flagged bit set when its link word is    the flagged bit is read only together with the pending-write
-           written                                             bit, which the same write clears, and every new pending write
-                                                               clears it again
-   28      bit 6 of the turn mask inverted in the reread       only the order of rereads on lane 1 changes, and rereads only
-           pick of lane 1                                      wait: the paired window moves by 13 cycles or less, also in a
-                                                               form with its junctions in lane 1, and ``ring`` by 8 or less,
-                                                               all inside both limits
-   5       clock of walker 2's outer-hit gate inverted         the register loads half a cycle early from data that are stable
-                                                               for the whole cycle; the probe bench sees the gated clock edge
-   30      lane 2's cell-list SRAM enabled in every cycle      the extra reads change the read register only outside the cycle
-                                                               in which a walker takes its data; the probe bench sees the reads
-   90      a lane 2 junction taken as resolved for the         until its next reread the joiner takes the raw predecessor slot
-           joiner's flags (control)                            as the flags, so it is numbered early or as before, and never
-                                                               wrongly, because the junction is never last; the paired window
-                                                               moves by one cycle
-   ======  ==================================================  ===============================================================
+   ======  ==================================================  ========================================================
+6 Review of the macro layout for the new outline
+================================================
 
-Forms of the paired window with fewer bottom cells evolve longer. With 9, 6
-and 3 bottom cells in place of 12, run ``joins`` spaces the windows 4,098,
-4,119 and 4,134 cycles apart, over the 4,096 of the specification, while the
-latency stays within 4,200 (4,114, 4,135 and 4,150). These forms have no
-bank conflict and give the model's candidates, so the spacing limit is
-missed by the RTL on them. They are not in the design bench, because a run
-that fails without a mutant stops the mutant check, and the miss is not yet
-listed in ``signoff/pending``.
+The macro layout of the specification's section 7 for the outline that
+replaces release 1.0's was reviewed before its first placement, against the
+requirements and that section alone, with the kit's SRAM views for pin
+positions. The review worked the counter loop and walker wire lengths, the
+channels, the pin counts of each edge, the SRAM clock branch and the outline
+arithmetic. The table gives the faults found, the fix and the run that
+covers each.
+
+.. table:: Findings on the macro layout
+
+   ====  ========  ============================================  ==============================================  ============================================
+   ID    Severity  Failing case                                  Fix                                             Covered by
+   ====  ========  ============================================  ==============================================  ============================================
+   F1    medium    ``clk`` could take any slot of the south      ``clk`` takes the west end of the span          ``flow/pins.tcl`` places it at x = 1,700.64
+                   span; at its east end the wire to lane 0's    (2,453 um, five buffers)                        um (runs 18 and 19); the SRAM leads are
+                   link SRAM is 2,865 um and the lead over the                                                   measured by ``make sram-offset`` on the
+                   register tree drops to about 0.002 ns                                                         routed database, not yet run
+   F2    medium    lane 2's SRAM pins face the back edges of     none: the 150 um strip holds lane 2's wrapper   global route of run 19, no overflow
+                   the claimed-hit and candidate SRAMs at 150    registers, and its other nets leave through
+                   um, over 556 of 596 um                        the 40 um channel and round the claimed-hit
+                                                                 SRAMs (section 7)
+   F3    medium    4 um is no multiple of the 0.48 um site, so   the 4 um pitch only sizes the span; the pin     ``make check-floorplan``: pin sides and
+                   103 ports at a site pitch would need 440.64   placer puts the ports on its own track grid     channels pass on run 19
+                   um and shrink the channels                    inside the 412 um span
+   F4    low       the south ports were said to lie under the    wording: the centre of the core lies over       none needed
+                   counter core; the centre lies over lane 1's   lane 1's cell-list SRAM, 72 um west of the gap
+                   cell-list SRAM
+   F5    low       macro sizes rounded, gap edge at 1,660.66     the kit's sizes in the table, gap edge at       none needed
+                   um against 1,660.64 um                        1,660.64 um
+   F6    low       the netlist's figures credited to run 17      the netlist of ``c55e7ab``, synthesized again   none needed
+                   while the limits name run 16                  in run 17
+   ====  ========  ============================================  ==============================================  ============================================
+
+The cases that showed no fault, with their figures: against release 1.0 the
+counter loop wire from each lane sequencer to a core at the die centre is
+about 265 um shorter (longest 862.6 um against 1,127.8 um), and the longest
+walker read to a lane SRAM pin is 1,828.6 um against 2,018.3 um; every gap
+between macros or to the core edge is 0 or at least 40 um; the west edge
+takes 100 ports on 1,580 um and the east edge 131 ports with 142 um to each
+candidate SRAM; the fill is 45.93%, the aspect 1.998 for the core, and the
+die 2.9% under the specification's bound. The placed design then put the
+counter core west of the walkers (flops centred at x = 575 um in run 19), so
+the counter loop and the bank reads are longer than the review's case of a
+core at the centre; run 17's record gives the cause and the region trial.

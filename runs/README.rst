@@ -33,6 +33,9 @@ tree; the functional sign-off SDC is given in the records.
    14   ea2fc16     ECO sign-off     -0.166    -0.166    +0.057     0         0      revision B; ECO 1 +0.049, PASS
    15   ea2fc16     release          -0.166    -0.166    +0.060     0         0      A and B: mutants 25/30
    16   c55e7ab     global route     -0.41     -31.7     +0.10      0         --     88,274 cells, 56.2% at floorplan
+   17   (first fix) placement        -1.424    -165.9    +0.069     --        --     88,605 cells, 5.09 mm2 die, 45.9%
+   18   8d5659d     clock tree       -0.17     -0.45     +0.10      --        --     90,581 cells, 5.09 mm2 die, 45.9%
+   19   8d5659d     global route     -0.34     -15.6     +0.10      0         --     90,581 cells, 5.16 mm2 die, 45.9%
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -59,3 +62,10 @@ is the release run of both revisions. Run 16 (``16_extraction_change.rst``)
 takes the extraction change through the clock tree and global route: WNS
 and TNS are the flow SDC's after the tree with propagated clocks and
 placement parasitics, and hold is the tree stage's own figure.
+Runs 17 and 18 (``17_extractor_timing.rst``) fix the extractor's paths in
+the RTL and judge them at placement and after the tree in an outline that
+the floorplan script derived from run 16's netlist; run 17 is the first form
+of the fix, which was not committed, and its WNS is the placement figure.
+Run 19 (``19_revision_a.rst``) builds revision A on the frozen RTL in the
+outline fixed from run 18's netlist; its WNS and TNS are the flow's after the
+tree.
