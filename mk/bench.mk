@@ -66,7 +66,7 @@ bench-probe: $(BENCH_OUT)/tcc_probe_tb/bench
 # Probe self-test
 # ==========================================================================
 
-# Six faulty copies of the RTL, each of which the probe bench must reject
+# Seven faulty copies of the RTL, each of which the probe bench must reject
 # in the run named with its own message:
 #   reread    a walk reads its junction at every check, linked or not (trunk)
 #   stray     the lane cell-list SRAMs are enabled in every cycle (trunk)
@@ -74,28 +74,32 @@ bench-probe: $(BENCH_OUT)/tcc_probe_tb/bench
 #   testmode  the candidate SRAM enables ignore test_mode (testmode)
 #   summary   the top search forgets a group's other tops once it finds one (trunk)
 #   rank      the kink ranks are never updated (trunk)
+#   discard   the discard flags ignore the record limit (junctions)
 FAULT_reread   = -e 's/assign xr_valid\[lane\]     = check_read\[lane\];/assign xr_valid[lane]     = check_read[lane] || check_junction[lane];/'
 FAULT_stray    = -e 's/\.enable    (xr_valid || write),/.enable    (1'"'"'b1),/'
 FAULT_edge     = -e '/tcc_clock_gate u_top_gate (/,/);/s/(clk)/(!clk)/'
 FAULT_testmode = -e 's/enable_q <= enable & ~test_mode;/enable_q <= enable;/'
 FAULT_summary  = -e 's/group_left <= (group_left \& ~group_hot) | (group_hot \& group_more);/group_left <= group_left \& ~group_hot;/'
 FAULT_rank     = -e 's/      rank <= rank_next;/      rank <= rank;/'
+FAULT_discard  = -e 's/      discard <= {WALKERS{stop_next}} \& ~numbered_next;/      discard <= '"'"'0;/'
 FILE_reread    = tcc_extractor.sv
 FILE_stray     = tcc_lane.sv
 FILE_edge      = tcc_extractor.sv
 FILE_testmode  = tcc_sram_256x64.sv
 FILE_summary   = tcc_extractor.sv
 FILE_rank      = tcc_extractor.sv
+FILE_discard   = tcc_extractor.sv
 EXPECT_reread   = lane [0-9] [a-z-]* SRAM word [0-9a-f]* read by a join in cycle [0-9]* before its claimer wrote the link word
 EXPECT_stray    = lane [0-9] cell-list SRAM word [0-9a-f]* read in cycle [0-9]* before a window wrote it
 EXPECT_edge     = walker [0-9] outer hit clock rose at [0-9.]* ns with clk 0
 EXPECT_testmode = SRAM [^ ]*u_cand_sram[^ ]* A_[A-Z]*EN is 1 in cycle [0-9]* with test_mode 1
 EXPECT_summary  = extractor group_left\[[0-9]*\] is 0 in cycle [0-9]* against the pending tops
 EXPECT_rank     = extractor rank of walker [0-9]* is 0 in cycle [0-9]* with [0-9]* pending kinks below it
+EXPECT_discard  = extractor discard of walker [0-9]* is 0 in cycle [0-9]* with stop 1 and numbered 0
 
 bench-probe-selftest:
 	@status=0; \
-	for fault in reread stray edge testmode summary rank; do \
+	for fault in reread stray edge testmode summary rank discard; do \
 	  folder=$(BENCH_OUT)/fault_$$fault; \
 	  rm -rf $$folder; mkdir -p $$folder/rtl; cp rtl/*.sv $$folder/rtl; \
 	  run=trunk; \
@@ -106,6 +110,7 @@ bench-probe-selftest:
 	    testmode) sed -i $(FAULT_testmode) $$folder/rtl/$(FILE_testmode); file=$(FILE_testmode); expected="$(EXPECT_testmode)"; run=testmode ;; \
 	    summary)  sed -i $(FAULT_summary) $$folder/rtl/$(FILE_summary); file=$(FILE_summary); expected="$(EXPECT_summary)" ;; \
 	    rank)     sed -i $(FAULT_rank) $$folder/rtl/$(FILE_rank); file=$(FILE_rank); expected="$(EXPECT_rank)" ;; \
+	    discard)  sed -i $(FAULT_discard) $$folder/rtl/$(FILE_discard); file=$(FILE_discard); expected="$(EXPECT_discard)"; run=junctions ;; \
 	  esac; \
 	  if cmp -s rtl/$$file $$folder/rtl/$$file; then echo "FAIL $$fault: the edit did not apply"; status=1; continue; fi; \
 	  $(MAKE) --no-print-directory -f mk/bench.mk fault-build FAULT_FOLDER=$$folder || { status=1; continue; }; \

@@ -277,6 +277,7 @@ module tcc_extractor #(
   logic                                rec_free;
   logic                                stage_valid;
   logic                                stage_merge;
+  logic                                stage_forward;
   logic [6:0]                          stage_record;
   logic [3:0]                          stage_length;
   logic [3:0]                          stage_shift;
@@ -556,7 +557,6 @@ module tcc_extractor #(
                               && !(w_join_done[walker] && w_join_last[walker]))
                           || (w_join[walker] && w_length[walker] == 4'd1
                               && w_join_known[walker] && !w_join_last[walker]);
-      discard[walker]      = stop && !w_numbered[walker];
     end
   end
 
@@ -571,6 +571,30 @@ module tcc_extractor #(
                        && (recorded_now[walker] || walk_done[walker]);
         number_recorded = recorded_now[walker];
       end
+    end
+  end
+
+  // A walk not yet numbered when the record limit stops the issue is
+  // discarded. The flag is kept per walker in a register computed from the
+  // next stop and numbered states, because stop alone would fan out to
+  // every walker's write and retirement logic.
+  logic                stop_next;
+  logic [WALKERS-1:0]  numbered_next;
+
+  assign stop_next = !start_now && (stop || (number_now && number_recorded && records == 8'd127));
+
+  always_comb begin
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      numbered_next[walker] = !(alloc_now && tail == WW'(walker))
+                           && (w_numbered[walker] || (number_now && number_at == WW'(walker)));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard <= '0;
+    end else begin
+      discard <= {WALKERS{stop_next}} & ~numbered_next;
     end
   end
 
@@ -1387,8 +1411,18 @@ module tcc_extractor #(
 
   // Claimer record read. The read register of the candidate SRAMs keeps the
   // last record read, so the joins that follow one claimer read it once.
+  // The record register keeps the last record written, so a join whose
+  // claimer retired just before takes the claimer's record from there. It is
+  // taken only while the stage is empty, because a record that moves into
+  // the register would replace it.
+  logic rec_seen;
+  logic rec_hit;
+  logic cache_hit;
+
   assign merge_need = head_recorded && head_join && !head_join_last && !head_discard;
-  assign merge_hit  = (cache_valid || merge_pipe[2]) && cache_record == head_join_record;
+  assign rec_hit    = rec_seen && !stage_valid && rec_index == head_join_record;
+  assign cache_hit  = (cache_valid || merge_pipe[2]) && cache_record == head_join_record;
+  assign merge_hit  = rec_hit || cache_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1410,16 +1444,19 @@ module tcc_extractor #(
   end
 
   assign merge_valid = running && head_ready && merge_need && !merge_hit && merge_pipe == '0
-                    && !stage_valid && !rec_valid;
+                    && !rec_valid && !(stage_valid && stage_record == head_join_record);
   assign merge_index = head_join_record;
 
   // A recorded walk retires into a register stage that holds the head's
   // fields, so that the head select and the record's ordering and merge take
   // a cycle each. The stage takes the head's fields in every cycle that it is
   // not holding a record, and moves on when the record register is free. A
-  // merge read waits until the stage and the record register are empty, so
-  // that it never reads a claimer's record before its write, and the read
-  // register keeps the claimer's record while the stage uses it.
+  // read of a claimer's record never passes its write, since it waits while
+  // the record is in the stage or being written. The stage merges from the
+  // record register or from the candidate SRAMs' read register, and neither
+  // changes before the stage has moved: a record enters the register only
+  // when the stage moves, and a new read is issued only while the record
+  // register is empty, when the stage moves in that same cycle.
   assign rec_free   = !rec_valid || rec_ready;
   assign stage_free = !stage_valid || rec_free;
   assign retire_now = running && head_ready
@@ -1429,6 +1466,7 @@ module tcc_extractor #(
     if (!rst_n) begin
       stage_valid  <= 1'b0;
       stage_merge  <= 1'b0;
+      stage_forward <= 1'b0;
       stage_record <= '0;
       stage_length <= '0;
       stage_shift  <= '0;
@@ -1439,6 +1477,7 @@ module tcc_extractor #(
       if (stage_free) begin
         stage_valid  <= retire_now && !head_discard && head_recorded;
         stage_merge  <= merge_need;
+        stage_forward <= rec_hit;
         stage_record <= head_record;
         stage_length <= head_length;
         stage_shift  <= head_shift;
@@ -1460,10 +1499,13 @@ module tcc_extractor #(
   logic [17:0]  rec_sum;
   logic [107:0] rec_hits;
 
-  assign claimer_sum   = merge_data[125:108];
-  assign claimer_cells = merge_data[127] ? 4'd8 : merge_data[99:96] - 4'd1;
+  logic [127:0] claimer;
+
+  assign claimer       = stage_forward ? rec_data : merge_data;
+  assign claimer_sum   = claimer[125:108];
+  assign claimer_cells = claimer[127] ? 4'd8 : claimer[99:96] - 4'd1;
   assign merged_length = claimer_cells - stage_shift;
-  assign claimer_hits  = merge_data[107:0] >> (12 * stage_shift);
+  assign claimer_hits  = claimer[107:0] >> (12 * stage_shift);
 
   always_comb begin
     merged_hits = own_hits;
@@ -1486,6 +1528,7 @@ module tcc_extractor #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      rec_seen   <= 1'b0;
       rec_valid  <= 1'b0;
       rec_index  <= '0;
       rec_data   <= '0;
@@ -1501,9 +1544,14 @@ module tcc_extractor #(
         rec_valid <= 1'b0;
       end
       if (stage_valid && rec_free) begin
+        rec_seen  <= 1'b1;
         rec_valid <= 1'b1;
         rec_index <= stage_record;
         rec_data  <= {rec_length == 4'd8, 1'b0, rec_sum, rec_hits};
+      end
+
+      if (start_now) begin
+        rec_seen <= 1'b0;
       end
 
       // Key follows its record into the candidate SRAMs
