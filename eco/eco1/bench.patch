@@ -1,6 +1,6 @@
-diff -ruN a/tb/tcc_probe_tb.sv b/tb/tcc_probe_tb.sv
---- a/tb/tcc_probe_tb.sv
-+++ b/tb/tcc_probe_tb.sv
+diff -ruN -x __pycache__ -x '*.pyc' a/tb/tcc_probe_tb.sv b/tb/tcc_probe_tb.sv
+--- a/tb/tcc_probe_tb.sv	2026-12-23 23:36:02.907424430 +0000
++++ b/tb/tcc_probe_tb.sv	2026-12-23 23:36:02.911681578 +0000
 @@ -1,10 +1,12 @@
  // ==========================================================================
 -// tcc_probe_tb.sv: SRAM accesses and walker clock gates
@@ -236,10 +236,10 @@ diff -ruN a/tb/tcc_probe_tb.sv b/tb/tcc_probe_tb.sv
    final begin
      string test;
      if (walk_reads == 0)
-diff -ruN a/tb/tcc_tb.sv b/tb/tcc_tb.sv
---- a/tb/tcc_tb.sv
-+++ b/tb/tcc_tb.sv
-@@ -200,6 +200,22 @@
+diff -ruN -x __pycache__ -x '*.pyc' a/tb/tcc_tb.sv b/tb/tcc_tb.sv
+--- a/tb/tcc_tb.sv	2026-12-23 23:36:02.907531440 +0000
++++ b/tb/tcc_tb.sv	2026-12-23 23:36:02.911561723 +0000
+@@ -210,6 +210,22 @@
      return 1'b1;
    endfunction
  
@@ -262,7 +262,7 @@ diff -ruN a/tb/tcc_tb.sv b/tb/tcc_tb.sv
    task automatic load_case(input string name);
      string prefix;
      string suffix [5] = '{".cells.hex", ".cands.hex", ".weights.hex", ".meta.hex", ".windows.hex"};
-@@ -208,7 +224,7 @@
+@@ -218,7 +234,7 @@
      int    cand_at;
  
      case_name = name;
@@ -271,7 +271,7 @@ diff -ruN a/tb/tcc_tb.sv b/tb/tcc_tb.sv
      foreach (suffix[i])
        if (!file_exists({prefix, suffix[i]}))
          abort($sformatf("case file %s%s is missing", prefix, suffix[i]));
-@@ -226,8 +242,8 @@
+@@ -236,8 +252,8 @@
      $readmemh({prefix, ".windows.hex"}, window_mem);
  
      // Sizes
@@ -282,7 +282,7 @@ diff -ruN a/tb/tcc_tb.sv b/tb/tcc_tb.sv
      cell_total = int'(meta_mem[0]);
      cand_total = int'(meta_mem[1]);
      window_total = int'(meta_mem[2]);
-@@ -705,14 +721,16 @@
+@@ -791,14 +807,16 @@
    function automatic logic [31:0] expected_status(input int index, input int repeats, input int dropped);
      logic [31:0] total;
      if (index == STATUS_COUNT - 1)
@@ -301,7 +301,7 @@ diff -ruN a/tb/tcc_tb.sv b/tb/tcc_tb.sv
    task automatic check_status(input int repeats, input int dropped, output logic [31:0] conflicts);
      logic [31:0] value;
  
-@@ -724,9 +742,8 @@
+@@ -810,9 +828,8 @@
        if (k == CONFLICTS_INDEX) begin
          conflicts_read = value;
          conflicts = {16'h0, 16'(value[15:0] - status_base[k][15:0])};
@@ -313,7 +313,7 @@ diff -ruN a/tb/tcc_tb.sv b/tb/tcc_tb.sv
          fail($sformatf("%s reads %h after case %s, expected %h", status_name[k], value, case_name,
                         expected_status(k, repeats, dropped)));
        end
-@@ -1452,6 +1469,8 @@
+@@ -1687,6 +1704,8 @@
    // ------------------------------------------------------------------------
    // Main
    // ------------------------------------------------------------------------
@@ -322,7 +322,7 @@ diff -ruN a/tb/tcc_tb.sv b/tb/tcc_tb.sv
    initial begin
      string test;
  
-@@ -1481,6 +1500,10 @@
+@@ -1716,6 +1735,10 @@
      endcase
      closing_resets();
  

@@ -1,6 +1,6 @@
-diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
---- a/tests/cases/README.rst
-+++ b/tests/cases/README.rst
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/README.rst b/tests/cases/README.rst
+--- a/tests/cases/README.rst	2026-12-23 23:36:02.928690244 +0000
++++ b/tests/cases/README.rst	2026-12-23 23:36:02.937002443 +0000
 @@ -28,7 +28,7 @@
     NAME.cands.hex       33      one expected candidate beat in order: bit 128 ``cand_last``,
                                  bits 127:0 ``cand_data``, bits 131:129 zero
@@ -10,21 +10,27 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
     NAME.windows.hex     8       one line a window: cell beats in 31:16, candidate beats in 15:0
     NAME.joins.hex       8, 16   the number of entries, then one line for each cell-list word that
                                  takes joins: reads allowed in 63:48, the word in 47:0
-@@ -44,8 +44,11 @@
+@@ -44,11 +44,14 @@
  walks can be in flight when extraction stops. The generator fails when two
  cells of one case have the same cell-list word and different counts.
  
 -The meta file holds these words, in order. Words 3 to 9 are totals over the
--case, modulo 2^16. ``CONFLICTS`` depends on cycle timing and is not predicted.
+-case, modulo 2^16, except in ``inflight``, where they count its first two
+-windows once, because the other two are the same cells under the second
+-weight set and the generator checks that their counts are equal.
+-``CONFLICTS`` depends on cycle timing and is not predicted.
 +The meta file holds these words, in order. Words 3 to 10 are totals over the
-+case, modulo 2^16, in the order of the status registers. ``CONFLICTS`` is
-+predicted for lanes that start every iteration in the same cycle and issue
-+the same requests in every iteration, one a cycle in slot order and one idle
-+cycle for a cell without used neighbors, under the grant rule of revision B.
++case, modulo 2^16, in the order of the status registers, except in
++``inflight``, where they count its first two windows once, because the
++other two are the same cells under the second weight set and the generator
++checks that their counts are equal. ``CONFLICTS`` is predicted for lanes
++that start every iteration in the same cycle and issue the same requests in
++every iteration, one a cycle in slot order and one idle cycle for a cell
++without used neighbors, under the grant rule of revision B.
  
  .. table:: Meta words
  
-@@ -62,7 +65,8 @@
+@@ -65,7 +68,8 @@
     7     OVERFLOWS
     8     CANDIDATES
     9     REJECTED
@@ -34,7 +40,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
     ====  ================================
  
  2 Cases
-@@ -79,8 +83,9 @@
+@@ -82,8 +86,9 @@
     ========  =======  ======================================================================
     workload  6        reference windows of the cycle budget, 48 tracks of eight cells with
                        three false neighbors each, all chains kept
@@ -46,10 +52,10 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
     limits    6        a full window, a window of 385 cells, a single cell, invalid and
                        forward neighbors, 128 three-cell tracks (overflow at the 128th chain),
                        and ten-layer tracks that still rise in the seventh iteration
-@@ -128,3 +133,29 @@
- down to a walk of its top alone: seven walks, six of them joined. The
- testbench sends ``ring`` and ``joins`` twice, so that the spacing after each
- of their three windows is measured after the second window.
+@@ -178,3 +183,29 @@
+ most 24 cycles high (design review case M8). Each window then waits
+ thousands of cycles for the sorter to empty while the cleaner holds the one
+ before, and the run requires the input to stall for at least 4,500 cycles.
 +
 +3 Revision B windows
 +====================
@@ -76,116 +82,125 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +so lanes 1 and 2 qualify together. In ``three`` every lane asks bank 1 in
 +every cycle, and lane 2 reaches its bound of three losses. The probe bench
 +checks every grant of the ``random`` run against the rule.
-diff -ruN a/tests/cases/config.meta.hex b/tests/cases/config.meta.hex
---- a/tests/cases/config.meta.hex
-+++ b/tests/cases/config.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/config.meta.hex b/tests/cases/config.meta.hex
+--- a/tests/cases/config.meta.hex	2026-12-23 23:36:02.927478717 +0000
++++ b/tests/cases/config.meta.hex	2026-12-23 23:36:02.935758374 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000018
  00000018
 +00000000
  00000007
-diff -ruN a/tests/cases/depths.meta.hex b/tests/cases/depths.meta.hex
---- a/tests/cases/depths.meta.hex
-+++ b/tests/cases/depths.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/depths.meta.hex b/tests/cases/depths.meta.hex
+--- a/tests/cases/depths.meta.hex	2026-12-23 23:36:02.927001474 +0000
++++ b/tests/cases/depths.meta.hex	2026-12-23 23:36:02.935234304 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000006
  00000024
 +000000fc
  00000007
-diff -ruN a/tests/cases/fork.meta.hex b/tests/cases/fork.meta.hex
---- a/tests/cases/fork.meta.hex
-+++ b/tests/cases/fork.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/fork.meta.hex b/tests/cases/fork.meta.hex
+--- a/tests/cases/fork.meta.hex	2026-12-23 23:36:02.930161578 +0000
++++ b/tests/cases/fork.meta.hex	2026-12-23 23:36:02.938521807 +0000
 @@ -9,3 +9,4 @@
  00000004
  00000001
  00000006
 +00000006
-diff -ruN a/tests/cases/ghost.meta.hex b/tests/cases/ghost.meta.hex
---- a/tests/cases/ghost.meta.hex
-+++ b/tests/cases/ghost.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.meta.hex b/tests/cases/ghost.meta.hex
+--- a/tests/cases/ghost.meta.hex	2026-12-23 23:36:02.927511328 +0000
++++ b/tests/cases/ghost.meta.hex	2026-12-23 23:36:02.935790525 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000001
  0000002f
 +00000000
  00000007
-diff -ruN a/tests/cases/j1.meta.hex b/tests/cases/j1.meta.hex
---- a/tests/cases/j1.meta.hex
-+++ b/tests/cases/j1.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.meta.hex b/tests/cases/inflight.meta.hex
+--- a/tests/cases/inflight.meta.hex	2026-12-23 23:36:02.927979554 +0000
++++ b/tests/cases/inflight.meta.hex	2026-12-23 23:36:02.936303946 +0000
+@@ -8,4 +8,5 @@
+ 00000000
+ 0000000b
+ 0000002e
++000001ae
+ 00000007
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/j1.meta.hex b/tests/cases/j1.meta.hex
+--- a/tests/cases/j1.meta.hex	2026-12-23 23:36:02.926378948 +0000
++++ b/tests/cases/j1.meta.hex	2026-12-23 23:36:02.934594406 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000003
  00000003
 +00000000
  00000007
-diff -ruN a/tests/cases/j4.meta.hex b/tests/cases/j4.meta.hex
---- a/tests/cases/j4.meta.hex
-+++ b/tests/cases/j4.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/j4.meta.hex b/tests/cases/j4.meta.hex
+--- a/tests/cases/j4.meta.hex	2026-12-23 23:36:02.929593245 +0000
++++ b/tests/cases/j4.meta.hex	2026-12-23 23:36:02.937948143 +0000
 @@ -8,4 +8,5 @@
  00000001
  00000001
  0000007f
 +00000d9e
  00000007
-diff -ruN a/tests/cases/j6.meta.hex b/tests/cases/j6.meta.hex
---- a/tests/cases/j6.meta.hex
-+++ b/tests/cases/j6.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/j6.meta.hex b/tests/cases/j6.meta.hex
+--- a/tests/cases/j6.meta.hex	2026-12-23 23:36:02.926203600 +0000
++++ b/tests/cases/j6.meta.hex	2026-12-23 23:36:02.934388150 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000002
  00000002
 +00000000
  00000007
-diff -ruN a/tests/cases/joins.meta.hex b/tests/cases/joins.meta.hex
---- a/tests/cases/joins.meta.hex
-+++ b/tests/cases/joins.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/joins.meta.hex b/tests/cases/joins.meta.hex
+--- a/tests/cases/joins.meta.hex	2026-12-23 23:36:02.929047533 +0000
++++ b/tests/cases/joins.meta.hex	2026-12-23 23:36:02.937419354 +0000
 @@ -8,4 +8,5 @@
- 00000001
- 00000015
- 00000138
+ 00000002
+ 0000001a
+ 000001b3
 +00000000
  00000007
-diff -ruN a/tests/cases/limits.meta.hex b/tests/cases/limits.meta.hex
---- a/tests/cases/limits.meta.hex
-+++ b/tests/cases/limits.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/limits.meta.hex b/tests/cases/limits.meta.hex
+--- a/tests/cases/limits.meta.hex	2026-12-23 23:36:02.928300846 +0000
++++ b/tests/cases/limits.meta.hex	2026-12-23 23:36:02.936625568 +0000
 @@ -8,4 +8,5 @@
  00000001
  0000010e
  00000000
 +000000e7
  00000007
-diff -ruN a/tests/cases/nested.meta.hex b/tests/cases/nested.meta.hex
---- a/tests/cases/nested.meta.hex
-+++ b/tests/cases/nested.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/nested.meta.hex b/tests/cases/nested.meta.hex
+--- a/tests/cases/nested.meta.hex	2026-12-23 23:36:02.927331551 +0000
++++ b/tests/cases/nested.meta.hex	2026-12-23 23:36:02.935609426 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000004
  0000000c
 +000000a8
  00000007
-diff -ruN a/tests/cases/ordered.meta.hex b/tests/cases/ordered.meta.hex
---- a/tests/cases/ordered.meta.hex
-+++ b/tests/cases/ordered.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ordered.meta.hex b/tests/cases/ordered.meta.hex
+--- a/tests/cases/ordered.meta.hex	2026-12-23 23:36:02.928978474 +0000
++++ b/tests/cases/ordered.meta.hex	2026-12-23 23:36:02.937352899 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000100
  00000000
 +00000000
  00000006
-diff -ruN a/tests/cases/racing.meta.hex b/tests/cases/racing.meta.hex
---- a/tests/cases/racing.meta.hex
-+++ b/tests/cases/racing.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/racing.meta.hex b/tests/cases/racing.meta.hex
+--- a/tests/cases/racing.meta.hex	2026-12-23 23:36:02.926480819 +0000
++++ b/tests/cases/racing.meta.hex	2026-12-23 23:36:02.934697829 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000014
  00000014
 +00000126
  00000007
-diff -ruN a/tests/cases/random.cands.hex b/tests/cases/random.cands.hex
---- a/tests/cases/random.cands.hex
-+++ b/tests/cases/random.cands.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.cands.hex b/tests/cases/random.cands.hex
+--- a/tests/cases/random.cands.hex	2026-12-23 23:36:02.927613379 +0000
++++ b/tests/cases/random.cands.hex	2026-12-23 23:36:02.935891374 +0000
 @@ -32,3 +32,10 @@
  01def9317340f7d2234dbf79ca85cc400
  021ea7000000e303b42b62775ac6d51d0
@@ -197,9 +212,9 @@ diff -ruN a/tests/cases/random.cands.hex b/tests/cases/random.cands.hex
 +100000000000000000000000000000000
 +00298900100400700a00d010013017817
 +100000000000000000000000000000000
-diff -ruN a/tests/cases/random.cells.hex b/tests/cases/random.cells.hex
---- a/tests/cases/random.cells.hex
-+++ b/tests/cases/random.cells.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.cells.hex b/tests/cases/random.cells.hex
+--- a/tests/cases/random.cells.hex	2026-12-23 23:36:02.927431448 +0000
++++ b/tests/cases/random.cells.hex	2026-12-23 23:36:02.935710134 +0000
 @@ -1391,3 +1391,111 @@
  000000095394bf8026bb927ef
  095595592d90e7f82b1fd45da
@@ -312,9 +327,9 @@ diff -ruN a/tests/cases/random.cells.hex b/tests/cases/random.cells.hex
 +081681981c81f04415b821021
 +081681981c81f0241eb822022
 +181681981c81ffec17b823023
-diff -ruN a/tests/cases/random.joins.hex b/tests/cases/random.joins.hex
---- a/tests/cases/random.joins.hex
-+++ b/tests/cases/random.joins.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.joins.hex b/tests/cases/random.joins.hex
+--- a/tests/cases/random.joins.hex	2026-12-23 23:36:02.927678410 +0000
++++ b/tests/cases/random.joins.hex	2026-12-23 23:36:02.935960403 +0000
 @@ -1,4 +1,4 @@
 -0000008c
 +0000009e
@@ -403,9 +418,9 @@ diff -ruN a/tests/cases/random.joins.hex b/tests/cases/random.joins.hex
  000afe7dd302ece7
  0005fe7e4814ee8c
  000dfe7f1973feae
-diff -ruN a/tests/cases/random.meta.hex b/tests/cases/random.meta.hex
---- a/tests/cases/random.meta.hex
-+++ b/tests/cases/random.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.meta.hex b/tests/cases/random.meta.hex
+--- a/tests/cases/random.meta.hex	2026-12-23 23:36:02.929865194 +0000
++++ b/tests/cases/random.meta.hex	2026-12-23 23:36:02.938203631 +0000
 @@ -1,11 +1,12 @@
 -00000571
 -00000022
@@ -427,9 +442,9 @@ diff -ruN a/tests/cases/random.meta.hex b/tests/cases/random.meta.hex
 +000001fe
 +00002dee
  00000007
-diff -ruN a/tests/cases/random.weights.hex b/tests/cases/random.weights.hex
---- a/tests/cases/random.weights.hex
-+++ b/tests/cases/random.weights.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.weights.hex b/tests/cases/random.weights.hex
+--- a/tests/cases/random.weights.hex	2026-12-23 23:36:02.926409285 +0000
++++ b/tests/cases/random.weights.hex	2026-12-23 23:36:02.934625244 +0000
 @@ -30,3 +30,15 @@
  10101010
  10101010
@@ -446,9 +461,9 @@ diff -ruN a/tests/cases/random.weights.hex b/tests/cases/random.weights.hex
 +10101010
 +10101010
 +10101010
-diff -ruN a/tests/cases/random.windows.hex b/tests/cases/random.windows.hex
---- a/tests/cases/random.windows.hex
-+++ b/tests/cases/random.windows.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.windows.hex b/tests/cases/random.windows.hex
+--- a/tests/cases/random.windows.hex	2026-12-23 23:36:02.929974619 +0000
++++ b/tests/cases/random.windows.hex	2026-12-23 23:36:02.938332673 +0000
 @@ -6,3 +6,6 @@
  00e00005
  007e0009
@@ -456,66 +471,75 @@ diff -ruN a/tests/cases/random.windows.hex b/tests/cases/random.windows.hex
 +00240003
 +00240002
 +00240002
-diff -ruN a/tests/cases/ring.meta.hex b/tests/cases/ring.meta.hex
---- a/tests/cases/ring.meta.hex
-+++ b/tests/cases/ring.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ring.meta.hex b/tests/cases/ring.meta.hex
+--- a/tests/cases/ring.meta.hex	2026-12-23 23:36:02.928798317 +0000
++++ b/tests/cases/ring.meta.hex	2026-12-23 23:36:02.937147535 +0000
 @@ -8,4 +8,5 @@
  00000003
  00000025
  0000015b
 +00000000
  00000007
-diff -ruN a/tests/cases/short.meta.hex b/tests/cases/short.meta.hex
---- a/tests/cases/short.meta.hex
-+++ b/tests/cases/short.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/short.meta.hex b/tests/cases/short.meta.hex
+--- a/tests/cases/short.meta.hex	2026-12-23 23:36:02.930435451 +0000
++++ b/tests/cases/short.meta.hex	2026-12-23 23:36:02.938705441 +0000
 @@ -8,4 +8,5 @@
  00000000
  0000002b
  00000000
 +00000000
  00000005
-diff -ruN a/tests/cases/snapshot.meta.hex b/tests/cases/snapshot.meta.hex
---- a/tests/cases/snapshot.meta.hex
-+++ b/tests/cases/snapshot.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/snapshot.meta.hex b/tests/cases/snapshot.meta.hex
+--- a/tests/cases/snapshot.meta.hex	2026-12-23 23:36:02.930647328 +0000
++++ b/tests/cases/snapshot.meta.hex	2026-12-23 23:36:02.938951952 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000010
  00000010
 +00000000
  00000007
-diff -ruN a/tests/cases/track.meta.hex b/tests/cases/track.meta.hex
---- a/tests/cases/track.meta.hex
-+++ b/tests/cases/track.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/track.meta.hex b/tests/cases/track.meta.hex
+--- a/tests/cases/track.meta.hex	2026-12-23 23:36:02.927808674 +0000
++++ b/tests/cases/track.meta.hex	2026-12-23 23:36:02.936090476 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000030
  00000000
 +00000516
  00000007
-diff -ruN a/tests/cases/trunk.meta.hex b/tests/cases/trunk.meta.hex
---- a/tests/cases/trunk.meta.hex
-+++ b/tests/cases/trunk.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/trunk.meta.hex b/tests/cases/trunk.meta.hex
+--- a/tests/cases/trunk.meta.hex	2026-12-23 23:36:02.927544700 +0000
++++ b/tests/cases/trunk.meta.hex	2026-12-23 23:36:02.935822695 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000001
  00000078
 +00000000
  00000007
-diff -ruN a/tests/cases/wide_sum.meta.hex b/tests/cases/wide_sum.meta.hex
---- a/tests/cases/wide_sum.meta.hex
-+++ b/tests/cases/wide_sum.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/wide_sum.meta.hex b/tests/cases/wide_sum.meta.hex
+--- a/tests/cases/wide_sum.meta.hex	2026-12-23 23:36:02.929756019 +0000
++++ b/tests/cases/wide_sum.meta.hex	2026-12-23 23:36:02.938098966 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000001
  00000001
 +00000015
  00000007
-diff -ruN a/tests/cases/workload.meta.hex b/tests/cases/workload.meta.hex
---- a/tests/cases/workload.meta.hex
-+++ b/tests/cases/workload.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/workload.meta.hex b/tests/cases/workload.meta.hex
+--- a/tests/cases/workload.meta.hex	2026-12-23 23:36:02.930687132 +0000
++++ b/tests/cases/workload.meta.hex	2026-12-23 23:36:02.938988601 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000120
  00000000
 +00000000
+ 00000007
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/writes.meta.hex b/tests/cases/writes.meta.hex
+--- a/tests/cases/writes.meta.hex	2026-12-23 23:36:02.926059350 +0000
++++ b/tests/cases/writes.meta.hex	2026-12-23 23:36:02.934236947 +0000
+@@ -8,4 +8,5 @@
+ 00000002
+ 00000080
+ 00000080
++0000001c
  00000007

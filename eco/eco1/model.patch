@@ -1,6 +1,6 @@
-diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py
-+++ b/model/gen_cases.py
+diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
+--- a/model/gen_cases.py	2026-12-23 23:36:02.961162405 +0000
++++ b/model/gen_cases.py	2026-12-23 23:36:02.965106759 +0000
 @@ -12,7 +12,8 @@
  from pathlib import Path
  
@@ -67,7 +67,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  # ==========================================================================
-@@ -947,7 +995,7 @@
+@@ -1092,7 +1140,7 @@
  
  
  def print_summary(summary):
@@ -76,7 +76,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      for name, windows in summary:
          results = [window.result for window in windows]
          print(f"{name:8s}  {len(windows):7d}  {sum(len(window.cells) for window in windows):5d}  "
-@@ -956,7 +1004,8 @@
+@@ -1101,7 +1149,8 @@
                f"{sum(result.joined for result in results):6d}  "
                f"{sum(len(result.rejected) for result in results):8d}  "
                f"{sum(result.overflow for result in results):9d}  "
@@ -86,9 +86,9 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def check(folder):
-diff -ruN a/model/tcc_model.py b/model/tcc_model.py
---- a/model/tcc_model.py
-+++ b/model/tcc_model.py
+diff -ruN -x __pycache__ -x '*.pyc' a/model/tcc_model.py b/model/tcc_model.py
+--- a/model/tcc_model.py	2026-12-23 23:36:02.961109146 +0000
++++ b/model/tcc_model.py	2026-12-23 23:36:02.965345946 +0000
 @@ -16,7 +16,7 @@
  SUM_BITS = 18
  WALKERS = 16
@@ -227,9 +227,9 @@ diff -ruN a/model/tcc_model.py b/model/tcc_model.py
          lines += [f"{(last << 128) | data:033x}" for last, data in result.beats()]
  
      for name in COUNTER_NAMES + ("ITERATIONS",):
-diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py
-+++ b/model/test_model.py
+diff -ruN -x __pycache__ -x '*.pyc' a/model/test_model.py b/model/test_model.py
+--- a/model/test_model.py	2026-12-23 23:36:02.961051728 +0000
++++ b/model/test_model.py	2026-12-23 23:36:02.965281486 +0000
 @@ -7,8 +7,9 @@
  from gen_cases import (TRACKS, fork_cells, lockstep_clash, random_window, reference_window,
                         track_order_cells)

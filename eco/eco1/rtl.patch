@@ -1,6 +1,6 @@
-diff -ruN a/rtl/tcc_bank_arbiter.sv b/rtl/tcc_bank_arbiter.sv
---- a/rtl/tcc_bank_arbiter.sv
-+++ b/rtl/tcc_bank_arbiter.sv
+diff -ruN -x __pycache__ -x '*.pyc' a/rtl/tcc_bank_arbiter.sv b/rtl/tcc_bank_arbiter.sv
+--- a/rtl/tcc_bank_arbiter.sv	2026-12-23 23:36:02.978051108 +0000
++++ b/rtl/tcc_bank_arbiter.sv	2026-12-23 23:36:02.982141163 +0000
 @@ -10,7 +10,36 @@
    output logic [LANES-1:0] grant
  );

@@ -1,7 +1,7 @@
-diff -ruN a/tb/tcc_tb.sv b/tb/tcc_tb.sv
---- a/tb/tcc_tb.sv
-+++ b/tb/tcc_tb.sv
-@@ -387,6 +387,7 @@
+diff -ruN -x __pycache__ -x '*.pyc' a/tb/tcc_tb.sv b/tb/tcc_tb.sv
+--- a/tb/tcc_tb.sv	2026-12-23 23:36:02.996882005 +0000
++++ b/tb/tcc_tb.sv	2026-12-23 23:36:03.001061438 +0000
+@@ -446,6 +446,7 @@
    int          cand_windows = 0;
    int          cand_window_beats = 0;
    int          cand_first_cycle [TIMING_DEPTH];
@@ -9,7 +9,7 @@ diff -ruN a/tb/tcc_tb.sv b/tb/tcc_tb.sv
    int          marker_cycle [TIMING_DEPTH];
    bit          check_stability = 1'b1;
    bit          judge_cands = 1'b1;
-@@ -485,6 +486,8 @@
+@@ -555,6 +556,8 @@
        end
        if (cand_window_beats == 0 && cand_windows < TIMING_DEPTH)
          cand_first_cycle[cand_windows] <= cycle;
@@ -18,7 +18,7 @@ diff -ruN a/tb/tcc_tb.sv b/tb/tcc_tb.sv
        if (cand_last) begin
          if (cand_windows < TIMING_DEPTH)
            marker_cycle[cand_windows] <= cycle;
-@@ -531,6 +534,7 @@
+@@ -617,6 +620,7 @@
      cand_index = 0;
      cand_windows = 0;
      cand_window_beats = 0;
@@ -26,7 +26,7 @@ diff -ruN a/tb/tcc_tb.sv b/tb/tcc_tb.sv
      cells_accepted = 0;
      cell_windows = 0;
    endtask
-@@ -1064,6 +1068,7 @@
+@@ -1172,6 +1176,7 @@
      play_case(name, 1, conflicts);
      latency = largest_latency();
      $display("%s first_candidate_cycles %0d", label, latency);

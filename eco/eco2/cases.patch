@@ -1,7 +1,7 @@
-diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
---- a/tests/cases/README.rst
-+++ b/tests/cases/README.rst
-@@ -91,7 +91,9 @@
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/README.rst b/tests/cases/README.rst
+--- a/tests/cases/README.rst	2026-12-23 23:36:03.017616506 +0000
++++ b/tests/cases/README.rst	2026-12-23 23:36:03.026615369 +0000
+@@ -94,7 +94,9 @@
                        and ten-layer tracks that still rise in the seventh iteration
     trunk     1        121 cells of lane 0 that list one seven-cell trunk: 121 chains of eight
                        cells, 120 of them joined at the trunk's count-6 cell
@@ -12,7 +12,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
     short     8        windows of 10 to 30 cells that reuse the same hit indices
     fork      1        two count-5 cells on one count-4 predecessor; the later walk joins,
                        has chi-square 20 and leaves, the earlier one (898) is rejected
-@@ -159,3 +161,61 @@
+@@ -209,3 +211,61 @@
  so lanes 1 and 2 qualify together. In ``three`` every lane asks bank 1 in
  every cycle, and lane 2 reaches its bound of three losses. The probe bench
  checks every grant of the ``random`` run against the rule.
@@ -74,9 +74,9 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +   11 to 8, 0    653 to 650, 601, 600    rejected
 +   23 to 20, 12  753 to 749, 700         shortened
 +   ============  ======================  ==========
-diff -ruN a/tests/cases/ghost.cands.hex b/tests/cases/ghost.cands.hex
---- a/tests/cases/ghost.cands.hex
-+++ b/tests/cases/ghost.cands.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.cands.hex b/tests/cases/ghost.cands.hex
+--- a/tests/cases/ghost.cands.hex	2026-12-23 23:36:03.018969808 +0000
++++ b/tests/cases/ghost.cands.hex	2026-12-23 23:36:03.028005792 +0000
 @@ -1,2 +1,30 @@
  0000090250550850b50e51151451751a5
 +0802c800005c08c0bc0ec11c14c17c1ac
@@ -108,9 +108,9 @@ diff -ruN a/tests/cases/ghost.cands.hex b/tests/cases/ghost.cands.hex
 +000fc92bc2bd2be2bf2c02c12c22c32c4
 +080e050000000000002ed2ee2ef2f02f1
  100000000000000000000000000000000
-diff -ruN a/tests/cases/ghost.cells.hex b/tests/cases/ghost.cells.hex
---- a/tests/cases/ghost.cells.hex
-+++ b/tests/cases/ghost.cells.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.cells.hex b/tests/cases/ghost.cells.hex
+--- a/tests/cases/ghost.cells.hex	2026-12-23 23:36:03.018519706 +0000
++++ b/tests/cases/ghost.cells.hex	2026-12-23 23:36:03.027544178 +0000
 @@ -382,3 +382,128 @@
  092094f94e94dd4fe371a517d
  092192094f94e2cc7e71ae175
@@ -240,17 +240,17 @@ diff -ruN a/tests/cases/ghost.cells.hex b/tests/cases/ghost.cells.hex
 +0000000000814007c422ef2ee
 +0000000000815007a632f02ef
 +10000000008160078842f12f0
-diff -ruN a/tests/cases/ghost.joins.hex b/tests/cases/ghost.joins.hex
---- a/tests/cases/ghost.joins.hex
-+++ b/tests/cases/ghost.joins.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.joins.hex b/tests/cases/ghost.joins.hex
+--- a/tests/cases/ghost.joins.hex	2026-12-23 23:36:03.018819627 +0000
++++ b/tests/cases/ghost.joins.hex	2026-12-23 23:36:03.027854930 +0000
 @@ -1 +1,3 @@
 -00000000
 +00000002
 +0002000000259258
 +00020000002bd2bc
-diff -ruN a/tests/cases/ghost.meta.hex b/tests/cases/ghost.meta.hex
---- a/tests/cases/ghost.meta.hex
-+++ b/tests/cases/ghost.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.meta.hex b/tests/cases/ghost.meta.hex
+--- a/tests/cases/ghost.meta.hex	2026-12-23 23:36:03.016496599 +0000
++++ b/tests/cases/ghost.meta.hex	2026-12-23 23:36:03.025442103 +0000
 @@ -1,12 +1,12 @@
 -00000180
 -00000002
@@ -272,9 +272,9 @@ diff -ruN a/tests/cases/ghost.meta.hex b/tests/cases/ghost.meta.hex
 -00000000
 +0000001c
  00000007
-diff -ruN a/tests/cases/ghost.weights.hex b/tests/cases/ghost.weights.hex
---- a/tests/cases/ghost.weights.hex
-+++ b/tests/cases/ghost.weights.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.weights.hex b/tests/cases/ghost.weights.hex
+--- a/tests/cases/ghost.weights.hex	2026-12-23 23:36:03.019713731 +0000
++++ b/tests/cases/ghost.weights.hex	2026-12-23 23:36:03.028813734 +0000
 @@ -2,3 +2,19 @@
  10101010
  10101010
@@ -295,9 +295,9 @@ diff -ruN a/tests/cases/ghost.weights.hex b/tests/cases/ghost.weights.hex
 +10101010
 +10101010
 +10101010
-diff -ruN a/tests/cases/ghost.windows.hex b/tests/cases/ghost.windows.hex
---- a/tests/cases/ghost.windows.hex
-+++ b/tests/cases/ghost.windows.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.windows.hex b/tests/cases/ghost.windows.hex
+--- a/tests/cases/ghost.windows.hex	2026-12-23 23:36:03.016829372 +0000
++++ b/tests/cases/ghost.windows.hex	2026-12-23 23:36:03.025789173 +0000
 @@ -1 +1,5 @@
 -01800002
 +01800007
@@ -305,9 +305,57 @@ diff -ruN a/tests/cases/ghost.windows.hex b/tests/cases/ghost.windows.hex
 +00100004
 +000e0004
 +00180004
-diff -ruN a/tests/cases/random.cands.hex b/tests/cases/random.cands.hex
---- a/tests/cases/random.cands.hex
-+++ b/tests/cases/random.cands.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.cands.hex b/tests/cases/inflight.cands.hex
+--- a/tests/cases/inflight.cands.hex	2026-12-23 23:36:03.018368864 +0000
++++ b/tests/cases/inflight.cands.hex	2026-12-23 23:36:03.027378047 +0000
+@@ -5,6 +5,7 @@
+ 0018450000000000002f3a4e895ed2b47
+ 0270a50000000000007500a992b0a70c6
+ 03e4a50000000000007df4783b564e1f7
++0c1cb40000000000000008d4c43ff7393
+ 00117400000000000000034ec6e90e99b
+ 100000000000000000000000000000000
+ 05e70800084994e3fc1dd3d15b9678b8e
+@@ -18,6 +19,7 @@
+ 002ac50000000000002f3a4e895ed2b47
+ 0270a50000000000007500a992b0a70c6
+ 03e4a50000000000007df4783b564e1f7
++0ffff40000000000000008d4c43eebf21
+ 00127400000000000000034ec6e90e99b
+ 100000000000000000000000000000000
+ 03256800084994e3fc1dd3d15b9678b8e
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.meta.hex b/tests/cases/inflight.meta.hex
+--- a/tests/cases/inflight.meta.hex	2026-12-23 23:36:03.016963653 +0000
++++ b/tests/cases/inflight.meta.hex	2026-12-23 23:36:03.025928223 +0000
+@@ -1,12 +1,12 @@
+ 0000012e
+-0000001a
++0000001c
+ 00000004
+ 00000002
+ 00000000
+ 00000039
+ 0000002e
+ 00000000
+-0000000b
+-0000002e
++0000000c
++0000002d
+ 000001ae
+ 00000007
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.windows.hex b/tests/cases/inflight.windows.hex
+--- a/tests/cases/inflight.windows.hex	2026-12-23 23:36:03.016232856 +0000
++++ b/tests/cases/inflight.windows.hex	2026-12-23 23:36:03.025161318 +0000
+@@ -1,4 +1,4 @@
+-00550009
++0055000a
+ 00420004
+-00550009
++0055000a
+ 00420004
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.cands.hex b/tests/cases/random.cands.hex
+--- a/tests/cases/random.cands.hex	2026-12-23 23:36:03.016603008 +0000
++++ b/tests/cases/random.cands.hex	2026-12-23 23:36:03.025545186 +0000
 @@ -2,10 +2,14 @@
  03b46600000000045f9b4027f5a3cbb9b
  100000000000000000000000000000000
@@ -331,9 +379,9 @@ diff -ruN a/tests/cases/random.cands.hex b/tests/cases/random.cands.hex
  0558560000000007c7fc70529c17498e2
  055f46000000000eb50cac9b0d90a27e4
  07fff5000000000000873e1ba9be328fa
-diff -ruN a/tests/cases/random.meta.hex b/tests/cases/random.meta.hex
---- a/tests/cases/random.meta.hex
-+++ b/tests/cases/random.meta.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.meta.hex b/tests/cases/random.meta.hex
+--- a/tests/cases/random.meta.hex	2026-12-23 23:36:03.018749075 +0000
++++ b/tests/cases/random.meta.hex	2026-12-23 23:36:03.027783045 +0000
 @@ -1,12 +1,12 @@
  000005dd
 -00000029
@@ -350,9 +398,9 @@ diff -ruN a/tests/cases/random.meta.hex b/tests/cases/random.meta.hex
 +000001f9
  00002dee
  00000007
-diff -ruN a/tests/cases/random.windows.hex b/tests/cases/random.windows.hex
---- a/tests/cases/random.windows.hex
-+++ b/tests/cases/random.windows.hex
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.windows.hex b/tests/cases/random.windows.hex
+--- a/tests/cases/random.windows.hex	2026-12-23 23:36:03.018856136 +0000
++++ b/tests/cases/random.windows.hex	2026-12-23 23:36:03.027890747 +0000
 @@ -1,10 +1,10 @@
  00280003
 -01800002

@@ -1,6 +1,6 @@
-diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py
-+++ b/model/gen_cases.py
+diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
+--- a/model/gen_cases.py	2026-12-23 23:36:03.049910683 +0000
++++ b/model/gen_cases.py	2026-12-23 23:36:03.053525940 +0000
 @@ -352,7 +352,8 @@
  
  
@@ -133,7 +133,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def short_case(rng):
-@@ -995,11 +1105,13 @@
+@@ -1140,11 +1250,13 @@
  
  
  def print_summary(summary):
@@ -148,9 +148,9 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
                f"{sum(len(result.chains) for result in results):6d}  "
                f"{sum(result.joined for result in results):6d}  "
                f"{sum(len(result.rejected) for result in results):8d}  "
-diff -ruN a/model/tcc_model.py b/model/tcc_model.py
---- a/model/tcc_model.py
-+++ b/model/tcc_model.py
+diff -ruN -x __pycache__ -x '*.pyc' a/model/tcc_model.py b/model/tcc_model.py
+--- a/model/tcc_model.py	2026-12-23 23:36:03.050095780 +0000
++++ b/model/tcc_model.py	2026-12-23 23:36:03.053619215 +0000
 @@ -5,7 +5,7 @@
  
  import argparse
@@ -241,9 +241,9 @@ diff -ruN a/model/tcc_model.py b/model/tcc_model.py
          lines += [f"{(last << 128) | data:033x}" for last, data in result.beats()]
  
      for name in COUNTER_NAMES + ("ITERATIONS",):
-diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py
-+++ b/model/test_model.py
+diff -ruN -x __pycache__ -x '*.pyc' a/model/test_model.py b/model/test_model.py
+--- a/model/test_model.py	2026-12-23 23:36:03.050047078 +0000
++++ b/model/test_model.py	2026-12-23 23:36:03.053710406 +0000
 @@ -3,6 +3,7 @@
  # ==========================================================================
  

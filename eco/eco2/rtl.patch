@@ -1,6 +1,6 @@
-diff -ruN a/rtl/tcc_cleaner.sv b/rtl/tcc_cleaner.sv
---- a/rtl/tcc_cleaner.sv
-+++ b/rtl/tcc_cleaner.sv
+diff -ruN -x __pycache__ -x '*.pyc' a/rtl/tcc_cleaner.sv b/rtl/tcc_cleaner.sv
+--- a/rtl/tcc_cleaner.sv	2026-12-23 23:36:03.065868573 +0000
++++ b/rtl/tcc_cleaner.sv	2026-12-23 23:36:03.070517785 +0000
 @@ -69,7 +69,10 @@
    logic [3:0]        hit_count;
    logic              read_issue;
