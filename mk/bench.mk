@@ -18,7 +18,7 @@ VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
                   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -j $(BENCH_JOBS) \
                   --x-initial unique --x-assign unique
 
-.PHONY: bench bench-probe bench-probe-selftest
+.PHONY: bench bench-probe bench-probe-selftest bench-summary
 
 # ==========================================================================
 # Builds
@@ -37,6 +37,9 @@ $(BENCH_OUT)/tcc_tb/bench: $(DESIGN_RTL) tb/tcc_tb.sv
 
 $(BENCH_OUT)/tcc_probe_tb/bench: $(DESIGN_RTL) tb/tcc_tb.sv tb/tcc_probe_tb.sv
 	$(call bench_build,$(BENCH_OUT)/tcc_probe_tb,tcc_probe_tb,rtl,tb/tcc_tb.sv tb/tcc_probe_tb.sv)
+
+$(BENCH_OUT)/tcc_summary_tb/bench: $(DESIGN_RTL) tb/tcc_tb.sv tb/tcc_summary_tb.sv
+	$(call bench_build,$(BENCH_OUT)/tcc_summary_tb,tcc_summary_tb,rtl,tb/tcc_tb.sv tb/tcc_summary_tb.sv)
 
 # ==========================================================================
 # Runs
@@ -62,12 +65,19 @@ bench: $(BENCH_OUT)/tcc_tb/bench
 bench-probe: $(BENCH_OUT)/tcc_probe_tb/bench
 	$(call bench_runs,tcc_probe_tb,$(PROBE_RUNS))
 
+# The extractor's summary registers, on the runs that reach every one
+SUMMARY_RUNS = test=trunk test=random,seed=1 test=ring test=joins test=junctions
+
+bench-summary: $(BENCH_OUT)/tcc_summary_tb/bench
+	$(call bench_runs,tcc_summary_tb,$(SUMMARY_RUNS))
+
 # ==========================================================================
 # Probe self-test
 # ==========================================================================
 
-# Seven faulty copies of the RTL, each of which the probe bench must reject
-# in the run named with its own message:
+# Seven faulty copies of the RTL, each of which the probe bench (or, for the
+# last three, the summary bench) must reject in the run named with its own
+# message:
 #   reread    a walk reads its junction at every check, linked or not (trunk)
 #   stray     the lane cell-list SRAMs are enabled in every cycle (trunk)
 #   edge      the walkers' outer-hit gates run on the inverted clock (trunk)
@@ -102,24 +112,26 @@ bench-probe-selftest:
 	for fault in reread stray edge testmode summary rank discard; do \
 	  folder=$(BENCH_OUT)/fault_$$fault; \
 	  rm -rf $$folder; mkdir -p $$folder/rtl; cp rtl/*.sv $$folder/rtl; \
-	  run=trunk; \
+	  run=trunk; top=tcc_probe_tb; \
 	  case $$fault in \
 	    reread)   sed -i $(FAULT_reread) $$folder/rtl/$(FILE_reread); file=$(FILE_reread); expected="$(EXPECT_reread)" ;; \
 	    stray)    sed -i $(FAULT_stray) $$folder/rtl/$(FILE_stray); file=$(FILE_stray); expected="$(EXPECT_stray)" ;; \
 	    edge)     sed -i $(FAULT_edge) $$folder/rtl/$(FILE_edge); file=$(FILE_edge); expected="$(EXPECT_edge)" ;; \
 	    testmode) sed -i $(FAULT_testmode) $$folder/rtl/$(FILE_testmode); file=$(FILE_testmode); expected="$(EXPECT_testmode)"; run=testmode ;; \
-	    summary)  sed -i $(FAULT_summary) $$folder/rtl/$(FILE_summary); file=$(FILE_summary); expected="$(EXPECT_summary)" ;; \
-	    rank)     sed -i $(FAULT_rank) $$folder/rtl/$(FILE_rank); file=$(FILE_rank); expected="$(EXPECT_rank)" ;; \
-	    discard)  sed -i $(FAULT_discard) $$folder/rtl/$(FILE_discard); file=$(FILE_discard); expected="$(EXPECT_discard)"; run=junctions ;; \
+	    summary)  sed -i $(FAULT_summary) $$folder/rtl/$(FILE_summary); file=$(FILE_summary); expected="$(EXPECT_summary)"; top=tcc_summary_tb ;; \
+	    rank)     sed -i $(FAULT_rank) $$folder/rtl/$(FILE_rank); file=$(FILE_rank); expected="$(EXPECT_rank)"; top=tcc_summary_tb ;; \
+	    discard)  sed -i $(FAULT_discard) $$folder/rtl/$(FILE_discard); file=$(FILE_discard); expected="$(EXPECT_discard)"; run=junctions; top=tcc_summary_tb ;; \
 	  esac; \
 	  if cmp -s rtl/$$file $$folder/rtl/$$file; then echo "FAIL $$fault: the edit did not apply"; status=1; continue; fi; \
-	  $(MAKE) --no-print-directory -f mk/bench.mk fault-build FAULT_FOLDER=$$folder || { status=1; continue; }; \
+	  $(MAKE) --no-print-directory -f mk/bench.mk fault-build FAULT_FOLDER=$$folder FAULT_TOP=$$top || { status=1; continue; }; \
 	  $$folder/bench +test=$$run +period_ns=7.142 > $$folder/$$run.log 2>&1; \
 	  if grep -q "BENCH FAIL $$expected" $$folder/$$run.log; then \
 	    echo "$$fault: rejected: $$(grep -m1 "BENCH FAIL $$expected" $$folder/$$run.log)"; \
 	  else echo "FAIL $$fault was not rejected, see $$folder/$$run.log"; status=1; fi; \
 	done; \
-	[ $$status -eq 0 ] && echo "the probe bench rejected every faulty copy"
+	[ $$status -eq 0 ] && echo "the probe and summary benches rejected every faulty copy"
+
+FAULT_TOP ?= tcc_probe_tb
 
 fault-build:
-	$(call bench_build,$(FAULT_FOLDER),tcc_probe_tb,$(FAULT_FOLDER)/rtl,tb/tcc_tb.sv tb/tcc_probe_tb.sv)
+	$(call bench_build,$(FAULT_FOLDER),$(FAULT_TOP),$(FAULT_FOLDER)/rtl,tb/tcc_tb.sv tb/$(FAULT_TOP).sv)

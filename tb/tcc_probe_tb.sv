@@ -360,42 +360,6 @@ module tcc_probe_tb;
   end
 
   // ------------------------------------------------------------------------
-  // Extractor summaries kept in registers
-  // ------------------------------------------------------------------------
-  // The top search keeps which groups of eight slots still hold a pending
-  // top, the kink issue keeps each walker's rank among the pending kinks,
-  // and each walker keeps its discard flag, all in registers computed a
-  // cycle ahead. Each must equal what it summarizes in every cycle that
-  // uses it.
-  int unsigned summary_cycles = 0;
-
-  always @(negedge bench.clk) begin
-    #(SETTLE_NS);
-    if (judged) begin
-      summary_cycles++;
-      if (bench.dut.u_extractor.running && !bench.dut.u_extractor.settle && !bench.dut.u_extractor.settle_late)
-        for (int group = 0; group < 16; group++)
-          if (bench.dut.u_extractor.group_left[group]
-              !== ((bench.dut.u_extractor.slot_any[8 * group +: 8] & ~bench.dut.u_extractor.visited[8 * group +: 8]) != '0))
-            bench.fail($sformatf("extractor group_left[%0d] is %b in cycle %0d against the pending tops %b", group,
-                                 bench.dut.u_extractor.group_left[group], bench.cycle,
-                                 bench.dut.u_extractor.slot_any[8 * group +: 8] & ~bench.dut.u_extractor.visited[8 * group +: 8]));
-      for (int walker = 0; walker < bench.dut.u_extractor.WALKERS; walker++)
-        if (bench.dut.u_extractor.discard[walker]
-            !== (bench.dut.u_extractor.stop && !bench.dut.u_extractor.w_numbered[walker]))
-          bench.fail($sformatf("extractor discard of walker %0d is %b in cycle %0d with stop %b and numbered %b", walker,
-                               bench.dut.u_extractor.discard[walker], bench.cycle, bench.dut.u_extractor.stop,
-                               bench.dut.u_extractor.w_numbered[walker]));
-      for (int walker = 0, below = 0; walker < bench.dut.u_extractor.WALKERS; walker++) begin
-        if (bench.dut.u_extractor.rank[walker] !== (below < bench.dut.u_extractor.PAIRS ? below : bench.dut.u_extractor.PAIRS))
-          bench.fail($sformatf("extractor rank of walker %0d is %0d in cycle %0d with %0d pending kinks below it", walker,
-                               bench.dut.u_extractor.rank[walker], bench.cycle, below));
-        below += int'(bench.dut.u_extractor.w_pend[walker]);
-      end
-    end
-  end
-
-  // ------------------------------------------------------------------------
   // SRAM enables in test mode
   // ------------------------------------------------------------------------
   // The wrappers register the enables, so a macro is judged from the second
@@ -436,8 +400,6 @@ module tcc_probe_tb;
     string test;
     if (walk_reads == 0)
       $display("BENCH FAIL the read monitor saw no walk read");
-    if (summary_cycles == 0)
-      $display("BENCH FAIL the summary monitor judged no cycle");
     if ($value$plusargs("test=%s", test) && (test == "trunk" || test == "joins" || test == "junctions")
         && (join_reads == 0 || link_writes == 0))
       $display("BENCH FAIL run %s made %0d join reads and %0d link writes, expected joins", test,
