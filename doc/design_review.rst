@@ -338,7 +338,49 @@ join read. The table lists the mutants that the design bench does not catch.
 
 .. table:: Mutants that survive the design bench
 
-   ======  ==================================================  ========================================================
+   ======  ==================================================  ===============================================================
+   Mutant  Change                                              Why it survives
+   ======  ==================================================  ===============================================================
+   20      bit 15 of the request inverted in the fallback      the fallback is taken only when no request lies at or above the
+           term of the link-write pick, lane 0                 head walker, so bit 15 is 0 there; the pick is the same for all
+                                                               2^20 request words and head values
+   25      a walker's flagged bit set when its link word is    the flagged bit is read only together with the pending-write
+           written                                             bit, which the same write clears, and every new pending write
+                                                               clears it again
+   28      bit 6 of the turn mask inverted in the reread       only the order of rereads on lane 1 changes, and rereads only
+           pick of lane 1                                      wait: the paired window moves by 13 cycles or less, also in a
+                                                               form with its junctions in lane 1, and ``ring`` by 8 or less,
+                                                               all inside both limits
+   5       clock of walker 2's outer-hit gate inverted         the register loads half a cycle early from data that are stable
+                                                               for the whole cycle; the probe bench sees the gated clock edge
+   30      lane 2's cell-list SRAM enabled in every cycle      the extra reads change the read register only outside the cycle
+                                                               in which a walker takes its data; the probe bench sees the reads
+   90      a lane 2 junction taken as resolved for the         until its next reread the joiner takes the raw predecessor slot
+           joiner's flags (control)                            as the flags, so it is numbered early or as before, and never
+                                                               wrongly, because the junction is never last; the paired window
+                                                               moves by one cycle
+   ======  ==================================================  ===============================================================
+
+The timing changes of the frozen RTL (``ba0c98a``) changed the draw. On it
+the design bench alone catches 24 of 30 and 18 of 20, and both benches 26
+and 18 (run 20). The survivors of both benches are 25 (as above), 26 (the
+saturation bound of the kink ranks inverted, so one kink issues a cycle,
+which only slows walks), 30 (a walker allocated in the cycle the record limit
+is reached keeps a wrong discard flag for one cycle, which the summary bench
+sees), 31 (one bit of the group summary's remainder inverted, which costs an
+idle search cycle), and 90 and 100 in control. Two more are caught by the
+probe bench alone.
+
+Forms of the paired window with fewer bottom cells evolve longer. With 9, 6
+and 3 bottom cells in place of 12, run ``joins`` spaces the windows 4,098,
+4,119 and 4,134 cycles apart, over the 4,096 of the specification, while the
+latency stays within 4,200 (4,114, 4,135 and 4,150). These forms have no
+bank conflict and give the model's candidates, so the spacing limit is
+missed by the RTL on them. They are not in the design bench, because a run
+that fails without a mutant stops the mutant check. On the frozen RTL the
+forms with 9 and 6 bottom cells give 4,109 and 4,133 cycles (run 20), and
+the miss is listed in ``signoff/pending`` as ``paired_window_forms``.
+
 6 Review of the macro layout for the new outline
 ================================================
 
@@ -355,8 +397,8 @@ covers each.
    ====  ========  ============================================  ==============================================  ============================================
    ID    Severity  Failing case                                  Fix                                             Covered by
    ====  ========  ============================================  ==============================================  ============================================
-   F1    medium    ``clk`` could take any slot of the south      ``clk`` takes the west end of the span          ``flow/pins.tcl`` places it at x = 1,700.64
-                   span; at its east end the wire to lane 0's    (2,453 um, five buffers)                        um (runs 18 and 19); the SRAM leads are
+   F1    medium    ``clk`` could take any slot of the south      ``clk`` takes the west end of the span          ``flow/pins.tcl`` places it at x = 1,711.20
+                   span; at its east end the wire to lane 0's    (2,453 um, five buffers)                        um (run 20); the SRAM leads are
                    link SRAM is 2,865 um and the lead over the                                                   measured by ``make sram-offset`` on the
                    register tree drops to about 0.002 ns                                                         routed database, not yet run
    F2    medium    lane 2's SRAM pins face the back edges of     none: the 150 um strip holds lane 2's wrapper   global route of run 19, no overflow
@@ -364,7 +406,7 @@ covers each.
                    um, over 556 of 596 um                        the 40 um channel and round the claimed-hit
                                                                  SRAMs (section 7)
    F3    medium    4 um is no multiple of the 0.48 um site, so   the 4 um pitch only sizes the span; the pin     ``make check-floorplan``: pin sides and
-                   103 ports at a site pitch would need 440.64   placer puts the ports on its own track grid     channels pass on run 19
+                   103 ports at a site pitch would need 440.64   placer puts the ports on its own track grid     channels pass on runs 19 and 20
                    um and shrink the channels                    inside the 412 um span
    F4    low       the south ports were said to lie under the    wording: the centre of the core lies over       none needed
                    counter core; the centre lies over lane 1's   lane 1's cell-list SRAM, 72 um west of the gap

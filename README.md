@@ -43,24 +43,25 @@ current RTL fixes.
 
 After release 1.0 the extraction was changed so that every chain is ranked
 before the cleaner settles the reuse of hits (review cases S1 and S5,
-specification section 4.3), at commits `97ce3ea` and `c55e7ab`. Run 16 gives
-its figures on the RTL and through global route. The current RTL has been
-placed, given its clock tree and globally routed in the frozen outline, but
-not routed in detail or signed off, and the ECOs have not been made on it,
-so the table below still describes release 1.0.
+specification section 4.3), at commits `97ce3ea` and `c55e7ab`, and its
+timing was then fixed in the RTL (runs 17 to 20). The RTL is frozen again at
+commit `ba0c98a`, and revision A is being rebuilt on it in a new outline,
+derived at 46% from that netlist, which replaces release 1.0's outline for
+both revisions. Run 20 has reached global routing. Detailed routing,
+sign-off, both ECOs and the release of this RTL have not been run yet, so
+the table after this one still describes release 1.0.
 
-| Target | Specification | Current RTL (run 16, `c55e7ab`) |
+| Target | Specification | Frozen RTL `ba0c98a` |
 |---|---|---|
-| Cell count | about 32,000 (size check: 1.5 x 64,000 = 96,000) | 88,274 logic cells flat, 15,403 flops (60,786 before) |
-| Window spacing, every conflict-free form | <= 4,096 cycles | 4,069 at most (ring run); reference 3,593 |
-| Last cell to first candidate, every form | <= 4,200 cycles | 4,085 at most (ring run); reference 3,609 |
+| Cell count | about 32,000 (size check: 1.5 x 64,000 = 96,000) | 90,404 logic cells flat, 15,625 flops (run 20) |
+| Window spacing, every conflict-free form | <= 4,096 cycles | 4,093 at most over the design bench (run `joins`); reference 3,593; **missed** on two forms of the paired window kept out of the bench (4,109 and 4,133, listed) |
+| Last cell to first candidate, every form | <= 4,200 cycles | 4,109 at most over the design bench (run `joins`); reference 3,609 |
 | Fork case (S1) | the chain of chi-square 20 leaves | passes (run `directed`) |
-| Starting utilization | 46% at the floorplan | 56.2% in the frozen outline (listed as `floorplan_utilization`) |
-| Setup, slow corner, after the tree | aim -0.36 ns before routing | -0.41 ns (extractor paths), TNS -31.7 ns |
-| Global route overflow | 0 before detailed routing | 0 |
-| Cycle A reserve | 0.8 ns | kept: 0.722 ns against the period less 0.8 ns |
-| Mutants, design bench alone | 26 of 30, 14 of 20 | 24 of 30 (missed), 18 of 20 |
-| Coverage | 90% | 99.6% lines, 99.4% branches |
+| Outline | 2:1, 46% at the floorplan, die <= 5,240,000 um2 | die 3,197.76 x 1,614.06 um (5.16 mm2, aspect 1.981), 45.9% at the floorplan (run 20, `make check-floorplan` passes) |
+| Setup, slow corner, after the tree | aim -0.36 ns before routing | -0.24 ns (port path `cell_last` to `cell_ready`), TNS -0.24 ns (run 20) |
+| Cycle A reserve | 0.8 ns | kept: 1.057 ns beyond the period less 0.8 ns after the tree (run 20) |
+| Mutants, design bench alone | 26 of 30, 14 of 20 | 24 of 30 (missed), 18 of 20; both benches 26 of 30 and 18 of 20 (run 20) |
+| Coverage | 90% | 99.6% lines, 99.3% branches by the design bench alone (run 20) |
 
 ## Targets and results of release 1.0
 
@@ -96,32 +97,33 @@ figures come from run 12, `make signoff` in a clean clone at commit
 
 ## Closed and open
 
-The RTL is frozen at commit `d230a88`, and the outline with it: core
-2,852.16 x 1,428.84 um, die 2,872.32 x 1,451.52 um, long side west to east.
-The outline is set in `flow/config.mk` (`CORE_AREA`, `DIE_AREA`).
-Revision B's RTL changes are the patches in `eco/`, applied to a copy.
+The RTL is frozen at commit `ba0c98a`, and the outline with it: core
+3,177.60 x 1,591.38 um, die 3,197.76 x 1,614.06 um, long side west to east,
+set in `flow/config.mk` (`CORE_AREA`, `DIE_AREA`). Release 1.0 was built on
+the RTL frozen at `d230a88` in an outline of 2,872.32 x 1,451.52 um, which
+this one replaces. Revision B's RTL changes are the patches in `eco/`,
+applied to a copy.
 
 Closed: the full RTL, the reference model and its cases, the self-checking
-testbench with a probe bench beside it, constraints by mode, the flow from
-synthesis to GDS with scan, clock gates, a repeated SRAM clock branch, the
-power grid, antenna repair and fill, a scripted repair on the routed
-database, both ECO stages, and the hand-off views of both revisions.
-Sign-off passes every check on revision A in a normal run: timing in both
-modes at three corners, slew, capacitance and fanout, gate-level simulation,
-equivalence, crossings, clocks, power grid, IR drop, DRC, LVS, coverage and
-mutants.
+testbench with a probe bench and a summary bench beside it, constraints by
+mode, the flow from synthesis to GDS with scan, clock gates, a repeated SRAM
+clock branch, the power grid, antenna repair and fill, a scripted repair on
+the routed database, both ECO stages, and the hand-off views of both
+revisions. On the frozen RTL of release 1.0, sign-off passed every check on
+revision A in a normal run (run 12).
 
 Open items are listed in `signoff/pending`:
 
-- the starting utilization (`floorplan_utilization`): the extraction change
-  fills 56.2% of the frozen outline, which was sized for 46% at the freeze;
 - the release bar on mutants (`release_mutants`): the design's own bench
-  catches 24 of 30 on the current RTL (25 of 30 at release 1.0);
+  catches 24 of 30 on the frozen RTL (bar 26), with its survivors and their
+  causes listed;
+- two forms of the paired window (`paired_window_forms`): spacing 4,109 and
+  4,133 cycles against 4,096;
 - setup after ECO 2 (`tcc_eco2:slack`): -0.166 ns at the slow corner on one
   path of the cleaner in release 1.0; ECO 1 is signed off (SIGNOFF PASS,
   run 14).
 
-The current RTL is not yet routed in detail or signed off, and both ECOs
+The frozen RTL is not yet routed in detail or signed off, and both ECOs
 are still to be made on its routed database.
 
 **The block is therefore not signed off for release.** The kit's extra DRC
@@ -146,7 +148,10 @@ pin shapes. Their use is described in `doc/integration.rst`.
 `make ci` is the test command, and `.ci/run` calls it after installing what
 it needs. It runs the model's unit tests, the case check, the second-review
 script, the enumeration of the revision B grant rule and its selftest, the
-four-state reset simulation and its selftest, the flow through placement
+four-state reset simulation and its selftest, the summary bench (five runs
+that hold the extractor's summary registers to what they summarize; its
+faulty copies are in `make -f mk/bench.mk bench-probe-selftest`), the flow
+through placement
 with its constraint, supply, floorplan, cycle A and scan shift checks and
 their selftests, `signoff run --early` on the placed database, and, beside
 the flow, `signoff run signoff/tcc.toml --only
