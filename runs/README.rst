@@ -35,7 +35,8 @@ tree; the functional sign-off SDC is given in the records.
    16   c55e7ab     global route     -0.41     -31.7     +0.10      0         --     88,274 cells, 56.2% at floorplan
    17   (first fix) placement        -1.424    -165.9    +0.069     --        --     88,605 cells, 5.09 mm2 die, 45.9%
    18   8d5659d     clock tree       -0.17     -0.45     +0.10      --        --     90,581 cells, 5.09 mm2 die, 45.9%
-   19   8d5659d     global route     -0.34     -15.6     +0.10      0         --     90,581 cells, 5.16 mm2 die, 45.9%
+   19   8d5659d     global route     -0.34     -15.6     +0.10      0         --     90,581 cells, 5.16 mm2 die; stopped
+   20   ba0c98a     global route     -0.009    -0.0      -0.003     0         --     90,404 cells, 5.16 mm2 die, 45.9%
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -66,6 +67,8 @@ Runs 17 and 18 (``17_extractor_timing.rst``) fix the extractor's paths in
 the RTL and judge them at placement and after the tree in an outline that
 the floorplan script derived from run 16's netlist; run 17 is the first form
 of the fix, which was not committed, and its WNS is the placement figure.
-Run 19 (``19_revision_a.rst``) builds revision A on the frozen RTL in the
-outline fixed from run 18's netlist; its WNS and TNS are the flow's after the
-tree.
+Runs 19 and 20 (``19_revision_a.rst``) build revision A in the outline
+fixed from run 18's netlist. Run 19's WNS and TNS are the flow's after the
+tree; it was stopped in global route's repair when the design bench's new
+paired window failed on its RTL. Run 20, on the frozen RTL, gives the
+figures of global route's repair on global route's parasitics.
