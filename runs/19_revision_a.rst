@@ -97,6 +97,13 @@ flow's budget of the period less 0.8 ns after the tree
    APB                   876     1644.0  199.8
    ====================  ======  ======  ======
 
+The picture is drawn from run 20's placed database by
+``scripts/floorplan_png.py`` (SRAM macros in red, cell density in 20 um bins
+in blue, cell stream pins west in green, candidate stream pins east in
+orange, the south ports in purple).
+
+.. image:: 20_placed.png
+
 Mutants
 =======
 

@@ -53,7 +53,7 @@ def read_def(path):
             x, y, orient = int(entry[place[0] + 2]), int(entry[place[0] + 3]), entry[place[0] + 5]
             if section == "COMPONENTS":
                 cells.append((entry[2], x, y, orient))
-            else:
+            elif "SPECIAL" not in entry:
                 pins.append((entry[1], x, y))
     return units, area, cells, pins
 
