@@ -36,18 +36,25 @@ for name in NETS:
     if net is None:
         sys.exit(f"power_sources: no net {name}")
     straps = set()
+    low = die_height
+    high = 0.0
     for swire in net.getSWires():
         for wire in swire.getWires():
             if wire.isVia() or wire.getTechLayer().getName() != LAYER:
                 continue
             if wire.getDY() > 10 * wire.getDX():
                 straps.add(round((wire.xMin() + wire.xMax()) / 2 / dbu, 3))
+                low = min(low, wire.yMin() / dbu)
+                high = max(high, wire.yMax() / dbu)
     if not straps:
         sys.exit(f"power_sources: no {LAYER} straps on {name}")
+
+    # Only the top's straps that cross the block's straps feed them
     rows = []
     y = TOP_STRAP_OFFSET[name]
     while y < die_height:
-        rows.append(y)
+        if low <= y <= high:
+            rows.append(y)
         y += TOP_STRAP_PITCH
     print(f"power_sources: {name}: {len(straps)} straps x {len(rows)} rows = {len(straps) * len(rows)} points")
     lines.append(f"{name} = [")
