@@ -293,9 +293,9 @@ The table gives the faults found, the fix and the test that covers each.
                                                                                                                  in run ``junctions``: joiners that reach the
                                                                                                                  junction as the claimer writes it, against
                                                                                                                  the model
-   M2    high      the change raises the starting fill of the    the outline stays frozen, as the ECOs need;     ``make check-floorplan``: 56.5% at the
-                   frozen outline from 45.9% to about 49.5%      the miss is listed (measured 56.5%, run 16)     floorplan, listed in ``signoff/pending``
-                   against the requirements' 46%
+   M2    high      the change raises the starting fill of the    revision A is rebuilt on the changed RTL, so    ``make check-floorplan``: 45.9% at the
+                   frozen outline from 45.9% to about 49.5%      the outline is derived again at 46% from the    floorplan (runs 19 and 20); 56.5% in the
+                   against the requirements' 46%                 frozen netlist and both revisions share it      old outline (run 16)
    M3    medium    a walker that retires before its link write   a walker retires only after its writes are      runs ``junctions`` and ``trunk`` of the
                    is made leaves its junction never linked and  made; a write chosen for the lane port is       probe bench, which check that every link
                    a joiner rereading for good                   held in a register until made                   word is written before a join reads it
