@@ -2,9 +2,9 @@
 .. 17_extractor_timing.rst: extractor timing fixes and the new outline
 .. ==========================================================================
 
-=======================================================
+========================================================
 Runs 17 and 18: extractor timing in the RTL, new outline
-=======================================================
+========================================================
 
 Run 16 missed the setup aim after the clock tree (-0.36 ns) by 0.05 ns on
 four extractor paths, and its netlist filled 56.2% of the outline of the
@@ -84,14 +84,14 @@ repair ends at:
 
 .. table:: Worst setup paths after the tree, run 18 (propagated clocks, placement parasitics)
 
-   ===================================  ==============================  =======  =========================================
-   Endpoint                             Start                           Slack    Path
-   ===================================  ==============================  =======  =========================================
-   ``u_extractor.wb_sum[156]``          ``u_chi2.g_pair[1].valid5``     -0.24    a kink term back to its walker's sum and
-                                                                                 into the pending link word
-   ``u_extractor.g_lane[2].write_slot`` ``u_extractor.head[3]``         -0.02    rotating pick of the next link write
-   ``cell_ready``                       ``cell_last``                   -0.01    held last beat, port to port
-   ===================================  ==============================  =======  =========================================
+   =====================================  ==============================  =======  =========================================
+   Endpoint                               Start                           Slack    Path
+   =====================================  ==============================  =======  =========================================
+   ``u_extractor.wb_sum[156]``            ``u_chi2.g_pair[1].valid5``     -0.24    a kink term back to its walker's sum and
+                                                                                   into the pending link word
+   ``u_extractor.g_lane[2].write_slot``   ``u_extractor.head[3]``         -0.02    rotating pick of the next link write
+   ``cell_ready``                         ``cell_last``                   -0.01    held last beat, port to port
+   =====================================  ==============================  =======  =========================================
 
 The table comes from a separate timer session on the tree database, which
 reads 0.07 ns worse than the flow's own report on the same database. Both

@@ -2,9 +2,9 @@
 .. 19_revision_a.rst: revision A on the frozen RTL, to global route
 .. ==========================================================================
 
-==========================================================
+===========================================================
 Runs 19 and 20: revision A in the fixed outline, to routing
-==========================================================
+===========================================================
 
 Both runs build revision A from synthesis in the outline fixed from run
 18's netlist (die 3,197.76 x 1,614.06 um), with the macro layout of the
@@ -119,9 +119,30 @@ causes are in the design review, section 5, and in ``signoff/pending``.
            note: all: 80.0% by the design's own bench alone, which is what binds at a release
            note: control: 90.0% by the design's own bench alone, which is what binds at a release
 
+Detailed routing
+================
+
+``make route`` ran global routing again (the target clears the routing
+results first) and then detailed routing, in 1 h 0 min at a peak of 8.4 GB.
+The router reached 0 violations, antenna repair found 36 violations and then
+3, and after two rounds of repair and rerouting the last check reads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   Total wire length on LAYER Metal2 = 1491312 um.
+   Total wire length on LAYER Metal3 = 2832662 um.
+   Total wire length on LAYER Metal4 = 1338669 um.
+   Total wire length on LAYER Metal5 = 2646436 um.
+   Total number of vias = 933398.
+
+The routed database is ``build/r20/route.odb`` (8.31 m of wire).
+
 Not run
 =======
 
-Detailed routing of run 20 was started after global route; its result, the
-fill, GDS, the post-route repair, sign-off, the clock report and the
-project's own checks on the routed database are not in this record.
+Fill, GDS, the post-route repair (``make layout route-eco``), sign-off, the
+clock report and the project's own checks on the routed database are not in
+this record.

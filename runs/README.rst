@@ -33,10 +33,10 @@ tree; the functional sign-off SDC is given in the records.
    14   ea2fc16     ECO sign-off     -0.166    -0.166    +0.057     0         0      revision B; ECO 1 +0.049, PASS
    15   ea2fc16     release          -0.166    -0.166    +0.060     0         0      A and B: mutants 25/30
    16   c55e7ab     global route     -0.41     -31.7     +0.10      0         --     88,274 cells, 56.2% at floorplan
-   17   (first fix) placement        -1.424    -165.9    +0.069     --        --     88,605 cells, 5.09 mm2 die, 45.9%
+   17   --          placement        -1.424    -165.9    +0.069     --        --     88,605 cells, 5.09 mm2 die, 45.9%
    18   8d5659d     clock tree       -0.17     -0.45     +0.10      --        --     90,581 cells, 5.09 mm2 die, 45.9%
    19   8d5659d     global route     -0.34     -15.6     +0.10      0         --     90,581 cells, 5.16 mm2 die; stopped
-   20   ba0c98a     global route     -0.009    -0.0      -0.003     0         --     90,404 cells, 5.16 mm2 die, 45.9%
+   20   ba0c98a     detailed route   -0.009    -0.0      -0.003     0         0      90,404 cells, 5.16 mm2 die, 45.9%
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -71,4 +71,5 @@ Runs 19 and 20 (``19_revision_a.rst``) build revision A in the outline
 fixed from run 18's netlist. Run 19's WNS and TNS are the flow's after the
 tree; it was stopped in global route's repair when the design bench's new
 paired window failed on its RTL. Run 20, on the frozen RTL, gives the
-figures of global route's repair on global route's parasitics.
+figures of global route's repair on global route's parasitics, and the
+router's own violation count after detailed routing.

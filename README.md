@@ -47,9 +47,10 @@ specification section 4.3), at commits `97ce3ea` and `c55e7ab`, and its
 timing was then fixed in the RTL (runs 17 to 20). The RTL is frozen again at
 commit `ba0c98a`, and revision A is being rebuilt on it in a new outline,
 derived at 46% from that netlist, which replaces release 1.0's outline for
-both revisions. Run 20 has reached global routing. Detailed routing,
-sign-off, both ECOs and the release of this RTL have not been run yet, so
-the table after this one still describes release 1.0.
+both revisions. Run 20 is routed in detail with no router or antenna
+violation. Fill, GDS, the post-route repair, sign-off, both ECOs and the
+release of this RTL have not been run yet, so the table after this one
+still describes release 1.0.
 
 | Target | Specification | Frozen RTL `ba0c98a` |
 |---|---|---|
