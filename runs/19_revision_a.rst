@@ -49,13 +49,13 @@ item on the placed database.
 
 .. table:: Run 20 by stage
 
-   ===========  ========  =======  ========  ============  ==========  ======================
-   Stage        WNS (ns)  TNS (ns) Hold (ns) Time (min)    Peak (GB)   Worst endpoint
-   ===========  ========  =======  ========  ============  ==========  ======================
-   Placement    -0.630    -52.1    +0.069    11            1.6         extractor paths
-   Clock tree   -0.244    -0.24    +0.100    6             1.7         ``cell_ready``
-   Global route -0.009    -0.0     -0.003    12            3.4         ``cell_ready``
-   ===========  ========  =======  ========  ============  ==========  ======================
+   ============  ========  ========  =========  ==========  =========  ==================
+   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Time (min)  Peak (GB)  Worst endpoint
+   ============  ========  ========  =========  ==========  =========  ==================
+   Placement     -0.630    -52.1     +0.069     11          1.6        extractor paths
+   Clock tree    -0.244    -0.24     +0.100     6           1.7        ``cell_ready``
+   Global route  -0.009    -0.0      -0.003     12          3.4        ``cell_ready``
+   ============  ========  ========  =========  ==========  =========  ==================
 
 The clock tree's figure is the flow's own report after its repair, and the
 global route's the repair's last line on global route's parasitics, which
