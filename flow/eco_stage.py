@@ -668,7 +668,8 @@ for inst in block.getInsts():
 added_names = [name for name in final_cells if name not in start_cells]
 removed_names = [name for name in start_cells if name not in final_cells]
 resized = [name for name in final_cells if name in start_cells and final_cells[name][0] != start_cells[name][0]]
-moved = [name for name in final_cells if name in start_cells and final_cells[name][1] != start_cells[name][1]]
+# A resized cell counts as moved, wherever it stands
+moved = [name for name in final_cells if name in start_cells and final_cells[name] != start_cells[name]]
 counts = {"cells_added": len(added_names), "cells_removed": len(removed_names),
           "cells_resized": len(resized), "cells_moved": len(moved)}
 with open(Path(env["ECO_REPORTS"]) / "eco_cells.rpt", "w") as handle:

@@ -93,6 +93,66 @@ puts "ECO: [dict size $seen] buffers in cycle A fanout trees, $sized sized to sg
 estimate_parasitics -placement
 
 # ==========================================================================
+# Port-to-port paths beside their ports
+# ==========================================================================
+
+# cell_last reaches cell_ready through three gates of the cell input unit,
+# and gets only what the two 2.9 ns port budgets leave of the period. The
+# placer put those gates with the rest of the unit, about 630 um from the
+# west edge, so the path crossed 1.3 mm of wire and read -0.244 ns after
+# the tree and before this repair (run 20), which no sizing mends. Each
+# cell on a port-to-port path with less than ECO_PORT_SLACK of slack goes
+# next to its ports, at the middle of the two pins and ECO_PORT_INSET
+# inside the core edge; legalization below finds each its site. The
+# registers that feed the same gates keep a whole cycle for the longer
+# wire.
+set port_slack [expr {[info exists ::env(ECO_PORT_SLACK)] ? $::env(ECO_PORT_SLACK) : 0.3}]
+set port_inset [expr {[info exists ::env(ECO_PORT_INSET)] ? $::env(ECO_PORT_INSET) : 30.0}]
+set core_box [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set port_cells [dict create]
+set port_paths [find_timing_paths -from [all_inputs] -to [all_outputs] -path_delay max \
+                  -group_path_count 100 -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $port_slack]
+foreach path $port_paths {
+  set points [get_property $path points]
+  set ends {}
+  foreach pin [list [get_property [lindex $points 0] pin] [get_property [lindex $points end] pin]] {
+    set bterm [$block findBTerm [get_full_name $pin]]
+    if {$bterm eq "NULL"} {
+      error "port-to-port path: no pin [get_full_name $pin] on the database"
+    }
+    set box [$bterm getBBox]
+    lappend ends [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  lassign $ends x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  # Inside the core, by the inset from the edge that the pins are on
+  set inset [expr {round($port_inset * $dbu)}]
+  set x [expr {max([$core_box xMin] + $inset, min([$core_box xMax] - $inset, $x))}]
+  set y [expr {max([$core_box yMin] + $inset, min([$core_box yMax] - $inset, $y))}]
+  foreach point [lrange $points 1 end-1] {
+    set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+    if {[dict exists $port_cells $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "port-to-port path: no instance $name on the database"
+    }
+    dict set port_cells $name 1
+    puts [format "ECO: port path [get_full_name [get_property [lindex $points 0] pin]] to [get_full_name [get_property [lindex $points end] pin]], slack %.3f ns: %s (%s) from %.1f %.1f to %.1f %.1f um" \
+            [get_property $path slack] $name [[$inst getMaster] getName] \
+            [expr {[lindex [$inst getLocation] 0] / double($dbu)}] [expr {[lindex [$inst getLocation] 1] / double($dbu)}] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    $inst setLocation $x $y
+  }
+}
+puts "ECO: [dict size $port_cells] cells of [llength $port_paths] port-to-port paths moved beside their ports"
+estimate_parasitics -placement
+report_checks -from [all_inputs] -to [all_outputs] -path_delay max -digits 3
+
+# ==========================================================================
 # Repair
 # ==========================================================================
 

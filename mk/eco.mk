@@ -47,9 +47,12 @@ $(ECO2_TARGETS): ECO_START_SCAN  = $(ECO1_OUT)/scan_chains.rpt
 
 # ECO 2's word and claim logic drives long wires towards the claimed-hit
 # SRAMs and the output register, where sign-off read 0.9 ns more delay than
-# the estimates (run 14), so its stage also sizes gates on the paths through
-# its new cells, out to 1.0 ns of estimated slack
-$(ECO2_TARGETS): ECO_SIZE      = ECO_SIZE_GATES=1 ECO_SIZE_SLACK=1.0
+# the estimates (run 14). Release 1.0 sized the gates of strength 1 on paths
+# through its new cells out to 1.0 ns of estimated slack (36 cells), and
+# still missed on kept gates. Both changes now size on routed parasitics
+# after their first route (eco_close.tcl), which sees kept and new cells
+# alike, so the estimate-based gate sizing is left off.
+ECO_SIZE ?=
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
            WORK_HOME=$(abspath $(ECO_OUT))/orfs TCC_RTL=$(abspath $(ECO_OUT))/rtl NUM_CORES=$(ECO_THREADS)
