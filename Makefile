@@ -273,23 +273,45 @@ ECO_REPORTS  = $(ORFS_WORK)/reports/ihp-sg13g2/tcc/eco
 
 ECO_SLEW_MARGIN ?= 45
 
+# Repair reads sign-off's parasitics, so its setup margin covers only the
+# nets that it estimates itself and the routes that it changes
+ROUTE_ECO_SETUP_MARGIN ?= 0.15
+
 flow_setting = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 
+# Each round extracts the routed database as sign-off does (signoff run
+# --only parasitics, its own folder), repairs on those parasitics, routes
+# what changed and writes the fill, report and GDS stages again. A round
+# starts from the last one's database.
+ROUTE_ECO_ROUNDS ?= 1
+ROUTE_ECO_PARASITICS = $(BUILD)/route_eco_parasitics
+
 route-eco:
-	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ORFS_WORK)/logs/ihp-sg13g2/tcc/eco
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ORFS_WORK)/logs/ihp-sg13g2/tcc/eco
+	test -s $(FINAL) || { echo "missing $(FINAL)"; exit 1; }
 	cp $(FINAL) $(BUILD)/final_pre_eco.odb
-	FILL_CELLS="$(call flow_setting,FILL_CELLS)" SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=30 \
-	  FLOW_HOME=$(FLOW_HOME) TCC_FLOW=$(CURDIR)/flow TCC_FUNC_SDC=$(CURDIR)/constraints/func.sdc NUM_CORES=$(NUM_CORES) \
-	  ECO_IN=$(ORFS_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
-	  ECO_SETUP_MARGIN=0.45 ECO_HOLD_MARGIN=0.05 \
-	  $(OPENROAD) -exit -no_init flow/route_eco.tcl > $(BUILD)/route_eco.log 2>&1 || { tail -20 $(BUILD)/route_eco.log; exit 1; }
-	grep "^ECO\|^worst slack\|^tns" $(BUILD)/route_eco.log
-	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	cp $(ECO_RESULTS)/6_final.odb $(FINAL)
-	cp $(ECO_RESULTS)/6_final.gds $(BUILD)/final.gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(BUILD)/final.sdc
+	for round in $$(seq 1 $(ROUTE_ECO_ROUNDS)); do \
+	  echo "=== route ECO round $$round"; \
+	  rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ORFS_WORK)/logs/ihp-sg13g2/tcc/eco && \
+	  mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ORFS_WORK)/logs/ihp-sg13g2/tcc/eco && \
+	  cp $(FINAL) $(BUILD)/route_eco_in.odb && \
+	  signoff run signoff/tcc.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --only parasitics --out $(ROUTE_ECO_PARASITICS) \
+	    > $(BUILD)/route_eco_parasitics.log 2>&1 && grep -q "^PASS  parasitics" $(BUILD)/route_eco_parasitics.log \
+	    || { tail -20 $(BUILD)/route_eco_parasitics.log; exit 1; }; \
+	  FILL_CELLS="$(call flow_setting,FILL_CELLS)" SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=30 \
+	    FLOW_HOME=$(FLOW_HOME) TCC_FLOW=$(CURDIR)/flow TCC_FUNC_SDC=$(CURDIR)/constraints/func.sdc NUM_CORES=$(NUM_CORES) \
+	    ECO_IN=$(abspath $(BUILD))/route_eco_in.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
+	    ROUTE_ECO_SPEF_DIR=$(abspath $(ROUTE_ECO_PARASITICS))/parasitics \
+	    ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=0.05 \
+	    $(OPENROAD) -exit -no_init flow/route_eco.tcl > $(BUILD)/route_eco.log 2>&1 \
+	    || { tail -20 $(BUILD)/route_eco.log; exit 1; }; \
+	  cp $(BUILD)/route_eco.log $(BUILD)/route_eco_$$round.log; \
+	  grep "^ECO\|^worst slack\|^tns" $(BUILD)/route_eco.log; \
+	  cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+	  cp $(ECO_RESULTS)/6_final.odb $(FINAL) && \
+	  cp $(ECO_RESULTS)/6_final.gds $(BUILD)/final.gds && \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(BUILD)/final.sdc || exit 1; \
+	done
 
 # ==========================================================================
 # Sign-off: the whole build from a clean checkout, then every check

@@ -634,7 +634,17 @@ flow's own SDC gives these paths 0.8 ns less than the period,
 so that repair after the clock tree and after routing works on them. The
 post-route repair also sizes the buffers in the fanout of cycle A's start
 registers to at least ``sg13g2_buf_4``, because placement estimates read
-chains of small buffers about 0.5 ns faster than extraction.
+chains of small buffers about 0.5 ns faster than extraction. On the
+larger netlist of the frozen RTL the gap grew: placement estimates read run
+20's routed database at -0.24 ns where sign-off's extraction read -1.26 ns,
+on select nets of the extractor's retirement stage. The post-route repair
+(``make route-eco``) therefore repairs on the parasitics that sign-off
+extracts from the routed database (``signoff run --only parasitics``),
+and estimates only the nets that it changes itself. It also places the
+cells of a failing port-to-port path (``cell_last`` to ``cell_ready``)
+beside the two ports before repair. The ECO stages size every cell on a
+near-failing path of their changed cone after their first route, on the
+stage's own extraction with sign-off's corner scaling.
 ``scripts/cycle_a_slack.tcl`` measures the slack on the routed database
 with sign-off's slow-corner parasitics and the propagated clock tree. The
 chi-square multipliers are pipelined in two stages. Any path longer than

@@ -192,13 +192,21 @@ check_antennas
 # ECO_ROUTED_SLACK, then routes the sized cells' nets again. A further
 # round runs while a path of the cone still fails. Each sized cell counts
 # as moved.
+# The platform's rules have one nominal corner. The slow corner takes its
+# capacitance times 1.12 and the fast one times 0.88, the scaling that
+# sign-off states for these rules in its corners check.
 proc eco_extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  set spef $::env(ECO_REPORTS)/eco_routed.spef
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
+  # adjust_rc scales the extraction as made, not its last adjustment
+  # (checked against sign-off's files of run 20's routed database)
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    set spef $::env(ECO_REPORTS)/eco_routed_$corner.spef
+    write_spef $spef
+    read_spef -corner $corner $spef
+    file delete $spef
+  }
 }
 
 # Output pins of the cells that drive the nets routed again

@@ -16,17 +16,13 @@ set ::clock_tree_built 1
 source $::env(TCC_FLOW)/tcc.sdc
 set_propagated_clock [all_clocks]
 
-# Repair works on placement estimates, which cannot be mixed with read
-# parasitics in one session, so every net it adds is estimated alike. On
-# run 06 these estimates read +0.18 ns where sign-off's extraction of the
-# same database read -0.20 ns, so the setup margin covers that gap.
+# Placement estimates first, for the moves below
 estimate_parasitics -placement
 
-puts "ECO: before repair"
+puts "ECO: before repair, placement estimates"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ==========================================================================
 # Connections and places before repair
@@ -90,7 +86,6 @@ while {[llength $drivers]} {
   set drivers $next
 }
 puts "ECO: [dict size $seen] buffers in cycle A fanout trees, $sized sized to sg13g2_buf_4"
-estimate_parasitics -placement
 
 # ==========================================================================
 # Port-to-port paths beside their ports
@@ -151,6 +146,32 @@ foreach path $port_paths {
 puts "ECO: [dict size $port_cells] cells of [llength $port_paths] port-to-port paths moved beside their ports"
 estimate_parasitics -placement
 report_checks -from [all_inputs] -to [all_outputs] -path_delay max -digits 3
+
+# ==========================================================================
+# Sign-off's parasitics
+# ==========================================================================
+
+# Placement estimates read run 20's routed database at -0.24 ns where
+# sign-off's extraction read -1.26 ns (339 endpoints), on select and enable
+# nets of the extractor's retirement stage that sg13g2_buf_1 chains drive
+# through 100 to 260 fF of wire. So repair reads the parasitics that
+# sign-off extracted from this database (ROUTE_ECO_SPEF_DIR, one file per
+# corner, with sign-off's scaling of capacitance), and estimates only the
+# nets that it changes. The nets of the cells moved above keep their old
+# wires in those files until they are routed again.
+foreach {corner pattern} {slow slow_*.spef fast fast_*.spef} {
+  set files [glob -nocomplain $::env(ROUTE_ECO_SPEF_DIR)/$pattern]
+  if {[llength $files] != 1} {
+    error "route ECO: [llength $files] files $pattern in $::env(ROUTE_ECO_SPEF_DIR), not one"
+  }
+  read_spef -corner $corner [lindex $files 0]
+}
+puts "ECO: before repair, sign-off's parasitics"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 3 -format end
 
 # ==========================================================================
 # Repair
