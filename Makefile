@@ -282,8 +282,10 @@ flow_setting = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 # Each round extracts the routed database as sign-off does (signoff run
 # --only parasitics, its own folder), repairs on those parasitics, routes
 # what changed and writes the fill, report and GDS stages again. A round
-# starts from the last one's database.
-ROUTE_ECO_ROUNDS ?= 1
+# starts from the last one's database. On run 20's database the first round
+# left 25 endpoints at -0.24 ns, 2 antenna nets and one SRAM output over its
+# capacitance limit, for the second (run 21).
+ROUTE_ECO_ROUNDS ?= 2
 ROUTE_ECO_PARASITICS = $(BUILD)/route_eco_parasitics
 
 route-eco:

@@ -174,10 +174,16 @@ puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-if {[repair_antennas]} {
-  detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+proc eco_antennas {} {
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  if {[check_antennas]} {
+    puts "ECO: antenna violations remain after three repairs"
+  }
 }
-check_antennas
+eco_antennas
 
 # ==========================================================================
 # Sizing on routed parasitics
@@ -352,10 +358,7 @@ for {set round 1} {$round <= $routed_rounds} {incr round} {
   puts "ECO: routed round $round, [dict size $again] nets to route again"
   global_route -end_incremental
   detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  if {[repair_antennas]} {
-    detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  }
-  check_antennas
+  eco_antennas
   eco_extract
   set cone_worst [eco_cone_report $cone_pins $::env(ECO_REPORTS)/eco_routed_round$round.rpt]
   puts "ECO: routed round $round, worst setup slack of the changed cone $cone_worst ns"

@@ -159,13 +159,16 @@ report_checks -from [all_inputs] -to [all_outputs] -path_delay max -digits 3
 # corner, with sign-off's scaling of capacitance), and estimates only the
 # nets that it changes. The nets of the cells moved above keep their old
 # wires in those files until they are routed again.
-foreach {corner pattern} {slow slow_*.spef fast fast_*.spef} {
-  set files [glob -nocomplain $::env(ROUTE_ECO_SPEF_DIR)/$pattern]
-  if {[llength $files] != 1} {
-    error "route ECO: [llength $files] files $pattern in $::env(ROUTE_ECO_SPEF_DIR), not one"
+proc read_signoff_parasitics {} {
+  foreach {corner pattern} {slow slow_*.spef fast fast_*.spef} {
+    set files [glob -nocomplain $::env(ROUTE_ECO_SPEF_DIR)/$pattern]
+    if {[llength $files] != 1} {
+      error "route ECO: [llength $files] files $pattern in $::env(ROUTE_ECO_SPEF_DIR), not one"
+    }
+    read_spef -corner $corner [lindex $files 0]
   }
-  read_spef -corner $corner [lindex $files 0]
 }
+read_signoff_parasitics
 puts "ECO: before repair, sign-off's parasitics"
 report_worst_slack -max
 report_worst_slack -min
@@ -177,8 +180,53 @@ report_checks -path_delay max -group_path_count 3 -format end
 # Repair
 # ==========================================================================
 
+# The nets that repair adds are estimated, and its first round on sign-off's
+# parasitics (run 21) left 25 endpoints at -0.24 ns behind sg13g2_buf_1 and
+# sg13g2_buf_2 cells that it had inserted, which then drove 100 to 205 fF of
+# routed wire. Repair inserts nothing smaller than sg13g2_buf_4 here.
+set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+
+# Buffers of strength 1 and 2 already on paths within the margin are sized
+# to sg13g2_buf_4 first: the second round's repair stood still at -0.239 ns
+# on a path through two sg13g2_buf_1 that drove 205 and 97 fF (w_lane to
+# read_expect), as the cycle A trees above. A cell sized after the files
+# are read leaves the parasitics inconsistent for repair (EST-0104), and so
+# does one sized under estimates unless they are made again before the
+# files are read. So the cells are found on the files, sized under
+# estimates, which are then made again, and the files are read again:
+# sizing changes no wire, so they still hold.
+set path_buffers [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                -slack_max $::env(ECO_SETUP_MARGIN)] {
+  foreach point [get_property $path points] {
+    set cell [get_cells -of_objects [get_property $point pin]]
+    if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      dict set path_buffers [get_full_name $cell] $cell
+    }
+  }
+}
+if {[dict size $path_buffers]} {
+  estimate_parasitics -placement
+  foreach {name cell} $path_buffers {
+    replace_cell $cell sg13g2_buf_4
+  }
+  estimate_parasitics -placement
+  read_signoff_parasitics
+}
+puts "ECO: [dict size $path_buffers] buffers of strength 1 or 2 on paths within the setup margin sized to sg13g2_buf_4"
+report_worst_slack -max
+report_tns
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# Buffer removal and pin swaps are left out: the second round stopped with
+# GRT-0703 after both kinds of move (a pin that the incremental global
+# route no longer reached). A stop in repair_timing leaves the database
+# legal with the repairs made so far, so the stage goes on and sign-off
+# judges the result.
+if {[catch {repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+              -skip_buffer_removal -skip_pin_swap -verbose} message]} {
+  puts "ECO: repair_timing stopped: $message"
+}
 detailed_placement
 check_placement
 
@@ -224,11 +272,17 @@ global_route -end_incremental
 # Detailed routing, antennas, fill
 # ==========================================================================
 
+# Rerouted long nets can break the antenna rule again after a repair: run
+# 20's first round left 2 nets after one repair, so repair and routing
+# repeat up to three times
 detailed_route -output_drc $::env(ECO_REPORTS)/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
-if {[repair_antennas]} {
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
   detailed_route -output_drc $::env(ECO_REPORTS)/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
-check_antennas
+if {[check_antennas]} {
+  puts "ECO: antenna violations remain after three repairs"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
