@@ -215,10 +215,23 @@ proc eco_extract {} {
   }
 }
 
-# Output pins of the cells that drive the nets routed again
+# Output pins of the cells that drive the nets routed again. Nets that
+# reach a clock, reset or scan enable pin are left out: a new flop joins a
+# clock leaf, a reset branch and the scan enable tree, and those trees are
+# not the change's logic (a first trial on run 21's database sized 244
+# cells of the reset tree from rst_n and test_mode in its second round).
 proc eco_cone_pins {touched} {
   set drivers [dict create]
   foreach {name net} $touched {
+    set tree 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK RESET_B SCE}} {
+        set tree 1
+      }
+    }
+    if {$tree || [$net getSigType] in {CLOCK RESET}} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         dict set drivers [string map {\\ {}} [[$iterm getInst] getName]] 1
@@ -276,6 +289,9 @@ proc eco_stronger {ref} {
 set routed_slack [expr {[info exists ::env(ECO_ROUTED_SLACK)] ? $::env(ECO_ROUTED_SLACK) : 0.1}]
 set routed_rounds [expr {[info exists ::env(ECO_ROUTED_ROUNDS)] ? $::env(ECO_ROUTED_ROUNDS) : 3}]
 set cone_pins [eco_cone_pins $touched]
+# The cone is judged in functional mode, as sign-off's func mode holds the
+# test controls (the repair above left them free for the shift paths)
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 eco_extract
 set cone_worst [eco_cone_report $cone_pins $::env(ECO_REPORTS)/eco_routed_before.rpt]
 puts "ECO: changed cone on routed parasitics, worst setup slack $cone_worst ns ([llength $cone_pins] driver pins)"
