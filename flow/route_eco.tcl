@@ -227,7 +227,25 @@ if {[catch {repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $:
               -skip_buffer_removal -skip_pin_swap -verbose} message]} {
   puts "ECO: repair_timing stopped: $message"
 }
+
+# Only new, sized and moved cells are legalized: the others are LOCKED
+# around detailed_placement, as in the ECO stages. Run 21's second round
+# legalized every cell, touched 1,740 cells and 3,140 nets around 293 wider
+# buffers, and its incremental global route then crowded the walker clock
+# nets for more than 45 minutes.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_places $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [dict get $before_places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # Wires go from every net whose pins changed or whose cells moved or were

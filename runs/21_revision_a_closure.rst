@@ -1,0 +1,130 @@
+.. ==========================================================================
+.. 21_revision_a_closure.rst: post-route repair and sign-off of revision A
+.. ==========================================================================
+
+=====================================================
+Run 21: revision A closed on run 20's routed database
+=====================================================
+
+Run 21 takes run 20's routed database (frozen RTL ``ba0c98a``, fill and
+GDS by ``make layout``) through the post-route repair (``make route-eco``)
+to sign-off, at 8 threads for the flow and 6 for sign-off. Each sign-off
+line below is the tool's own. The figures are from ``report.json`` of each
+run.
+
+Diagnosis before repair
+=======================
+
+The first two attempts of the post-route repair worked, as in release 1.0,
+on placement estimates with a setup margin of 0.45 ns. The first read
+-0.24 ns before repair (the port-to-port path from ``cell_last`` to
+``cell_ready``), and its repair stood at -0.242 ns on that path: the three
+gates of the cell input unit between the two ports sat about 630 um from
+the west edge, with their input and output buffers beside the pins, so the
+path crossed 1.3 mm of wire. The second attempt placed the cells of every
+port-to-port path with less than 0.3 ns of slack beside their ports before
+repair (``flow/route_eco.tcl``), which took that path to +0.199 ns on the
+same estimates, and its repair reached +0.342 ns. Both were stopped in
+detailed routing, because sign-off on the unrepaired database, run beside
+them (``--only logic,layout,decks,timing``), read it very differently:
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed, 903 s
+           fail slew/func/slow_1p08V_125C: 6 pins over; worst u_cleaner/g_parity[1].u_claim_sram.u_macro/A_ADDR[2] 1.016 ns (at most 0.5952), ...
+   FAIL  slack        38 of 39 items passed, 910 s
+           fail setup/func/slow_1p08V_125C: -1.2567 ns (at least 0), u_extractor.head_hot[8]$_DFFE_PN0P_/Q to u_extractor.stage_inner[21]$_DFFE_PN0P_/D; 339 of 32400 endpoints miss, by 58.38 ns in all
+
+The worst path runs from the one-hot head register of the extractor's
+retirement stage through five ``sg13g2_buf_1`` in series that drive 262,
+102, 67, 92 and 87 fF of routed wire (1.17, 0.84, 0.51, 0.57 and 0.57 ns)
+into the stage's select gates: the head select fans out to every bit of
+the stage across the walkers. Placement estimates read the same database at
+-0.24 ns, so a margin on estimates cannot cover a gap of 1 ns. Everything
+else passed on that database: hold +0.032 ns, DRC, LVS, antennas, IR drop
+0.120% (1.445 mV).
+
+Fixes
+=====
+
+- The post-route repair reads the parasitics that sign-off extracts from
+  the routed database (``signoff run --only parasitics``, 5 min, one file
+  per corner with sign-off's scaling of capacitance) and estimates only the
+  nets that it changes; its setup margin is 0.15 ns.
+- Cells of a port-to-port path with less than 0.3 ns are placed beside their
+  ports before repair (above).
+- Antenna repair and rerouting repeat up to three times.
+- From the second round on: repair inserts no ``sg13g2_buf_1`` or
+  ``sg13g2_buf_2``, and every buffer of those strengths on a path within the
+  margin is sized to ``sg13g2_buf_4`` before repair.
+
+Round 1
+=======
+
+Repair read -1.26 ns and TNS -61.67 ns on sign-off's parasitics (the flow
+SDC), as sign-off had. Electrical repair found 304 slew, 37 fanout and 73
+capacitance violations and inserted 265 buffers; timing repair then went
+from -1.61 ns to +0.066 ns against its margin, with 66 buffers inserted and
+278 cells sized up, and the router rerouted 4,727 nets to 0 violations. The
+stage took 66 min at a peak of 10.8 GB. Sign-off on the result:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 152 s
+           fail nets: 2 nets break an antenna rule: inc_chains on Metal3 at place50293/A (ratio 540.41, at most 200.00), rec_data[8] on Metal4 at u_cleaner/g_word[0].u_cand_sram.wdata_q[8]$_DFF_PN0_/D (ratio 222.40, at most 200.00)
+   FAIL  electrical   15 of 19 items passed, 470 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_cleaner/g_parity[1].u_claim_sram.u_macro/A_DOUT[9] 72.23 fF (at most 64)
+   FAIL  slack        38 of 39 items passed, 536 s
+           fail setup/func/slow_1p08V_125C: -0.23899 ns (at least 0), u_extractor.w_lane[19]$_DFFE_PN0P_/Q to u_extractor.read_expect[8]$_DFF_PN0_/D; 25 of 32400 endpoints miss, by 1.844 ns in all
+
+The 25 endpoints sit behind ``sg13g2_buf_1`` and ``sg13g2_buf_2`` that
+repair had inserted on estimated nets and that the router then gave 97 to
+205 fF (``fanout57843``, ``fanout57842``). One repair and one reroute had
+left two antenna violations, and a claimed-hit SRAM output drove 72 fF
+against its 64 fF limit.
+
+Round 2
+=======
+
+The second round started from round 1's database. Placement estimates
+read it at +0.17 ns, sign-off's parasitics at -0.27 ns on the flow SDC
+(TNS -2.12 ns). It was started three times:
+
+- The first start, with the ``sg13g2_buf_1`` and ``sg13g2_buf_2`` cells
+  barred from insertion, stopped in timing repair after 36 iterations at
+  -0.239 ns on the path above, with ``[ERROR GRT-0703] No segment was found
+  in the routing that connects to the pin position`` (the incremental
+  global route lost a pin after the repair's buffer removal and pin swaps,
+  which are now left out).
+- The second start sized the 293 small buffers on paths within the margin
+  to ``sg13g2_buf_4`` after reading sign-off's files and stopped in
+  electrical repair with ``[ERROR EST-0104] inconsistent parasitics
+  state``. A test session on the same database showed that the files must
+  be read again after sizing, and that the estimates must be made again
+  before they are, which the stage now does.
+- The third start sized the 293 buffers (-0.16 ns, TNS -0.26 ns), and
+  timing repair reached +0.059 ns against its 0.15 ns margin with 28
+  buffers inserted and 98 cells sized up. Legalization then touched 1,740
+  cells and 3,140 nets. The incremental global route of those nets ran
+  single-threaded in FastRoute's maze routing
+  (``grt::FastRouteCore::mazeRouteMSMD`` under ``endIncremental``, read
+  with gdb) for more than 45 minutes, and disabled the double-spacing rule
+  of several walker clock nets to relieve congestion
+  (``[WARNING GRT-0273] Disabled NDR (to reduce congestion)``). Round 1's
+  global route had no such warning. The likely cause is that
+  ``detailed_placement`` in the route ECO moves any cell, so the 293 wider
+  buffers pushed neighbouring flops and their clock leaves into the
+  crowded walker area; the ECO stages lock unchanged cells around
+  legalization, and the route ECO does not yet.
+
+ROUND2_END
+
+Violations by class
+===================
+
+CLASS_TABLE
+
+Final sign-off
+==============
+
+FINAL_TEXT
