@@ -117,14 +117,46 @@ read it at +0.17 ns, sign-off's parasitics at -0.27 ns on the flow SDC
   crowded walker area; the ECO stages lock unchanged cells around
   legalization, and the route ECO does not yet.
 
-ROUND2_END
 
 Violations by class
 ===================
 
-CLASS_TABLE
+Sign-off's figures at each step (``--only logic,layout,decks,timing``, 6
+threads; 34 and 32 min, 11.9 and 11.6 GB peak). The router's own count was
+0 after each detailed route.
 
-Final sign-off
-==============
+.. table:: Violations by class, run 21
 
-FINAL_TEXT
+   ==============  ===================  =========  ===========================  ========  ===  ====  ========
+   Step            Setup (ns, ends)     Hold (ns)  Slew, capacitance, fanout    Antenna   DRC  LVS   IR drop
+   ==============  ===================  =========  ===========================  ========  ===  ====  ========
+   Before repair   -1.257 (339)         +0.032     6 SRAM address pins (slew)   0 nets    0    pass  0.120%
+   Round 1         -0.239 (25)          +0.029     1 SRAM output (72.2 fF)      2 nets    0    pass  0.121%
+   Round 2         not finished         --         --                           --        --   --    --
+   ==============  ===================  =========  ===========================  ========  ===  ====  ========
+
+At the end of round 1 the worst setup path runs from
+``u_extractor.w_lane[19]`` (the lane of a walker) through the extractor's
+lane compare and two repair buffers of strength 1 (205 and 97 fF, 0.98 and
+0.82 ns) to ``u_extractor.read_expect[8]`` (the expected reads of the
+chi-square issue), at -0.239 ns. The worst hold path runs from
+``u_core.g_bank[0].u_bank.top_mask[46]`` (a counter bank's top mask) to
+``u_extractor.slot_any[46]`` (the extractor's slot summary), at +0.029 ns
+at the fast corner. Round 1's database has 117,921 placed cells, 2.013 mm2
+of standard-cell area and 0.668 mm2 of SRAM macros (together 53.0% of the
+core), 8.35 m of wire, 83.4 mW on the workload run (36.2 mW in the clock
+network), a register clock latency of 2.77 ns at the slow corner and 0.190
+ns of skew at the port registers.
+
+.. image:: 21_routed.png
+
+The picture is round 1's GDS, drawn by ``make routed-png``.
+
+Not run
+=======
+
+Not run in this session: the second round to its end, the whole sign-off
+run of revision A with its record row, ``make clock-report``, ``make
+sram-offset`` and ``make signoff-scripts`` on the repaired database. The
+open items are listed in ``signoff/pending`` as ``tcc:slack``,
+``tcc:electrical`` and ``tcc:antenna``.

@@ -37,6 +37,7 @@ tree; the functional sign-off SDC is given in the records.
    18   8d5659d     clock tree       -0.17     -0.45     +0.10      --        --     90,581 cells, 5.09 mm2 die, 45.9%
    19   8d5659d     global route     -0.34     -15.6     +0.10      0         --     90,581 cells, 5.16 mm2 die; stopped
    20   ba0c98a     detailed route   -0.009    -0.0      -0.003     0         0      90,404 cells, 5.16 mm2 die, 45.9%
+   21   a113f3c     route ECO        -0.239    -1.84     +0.029     --        0      run 20's database, round 1; 53.0%
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -72,4 +73,8 @@ fixed from run 18's netlist. Run 19's WNS and TNS are the flow's after the
 tree; it was stopped in global route's repair when the design bench's new
 paired window failed on its RTL. Run 20, on the frozen RTL, gives the
 figures of global route's repair on global route's parasitics, and the
-router's own violation count after detailed routing.
+router's own violation count after detailed routing. Run 21
+(``21_revision_a_closure.rst``) repairs run 20's routed database on
+sign-off's parasitics; its figures are sign-off's after the first round
+(``--only logic,layout,decks,timing``), and the record gives the
+diagnosis before repair and the state of the second round.

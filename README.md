@@ -48,9 +48,14 @@ timing was then fixed in the RTL (runs 17 to 20). The RTL is frozen again at
 commit `ba0c98a`, and revision A is being rebuilt on it in a new outline,
 derived at 46% from that netlist, which replaces release 1.0's outline for
 both revisions. Run 20 is routed in detail with no router or antenna
-violation. Fill, GDS, the post-route repair, sign-off, both ECOs and the
-release of this RTL have not been run yet, so the table after this one
-still describes release 1.0.
+violation. Run 21 repairs that routed database on the parasitics that
+sign-off extracts from it: its first round left sign-off with -0.239 ns of
+setup on 25 endpoints, two nets over the antenna ratio and one SRAM output
+over its capacitance limit, with every other check passing; its second
+round had not finished routing when this was written. **Revision A of this
+RTL is not signed off yet**, and both ECOs and the release are still to be
+made on its database, so the table after this one still describes release
+1.0.
 
 | Target | Specification | Frozen RTL `ba0c98a` |
 |---|---|---|
@@ -60,6 +65,13 @@ still describes release 1.0.
 | Fork case (S1) | the chain of chi-square 20 leaves | passes (run `directed`) |
 | Outline | 2:1, 46% at the floorplan, die <= 5,240,000 um2 | die 3,197.76 x 1,614.06 um (5.16 mm2, aspect 1.981), 45.9% at the floorplan (run 20, `make check-floorplan` passes) |
 | Setup, slow corner, after the tree | aim -0.36 ns before routing | -0.24 ns (port path `cell_last` to `cell_ready`), TNS -0.24 ns (run 20) |
+| Setup, slow corner, sign-off | >= 0 | **-0.239 ns** on 25 of 32,400 endpoints after the first round of post-route repair (run 21); -1.257 ns on 339 before it |
+| Hold, every corner, sign-off | >= 0 | +0.029 ns (fast corner), run 21 round 1 |
+| Slew, capacitance, antennas | Liberty limits, no antenna violation | one claimed-hit SRAM output at 72.2 fF (limit 64) and two nets over the antenna ratio after round 1 (run 21) |
+| Static IR drop | 1.5% per rail | 0.121% (1.453 mV), run 21 round 1 |
+| DRC, LVS | no marker | 0 markers (main rules), LVS passes, run 21 round 1 |
+| Power (workload run) | none set | 83.4 mW, 36.2 mW of it in the clock network, run 21 round 1 |
+| Placed cells, area | -- | 117,921 cells, 2.013 mm2 of standard cells and 0.668 mm2 of SRAM macros (53.0% of the core), 8.35 m of wire, run 21 round 1 |
 | Cycle A reserve | 0.8 ns | kept: 1.057 ns beyond the period less 0.8 ns after the tree (run 20) |
 | Mutants, design bench alone | 26 of 30, 14 of 20 | 24 of 30 (missed), 18 of 20; both benches 26 of 30 and 18 of 20 (run 20) |
 | Coverage | 90% | 99.6% lines, 99.3% branches by the design bench alone (run 20) |
@@ -124,7 +136,9 @@ Open items are listed in `signoff/pending`:
   path of the cleaner in release 1.0; ECO 1 is signed off (SIGNOFF PASS,
   run 14).
 
-The frozen RTL is not yet routed in detail or signed off, and both ECOs
+The frozen RTL is routed in detail and repaired once on the routed
+database (run 21), but not signed off: setup (-0.239 ns), one SRAM output's
+capacitance and two antenna nets are open after the first round. Both ECOs
 are still to be made on its routed database.
 
 **The block is therefore not signed off for release.** The kit's extra DRC
@@ -161,7 +175,11 @@ bench runs). It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds revision A from a clean checkout to GDS (synthesis,
 placement, clock tree, routing, fill, GDS, `make route-eco`) and runs
-`signoff run signoff/tcc.toml` whole. It then makes ECO 1 and ECO 2 on that
+`signoff run signoff/tcc.toml` whole. `make route-eco` runs two rounds of
+repair on the routed database, each on the parasitics that
+`signoff run --only parasitics` extracts from it, because placement
+estimates read run 20's routed database 1 ns optimistic (run 21). `make signoff` then
+makes ECO 1 and ECO 2 on that
 database (`make eco1`, `make eco2`) and signs each off with its own
 configuration (`signoff/tcc_eco1.toml`, `signoff/tcc_eco2.toml`), writes the
 views of both revisions (`make handoff`), and runs the project's own checks
