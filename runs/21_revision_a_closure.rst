@@ -88,7 +88,7 @@ Round 2
 
 The second round started from round 1's database. Placement estimates
 read it at +0.17 ns, sign-off's parasitics at -0.27 ns on the flow SDC
-(TNS -2.12 ns). It was started three times:
+(TNS -2.12 ns). It was started four times:
 
 - The first start, with the ``sg13g2_buf_1`` and ``sg13g2_buf_2`` cells
   barred from insertion, stopped in timing repair after 36 iterations at
@@ -112,10 +112,13 @@ read it at +0.17 ns, sign-off's parasitics at -0.27 ns on the flow SDC
   of several walker clock nets to relieve congestion
   (``[WARNING GRT-0273] Disabled NDR (to reduce congestion)``). Round 1's
   global route had no such warning. The likely cause is that
-  ``detailed_placement`` in the route ECO moves any cell, so the 293 wider
+  ``detailed_placement`` in the route ECO moved any cell, so the 293 wider
   buffers pushed neighbouring flops and their clock leaves into the
-  crowded walker area; the ECO stages lock unchanged cells around
-  legalization, and the route ECO does not yet.
+  crowded walker area. This start was stopped.
+- The fourth start locks every cell that the round did not change around
+  legalization, as the ECO stages do. The same repair (+0.059 ns against
+  the margin, 4 hold buffers) then touched 437 cells and 749 nets, and the
+  incremental global route took about a minute.
 
 
 Violations by class
@@ -132,7 +135,7 @@ threads; 34 and 32 min, 11.9 and 11.6 GB peak). The router's own count was
    ==============  ===================  =========  ===========================  ========  ===  ====  ========
    Before repair   -1.257 (339)         +0.032     6 SRAM address pins (slew)   0 nets    0    pass  0.120%
    Round 1         -0.239 (25)          +0.029     1 SRAM output (72.2 fF)      2 nets    0    pass  0.121%
-   Round 2         not finished         --         --                           --        --   --    --
+   Round 2         -0.791 (11)          +0.049     1 SRAM output (72.0 fF)      0 nets    0    pass  0.121%
    ==============  ===================  =========  ===========================  ========  ===  ====  ========
 
 At the end of round 1 the worst setup path runs from
@@ -152,11 +155,64 @@ ns of skew at the port registers.
 
 The picture is round 1's GDS, drawn by ``make routed-png``.
 
+Trial of the ECO stage's routed sizing
+======================================
+
+``make eco1`` was tried on round 1's database (``BUILD_A=build/r21a``,
+6 threads, netlist of ``make eco1-netlist`` on ``ba0c98a``), to exercise
+the new sizing on routed parasitics before revision A is closed. It is a
+trial only: that start database still misses setup itself.
+
+- The edits were as in release 1.0: 84 cells added in the three arbiters,
+  18 flops on existing clock leaves and scan chain 1, no cell removed.
+- After the first route the changed cone (131 driver pins, clock, reset
+  and scan enable nets left out, test controls held low) read -0.139 ns
+  on the stage's own extraction. Round 1 sized 32 cells and rerouted 63
+  nets; the cone then read -0.312 ns, and round 2 found 233 paths under
+  0.1 ns and sized 244 cells, after which the trial was stopped.
+- The worst path after round 1 runs from ``u_core.ex_rd_count[2]`` to
+  ``u_extractor.wb_sum[172]``: not the change's logic, but a register whose
+  output net the change touched only by stitching a new flop behind it in
+  the scan chain, on a database that already missed setup. The cone must
+  therefore leave out nets whose only change is a new scan input load, and
+  judge paths against the start's own slack; neither is written yet. As
+  it stands, the stage would exceed the 300-cell budget on such a start.
+
+A first trial before that had left the reset tree in the cone and timed
+``test_mode`` paths, and sized 244 cells of the reset tree in its second
+round (commit ``4882b97`` fixed that).
+
+Sign-off after round 2
+======================
+
+``make signoff-run BUILD=build/r20 SIGNOFF_CORES=8`` (whole run, 8 threads)
+on round 2's database gave SIGNOFF FAIL with 26 checks passed. Antenna
+passes; its only failure is the pending row ``tcc:antenna`` that the run
+found nothing under, which is now removed. Setup and capacitance stay open:
+
+.. code-block:: text
+
+   OPEN  slack        38 of 39 items passed, 691 s
+           fail setup/func/slow_1p08V_125C: -0.7906 ns (at least 0), u_extractor.head_hot[1]$_DFFE_PN0P_/Q to u_extractor.stage_inner[91]$_DFFE_PN0P_/D; 11 of 32400 endpoints miss, by 2.508 ns in all
+   OPEN  electrical   15 of 19 items passed, 687 s
+   PASS  mutants      2 of 2 items passed, 1463 s
+   PASS  ir           2 of 2 items passed, 1516 s
+   SIGNOFF FAIL tcc (not signed off): 26 passed; failed: antenna; open: slack, electrical
+
+The worst paths leave the retirement stage's one-hot head registers through
+select trees of ``sg13g2_buf_1`` and ``sg13g2_buf_2`` (``place50509``,
+``place48888``) that drive 62 to 224 fF across the walkers. These buffers
+were not in round 2's paths within the margin before its reroute; the
+reroute of 749 nets moved the misses onto other branches of the same
+trees. The cause is the fanout of the head select over every stage bit of
+sixteen walkers, which repair on the routed database reaches only branch by
+branch; sizing every buffer of those trees, or a select register per group
+of walkers, is the next step. No record row was written.
+
 Not run
 =======
 
-Not run in this session: the second round to its end, the whole sign-off
-run of revision A with its record row, ``make clock-report``, ``make
+Not run in this session: a SIGNOFF PASS of revision A and its record row, ``make clock-report``, ``make
 sram-offset`` and ``make signoff-scripts`` on the repaired database. The
 open items are listed in ``signoff/pending`` as ``tcc:slack``,
 ``tcc:electrical`` and ``tcc:antenna``.

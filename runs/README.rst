@@ -38,6 +38,7 @@ tree; the functional sign-off SDC is given in the records.
    19   8d5659d     global route     -0.34     -15.6     +0.10      0         --     90,581 cells, 5.16 mm2 die; stopped
    20   ba0c98a     detailed route   -0.009    -0.0      -0.003     0         0      90,404 cells, 5.16 mm2 die, 45.9%
    21   a113f3c     route ECO        -0.239    -1.84     +0.029     --        0      run 20's database, round 1; 53.0%
+   21   69ce9ce     sign-off         -0.791    -2.51     +0.049     --        0      round 2; FAIL: setup, SRAM cap
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the

@@ -51,8 +51,10 @@ both revisions. Run 20 is routed in detail with no router or antenna
 violation. Run 21 repairs that routed database on the parasitics that
 sign-off extracts from it: its first round left sign-off with -0.239 ns of
 setup on 25 endpoints, two nets over the antenna ratio and one SRAM output
-over its capacitance limit, with every other check passing; its second
-round had not finished routing when this was written. **Revision A of this
+over its capacitance limit, with every other check passing. After the
+second round the whole sign-off run gives SIGNOFF FAIL: antennas pass, and
+setup (-0.791 ns on 11 endpoints, head-select trees of the extractor's
+retirement stage) and that SRAM output (72.0 fF) stay open (run 21). **Revision A of this
 RTL is not signed off yet**, and both ECOs and the release are still to be
 made on its database, so the table after this one still describes release
 1.0.
@@ -65,9 +67,9 @@ made on its database, so the table after this one still describes release
 | Fork case (S1) | the chain of chi-square 20 leaves | passes (run `directed`) |
 | Outline | 2:1, 46% at the floorplan, die <= 5,240,000 um2 | die 3,197.76 x 1,614.06 um (5.16 mm2, aspect 1.981), 45.9% at the floorplan (run 20, `make check-floorplan` passes) |
 | Setup, slow corner, after the tree | aim -0.36 ns before routing | -0.24 ns (port path `cell_last` to `cell_ready`), TNS -0.24 ns (run 20) |
-| Setup, slow corner, sign-off | >= 0 | **-0.239 ns** on 25 of 32,400 endpoints after the first round of post-route repair (run 21); -1.257 ns on 339 before it |
-| Hold, every corner, sign-off | >= 0 | +0.029 ns (fast corner), run 21 round 1 |
-| Slew, capacitance, antennas | Liberty limits, no antenna violation | one claimed-hit SRAM output at 72.2 fF (limit 64) and two nets over the antenna ratio after round 1 (run 21) |
+| Setup, slow corner, sign-off | >= 0 | **-0.791 ns** on 11 of 32,400 endpoints after the second round of post-route repair (run 21); -0.239 ns on 25 after the first, -1.257 ns on 339 before it |
+| Hold, every corner, sign-off | >= 0 | +0.049 ns (fast corner), run 21 round 2 |
+| Slew, capacitance, antennas | Liberty limits, no antenna violation | one claimed-hit SRAM output at 72.0 fF (limit 64) after round 2; antennas pass after round 2 (run 21) |
 | Static IR drop | 1.5% per rail | 0.121% (1.453 mV), run 21 round 1 |
 | DRC, LVS | no marker | 0 markers (main rules), LVS passes, run 21 round 1 |
 | Power (workload run) | none set | 83.4 mW, 36.2 mW of it in the clock network, run 21 round 1 |
@@ -137,8 +139,8 @@ Open items are listed in `signoff/pending`:
   run 14).
 
 The frozen RTL is routed in detail and repaired once on the routed
-database (run 21), but not signed off: setup (-0.239 ns), one SRAM output's
-capacitance and two antenna nets are open after the first round. Both ECOs
+database in two rounds (run 21), but not signed off: setup (-0.791 ns) and
+one SRAM output's capacitance are open after the second round. Both ECOs
 are still to be made on its routed database.
 
 **The block is therefore not signed off for release.** The kit's extra DRC
