@@ -315,6 +315,41 @@ route-eco:
 	  cp $(ECO_RESULTS)/6_1_fill.sdc $(BUILD)/final.sdc || exit 1; \
 	done
 
+# Sizing by load on the routed database (flow/route_size.tcl), judged on
+# its own extraction with sign-off's corner scaling, after the route ECO:
+# the resizer there estimates every net that it touches, and its second
+# round on run 20's database read +0.06 ns where sign-off read -0.791 ns
+# (run 21). ROUTE_SIZE_LOAD is the load per unit of drive strength (fF)
+# over which a driver on a path within ROUTE_SIZE_SLACK is sized or
+# buffered; ROUTE_SIZE_MACRO_LOAD is three quarters of the SRAM outputs'
+# 64 fF limit in their timing views.
+.PHONY: route-size
+
+ROUTE_SIZE_ROUNDS ?= 2
+ROUTE_SIZE_SLACK ?= 0.1
+ROUTE_SIZE_LOAD ?= 16
+ROUTE_SIZE_MACRO_LOAD ?= 48
+
+route-size:
+	test -s $(FINAL) || { echo "missing $(FINAL)"; exit 1; }
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ORFS_WORK)/logs/ihp-sg13g2/tcc/eco
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ORFS_WORK)/logs/ihp-sg13g2/tcc/eco
+	cp $(FINAL) $(BUILD)/route_size_in.odb
+	FILL_CELLS="$(call flow_setting,FILL_CELLS)" FLOW_HOME=$(FLOW_HOME) TCC_FLOW=$(CURDIR)/flow \
+	  TCC_FUNC_SDC=$(CURDIR)/constraints/func.sdc NUM_CORES=$(NUM_CORES) \
+	  ROUTE_SIZE_IN=$(abspath $(BUILD))/route_size_in.odb ROUTE_SIZE_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  ROUTE_SIZE_REPORTS=$(abspath $(ECO_REPORTS)) ROUTE_SIZE_ROUNDS=$(ROUTE_SIZE_ROUNDS) \
+	  ROUTE_SIZE_SLACK=$(ROUTE_SIZE_SLACK) ROUTE_SIZE_LOAD=$(ROUTE_SIZE_LOAD) ROUTE_SIZE_MACRO_LOAD=$(ROUTE_SIZE_MACRO_LOAD) \
+	  $(OPENROAD) -exit -no_init flow/route_size.tcl > $(BUILD)/route_size.log 2>&1 \
+	  || { tail -20 $(BUILD)/route_size.log; exit 1; }
+	grep "^ROUTED: \(before\|round\)\|^worst slack\|^tns" $(BUILD)/route_size.log
+	mkdir -p $(BUILD)/route_size_reports && cp $(ECO_REPORTS)/route_size_*.rpt $(BUILD)/route_size_reports/
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(FINAL)
+	cp $(ECO_RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(BUILD)/final.sdc
+
 # ==========================================================================
 # Sign-off: the whole build from a clean checkout, then every check
 # ==========================================================================
@@ -330,6 +365,7 @@ signoff:
 	$(MAKE) --no-print-directory place NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory layout NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory route-eco NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory route-size NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory signoff-run; run=$$?; \
 	$(MAKE) --no-print-directory eco1 ECO_THREADS=$(NUM_CORES) && \
 	  $(MAKE) --no-print-directory eco1-signoff ECO_THREADS=$(SIGNOFF_CORES); eco1=$$?; \

@@ -174,46 +174,29 @@ puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-proc eco_antennas {} {
-  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  }
-  if {[check_antennas]} {
-    puts "ECO: antenna violations remain after three repairs"
-  }
-}
-eco_antennas
+source $::env(TCC_FLOW)/routed_fix.tcl
+routed_antennas $::env(ECO_REPORTS)/eco_drc.rpt
 
 # ==========================================================================
-# Sizing on routed parasitics
+# Repair on routed parasitics
 # ==========================================================================
 
 # In release 1.0, ECO 2 missed setup by 0.166 ns on a path through cleaner
 # gates of strength 1 that the change kept, which drove 44 to 96 fF of
 # rerouted wire, while the estimates above read +0.36 ns. So once the
 # change is routed, the stage extracts the layout with the platform's rules
-# and sizes every cell on each path of the changed cone (the drivers of
-# every net that was routed again) whose setup slack is under
-# ECO_ROUTED_SLACK, then routes the sized cells' nets again. A further
-# round runs while a path of the cone still fails. Each sized cell counts
-# as moved.
-# The platform's rules have one nominal corner. The slow corner takes its
-# capacitance times 1.12 and the fast one times 0.88, the scaling that
-# sign-off states for these rules in its corners check.
-proc eco_extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  # adjust_rc scales the extraction as made, not its last adjustment
-  # (checked against sign-off's files of run 20's routed database)
-  foreach {corner factor} {slow 1.12 fast 0.88} {
-    adjust_rc -cc_factor $factor -gndc_factor $factor
-    set spef $::env(ECO_REPORTS)/eco_routed_$corner.spef
-    write_spef $spef
-    read_spef -corner $corner $spef
-    file delete $spef
-  }
-}
+# (routed_extract, sign-off's corner scaling) and repairs each path of the
+# changed cone (through the drivers of every net that was routed again)
+# whose setup slack is under ECO_ROUTED_SLACK, by load: each driver on it
+# that carries more than ECO_ROUTED_LOAD fF per unit of drive strength is
+# sized, or buffered where its kind has no larger size (routed_fix_paths,
+# as the revision's own post-route sizing). Then the changed nets are
+# routed again. A further round runs while a path of the cone still fails.
+# Each changed cell counts as moved.
+# An earlier rule sized every cell on those paths one strength up: a trial
+# of ECO 1 on run 21's first-round database took the cone from -0.139 to
+# -0.312 ns with 32 cells, since the larger inputs loaded the weak gates
+# before them, and then sized 244 cells.
 
 # Output pins of the cells that drive the nets routed again. Nets that
 # reach a clock, reset or scan enable pin are left out: a new flop joins a
@@ -249,18 +232,12 @@ proc eco_cone_pins {touched} {
 
 proc eco_cone_paths {pins slack_max} {
   return [find_timing_paths -through $pins -path_delay max -group_path_count 5000 \
-            -endpoint_path_count 4 -unique_paths_to_endpoint -slack_max $slack_max]
+            -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $slack_max]
 }
 
 proc eco_cone_report {pins file} {
   set paths [find_timing_paths -through $pins -path_delay max -group_path_count 1 -endpoint_path_count 1]
   set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if {$slack < $worst} {
-      set worst $slack
-    }
-  }
   set stream [open $file w]
   puts $stream "worst setup slack of the changed cone on routed parasitics: $worst"
   close $stream
@@ -269,122 +246,35 @@ proc eco_cone_report {pins file} {
   return $worst
 }
 
-# The next strength of a cell on the path, or nothing for state, macros,
-# delay cells of hold repair and cells at their library's largest size
-proc eco_stronger {ref} {
-  if {[regexp {dfrbp|dll|lgcp|dlygate|tie|antenna|fill|decap|^RM_} $ref]} {
-    return ""
-  }
-  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $ref -> base strength]} {
-    return ""
-  }
-  foreach next {2 4 8} {
-    if {$next > $strength && [[ord::get_db] findMaster ${base}_$next] ne "NULL"} {
-      return ${base}_$next
-    }
-  }
-  return ""
-}
-
 set routed_slack [expr {[info exists ::env(ECO_ROUTED_SLACK)] ? $::env(ECO_ROUTED_SLACK) : 0.1}]
+set routed_load [expr {[info exists ::env(ECO_ROUTED_LOAD)] ? $::env(ECO_ROUTED_LOAD) : 16}]
 set routed_rounds [expr {[info exists ::env(ECO_ROUTED_ROUNDS)] ? $::env(ECO_ROUTED_ROUNDS) : 3}]
 set cone_pins [eco_cone_pins $touched]
 # The cone is judged in functional mode, as sign-off's func mode holds the
 # test controls (the repair above left them free for the shift paths)
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-eco_extract
+routed_extract $::env(ECO_REPORTS)
 set cone_worst [eco_cone_report $cone_pins $::env(ECO_REPORTS)/eco_routed_before.rpt]
 puts "ECO: changed cone on routed parasitics, worst setup slack $cone_worst ns ([llength $cone_pins] driver pins)"
-set routed_sized [dict create]
+set routed_changed 0
 for {set round 1} {$round <= $routed_rounds} {incr round} {
-  if {$cone_worst eq "none" || ($round > 1 && $cone_worst >= 0.0)} {
+  if {$cone_worst eq "none" || $cone_worst >= $routed_slack || ($round > 1 && $cone_worst >= 0.0)} {
     break
   }
   set paths [eco_cone_paths $cone_pins $routed_slack]
-  if {![llength $paths]} {
+  set snapshot [routed_snapshot $block]
+  lassign [routed_fix_paths $paths $routed_load] sized buffered drivers
+  puts "ECO: routed round $round, [llength $paths] paths under $routed_slack ns, [llength $drivers] drivers on them, $sized sized, $buffered buffered"
+  if {$sized + $buffered == 0} {
     break
   }
-  # Places and sizes before this round, to tell which cells it changed
-  set snapshot [dict create]
-  foreach inst [$block getInsts] {
-    dict set snapshot [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  set sized 0
-  set largest 0
-  set seen [dict create]
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set cell [get_cells -of_objects [get_property $point pin]]
-      set name [get_full_name $cell]
-      if {[dict exists $seen $name]} {
-        continue
-      }
-      dict set seen $name 1
-      set ref [get_property $cell ref_name]
-      set stronger [eco_stronger $ref]
-      if {$stronger eq ""} {
-        if {![regexp {dfrbp|dll|lgcp|^RM_} $ref]} {
-          incr largest
-        }
-        continue
-      }
-      replace_cell $cell $stronger
-      dict set routed_sized $name 1
-      incr sized
-    }
-  }
-  puts "ECO: routed round $round, [llength $paths] paths under $routed_slack ns, $sized cells sized, $largest at their largest size or left alone"
-  if {!$sized} {
-    break
-  }
-
-  global_route -start_incremental
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $snapshot $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $snapshot $name] 1] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-  set again [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set again [$net getName] $net
-        }
-      }
-    }
-  }
-  foreach {name net} $again {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "ECO: routed round $round, [dict size $again] nets to route again"
-  global_route -end_incremental
-  detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  eco_antennas
-  eco_extract
+  incr routed_changed [expr {$sized + $buffered}]
+  routed_reroute $block $snapshot $::env(ECO_REPORTS)/eco_drc.rpt
+  routed_extract $::env(ECO_REPORTS)
   set cone_worst [eco_cone_report $cone_pins $::env(ECO_REPORTS)/eco_routed_round$round.rpt]
   puts "ECO: routed round $round, worst setup slack of the changed cone $cone_worst ns"
 }
-set stream [open $::env(ECO_REPORTS)/eco_routed_sized.rpt w]
-foreach name [lsort [dict keys $routed_sized]] {
-  puts $stream $name
-}
-close $stream
-puts "ECO: [dict size $routed_sized] cells sized on routed parasitics"
+puts "ECO: $routed_changed cells sized or buffered on routed parasitics"
 
 puts "ECO: routed"
 report_worst_slack -max
