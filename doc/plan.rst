@@ -642,9 +642,16 @@ on select nets of the extractor's retirement stage. The post-route repair
 extracts from the routed database (``signoff run --only parasitics``),
 and estimates only the nets that it changes itself. It also places the
 cells of a failing port-to-port path (``cell_last`` to ``cell_ready``)
-beside the two ports before repair. The ECO stages size every cell on a
-near-failing path of their changed cone after their first route, on the
-stage's own extraction with sign-off's corner scaling.
+beside the two ports before repair. Its resizer estimates every net that
+it touches, so a last stage (``make route-size``) judges the routed
+database on its own extraction with sign-off's corner scaling and changes
+no wire before it routes: each driver on a path within 0.1 ns that carries
+more than 16 fF per unit of drive strength is sized to the smallest size
+within that bound, or given a buffer of its own where its kind has no
+larger size, and each SRAM output over 48 fF (three quarters of its
+limit) is buffered at the macro edge; only those cells are legalized and
+their nets routed again. The ECO stages apply the same rule to the
+near-failing paths of their changed cone after their first route.
 ``scripts/cycle_a_slack.tcl`` measures the slack on the routed database
 with sign-off's slow-corner parasitics and the propagated clock tree. The
 chi-square multipliers are pipelined in two stages. Any path longer than

@@ -176,11 +176,19 @@ lock,design,bench,coverage,mutants` (twelve design bench runs and eight probe
 bench runs). It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds revision A from a clean checkout to GDS (synthesis,
-placement, clock tree, routing, fill, GDS, `make route-eco`) and runs
+placement, clock tree, routing, fill, GDS, `make route-eco`,
+`make route-size`) and runs
 `signoff run signoff/tcc.toml` whole. `make route-eco` runs two rounds of
 repair on the routed database, each on the parasitics that
 `signoff run --only parasitics` extracts from it, because placement
-estimates read run 20's routed database 1 ns optimistic (run 21). `make signoff` then
+estimates read run 20's routed database 1 ns optimistic (run 21).
+`make route-size` then sizes, or buffers where no larger size exists, each
+driver that carries more than 16 fF per unit of drive strength on a path
+within 0.1 ns, and buffers SRAM outputs over 48 fF, judged on the stage's
+own extraction with sign-off's corner scaling, and routes only what it
+changed, in up to two rounds: the resizer of `make route-eco` estimates
+every net that it touches, and its second round read +0.06 ns where
+sign-off read -0.791 ns (run 21). `make signoff` then
 makes ECO 1 and ECO 2 on that
 database (`make eco1`, `make eco2`) and signs each off with its own
 configuration (`signoff/tcc_eco1.toml`, `signoff/tcc_eco2.toml`), writes the
@@ -202,7 +210,7 @@ Revision B's sources are built by `make revb-copy ECO=eco1|eco2`, and
 benches, its model tests and its faulty copies.
 
 Other targets: `make synth`, `make place`, `make cts`, `make grt`, `make route`,
-`make layout`, `make route-eco`, `make handoff-views`, `make function`,
+`make layout`, `make route-eco`, `make route-size`, `make handoff-views`, `make function`,
 `make early`, `make power-sources`, `make cell-count`, `make cell-count-flow`,
 `make layout-png`, `make floorplan-png`, `make routed-png`.
 
