@@ -63,6 +63,11 @@ proc routed_extract {reports} {
     read_spef -corner $corner $spef
     file delete $spef
   }
+  # adjust_rc keeps its last factor and scales the next extraction by the
+  # ratio to it: without this reset, a second extraction in one session
+  # read run 20's unchanged routed database at -1.41 ns where the first
+  # read -0.79 ns (as sign-off), its capacitance 1/0.88 times too large
+  adjust_rc -cc_factor 1.0 -gndc_factor 1.0
 }
 
 # Places, sizes and connections, to tell afterwards what a repair changed
