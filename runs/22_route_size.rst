@@ -1,0 +1,100 @@
+.. ==========================================================================
+.. 22_route_size.rst: sizing by load on run 21's routed database
+.. ==========================================================================
+
+==================================================
+Run 22: post-route sizing by load (make route-size)
+==================================================
+
+Run 22 takes the database that run 21's second round left in
+``build/r20`` (sign-off: setup -0.791 ns on 11 endpoints, one claimed-hit
+SRAM output at 72.0 fF against 64 fF) through the new stage
+``make route-size`` (``flow/route_size.tcl`` with
+``flow/routed_fix.tcl``, commits ``2c380ac`` and the extraction fix after
+it), at 8 threads.
+
+Why a new stage
+===============
+
+Run 21's second round of ``make route-eco`` repaired on sign-off's own
+parasitics and ended at +0.059 ns against its 0.15 ns margin, but sign-off
+then read -0.791 ns. A test session on that database showed why:
+``replace_cell`` keeps a net's annotated parasitics and only changes the
+pin capacitance, but the resizer's own moves estimate each net they touch,
+so repair judged its inserted and sized cells on placement estimates. The
+worst path after round 2 (``u_extractor.head_hot[1]`` to
+``u_extractor.stage_inner[91]``) runs through ``sg13g2_buf_4``,
+``sg13g2_buf_1``, ``sg13g2_inv_1`` and ``sg13g2_buf_2`` that drive 217,
+62, 45 and 224 fF, and through an ``sg13g2_a221oi_1``, a kind with no
+larger size in the library, that drives 83 fF (1.15 ns). In the same
+test session, sizing the ``sg13g2_buf_2`` alone to ``sg13g2_buf_16`` took
+that path from -0.791 to -0.47 ns on the same parasitics. A buffer that
+``insert_buffer`` adds leaves the old wire on the driver's side until the
+nets are routed again, so its effect is judged only after routing.
+
+The stage
+=========
+
+The stage loads the routed database, removes the fill and extracts it with
+the platform's rules and sign-off's corner scaling (``routed_extract``).
+On run 21's database that read -0.79 ns, TNS -2.51 ns and hold +0.05 ns,
+the figures of sign-off. Then, in each round:
+
+- every driver on a path with less than 0.1 ns of setup slack that carries
+  more than 16 fF per unit of drive strength is sized to the smallest size
+  of its kind within that bound, or, where its kind has no larger size and
+  the load is over 32 fF per unit, given a buffer of its own at its
+  output;
+- every SRAM output whose net carries more than 48 fF (three quarters of
+  the 64 fF limit of the SRAM timing views) gets a buffer just outside the
+  macro edge nearest the pin;
+- only the changed cells are legalized (the others locked), only the nets
+  whose pins changed or whose cells moved or were resized are routed
+  again, antenna repair runs up to three times, and the layout is
+  extracted again.
+
+Round 1 on run 21's database found 25 endpoints under 0.1 ns with 350
+drivers on them, sized 58, buffered 18 and buffered 15 SRAM outputs (48.5
+to 72.0 fF). Legalization moved 91 cells (at most 208.7 um, the macro
+output buffers), and 157 nets were routed again.
+
+Two faults found on the way
+===========================
+
+- **Extraction reorders the routed wires.** The first start stopped in
+  detailed routing with ``[ERROR DRT-1010] Unsupported non-orthogonal
+  wire`` on two nets the stage had not changed (``cand_data[109]``, an
+  output port's net, and ``net840``, a tie cell's net). Their wires on the
+  database are orthogonal; after ``extract_parasitics`` each is one
+  reordered path, which the router then reads wrongly. The stage now keeps
+  every routed wire as its net's global wire while extraction runs and
+  puts it back afterwards.
+- **adjust_rc scales by the ratio to its last factor.** The second start
+  routed round 1 to 0 violations (4 antenna diodes), and its second
+  extraction read -0.92 ns and TNS -56.29 ns. A test session that
+  extracted run 21's unchanged database twice read -0.79 ns and then
+  -1.41 ns, and one net's wire capacitance went from 145.8 to 165.7 fF,
+  1/0.88 times as much: ``adjust_rc`` had kept the fast corner's 0.88 and
+  scaled the next extraction by 1.12/0.88. The stage now sets the factors
+  back to 1.0 after each extraction, and the same test session then read
+  -0.79 ns twice. That start had gone on to a second round on the
+  inflated figures (810 endpoints, 1,116 cells to size, 2,452 nets) and
+  was stopped. The ECO stage's trial in run 21 read its changed cone after
+  its first sizing round in the same way, so its -0.312 ns there is not a
+  true figure either.
+
+Third start
+===========
+
+The third start (``ROUTE_SIZE_ROUNDS=1``) makes the same changes as the
+second, since extraction before the first round is unchanged. Its result
+is in the table below where it was reached in this session.
+
+.. table:: Run 22, own extraction of the stage (slow corner, func mode)
+
+   ===============  ===============  ==========  =========  =====================
+   Step             Setup WNS (ns)   TNS (ns)    Hold (ns)  Note
+   ===============  ===============  ==========  =========  =====================
+   Before           -0.79            -2.51       +0.05      as sign-off
+   Round 1          not reached      --          --         third start running
+   ===============  ===============  ==========  =========  =====================
