@@ -86,15 +86,38 @@ Two faults found on the way
 Third start
 ===========
 
-The third start (``ROUTE_SIZE_ROUNDS=1``) makes the same changes as the
-second, since extraction before the first round is unchanged. Its result
-is in the table below where it was reached in this session.
+The third start (``ROUTE_SIZE_ROUNDS=1``) made the same changes as the
+second (extraction before the first round is unchanged): 58 drivers sized,
+18 buffered, 15 SRAM outputs buffered, 91 cells legalized and 157 nets
+routed again. Detailed routing reached 0 violations in four iterations,
+and antenna repair inserted 4 diodes. The stage with its report and GDS
+stages took 55 minutes at 8 threads.
+Its own extraction after the round:
 
 .. table:: Run 22, own extraction of the stage (slow corner, func mode)
 
-   ===============  ===============  ==========  =========  =====================
-   Step             Setup WNS (ns)   TNS (ns)    Hold (ns)  Note
-   ===============  ===============  ==========  =========  =====================
-   Before           -0.79            -2.51       +0.05      as sign-off
-   Round 1          not reached      --          --         third start running
-   ===============  ===============  ==========  =========  =====================
+   ===============  ===============  ==========  =========  ===========================
+   Step             Setup WNS (ns)   TNS (ns)    Hold (ns)  Capacitance
+   ===============  ===============  ==========  =========  ===========================
+   Before           -0.79            -2.51       +0.05      A_DOUT[9] 72 fF (64 max)
+   Round 1          -0.38            -0.97       +0.05      none over its limit
+   ===============  ===============  ==========  =========  ===========================
+
+Five endpoints still miss: ``u_extractor.stage_inner[91]`` (-0.38 ns),
+``stage_inner[67]`` (-0.20), the two claimed-hit SRAMs' ``wmask_q[3]``
+(-0.18, -0.15) and ``stage_inner[21]`` (-0.06). The worst path now leaves
+``head_hot[0]`` and passes an ``sg13g2_buf_4`` that drives 280 fF, which
+was not on the worst path of its endpoint before the round, and the
+``sg13g2_a221oi_1`` of the select chain still drives 98 fF: its new
+``sg13g2_buf_8`` ended beside the chain's far load, not beside the gate
+(its input wire carries the 98 fF, its output 15 fF). Where
+``insert_buffer`` or legalization put it is still to be read from the
+database; a second round finds the ``sg13g2_buf_4``. The list of
+fanout-limit pins (limit 8) that the stage prints gained
+``place48888`` (12) and ``_204884_`` (10), which is also still to be
+read.
+
+The round's database was written as the fill stage of the flow variant
+``eco`` and its report and GDS stages ran (``make route-size``), so it is
+now ``build/r20/final.odb``, with run 21's database kept beside it as
+``route_size_in.odb``. Sign-off was not run on it in this session.

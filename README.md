@@ -54,7 +54,11 @@ setup on 25 endpoints, two nets over the antenna ratio and one SRAM output
 over its capacitance limit, with every other check passing. After the
 second round the whole sign-off run gives SIGNOFF FAIL: antennas pass, and
 setup (-0.791 ns on 11 endpoints, head-select trees of the extractor's
-retirement stage) and that SRAM output (72.0 fF) stay open (run 21). **Revision A of this
+retirement stage) and that SRAM output (72.0 fF) stay open (run 21). A
+first round of the post-route sizing by load (`make route-size`, run 22)
+took the stage's own extraction, which reads run 21's database as sign-off
+does, from -0.79 to -0.38 ns on 5 endpoints, with no pin over its
+capacitance limit; sign-off has not been run on it. **Revision A of this
 RTL is not signed off yet**, and both ECOs and the release are still to be
 made on its database, so the table after this one still describes release
 1.0.
