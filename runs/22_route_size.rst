@@ -110,11 +110,17 @@ Five endpoints still miss: ``u_extractor.stage_inner[91]`` (-0.38 ns),
 was not on the worst path of its endpoint before the round, and the
 ``sg13g2_a221oi_1`` of the select chain still drives 98 fF: its new
 ``sg13g2_buf_8`` ended beside the chain's far load, not beside the gate
-(its input wire carries the 98 fF, its output 15 fF). Where
-``insert_buffer`` or legalization put it is still to be read from the
-database; a second round finds the ``sg13g2_buf_4``. The list of
-fanout-limit pins (limit 8) that the stage prints gained
-``place48888`` (12) and ``_204884_`` (10), which is also still to be
+(its input wire carries the 98 fF, its output 15 fF). Read from the
+database: ``insert_buffer`` put it at the gate's place (x 2,209.44 um), and
+legalization, with every unchanged cell locked, found the nearest free
+site 166 um away (y 268.38 um against the gate's 434.70 um), beside the
+load. A second round finds the ``sg13g2_buf_4``; the buffer's place needs
+room made beside the gate, for example by leaving the cells within a few
+rows of each new cell free to move. The list of fanout-limit pins (limit
+8) that the stage prints gained ``place48888`` (12) and ``_204884_``
+(10). The five extra loads of ``place48888`` on the database are antenna
+diodes that the round's antenna repair added, which that report counts
+as loads and sign-off counts as capacitance only; ``_204884_`` was not
 read.
 
 The round's database was written as the fill stage of the flow variant
