@@ -266,6 +266,9 @@ for {set round 1} {$round <= $routed_rounds} {incr round} {
   lassign [routed_fix_paths $paths $routed_load] sized buffered drivers
   puts "ECO: routed round $round, [llength $paths] paths under $routed_slack ns, [llength $drivers] drivers on them, $sized sized, $buffered buffered"
   if {$sized + $buffered == 0} {
+    # nothing changed: close the incremental global route that the
+    # snapshot opened
+    global_route -end_incremental
     break
   }
   incr routed_changed [expr {$sized + $buffered}]

@@ -59,6 +59,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   lassign [routed_fix_paths $paths $per_strength] sized buffered drivers
   puts "ROUTED: round $round, [llength $paths] endpoints under $slack_bound ns, [llength $drivers] drivers on them, $sized sized, $buffered buffered, $macros macro outputs buffered"
   if {$sized + $buffered + $macros == 0} {
+    # nothing changed: close the incremental global route that the
+    # snapshot opened
+    global_route -end_incremental
     break
   }
   routed_reroute $block $snapshot $reports/route_size_drc.rpt

@@ -82,7 +82,12 @@ proc routed_net_signature {net} {
   return [lsort $pins]
 }
 
+# Incremental global routing starts here, before any change, so that it
+# sees every net that the changes create: run 22's first round started it
+# after insert_buffer, and six new nets whose cells legalization did not
+# move got no route (sign-off's parasitics check found them unrouted).
 proc routed_snapshot {block} {
+  global_route -start_incremental
   set places [dict create]
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -254,12 +259,12 @@ proc routed_fix_paths {paths per_strength {only {}}} {
   return [list $sized $buffered [dict keys $seen]]
 }
 
-# Legalizes the new and resized cells with every other cell LOCKED, takes
+# After routed_snapshot and the changes: legalizes the new and resized
+# cells with every other cell LOCKED, takes
 # the wires off each net whose pins changed or whose cells moved or were
 # sized, and routes them again, with antenna repair up to three times
 proc routed_reroute {block snapshot drc_report} {
   lassign $snapshot places nets
-  global_route -start_incremental
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
