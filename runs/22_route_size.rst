@@ -126,4 +126,40 @@ read.
 The round's database was written as the fill stage of the flow variant
 ``eco`` and its report and GDS stages ran (``make route-size``), so it is
 now ``build/r20/final.odb``, with run 21's database kept beside it as
-``route_size_in.odb``. Sign-off was not run on it in this session.
+``route_size_in.odb``.
+
+Sign-off of the round
+=====================
+
+``make signoff-run BUILD=build/r20 SIGNOFF_CORES=8`` (whole run, without
+``--record``) on that database. The lines below are the tool's own; the
+run had not printed its summary line when this record was written.
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 922 s
+           fail slow_1p08V_125C: 6 of 118142 loaded nets have no or partial parasitics (unrouted or open?): routed_net58187, routed_net58185, routed_macro_net58167, routed_net58190, routed_net58189 and 1 more
+   FAIL  electrical   19 of 20 items passed, 922 s
+           fail pending/*: nothing fails under the pending row tcc:electrical: remove the row
+   OPEN  slack        38 of 39 items passed, 926 s
+           fail setup/func/slow_1p08V_125C: -0.37536 ns (at least 0), u_extractor.head_hot[0]$_DFFE_PN1P_/Q to u_extractor.stage_inner[91]$_DFFE_PN0P_/D; 5 of 32400 endpoints miss, by 0.968 ns in all
+   FAIL  lvs          11 of 12 items passed, 1439 s
+           fail opens: 6 opens: routed_net58190 is in 2 pieces, the smallest with _221839_/Y (1205.76, 474.39), routed_net58185 is in 2 pieces, ...
+   PASS  drc          3 of 3 items passed, 1611 s
+   PASS  mutants      2 of 2 items passed, 1524 s
+   PASS  ir           2 of 2 items passed, 1845 s
+
+Setup agrees with the stage's own extraction (-0.375 against -0.38 ns, the
+same 5 endpoints). Worst hold at the fast corner is +0.049 ns
+(``timing/func/fast_1p32V_m40C/hold.rpt``). No pin is over its
+capacitance limit, but one of the six nets without parasitics is a new
+SRAM output net (``routed_macro_net58167``), so the electrical figure of
+that output is not a true one, and the ``tcc:electrical`` row stays.
+
+The six opens are new nets of the round. The stage opened the incremental
+global route after ``insert_buffer`` had made them, so only those whose
+cells legalization moved were seen as changed; the other six got no
+route guide and the router left them open. ``routed_snapshot`` now opens
+the incremental global route before any change (commit ``34043f3``); that
+fix has not been run. The database in ``build/r20`` therefore has six
+open nets and must be made again from ``route_size_in.odb`` with the fix.

@@ -41,6 +41,7 @@ tree; the functional sign-off SDC is given in the records.
    21   69ce9ce     sign-off         -0.791    -2.51     +0.049     --        0      round 2; FAIL: setup, SRAM cap
    22   2c380ac     route size       -0.79     -2.51     +0.05      --        --     run 21's database before sizing
    22   52fea2f     route size       -0.38     -0.97     +0.05      --        0      round 1, own extraction
+   22   52fea2f     sign-off         -0.375    -0.968    +0.049     0         0      round 1; FAIL: setup, 6 opens
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -83,4 +84,5 @@ sign-off's parasitics; its figures are sign-off's after the first round
 diagnosis before repair and the state of the second round. Run 22
 (``22_route_size.rst``) sizes run 21's database by load on the stage's own
 extraction (``make route-size``); its rows give that extraction before
-any change and after the first round, and the router's own count.
+any change and after the first round, and the router's own count, and
+sign-off's figures on that round's database (whole run).

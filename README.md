@@ -57,8 +57,10 @@ setup (-0.791 ns on 11 endpoints, head-select trees of the extractor's
 retirement stage) and that SRAM output (72.0 fF) stay open (run 21). A
 first round of the post-route sizing by load (`make route-size`, run 22)
 took the stage's own extraction, which reads run 21's database as sign-off
-does, from -0.79 to -0.38 ns on 5 endpoints, with no pin over its
-capacitance limit; sign-off has not been run on it. **Revision A of this
+does, from -0.79 to -0.38 ns on 5 endpoints, and the whole sign-off run
+on that database read -0.375 ns on the same endpoints, with DRC passing
+and six new nets of the round left unrouted (LVS opens), a fault of the
+stage that is fixed and not yet run again. **Revision A of this
 RTL is not signed off yet**, and both ECOs and the release are still to be
 made on its database, so the table after this one still describes release
 1.0.
