@@ -132,8 +132,8 @@ Sign-off of the round
 =====================
 
 ``make signoff-run BUILD=build/r20 SIGNOFF_CORES=8`` (whole run, without
-``--record``) on that database. The lines below are the tool's own; the
-run had not printed its summary line when this record was written.
+``--record``) on that database, 35 min. The lines below are the tool's
+own:
 
 .. code-block:: text
 
@@ -148,6 +148,15 @@ run had not printed its summary line when this record was written.
    PASS  drc          3 of 3 items passed, 1611 s
    PASS  mutants      2 of 2 items passed, 1524 s
    PASS  ir           2 of 2 items passed, 1845 s
+   FAIL  routing      5 of 6 items passed, 2084 s
+           fail opens: 6 of 118169 signal nets open: routed_net58185 (routed_buf58194/A on Metal1 at 2776.845 1192.380 um does not reach _244570_/Y), ...
+   FAIL  record       9 of 18 items passed, 0 s
+           fail cell_area_um2: 2.0189e+06, recorded as 1.4352e+06 (within 2.87e+04)
+   SIGNOFF FAIL tcc (not signed off): 24 passed; failed: routing, lvs, parasitics, electrical, record; open: slack; not applicable: frozen, rebuilt, levels, faults
+
+The record check compares with release 1.0's row of ``runs/signoff.csv``
+(the outline and netlist of that release), since the run was not made
+with ``--record``. Power is 83.46 mW and 8.36 m of wire, as in run 21.
 
 Setup agrees with the stage's own extraction (-0.375 against -0.38 ns, the
 same 5 endpoints). Worst hold at the fast corner is +0.049 ns
