@@ -53,8 +53,10 @@ grants at a counter bank (section 6).
 A beat transfers when ``cell_valid`` and ``cell_ready`` are high at a rising
 edge of ``clk``. ``cell_ready`` may fall with ``cell_valid`` high: the beat
 that carries ``cell_last`` waits until the counter core is free, and loading
-waits for a cycle when an SRAM port is taken by extraction or evolution. The
-cell word is laid out as follows.
+waits for a cycle when an SRAM port is taken by extraction or evolution.
+``cell_valid`` stays high, with ``cell_data``, ``cell_first`` and
+``cell_last`` unchanged, until the beat transfers. The cell word is laid out
+as follows.
 
 .. table:: Cell word
 
@@ -106,7 +108,9 @@ more hits. Every other candidate has bit 127 clear in both revisions.
 ===============
 
 The slave completes every access in two ``pclk`` cycles (``pready`` high in the
-access phase) except while its reset is asserted, when ``pready`` is low.
+access phase) except while its reset is asserted, when ``pready`` is low. An
+access that starts while the reset is asserted completes on the second
+``pclk`` edge after the release.
 ``pslverr`` is set for an address outside the map and for a write to a
 read-only register, which changes nothing. Bits 1:0 of ``paddr`` are ignored.
 Reserved bits read 0.
@@ -134,9 +138,10 @@ Reserved bits read 0.
    0x060     ITERATIONS      RO    0             iterations of the last evolved window
    ========  ==============  ====  ============  ==================================================
 
-Status registers 0x040 to 0x060 are 16 bits wide in 15:0 and show the snapshot
-taken when the last marker beat left. ``CORE`` is synchronized from the core
-domain and lags it by up to three ``pclk`` cycles.
+Status registers 0x040 to 0x060 are 16 bits wide in 15:0 and show the last
+snapshot (specification, section 4.7). ``CORE`` is synchronized from the
+core domain and lags it by up to three ``pclk`` cycles. After an APB reset
+``CORE`` reads 0 until three ``pclk`` cycles after the release.
 
 A window records at most 128 chains, in walk order (tops by count from 7
 down, then by cell number). When the 128th chain is recorded, extraction of

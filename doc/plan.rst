@@ -463,8 +463,18 @@ innermost, without that hit, if at least four hits remain (section 8.3).
 
 The status counters are 16 bits wide, wrap, and are cleared by the core reset.
 When a window's marker beat is accepted by the fitter, the core copies all
-counters into a snapshot that the APB domain then reads. Until the first
-snapshot after an APB reset the status registers read 0.
+counters into a snapshot that the APB domain then reads. While the previous
+snapshot is still crossing, the copy is made when that crossing ends, with
+the counts of that cycle. A status read that starts 12 ``pclk`` cycles or
+more after a marker beat transfers shows that snapshot or a later one. The
+bound covers a deferred copy: three handshake steps into the ``pclk``
+domain and two into the ``clk`` domain, each within three cycles of the
+receiving clock, 223 ns at the clocks of section 2. A
+snapshot is lost when a core reset acts before it is copied or less than
+four ``clk`` cycles after, and status reads then give the one before. A
+snapshot copied while the APB reset is asserted or less than one ``pclk``
+cycle after its release may be lost, and the status registers then read 0
+until the next one.
 
 4.8 Configuration
 -----------------
@@ -478,13 +488,15 @@ three ``pclk`` cycles before the window's ``cell_last`` transfer applies to
 that window. A write that completes more than six ``pclk`` cycles after the
 window's ``cell_last`` transfer never applies to it. A write between the two
 bounds applies either to that window or to the next one, and the order is
-free.
+free. An APB reset acts on the weights as a write of the defaults that
+completes when the reset acts.
 
 5 Cycle budget
 ==============
 
-The budget is stated for three lanes and for the reference window that the
-testbench uses for throughput and power: 384 cells forming 48 tracks of eight
+The limits bind the delivered configuration, ``LANES = 3``. The budget is
+stated for the reference window that the testbench uses for throughput and
+power: 384 cells forming 48 tracks of eight
 cells, numbered layer by layer from the innermost (cell ``48 l + t`` is layer
 ``l`` of track ``t``, so track ``t`` lies in lane ``t mod 3``). Every cell
 above layer 0 lists four neighbors one layer inward: its own track in ``nb0``
