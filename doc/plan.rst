@@ -145,7 +145,9 @@ of iterations run for the last window (1 to 7).
 
 In hardware each lane visits its cells in slot order once per iteration and
 issues one counter request per cycle, one for each used neighbor in order of
-``j``, or one idle cycle for a cell without used neighbors. Each bank grants
+``j``, or one idle cycle for a cell without used neighbors. In the first
+iteration every count is 0, so the lowest used neighbor always matches, and
+a cell makes that one request alone. Each bank grants
 one request per cycle to the lowest requesting lane (revision A), and a losing
 lane repeats its request. Every cycle in which a lane's request loses counts
 one in ``CONFLICTS``. The counter loop is two cycles. In cycle A the lane's
@@ -286,7 +288,9 @@ the sum saturated to 15 bits.
 Up to sixteen walks run at once, one per walker. Walkers are taken in top
 order and retire in that order, each when its walk has ended, its link writes
 are made and its record, if any, is written. The tops of a value are issued
-only when every walk of the value above has stopped checking cells. A walk
+only when every walk still checking has checked its cell of that count, so
+that no older walk can claim one of them, and walks of several values then
+run at once. A walk
 may check its cell of a count only after every older walk that is still
 checking has checked its own cell of that count, which gives a shared cell to
 the lower top whatever the SRAM timing.
@@ -415,13 +419,14 @@ chi-square ports and the retirement path) and the bank flag port take most
 of the added cells. Run 16 gives the count by unit. The block held 88,274
 logic cells after the change (60,786 before, run 11). The three registers
 of section 4.3.3 add 222 flops, and with the shuffle of a record's hits
-after the retirement stage the frozen RTL holds 90,404 logic cells and
-15,625 flops (run 20), which is the planned size at ``LANES = 3`` from now
-on, against the requirements' estimate of 32,000 cells and the size check's
-bar of 96,000. Sixteen is the smallest
-walker count tried that meets both cycle limits: with twelve and fourteen
-walkers the ``ring`` run spaces windows 4,126 and 4,103 cycles apart, over
-4,096, and twenty walkers count 96,386 cells, over the bar (run 16).
+after the retirement stage, the first-iteration requests of section 4.2 and
+the value order of section 4.3.3 the frozen RTL holds 91,106 logic cells and
+15,629 flops (run 23), which is the planned size at ``LANES = 3``, against
+the requirements' estimate of 32,000 cells and the size check's bar of
+96,000. Sixteen walkers were chosen in run 16, when evolution took 384
+cycles more at its bound: twelve and fourteen walkers then spaced the
+``ring`` windows 4,126 and 4,103 cycles apart, and twenty counted 96,386
+cells, over the bar. Fewer walkers have not been tried since.
 
 4.4 Chi-square
 --------------
@@ -496,109 +501,77 @@ completes when the reset acts.
 
 The limits bind the delivered configuration, ``LANES = 3``. The budget is
 stated for the reference window that the testbench uses for throughput and
-power: 384 cells forming 48 tracks of eight
-cells, numbered layer by layer from the innermost (cell ``48 l + t`` is layer
-``l`` of track ``t``, so track ``t`` lies in lane ``t mod 3``). Every cell
-above layer 0 lists four neighbors one layer inward: its own track in ``nb0``
-and tracks ``t+1``, ``t+2`` and ``t+3`` (modulo 48) in ``nb1`` to ``nb3``.
-Neighbor ``j`` of a cell in lane ``x`` then lies in lane ``(x + j) mod 3``, so
-lanes that run in step never request one bank in the same cycle.
+power: 384 cells forming 48 tracks of eight cells, numbered layer by layer
+from the innermost (cell ``48 l + t`` is layer ``l`` of track ``t``, so track
+``t`` lies in lane ``t mod 3``). Every cell above layer 0 lists four
+neighbors one layer inward: its own track in ``nb0`` and tracks ``t+1``,
+``t+2`` and ``t+3`` (modulo 48) in ``nb1`` to ``nb3``. Neighbor ``j`` of a
+cell in lane ``x`` then lies in lane ``(x + j) mod 3``, so lanes that run in
+step never request one bank in the same cycle.
 
 .. table:: Cycle budget at three lanes
 
    ==========================================  ================  ===============
    Phase                                       Reference window  Budget
    ==========================================  ================  ===============
-   Evolution from the window start             3,282             3,616
-   Extraction and scoring                      303               472
-   Window spacing (core busy)                  3,593             4,096
-   Last cell to first candidate                3,609             4,112
+   Evolution from the window start             2,947             3,232
+   Extraction and scoring                      297               856
+   Window spacing (core busy)                  3,252             4,096
+   Last cell to first candidate                3,268             4,112
    ==========================================  ================  ===============
 
-An iteration costs the lane with most work plus four cycles: 7 x (112 x 4 +
-16 + 4) = 3,276 for the reference window and 7 x (128 x 4 + 4) = 3,612 with
-four neighbors on every cell, which is a bound. Counted from the window start,
-evolution takes four cycles more. The counter core is free for the next
-window eight cycles after extraction ends, and the first candidate leaves 24
-cycles after it (sorter drain, first clean and output register). Because the
-last beat of a window is accepted only when the core can start it, both
-limits hold when evolution and extraction of a window take at most 4,088
-cycles together. With evolution at its bound this leaves 472 cycles for
-extraction. The extraction figure of the reference window is measured, and
-the two rows below it follow from it and match the bench's figures.
+An iteration costs the lane with most work plus four cycles. The first
+iteration costs one cycle per cell (section 4.2), 128 + 4 = 132 cycles, so
+evolution takes 132 + 6 x (112 x 4 + 16 + 4) = 2,940 cycles for the
+reference window and 132 + 6 x (128 x 4 + 4) = 3,228 with four neighbors on
+every cell, which is a bound. Counted from the window start, evolution takes
+four cycles more. The counter core is free for the next window eight cycles
+after extraction ends, and the first candidate leaves 24 cycles after it
+(sorter drain, first clean and output register). Because the last beat of
+a window is accepted only when the core can start it, both limits hold when
+evolution and extraction of a window take at most 4,088 cycles together.
+With evolution at its bound this leaves 856 cycles for extraction. The
+reference window's extraction is measured, and its evolution is the spacing
+less extraction and eight cycles.
 
-The extraction budget of 472 cycles is not a bound. Extraction is set by
-the longest walks and by the joins that wait for them, and the windows below
-were built to load it, each without a bank conflict. The ring windows (review
-case S5) hold 12 or 16 chains of eight cells, each followed in cell order by
-7 to 14 tops of count 7 whose walk joins the chain after one or two own
-cells. Their neighbors follow the lane rule of the reference window, so they
-evolve in about 3,490 cycles, and extraction may take up to about 598 cycles
-before the spacing limit. The join windows hold 12 cascades (a chain of eight
-cells joined at its count-1 cell by a walk of six own cells, that walk joined
-at its bottom cell by a walk of five, and so on), 8 chains each joined by 15
-walks of one own cell, and a seven-cell trunk joined by 121 tops. Every form
-but the trunk reaches the record limit.
+The extraction budget is not a bound. Extraction is set by the longest
+walks and by the joins that wait for them, and the windows of the runs below
+were built to load it, each without a bank conflict and with four neighbors
+on most cells, so that evolution is near its bound as well. The ring windows
+(review case S5) hold 12 or 16 chains of eight cells, each followed in cell
+order by 7 to 14 tops of count 7 whose walk joins the chain after one or two
+own cells. The joins run holds 12 cascades (a chain of eight cells joined at
+its count-1 cell by a walk of six own cells, that walk joined at its bottom
+cell by a walk of five, and so on), 8 chains each joined by 15 walks of one
+own cell, a seven-cell trunk joined by 121 tops, and the paired window of
+review case M1, 63 claimers each followed at once by a top-alone join. The
+forest run holds windows with one neighborless cell in each lane and every
+other cell joined to a parent slot's cell in ``nb0`` and to the three
+neighborless cells in ``nb1`` to ``nb3``, whose 128 walks are mostly short
+and join, then the paired window with 9 and 6 bottom cells in place of 12.
 
-.. table:: Windows measured on the RTL (run 16)
+.. table:: Design bench figures at three lanes (run 23)
 
-   =================================  =========  ==========  ==========  =======  ===============
-   Window                             Estimate   Extraction  Evolution   Spacing  First candidate
-   =================================  =========  ==========  ==========  =======  ===============
-   Reference                          306        303         3,282       3,593    3,609
-   Ordered (S2)                       288        322         3,030       3,360    3,374
-   Shared trunk (R1)                  432        298 to 306  3,463       --       3,793
-   16 chains, 14 tops of one cell     543        434 to 437  3,492       3,937    3,953
-   16 chains, 7 tops of two cells     576        527 to 569  3,492       4,069    4,085
-   12 chains, 10 tops of two cells    540        485 to 494  3,492       3,985    4,010
-   12 cascades of 6 joins             505        458 to 460  3,492       3,960    3,976
-   8 chains, 15 tops of one cell      599        506 to 509  3,492       4,009    4,025
-   =================================  =========  ==========  ==========  =======  ===============
+   ============  ==================  =======  ===============
+   Run           Largest extraction  Spacing  First candidate
+   ============  ==================  =======  ===============
+   ``workload``  297                 3,252    3,268
+   ``ordered``   322                 2,989    3,003
+   ``ring``      553                 3,688    3,704
+   ``joins``     510                 3,681    3,697
+   ``forest``    591                 3,808    3,832
+   ============  ==================  =======  ===============
 
-The estimates are those of the reviewed plan of the change, from a cycle
-model. Extraction is counted from the extractor's start to its end, each
-window sent twice back to back, and the evolution is the spacing less
-extraction and eight cycles. With twelve or fourteen walkers the ring run
-spaces windows 4,126 and 4,103 cycles apart, so sixteen walkers are kept
-(section 4.3.5).
-
-The registers of section 4.3.3 changed these figures, and the design bench
-gained the paired window of review case M1 in run ``joins``. The table gives
-the design bench's figures on the frozen RTL, for each run that prints them
-(run 20).
-
-.. table:: Design bench figures on the frozen RTL (run 20)
-
-   ============  =======  ===============
-   Run           Spacing  First candidate
-   ============  =======  ===============
-   ``workload``  3,593    3,609
-   ``ordered``   3,361    3,375
-   ``ring``      4,044    4,060
-   ``joins``     4,093    4,109
-   ============  =======  ===============
-
-The largest figures over the design bench's runs are 4,093 cycles of
-spacing and 4,109 of latency, both in the joins run, on its paired window
-of 63 claimers each followed at once by a top-alone join. Forms of that
-window with fewer neighborless bottom cells evolve longer: with 9 and 6 in
-place of 12 the joins run spaces windows 4,109 and 4,133 cycles apart, over
-the limit of 4,096, with latencies of 4,125 and 4,149 within 4,200 (run 20,
-cases written by ``model/gen_cases.py`` with ``PAIRED_BOTTOMS`` changed).
-These forms have no bank conflict, so the spacing limit is missed on them.
-They are listed in ``signoff/pending`` and kept out of the design bench,
-whose runs must pass for its mutant check to run.
-
-The testbench prints ``FIGURE window_cycles N``, the
-largest spacing between consecutive ``cell_last`` transfers after the second
-window with the input always valid and ``cand_ready`` high, and
-``FIGURE first_candidate_cycles N``, the largest latency from a window's
-``cell_last`` transfer to its first candidate beat (the marker for a window
-without survivors) over the same run. The specification's limits are 4,096
-and 4,200 cycles. The same limits are judged on back-to-back windows of 64
-six-cell tracks sent track by track (cell ``6 t + l``), whose tops all lie
-in lane 2, so that every walk starts on one lane SRAM. Measured figures are kept in ``runs/`` with the run that
-made them.
+The testbench prints ``FIGURE window_cycles N``, the largest spacing between
+consecutive ``cell_last`` transfers after the second window with the input
+always valid and ``cand_ready`` high, and ``FIGURE first_candidate_cycles
+N``, the largest latency from a window's ``cell_last`` transfer to its first
+candidate beat (the marker for a window without survivors) over the same
+run. The specification's limits are 4,096 and 4,200 cycles. The same limits
+are judged on back-to-back windows of 64 six-cell tracks sent track by track
+(cell ``6 t + l``), whose tops all lie in lane 2, so that every walk starts
+on one lane SRAM (run ``ordered``). Extraction is counted from the
+extractor's start to its end.
 
 6 Timing plan
 =============

@@ -88,7 +88,7 @@ bench-summary: $(BENCH_OUT)/tcc_summary_tb/bench
 FAULT_reread   = -e 's/assign xr_valid\[lane\]     = check_read\[lane\];/assign xr_valid[lane]     = check_read[lane] || check_junction[lane];/'
 FAULT_stray    = -e 's/\.enable    (xr_valid || write),/.enable    (1'"'"'b1),/'
 FAULT_edge     = -e '/tcc_clock_gate u_top_gate (/,/);/s/(clk)/(!clk)/'
-FAULT_testmode = -e 's/enable_q <= enable & ~test_mode;/enable_q <= enable;/'
+FAULT_testmode = -e 's/assign enable_macro = enable_q \& ~test_mode;/assign enable_macro = enable_q;/'
 FAULT_summary  = -e 's/group_left <= (group_left \& ~group_hot) | (group_hot \& group_more);/group_left <= group_left \& ~group_hot;/'
 FAULT_rank     = -e 's/      rank <= rank_next;/      rank <= rank;/'
 FAULT_discard  = -e 's/      discard <= {WALKERS{stop_next}} \& ~numbered_next;/      discard <= '"'"'0;/'

@@ -19,7 +19,8 @@ scan-sim:
 	$(SCAN_SIM) --db $(SCAN_DB) --out $(SCAN_OUT)
 
 # Chains 3 and 4 swap their scan inputs, so each must fail to reach its own
-# scan output
+# scan output. The first SRAM with its memory enable on scan_en must fail the
+# enable check, alone.
 scan-sim-selftest:
 	rm -rf $(CHECKS)/scan_selftest
 	$(SCAN_SIM) --db $(SCAN_DB) --netlist-only --out $(CHECKS)/scan_selftest
@@ -32,6 +33,14 @@ scan-sim-selftest:
 	grep -q "^chain 3 .*mismatches" $(CHECKS)/scan_selftest/swapped.log
 	grep -q "^FAIL" $(CHECKS)/scan_selftest/swapped.log
 	@echo "scan_shift_sim rejected the swapped chains"
+	sed '0,/\.A_MEN([^)]*)/s//.A_MEN(scan_en)/' $(CHECKS)/scan_selftest/netlist.v > $(CHECKS)/scan_selftest/enabled.v
+	! cmp -s $(CHECKS)/scan_selftest/netlist.v $(CHECKS)/scan_selftest/enabled.v
+	! $(SCAN_SIM) --netlist $(CHECKS)/scan_selftest/enabled.v --out $(CHECKS)/scan_selftest/enabled \
+	  > $(CHECKS)/scan_selftest/enabled.log
+	grep "^sram .* FAIL A_MEN in [0-9]* cycles with scan_en 1" $(CHECKS)/scan_selftest/enabled.log
+	[ $$(grep -c "^sram .* FAIL" $(CHECKS)/scan_selftest/enabled.log) -eq 1 ]
+	grep -q "^FAIL" $(CHECKS)/scan_selftest/enabled.log
+	@echo "scan_shift_sim rejected the SRAM enabled in shift"
 
 # ==========================================================================
 # Reset X

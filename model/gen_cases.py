@@ -572,22 +572,22 @@ SIDE_PAIRS = 2
 PAIRED_BOTTOMS = 12
 
 
-def paired_window(rng):
+def paired_window(rng, bottom_cells=PAIRED_BOTTOMS):
     """Claimers each followed at once in top order by a joiner of its top
     alone, 128 walks in all: an eight-cell chain, two claimers of four cells
     with their tops in lane 1, and 61 claimers of three cells with both tops
     in lane 2 and the junction in lane 0, which share the bottoms of lane 0.
-    Neighbors follow the ring windows' lane rule, with 12 bottom cells in
-    place of 18, so that the window evolves 42 cycles longer than a ring
+    Neighbors follow the ring windows' lane rule, with 12 bottom cells (by
+    default) in place of 18, so that the window evolves longer than a ring
     window."""
-    links = {number: (INVALID,) * 4 for number in range(PAIRED_BOTTOMS)}
-    bottoms = [number for number in range(PAIRED_BOTTOMS) if number % LANES == 0]
-    spare = list(range(PAIRED_BOTTOMS, CAPACITY))
+    links = {number: (INVALID,) * 4 for number in range(bottom_cells)}
+    spare = list(range(bottom_cells, CAPACITY))
+    bottoms = [number for number in range(bottom_cells) if number % LANES == 0]
 
     def take(lane, above, pred=None):
         number = next(n for n in spare if n % LANES == lane and n > above)
         spare.remove(number)
-        links[number] = ring_links(number, pred, PAIRED_BOTTOMS)
+        links[number] = ring_links(number, pred, bottom_cells)
         return number
 
     def pair(lane, junction):
@@ -607,7 +607,7 @@ def paired_window(rng):
         above = pair(1, take(0, below, below))
 
     for number in spare:
-        links[number] = ring_links(number, bottoms=PAIRED_BOTTOMS)
+        links[number] = ring_links(number, bottoms=bottom_cells)
     return [Cell(hit_inner=number, hit_outer=2048 + number, layer=rng.randrange(16),
                  slope_a=rng.randint(-60, 60), slope_b=rng.randint(-60, 60), neighbors=links[number])
             for number in range(CAPACITY)]
@@ -639,6 +639,86 @@ def joins_case(rng):
     paired = Window(paired_window(rng))
     check_paired(paired)
     return [cascade, spread, trunk, paired]
+
+
+FOREST_PARENTS = (
+    "-1 0 1 0 2 4 5 3 7 8 8 9 9 12 13 0 5 16 17 13 0 20 7 1 23 0 6 26 3 16 29 9 31 1 33 23 17 25 24 38 "
+    "39 40 0 42 43 44 45 46 11 0 23 50 51 48 0 49 25 56 57 58 59 60 0 16 23 44 58 51 67 68 58 22 71 72 "
+    "33 35 75 24 64 0 79 46 81 0 51 60 17 21 52 88 33 8 62 92 93 94 95 0 97 46 0 16 26 0 55 65 105 106 "
+    "0 32 0 78 68 0 0 114 115 116 7 24 119 120 108 122 1 124 125 93",
+    "-1 0 1 0 1 4 2 2 0 7 1 10 11 4 13 0 15 16 17 15 19 16 21 8 23 21 10 13 6 28 6 30 31 32 25 34 13 18 "
+    "5 24 39 40 25 13 43 42 45 0 0 13 8 12 51 52 16 54 11 50 57 58 21 60 14 62 0 20 0 66 67 28 69 2 70 "
+    "52 0 74 0 76 0 3 79 80 81 82 83 78 68 86 87 0 64 58 91 81 93 94 0 96 61 93 99 0 101 37 80 104 20 "
+    "83 50 76 109 110 111 112 94 32 0 109 117 118 51 120 32 70 0 65 125 126",
+    "-1 0 1 2 2 4 1 6 4 2 9 6 11 11 6 4 6 9 17 1 19 10 21 22 0 5 25 20 27 0 29 30 31 32 33 34 19 31 0 "
+    "38 39 40 4 42 39 44 27 18 18 16 49 13 4 10 12 9 55 14 46 2 55 60 15 62 4 64 65 66 0 12 47 0 11 30 "
+    "20 5 75 0 77 78 79 53 81 0 83 84 60 72 79 88 14 18 73 75 93 11 22 24 54 98 84 100 71 102 17 6 105 "
+    "106 107 50 109 63 40 30 113 50 115 0 101 107 74 120 121 119 0 124 125 48",
+)
+FOREST_WALKS = 110
+FOREST_PAIRED_BOTTOMS = (9, 6)
+
+
+def forest_window(parents, rng=None):
+    """One neighborless cell per lane at slot 0. Every other cell lists its
+    parent slot's cell in nb0 and the three slot-0 cells in nb1 to nb3, so
+    that lanes in step never meet at a bank, and its inner hit is its
+    parent's outer hit. Slopes follow the cell number unless rng is given."""
+    cells = []
+    for number in range(CAPACITY):
+        lane, slot = number % LANES, number // LANES
+        parent = LANES * parents[lane][slot] + lane
+        if slot == 0:
+            links = (INVALID,) * 4
+            inner = 1000 + number
+        else:
+            links = tuple(neighbor(m) for m in (parent, (lane + 1) % LANES, (lane + 2) % LANES, lane))
+            inner = parent
+        if rng is None:
+            slope_a = 37 * number % 401 - 200
+            slope_b = 91 * number % 401 - 200
+        else:
+            slope_a = rng.randint(-200, 200)
+            slope_b = rng.randint(-200, 200)
+        cells.append(Cell(hit_inner=inner, hit_outer=number, layer=0,
+                          slope_a=slope_a, slope_b=slope_b, neighbors=links))
+    return cells
+
+
+def random_parents(rng, depth):
+    """Parent slots of every lane, each chain at most the given depth in cells."""
+    parents = []
+    for _lane in range(LANES):
+        levels = [1]
+        lane_parents = [-1]
+        for slot in range(1, CAPACITY // LANES):
+            parent = rng.choice([p for p in range(slot) if levels[p] < depth])
+            lane_parents.append(parent)
+            levels.append(levels[parent] + 1)
+        parents.append(lane_parents)
+    return parents
+
+
+def forest_case(rng):
+    """The forest of many short joined walks, twice, random forests of the
+    same kind with chains of up to seven and eight cells, and the paired
+    window with fewer bottom cells, which evolves longer."""
+    given = Window(forest_window([[int(p) for p in text.split()] for text in FOREST_PARENTS]))
+    windows = [given, given]
+    for depth in (7, 7, 8):
+        while True:
+            window = Window(forest_window(random_parents(rng, depth), rng))
+            if len(window.result.walks) > FOREST_WALKS:
+                break
+        windows.append(window)
+    for window in windows:
+        assert lockstep_clash(window.cells) is None and window.result.iterations == 7
+    for bottoms in FOREST_PAIRED_BOTTOMS:
+        paired = Window(paired_window(rng, bottoms))
+        check_paired(paired)
+        windows.append(paired)
+    assert given.result.joined == 125 and len(given.result.walks) == 128 and given.result.overflow
+    return windows
 
 
 # ==========================================================================
@@ -998,6 +1078,17 @@ def inflight_case(rng):
             return windows
 
 
+def apbhold_case(rng):
+    """Six random windows of 20 to 170 cells under the reset weights, each
+    with a candidate."""
+    windows = []
+    while len(windows) < 6:
+        window = random_window(rng, rng.randint(20, 170))
+        if window.result.survivors:
+            windows.append(window)
+    return windows
+
+
 CASES = {
     "workload": workload_case,
     "random": random_case,
@@ -1021,6 +1112,8 @@ CASES = {
     "wide_sum": wide_sum_case,
     "writes": writes_case,
     "inflight": inflight_case,
+    "forest": forest_case,
+    "apbhold": apbhold_case,
 }
 
 # Cases whose status words count only their first windows, once each, since

@@ -125,12 +125,10 @@ module tcc_apb #(
     .gclk        (snapshot_clk)
   );
 
-  always_ff @(posedge snapshot_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snapshot <= '0;
-    end else begin
-      snapshot <= counter_next;
-    end
+  // No reset: a core reset must never change the snapshot while the APB
+  // side loads it. A snapshot is loaded before its first request.
+  always_ff @(posedge snapshot_clk) begin
+    snapshot <= counter_next;
   end
 
   // ------------------------------------------------------------------------
@@ -145,6 +143,8 @@ module tcc_apb #(
   logic          weights_clk;
   logic [127:0]  cfg_snapshot;
 
+  logic          apb_running;
+
   tcc_sync u_cfg_ack_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -152,9 +152,18 @@ module tcc_apb #(
     .q     (cfg_ack_core)
   );
 
-  // A request is raised only after the previous acknowledge has fallen
+  tcc_sync u_apb_running_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (prst_n),
+    .q     (apb_running)
+  );
+
+  // A request is raised only after the previous acknowledge has fallen. While
+  // the APB domain is in reset no acknowledge comes, so the core takes the
+  // default weights at once, which is what the reset leaves in the registers.
   assign cfg_start = (cfg_req | cfg_pending) & ~cfg_request & ~cfg_ack_core;
-  assign cfg_done  = cfg_request & cfg_ack_core;
+  assign cfg_done  = cfg_request & (cfg_ack_core | ~apb_running);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,8 +193,10 @@ module tcc_apb #(
   always_ff @(posedge weights_clk or negedge rst_n) begin
     if (!rst_n) begin
       weights <= {4{WEIGHT_RESET}};
-    end else begin
+    end else if (cfg_ack_core) begin
       weights <= cfg_snapshot;
+    end else begin
+      weights <= {4{WEIGHT_RESET}};
     end
   end
 

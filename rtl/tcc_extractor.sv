@@ -337,9 +337,30 @@ module tcc_extractor #(
   assign start_now     = ex_start && !running;
   assign ex_link_clear = start_now;
 
-  // A value ends when its tops are issued and its walks have stopped checking
+  // A value ends when its tops are issued and every walk still checking has
+  // checked its cell of the next count. No walk can then claim a top of the
+  // next value, whose mask the banks take from the used flags one cycle after
+  // the claim. The register gives that cycle, and a walker taken in the same
+  // cycle is seen only in the next.
+  logic [WALKERS-1:0] level_open;
+  logic               levels_passed;
+
+  always_comb begin
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      level_open[walker] = w_active[walker] && $signed(w_expect[walker]) >= $signed({1'b0, value} - 4'd1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      levels_passed <= 1'b0;
+    end else begin
+      levels_passed <= level_open == '0 && !alloc_now;
+    end
+  end
+
   assign value_end = running && !settle && !settle_late && !values_done && !stop
-                  && group_left == '0 && !find_valid && !row_valid && w_active == '0;
+                  && group_left == '0 && !find_valid && !row_valid && levels_passed;
 
   assign close_now = running && !closing && (values_done || stop)
                   && walkers_busy == '0 && lane_busy == '0 && !stage_valid && !rec_valid && !key_valid;

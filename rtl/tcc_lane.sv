@@ -252,8 +252,22 @@ module tcc_lane #(
   assign load      = advance && running && head_valid;
   assign request   = load && usable != 4'd0;
 
-  // A cell without used neighbors takes one load with no request
-  assign pop = load && (usable & ~pick_mask) == 4'd0;
+  // Every count is 0 in the first iteration, so the lowest used neighbor
+  // always matches and a cell needs one request there. A cell without used
+  // neighbors takes one load with no request.
+  logic first_pass;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_pass <= 1'b0;
+    end else if (win_start) begin
+      first_pass <= 1'b1;
+    end else if (iter_start) begin
+      first_pass <= 1'b0;
+    end
+  end
+
+  assign pop = load && (first_pass || (usable & ~pick_mask) == 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

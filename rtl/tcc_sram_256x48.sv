@@ -21,6 +21,8 @@ module tcc_sram_256x48 (
   logic        read_q;
   logic [47:0] dout;
 
+  logic        enable_macro;
+
   // Input registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -30,7 +32,7 @@ module tcc_sram_256x48 (
       wdata_q  <= '0;
       wmask_q  <= '0;
     end else begin
-      enable_q <= enable & ~test_mode;
+      enable_q <= enable;
       write_q  <= write;
       addr_q   <= addr;
       wdata_q  <= wdata;
@@ -38,11 +40,15 @@ module tcc_sram_256x48 (
     end
   end
 
+  // The input registers sit on the scan chains, so the macro enables are
+  // gated after them to stay inactive in test mode
+  assign enable_macro = enable_q & ~test_mode;
+
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable_q),
-    .A_WEN       (enable_q & write_q),
-    .A_REN       (enable_q & ~write_q),
+    .A_MEN       (enable_macro),
+    .A_WEN       (enable_macro & write_q),
+    .A_REN       (enable_macro & ~write_q),
     .A_ADDR      (addr_q),
     .A_DIN       (wdata_q),
     .A_DLY       (1'b1),
@@ -64,7 +70,7 @@ module tcc_sram_256x48 (
       read_q <= 1'b0;
       rdata  <= '0;
     end else begin
-      read_q <= enable_q & ~write_q;
+      read_q <= enable_macro & ~write_q;
       if (read_q) begin
         rdata <= dout;
       end

@@ -315,11 +315,43 @@ def main():
         if notes:
             errors.append(f"chain {index}")
 
+    # SRAM enables, one probe line per macro
+    macros = sorted(i for i, (master, _) in netlist.cells.items() if master in MACROS)
+    if not macros:
+        errors.append("no SRAM macros in the netlist")
+    probes = {}
+    for line in (out / "simulation.log").read_text().splitlines():
+        match = re.match(r"sram (\S+) cycles (\d+) men (\d+) wen (\d+) ren (\d+) first (-?\d+)$", line)
+        if match:
+            path = match.group(1).replace("\\", "")
+            path = re.sub(r"^scan_shift_tb\.dut\.", "", path)
+            path = re.sub(r"\.u_scan_probe$", "", path)
+            probes[path] = [int(v) for v in match.groups()[1:]]
+    for macro in macros:
+        notes = []
+        if macro not in probes:
+            notes.append("no probe result")
+        else:
+            cycles, men, wen, ren, first = probes.pop(macro)
+            if cycles < 3 * phase - 1:
+                notes.append(f"checked {cycles} of {3 * phase} cycles")
+            active = [f"{pin} in {count} cycles" for pin, count in (("A_MEN", men), ("A_WEN", wen), ("A_REN", ren))
+                      if count]
+            if active:
+                notes.append(f"{', '.join(active)} with scan_en 1, from cycle {first}")
+        verdict = "FAIL " + "; ".join(notes) if notes else "PASS"
+        print(f"sram {macro} {netlist.master(macro)} {verdict}")
+        if notes:
+            errors.append(f"sram {macro}")
+    for path in sorted(probes):
+        errors.append(f"probe {path} matches no macro of the netlist")
+
     for error in errors:
         print(f"error: {error}")
     if errors:
         fail(f"scan shift, {len(errors)} errors")
-    print(f"PASS scan shift through {CHAINS} chains, {len(on_chain)} flops, {3 * phase} cycles")
+    print(f"PASS scan shift through {CHAINS} chains, {len(on_chain)} flops, {3 * phase} cycles, "
+          f"{len(macros)} SRAMs inactive")
 
 
 if __name__ == "__main__":

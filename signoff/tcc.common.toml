@@ -70,8 +70,8 @@ reason = "the flow swaps flops for scan flops after the floorplan and stitches e
 # Clock domain crossings between clk and pclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.cfg_ack", "u_apb.cfg_request", "u_apb.status_ack", "u_apb.status_req", "u_evolve.core_running"]
-reason = "request and acknowledge of the configuration and status handshakes, and the core's running flag, each a single bit through a two-flop tcc_sync"
+from = ["u_apb.cfg_ack", "u_apb.cfg_request", "u_apb.status_ack", "u_apb.status_req", "u_evolve.core_running", "u_apb_reset.stage2"]
+reason = "request and acknowledge of the configuration and status handshakes, the core's running flag, and the internal APB reset that lets the core take the default weights, each a single bit through a two-flop tcc_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -83,7 +83,7 @@ reason = "the configuration snapshot is held in the pclk domain while the core t
 scheme = "qualified"
 from = ["u_apb.snapshot"]
 to = ["u_apb.status"]
-reason = "the status snapshot is held in the clk domain while the APB side takes it on the synchronized request (u_status_req_sync)"
+reason = "the status snapshot has no reset and loads only when a request is raised, so it is held in the clk domain from the request until the acknowledge returns, while the APB side takes it on the synchronized request (u_status_req_sync); a core reset drops the request without touching the snapshot"
 
 # Resets
 [[crossing]]

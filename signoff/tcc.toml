@@ -12,10 +12,11 @@ gds = "$build/final.gds"
 
 # Probe bench: the top-level bench with monitors on the lane SRAM reads, the
 # walker clocks and every SRAM enable in test mode, which reach inside the
-# design and so stay out of the design's own bench. Run ring is here too,
-# because the design's bench already holds the twelve runs allowed.
+# design and so stay out of the design's own bench. Runs ring, forest and
+# apbhold are here too, because the design's bench already holds the twelve
+# runs allowed.
 [[extra_bench]]
 top = "tcc_probe_tb"
 files = ["tb/tcc_tb.sv", "tb/tcc_probe_tb.sv"]
 plusargs = ["+test=trunk", "+test=random +seed=1", "+test=ordered", "+test=resets", "+test=testmode", "+test=ring",
-            "+test=joins", "+test=junctions"]
+            "+test=joins", "+test=junctions", "+test=forest", "+test=apbhold"]

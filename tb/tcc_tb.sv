@@ -30,6 +30,16 @@ module tcc_tb;
   localparam int OPEN_CYCLES    = 24;
   localparam int INFLIGHT_SHOTS = 20;
 
+  localparam int CROSSING_HOLD    = 6;
+  localparam int CROSSING_ROUNDS  = 4;
+  localparam int CROSSING_DELAYS  = 5;
+  localparam int CROSSING_PHASES  = 4;
+  localparam int CROSSING_SETTLE  = 20;
+  localparam int APB_HOLD_LEAD    = 100;
+  localparam int APB_HOLD_CYCLES  = 30000;
+  localparam int APB_HOLD_GAP     = 3000;
+  localparam int CORE_READY_LIMIT = 400;
+
   localparam realtime INFLIGHT_LEAD_NS = 300.0;
   localparam realtime INFLIGHT_STEP_NS = 30.0;
 
@@ -39,6 +49,7 @@ module tcc_tb;
   localparam int      SNAPSHOT_SHOTS    = 32;
   localparam realtime SNAPSHOT_START_NS = 70.0;
   localparam realtime SNAPSHOT_STEP_NS  = 2.5;
+  localparam realtime CROSSING_PHASE_NS = 5.0;
 
   localparam logic [11:0] ID_ADDR         = 12'h000;
   localparam logic [11:0] GEOMETRY_ADDR   = 12'h004;
@@ -418,6 +429,7 @@ module tcc_tb;
   // ------------------------------------------------------------------------
   int unsigned cycle = 0;
   int          quiet_cycles = 0;
+  int          quiet_limit = QUIET_LIMIT;
   int          stall_cycles = 0;
 
   int          cells_accepted = 0;
@@ -462,7 +474,7 @@ module tcc_tb;
       quiet_cycles <= 0;
     else
       quiet_cycles <= quiet_cycles + 1;
-    if (quiet_cycles > QUIET_LIMIT)
+    if (quiet_cycles > quiet_limit)
       abort($sformatf("watchdog: no stream transfer for %0d cycles (%0d of %0d candidate beats)",
                       quiet_cycles, cand_index, cand_total * cand_repeats));
 
@@ -1056,6 +1068,14 @@ module tcc_tb;
     print_windows("JOINS");
   endtask
 
+  // Forests of short walks that join one another, then the paired window
+  // with fewer bottom cells, all back to back
+  task automatic run_forest();
+    logic [31:0] conflicts;
+    play_limited("forest", "FOREST", 1, conflicts);
+    print_windows("FOREST");
+  endtask
+
   // Small join windows, one case after another. Their latency is judged
   // only without bank conflicts.
   task automatic run_junctions();
@@ -1619,6 +1639,7 @@ module tcc_tb;
     check_status(2, tail, conflicts);
 
     snapshot_shots();
+    status_crossing();
   endtask
 
   // One cell window sent again and again with written weights, and the APB
@@ -1684,6 +1705,279 @@ module tcc_tb;
       fail("the APB reset shots never straddled the configuration copy");
   endtask
 
+  // Status of case fork after the given number of its windows since a core
+  // reset, with the CONFLICTS that one window leaves
+  function automatic logic [31:0] fork_status(input int index, input int windows,
+                                              input logic [31:0] conflicts);
+    logic [31:0] total;
+    if (index == STATUS_COUNT - 1)
+      return {16'h0, meta_mem[10][15:0]};
+    if (index == CONFLICTS_INDEX)
+      total = conflicts * windows;
+    else
+      total = meta_mem[3 + index] * windows;
+    return {16'h0, total[15:0]};
+  endfunction
+
+  task automatic pulse_core_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (CROSSING_HOLD)
+      @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Case fork sent twice in each shot from a cleared core, with the second
+  // marker beat held and then released. The core reset port falls 2 to 6
+  // edges after that marker transfers, so that the reset acts while the
+  // snapshot crosses to pclk, and the release is stepped over four pclk
+  // phases. Every status read during and after the reset must give the
+  // snapshot of one of the two markers, and never the older one after the
+  // newer.
+  task automatic status_crossing();
+    logic [31:0] value;
+    logic [31:0] conflicts;
+    logic [31:0] older [STATUS_COUNT];
+    logic [31:0] newer [STATUS_COUNT];
+    int          cells;
+    int          newer_shots;
+
+    load_case("fork");
+    if (window_total != 1 || !default_weights())
+      abort("case fork must hold one window under the default weights");
+    cells = window_first[1];
+    write_weights(0);
+    newer_shots = 0;
+
+    // Counters cleared before the first shot
+    pulse_core_reset();
+    repeat (CLEAR_CYCLES)
+      @(posedge clk);
+    wait_core_running();
+
+    for (int shot = 0; shot < CROSSING_DELAYS * CROSSING_PHASES; shot++) begin
+      int delay;
+      int phase;
+      bit newer_seen;
+
+      delay = 2 + shot / CROSSING_PHASES;
+      phase = shot % CROSSING_PHASES;
+
+      // First window and the snapshot that its marker leaves
+      start_phase(2);
+      send_beats(0, cells);
+      while (cand_windows < 1)
+        @(posedge clk);
+      repeat (10)
+        @(posedge pclk);
+      conflicts = '0;
+      for (int k = 0; k < STATUS_COUNT; k++) begin
+        apb_read(WINDOWS_ADDR + 12'(4 * k), value);
+        if (k == CONFLICTS_INDEX)
+          conflicts = value;
+        else if (value != fork_status(k, 1, 32'h0))
+          fail($sformatf("%s reads %h after the first window of crossing shot %0d, expected %h",
+                         status_name[k], value, shot, fork_status(k, 1, 32'h0)));
+      end
+      for (int k = 0; k < STATUS_COUNT; k++) begin
+        older[k] = fork_status(k, 1, conflicts);
+        newer[k] = fork_status(k, 2, conflicts);
+      end
+
+      // Second window, its marker held
+      hold_markers = 1'b1;
+      send_beats(0, cells);
+      while (!cand_valid || !cand_last)
+        @(posedge clk);
+      repeat (CROSSING_SETTLE)
+        @(posedge clk);
+      @(posedge pclk);
+      #(phase * CROSSING_PHASE_NS);
+      drive_point();
+      hold_markers = 1'b0;
+
+      newer_seen = 1'b0;
+      fork
+        begin
+          @(posedge clk);
+          #(DRIVE_DELAY_NS);
+          if (cand_windows != 2)
+            fail($sformatf("the held marker beat of crossing shot %0d did not transfer at its release",
+                           shot));
+          repeat (delay)
+            @(posedge clk);
+          #(DRIVE_DELAY_NS);
+          rst_n = 1'b0;
+          repeat (CROSSING_HOLD)
+            @(posedge clk);
+          #(DRIVE_DELAY_NS);
+          rst_n = 1'b1;
+        end
+
+        for (int round = 0; round < CROSSING_ROUNDS; round++)
+          for (int k = 0; k < STATUS_COUNT; k++) begin
+            apb_read(WINDOWS_ADDR + 12'(4 * k), value);
+            if (value != newer[k] && value != older[k])
+              fail($sformatf("%s reads %h with the core reset %0d edges after the marker (phase %0d), expected %h or %h",
+                             status_name[k], value, delay, phase, newer[k], older[k]));
+            else if (value != older[k])
+              newer_seen = 1'b1;
+            else if (value != newer[k] && newer_seen)
+              fail($sformatf("%s reads %h again after %h with the core reset %0d edges after the marker (phase %0d)",
+                             status_name[k], value, newer[k], delay, phase));
+          end
+      join
+      newer_shots += newer_seen;
+
+      repeat (CLEAR_CYCLES)
+        @(posedge clk);
+      wait_core_running();
+    end
+    $display("RESETS status crossing: %0d shots, %0d showed the last snapshot, %0d only the one before",
+             CROSSING_DELAYS * CROSSING_PHASES, newer_shots,
+             CROSSING_DELAYS * CROSSING_PHASES - newer_shots);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // APB reset alone
+  // ------------------------------------------------------------------------
+  // The case's windows queued while the APB domain is held in reset. The
+  // core takes the reset weights at each window start, so every window after
+  // the first, which the case keeps under the reset weights, must leave
+  // before the release and no beat may wait longer than a core busy time.
+  task automatic run_apbhold();
+    logic [31:0] conflicts;
+    logic [31:0] value;
+    logic        error;
+    int          longest_stall;
+    int          windows_out;
+    int          ready_cycles;
+    int unsigned release_cycle;
+
+    load_case("apbhold");
+    if (!default_weights())
+      abort("case apbhold must use the default weights");
+    quiet_limit = APB_HOLD_CYCLES + QUIET_LIMIT;
+
+    start_phase(1);
+    longest_stall = 0;
+    windows_out = 0;
+    fork
+      send_case(1);
+      wait_cands_done();
+
+      begin
+        while (cell_windows < 1)
+          @(posedge clk);
+        repeat (APB_HOLD_LEAD)
+          @(posedge clk);
+        if (cand_windows != 0)
+          fail("the first window of case apbhold left before the APB reset");
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (APB_HOLD_CYCLES) begin
+          @(posedge clk);
+          if (stall_cycles > longest_stall)
+            longest_stall = stall_cycles;
+        end
+        windows_out = cand_windows;
+        @(negedge pclk);
+        presetn = 1'b1;
+        apb_access(1'b0, ID_ADDR, 32'h0, 1'b1, 1'b1, value, error);
+        if (value != ID_VALUE || error)
+          fail($sformatf("first access after the held APB reset: ID reads %h, pslverr %b", value, error));
+      end
+    join
+    $display("APBHOLD %0d of %0d windows left during the APB reset of %0d cycles, input stalled for up to %0d cycles",
+             windows_out, window_total, APB_HOLD_CYCLES, longest_stall);
+    if (windows_out != window_total)
+      fail($sformatf("%0d of %0d candidate windows left while the APB reset was held for %0d cycles",
+                     windows_out, window_total, APB_HOLD_CYCLES));
+    if (longest_stall > STALL_CYCLES)
+      fail($sformatf("cell_ready low for %0d cycles with a beat waiting while the APB reset was held",
+                     longest_stall));
+
+    // The markers that left during the reset may give one snapshot after
+    // the release, so the status reads 0 or the case's totals
+    apb_expect(CORE_ADDR, 32'h1, "CORE after the held APB reset");
+    for (int j = 0; j < 4; j++)
+      apb_expect(WEIGHT0_ADDR + 12'(4 * j), WEIGHT_DEFAULT, $sformatf("WEIGHT%0d", j));
+    if (windows_out == window_total) begin
+      int totals;
+      int zeros;
+      repeat (10)
+        @(posedge pclk);
+      totals = 0;
+      zeros = 0;
+      for (int k = 0; k < STATUS_COUNT; k++) begin
+        apb_read(WINDOWS_ADDR + 12'(4 * k), value);
+        if (k == CONFLICTS_INDEX)
+          continue;
+        totals += value == expected_status(k, 1, 0);
+        zeros += value == 32'h0;
+      end
+      if (totals == STATUS_COUNT - 1)
+        $display("APBHOLD status after the held APB reset shows the case's totals");
+      else if (zeros == STATUS_COUNT - 1)
+        $display("APBHOLD status after the held APB reset reads 0");
+      else
+        fail("status after the held APB reset is neither 0 nor the case's totals in every register");
+    end
+
+    // Core reset pulsed inside an APB reset. The core clears the claimed-hit
+    // SRAMs in 256 cycles and takes the reset weights at once, since no
+    // acknowledge comes from the APB domain, so 400 cycles from the internal
+    // release cover the clear, the copy and its synchronizers.
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (10)
+      @(negedge pclk);
+    pulse_core_reset();
+    ready_cycles = -2;
+    while (!cell_ready && ready_cycles < CORE_READY_LIMIT) begin
+      @(negedge clk);
+      ready_cycles++;
+    end
+    if (cell_ready) begin
+      $display("APBHOLD cell_ready rose %0d cycles after the core reset release, APB reset held",
+               ready_cycles);
+    end else begin
+      fail($sformatf("cell_ready still low %0d cycles after the core reset release with the APB reset held",
+                     ready_cycles));
+    end
+    repeat (APB_HOLD_GAP - ready_cycles)
+      @(posedge clk);
+
+    // A core that waits for the APB domain raises cell_ready only after this
+    // release, so the delay is printed
+    @(negedge pclk);
+    presetn = 1'b1;
+    release_cycle = cycle;
+    fork
+      begin
+        apb_access(1'b0, ID_ADDR, 32'h0, 1'b1, 1'b1, value, error);
+        if (value != ID_VALUE || error)
+          fail($sformatf("first access after the second APB reset: ID reads %h, pslverr %b", value,
+                         error));
+      end
+
+      if (!cell_ready) begin
+        while (!cell_ready && cycle - release_cycle < CORE_READY_LIMIT)
+          @(negedge clk);
+        $display("APBHOLD cell_ready rose %0d cycles after presetn", cycle - release_cycle);
+      end
+    join
+    check_reset_values(32'h1);
+
+    // The case again from a cleared core
+    start_phase(1);
+    fork
+      send_case(1);
+      wait_cands_done();
+    join
+    check_status(1, 0, conflicts);
+  endtask
+
   // ------------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------------
@@ -1706,12 +2000,14 @@ module tcc_tb;
       "ordered":   run_ordered();
       "ring":      run_ring();
       "joins":     run_joins();
+      "forest":    run_forest();
       "junctions": run_junctions();
       "directed":  run_directed();
       "config":    run_config();
       "resets":    run_resets();
       "testmode":  run_test_mode();
       "apb":       run_apb();
+      "apbhold":   run_apbhold();
       default:     abort($sformatf("unknown test %s", test));
     endcase
     closing_resets();

@@ -14,6 +14,7 @@ module scan_shift_tb;
   logic              clk     = 1'b0;
   logic              pclk    = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
+  logic              scan_en = 1'b1;
   wire  [CHAINS-1:0] scan_out;
 
   // Both clocks shift at 25 MHz
@@ -45,7 +46,7 @@ module scan_shift_tb;
     .pready     (),
     .pslverr    (),
     .test_mode  (1'b1),
-    .scan_en    (1'b1),
+    .scan_en    (scan_en),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
@@ -118,3 +119,46 @@ module scan_shift_tb;
   end
 
 endmodule
+
+// ==========================================================================
+// SRAM enables in shift
+// ==========================================================================
+// Bound into every macro. The enables are sampled at each falling edge of
+// the macro clock while scan_en is 1, where the wrapper registers that
+// drive them have settled, and every value but 0 counts as active.
+module scan_sram_probe (
+  input logic A_CLK,
+  input logic A_MEN,
+  input logic A_WEN,
+  input logic A_REN
+);
+
+  int cycles = 0;
+  int men    = 0;
+  int wen    = 0;
+  int ren    = 0;
+  int first  = -1;
+
+  always @(negedge A_CLK)
+    if (scan_shift_tb.scan_en) begin
+      if (A_MEN !== 1'b0 || A_WEN !== 1'b0 || A_REN !== 1'b0) begin
+        men += A_MEN !== 1'b0;
+        wen += A_WEN !== 1'b0;
+        ren += A_REN !== 1'b0;
+        if (first < 0)
+          first = cycles;
+      end
+      cycles++;
+    end
+
+  final
+    $display("sram %m cycles %0d men %0d wen %0d ren %0d first %0d", cycles, men, wen, ren, first);
+
+endmodule
+
+bind RM_IHPSG13_1P_256x48_c2_bm_bist scan_sram_probe u_scan_probe (
+  .A_CLK (A_CLK), .A_MEN (A_MEN), .A_WEN (A_WEN), .A_REN (A_REN));
+bind RM_IHPSG13_1P_256x16_c2_bm_bist scan_sram_probe u_scan_probe (
+  .A_CLK (A_CLK), .A_MEN (A_MEN), .A_WEN (A_WEN), .A_REN (A_REN));
+bind RM_IHPSG13_1P_256x64_c2_bm_bist scan_sram_probe u_scan_probe (
+  .A_CLK (A_CLK), .A_MEN (A_MEN), .A_WEN (A_WEN), .A_REN (A_REN));
