@@ -361,15 +361,15 @@ join read. The table lists the mutants that the design bench does not catch.
                                                                moves by one cycle
    ======  ==================================================  ===============================================================
 
-The timing changes of the frozen RTL (``ba0c98a``) changed the draw. On it
-the design bench alone catches 24 of 30 and 18 of 20, and both benches 26
-and 18 (run 20). The survivors of both benches are 25 (as above), 26 (the
-saturation bound of the kink ranks inverted, so one kink issues a cycle,
-which only slows walks), 30 (a walker allocated in the cycle the record limit
-is reached keeps a wrong discard flag for one cycle, which the summary bench
-sees), 31 (one bit of the group summary's remainder inverted, which costs an
-idle search cycle), and 90 and 100 in control. Two more are caught by the
-probe bench alone.
+On the RTL frozen at ``56fa757`` the design bench alone catches 27 of 30
+and 20 of 20, and both benches 29 of 30 (run 23). The limit runs hold the
+spacing of every window to the cycles recorded from the frozen RTL, which
+catches the mutants that only slow extraction (26, 29 and 31 of the draw).
+The survivor of both benches is 30: a walker taken in the cycle the record
+limit is reached keeps a wrong discard flag for one cycle, which no port
+shows. The probe bench's extractor monitor and the summary bench see it on
+the RTL, but sign-off simulates mutants on a flattened copy, to which the
+monitor cannot bind.
 
 Forms of the paired window with fewer bottom cells evolve longer. The forms
 with 9 and 6 bottom cells in place of 12 are played in the design bench's

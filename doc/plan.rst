@@ -571,7 +571,9 @@ run. The specification's limits are 4,096 and 4,200 cycles. The same limits
 are judged on back-to-back windows of 64 six-cell tracks sent track by track
 (cell ``6 t + l``), whose tops all lie in lane 2, so that every walk starts
 on one lane SRAM (run ``ordered``). Extraction is counted from the
-extractor's start to its end.
+extractor's start to its end. These runs also hold the spacing of every
+window to the cycles recorded from the frozen RTL, so that a change of
+evolution or extraction timing fails them even inside the limits.
 
 6 Timing plan
 =============
@@ -1037,3 +1039,16 @@ A keeps 1.057 ns beyond the 0.8 ns reserve (run 20). The outline of section
 7 is fixed with it, and it replaces release 1.0's outline for both
 revisions. A later change to ``rtl/`` needs a reason from a report, a review
 or a failing test, and is recorded in ``runs/``.
+
+RTL freeze after the limit and reset repairs
+--------------------------------------------
+
+The RTL is frozen at commit ``56fa757``. It repairs four faults of
+``ba0c98a``, each shown by a test that fails there: windows of many short
+joined walks over both cycle limits (first-iteration requests, section 4.2,
+and the value order of section 4.3.3), status registers that read 0 after a
+core reset met the status crossing (section 4.7), a core that stopped while
+the APB domain was held in reset (section 2.2), and SRAM macros enabled by
+scan data in shift (section 2). The outline of section 7 is kept, since the
+repairs add 702 logic cells (run 23). Revision A is routed again on this
+RTL, and both late changes are made again on its database.

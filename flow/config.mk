@@ -167,5 +167,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(TCC_FLOW)/fastroute.tcl
 
+# The incremental route after global route's timing repair ended in
+# congestion (GRT-0116) on the RTL frozen at 56fa757, though the first route
+# had no overflow (run 23). Timing is repaired after detailed routing on
+# sign-off's parasitics (make route-eco, make route-size) instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Fill without decap cells, which break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

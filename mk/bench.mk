@@ -18,7 +18,7 @@ VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
                   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -j $(BENCH_JOBS) \
                   --x-initial unique --x-assign unique
 
-.PHONY: bench bench-probe bench-probe-selftest bench-summary
+.PHONY: bench bench-probe bench-probe-selftest bench-summary spacing-figures spacing-selftest
 
 # ==========================================================================
 # Builds
@@ -68,6 +68,35 @@ bench-probe: $(BENCH_OUT)/tcc_probe_tb/bench
 # The extractor's summary registers, on the runs that reach every one
 SUMMARY_RUNS = test=trunk test=random,seed=1 test=ring test=joins test=junctions
 
+# Recorded spacing of every window of the limit runs, which those runs
+# check exactly. Write them again after a change of the RTL's timing, and
+# give the new figures in the specification (section 5).
+SPACING_RUNS = workload ordered ring joins forest
+
+spacing-figures: $(BENCH_OUT)/tcc_probe_tb/bench
+	@for run in $(SPACING_RUNS); do \
+	  log=$(BENCH_OUT)/tcc_probe_tb/spacing_$$run.log; \
+	  $(BENCH_OUT)/tcc_probe_tb/bench +test=$$run +record_spacing +period_ns=7.142 > $$log 2>&1; \
+	  [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] || { echo "FAIL spacing-figures $$run: $$(grep -m1 'BENCH FAIL' $$log)"; exit 1; }; \
+	  count=$$(grep -c "^SPACING $$run " $$log); \
+	  [ $$count -gt 0 ] || { echo "FAIL spacing-figures $$run: no SPACING line"; exit 1; }; \
+	  { echo "// Spacing of each window of run $$run in cycles, written by make spacing-figures"; \
+	    printf '%08x\n' $$count; \
+	    grep "^SPACING $$run " $$log | awk '{printf "%08x\n", $$4}'; } > tests/cases/$$run.spacing.mem; \
+	  echo "tests/cases/$$run.spacing.mem: $$count windows"; \
+	done
+
+# A recorded spacing one cycle off must fail the run
+spacing-selftest: $(BENCH_OUT)/tcc_tb/bench
+	rm -rf $(BENCH_OUT)/spacing_selftest
+	mkdir -p $(BENCH_OUT)/spacing_selftest/tests
+	cp -r tests/cases $(BENCH_OUT)/spacing_selftest/tests/cases
+	sed -i '3s/.*/00000000/' $(BENCH_OUT)/spacing_selftest/tests/cases/workload.spacing.mem
+	! cmp -s tests/cases/workload.spacing.mem $(BENCH_OUT)/spacing_selftest/tests/cases/workload.spacing.mem
+	cd $(BENCH_OUT)/spacing_selftest && $(abspath $(BENCH_OUT))/tcc_tb/bench +test=workload +period_ns=7.142 > run.log 2>&1; \
+	  grep "BENCH FAIL workload window 1 spacing [0-9]* cycles, recorded 0" run.log
+	@echo "the workload run rejected a wrong recorded spacing"
+
 bench-summary: $(BENCH_OUT)/tcc_summary_tb/bench
 	$(call bench_runs,tcc_summary_tb,$(SUMMARY_RUNS))
 
@@ -75,8 +104,8 @@ bench-summary: $(BENCH_OUT)/tcc_summary_tb/bench
 # Probe self-test
 # ==========================================================================
 
-# Seven faulty copies of the RTL, each of which the probe bench (or, for the
-# last three, the summary bench) must reject in the run named with its own
+# Eight faulty copies of the RTL, each of which the probe bench (or, for
+# summary, rank and discard, the summary bench) must reject in the run named with its own
 # message:
 #   reread    a walk reads its junction at every check, linked or not (trunk)
 #   stray     the lane cell-list SRAMs are enabled in every cycle (trunk)
@@ -85,6 +114,8 @@ bench-summary: $(BENCH_OUT)/tcc_summary_tb/bench
 #   summary   the top search forgets a group's other tops once it finds one (trunk)
 #   rank      the kink ranks are never updated (trunk)
 #   discard   the discard flags ignore the record limit (junctions)
+#   turn      the rotation of the reread and link write picks skips walker 6
+#             (joins, probe bench)
 FAULT_reread   = -e 's/assign xr_valid\[lane\]     = check_read\[lane\];/assign xr_valid[lane]     = check_read[lane] || check_junction[lane];/'
 FAULT_stray    = -e 's/\.enable    (xr_valid || write),/.enable    (1'"'"'b1),/'
 FAULT_edge     = -e '/tcc_clock_gate u_top_gate (/,/);/s/(clk)/(!clk)/'
@@ -92,6 +123,7 @@ FAULT_testmode = -e 's/assign enable_macro = enable_q \& ~test_mode;/assign enab
 FAULT_summary  = -e 's/group_left <= (group_left \& ~group_hot) | (group_hot \& group_more);/group_left <= group_left \& ~group_hot;/'
 FAULT_rank     = -e 's/      rank <= rank_next;/      rank <= rank;/'
 FAULT_discard  = -e 's/      discard <= {WALKERS{stop_next}} \& ~numbered_next;/      discard <= '"'"'0;/'
+FAULT_turn     = -e "s/    both  = {request, request \& ~((WALKERS'(1) << first) - WALKERS'(1))};/    both  = {request, request \& ~(((WALKERS'(1) << first) - WALKERS'(1)) ^ WALKERS'(64))};/"
 FILE_reread    = tcc_extractor.sv
 FILE_stray     = tcc_lane.sv
 FILE_edge      = tcc_extractor.sv
@@ -99,6 +131,7 @@ FILE_testmode  = tcc_sram_256x64.sv
 FILE_summary   = tcc_extractor.sv
 FILE_rank      = tcc_extractor.sv
 FILE_discard   = tcc_extractor.sv
+FILE_turn      = tcc_extractor.sv
 EXPECT_reread   = lane [0-9] [a-z-]* SRAM word [0-9a-f]* read by a join in cycle [0-9]* before its claimer wrote the link word
 EXPECT_stray    = lane [0-9] cell-list SRAM word [0-9a-f]* read in cycle [0-9]* before a window wrote it
 EXPECT_edge     = walker [0-9] outer hit clock rose at [0-9.]* ns with clk 0
@@ -106,10 +139,11 @@ EXPECT_testmode = SRAM [^ ]*u_cand_sram[^ ]* A_[A-Z]*EN is 1 in cycle [0-9]* wit
 EXPECT_summary  = extractor group_left\[[0-9]*\] is 0 in cycle [0-9]* against the pending tops
 EXPECT_rank     = extractor rank of walker [0-9]* is 0 in cycle [0-9]* with [0-9]* pending kinks below it
 EXPECT_discard  = extractor discard of walker [0-9]* is 0 in cycle [0-9]* with stop 1 and numbered 0
+EXPECT_turn     = extractor reread grant of lane [0-9] is [0-9a-f]* in cycle [0-9]*, expected [0-9a-f]* with turn [0-9]*
 
 bench-probe-selftest:
 	@status=0; \
-	for fault in reread stray edge testmode summary rank discard; do \
+	for fault in reread stray edge testmode summary rank discard turn; do \
 	  folder=$(BENCH_OUT)/fault_$$fault; \
 	  rm -rf $$folder; mkdir -p $$folder/rtl; cp rtl/*.sv $$folder/rtl; \
 	  run=trunk; top=tcc_probe_tb; \
@@ -121,6 +155,7 @@ bench-probe-selftest:
 	    summary)  sed -i $(FAULT_summary) $$folder/rtl/$(FILE_summary); file=$(FILE_summary); expected="$(EXPECT_summary)"; top=tcc_summary_tb ;; \
 	    rank)     sed -i $(FAULT_rank) $$folder/rtl/$(FILE_rank); file=$(FILE_rank); expected="$(EXPECT_rank)"; top=tcc_summary_tb ;; \
 	    discard)  sed -i $(FAULT_discard) $$folder/rtl/$(FILE_discard); file=$(FILE_discard); expected="$(EXPECT_discard)"; run=junctions; top=tcc_summary_tb ;; \
+	    turn)     sed -i $(FAULT_turn) $$folder/rtl/$(FILE_turn); file=$(FILE_turn); expected="$(EXPECT_turn)"; run=joins ;; \
 	  esac; \
 	  if cmp -s rtl/$$file $$folder/rtl/$$file; then echo "FAIL $$fault: the edit did not apply"; status=1; continue; fi; \
 	  $(MAKE) --no-print-directory -f mk/bench.mk fault-build FAULT_FOLDER=$$folder FAULT_TOP=$$top || { status=1; continue; }; \

@@ -31,6 +31,11 @@ package tcc_probe_pkg;
   string       macro_name    [MACROS];
   logic [6:0]  macro_enables [MACROS];
 
+  // Extractor monitor, present only where the RTL keeps tcc_extractor
+  bit          summary_bound = 1'b0;
+  bit          summary_armed = 1'b0;
+  int unsigned summary_cycles = 0;
+
   // Failures found inside the design, reported by tcc_probe_tb
   string       failures [$];
 
@@ -206,6 +211,103 @@ bind sg13g2_slgcp_1 tcc_gate_probe gate_probe (
 // ==========================================================================
 // Bench with probes
 // ==========================================================================
+// ==========================================================================
+// Extractor registers and reread order
+// ==========================================================================
+// Bound into the extractor of the RTL, which a flattened netlist does not
+// keep. The summary registers must equal what they summarize in every cycle
+// that uses them, and a bank read left to rereads goes to the first
+// rereading walker at or after the turn pointer.
+module tcc_summary_probe #(
+  parameter int WALKERS = 16,
+  parameter int LANES   = 3,
+  parameter int PAIRS   = 2,
+  parameter int RW      = 2,
+  parameter int WW      = 4
+) (
+  input logic                            clk,
+  input logic                            running,
+  input logic                            settle,
+  input logic                            settle_late,
+  input logic [15:0]                     group_left,
+  input logic [127:0]                    slot_any,
+  input logic [127:0]                    visited,
+  input logic                            stop,
+  input logic [WALKERS-1:0]              discard,
+  input logic [WALKERS-1:0]              numbered,
+  input logic [WALKERS-1:0]              pend,
+  input logic [WALKERS-1:0][RW-1:0]      rank,
+  input logic [WW-1:0]                   turn,
+  input logic [LANES-1:0][WALKERS-1:0]   step,
+  input logic [LANES-1:0][WALKERS-1:0]   reread,
+  input logic [LANES-1:0][WALKERS-1:0]   grant
+);
+
+  import tcc_probe_pkg::*;
+
+  initial
+    summary_bound = 1'b1;
+
+  always @(negedge clk) begin
+    #0.1;
+    if (summary_armed) begin
+      summary_cycles++;
+      if (running && !settle && !settle_late)
+        for (int group = 0; group < 16; group++)
+          if (group_left[group] !== ((slot_any[8 * group +: 8] & ~visited[8 * group +: 8]) != '0))
+            failures.push_back($sformatf("extractor group_left[%0d] is %b in cycle %0d against the pending tops %b",
+                                         group, group_left[group], summary_cycles,
+                                         slot_any[8 * group +: 8] & ~visited[8 * group +: 8]));
+      for (int walker = 0, below = 0; walker < WALKERS; walker++) begin
+        if (discard[walker] !== (stop && !numbered[walker]))
+          failures.push_back($sformatf("extractor discard of walker %0d is %b in cycle %0d with stop %b and numbered %b",
+                                       walker, discard[walker], summary_cycles, stop, numbered[walker]));
+        if (rank[walker] !== RW'(below < PAIRS ? below : PAIRS))
+          failures.push_back($sformatf("extractor rank of walker %0d is %0d in cycle %0d with %0d pending kinks below it",
+                                       walker, rank[walker], summary_cycles, below));
+        below += int'(pend[walker]);
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        if (step[lane] == '0 && reread[lane] != '0) begin
+          logic [WALKERS-1:0] expected;
+          expected = '0;
+          for (int offset = WALKERS - 1; offset >= 0; offset--)
+            if (reread[lane][(int'(turn) + offset) % WALKERS])
+              expected = WALKERS'(1) << ((int'(turn) + offset) % WALKERS);
+          if (grant[lane] !== expected)
+            failures.push_back($sformatf("extractor reread grant of lane %0d is %h in cycle %0d, expected %h with turn %0d",
+                                         lane, grant[lane], summary_cycles, expected, turn));
+        end
+    end
+  end
+
+endmodule
+
+bind tcc_extractor tcc_summary_probe #(
+  .WALKERS (WALKERS),
+  .LANES   (LANES),
+  .PAIRS   (PAIRS),
+  .RW      (RW),
+  .WW      (WW)
+) summary_probe (
+  .clk         (clk),
+  .running     (running),
+  .settle      (settle),
+  .settle_late (settle_late),
+  .group_left  (group_left),
+  .slot_any    (slot_any),
+  .visited     (visited),
+  .stop        (stop),
+  .discard     (discard),
+  .numbered    (w_numbered),
+  .pend        (w_pend),
+  .rank        (rank),
+  .turn        (turn),
+  .step        (lane_step),
+  .reread      (lane_reread),
+  .grant       (lane_grant)
+);
+
 module tcc_probe_tb;
 
   import tcc_probe_pkg::*;
@@ -396,8 +498,16 @@ module tcc_probe_tb;
       bench.abort($sformatf("%0d SRAM macros carry an enable probe, expected %0d", macro_count, MACROS));
   end
 
+  // Extractor monitor
+  always @(posedge bench.clk)
+    summary_armed = bench.core_reset_seen && !bench.test_mode && bench.rst_n;
+
   final begin
     string test;
+    if (!summary_bound)
+      $display("SUMMARY no extractor in the hierarchy, its registers not judged");
+    else if (summary_cycles == 0)
+      $display("BENCH FAIL the extractor monitor judged no cycle");
     if (walk_reads == 0)
       $display("BENCH FAIL the read monitor saw no walk read");
     if ($value$plusargs("test=%s", test) && (test == "trunk" || test == "joins" || test == "junctions")

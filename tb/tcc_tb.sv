@@ -1029,6 +1029,34 @@ module tcc_tb;
       if (latency > LATENCY_LIMIT)
         fail($sformatf("%s first_candidate_cycles %0d exceeds %0d", name, latency, LATENCY_LIMIT));
     end
+    check_spacing(name);
+  endtask
+
+  // The spacing of every window of a limit run is held to the cycles
+  // recorded from the frozen RTL, so that any change of evolution or
+  // extraction timing shows, even far inside the limits. With
+  // +record_spacing the run prints them for make spacing-figures instead.
+  task automatic check_spacing(input string name);
+    string       path;
+    logic [31:0] recorded [TIMING_DEPTH];
+
+    path = {"tests/cases/", name, ".spacing.mem"};
+    for (int w = 1; w < cell_windows && w < TIMING_DEPTH; w++)
+      $display("SPACING %s %0d %0d", name, w, cell_last_cycle[w] - cell_last_cycle[w - 1]);
+    if ($test$plusargs("record_spacing"))
+      return;
+    if (!file_exists(path))
+      abort($sformatf("spacing file %s is missing", path));
+    foreach (recorded[i])
+      recorded[i] = '1;
+    $readmemh(path, recorded);
+    if (recorded[0] != 32'(cell_windows - 1))
+      fail($sformatf("%s has %0d spacings, %s records %0d", name, cell_windows - 1, path, recorded[0]));
+    else
+      for (int w = 1; w < cell_windows && w < TIMING_DEPTH; w++)
+        if (recorded[w] != 32'(cell_last_cycle[w] - cell_last_cycle[w - 1]))
+          fail($sformatf("%s window %0d spacing %0d cycles, recorded %0d", name, w,
+                         cell_last_cycle[w] - cell_last_cycle[w - 1], recorded[w]));
   endtask
 
   task automatic print_windows(input string label);

@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ -x '*.pyc' a/tb/tcc_probe_tb.sv b/tb/tcc_probe_tb.sv
---- a/tb/tcc_probe_tb.sv	2026-12-23 23:36:02.907424430 +0000
-+++ b/tb/tcc_probe_tb.sv	2026-12-23 23:36:02.911681578 +0000
+--- a/tb/tcc_probe_tb.sv	2026-12-25 02:38:38.905657717 +0000
++++ b/tb/tcc_probe_tb.sv	2026-12-25 02:38:38.916377842 +0000
 @@ -1,10 +1,12 @@
  // ==========================================================================
 -// tcc_probe_tb.sv: SRAM accesses and walker clock gates
@@ -29,10 +29,10 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/tcc_probe_tb.sv b/tb/tcc_probe_tb.sv
 +  int unsigned bank_pairs     [LANES];
 +  int          bank_longest   [LANES][LANES];
 +
-   // Failures found inside the design, reported by tcc_probe_tb
-   string       failures [$];
- 
-@@ -119,6 +130,109 @@
+   // Extractor monitor, present only where the RTL keeps tcc_extractor
+   bit          summary_bound = 1'b0;
+   bit          summary_armed = 1'b0;
+@@ -124,6 +135,109 @@
  endmodule
  
  // ==========================================================================
@@ -142,7 +142,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/tcc_probe_tb.sv b/tb/tcc_probe_tb.sv
  // Enable probe of any SRAM macro
  // ==========================================================================
  module tcc_enable_probe (
-@@ -203,6 +317,20 @@
+@@ -208,6 +322,20 @@
    .gclk (GCLK)
  );
  
@@ -163,7 +163,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/tcc_probe_tb.sv b/tb/tcc_probe_tb.sv
  // ==========================================================================
  // Bench with probes
  // ==========================================================================
-@@ -228,6 +356,8 @@
+@@ -330,6 +458,8 @@
      clk_level = bench.clk;
      clk_period_ns = 2.0 * bench.clk_half_ns;
      judged = bench.core_reset_seen && !bench.test_mode && bench.rst_n;
@@ -172,7 +172,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/tcc_probe_tb.sv b/tb/tcc_probe_tb.sv
    end
  
    // ------------------------------------------------------------------------
-@@ -246,7 +376,7 @@
+@@ -348,7 +478,7 @@
    task automatic load_budgets(input string name);
      string path;
      int    entries;
@@ -181,7 +181,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/tcc_probe_tb.sv b/tb/tcc_probe_tb.sv
      if (!bench.file_exists(path))
        bench.abort($sformatf("case file %s is missing", path));
      foreach (budget_mem[i])
-@@ -394,8 +524,54 @@
+@@ -496,8 +626,54 @@
          bench.abort($sformatf("no probe on the lane %0d %s SRAM", lane, sram_name[sram]));
      if (macro_count != MACROS)
        bench.abort($sformatf("%0d SRAM macros carry an enable probe, expected %0d", macro_count, MACROS));
@@ -233,13 +233,13 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/tcc_probe_tb.sv b/tb/tcc_probe_tb.sv
 +  always @(bench.run_end)
 +    report_grants();
 +
-   final begin
-     string test;
-     if (walk_reads == 0)
+   // Extractor monitor
+   always @(posedge bench.clk)
+     summary_armed = bench.core_reset_seen && !bench.test_mode && bench.rst_n;
 diff -ruN -x __pycache__ -x '*.pyc' a/tb/tcc_tb.sv b/tb/tcc_tb.sv
---- a/tb/tcc_tb.sv	2026-12-23 23:36:02.907531440 +0000
-+++ b/tb/tcc_tb.sv	2026-12-23 23:36:02.911561723 +0000
-@@ -210,6 +210,22 @@
+--- a/tb/tcc_tb.sv	2026-12-25 02:38:38.905473712 +0000
++++ b/tb/tcc_tb.sv	2026-12-25 02:38:38.912526049 +0000
+@@ -221,6 +221,22 @@
      return 1'b1;
    endfunction
  
@@ -262,7 +262,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/tcc_tb.sv b/tb/tcc_tb.sv
    task automatic load_case(input string name);
      string prefix;
      string suffix [5] = '{".cells.hex", ".cands.hex", ".weights.hex", ".meta.hex", ".windows.hex"};
-@@ -218,7 +234,7 @@
+@@ -229,7 +245,7 @@
      int    cand_at;
  
      case_name = name;
@@ -271,7 +271,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/tcc_tb.sv b/tb/tcc_tb.sv
      foreach (suffix[i])
        if (!file_exists({prefix, suffix[i]}))
          abort($sformatf("case file %s%s is missing", prefix, suffix[i]));
-@@ -236,8 +252,8 @@
+@@ -247,8 +263,8 @@
      $readmemh({prefix, ".windows.hex"}, window_mem);
  
      // Sizes
@@ -282,7 +282,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/tcc_tb.sv b/tb/tcc_tb.sv
      cell_total = int'(meta_mem[0]);
      cand_total = int'(meta_mem[1]);
      window_total = int'(meta_mem[2]);
-@@ -791,14 +807,16 @@
+@@ -803,14 +819,16 @@
    function automatic logic [31:0] expected_status(input int index, input int repeats, input int dropped);
      logic [31:0] total;
      if (index == STATUS_COUNT - 1)
@@ -301,7 +301,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/tcc_tb.sv b/tb/tcc_tb.sv
    task automatic check_status(input int repeats, input int dropped, output logic [31:0] conflicts);
      logic [31:0] value;
  
-@@ -810,9 +828,8 @@
+@@ -822,9 +840,8 @@
        if (k == CONFLICTS_INDEX) begin
          conflicts_read = value;
          conflicts = {16'h0, 16'(value[15:0] - status_base[k][15:0])};
@@ -313,7 +313,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/tcc_tb.sv b/tb/tcc_tb.sv
          fail($sformatf("%s reads %h after case %s, expected %h", status_name[k], value, case_name,
                         expected_status(k, repeats, dropped)));
        end
-@@ -1687,6 +1704,8 @@
+@@ -2009,6 +2026,8 @@
    // ------------------------------------------------------------------------
    // Main
    // ------------------------------------------------------------------------
@@ -322,7 +322,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tb/tcc_tb.sv b/tb/tcc_tb.sv
    initial begin
      string test;
  
-@@ -1716,6 +1735,10 @@
+@@ -2040,6 +2059,10 @@
      endcase
      closing_resets();
  

@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-23 23:36:02.961162405 +0000
-+++ b/model/gen_cases.py	2026-12-23 23:36:02.965106759 +0000
+--- a/model/gen_cases.py	2026-12-25 01:25:00.017624464 +0000
++++ b/model/gen_cases.py	2026-12-25 01:25:00.021499891 +0000
 @@ -12,7 +12,8 @@
  from pathlib import Path
  
@@ -67,7 +67,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
  
  
  # ==========================================================================
-@@ -1092,7 +1140,7 @@
+@@ -1185,7 +1233,7 @@
  
  
  def print_summary(summary):
@@ -76,7 +76,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
      for name, windows in summary:
          results = [window.result for window in windows]
          print(f"{name:8s}  {len(windows):7d}  {sum(len(window.cells) for window in windows):5d}  "
-@@ -1101,7 +1149,8 @@
+@@ -1194,7 +1242,8 @@
                f"{sum(result.joined for result in results):6d}  "
                f"{sum(len(result.rejected) for result in results):8d}  "
                f"{sum(result.overflow for result in results):9d}  "
@@ -87,8 +87,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
  
  def check(folder):
 diff -ruN -x __pycache__ -x '*.pyc' a/model/tcc_model.py b/model/tcc_model.py
---- a/model/tcc_model.py	2026-12-23 23:36:02.961109146 +0000
-+++ b/model/tcc_model.py	2026-12-23 23:36:02.965345946 +0000
+--- a/model/tcc_model.py	2026-12-25 01:25:00.017901783 +0000
++++ b/model/tcc_model.py	2026-12-25 01:25:00.021643851 +0000
 @@ -16,7 +16,7 @@
  SUM_BITS = 18
  WALKERS = 16
@@ -98,7 +98,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/tcc_model.py b/model/tcc_model.py
  NEIGHBOR_VALID = 0x800
  
  
-@@ -170,6 +170,72 @@
+@@ -170,6 +170,75 @@
              yield walk
  
  
@@ -115,11 +115,14 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/tcc_model.py b/model/tcc_model.py
 +    grants: list = None
 +
 +
-+def lane_requests(cells):
-+    """Bank of each lane's requests in one iteration, None for an idle cycle."""
++def lane_requests(cells, first=False):
++    """Bank of each lane's requests in one iteration, None for an idle cycle.
++    In the first iteration a cell asks for its lowest used neighbor alone."""
 +    requests = [[] for _ in range(LANES)]
 +    for n in range(len(cells)):
 +        banks = [m % LANES for _j, m in used_neighbors(cells, n)]
++        if first:
++            banks = banks[:1]
 +        requests[n % LANES] += banks or [None]
 +    return requests
 +
@@ -171,27 +174,28 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/tcc_model.py b/model/tcc_model.py
  def extract(cells, counts, preds):
      walks = []
      records = []
-@@ -315,6 +381,7 @@
+@@ -315,6 +384,8 @@
      ranked: list
      survivors: list
      rejected: list
 +    arbitration: Arbitration
++    first_arbitration: Arbitration
  
      joins: dict = None
  
-@@ -326,6 +393,11 @@
+@@ -326,6 +397,11 @@
          """Candidate beats of the window as (cand_last, cand_data)."""
          return [(0, chain.word()) for chain in self.survivors] + [(1, 0)]
  
 +    @property
 +    def conflicts(self):
-+        """Every iteration issues the same requests."""
-+        return self.iterations * self.arbitration.conflicts
++        """Every iteration after the first issues the same requests."""
++        return self.first_arbitration.conflicts + (self.iterations - 1) * self.arbitration.conflicts
 +
      def counters(self):
          return {"WINDOWS": 1,
                  "CELLS_DROPPED": self.cells_dropped,
-@@ -333,7 +405,8 @@
+@@ -333,7 +409,8 @@
                  "CHAINS_JOINED": self.joined,
                  "OVERFLOWS": int(self.overflow),
                  "CANDIDATES": len(self.survivors),
@@ -201,17 +205,18 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/tcc_model.py b/model/tcc_model.py
  
  
  def process_window(words, weights=DEFAULT_WEIGHTS):
-@@ -354,7 +427,8 @@
+@@ -354,7 +431,9 @@
      return WindowResult(cells=cells, cells_dropped=dropped, counts=counts, preds=preds,
                          iterations=iterations, walks=walks, chains=chains,
                          overflow=overflow, ranked=ranked, survivors=survivors,
 -                        rejected=rejected, joins=joins)
 +                        rejected=rejected, joins=joins,
-+                        arbitration=arbitrate(lane_requests(cells)))
++                        arbitration=arbitrate(lane_requests(cells)),
++                        first_arbitration=arbitrate(lane_requests(cells, first=True)))
  
  
  class Status:
-@@ -418,13 +492,13 @@
+@@ -418,13 +497,13 @@
  
      status = Status()
      lines = []
@@ -228,8 +233,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/tcc_model.py b/model/tcc_model.py
  
      for name in COUNTER_NAMES + ("ITERATIONS",):
 diff -ruN -x __pycache__ -x '*.pyc' a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-23 23:36:02.961051728 +0000
-+++ b/model/test_model.py	2026-12-23 23:36:02.965281486 +0000
+--- a/model/test_model.py	2026-12-25 01:25:00.017966725 +0000
++++ b/model/test_model.py	2026-12-25 01:25:00.021855617 +0000
 @@ -7,8 +7,9 @@
  from gen_cases import (TRACKS, fork_cells, lockstep_clash, random_window, reference_window,
                         track_order_cells)
@@ -242,7 +247,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/test_model.py b/model/test_model.py
  
  NONE = 0
  
-@@ -362,6 +363,64 @@
+@@ -362,6 +363,75 @@
  
  
  # ==========================================================================
@@ -303,11 +308,22 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/test_model.py b/model/test_model.py
 +    assert result.conflicts == result.counters()["CONFLICTS"] == 2 * 7
 +
 +
++def test_first_iteration_asks_the_lowest_neighbor_alone():
++    # Each cell above slot 0 lists all three slot-0 cells, one in each bank.
++    cells = [cell() for _ in range(LANES)]
++    cells += [cell(0, 1, 2) for _ in range(LANES)]
++    assert lane_requests(cells) == [[None, 0, 1, 2], [None, 0, 1, 2], [None, 0, 1, 2]]
++    assert lane_requests(cells, first=True) == [[None, 0], [None, 0], [None, 0]]
++    result = run(cells)
++    assert result.iterations == 2
++    assert result.conflicts == result.first_arbitration.conflicts + result.arbitration.conflicts
++
++
 +# ==========================================================================
  # Chain record and chi-square
  # ==========================================================================
  
-@@ -445,7 +504,7 @@
+@@ -445,7 +515,7 @@
      assert [c.record for c in result.survivors] == [1]
      assert result.counters() == {"WINDOWS": 1, "CELLS_DROPPED": 0, "CHAINS": 2,
                                   "CHAINS_JOINED": 0, "OVERFLOWS": 0, "CANDIDATES": 1,

@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/README.rst b/tests/cases/README.rst
---- a/tests/cases/README.rst	2026-12-23 23:36:03.017616506 +0000
-+++ b/tests/cases/README.rst	2026-12-23 23:36:03.026615369 +0000
+--- a/tests/cases/README.rst	2026-12-25 01:25:08.093673239 +0000
++++ b/tests/cases/README.rst	2026-12-25 01:25:08.118446081 +0000
 @@ -94,7 +94,9 @@
                        and ten-layer tracks that still rise in the seventh iteration
     trunk     1        121 cells of lane 0 that list one seven-cell trunk: 121 chains of eight
@@ -12,7 +12,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/README.rst b/tests/cases/READM
     short     8        windows of 10 to 30 cells that reuse the same hit indices
     fork      1        two count-5 cells on one count-4 predecessor; the later walk joins,
                        has chi-square 20 and leaves, the earlier one (898) is rejected
-@@ -209,3 +211,61 @@
+@@ -221,3 +223,61 @@
  so lanes 1 and 2 qualify together. In ``three`` every lane asks bank 1 in
  every cycle, and lane 2 reaches its bound of three losses. The probe bench
  checks every grant of the ``random`` run against the rule.
@@ -74,9 +74,58 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/README.rst b/tests/cases/READM
 +   11 to 8, 0    653 to 650, 601, 600    rejected
 +   23 to 20, 12  753 to 749, 700         shortened
 +   ============  ======================  ==========
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/apbhold.cands.hex b/tests/cases/apbhold.cands.hex
+--- a/tests/cases/apbhold.cands.hex	2026-12-25 01:25:08.101889205 +0000
++++ b/tests/cases/apbhold.cands.hex	2026-12-25 01:25:08.126295570 +0000
+@@ -10,6 +10,7 @@
+ 100000000000000000000000000000000
+ 003e59049dedb249196f8b392640ebb24
+ 009479543a3ef8541169b314c9413c8b1
++0ffff6000000000c2b8513966293d6100
+ 018c5500000000000071b7e289f38e183
+ 0002a40000000000000004ec2cafb4ad6
+ 100000000000000000000000000000000
+@@ -18,4 +19,6 @@
+ 100000000000000000000000000000000
+ 001756000000000cf203b70faf9f48091
+ 001c160000000006c90a9a127e0f4b845
++0843d5000000000000ef6f9bff8082a04
++0cf715000000000000d05cbb7b7337eaa
+ 100000000000000000000000000000000
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/apbhold.meta.hex b/tests/cases/apbhold.meta.hex
+--- a/tests/cases/apbhold.meta.hex	2026-12-25 01:25:08.093786722 +0000
++++ b/tests/cases/apbhold.meta.hex	2026-12-25 01:25:08.126781149 +0000
+@@ -1,12 +1,12 @@
+ 0000027d
+-00000015
++00000018
+ 00000006
+ 00000006
+ 00000000
+ 00000117
+ 00000108
+ 00000000
+-0000000f
+-00000108
++00000012
++00000105
+ 00000b8f
+ 00000005
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/apbhold.windows.hex b/tests/cases/apbhold.windows.hex
+--- a/tests/cases/apbhold.windows.hex	2026-12-25 01:25:08.102615615 +0000
++++ b/tests/cases/apbhold.windows.hex	2026-12-25 01:25:08.126929337 +0000
+@@ -1,6 +1,6 @@
+ 00760005
+ 00680003
+ 002d0002
+-00880005
++00880006
+ 006e0003
+-007c0003
++007c0005
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.cands.hex b/tests/cases/ghost.cands.hex
---- a/tests/cases/ghost.cands.hex	2026-12-23 23:36:03.018969808 +0000
-+++ b/tests/cases/ghost.cands.hex	2026-12-23 23:36:03.028005792 +0000
+--- a/tests/cases/ghost.cands.hex	2026-12-25 01:25:08.094846767 +0000
++++ b/tests/cases/ghost.cands.hex	2026-12-25 01:25:08.129769535 +0000
 @@ -1,2 +1,30 @@
  0000090250550850b50e51151451751a5
 +0802c800005c08c0bc0ec11c14c17c1ac
@@ -109,8 +158,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.cands.hex b/tests/cases/
 +080e050000000000002ed2ee2ef2f02f1
  100000000000000000000000000000000
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.cells.hex b/tests/cases/ghost.cells.hex
---- a/tests/cases/ghost.cells.hex	2026-12-23 23:36:03.018519706 +0000
-+++ b/tests/cases/ghost.cells.hex	2026-12-23 23:36:03.027544178 +0000
+--- a/tests/cases/ghost.cells.hex	2026-12-25 01:25:08.094902652 +0000
++++ b/tests/cases/ghost.cells.hex	2026-12-25 01:25:08.130211673 +0000
 @@ -382,3 +382,128 @@
  092094f94e94dd4fe371a517d
  092192094f94e2cc7e71ae175
@@ -241,16 +290,16 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.cells.hex b/tests/cases/
 +0000000000815007a632f02ef
 +10000000008160078842f12f0
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.joins.hex b/tests/cases/ghost.joins.hex
---- a/tests/cases/ghost.joins.hex	2026-12-23 23:36:03.018819627 +0000
-+++ b/tests/cases/ghost.joins.hex	2026-12-23 23:36:03.027854930 +0000
+--- a/tests/cases/ghost.joins.hex	2026-12-25 01:25:08.094961131 +0000
++++ b/tests/cases/ghost.joins.hex	2026-12-25 01:25:08.130532304 +0000
 @@ -1 +1,3 @@
 -00000000
 +00000002
 +0002000000259258
 +00020000002bd2bc
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.meta.hex b/tests/cases/ghost.meta.hex
---- a/tests/cases/ghost.meta.hex	2026-12-23 23:36:03.016496599 +0000
-+++ b/tests/cases/ghost.meta.hex	2026-12-23 23:36:03.025442103 +0000
+--- a/tests/cases/ghost.meta.hex	2026-12-25 01:25:08.094694532 +0000
++++ b/tests/cases/ghost.meta.hex	2026-12-25 01:25:08.130784386 +0000
 @@ -1,12 +1,12 @@
 -00000180
 -00000002
@@ -273,8 +322,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.meta.hex b/tests/cases/g
 +0000001c
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.weights.hex b/tests/cases/ghost.weights.hex
---- a/tests/cases/ghost.weights.hex	2026-12-23 23:36:03.019713731 +0000
-+++ b/tests/cases/ghost.weights.hex	2026-12-23 23:36:03.028813734 +0000
+--- a/tests/cases/ghost.weights.hex	2026-12-25 01:25:08.095108667 +0000
++++ b/tests/cases/ghost.weights.hex	2026-12-25 01:25:08.131074509 +0000
 @@ -2,3 +2,19 @@
  10101010
  10101010
@@ -296,8 +345,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.weights.hex b/tests/case
 +10101010
 +10101010
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.windows.hex b/tests/cases/ghost.windows.hex
---- a/tests/cases/ghost.windows.hex	2026-12-23 23:36:03.016829372 +0000
-+++ b/tests/cases/ghost.windows.hex	2026-12-23 23:36:03.025789173 +0000
+--- a/tests/cases/ghost.windows.hex	2026-12-25 01:25:08.095161216 +0000
++++ b/tests/cases/ghost.windows.hex	2026-12-25 01:25:08.131328545 +0000
 @@ -1 +1,5 @@
 -01800002
 +01800007
@@ -306,8 +355,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.windows.hex b/tests/case
 +000e0004
 +00180004
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.cands.hex b/tests/cases/inflight.cands.hex
---- a/tests/cases/inflight.cands.hex	2026-12-23 23:36:03.018368864 +0000
-+++ b/tests/cases/inflight.cands.hex	2026-12-23 23:36:03.027378047 +0000
+--- a/tests/cases/inflight.cands.hex	2026-12-25 01:25:08.095210869 +0000
++++ b/tests/cases/inflight.cands.hex	2026-12-25 01:25:08.131606986 +0000
 @@ -5,6 +5,7 @@
  0018450000000000002f3a4e895ed2b47
  0270a50000000000007500a992b0a70c6
@@ -325,8 +374,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.cands.hex b/tests/cas
  100000000000000000000000000000000
  03256800084994e3fc1dd3d15b9678b8e
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.meta.hex b/tests/cases/inflight.meta.hex
---- a/tests/cases/inflight.meta.hex	2026-12-23 23:36:03.016963653 +0000
-+++ b/tests/cases/inflight.meta.hex	2026-12-23 23:36:03.025928223 +0000
+--- a/tests/cases/inflight.meta.hex	2026-12-25 01:25:08.095052252 +0000
++++ b/tests/cases/inflight.meta.hex	2026-12-25 01:25:08.132159301 +0000
 @@ -1,12 +1,12 @@
  0000012e
 -0000001a
@@ -341,11 +390,11 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.meta.hex b/tests/case
 -0000002e
 +0000000c
 +0000002d
- 000001ae
+ 0000017d
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.windows.hex b/tests/cases/inflight.windows.hex
---- a/tests/cases/inflight.windows.hex	2026-12-23 23:36:03.016232856 +0000
-+++ b/tests/cases/inflight.windows.hex	2026-12-23 23:36:03.025161318 +0000
+--- a/tests/cases/inflight.windows.hex	2026-12-25 01:25:08.095575401 +0000
++++ b/tests/cases/inflight.windows.hex	2026-12-25 01:25:08.132775344 +0000
 @@ -1,4 +1,4 @@
 -00550009
 +0055000a
@@ -354,8 +403,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.windows.hex b/tests/c
 +0055000a
  00420004
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.cands.hex b/tests/cases/random.cands.hex
---- a/tests/cases/random.cands.hex	2026-12-23 23:36:03.016603008 +0000
-+++ b/tests/cases/random.cands.hex	2026-12-23 23:36:03.025545186 +0000
+--- a/tests/cases/random.cands.hex	2026-12-25 01:25:08.098294533 +0000
++++ b/tests/cases/random.cands.hex	2026-12-25 01:25:08.138059259 +0000
 @@ -2,10 +2,14 @@
  03b46600000000045f9b4027f5a3cbb9b
  100000000000000000000000000000000
@@ -380,8 +429,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.cands.hex b/tests/cases
  055f46000000000eb50cac9b0d90a27e4
  07fff5000000000000873e1ba9be328fa
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.meta.hex b/tests/cases/random.meta.hex
---- a/tests/cases/random.meta.hex	2026-12-23 23:36:03.018749075 +0000
-+++ b/tests/cases/random.meta.hex	2026-12-23 23:36:03.027783045 +0000
+--- a/tests/cases/random.meta.hex	2026-12-25 01:25:08.098606137 +0000
++++ b/tests/cases/random.meta.hex	2026-12-25 01:25:08.138561780 +0000
 @@ -1,12 +1,12 @@
  000005dd
 -00000029
@@ -396,11 +445,11 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.meta.hex b/tests/cases/
 -000001fe
 +00000023
 +000001f9
- 00002dee
+ 000029df
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.windows.hex b/tests/cases/random.windows.hex
---- a/tests/cases/random.windows.hex	2026-12-23 23:36:03.018856136 +0000
-+++ b/tests/cases/random.windows.hex	2026-12-23 23:36:03.027890747 +0000
+--- a/tests/cases/random.windows.hex	2026-12-25 01:25:08.098715692 +0000
++++ b/tests/cases/random.windows.hex	2026-12-25 01:25:08.138926874 +0000
 @@ -1,10 +1,10 @@
  00280003
 -01800002

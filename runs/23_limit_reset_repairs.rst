@@ -1,0 +1,116 @@
+.. ==========================================================================
+.. 23_limit_reset_repairs.rst: RTL repairs and revision A routed again
+.. ==========================================================================
+
+=====================================================
+Run 23: limit and reset repairs, revision A again
+=====================================================
+
+Run 23 repairs four faults of the RTL frozen at ``ba0c98a``, freezes the
+RTL again at ``56fa757`` and routes revision A on it in the same outline,
+at 8 threads, in ``build/r23``. Each fault has a test that fails on
+``ba0c98a`` and passes on ``56fa757``.
+
+Faults and repairs
+==================
+
+Cycle limits on windows of short joined walks. A conflict-free window of
+128 walks, 125 of them joined (the first window of case ``forest``),
+spaced windows 4,214 cycles apart and left its first candidate 4,233
+cycles after its last cell. Evolution at the four-neighbor bound took
+about 3,595 cycles and extraction about 618, against 4,088 for both. The
+trace of extraction showed the walks of each value waiting for every walk
+of the value above to stop, and the ring of sixteen walkers full while
+the head waited four cycles for each claimer's record. Two changes were
+made. The tops of the next value are now issued once every walk still
+checking has passed that count, which took extraction of the window from
+618 to 583 cycles. A trial with claimer reads made free of cost, which
+gives a bound for any change to retirement, reached 460 cycles: not
+enough on its own for every form, so retirement was left as it is. The
+first iteration of evolution now makes one counter request per cell,
+since every count is 0 there and the lowest used neighbor always matches.
+That takes the evolution bound from 3,616 to 3,232 cycles for every
+window with four neighbors and leaves 856 cycles for extraction.
+
+Status registers after a core reset. The core-side snapshot was reset by
+``rst_n``, so a core reset between the copy and the APB side's load gave
+zeros. The snapshot now has no reset, like the configuration snapshot.
+
+Core stopped by an APB reset. The configuration handshake waited for an
+acknowledge that the APB side, held in reset, never gave, both at each
+window start and after a core reset. The internal APB reset is now
+synchronized into ``clk``, and a request made while it is asserted
+completes at once with the default weights.
+
+SRAMs enabled in scan shift. The wrappers gated the enable with
+``test_mode`` before the input register, which sits on a scan chain. The
+gate is now after the register.
+
+.. table:: Tests of the repairs
+
+   =====================================  ==========================================  ==========================
+   Test                                   ``ba0c98a``                                 ``56fa757``
+   =====================================  ==========================================  ==========================
+   Run ``forest`` (probe bench)           FAIL: 4,214 spacing, 4,233 latency          PASS: 3,808, 3,832
+   Status crossing sweep (run ``resets``)  FAIL: ``CHAINS`` reads 0 after the reset    PASS: 20 of 20 shots
+   Run ``apbhold`` (probe bench)          FAIL: 1 of 6 windows left in the hold       PASS: 6 of 6
+   Scan shift, SRAM enables               FAIL: all 10 macros enabled with scan_en    PASS: 10 inactive
+   =====================================  ==========================================  ==========================
+
+.. table:: Design bench figures, spacing and latency (cycles)
+
+   ============  ================  ================
+   Run           ``ba0c98a``       ``56fa757``
+   ============  ================  ================
+   ``workload``  3,593 / 3,609     3,252 / 3,268
+   ``ordered``   3,361 / 3,375     2,989 / 3,003
+   ``ring``      4,044 / 4,060     3,688 / 3,704
+   ``joins``     4,093 / 4,109     3,681 / 3,697
+   ``forest``    4,214 / 4,233     3,808 / 3,832
+   ============  ================  ================
+
+Revision B's model counts ``CONFLICTS`` with the first iteration's single
+requests, and both revision B benches pass with the new runs (12 and 8
+runs each); the case patches in ``eco/`` were written again from the
+patched model.
+
+Mutants
+=======
+
+The first mutant run on ``56fa757`` (``make function``) caught 25 of 30:
+with the limit runs now far inside 4,096 cycles, the mutants that only slow
+extraction (26, kink ranks saturated at one; 29, the reread rotation
+skipping walker 6; 31, an idle top search cycle) no longer failed a limit,
+as they had when the ``joins`` run was three cycles inside it. An
+extractor monitor bound into ``tcc_extractor`` was added to the probe bench
+(summary registers and the reread rotation); it rejects its faulty copies
+in ``bench-probe-selftest``, but sign-off simulates mutants on a flattened
+copy, where it has nothing to bind to, and the count stayed at 25. The
+limit runs now hold every window's spacing to the cycles recorded from the
+frozen RTL (``make spacing-figures``, ``tests/cases/NAME.spacing.mem``;
+``make spacing-selftest`` shows a wrong figure failing).
+
+::
+
+    PASS  mutants      2 of 2 items passed, 585 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 30 (all): rtl/tcc_extractor.sv:609: u_extractor.alloc_now stuck at 0 ...
+            note: control: 100.0% by the design's own bench alone, which is what binds at a release
+
+Both benches catch 29 of 30 and the design bench alone 27 of 30 and 20 of
+20, so the release bar on mutants is met on this RTL. Coverage is 99.6%
+of lines and 99.3% of branches by the design bench alone.
+
+Layout
+======
+
+Synthesis: 91,106 logic cells and 15,629 flops (90,404 and 15,625 on
+``ba0c98a``). The outline is kept. Placement: -0.837 ns on the flow SDC,
+all on the port path ``cell_last`` to the cell input registers. After the
+clock tree and its repair: -0.13 ns on one endpoint, hold +0.10 ns.
+
+Global route had no overflow and 10.83 m of wire, but the incremental route
+after its timing repair (44 buffers, 179 cells sized) stopped with
+GRT-0116, congestion, after 26 minutes. The flow now skips global route's
+incremental repair (``SKIP_INCREMENTAL_REPAIR``), and timing is repaired on
+the routed database by ``make route-eco`` and ``make route-size``.

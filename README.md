@@ -39,50 +39,36 @@ release run fails that check and the mutant bar (25 of 30) too (run 15). In
 release 1.0 both revisions also share the review cases S1 and S5, which the
 current RTL fixes.
 
-## Current RTL: every chain ranked
+## Current RTL
 
 After release 1.0 the extraction was changed so that every chain is ranked
 before the cleaner settles the reuse of hits (review cases S1 and S5,
-specification section 4.3), at commits `97ce3ea` and `c55e7ab`, and its
-timing was then fixed in the RTL (runs 17 to 20). The RTL is frozen again at
-commit `ba0c98a`, and revision A is being rebuilt on it in a new outline,
-derived at 46% from that netlist, which replaces release 1.0's outline for
-both revisions. Run 20 is routed in detail with no router or antenna
-violation. Run 21 repairs that routed database on the parasitics that
-sign-off extracts from it: its first round left sign-off with -0.239 ns of
-setup on 25 endpoints, two nets over the antenna ratio and one SRAM output
-over its capacitance limit, with every other check passing. After the
-second round the whole sign-off run gives SIGNOFF FAIL: antennas pass, and
-setup (-0.791 ns on 11 endpoints, head-select trees of the extractor's
-retirement stage) and that SRAM output (72.0 fF) stay open (run 21). A
-first round of the post-route sizing by load (`make route-size`, run 22)
-took the stage's own extraction, which reads run 21's database as sign-off
-does, from -0.79 to -0.38 ns on 5 endpoints, and the whole sign-off run
-on that database read -0.375 ns on the same endpoints, with DRC passing
-and six new nets of the round left unrouted (LVS opens), a fault of the
-stage that is fixed and not yet run again. **Revision A of this
-RTL is not signed off yet**, and both ECOs and the release are still to be
-made on its database, so the table after this one still describes release
-1.0.
+specification section 4.3), and the RTL was frozen at `ba0c98a` in a new
+outline, derived at 46% from that netlist, which replaces release 1.0's
+outline for both revisions. Four faults of that RTL were then repaired:
+windows of many short joined walks spaced over 4,096 cycles and left their
+first candidate over 4,200 cycles after their last cell, a core reset during
+the status crossing made every status register read 0, an APB reset held
+alone stopped the core, and scan data enabled the SRAM macros in shift.
+Each has a test that fails on `ba0c98a`. The RTL is frozen again at commit
+`56fa757` in the same outline (specification, section 9), and revision A is
+being routed again on it (run 23). **Revision A of this RTL is not signed
+off yet**, and both ECOs and the release are still to be made on its
+database, so the table after this one still describes release 1.0.
 
-| Target | Specification | Frozen RTL `ba0c98a` |
+| Target | Specification | Frozen RTL `56fa757` |
 |---|---|---|
-| Cell count | about 32,000 (size check: 1.5 x 64,000 = 96,000) | 90,404 logic cells flat, 15,625 flops (run 20) |
-| Window spacing, every conflict-free form | <= 4,096 cycles | 4,093 at most over the design bench (run `joins`); reference 3,593; **missed** on two forms of the paired window kept out of the bench (4,109 and 4,133, listed) |
-| Last cell to first candidate, every form | <= 4,200 cycles | 4,109 at most over the design bench (run `joins`); reference 3,609 |
+| Cell count | about 32,000 (size check: 1.5 x 64,000 = 96,000) | 91,106 logic cells flat, 15,629 flops (run 23) |
+| Window spacing, every conflict-free form | <= 4,096 cycles | 3,808 at most over the benches (run `forest`); reference 3,252 |
+| Last cell to first candidate, every form | <= 4,200 cycles | 3,832 at most over the benches (run `forest`); reference 3,268 |
+| Evolution bound, four neighbors on every cell | -- | 3,232 cycles, which leaves 856 for extraction (specification, section 5) |
 | Fork case (S1) | the chain of chi-square 20 leaves | passes (run `directed`) |
-| Outline | 2:1, 46% at the floorplan, die <= 5,240,000 um2 | die 3,197.76 x 1,614.06 um (5.16 mm2, aspect 1.981), 45.9% at the floorplan (run 20, `make check-floorplan` passes) |
-| Setup, slow corner, after the tree | aim -0.36 ns before routing | -0.24 ns (port path `cell_last` to `cell_ready`), TNS -0.24 ns (run 20) |
-| Setup, slow corner, sign-off | >= 0 | **-0.791 ns** on 11 of 32,400 endpoints after the second round of post-route repair (run 21); -0.239 ns on 25 after the first, -1.257 ns on 339 before it |
-| Hold, every corner, sign-off | >= 0 | +0.049 ns (fast corner), run 21 round 2 |
-| Slew, capacitance, antennas | Liberty limits, no antenna violation | one claimed-hit SRAM output at 72.0 fF (limit 64) after round 2; antennas pass after round 2 (run 21) |
-| Static IR drop | 1.5% per rail | 0.121% (1.453 mV), run 21 round 1 |
-| DRC, LVS | no marker | 0 markers (main rules), LVS passes, run 21 round 1 |
-| Power (workload run) | none set | 83.4 mW, 36.2 mW of it in the clock network, run 21 round 1 |
-| Placed cells, area | -- | 117,921 cells, 2.013 mm2 of standard cells and 0.668 mm2 of SRAM macros (53.0% of the core), 8.35 m of wire, run 21 round 1 |
-| Cycle A reserve | 0.8 ns | kept: 1.057 ns beyond the period less 0.8 ns after the tree (run 20) |
-| Mutants, design bench alone | 26 of 30, 14 of 20 | 24 of 30 (missed), 18 of 20; both benches 26 of 30 and 18 of 20 (run 20) |
-| Coverage | 90% | 99.6% lines, 99.3% branches by the design bench alone (run 20) |
+| Outline | 2:1, 46% at the floorplan, die <= 5,240,000 um2 | die 3,197.76 x 1,614.06 um (5.16 mm2, aspect 1.981), kept from `ba0c98a` |
+| Setup, slow corner, after the tree | aim -0.36 ns before routing | -0.13 ns on one endpoint (run 23) |
+| Routing | no violation | detailed route: 0 router violations, 0 antenna violations, 8.34 m of wire (run 23) |
+| Setup and hold, sign-off | >= 0 | not yet run on this RTL |
+| Mutants, design bench alone | 26 of 30, 14 of 20 | 27 of 30, 20 of 20; both benches 29 of 30 (run 23) |
+| Coverage | 90% | 99.6% lines, 99.3% branches by the design bench alone (run 23) |
 
 ## Targets and results of release 1.0
 
@@ -118,12 +104,12 @@ figures come from run 12, `make signoff` in a clean clone at commit
 
 ## Closed and open
 
-The RTL is frozen at commit `ba0c98a`, and the outline with it: core
-3,177.60 x 1,591.38 um, die 3,197.76 x 1,614.06 um, long side west to east,
-set in `flow/config.mk` (`CORE_AREA`, `DIE_AREA`). Release 1.0 was built on
-the RTL frozen at `d230a88` in an outline of 2,872.32 x 1,451.52 um, which
-this one replaces. Revision B's RTL changes are the patches in `eco/`,
-applied to a copy.
+The RTL is frozen at commit `56fa757`, in the outline fixed with `ba0c98a`:
+core 3,177.60 x 1,591.38 um, die 3,197.76 x 1,614.06 um, long side west to
+east, set in `flow/config.mk` (`CORE_AREA`, `DIE_AREA`). Release 1.0 was
+built on the RTL frozen at `d230a88` in an outline of 2,872.32 x 1,451.52
+um, which this one replaces. Revision B's RTL changes are the patches in
+`eco/`, applied to a copy.
 
 Closed: the full RTL, the reference model and its cases, the self-checking
 testbench with a probe bench and a summary bench beside it, constraints by
@@ -135,19 +121,12 @@ revision A in a normal run (run 12).
 
 Open items are listed in `signoff/pending`:
 
-- the release bar on mutants (`release_mutants`): the design's own bench
-  catches 24 of 30 on the frozen RTL (bar 26), with its survivors and their
-  causes listed;
-- two forms of the paired window (`paired_window_forms`): spacing 4,109 and
-  4,133 cycles against 4,096;
 - setup after ECO 2 (`tcc_eco2:slack`): -0.166 ns at the slow corner on one
   path of the cleaner in release 1.0; ECO 1 is signed off (SIGNOFF PASS,
-  run 14).
-
-The frozen RTL is routed in detail and repaired once on the routed
-database in two rounds (run 21), but not signed off: setup (-0.791 ns) and
-one SRAM output's capacitance are open after the second round. Both ECOs
-are still to be made on its routed database.
+  run 14);
+- the rows of revision A's layout (`tcc:slack` and the others), which
+  describe the last routed database of `ba0c98a` (runs 21 and 22) until run
+  23 on the current RTL is signed off.
 
 **The block is therefore not signed off for release.** The kit's extra DRC
 rules are left out of every sign-off run (`[decks] extra_rules = false`),
@@ -178,7 +157,7 @@ through placement
 with its constraint, supply, floorplan, cycle A and scan shift checks and
 their selftests, `signoff run --early` on the placed database, and, beside
 the flow, `signoff run signoff/tcc.toml --only
-lock,design,bench,coverage,mutants` (twelve design bench runs and eight probe
+lock,design,bench,coverage,mutants` (twelve design bench runs and ten probe
 bench runs). It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds revision A from a clean checkout to GDS (synthesis,
@@ -203,7 +182,8 @@ of revision A (`make signoff-scripts`) and of both changes
 (`make eco-scripts`). Run 12 took 1 h 35 min on 8 threads for revision A.
 The own checks cover what the sign-off command does not: the floorplan and
 scan targets (`scripts/check_floorplan.py`), a shift simulation through
-every chain (`scripts/scan_shift_sim.py`), a four-state reset simulation in
+every chain that also fails when an SRAM macro is enabled with `scan_en`
+at 1 (`scripts/scan_shift_sim.py`), a four-state reset simulation in
 Icarus (`scripts/xprop_sim.sh`), the counter loop's cycle A slack
 (`scripts/cycle_a_slack.tcl`), the SRAM clock lead
 (`scripts/sram_clock_offset.tcl`) and the comparison of both revisions' abstracts
