@@ -198,7 +198,10 @@ benches, its model tests and its faulty copies.
 Other targets: `make synth`, `make place`, `make cts`, `make grt`, `make route`,
 `make layout`, `make route-eco`, `make route-size`, `make handoff-views`, `make function`,
 `make early`, `make power-sources`, `make cell-count`, `make cell-count-flow`,
-`make layout-png`, `make floorplan-png`, `make routed-png`.
+`make layout-png`, `make floorplan-png`, `make routed-png`, and
+`make spacing-figures` with `make spacing-selftest`, which record and test
+the window spacing that the limit runs check exactly (after a change of the
+RTL's timing only).
 
 ## Tools
 
