@@ -114,3 +114,30 @@ after its timing repair (44 buffers, 179 cells sized) stopped with
 GRT-0116, congestion, after 26 minutes. The flow now skips global route's
 incremental repair (``SKIP_INCREMENTAL_REPAIR``), and timing is repaired on
 the routed database by ``make route-eco`` and ``make route-size``.
+
+Detailed routing (55 min) ended with 0 violations and 0 antenna
+violations, 8.34 m of wire. Sign-off's extraction of that database, read by
+``make route-eco``'s first round, gave setup -1.56 ns and TNS -215.15 ns,
+hold -0.13 ns: global route's repair was skipped, so every repair of the
+routed design falls to this stage (run 20 read -1.257 ns with it).
+
+.. table:: Route ECO rounds on run 23's routed database
+
+   =====================================  ============  ============  ==========
+   Database                               Setup (ns)    TNS (ns)      Hold (ns)
+   =====================================  ============  ============  ==========
+   detailed route                         -1.56         -215.15       -0.13
+   after round 1                          -0.14         -0.77         +0.03
+   =====================================  ============  ============  ==========
+
+Round 1 sized 1,079 buffers of strength 1 and 2 on paths within its margin
+to ``sg13g2_buf_4``, repaired 330 slews, 73 capacitances and 42 fanouts
+(125 sized, 289 buffers), repaired setup to +0.061 ns on its own estimates
+(339 sized, 93 buffers) and hold (67 buffers); 2,230 cells moved, sized
+or added and 4,052 nets were routed again with 0 violations and 0 antenna
+violations. On sign-off's extraction of that database the worst setup
+endpoints are ``u_extractor.stage_inner[90]`` (the retirement stage, as
+in runs 21 and 22) and ``u_extractor.g_walker[3].delta_b[9]`` at -0.14 ns,
+two SRAM inputs have 0.69 ns of slew against 0.60 ns, and 12 drivers have
+a fanout of 9 to 13 against 8.
+

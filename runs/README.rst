@@ -42,6 +42,9 @@ tree; the functional sign-off SDC is given in the records.
    22   2c380ac     route size       -0.79     -2.51     +0.05      --        --     run 21's database before sizing
    22   52fea2f     route size       -0.38     -0.97     +0.05      --        0      round 1, own extraction
    22   52fea2f     sign-off         -0.375    -0.968    +0.049     0         0      round 1; FAIL: setup, 6 opens
+   23   56fa757     clock tree       -0.13     -0.13     +0.10      --        --     91,106 cells, 5.16 mm2 die
+   23   8bec4b2     detailed route   -1.56     -215.15   -0.13      0         0      sign-off's extraction, no GRT repair
+   23   8bec4b2     route ECO        -0.14     -0.77     +0.03      --        0      round 1, sign-off's extraction
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -85,4 +88,8 @@ diagnosis before repair and the state of the second round. Run 22
 (``22_route_size.rst``) sizes run 21's database by load on the stage's own
 extraction (``make route-size``); its rows give that extraction before
 any change and after the first round, and the router's own count, and
-sign-off's figures on that round's database (whole run).
+sign-off's figures on that round's database (whole run). Run 23
+(``23_limit_reset_repairs.rst``) repairs four faults of the RTL, freezes it
+again at ``56fa757`` and routes revision A on it; its clock tree row is the
+flow's own figure, and its later rows are sign-off's extraction as the
+route ECO reads it before each round.
