@@ -128,6 +128,7 @@ routed design falls to this stage (run 20 read -1.257 ns with it).
    =====================================  ============  ============  ==========
    detailed route                         -1.56         -215.15       -0.13
    after round 1                          -0.14         -0.77         +0.03
+   after round 2 (sign-off, ``--only``)   -0.173        -0.354        +0.024
    =====================================  ============  ============  ==========
 
 Round 1 sized 1,079 buffers of strength 1 and 2 on paths within its margin
@@ -140,4 +141,25 @@ endpoints are ``u_extractor.stage_inner[90]`` (the retirement stage, as
 in runs 21 and 22) and ``u_extractor.g_walker[3].delta_b[9]`` at -0.14 ns,
 two SRAM inputs have 0.69 ns of slew against 0.60 ns, and 12 drivers have
 a fanout of 9 to 13 against 8.
+
+Round 2 sized 56 buffers, repaired 75 nets for slew, capacitance and fanout
+(11 sized, 27 buffers), setup (101 sized, 47 buffers, +0.004 ns on its own
+estimates) and hold (11 buffers), and routed 441 nets again with 0
+violations and 0 antenna violations. Its report stage was finished by hand
+with the same ORFS targets after the make run stopped on a moved log file.
+Sign-off's timing groups on that database
+(``signoff run --only parasitics,slack,electrical``, 12 threads)::
+
+    OPEN  slack        38 of 39 items passed
+            fail setup/func/slow_1p08V_125C: -0.1733 ns (at least 0), u_extractor.head_hot[0]$_DFFE_PN1P_/Q
+            to u_extractor.stage_inner[19]$_DFFE_PN0P_/D; 7 of 32408 endpoints miss, by 0.3539 ns in all
+    OPEN  electrical   15 of 19 items passed
+            fail slew: g_lane[2].u_lane.u_link_sram.u_macro/A_DIN[39] 0.688 ns (at most 0.5952)
+            fail capacitance: u_cleaner/g_word[0].u_cand_sram.u_macro/A_DOUT[29] 64.46 fF (at most 64)
+    figures: period_ns=7.142 setup_slack_ns=-0.1733 hold_slack_ns=0.023652
+
+The worst paths leave the retirement stage's one-hot head select, as on
+``ba0c98a``, which is what ``make route-size`` sizes by load. Not run on
+this database: ``make route-size``, a whole sign-off run (DRC, LVS, IR,
+power), and both ECOs.
 

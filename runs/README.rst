@@ -45,6 +45,7 @@ tree; the functional sign-off SDC is given in the records.
    23   56fa757     clock tree       -0.13     -0.13     +0.10      --        --     91,106 cells, 5.16 mm2 die
    23   8bec4b2     detailed route   -1.56     -215.15   -0.13      0         0      sign-off's extraction, no GRT repair
    23   8bec4b2     route ECO        -0.14     -0.77     +0.03      --        0      round 1, sign-off's extraction
+   23   8bec4b2     route ECO        -0.173    -0.354    +0.024     --        0      round 2, sign-off timing groups
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -91,5 +92,6 @@ any change and after the first round, and the router's own count, and
 sign-off's figures on that round's database (whole run). Run 23
 (``23_limit_reset_repairs.rst``) repairs four faults of the RTL, freezes it
 again at ``56fa757`` and routes revision A on it; its clock tree row is the
-flow's own figure, and its later rows are sign-off's extraction as the
-route ECO reads it before each round.
+flow's own figure, its next rows are sign-off's extraction as the route
+ECO reads it before each round, and the last is ``signoff run --only
+parasitics,slack,electrical`` after the second round.

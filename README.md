@@ -66,7 +66,8 @@ database, so the table after this one still describes release 1.0.
 | Outline | 2:1, 46% at the floorplan, die <= 5,240,000 um2 | die 3,197.76 x 1,614.06 um (5.16 mm2, aspect 1.981), kept from `ba0c98a` |
 | Setup, slow corner, after the tree | aim -0.36 ns before routing | -0.13 ns on one endpoint (run 23) |
 | Routing | no violation | detailed route: 0 router violations, 0 antenna violations, 8.34 m of wire (run 23) |
-| Setup and hold, sign-off extraction | >= 0 | **setup -0.14 ns** (TNS -0.77 ns), hold +0.03 ns after the first route ECO round; no whole sign-off run yet (run 23) |
+| Setup and hold, sign-off | >= 0 | **setup -0.173 ns** on 7 of 32,408 endpoints (TNS -0.354 ns), hold +0.024 ns, after two route ECO rounds (`--only parasitics,slack,electrical`); no whole sign-off run yet (run 23) |
+| Slew, capacitance | Liberty limits | **one SRAM input at 0.688 ns** (limit 0.595), **one SRAM output at 64.46 fF** (limit 64), run 23 |
 | Mutants, design bench alone | 26 of 30, 14 of 20 | 27 of 30, 20 of 20; both benches 29 of 30 (run 23) |
 | Coverage | 90% | 99.6% lines, 99.3% branches by the design bench alone (run 23) |
 
