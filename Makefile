@@ -322,13 +322,19 @@ route-eco:
 # (run 21). ROUTE_SIZE_LOAD is the load per unit of drive strength (fF)
 # over which a driver on a path within ROUTE_SIZE_SLACK is sized or
 # buffered; ROUTE_SIZE_MACRO_LOAD is three quarters of the SRAM outputs'
-# 64 fF limit in their timing views.
+# 64 fF limit in their timing views. ROUTE_SIZE_MACRO_SLEW is the SRAM
+# input slew (ns) over which the pin's driver is mended, three quarters of
+# sign-off's 0.595 ns limit for those pins (run 23); ROUTE_SIZE_ROOM (um)
+# frees the unchanged cells near each change for legalization, so that a
+# new buffer finds a site beside its driver (run 22 placed one 166 um away).
 .PHONY: route-size
 
 ROUTE_SIZE_ROUNDS ?= 2
 ROUTE_SIZE_SLACK ?= 0.1
 ROUTE_SIZE_LOAD ?= 16
 ROUTE_SIZE_MACRO_LOAD ?= 48
+ROUTE_SIZE_MACRO_SLEW ?= 0.45
+ROUTE_SIZE_ROOM ?= 10
 
 route-size:
 	test -s $(FINAL) || { echo "missing $(FINAL)"; exit 1; }
@@ -340,6 +346,7 @@ route-size:
 	  ROUTE_SIZE_IN=$(abspath $(BUILD))/route_size_in.odb ROUTE_SIZE_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	  ROUTE_SIZE_REPORTS=$(abspath $(ECO_REPORTS)) ROUTE_SIZE_ROUNDS=$(ROUTE_SIZE_ROUNDS) \
 	  ROUTE_SIZE_SLACK=$(ROUTE_SIZE_SLACK) ROUTE_SIZE_LOAD=$(ROUTE_SIZE_LOAD) ROUTE_SIZE_MACRO_LOAD=$(ROUTE_SIZE_MACRO_LOAD) \
+	  ROUTE_SIZE_MACRO_SLEW=$(ROUTE_SIZE_MACRO_SLEW) ROUTE_SIZE_ROOM=$(ROUTE_SIZE_ROOM) \
 	  $(OPENROAD) -exit -no_init flow/route_size.tcl > $(BUILD)/route_size.log 2>&1 \
 	  || { tail -20 $(BUILD)/route_size.log; exit 1; }
 	grep "^ROUTED: \(before\|round\)\|^worst slack\|^tns" $(BUILD)/route_size.log

@@ -13,7 +13,10 @@
 # path within ROUTE_SIZE_SLACK, or buffers a driver whose kind has no larger
 # size, buffers the macro outputs over ROUTE_SIZE_MACRO_LOAD, legalizes only
 # those cells, routes their nets again, extracts and repeats, up to
-# ROUTE_SIZE_ROUNDS times.
+# ROUTE_SIZE_ROUNDS times. It also mends the driver of every SRAM input
+# whose slew is over ROUTE_SIZE_MACRO_SLEW (routed_macro_inputs), and
+# legalization may shift the unchanged cells within about ROUTE_SIZE_ROOM
+# microns of each change.
 
 source $::env(TCC_FLOW)/libraries.tcl
 source $::env(TCC_FLOW)/routed_fix.tcl
@@ -37,6 +40,8 @@ set slack_bound $::env(ROUTE_SIZE_SLACK)
 set per_strength $::env(ROUTE_SIZE_LOAD)
 set macro_bound [expr {$::env(ROUTE_SIZE_MACRO_LOAD) * 1e-15}]
 set rounds $::env(ROUTE_SIZE_ROUNDS)
+set macro_slew $::env(ROUTE_SIZE_MACRO_SLEW)
+set room $::env(ROUTE_SIZE_ROOM)
 
 proc route_size_report {file} {
   report_worst_slack -max
@@ -57,14 +62,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set snapshot [routed_snapshot $block]
   set macros [routed_macro_outputs $block $macro_bound $per_strength]
   lassign [routed_fix_paths $paths $per_strength] sized buffered drivers
-  puts "ROUTED: round $round, [llength $paths] endpoints under $slack_bound ns, [llength $drivers] drivers on them, $sized sized, $buffered buffered, $macros macro outputs buffered"
-  if {$sized + $buffered + $macros == 0} {
+  set inputs [routed_macro_inputs $block $macro_slew $per_strength]
+  puts "ROUTED: round $round, [llength $paths] endpoints under $slack_bound ns, [llength $drivers] drivers on them, $sized sized, $buffered buffered, $macros macro outputs buffered, $inputs macro input drivers mended"
+  if {$sized + $buffered + $macros + $inputs == 0} {
     # nothing changed: close the incremental global route that the
     # snapshot opened
     global_route -end_incremental
     break
   }
-  routed_reroute $block $snapshot $reports/route_size_drc.rpt
+  routed_reroute $block $snapshot $reports/route_size_drc.rpt $room
   routed_extract $reports
   puts "ROUTED: round $round, own extraction"
   route_size_report $reports/route_size_round$round.rpt

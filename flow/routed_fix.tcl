@@ -259,20 +259,109 @@ proc routed_fix_paths {paths per_strength {only {}}} {
   return [list $sized $buffered [dict keys $seen]]
 }
 
+# Buffers or sizes the driver of every SRAM input pin whose slew is over
+# the bound (ns): the driver is sized to carry half the usual load per unit
+# of strength, or, where its kind has no larger size, a buffer goes just
+# outside the macro edge nearest the pin. Run 23's second route ECO round
+# left one link SRAM data input at 0.688 ns against sign-off's 0.595 ns,
+# driven by an sg13g2_buf_2 295 um away, which no path within the margin
+# passes, so routed_fix_paths never saw it.
+proc routed_macro_inputs {block bound per_strength} {
+  set dbu [$block getDbUnitsPerMicron]
+  set scene [sta::cmd_scene]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew <= $bound} {
+        continue
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] isBlock]} {
+        puts [format "ROUTED: macro input %s/%s at %.3f ns has no cell driver" \
+                [$inst getName] [[$iterm getMTerm] getName] $slew]
+        continue
+      }
+      set sta_net [get_nets [$net getName]]
+      set load [expr {[$sta_net capacitance $scene max] * 1e15}]
+      set ref [[$driver getMaster] getName]
+      set bigger [routed_size_for $ref $load [expr {$per_strength / 2.0}]]
+      if {$bigger ne $ref} {
+        replace_cell [get_cells [$driver getName]] $bigger
+        set what "$ref sized to $bigger"
+      } else {
+        set buffer [routed_buffer_for $load $per_strength]
+        set where [routed_outside_macro $inst $iterm $dbu]
+        insert_buffer -buffer_cell $buffer -net [get_full_name $sta_net] -location $where \
+          -buffer_name routed_macro_in_buf -net_name routed_macro_in_net
+        set what "$ref kept, $buffer at [format {%.1f %.1f} {*}$where] um"
+      }
+      puts [format "ROUTED: macro input %s/%s at %.3f ns, driver %s (%.1f fF): %s" \
+              [$inst getName] [[$iterm getMTerm] getName] $slew [$driver getName] $load $what]
+      incr count
+    }
+  }
+  return $count
+}
+
 # After routed_snapshot and the changes: legalizes the new and resized
-# cells with every other cell LOCKED, takes
+# cells with every other cell LOCKED, except, when room is over 0, the
+# unchanged cells within room microns of a new or resized one, which
+# legalization may shift to make space beside it (run 22's round put a
+# buffer for an sg13g2_a221oi_1 166 um from the gate, beside the far load,
+# as every cell near the gate was locked), takes
 # the wires off each net whose pins changed or whose cells moved or were
 # sized, and routes them again, with antenna repair up to three times
-proc routed_reroute {block snapshot drc_report} {
+proc routed_reroute {block snapshot drc_report {room 0}} {
   lassign $snapshot places nets
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {max(1, round($room * $dbu))}]
+  set near [dict create]
+  if {$room > 0} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $places $name] || [lindex [dict get $places $name] 1] ne [[$inst getMaster] getName]} {
+        lassign [$inst getLocation] x y
+        set bx [expr {$x / $bin}]
+        set by [expr {$y / $bin}]
+        foreach dx {-1 0 1} {
+          foreach dy {-1 0 1} {
+            dict set near [expr {$bx + $dx}],[expr {$by + $dy}] 1
+          }
+        }
+      }
+    }
+  }
   set locked {}
+  set freed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $places $name] && [$inst getPlacementStatus] eq "PLACED"
         && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      if {[dict exists $near [expr {$x / $bin}],[expr {$y / $bin}]]} {
+        incr freed
+        continue
+      }
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
+  }
+  if {$room > 0} {
+    puts "ROUTED: $freed unchanged cells within about $room um of a change left free to move"
   }
   detailed_placement
   foreach inst $locked {
