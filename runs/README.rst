@@ -46,6 +46,8 @@ tree; the functional sign-off SDC is given in the records.
    23   8bec4b2     detailed route   -1.56     -215.15   -0.13      0         0      sign-off's extraction, no GRT repair
    23   8bec4b2     route ECO        -0.14     -0.77     +0.03      --        0      round 1, sign-off's extraction
    23   8bec4b2     route ECO        -0.173    -0.354    +0.024     --        0      round 2, sign-off timing groups
+   24   bc4ba43     route size       +0.01     0.00      +0.02      --        0      run 23's database, round 2, own extraction
+   24   see record  sign-off         +0.010    0.000     +0.024     0         0      SIGNOFF PASS, recorded; 5.16 mm2 die
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -95,3 +97,8 @@ again at ``56fa757`` and routes revision A on it; its clock tree row is the
 flow's own figure, its next rows are sign-off's extraction as the route
 ECO reads it before each round, and the last is ``signoff run --only
 parasitics,slack,electrical`` after the second round.
+Run 24 (``24_route_size.rst``) sizes run 23's database by load with SRAM
+input slews and room beside each change (``make route-size`` at
+``bc4ba43``); its first row is the stage's own extraction after its second
+round, and its second row the whole sign-off run with ``--record`` on that
+database, whose inputs are those of the commit that adds the record.
