@@ -240,6 +240,53 @@ for scope, module in scopes.items():
     new = new_modules[module.name]
     if set(new.port_bits) != set(module.port_bits):
         fail(f"{scope}: ports of the new {new.name} differ from revision A's")
+    # The floorplan's eliminate_dead_logic removes the registers whose
+    # outputs load nothing in the flat design, which the hierarchical
+    # netlist keeps (on 56fa757, candidate SRAM word 1's read register of
+    # bit 126 and its hold multiplexer: the extractor reads no bit 126 of
+    # merge_data). Such a register is left out of both netlists, provided
+    # that it loads nothing in the new netlist either: no cell that reaches
+    # a kept register, a macro or a module output whose net outside loads a
+    # cell on the database. The floorplan's removed buffers are found
+    # through logical_pins as before.
+    absent = {cell for cell, (master, _) in module.cells.items()
+              if is_state(master) and block.findInst(db_name(scope, cell)) is None}
+    if absent:
+        drivers = {}
+        for cell, (master, pins) in new.cells.items():
+            for pin in outputs_of(master):
+                if pin in pins:
+                    drivers[pins[pin]] = cell
+        live = set()
+        work = [cell for cell, (master, _) in new.cells.items()
+                if (is_state(master) or master.startswith("RM_")) and cell not in absent]
+        for bit, kind in new.port_bits.items():
+            if kind != "output" or bit not in drivers:
+                continue
+            outer = block.findNet(escape(parent_bits[scope][bit]))
+            if outer is not None and (any(term.isInputSignal() for term in outer.getITerms())
+                                      or any(term.getIoType() == "OUTPUT" for term in outer.getBTerms())):
+                work.append(drivers[bit])
+        while work:
+            cell = work.pop()
+            if cell in live:
+                continue
+            live.add(cell)
+            master, pins = new.cells[cell]
+            for pin, net in pins.items():
+                if pin not in outputs_of(master) and net in drivers:
+                    work.append(drivers[net])
+        for cell in sorted(absent):
+            if cell in live:
+                fail(f"{scope}/{cell} is in the netlist of revision A but not on the database, "
+                     f"and the new netlist uses its output")
+        say(f"{scope}: {len(absent)} registers of revision A's netlist are not on the database (dead logic "
+            f"that the floorplan removed) and load nothing in the new netlist; left out of both: "
+            f"{' '.join(sorted(absent))}")
+        for cell in absent:
+            for pin, net in module.cells.pop(cell)[1].items():
+                pin_index[scope][net] = [entry for entry in pin_index[scope][net] if entry[0] != cell]
+            new.cells.pop(cell, None)
     pairs, net_map, added, removed, rewired, changed_ports = eco_netlist.match(module, new, functions, is_state)
     for cell, old in pairs.items():
         if block.findInst(db_name(scope, old)) is None:
