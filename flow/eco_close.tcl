@@ -78,6 +78,13 @@ foreach cell [get_cells -hierarchical *] {
 # strength 1 on those paths (ECO_SIZE_GATES, with its own slack bound)
 set size_gates [expr {[info exists ::env(ECO_SIZE_GATES)] && $::env(ECO_SIZE_GATES)}]
 set size_slack [expr {[info exists ::env(ECO_SIZE_SLACK)] ? $::env(ECO_SIZE_SLACK) : 0.7}]
+# ECO_SIZE_BUFFERS at 0 leaves that buffer sizing off: the rule was made
+# for cycle A through ECO 1's arbiter (run 14). ECO 2's logic is not on
+# cycle A, and on run 24's database, whose worst slack is +0.010 ns, the
+# rule sized 106 buffers for it, and the change then counted 344 cells added
+# or moved against the goal of 300 (run 25); its cone is sized by load on
+# routed parasitics after the first route instead (below).
+set size_buffers [expr {![info exists ::env(ECO_SIZE_BUFFERS)] || $::env(ECO_SIZE_BUFFERS)}]
 set buffered [dict create]
 set gated [dict create]
 if {[llength $through]} {
@@ -90,7 +97,7 @@ if {[llength $through]} {
       if {[dict exists $buffered $name] || [dict exists $gated $name]} {
         continue
       }
-      if {$ref in {sg13g2_buf_1 sg13g2_buf_2}} {
+      if {$size_buffers && $ref in {sg13g2_buf_1 sg13g2_buf_2}} {
         replace_cell $cell sg13g2_buf_4
         dict set buffered $name 1
       } elseif {$size_gates && [regexp {^(sg13g2_[a-z0-9]+)_1$} $ref -> base] && ![regexp {dfrbp|lgcp|dll} $ref]

@@ -54,6 +54,13 @@ $(ECO2_TARGETS): ECO_START_SCAN  = $(ECO1_OUT)/scan_chains.rpt
 # alike, so the estimate-based gate sizing is left off.
 ECO_SIZE ?=
 
+# ECO 2 leaves off the sizing of buffers on near-critical paths by estimated
+# slack, which ECO 1's cycle A path needed (run 14): on run 24's database it
+# sized 106 buffers for ECO 2, which then counted 344 cells added or moved
+# against the goal of 300 (run 25). ECO 2's cone is sized by load on routed
+# parasitics after its first route.
+$(ECO2_TARGETS): ECO_SIZE = ECO_SIZE_BUFFERS=0
+
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
            WORK_HOME=$(abspath $(ECO_OUT))/orfs TCC_RTL=$(abspath $(ECO_OUT))/rtl NUM_CORES=$(ECO_THREADS)
 ECO_ORFS_RESULTS = $(abspath $(ECO_OUT))/orfs/results/ihp-sg13g2/tcc
