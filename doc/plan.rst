@@ -999,16 +999,16 @@ section 8 are applied as scripts on the routed database of this RTL.
 Revision B
 ----------
 
-Revision B was built by ``make eco1`` and ``make eco2`` on the routed
-database of run 12 (run 14). ECO 1 added 90 cells, removed 6, sized 4 and
-moved 1, and its 18 flops joined chains 1 to 3. ECO 2 added 241 cells,
-removed 90, sized 36 and moved 21, and its 13 new flops replaced one. Both
-stay within the 300 cells of section 8.1, and the outline, pins and clock
-tree of revision A are kept, with the new flops on existing leaves of the
-free-running tree. Cycle A keeps 0.310 ns of setup slack after ECO 1 at the
-slow corner, so the 0.8 ns kept in revision A covered the change. ECO 2
-misses setup at the slow corner by 0.166 ns on one path of the cleaner
-(``signoff/pending``).
+Revision B is built by ``make eco1`` and ``make eco2`` on the routed
+database of revision A. On the RTL frozen at ``56fa757`` it was built on
+run 24's database (run 25). ECO 1 added 104 cells, removed 3 and sized 38,
+which count as moved (142 of the 300 cells of section 8.1; sign-off counts
+125), and its 18 flops joined chains 1 to 3. ECO 2 is not yet made on that database within the 300 cells (run 25). ECO 1 keeps the
+outline, pins and clock tree of revision A, with the new flops on existing
+leaves of the free-running tree. Cycle A keeps 0.163 ns of setup slack after
+ECO 1 at the slow corner, so the 0.8 ns kept in revision A covered the
+change. Release 1.0's revision B was built in the same way on run 12's
+database (run 14).
 
 Release 1.0
 -----------
@@ -1052,3 +1052,13 @@ the APB domain was held in reset (section 2.2), and SRAM macros enabled by
 scan data in shift (section 2). The outline of section 7 is kept, since the
 repairs add 702 logic cells (run 23). Revision A is routed again on this
 RTL, and both late changes are made again on its database.
+
+Release 1.1
+-----------
+
+Release 1.1 is built on the RTL frozen at ``56fa757``. Revision A gave
+SIGNOFF PASS in a normal run (run 24) and in its release run (run 26).
+Revision B gave SIGNOFF PASS after ECO 1 (run 25); ECO 2, and with it
+revision B's release run, are still to be made, so release 1.1 signs off
+revision A alone. The outcome of each check is given in ``runs/`` and in the
+README.

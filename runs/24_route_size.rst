@@ -96,7 +96,7 @@ the tool's own::
                                               ``u_extractor.g_lane[0].write_word[16]``
    Setup, func, typical and fast corners      +0.572 and +0.764 ns (output ``cell_ready`` from ``cell_last``)
    Hold, worst of both modes and corners      +0.0240 ns at the fast corner
-   Setup, shift, slow corner                  +0.903 ns
+   Setup, shift, slow corner                  +3.384 ns (reset recovery +0.903 ns)
    Slew, capacitance, fanout                  0 pins over; worst SRAM input 0.377 ns (limit 0.595),
                                               SRAM output 47.9 fF (limit 64), fanout 7 (limit 8)
    Routing                                    0 violations, 0 opens, 8.38 m of wire, 942,982 vias
@@ -108,5 +108,16 @@ the tool's own::
    Coverage                                   99.6% lines, 99.3% branches
    =========================================  ==========================================================
 
-The two pending rows are removed. The run was made without ``--record``;
-the release run of this database records the figures (run 26).
+The two pending rows were then removed, and a second whole run with
+``--record`` (``make signoff-run BUILD=build/r23 SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--record``, 32 minutes, at the inputs of commit ``d7ad9fe``,
+which adds its figures to ``runs/signoff.csv``) gave the same figures::
+
+    PASS  electrical   19 of 19 items passed, 987 s
+    PASS  slack        39 of 39 items passed, 992 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tcc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Revision A of the RTL frozen at ``56fa757`` is signed off on this
+database. ``signoff run --release`` refuses ``--record`` in the same run
+("write it in a run of your own"), so the release run is separate (run 26).

@@ -47,7 +47,10 @@ tree; the functional sign-off SDC is given in the records.
    23   8bec4b2     route ECO        -0.14     -0.77     +0.03      --        0      round 1, sign-off's extraction
    23   8bec4b2     route ECO        -0.173    -0.354    +0.024     --        0      round 2, sign-off timing groups
    24   bc4ba43     route size       +0.01     0.00      +0.02      --        0      run 23's database, round 2, own extraction
-   24   see record  sign-off         +0.010    0.000     +0.024     0         0      SIGNOFF PASS, recorded; 5.16 mm2 die
+   24   d7ad9fe     sign-off         +0.010    0.000     +0.024     0         0      SIGNOFF PASS, recorded; 5.16 mm2 die
+   25   bc4ba43     ECO sign-off     +0.010    0.000     +0.024     0         0      revision B, ECO 1: PASS, 125 cells
+   25   df26406     ECO stage        +0.00     0.00      +0.02      --        --     ECO 2: 344 cells added or moved, stopped
+   26   d7ad9fe     release          +0.010    0.000     +0.024     0         0      revision A: SIGNOFF PASS, mutants 27/30
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -101,4 +104,9 @@ Run 24 (``24_route_size.rst``) sizes run 23's database by load with SRAM
 input slews and room beside each change (``make route-size`` at
 ``bc4ba43``); its first row is the stage's own extraction after its second
 round, and its second row the whole sign-off run with ``--record`` on that
-database, whose inputs are those of the commit that adds the record.
+database, at the commit that added its record (``d7ad9fe``).
+Run 25 (``25_revision_b.rst``) makes ECO 1 and ECO 2 on run 24's database:
+its first row is ECO 1's sign-off run with ``--record``, its second the
+ECO 2 stage's own extraction after its routed round, at which the stage
+stopped over the cell goal. Run 26 (``26_release.rst``) is revision A's
+release run on run 24's database.

@@ -9,16 +9,16 @@ track candidates east to the track fitter. Configuration and status sit
 behind APB. The specification is `doc/plan.rst`, the ports and registers are
 in `doc/interface.rst`.
 
-![Floorplan of run 12](runs/floorplan.png)
+![Floorplan of run 24](runs/floorplan.png)
 
-*Run 12, drawn from its GDS by `make floorplan-png`: SRAM macros in red
+*Run 24, drawn from its GDS by `make floorplan-png`: SRAM macros in red
 with their sizes (256x48 link SRAMs along the north edge and cell-list
 SRAMs along the south edge, lanes 0 and 1 west and lane 2 east; 256x16
-claimed-hit and 256x64 candidate SRAMs at the east end of the middle band),
-standard-cell density in 20 um bins in shades of blue, cell stream pins
-west (green), candidate stream pins east (orange), APB, clock, reset and
-test pins south (purple). The routed layout of the same run, with every
-layer, is in `runs/routed.png`.*
+claimed-hit and 256x64 candidate SRAMs at the east end, beside the middle
+band), standard-cell density in 20 um bins in shades of blue, cell stream
+pins west (green), candidate stream pins east (orange), APB, clock, reset
+and test pins south (purple). The routed layout of the same run, with every
+layer, is in `runs/routed.png` (`make routed-png`).*
 
 The block comes in two revisions with the same outline, pins and clock
 tree. Revision A is the frozen RTL. Revision B adds two late changes as
@@ -27,111 +27,90 @@ a counter bank twice in a row win it next, and ECO 2 sends a chain whose
 only claimed hit is its innermost without that hit, marked in bit 127
 (specification, section 8).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `ea2fc16`, marked as such in the specification
-(section 9). **Neither revision is signed off for release.** Revision A
-passes every check of a normal sign-off run (run 12, SIGNOFF PASS) and every
-check of its release run but the mutant bar, which counts the design's own
-bench alone (run 15: 25 of 30 against 26). Revision B misses setup at the
-slow corner by 0.166 ns on one endpoint after ECO 2 (run 14), and its
-release run fails that check and the mutant bar (25 of 30) too (run 15). In
-release 1.0 both revisions also share the review cases S1 and S5, which the
-current RTL fixes.
+Release 1.1 is built on the RTL frozen at commit `56fa757` (specification,
+section 9), in the outline fixed with `ba0c98a`. That RTL repairs four
+faults of `ba0c98a`, each with a test that fails there: windows of many
+short joined walks over both cycle limits, status registers that read 0
+after a core reset met the status crossing, a core that stopped while the
+APB domain alone was in reset, and SRAM macros enabled by scan data in
+shift. **Revision A is signed off**: SIGNOFF PASS in a normal run with
+`--record` (run 24) and in its release run (`signoff run --release`,
+run 26). **Revision B is not signed off**: ECO 1 is (SIGNOFF PASS, run
+25), but ECO 2 has not yet been made within its 300-cell budget on this
+database (run 25), so it has no sign-off or release run, and its row of
+`runs/signoff.csv` is still release 1.0's.
 
-## Current RTL
+Release 1.0 (commit `ea2fc16`, RTL frozen at `d230a88`, a smaller
+outline) is described in runs 12 to 15; it signed off neither revision for
+release.
 
-After release 1.0 the extraction was changed so that every chain is ranked
-before the cleaner settles the reuse of hits (review cases S1 and S5,
-specification section 4.3), and the RTL was frozen at `ba0c98a` in a new
-outline, derived at 46% from that netlist, which replaces release 1.0's
-outline for both revisions. Four faults of that RTL were then repaired:
-windows of many short joined walks spaced over 4,096 cycles and left their
-first candidate over 4,200 cycles after their last cell, a core reset during
-the status crossing made every status register read 0, an APB reset held
-alone stopped the core, and scan data enabled the SRAM macros in shift.
-Each has a test that fails on `ba0c98a`. The RTL is frozen again at commit
-`56fa757` in the same outline (specification, section 9), and revision A is
-being routed again on it (run 23). **Revision A of this RTL is not signed
-off yet**, and both ECOs and the release are still to be made on its
-database, so the table after this one still describes release 1.0.
-
-| Target | Specification | Frozen RTL `56fa757` |
-|---|---|---|
-| Cell count | about 32,000 (size check: 1.5 x 64,000 = 96,000) | 91,106 logic cells flat, 15,629 flops (run 23) |
-| Window spacing, every conflict-free form | <= 4,096 cycles | 3,808 at most over the benches (run `forest`); reference 3,252 |
-| Last cell to first candidate, every form | <= 4,200 cycles | 3,832 at most over the benches (run `forest`); reference 3,268 |
-| Evolution bound, four neighbors on every cell | -- | 3,232 cycles, which leaves 856 for extraction (specification, section 5) |
-| Fork case (S1) | the chain of chi-square 20 leaves | passes (run `directed`) |
-| Outline | 2:1, 46% at the floorplan, die <= 5,240,000 um2 | die 3,197.76 x 1,614.06 um (5.16 mm2, aspect 1.981), kept from `ba0c98a` |
-| Setup, slow corner, after the tree | aim -0.36 ns before routing | -0.13 ns on one endpoint (run 23) |
-| Routing | no violation | detailed route: 0 router violations, 0 antenna violations, 8.34 m of wire (run 23) |
-| Setup and hold, sign-off | >= 0 | **setup -0.173 ns** on 7 of 32,408 endpoints (TNS -0.354 ns), hold +0.024 ns, after two route ECO rounds (`--only parasitics,slack,electrical`); no whole sign-off run yet (run 23) |
-| Slew, capacitance | Liberty limits | **one SRAM input at 0.688 ns** (limit 0.595), **one SRAM output at 64.46 fF** (limit 64), run 23 |
-| Mutants, design bench alone | 26 of 30, 14 of 20 | 27 of 30, 20 of 20; both benches 29 of 30 (run 23) |
-| Coverage | 90% | 99.6% lines, 99.3% branches by the design bench alone (run 23) |
-
-## Targets and results of release 1.0
+## Targets and results
 
 Each figure names the run that made it (records in `runs/`). Revision A's
-figures come from run 12, `make signoff` in a clean clone at commit
-`64910f0`, and its release run 13. Revision B's come from run 14 (ECO 1 and ECO 2 at commits `e553a4c` and `ea2fc16`, signed off at `108790c` and `ea2fc16`) and its release run 15.
+come from run 24 (`make route-size` and sign-off on run 23's routed
+database, commits `bc4ba43` and `d7ad9fe`) and its release run 26.
+Revision B's come from run 25: ECO 1 at `bc4ba43` on run 24's database and
+its sign-off; ECO 2 (starts at `df26406` and `ab2474a`, neither within
+budget) and the release run of revision B are not made.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.2 ns setup uncertainty | 7.142 ns | setup slack +0.049 ns (typical +0.682, fast +0.850), run 12 | **-0.166 ns** at one endpoint after ECO 2 (listed); +0.049 ns after ECO 1, run 14 |
-| Hold, 50 ps uncertainty, every corner | >= 0 | +0.061 ns (fast corner), run 12 | +0.057 ns after ECO 1 (run 14), +0.060 ns after ECO 2 (run 15) |
-| APB clock, asynchronous | 20 ns | met, in the slack above; crossings check passes, run 12 | crossings check passes, run 14 |
-| Scan shift | 40 ns | setup +1.844 ns, run 12 | met after both changes, run 14 |
-| Port budgets (2.9, 3.2, 10 ns) | against the mean clock arrival | met; port register skew 0.252 ns, run 12 | met, run 14 |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | met, run 12 | met, run 14 |
-| Counter loop cycle A slack | >= 0.8 ns in A, >= 0 after ECO 1 | 0.827 ns, run 12 | 0.310 ns after ECO 1 and after ECO 2, run 14 |
-| Window spacing, back-to-back reference windows | <= 4,096 cycles | 3,661 (3,427 on the track-ordered windows), run 12 | 3,661 (3,427), revision B bench, run 14 |
-| Last cell to first candidate | <= 4,200 cycles | 3,677 (3,441 on the track-ordered windows), run 12 | 3,677 (3,441), revision B bench, run 14 |
-| Windows of long chains followed by short walks (review case S5) | <= 4,096 and <= 4,200 cycles | missed: 4,666 and 4,682, run 12 | missed as in revision A: 4,666 and 4,682 (probe run `ring`) |
-| Cell count | about 32,000 (ceiling 64,000) | 60,774 logic cells at `LANES = 3`, run 12 | revision A plus 331 cells added and 96 removed by the two changes, run 14 |
-| ECO size | cells added + moved <= 300 per change | -- | ECO 1: 90 added, 1 moved (4 resized, 6 removed); ECO 2: 241 added, 21 moved (36 resized, 90 removed; the sign-off tool counts 236 and 21), runs 14, 15 |
-| SRAM macros | 12 planned at four lanes | 10 at `LANES = 3`, run 01 | 10 |
-| Outline | 2:1, 46% at the floorplan | die 2,872.32 x 1,451.52 um (1.979:1), core 51.6% used, run 12 | the same outline and pins (abstracts compared by `flow/eco_abstract.py`), run 14 |
-| Edges, layers, scan chains | cell W, cand E, APB and test S; Metal2 to Metal5; 8 chains | checks pass; chains 7 x 1,679 to 1,680 and 444, run 12 | chains 1,679 to 1,691 and 444 (12,230 flops); shift simulation passes, run 14 |
-| Clock latency, clk, mean at the registers | none set | 2.447 / 1.560 / 1.065 ns slow / typical / fast, run 12 | 2.448 / 1.561 / 1.066 ns, run 14 |
-| Static IR drop | 1.5% per rail (block share) | 0.088% (1.05 mV), run 12 | 0.088% (1.05 mV), run 15 |
-| DRC, LVS | no marker, no waiver | 0 markers (main rules), LVS passes, run 12 | 0 markers (main rules), LVS passes, run 15 |
-| Power (workload run) | none set | 58.1 mW, 24.9 mW of it in the clock network, run 12 | 58.3 mW, 25.0 mW in the clock network, run 15 |
-| Mutants, all benches | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20, run 12 | ECO 1: 28 of 30, 20 of 20, run 14 |
-| Mutants, design bench alone (release) | 26 of 30 | 25 of 30 (missed), 19 of 20, run 13 | 25 of 30 (missed) at the release run, run 15 |
-| Coverage | 90% lines and branches | 99.7%, 99.6%, run 12 | 99.7%, 99.6%, run 15 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (run 12); release run FAIL on the mutant bar (run 13) | ECO 1: SIGNOFF PASS (run 14); ECO 2 and release: FAIL on setup and mutants (runs 14, 15) |
+| Core clock, slow corner, 5% OCV, 0.2 ns setup uncertainty | 7.142 ns | setup slack +0.010 ns (typical +0.572, fast +0.764), run 24 | +0.010 ns after ECO 1; not signed off after ECO 2, run 25 |
+| Hold, 50 ps uncertainty, every corner | >= 0 | +0.024 ns (fast corner), run 24 | +0.024 ns after ECO 1; not signed off after ECO 2, run 25 |
+| APB clock, asynchronous | 20 ns | met, in the slack above; crossings check passes, run 24 | crossings check passes after ECO 1, run 25 |
+| Scan shift | 40 ns | setup +3.384 ns at the slow corner (reset recovery +0.903 ns), run 24 | setup +3.385 ns after ECO 1; ECO 2 not made, run 25 |
+| Port budgets (2.9, 3.2, 10 ns) | against the mean clock arrival | met; port register skew 0.339 ns at the slow corner, run 24 | met after ECO 1, run 25 |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | met; worst SRAM input 0.377 ns (limit 0.595), SRAM output 47.9 fF (limit 64), run 24 | met after ECO 1; not signed off after ECO 2, run 25 |
+| Counter loop cycle A slack | >= 0.8 ns in A, >= 0 after ECO 1 | 0.972 ns, run 24 | 0.163 ns after ECO 1 (ECO 2 not made), run 25 |
+| Window spacing, every conflict-free form | <= 4,096 cycles | 3,808 at most over the benches (run `forest`); reference windows 3,252, run 24 | reference windows 3,252, revision B bench, run 25 |
+| Last cell to first candidate, every form | <= 4,200 cycles | 3,832 at most over the benches (run `forest`); reference windows 3,268, run 24 | reference windows 3,268, run 25 |
+| Evolution bound, four neighbors on every cell | -- | 3,232 cycles, which leaves 856 for extraction (specification, section 5) | the same bound |
+| Fork case (S1) | the chain of chi-square 20 leaves | passes (run `directed`) | passes |
+| Cell count | about 32,000 (size check: 1.5 x 64,000 = 96,000) | 91,097 logic cells flat at `LANES = 3`, 15,629 flops (sign-off's size check, run 24) | ECO 1's sources synthesize to 90,892 logic cells and 15,647 flops (sign-off's size check), and its layout is revision A's plus 104 cells added and 3 removed, run 25; ECO 2 not made |
+| ECO size | cells added + moved <= 300 per change | -- | ECO 1: 104 added, 38 moved (3 removed, 38 resized; sign-off counts 125); ECO 2 not made: its start at `df26406` counted 216 added and 128 moved (344) and stopped, run 25 |
+| SRAM macros | 12 planned at four lanes | 10 at `LANES = 3` | 10 |
+| Outline | 2:1, 46% at the floorplan, die <= 5,240,000 um2 | die 3,197.76 x 1,614.06 um (5.16 mm2, aspect 1.981), 46.1% at the floorplan, run 24 | the same outline and pins (abstracts compared by `flow/eco_abstract.py`), run 25 |
+| Edges, layers, scan chains | cell W, cand E, APB and test S; Metal2 to Metal5; 8 chains | checks pass; chains 7 x 2,168 to 2,169 and 444, run 24 | chains 2,168 to 2,181 and 444 after ECO 1; ECO 2 not made, run 25 |
+| Clock latency, clk, mean at the registers | none set | 2.994 / 1.909 / 1.309 ns slow / typical / fast, run 24 | not measured on this database (ECO 2 not made) |
+| Static IR drop | 1.5% per rail (block share) | 0.104% (1.25 mV), run 24 | 0.104% after ECO 1; ECO 2 not made |
+| DRC, LVS | no marker, no waiver | 0 markers (main rules), LVS passes, run 24 | ECO 1: 0 markers, LVS passes; ECO 2: not made, run 25 |
+| Power (workload run) | none set | 84.9 mW, 36.6 mW of it in the clock network, run 24 | 85.2 mW after ECO 1; ECO 2 not made, run 25 |
+| Mutants, all benches | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20, run 24 | ECO 1: 28 of 30, 20 of 20; ECO 2: not made, run 25 |
+| Mutants, design bench alone (release) | 26 of 30 | 27 of 30, 20 of 20, release run 26 | no release run |
+| Coverage | 90% lines and branches | 99.6%, 99.3%, run 24 | 99.6%, 99.3% after ECO 1; ECO 2 not made |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (run 24); release run SIGNOFF PASS (run 26) | ECO 1: SIGNOFF PASS (run 25); ECO 2: not made (run 25) |
 
 ## Closed and open
 
 The RTL is frozen at commit `56fa757`, in the outline fixed with `ba0c98a`:
 core 3,177.60 x 1,591.38 um, die 3,197.76 x 1,614.06 um, long side west to
-east, set in `flow/config.mk` (`CORE_AREA`, `DIE_AREA`). Release 1.0 was
-built on the RTL frozen at `d230a88` in an outline of 2,872.32 x 1,451.52
-um, which this one replaces. Revision B's RTL changes are the patches in
-`eco/`, applied to a copy.
+east, set in `flow/config.mk` (`CORE_AREA`, `DIE_AREA`). Revision B's RTL
+changes are the patches in `eco/`, applied to a copy.
 
 Closed: the full RTL, the reference model and its cases, the self-checking
 testbench with a probe bench and a summary bench beside it, constraints by
 mode, the flow from synthesis to GDS with scan, clock gates, a repeated SRAM
-clock branch, the power grid, antenna repair and fill, a scripted repair on
-the routed database, both ECO stages, and the hand-off views of both
-revisions. On the frozen RTL of release 1.0, sign-off passed every check on
-revision A in a normal run (run 12).
+clock branch, the power grid, antenna repair and fill, scripted repair and
+sizing on the routed database, both ECO stages, the hand-off views of
+revision A (run 24), and the sign-off of revision A. Open:
 
-Open items are listed in `signoff/pending`:
+- ECO 2 on revision A's new database (`tcc_eco2:slack`, run 25). Its start
+  at `df26406` counted 344 cells added or moved against the goal of 300 and
+  stopped; the start at `ab2474a`, without the buffer sizing by estimated
+  slack, sized or buffered 114 drivers in its first routed round and had
+  not ended when the session stopped. The changed cone that the stage
+  repairs on routed parasitics takes in paths of revision A that were already within 0.1 ns
+  at the start (+0.010 ns), through nets that the change routed again
+  (`eco_routed_cone`). ECO 2, its sign-off, the views of revision B and the
+  release run of revision B are still to be made; the patches apply and
+  both revision B benches pass on `56fa757`.
 
-- setup after ECO 2 (`tcc_eco2:slack`): -0.166 ns at the slow corner on one
-  path of the cleaner in release 1.0; ECO 1 is signed off (SIGNOFF PASS,
-  run 14);
-- the rows of revision A's layout (`tcc:slack` and the others), which
-  describe the last routed database of `ba0c98a` (runs 21 and 22) until run
-  23 on the current RTL is signed off.
-
-**The block is therefore not signed off for release.** The kit's extra DRC
-rules are left out of every sign-off run (`[decks] extra_rules = false`),
-as a release of this size does.
+The project's own rows in `signoff/pending` list weaknesses that no
+sign-off check covers (`eco_routed_cone`). The kit's extra DRC rules are
+left out of every sign-off run (`[decks] extra_rules = false`), as a
+release of this size does.
 
 ## Hand-off views
 
@@ -142,7 +121,8 @@ the netlist with and without supply pins, SPEF and Liberty timing models for
 the slow, typical and fast corners (each corner written in an OpenROAD
 session of its own), and the `func` and `shift` constraints in a form that
 any STA reads. The SPEF files are sign-off's own extraction of each corner,
-so the views read the same slacks as sign-off within about 0.03 ns (run 12).
+so the views read the same slacks as sign-off within about 0.04 ns (runs 12
+and 24).
 `flow/eco_abstract.py` shows that both abstracts have the same outline and
 pin shapes. Their use is described in `doc/integration.rst`.
 
@@ -170,9 +150,11 @@ repair on the routed database, each on the parasitics that
 estimates read run 20's routed database 1 ns optimistic (run 21).
 `make route-size` then sizes, or buffers where no larger size exists, each
 driver that carries more than 16 fF per unit of drive strength on a path
-within 0.1 ns, and buffers SRAM outputs over 48 fF, judged on the stage's
-own extraction with sign-off's corner scaling, and routes only what it
-changed, in up to two rounds: the resizer of `make route-eco` estimates
+within 0.1 ns, buffers SRAM outputs over 48 fF, and mends the driver of
+each SRAM input over 0.45 ns of slew, judged on the stage's own extraction
+with sign-off's corner scaling; it lets legalization shift the cells within
+about 10 um of each change and routes only what it changed, in up to two
+rounds (run 24): the resizer of `make route-eco` estimates
 every net that it touches, and its second round read +0.06 ns where
 sign-off read -0.791 ns (run 21). `make signoff` then
 makes ECO 1 and ECO 2 on that
