@@ -21,7 +21,8 @@ The patches in ``eco/`` are those that both revision B benches pass on
    Change          Cells added  Cells removed  Cells resized  Cells moved  Added plus moved
    ==============  ===========  =============  =============  ===========  =================
    ECO 1           104          3              38             38           142 (goal 300)
-   ECO 2, start 1  216          58             128            128          344, stopped
+   ECO 2, start 2  216          58             128            128          344, stopped
+   ECO 2, start 4  223          58             87             87           310, stopped
    ==============  ===========  =============  =============  ===========  =================
 
 Sign-off's own count of cells added or moved (``eco_cells_added_moved``)
@@ -92,9 +93,11 @@ strength (not committed) still sized 93 and was stopped. The fourth (8 threads, 
 ``ab2474a``) leaves that sizing off for ECO 2 (``ECO_SIZE_BUFFERS=0``):
 360 nets were routed again, the cone read -0.341 ns over 340 driver pins,
 and the first routed round found 100 paths under 0.1 ns with 312 drivers
-on them and sized 99 and buffered 15. It was still routing that round when
-the session stopped, so its count and slack are not known; with 114
-changes in one round it is likely over the goal again.
+on them and sized 99 and buffered 15. The cone then read +0.213 ns and the
+design +0.01 ns setup and +0.02 ns hold on the stage's own extraction, but
+the stage counted 223 cells added and 87 moved, 310 against the goal of
+300, and stopped. The stage took 74 minutes at 8 threads, partly beside
+a CI run.
 
 Read from these rounds: the changed cone takes in every path through a
 net that the change routed again, and on this start, whose worst slack is

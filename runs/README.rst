@@ -50,6 +50,7 @@ tree; the functional sign-off SDC is given in the records.
    24   d7ad9fe     sign-off         +0.010    0.000     +0.024     0         0      SIGNOFF PASS, recorded; 5.16 mm2 die
    25   bc4ba43     ECO sign-off     +0.010    0.000     +0.024     0         0      revision B, ECO 1: PASS, 125 cells
    25   df26406     ECO stage        +0.00     0.00      +0.02      --        --     ECO 2: 344 cells added or moved, stopped
+   25   ab2474a     ECO stage        +0.01     0.00      +0.02      --        --     ECO 2: 310 cells added or moved, stopped
    26   d7ad9fe     release          +0.010    0.000     +0.024     0         0      revision A: SIGNOFF PASS, mutants 27/30
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
@@ -106,7 +107,7 @@ input slews and room beside each change (``make route-size`` at
 round, and its second row the whole sign-off run with ``--record`` on that
 database, at the commit that added its record (``d7ad9fe``).
 Run 25 (``25_revision_b.rst``) makes ECO 1 and ECO 2 on run 24's database:
-its first row is ECO 1's sign-off run with ``--record``, its second the
-ECO 2 stage's own extraction after its routed round, at which the stage
-stopped over the cell goal. Run 26 (``26_release.rst``) is revision A's
+its first row is ECO 1's sign-off run with ``--record``, its next two the
+ECO 2 stage's own extraction after its routed round in two starts, each of
+which stopped over the cell goal. Run 26 (``26_release.rst``) is revision A's
 release run on run 24's database.

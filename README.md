@@ -69,7 +69,7 @@ budget) and the release run of revision B are not made.
 | Evolution bound, four neighbors on every cell | -- | 3,232 cycles, which leaves 856 for extraction (specification, section 5) | the same bound |
 | Fork case (S1) | the chain of chi-square 20 leaves | passes (run `directed`) | passes |
 | Cell count | about 32,000 (size check: 1.5 x 64,000 = 96,000) | 91,097 logic cells flat at `LANES = 3`, 15,629 flops (sign-off's size check, run 24) | ECO 1's sources synthesize to 90,892 logic cells and 15,647 flops (sign-off's size check), and its layout is revision A's plus 104 cells added and 3 removed, run 25; ECO 2 not made |
-| ECO size | cells added + moved <= 300 per change | -- | ECO 1: 104 added, 38 moved (3 removed, 38 resized; sign-off counts 125); ECO 2 not made: its start at `df26406` counted 216 added and 128 moved (344) and stopped, run 25 |
+| ECO size | cells added + moved <= 300 per change | -- | ECO 1: 104 added, 38 moved (3 removed, 38 resized; sign-off counts 125); ECO 2 not made: its starts counted 344 (`df26406`) and 310 (`ab2474a`) and stopped, run 25 |
 | SRAM macros | 12 planned at four lanes | 10 at `LANES = 3` | 10 |
 | Outline | 2:1, 46% at the floorplan, die <= 5,240,000 um2 | die 3,197.76 x 1,614.06 um (5.16 mm2, aspect 1.981), 46.1% at the floorplan, run 24 | the same outline and pins (abstracts compared by `flow/eco_abstract.py`), run 25 |
 | Edges, layers, scan chains | cell W, cand E, APB and test S; Metal2 to Metal5; 8 chains | checks pass; chains 7 x 2,168 to 2,169 and 444, run 24 | chains 2,168 to 2,181 and 444 after ECO 1; ECO 2 not made, run 25 |
@@ -99,8 +99,9 @@ revision A (run 24), and the sign-off of revision A. Open:
 - ECO 2 on revision A's new database (`tcc_eco2:slack`, run 25). Its start
   at `df26406` counted 344 cells added or moved against the goal of 300 and
   stopped; the start at `ab2474a`, without the buffer sizing by estimated
-  slack, sized or buffered 114 drivers in its first routed round and had
-  not ended when the session stopped. The changed cone that the stage
+  slack, sized or buffered 114 drivers in its first routed round, met
+  setup on its own extraction (cone +0.213 ns, design +0.01 ns) and
+  counted 310, and stopped too. The changed cone that the stage
   repairs on routed parasitics takes in paths of revision A that were already within 0.1 ns
   at the start (+0.010 ns), through nets that the change routed again
   (`eco_routed_cone`). ECO 2, its sign-off, the views of revision B and the
