@@ -200,6 +200,17 @@ routed_antennas $::env(ECO_REPORTS)/eco_drc.rpt
 # as the revision's own post-route sizing). Then the changed nets are
 # routed again. A further round runs while a path of the cone still fails.
 # Each changed cell counts as moved.
+# With ECO_ROUTED_GOAL at 1 (the default), a round mends the cone's paths
+# one endpoint at a time, the worst first, and times each endpoint again
+# after the changes made for those before it (routed_fix_to_goal): a path
+# that shares a driver with a worse one is often mended by that driver's
+# change, and a path that is no worse than at the start (eco_open.tcl
+# reads each endpoint's slack on the start's own extraction) is left
+# alone. In run 25 the rule without it changed 114 drivers on 100 paths
+# of ECO 2's cone in one round, which took the cone from -0.341 to
+# +0.213 ns, and the change then counted 310 cells against its goal of 300.
+# ECO 1 was made and signed off with ECO_ROUTED_GOAL at 0 (run 25), which
+# changes every overloaded driver on every path under the margin at once.
 # An earlier rule sized every cell on those paths one strength up: a trial
 # of ECO 1 on run 21's first-round database took the cone from -0.139 to
 # -0.312 ns with 32 cells, since the larger inputs loaded the weak gates
@@ -270,7 +281,12 @@ for {set round 1} {$round <= $routed_rounds} {incr round} {
   }
   set paths [eco_cone_paths $cone_pins $routed_slack]
   set snapshot [routed_snapshot $block]
-  lassign [routed_fix_paths $paths $routed_load] sized buffered drivers
+  if {$::eco_routed_goal} {
+    lassign [routed_fix_to_goal $paths $routed_load $cone_pins $::eco_start_endpoints $::eco_routed_bound \
+               $::eco_routed_tolerance $routed_slack] sized buffered drivers
+  } else {
+    lassign [routed_fix_paths $paths $routed_load] sized buffered drivers
+  }
   puts "ECO: routed round $round, [llength $paths] paths under $routed_slack ns, [llength $drivers] drivers on them, $sized sized, $buffered buffered"
   if {$sized + $buffered == 0} {
     # nothing changed: close the incremental global route that the

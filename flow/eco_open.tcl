@@ -21,6 +21,30 @@ set_input_delay {*}$core -max 0.0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -min 0.0 [get_ports {test_mode scan_en}]
 set_propagated_clock [all_clocks]
 
+# Setup slack of each endpoint at the start on the start's own extraction,
+# in functional mode, as eco_close.tcl judges the changed cone after the
+# first route: its repair on routed parasitics (ECO_ROUTED_GOAL at 1, the
+# default) then leaves alone the paths of the cone that are no worse than
+# they were at the start, by more than ECO_ROUTED_TOLERANCE (ns). On run
+# 24's database the start's worst setup slack is +0.010 ns, under the
+# cone's margin of 0.1 ns, so the earlier rule would mend such a path of
+# revision A again in every change whose reroute touches it.
+set ::eco_routed_goal [expr {![info exists ::env(ECO_ROUTED_GOAL)] || $::env(ECO_ROUTED_GOAL)}]
+set ::eco_routed_slack [expr {[info exists ::env(ECO_ROUTED_SLACK)] ? $::env(ECO_ROUTED_SLACK) : 0.1}]
+set ::eco_routed_tolerance [expr {[info exists ::env(ECO_ROUTED_TOLERANCE)] ? $::env(ECO_ROUTED_TOLERANCE) : 0.01}]
+set ::eco_routed_bound [expr {$::eco_routed_slack + 0.1}]
+set ::eco_start_endpoints [dict create]
+if {$::eco_routed_goal} {
+  source $::env(TCC_FLOW)/routed_fix.tcl
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  routed_extract $::env(ECO_REPORTS)
+  set ::eco_start_endpoints [routed_endpoint_slacks $::eco_routed_bound]
+  puts "ECO: start on routed parasitics, worst setup slack [worst_slack -max] ns,\
+        [dict size $::eco_start_endpoints] endpoints under $::eco_routed_bound ns"
+  report_checks -path_delay max -group_path_count 5 -format end
+  unset_case_analysis [get_ports {test_mode scan_en}]
+}
+
 estimate_parasitics -placement
 puts "ECO: start"
 report_worst_slack -max

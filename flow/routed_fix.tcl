@@ -200,20 +200,69 @@ proc routed_macro_outputs {block bound per_strength} {
   return $count
 }
 
+# The change for the driver of an output pin whose load exceeds
+# per_strength (fF) for each unit of its drive strength: the smallest size
+# within that bound, or, where its kind has no larger size and the load is
+# over twice the bound, a buffer of its own at its output. An empty list
+# where the driver is within the bound or cannot be changed. The load is
+# read on the parasitics now loaded.
+proc routed_driver_fix {pin cell per_strength} {
+  set net [get_nets -of_objects $pin]
+  set load [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
+  set ref [get_property $cell ref_name]
+  set strength [routed_strength $ref]
+  if {$strength == 0 || $load / $strength <= $per_strength} {
+    return {}
+  }
+  set bigger [routed_size_for $ref $load $per_strength]
+  if {$bigger ne $ref} {
+    return [list size $cell $ref $bigger $load]
+  }
+  if {![regexp {dlygate|tie|^RM_} $ref] && $load / $strength > 2 * $per_strength} {
+    return [list buffer $cell $ref [routed_buffer_for $load $per_strength] $load $net]
+  }
+  return {}
+}
+
+# Makes a change of routed_driver_fix and returns its kind
+proc routed_apply_fix {fix} {
+  lassign $fix kind cell ref new load net
+  set name [get_full_name $cell]
+  if {$kind eq "size"} {
+    replace_cell $cell $new
+  } else {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $new -net [get_full_name $net] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name routed_buf -net_name routed_net
+  }
+  puts [format "ROUTED: %s %s (%s, %.1f fF) to %s" $kind $name $ref $load $new]
+  return $kind
+}
+
+# The cell of an output pin on a path, or an empty list for a port or an
+# input pin
+proc routed_point_cell {point} {
+  set pin [get_property $point pin]
+  if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
+    return {}
+  }
+  return $cell
+}
+
 # Every driver on a path with less setup slack than the margin whose load
-# exceeds per_strength (fF) for each unit of its drive strength is sized to
-# the smallest size within that bound, or, where its kind has no larger
-# size and the load is over twice the bound, given a buffer of its own at
-# its output. Loads are read on the
-# routed parasitics before any change; each driver is changed once.
+# exceeds per_strength (fF) for each unit of its drive strength is changed
+# as routed_driver_fix gives. Loads are read on the routed parasitics before
+# any change; each driver is changed once.
 proc routed_fix_paths {paths per_strength {only {}}} {
-  set scene [sta::cmd_scene]
   set seen [dict create]
   set fixes {}
   foreach path $paths {
     foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
+      set cell [routed_point_cell $point]
+      if {![llength $cell]} {
         continue
       }
       set name [get_full_name $cell]
@@ -221,40 +270,20 @@ proc routed_fix_paths {paths per_strength {only {}}} {
         continue
       }
       dict set seen $name 1
-      set net [get_nets -of_objects $pin]
-      set load [expr {[$net capacitance $scene max] * 1e15}]
-      set ref [get_property $cell ref_name]
-      set strength [routed_strength $ref]
-      if {$strength == 0 || $load / $strength <= $per_strength} {
-        continue
-      }
-      set bigger [routed_size_for $ref $load $per_strength]
-      if {$bigger ne $ref} {
-        lappend fixes [list size $cell $ref $bigger $load]
-      } elseif {![regexp {dlygate|tie|^RM_} $ref] && $load / $strength > 2 * $per_strength} {
-        lappend fixes [list buffer $cell $ref [routed_buffer_for $load $per_strength] $load $net]
+      set fix [routed_driver_fix [get_property $point pin] $cell $per_strength]
+      if {[llength $fix]} {
+        lappend fixes $fix
       }
     }
   }
   set sized 0
   set buffered 0
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   foreach fix $fixes {
-    lassign $fix kind cell ref new load net
-    set name [get_full_name $cell]
-    if {$kind eq "size"} {
-      replace_cell $cell $new
+    if {[routed_apply_fix $fix] eq "size"} {
       incr sized
     } else {
-      set inst [sta::sta_to_db_inst $cell]
-      lassign [$inst getLocation] x y
-      insert_buffer -buffer_cell $new -net [get_full_name $net] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name routed_buf -net_name routed_net
       incr buffered
     }
-    puts [format "ROUTED: %s %s (%s, %.1f fF) to %s" $kind $name $ref $load $new]
   }
   return [list $sized $buffered [dict keys $seen]]
 }
@@ -410,4 +439,87 @@ proc routed_antennas {drc_report} {
   if {[check_antennas]} {
     puts "ROUTED: antenna violations remain after three repairs"
   }
+}
+
+# Setup slack of every endpoint under the bound (ns), by endpoint pin name,
+# on the parasitics now loaded
+proc routed_endpoint_slacks {bound} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                  -unique_paths_to_endpoint -slack_max $bound] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $slacks $endpoint] || $slack < [dict get $slacks $endpoint]} {
+      dict set slacks $endpoint $slack
+    }
+  }
+  return $slacks
+}
+
+# The setup slack that an endpoint must reach: the target, or, where the
+# endpoint had less at the start (start from routed_endpoint_slacks with
+# the bound; an endpoint that start does not hold had at least the bound),
+# that start slack less the tolerance, but never below zero
+proc routed_goal {start bound tolerance target endpoint} {
+  set before [expr {[dict exists $start $endpoint] ? [dict get $start $endpoint] : $bound}]
+  return [expr {max(0.0, min($target, $before - $tolerance))}]
+}
+
+# Mends the paths under their goal one endpoint at a time, the worst first.
+# For each endpoint, the worst path through the given pins is timed again
+# after the changes made for the endpoints before it; if it is still under
+# its goal (routed_goal), each driver on it is changed as routed_driver_fix
+# gives, once. An endpoint that earlier changes already mended is left
+# alone, and so is a path that is no worse than at the start. Loads are
+# read on the routed parasitics; a changed net's new load is read as it is
+# then known.
+proc routed_fix_to_goal {paths per_strength through start bound tolerance target} {
+  # Endpoint pins and slacks are read before any change, since a change
+  # ends the life of the paths found before it
+  set ends {}
+  foreach path $paths {
+    lappend ends [list [get_property $path slack] [get_full_name [get_property $path endpoint]] \
+                    [get_property $path endpoint]]
+  }
+  set ends [lsort -real -index 0 $ends]
+  set seen [dict create]
+  set sized 0
+  set buffered 0
+  set mended 0
+  set met 0
+  foreach end $ends {
+    lassign $end first endpoint object
+    set goal [routed_goal $start $bound $tolerance $target $endpoint]
+    if {$first >= $goal} {
+      incr met
+      continue
+    }
+    set now [find_timing_paths -through $through -to $object -path_delay max -group_path_count 1 \
+               -endpoint_path_count 1]
+    if {![llength $now] || [get_property [lindex $now 0] slack] >= $goal} {
+      incr mended
+      continue
+    }
+    set fixes {}
+    foreach point [get_property [lindex $now 0] points] {
+      set cell [routed_point_cell $point]
+      if {![llength $cell] || [dict exists $seen [get_full_name $cell]]} {
+        continue
+      }
+      dict set seen [get_full_name $cell] 1
+      set fix [routed_driver_fix [get_property $point pin] $cell $per_strength]
+      if {[llength $fix]} {
+        lappend fixes $fix
+      }
+    }
+    foreach fix $fixes {
+      if {[routed_apply_fix $fix] eq "size"} {
+        incr sized
+      } else {
+        incr buffered
+      }
+    }
+  }
+  puts "ROUTED: [llength $ends] endpoints, $met at their goal from the start, $mended mended by changes made for others"
+  return [list $sized $buffered [dict keys $seen]]
 }

@@ -61,6 +61,18 @@ ECO_SIZE ?=
 # parasitics after its first route.
 $(ECO2_TARGETS): ECO_SIZE = ECO_SIZE_BUFFERS=0
 
+# Repair of the changed cone on routed parasitics (eco_close.tcl). ECO 1 was
+# made and signed off in run 25 with the rule that changes every overloaded
+# driver on every path of the cone under 0.1 ns at once, and keeps it, so
+# that make repeats that database. ECO 2 mends the cone one endpoint at a
+# time, worst first, leaves alone the paths that are no worse than at the
+# start, and aims at 0.05 ns: on ECO 1's database the stage's extraction
+# reads the worst setup slack at +0.010179 ns and sign-off read +0.010178 ns
+# (runs 27 and 25), so the margin needs to cover only the new routes of the
+# round's own changes, which the next round's extraction sees.
+$(ECO1_TARGETS): ECO_CONE = ECO_ROUTED_GOAL=0
+$(ECO2_TARGETS): ECO_CONE = ECO_ROUTED_GOAL=1 ECO_ROUTED_SLACK=0.05
+
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
            WORK_HOME=$(abspath $(ECO_OUT))/orfs TCC_RTL=$(abspath $(ECO_OUT))/rtl NUM_CORES=$(ECO_THREADS)
 ECO_ORFS_RESULTS = $(abspath $(ECO_OUT))/orfs/results/ihp-sg13g2/tcc
@@ -112,7 +124,7 @@ eco1 eco2:
 	  ECO_NETLIST_A=$(abspath $(BUILD_A))/synth.v ECO_NETLIST=$(abspath $(ECO_OUT))/synth.v ECO_MODULES="$(ECO_MODULES)" \
 	  ECO_SCAN_IN=$(abspath $(ECO_START_SCAN)) ECO_SCAN_OUT=$(abspath $(ECO_OUT))/scan_chains.rpt \
 	  FILL_CELLS="$(call flow_setting,FILL_CELLS)" SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=30 \
-	  ECO_SETUP_MARGIN=0.45 ECO_HOLD_MARGIN=0.05 $(ECO_SIZE) \
+	  ECO_SETUP_MARGIN=0.45 ECO_HOLD_MARGIN=0.05 $(ECO_SIZE) $(ECO_CONE) \
 	  $(OPENROAD) -python -exit -no_init -threads $(ECO_THREADS) flow/eco_stage.py > $(ECO_OUT)/eco_stage.log 2>&1 \
 	  || { grep "^ECO" $(ECO_OUT)/eco_stage.log; tail -20 $(ECO_OUT)/eco_stage.log; exit 1; }
 	grep "^ECO:\|^worst slack\|^tns" $(ECO_OUT)/eco_stage.log
