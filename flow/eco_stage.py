@@ -11,6 +11,7 @@ from openroad import Design, Tech
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import eco_netlist  # noqa: E402
+import eco_undriven  # noqa: E402
 
 env = os.environ
 tech = Tech()
@@ -48,6 +49,9 @@ start_cells = {}
 for inst in block.getInsts():
     if not inst.getMaster().isFiller():
         start_cells[inst.getName()] = (inst.getMaster().getName(), tuple(inst.getLocation()))
+
+start_undriven = set(eco_undriven.undriven_pins(block))
+say(f"{len(start_undriven)} undriven inputs at the start")
 
 masters = {master.getName(): master for lib in db.getLibs() for master in lib.getMasters()}
 output_pins = {}
@@ -666,19 +670,33 @@ for (scope, cell), inst in new_insts.items():
     stitched += 1
     say(f"{inst.getName()}: clock {leaf.getName()}, scan chain {chain_of[inst.getName()]} after {neighbour.getName()}")
 
-# Cells that drive nothing any more go too
+# Cells that drive nothing any more go too. An antenna diode is no load:
+# on run 24's database a buffer of revision A's cleaner kept an antenna
+# diode as its only load once the change had moved its loads, so the
+# buffer and the gate before it stayed, with an input on the net of the
+# register that the change removed (run 27). A net left with diodes and
+# no driver loses its diodes.
+def is_diode(inst):
+    return "antenna" in inst.getMaster().getName()
+
+
+def has_load(net):
+    return bool(net.getBTerms()) or any(iterm.isInputSignal() and not is_diode(iterm.getInst())
+                                        for iterm in net.getITerms())
+
+
 swept = 0
+diodes = 0
 while sweep:
     net = sweep.popitem()[1]
-    if net.getBTerms() or any(iterm.isInputSignal() for iterm in net.getITerms()):
+    if has_load(net):
         continue
     for iterm in list(net.getITerms()):
         inst = iterm.getInst()
         master = inst.getMaster().getName()
         if not iterm.isOutputSignal() or is_state(master) or not outputs_of(master):
             continue
-        if any(out.getNet() is not None and (out.getNet().getBTerms() or
-               any(load.isInputSignal() for load in out.getNet().getITerms()))
+        if any(out.getNet() is not None and has_load(out.getNet())
                for out in inst.getITerms() if out.isOutputSignal()):
             continue
         for other in inst.getITerms():
@@ -686,9 +704,19 @@ while sweep:
                 sweep[other.getNet().getName()] = other.getNet()
         odb.dbInst_destroy(inst)
         swept += 1
+    if not net.getBTerms() and not any(iterm.isOutputSignal() for iterm in net.getITerms()):
+        for iterm in list(net.getITerms()):
+            if is_diode(iterm.getInst()):
+                odb.dbInst_destroy(iterm.getInst())
+                diodes += 1
     if not net.getITerms() and not net.getBTerms():
         odb.dbNet_destroy(net)
-say(f"{swept} cells without loads removed, {stitched} flops stitched")
+say(f"{swept} cells without loads removed, {diodes} antenna diodes on their nets removed, {stitched} flops stitched")
+
+# No input that the change left undriven
+undriven = [name for name in eco_undriven.undriven_pins(block) if name not in start_undriven]
+if undriven:
+    fail(f"{len(undriven)} inputs left undriven: {' '.join(undriven[:10])}")
 
 # The chains are traced again for the report that the scan check reads
 with open(env["ECO_SCAN_OUT"], "w") as handle:
@@ -703,6 +731,10 @@ with open(env["ECO_SCAN_OUT"], "w") as handle:
 
 tcl("global_connect")
 source(f"{env['TCC_FLOW']}/eco_close.tcl")
+
+undriven = [name for name in eco_undriven.undriven_pins(block) if name not in start_undriven]
+if undriven:
+    fail(f"{len(undriven)} inputs undriven after repair and routing: {' '.join(undriven[:10])}")
 
 # ==========================================================================
 # Counts against the start

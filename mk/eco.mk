@@ -16,7 +16,7 @@ ECO2_PATCHES ?= $(sort $(wildcard eco/eco2/*.patch))
 
 .PHONY: eco1 eco2 eco1-netlist eco2-netlist eco1-signoff eco2-signoff eco-scripts \
         eco1-scan-sim eco2-scan-sim eco1-cycle-a eco2-cycle-a eco1-check-floorplan eco2-check-floorplan \
-        eco1-abstract eco2-abstract eco-abstract-selftest
+        eco1-abstract eco2-abstract eco-abstract-selftest eco-undriven-selftest
 
 # ==========================================================================
 # Settings of each change
@@ -147,7 +147,8 @@ eco1-signoff eco2-signoff:
 # ==========================================================================
 
 ECO_SCRIPTS = eco1-scan-sim eco1-cycle-a eco1-check-floorplan eco1-abstract \
-              eco2-scan-sim eco2-cycle-a eco2-check-floorplan eco2-abstract eco-abstract-selftest
+              eco2-scan-sim eco2-cycle-a eco2-check-floorplan eco2-abstract eco-abstract-selftest \
+              eco-undriven-selftest
 
 eco-scripts:
 	@passed=0; failed=0; \
@@ -201,3 +202,13 @@ eco-abstract-selftest:
 	! $(ECO_ABSTRACT) $(BUILD_A)/handoff/tcc.lef $(ECO1_OUT)/selftest/tcc.lef > $(ECO1_OUT)/selftest/abstract.log
 	grep "^FAIL pin cand_valid" $(ECO1_OUT)/selftest/abstract.log
 	@echo "eco_abstract rejected the moved pin"
+
+# The stage's check for inputs left undriven (flow/eco_undriven.py) finds
+# none on revision A's database, and finds the load of a gate of the
+# cleaner once that gate is destroyed
+eco-undriven-selftest:
+	test -s $(BUILD_A)/final.odb || { echo "missing $(BUILD_A)/final.odb"; exit 1; }
+	UNDRIVEN_DB=$(BUILD_A)/final.odb UNDRIVEN_CELL=u_cleaner/_2630_ \
+	  $(OPENROAD) -python -exit -no_init flow/eco_undriven.py > $(BUILD_A)/eco_undriven.log 2>&1; \
+	  status=$$?; grep "^eco_undriven\|^FAIL" $(BUILD_A)/eco_undriven.log; [ $$status -eq 0 ]
+	grep -q "^eco_undriven: pass" $(BUILD_A)/eco_undriven.log
