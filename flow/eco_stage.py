@@ -2,6 +2,7 @@
 # eco_stage.py: a late change applied to the routed database
 # ==========================================================================
 import os
+import re
 import sys
 from pathlib import Path
 
@@ -712,6 +713,23 @@ while sweep:
     if not net.getITerms() and not net.getBTerms():
         odb.dbNet_destroy(net)
 say(f"{swept} cells without loads removed, {diodes} antenna diodes on their nets removed, {stitched} flops stitched")
+
+# The router's antenna repair names a new diode ANTENNA_ and the number of
+# diodes in the block plus one, so a name freed below the highest makes it
+# create a diode whose name is taken, and it crashed on that (run 27's
+# second ECO 2 start, in repair_antennas after the first route). The
+# highest-numbered diodes take the freed names, so that the names run from
+# 1 to the count again; each such diode counts as moved.
+numbered = {}
+for inst in block.getInsts():
+    match = re.fullmatch(r"ANTENNA_(\d+)", inst.getName())
+    if match:
+        numbered[int(match.group(1))] = inst
+free = [number for number in range(1, len(numbered) + 1) if number not in numbered]
+highest = sorted((number for number in numbered if number > len(numbered)), reverse=True)
+for number, old_number in zip(free, highest):
+    numbered[old_number].rename(f"ANTENNA_{number}")
+    say(f"ANTENNA_{old_number} renamed ANTENNA_{number}")
 
 # No input that the change left undriven
 undriven = [name for name in eco_undriven.undriven_pins(block) if name not in start_undriven]
