@@ -28,8 +28,14 @@ max = 300
 # Probe bench: the top-level bench with monitors on the lane SRAM reads, the
 # walker clocks and every SRAM enable in test mode, which reach inside the
 # design and so stay out of the design's own bench. Run ring is here too,
-# because the design's bench already holds the twelve runs allowed.
+# because the design's bench already holds the twelve runs allowed. The
+# limit runs joins, junctions, forest and apbhold are here as in revision
+# A's configuration: they hold the spacing of every window to the recorded
+# cycles. Without them mutant 31 of the draw (one bit of local_hot
+# inverted in the extractor's group_more) survived both revision B benches
+# (runs 25 and 27); with them the benches catch it (run 28).
 [[extra_bench]]
 top = "tcc_probe_tb"
 files = ["$eco/tb/tcc_tb.sv", "$eco/tb/tcc_probe_tb.sv"]
-plusargs = ["+test=trunk", "+test=random +seed=1", "+test=ordered", "+test=resets", "+test=testmode", "+test=ring"]
+plusargs = ["+test=trunk", "+test=random +seed=1", "+test=ordered", "+test=resets", "+test=testmode", "+test=ring",
+            "+test=joins", "+test=junctions", "+test=forest", "+test=apbhold"]
