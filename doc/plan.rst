@@ -638,7 +638,11 @@ within that bound, or given a buffer of its own where its kind has no
 larger size, and each SRAM output over 48 fF (three quarters of its
 limit) is buffered at the macro edge; only those cells are legalized and
 their nets routed again. The ECO stages apply the same rule to the
-near-failing paths of their changed cone after their first route.
+near-failing paths of their changed cone after their first route. ECO 2
+takes those paths one endpoint at a time, worst first, times each endpoint
+again after the changes made for those before it, and leaves alone a path
+that is no worse than on the start's own extraction (run 27); ECO 1 keeps
+the rule as it was made with (run 25).
 ``scripts/cycle_a_slack.tcl`` measures the slack on the routed database
 with sign-off's slow-corner parasitics and the propagated clock tree. The
 chi-square multipliers are pipelined in two stages. Any path longer than
@@ -1003,11 +1007,14 @@ Revision B is built by ``make eco1`` and ``make eco2`` on the routed
 database of revision A. On the RTL frozen at ``56fa757`` it was built on
 run 24's database (run 25). ECO 1 added 104 cells, removed 3 and sized 38,
 which count as moved (142 of the 300 cells of section 8.1; sign-off counts
-125), and its 18 flops joined chains 1 to 3. ECO 2 is not yet made on that database within the 300 cells (run 25). ECO 1 keeps the
+125), and its 18 flops joined chains 1 to 3. ECO 2 was made on ECO 1's
+database (run 27): it added 217 cells, removed 60 and sized 32, with two
+antenna diode names moved (251 of the 300 cells by the stage's count;
+sign-off counts 232), and its 13 flops joined chain 6. Both changes keep the
 outline, pins and clock tree of revision A, with the new flops on existing
 leaves of the free-running tree. Cycle A keeps 0.163 ns of setup slack after
-ECO 1 at the slow corner, so the 0.8 ns kept in revision A covered the
-change. Release 1.0's revision B was built in the same way on run 12's
+ECO 1 and after ECO 2 at the slow corner, so the 0.8 ns kept in revision A
+covered the change. Release 1.0's revision B was built in the same way on run 12's
 database (run 14).
 
 Release 1.0
@@ -1058,7 +1065,6 @@ Release 1.1
 
 Release 1.1 is built on the RTL frozen at ``56fa757``. Revision A gave
 SIGNOFF PASS in a normal run (run 24) and in its release run (run 26).
-Revision B gave SIGNOFF PASS after ECO 1 (run 25); ECO 2, and with it
-revision B's release run, are still to be made, so release 1.1 signs off
-revision A alone. The outcome of each check is given in ``runs/`` and in the
-README.
+Revision B gave SIGNOFF PASS after ECO 1 (run 25) and after ECO 2 (run 27),
+and in its release run (run 28). The outcome of each check is given in
+``runs/`` and in the README.

@@ -99,10 +99,12 @@ the stage counted 223 cells added and 87 moved, 310 against the goal of
 300, and stopped. The stage took 74 minutes at 8 threads, partly beside
 a CI run.
 
-Read from these rounds: the changed cone takes in every path through a
-net that the change routed again, and on this start, whose worst slack is
-+0.010 ns, many paths of revision A lie within the 0.1 ns margin. The
-stage still has to leave out the paths no worse than at the start, which
-``signoff/pending`` lists as ``eco_routed_cone``. ECO 2, its sign-off, its
-own checks, the views of revision B and revision B's release run are not
-made on this database; ``tcc_eco2:slack`` stays open.
+Read from these rounds at the time: the changed cone takes in every path
+through a net that the change routed again, and on this start, whose worst
+slack is +0.010 ns, many paths of revision A lie within the 0.1 ns margin.
+Run 27 read the start's own extraction and found only 22 endpoints under
+0.15 ns in the whole design, so the 114 changes came mostly from the rule
+that changes every overloaded driver on every path of the cone at once;
+run 27 mends one endpoint at a time and made ECO 2 with 48 such changes.
+ECO 2, its sign-off, its own checks, the views of revision B and revision
+B's release run were not made in this run.

@@ -124,3 +124,21 @@ cycles with all 10 SRAMs inactive, ``eco2-check-floorplan`` finds no
 failure, ``eco2-abstract`` compares 336 pins of revision A's and revision
 B's abstracts with no difference, and ``eco2-cycle-a`` reads 0.163 ns of
 cycle A slack (at least 0 after ECO 1).
+
+Views and pictures
+==================
+
+``make handoff-views BUILD=build/eco2 SIGNOFF_OUT=build/signoff/tcc_eco2``
+wrote revision B's views, each corner in a session of its own, on sign-off's
+parasitics; ``make handoff-check BUILD=build/eco2`` passes. Their worst
+slacks are +0.01, +0.61 and +0.79 ns setup at the slow, typical and fast
+corners and +0.04 ns hold at the fast corner. The ``cand_valid``
+clock-to-output arc is 3.858, 2.457 and 1.682 ns (revision A: 3.970, 2.517
+and 1.710), since the routed round buffered the ``cand_valid`` register's
+output; the ``cell_valid`` and ``clk`` arcs are revision A's.
+``make clock-report`` on this database with sign-off's parasitics gives the
+same register latency as run 24 to 1 ps (mean 2.994, 1.910 and 1.309 ns)
+and a port register skew of 0.327 ns at the slow corner.
+
+``27_routed.png`` is revision B's routed GDS drawn by ``make routed-png
+BUILD=build/eco2``.

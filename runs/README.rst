@@ -52,6 +52,9 @@ tree; the functional sign-off SDC is given in the records.
    25   df26406     ECO stage        +0.00     0.00      +0.02      --        --     ECO 2: 344 cells added or moved, stopped
    25   ab2474a     ECO stage        +0.01     0.00      +0.02      --        --     ECO 2: 310 cells added or moved, stopped
    26   d7ad9fe     release          +0.010    0.000     +0.024     0         0      revision A: SIGNOFF PASS, mutants 27/30
+   27   edd947e     ECO sign-off     +0.010    0.000     +0.024     0         0      ECO 2: FAIL, one undriven input
+   27   0c8dba6     ECO sign-off     +0.010    0.000     +0.024     0         0      ECO 2: PASS, recorded, 232 cells
+   28   e5b958b     release          +0.010    0.000     +0.024     0         0      revision B: SIGNOFF PASS, mutants 27/30
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -110,4 +113,8 @@ Run 25 (``25_revision_b.rst``) makes ECO 1 and ECO 2 on run 24's database:
 its first row is ECO 1's sign-off run with ``--record``, its next two the
 ECO 2 stage's own extraction after its routed round in two starts, each of
 which stopped over the cell goal. Run 26 (``26_release.rst``) is revision A's
-release run on run 24's database.
+release run on run 24's database. Run 27 (``27_eco2.rst``) makes ECO 2 on
+ECO 1's database with the cone repaired one endpoint at a time: its first
+row is the sign-off of its first start, which failed one structure item,
+and its second the sign-off with ``--record`` of its third start. Run 28
+(``28_release_b.rst``) is revision B's release run on run 27's database.

@@ -37,10 +37,9 @@ after a core reset met the status crossing, a core that stopped while the
 APB domain alone was in reset, and SRAM macros enabled by scan data in
 shift. **Revision A is signed off**: SIGNOFF PASS in a normal run with
 `--record` (run 24) and in its release run (`signoff run --release`,
-run 26). **Revision B is not signed off**: ECO 1 is (SIGNOFF PASS, run
-25), but ECO 2 has not yet been made within its 300-cell budget on this
-database (run 25), so it has no sign-off or release run, and its row of
-`runs/signoff.csv` is still release 1.0's.
+run 26). **Revision B is signed off**: ECO 1 (SIGNOFF PASS, run 25) and
+ECO 2 on ECO 1's database (SIGNOFF PASS with `--record`, run 27), and its
+release run gave SIGNOFF PASS as well (run 28).
 
 Release 1.0 (commit `ea2fc16`, RTL frozen at `d230a88`, a smaller
 outline) is described in runs 12 to 15; it signed off neither revision for
@@ -51,36 +50,37 @@ release.
 Each figure names the run that made it (records in `runs/`). Revision A's
 come from run 24 (`make route-size` and sign-off on run 23's routed
 database, commits `bc4ba43` and `d7ad9fe`) and its release run 26.
-Revision B's come from run 25: ECO 1 at `bc4ba43` on run 24's database and
-its sign-off; ECO 2 (starts at `df26406` and `ab2474a`, neither within
-budget) and the release run of revision B are not made.
+Revision B's come from run 25 (ECO 1 at `bc4ba43` on run 24's database and
+its sign-off), run 27 (ECO 2 at `0c8dba6` on ECO 1's database and its
+sign-off with `--record`) and its release run 28; a figure given "after
+ECO 2" is revision B's.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.2 ns setup uncertainty | 7.142 ns | setup slack +0.010 ns (typical +0.572, fast +0.764), run 24 | +0.010 ns after ECO 1; not signed off after ECO 2, run 25 |
-| Hold, 50 ps uncertainty, every corner | >= 0 | +0.024 ns (fast corner), run 24 | +0.024 ns after ECO 1; not signed off after ECO 2, run 25 |
-| APB clock, asynchronous | 20 ns | met, in the slack above; crossings check passes, run 24 | crossings check passes after ECO 1, run 25 |
-| Scan shift | 40 ns | setup +3.384 ns at the slow corner (reset recovery +0.903 ns), run 24 | setup +3.385 ns after ECO 1; ECO 2 not made, run 25 |
-| Port budgets (2.9, 3.2, 10 ns) | against the mean clock arrival | met; port register skew 0.339 ns at the slow corner, run 24 | met after ECO 1, run 25 |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | met; worst SRAM input 0.377 ns (limit 0.595), SRAM output 47.9 fF (limit 64), run 24 | met after ECO 1; not signed off after ECO 2, run 25 |
-| Counter loop cycle A slack | >= 0.8 ns in A, >= 0 after ECO 1 | 0.972 ns, run 24 | 0.163 ns after ECO 1 (ECO 2 not made), run 25 |
-| Window spacing, every conflict-free form | <= 4,096 cycles | 3,808 at most over the benches (run `forest`); reference windows 3,252, run 24 | reference windows 3,252, revision B bench, run 25 |
-| Last cell to first candidate, every form | <= 4,200 cycles | 3,832 at most over the benches (run `forest`); reference windows 3,268, run 24 | reference windows 3,268, run 25 |
+| Core clock, slow corner, 5% OCV, 0.2 ns setup uncertainty | 7.142 ns | setup slack +0.010 ns (typical +0.572, fast +0.764), run 24 | +0.010 ns after ECO 2 (typical +1.736, fast +2.491), run 27 |
+| Hold, 50 ps uncertainty, every corner | >= 0 | +0.024 ns (fast corner), run 24 | +0.024 ns after ECO 2 (fast corner), run 27 |
+| APB clock, asynchronous | 20 ns | met, in the slack above; crossings check passes, run 24 | crossings check passes after ECO 2, run 27 |
+| Scan shift | 40 ns | setup +3.384 ns at the slow corner (reset recovery +0.903 ns), run 24 | setup +3.390 ns after ECO 2 (reset recovery +0.909 ns), run 27 |
+| Port budgets (2.9, 3.2, 10 ns) | against the mean clock arrival | met; port register skew 0.339 ns at the slow corner, run 24 | met after ECO 2; port register skew 0.327 ns, run 27 |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | met; worst SRAM input 0.377 ns (limit 0.595), SRAM output 47.9 fF (limit 64), run 24 | met after ECO 2; worst SRAM input 0.377 ns, SRAM output 47.9 fF, run 27 |
+| Counter loop cycle A slack | >= 0.8 ns in A, >= 0 after ECO 1 | 0.972 ns, run 24 | 0.163 ns after ECO 1 (run 25) and after ECO 2 (run 27) |
+| Window spacing, every conflict-free form | <= 4,096 cycles | 3,808 at most over the benches (run `forest`); reference windows 3,252, run 24 | reference windows 3,252, revision B bench, run 27 |
+| Last cell to first candidate, every form | <= 4,200 cycles | 3,832 at most over the benches (run `forest`); reference windows 3,268, run 24 | reference windows 3,268, run 27 |
 | Evolution bound, four neighbors on every cell | -- | 3,232 cycles, which leaves 856 for extraction (specification, section 5) | the same bound |
 | Fork case (S1) | the chain of chi-square 20 leaves | passes (run `directed`) | passes |
-| Cell count | about 32,000 (size check: 1.5 x 64,000 = 96,000) | 91,097 logic cells flat at `LANES = 3`, 15,629 flops (sign-off's size check, run 24) | ECO 1's sources synthesize to 90,892 logic cells and 15,647 flops (sign-off's size check), and its layout is revision A's plus 104 cells added and 3 removed, run 25; ECO 2 not made |
-| ECO size | cells added + moved <= 300 per change | -- | ECO 1: 104 added, 38 moved (3 removed, 38 resized; sign-off counts 125); ECO 2 not made: its starts counted 344 (`df26406`) and 310 (`ab2474a`) and stopped, run 25 |
+| Cell count | about 32,000 (size check: 1.5 x 64,000 = 96,000) | 91,097 logic cells flat at `LANES = 3`, 15,629 flops (sign-off's size check, run 24) | ECO 1's sources synthesize to 90,892 logic cells and 15,647 flops (sign-off's size check), and its layout is revision A's plus 104 cells added and 3 removed, run 25; after ECO 2, 91,185 logic cells (sign-off's size check) and 15,658 registers proved by equivalence, run 27 |
+| ECO size | cells added + moved <= 300 per change | -- | ECO 1: 104 added, 38 moved (3 removed, 38 resized; sign-off counts 125), run 25; ECO 2: 217 added, 34 moved (60 removed, 32 resized; sign-off counts 232), run 27 |
 | SRAM macros | 12 planned at four lanes | 10 at `LANES = 3` | 10 |
-| Outline | 2:1, 46% at the floorplan, die <= 5,240,000 um2 | die 3,197.76 x 1,614.06 um (5.16 mm2, aspect 1.981), 46.1% at the floorplan, run 24 | the same outline and pins (abstracts compared by `flow/eco_abstract.py`), run 25 |
-| Edges, layers, scan chains | cell W, cand E, APB and test S; Metal2 to Metal5; 8 chains | checks pass; chains 7 x 2,168 to 2,169 and 444, run 24 | chains 2,168 to 2,181 and 444 after ECO 1; ECO 2 not made, run 25 |
-| Clock latency, clk, mean at the registers | none set | 2.994 / 1.909 / 1.309 ns slow / typical / fast, run 24 | not measured on this database (ECO 2 not made) |
-| Static IR drop | 1.5% per rail (block share) | 0.104% (1.25 mV), run 24 | 0.104% after ECO 1; ECO 2 not made |
-| DRC, LVS | no marker, no waiver | 0 markers (main rules), LVS passes, run 24 | ECO 1: 0 markers, LVS passes; ECO 2: not made, run 25 |
-| Power (workload run) | none set | 84.9 mW, 36.6 mW of it in the clock network, run 24 | 85.2 mW after ECO 1; ECO 2 not made, run 25 |
-| Mutants, all benches | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20, run 24 | ECO 1: 28 of 30, 20 of 20; ECO 2: not made, run 25 |
-| Mutants, design bench alone (release) | 26 of 30 | 27 of 30, 20 of 20, release run 26 | no release run |
-| Coverage | 90% lines and branches | 99.6%, 99.3%, run 24 | 99.6%, 99.3% after ECO 1; ECO 2 not made |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (run 24); release run SIGNOFF PASS (run 26) | ECO 1: SIGNOFF PASS (run 25); ECO 2: not made (run 25) |
+| Outline | 2:1, 46% at the floorplan, die <= 5,240,000 um2 | die 3,197.76 x 1,614.06 um (5.16 mm2, aspect 1.981), 46.1% at the floorplan, run 24 | the same outline and pins (abstracts compared by `flow/eco_abstract.py`), runs 25 and 27 |
+| Edges, layers, scan chains | cell W, cand E, APB and test S; Metal2 to Metal5; 8 chains | checks pass; chains 7 x 2,168 to 2,169 and 444, run 24 | chains 2,168 to 2,182 and 444 after ECO 2, run 27 |
+| Clock latency, clk, mean at the registers | none set | 2.994 / 1.909 / 1.309 ns slow / typical / fast, run 24 | 2.994 / 1.910 / 1.309 ns after ECO 2, run 27 |
+| Static IR drop | 1.5% per rail (block share) | 0.104% (1.25 mV), run 24 | 0.104% after ECO 2, run 27 |
+| DRC, LVS | no marker, no waiver | 0 markers (main rules), LVS passes, run 24 | 0 markers, LVS passes after ECO 1 (run 25) and after ECO 2 (run 27) |
+| Power (workload run) | none set | 84.9 mW, 36.6 mW of it in the clock network, run 24 | 85.3 mW after ECO 2, run 27 |
+| Mutants, all benches | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20, run 24 | 29 of 30, 20 of 20 after ECO 2 with the probe bench's limit runs (run 28); 28 of 30 in run 27's sign-off without them |
+| Mutants, design bench alone (release) | 26 of 30 | 27 of 30, 20 of 20, release run 26 | 27 of 30, 20 of 20, release run 28 |
+| Coverage | 90% lines and branches | 99.6%, 99.3%, run 24 | 99.6%, 99.3% after ECO 2, run 27 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (run 24); release run SIGNOFF PASS (run 26) | ECO 1: SIGNOFF PASS (run 25); ECO 2: SIGNOFF PASS (run 27); release run SIGNOFF PASS (run 28) |
 
 ## Closed and open
 
@@ -93,25 +93,12 @@ Closed: the full RTL, the reference model and its cases, the self-checking
 testbench with a probe bench and a summary bench beside it, constraints by
 mode, the flow from synthesis to GDS with scan, clock gates, a repeated SRAM
 clock branch, the power grid, antenna repair and fill, scripted repair and
-sizing on the routed database, both ECO stages, the hand-off views of
-revision A (run 24), and the sign-off of revision A. Open:
+sizing on the routed database, both ECO stages, the hand-off views of both
+revisions (runs 24 and 27), and the sign-off of both revisions (runs 24 to
+28). Nothing is open in `signoff/pending`.
 
-- ECO 2 on revision A's new database (`tcc_eco2:slack`, run 25). Its start
-  at `df26406` counted 344 cells added or moved against the goal of 300 and
-  stopped; the start at `ab2474a`, without the buffer sizing by estimated
-  slack, sized or buffered 114 drivers in its first routed round, met
-  setup on its own extraction (cone +0.213 ns, design +0.01 ns) and
-  counted 310, and stopped too. The changed cone that the stage
-  repairs on routed parasitics takes in paths of revision A that were already within 0.1 ns
-  at the start (+0.010 ns), through nets that the change routed again
-  (`eco_routed_cone`). ECO 2, its sign-off, the views of revision B and the
-  release run of revision B are still to be made; the patches apply and
-  both revision B benches pass on `56fa757`.
-
-The project's own rows in `signoff/pending` list weaknesses that no
-sign-off check covers (`eco_routed_cone`). The kit's extra DRC rules are
-left out of every sign-off run (`[decks] extra_rules = false`), as a
-release of this size does.
+The kit's extra DRC rules are left out of every sign-off run
+(`[decks] extra_rules = false`), as a release of this size does.
 
 ## Hand-off views
 
@@ -122,8 +109,8 @@ the netlist with and without supply pins, SPEF and Liberty timing models for
 the slow, typical and fast corners (each corner written in an OpenROAD
 session of its own), and the `func` and `shift` constraints in a form that
 any STA reads. The SPEF files are sign-off's own extraction of each corner,
-so the views read the same slacks as sign-off within about 0.04 ns (runs 12
-and 24).
+so the views read the same slacks as sign-off within about 0.04 ns (runs 12,
+24 and 27).
 `flow/eco_abstract.py` shows that both abstracts have the same outline and
 pin shapes. Their use is described in `doc/integration.rst`.
 
@@ -170,9 +157,10 @@ every chain that also fails when an SRAM macro is enabled with `scan_en`
 at 1 (`scripts/scan_shift_sim.py`), a four-state reset simulation in
 Icarus (`scripts/xprop_sim.sh`), the counter loop's cycle A slack
 (`scripts/cycle_a_slack.tcl`), the SRAM clock lead
-(`scripts/sram_clock_offset.tcl`) and the comparison of both revisions' abstracts
-(`flow/eco_abstract.py`). Each has a selftest target that shows it failing
-on a bad input. `make clock-report` gives the levels, cells and latency of
+(`scripts/sram_clock_offset.tcl`), the comparison of both revisions' abstracts
+(`flow/eco_abstract.py`) and the ECO stage's check for inputs that a change
+leaves undriven (`flow/eco_undriven.py`). Each has a selftest target that
+shows it failing on a bad input. `make clock-report` gives the levels, cells and latency of
 the clock trees at each corner.
 
 Revision B's sources are built by `make revb-copy ECO=eco1|eco2`, and
