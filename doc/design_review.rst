@@ -369,7 +369,11 @@ The survivor of both benches is 30: a walker taken in the cycle the record
 limit is reached keeps a wrong discard flag for one cycle, which no port
 shows. The probe bench's extractor monitor and the summary bench see it on
 the RTL, but sign-off simulates mutants on a flattened copy, to which the
-monitor cannot bind.
+monitor cannot bind. On revision B, with both changes, the design bench
+alone catches 27 of 30 and 20 of 20 (survivors 7, 30 and 31, release run
+28), and both benches 29 of 30 (survivor 30) once revision B's
+configurations run the probe bench's limit runs as revision A's does; with
+six probe runs only, 31 survived both benches too (runs 25 and 27).
 
 Forms of the paired window with fewer bottom cells evolve longer. The forms
 with 9 and 6 bottom cells in place of 12 are played in the design bench's
