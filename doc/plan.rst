@@ -475,8 +475,9 @@ more after a marker beat transfers shows that snapshot or a later one. The
 bound covers a deferred copy: three handshake steps into the ``pclk``
 domain and two into the ``clk`` domain, each within three cycles of the
 receiving clock, 223 ns at the clocks of section 2. A
-snapshot is lost when a core reset acts before it is copied or less than
-four ``clk`` cycles after, and status reads then give the one before. A
+snapshot is lost when a core reset acts before it is copied, and may be lost
+when the reset acts less than four ``clk`` cycles after the copy; status
+reads then give the one before. A
 snapshot copied while the APB reset is asserted or less than one ``pclk``
 cycle after its release may be lost, and the status registers then read 0
 until the next one.
