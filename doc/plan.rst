@@ -576,6 +576,14 @@ extractor's start to its end. These runs also hold the spacing of every
 window to the cycles recorded from the frozen RTL, so that a change of
 evolution or extraction timing fails them even inside the limits.
 
+The deep run holds a forest of the same construction whose branches run up
+to 20 cells deep, sent four times. Of its 278 walks, 205 start at a top of
+count 7 on a cell of count 7 and end at once, but each keeps its walker
+until the ring retires it in top order. Its extraction takes 963 to 982
+cycles, so it spaces its windows up to 4,204 cycles apart and sends its
+first candidate up to 4,220 cycles after the last cell. The RTL frozen at
+``56fa757`` misses both limits on this window, and the repair is open.
+
 6 Timing plan
 =============
 

@@ -722,6 +722,53 @@ def forest_case(rng):
 
 
 # ==========================================================================
+# Deep forest window
+# ==========================================================================
+
+DEEP_PARENTS = (
+    "-1 0 0 2 3 3 5 6 7 8 9 8 8 12 13 8 15 16 12 18 19 20 20 19 23 24 21 26 17 14 4 29 31 29 30 27 35 "
+    "32 37 38 39 10 21 36 43 44 40 46 47 33 3 50 51 52 53 54 52 56 57 55 59 60 61 56 63 11 62 66 67 43 "
+    "69 64 22 49 73 74 75 55 77 78 31 80 81 82 83 63 39 86 17 88 68 2 91 8 93 94 95 30 94 98 81 100 "
+    "101 28 18 104 100 53 107 108 109 107 107 50 113 114 115 111 117 95 30 120 121 122 102 124 125 13",
+    "-1 0 1 0 3 0 5 6 3 6 4 10 2 9 13 14 6 10 17 18 15 20 3 22 23 19 25 26 21 28 29 30 30 5 33 34 35 "
+    "36 37 38 35 38 36 12 22 2 45 46 41 48 48 39 2 48 14 54 15 8 16 58 46 60 61 21 63 41 38 61 34 15 "
+    "69 68 71 51 8 74 75 76 77 78 79 80 78 82 83 52 85 86 87 88 89 90 34 92 7 94 95 96 97 98 68 96 "
+    "101 63 65 104 105 106 107 19 104 110 111 106 113 45 108 116 84 118 119 120 121 122 97 124 125 125",
+    "-1 0 1 0 3 4 1 2 2 4 9 9 4 1 13 14 10 13 17 18 14 16 6 9 23 18 25 26 18 22 26 14 25 27 33 34 35 "
+    "36 2 38 20 40 36 42 37 4 40 39 47 22 49 50 42 52 53 39 55 52 57 34 59 58 36 62 63 57 65 42 48 9 "
+    "54 67 68 72 73 71 75 0 77 78 66 80 79 1 49 84 40 42 87 88 89 49 91 90 27 94 95 26 97 98 99 79 "
+    "101 102 103 104 105 106 107 102 109 108 50 112 113 113 112 114 10 118 34 75 120 100 56 124 46 43",
+)
+DEEP_COPIES = 4
+
+
+def branch_depth(parents):
+    """Cells on the longest path from a slot down to its lane's bottom."""
+    depth = [1]
+    for parent in parents[1:]:
+        depth.append(depth[parent] + 1)
+    return max(depth)
+
+
+def deep_case(rng):
+    """A forest of the construction of forest_window with branches of up to
+    20 cells, whose count-7 tops mostly sit on count-7 cells and end at
+    once, sent to an idle block and then three times more."""
+    parents = [[int(p) for p in text.split()] for text in DEEP_PARENTS]
+    window = Window(forest_window(parents))
+    result = window.result
+    walks = result.walks
+    dropped = [walk for walk in walks if len(walk.cells) < 3]
+    assert [branch_depth(lane) for lane in parents] == [20, 17, 19]
+    assert lockstep_clash(window.cells) is None and result.iterations == 7
+    assert sum(count == 7 for count in result.counts) == 239
+    assert len(walks) == 278 and len(dropped) == 205 and len(result.chains) == 73
+    assert result.joined == 70 and not result.overflow
+    assert all(len(walk.cells) == 1 and result.counts[walk.top] == 7 for walk in dropped)
+    return [window] * DEEP_COPIES
+
+
+# ==========================================================================
 # Directed join windows
 # ==========================================================================
 
@@ -1114,6 +1161,7 @@ CASES = {
     "inflight": inflight_case,
     "forest": forest_case,
     "apbhold": apbhold_case,
+    "deep": deep_case,
 }
 
 # Cases whose status words count only their first windows, once each, since

@@ -1104,6 +1104,14 @@ module tcc_tb;
     print_windows("FOREST");
   endtask
 
+  // A forest with branches deeper than a chain, whose many count-7 tops on
+  // count-7 cells end at once, sent to an idle core and then back to back
+  task automatic run_deep();
+    logic [31:0] conflicts;
+    play_limited("deep", "DEEP", 1, conflicts);
+    print_windows("DEEP");
+  endtask
+
   // Small join windows, one case after another. Their latency is judged
   // only without bank conflicts.
   task automatic run_junctions();
@@ -2029,6 +2037,7 @@ module tcc_tb;
       "ring":      run_ring();
       "joins":     run_joins();
       "forest":    run_forest();
+      "deep":      run_deep();
       "junctions": run_junctions();
       "directed":  run_directed();
       "config":    run_config();
