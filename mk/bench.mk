@@ -18,7 +18,7 @@ VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
                   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -j $(BENCH_JOBS) \
                   --x-initial unique --x-assign unique
 
-.PHONY: bench bench-probe bench-probe-selftest bench-summary spacing-figures spacing-selftest limit-deep
+.PHONY: bench bench-probe bench-probe-selftest bench-summary spacing-figures spacing-selftest
 
 # ==========================================================================
 # Builds
@@ -71,7 +71,7 @@ SUMMARY_RUNS = test=trunk test=random,seed=1 test=ring test=joins test=junctions
 # Recorded spacing of every window of the limit runs, which those runs
 # check exactly. Write them again after a change of the RTL's timing, and
 # give the new figures in the specification (section 5).
-SPACING_RUNS = workload ordered ring joins forest
+SPACING_RUNS = workload ordered ring joins forest deep
 
 spacing-figures: $(BENCH_OUT)/tcc_probe_tb/bench
 	@for run in $(SPACING_RUNS); do \
@@ -171,17 +171,3 @@ FAULT_TOP ?= tcc_probe_tb
 fault-build:
 	$(call bench_build,$(FAULT_FOLDER),$(FAULT_TOP),$(FAULT_FOLDER)/rtl,tb/tcc_tb.sv tb/$(FAULT_TOP).sv)
 
-# Run deep misses both cycle limits on the RTL frozen at 56fa757, an open
-# item while signoff/pending lists deep_limits. The run fails here if it
-# passes with the row listed, or fails on anything but the two limits.
-limit-deep: $(BENCH_OUT)/tcc_tb/bench
-	@log=$(BENCH_OUT)/tcc_tb/test=deep.log; \
-	$(BENCH_OUT)/tcc_tb/bench +test=deep +period_ns=7.142 > $$log 2>&1; \
-	listed=$$(grep -c '^deep_limits ' signoff/pending); \
-	limits=$$(grep -c '^BENCH FAIL deep \(window\|first_candidate\)_cycles [0-9]* exceeds' $$log); \
-	others=$$(grep '^BENCH FAIL' $$log | grep -v ' exceeds \|errors in run deep$$' | wc -l); \
-	last=$$(grep -v '^- ' $$log | tail -1); \
-	if [ "$$last" = "BENCH PASS" ] && [ $$limits -eq 0 ] && [ $$others -eq 0 ] && [ $$listed -eq 0 ]; then echo "deep: pass"; \
-	elif [ $$limits -gt 0 ] && [ $$others -eq 0 ] && [ $$listed -eq 1 ]; then \
-	  echo "deep: open, listed in signoff/pending"; grep '^DEEP window\|^BENCH FAIL deep' $$log; \
-	else echo "limit-deep: $$limits limit misses, $$others other failures, last line '$$last', $$listed pending rows"; exit 1; fi

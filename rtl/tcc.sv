@@ -177,7 +177,7 @@ module tcc #(
   logic                         inc_windows;
   logic                         inc_dropped;
   logic                         inc_chains;
-  logic                         inc_joined;
+  logic [1:0]                   inc_joined;
   logic                         inc_overflow;
   logic                         inc_candidates;
   logic                         inc_rejected;

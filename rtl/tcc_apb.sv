@@ -30,7 +30,7 @@ module tcc_apb #(
   input  logic          inc_windows,
   input  logic          inc_dropped,
   input  logic          inc_chains,
-  input  logic          inc_joined,
+  input  logic [1:0]    inc_joined,
   input  logic          inc_overflow,
   input  logic          inc_candidates,
   input  logic          inc_rejected,

@@ -65,7 +65,7 @@ module tcc_extractor #(
 
   // Status
   output logic                         inc_chains,
-  output logic                         inc_joined,
+  output logic [1:0]                   inc_joined,
   output logic                         inc_overflow
 );
 
@@ -118,14 +118,15 @@ module tcc_extractor #(
   logic [LW-1:0]                       row_lane;
   logic                                row_load;
 
-  // Walker ring
-  logic [WW-1:0]                       head;
+  // Walker order
+  logic [WALKERS-1:0][WALKERS-1:0]     older;
+  logic [WALKERS-1:0]                  alloc_hot;
+  logic [WALKERS-1:0]                  number_hot;
   logic [WALKERS-1:0]                  head_hot;
-  logic [WW-1:0]                       tail;
-  logic [WW-1:0]                       number_at;
-  logic [WW:0]                         walkers_busy;
+  logic [WALKERS-1:0]                  free_hot;
   logic                                alloc_now;
   logic                                retire_now;
+  logic                                free_now;
   logic                                number_now;
   logic [WW-1:0]                       turn;
 
@@ -148,7 +149,6 @@ module tcc_extractor #(
   logic [WALKERS-1:0][6:0]             w_record;
   logic [WALKERS-1:0]                  w_pend;
   logic [WALKERS-1:0]                  w_pend_next;
-  logic [WALKERS-1:0][3:0]             w_carry;
   logic [WALKERS-1:0][LW-1:0]          w_lane;
   logic [WALKERS-1:0][6:0]             w_slot;
   logic [WALKERS-1:0][LW-1:0]          w_prev_lane;
@@ -179,7 +179,6 @@ module tcc_extractor #(
   logic [WALKERS-1:0]                  wb_end;
 
   // Walker events
-  logic [WALKERS-1:0][3:0]             order_level;
   logic [WALKERS-1:0]                  order_wait;
   logic [WALKERS-1:0]                  discard;
   logic [WALKERS-1:0]                  walk_done;
@@ -330,6 +329,16 @@ module tcc_extractor #(
     return both[WALKERS-1:0] | both[2*WALKERS-1:WALKERS];
   endfunction
 
+  // Oldest request, by the walker order
+  function automatic logic [WALKERS-1:0] oldest_walker(input logic [WALKERS-1:0]              request,
+                                                       input logic [WALKERS-1:0][WALKERS-1:0] order);
+    logic [WALKERS-1:0] pick;
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      pick[walker] = request[walker] && (request & order[walker]) == '0;
+    end
+    return pick;
+  endfunction
+
   // ==========================================================================
   // Window control
   // ==========================================================================
@@ -363,7 +372,7 @@ module tcc_extractor #(
                   && group_left == '0 && !find_valid && !row_valid && levels_passed;
 
   assign close_now = running && !closing && (values_done || stop)
-                  && walkers_busy == '0 && lane_busy == '0 && !stage_valid && !rec_valid && !key_valid;
+                  && w_alloc == '0 && lane_busy == '0 && !stage_valid && !rec_valid && !key_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -510,7 +519,8 @@ module tcc_extractor #(
     end
   end
 
-  assign alloc_now = running && !stop && row_valid && walkers_busy != (WW+1)'(WALKERS);
+  assign alloc_hot = lowest_walker(~w_alloc);
+  assign alloc_now = running && !stop && row_valid && w_alloc != '1;
   assign row_load  = find_valid && (!row_valid || (alloc_now && row_rest == '0));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -534,36 +544,27 @@ module tcc_extractor #(
   end
 
   // ==========================================================================
-  // Walker ring and numbering
+  // Walker order and numbering
   // ==========================================================================
 
-  // Walkers are taken at the tail in top order, numbered in that order as
-  // each walk is known to be recorded or dropped, and retire at the head.
-  // Walks discarded at the record limit are never numbered, so the pointer
-  // restarts at the tail with each window.
+  // A free walker is taken for each top, in top order. older[w][v] is set
+  // when walker v was taken before walker w and is still held, so the
+  // walkers held form one age order whatever walker each walk takes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head         <= '0;
-      head_hot     <= WALKERS'(1);
-      tail         <= '0;
-      number_at    <= '0;
-      walkers_busy <= '0;
-      turn         <= '0;
+      older <= '0;
+      turn  <= '0;
     end else begin
       if (alloc_now) begin
-        tail <= tail == WW'(WALKERS - 1) ? '0 : tail + WW'(1);
+        for (int walker = 0; walker < WALKERS; walker++) begin
+          if (alloc_hot[walker]) begin
+            older[walker] <= w_alloc;
+          end else begin
+            older[walker] <= older[walker] & ~alloc_hot;
+          end
+        end
       end
-      if (retire_now) begin
-        head     <= head == WW'(WALKERS - 1) ? '0 : head + WW'(1);
-        head_hot <= {head_hot[WALKERS-2:0], head_hot[WALKERS-1]};
-      end
-      if (start_now) begin
-        number_at <= tail;
-      end else if (number_now) begin
-        number_at <= number_at == WW'(WALKERS - 1) ? '0 : number_at + WW'(1);
-      end
-      walkers_busy <= walkers_busy + (WW+1)'(alloc_now) - (WW+1)'(retire_now);
-      turn         <= turn == WW'(WALKERS - 1) ? '0 : turn + WW'(1);
+      turn <= turn == WW'(WALKERS - 1) ? '0 : turn + WW'(1);
     end
   end
 
@@ -583,17 +584,10 @@ module tcc_extractor #(
 
   logic number_recorded;
 
-  always_comb begin
-    number_now      = 1'b0;
-    number_recorded = 1'b0;
-    for (int walker = 0; walker < WALKERS; walker++) begin
-      if (number_at == WW'(walker)) begin
-        number_now      = running && !stop && w_alloc[walker] && !w_numbered[walker]
-                       && (recorded_now[walker] || walk_done[walker]);
-        number_recorded = recorded_now[walker];
-      end
-    end
-  end
+  // Walks are numbered in walker order
+  assign number_hot      = oldest_walker(w_alloc & ~w_numbered, older);
+  assign number_now      = running && !stop && (number_hot & (recorded_now | walk_done)) != '0;
+  assign number_recorded = (number_hot & recorded_now) != '0;
 
   // A walk not yet numbered when the record limit stops the issue is
   // discarded. The flag is kept per walker in a register computed from the
@@ -606,8 +600,8 @@ module tcc_extractor #(
 
   always_comb begin
     for (int walker = 0; walker < WALKERS; walker++) begin
-      numbered_next[walker] = !(alloc_now && tail == WW'(walker))
-                           && (w_numbered[walker] || (number_now && number_at == WW'(walker)));
+      numbered_next[walker] = !(alloc_now && alloc_hot[walker])
+                           && (w_numbered[walker] || (number_now && number_hot[walker]));
     end
   end
 
@@ -642,25 +636,15 @@ module tcc_extractor #(
 
   // Ordering: a walker checks a level only after every older walker still
   // checking has been granted that level, so the lower top claims a shared
-  // cell first. Older walkers never trail younger ones, so the nearest older
-  // walker decides. A walker that has stopped checking passes on its
-  // neighbor's level one cycle late, which can only delay a grant.
+  // cell first
   always_comb begin
     for (int walker = 0; walker < WALKERS; walker++) begin
-      order_level[walker] = w_active[walker] ? w_expect[walker] : w_carry[walker];
-    end
-    for (int walker = 0; walker < WALKERS; walker++) begin
-      order_wait[walker] = head != WW'(walker)
-                        && $signed(order_level[(walker + WALKERS - 1) % WALKERS]) >= $signed(w_expect[walker]);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      w_carry <= '0;
-    end else begin
-      for (int walker = 0; walker < WALKERS; walker++) begin
-        w_carry[walker] <= head == WW'(walker) ? 4'b1000 : order_level[(walker + WALKERS - 1) % WALKERS];
+      order_wait[walker] = 1'b0;
+      for (int other = 0; other < WALKERS; other++) begin
+        if (other != walker && older[walker][other] && w_active[other]
+            && $signed(w_expect[other]) >= $signed(w_expect[walker])) begin
+          order_wait[walker] = 1'b1;
+        end
       end
     end
   end
@@ -826,7 +810,7 @@ module tcc_extractor #(
     logic [WALKERS-1:0] pick;
 
     assign hold   = writer != '0 && writer_link && check_claim[lane];
-    assign pick   = rotate_pick(lane_write[lane] & ~writer, head);
+    assign pick   = oldest_walker(lane_write[lane] & ~writer, older);
     assign choice = hold ? '0 : pick;
 
     always_comb begin
@@ -991,7 +975,7 @@ module tcc_extractor #(
     assign link_word  = xr_link[w_lane[walker]];
     assign link_valid = next_valid[w_lane[walker]];
     assign sum_next   = w_sum[walker] + 18'(scored_term[walker]);
-    assign start      = alloc_now && tail == WW'(walker);
+    assign start      = alloc_now && alloc_hot[walker];
 
     // The walk leaves its last claimed cell when the next check decides, or
     // when that cell's data shows no predecessor. The top needs no link write.
@@ -1035,7 +1019,7 @@ module tcc_extractor #(
         w_length[walker]    <= '0;
       end else begin
 
-        if (number_now && number_at == WW'(walker)) begin
+        if (number_now && number_hot[walker]) begin
           w_numbered[walker] <= 1'b1;
           w_recorded[walker] <= number_recorded;
           w_record[walker]   <= records[6:0];
@@ -1082,8 +1066,8 @@ module tcc_extractor #(
           end
         end
 
-        // A walk discarded at the record limit retires while still active
-        if (retire_now && head == WW'(walker)) begin
+        // A walk discarded at the record limit is freed while still active
+        if ((retire_now && head_hot[walker]) || (free_now && free_hot[walker])) begin
           w_alloc[walker]  <= 1'b0;
           w_active[walker] <= 1'b0;
           w_want[walker]   <= 1'b0;
@@ -1369,8 +1353,11 @@ module tcc_extractor #(
   // Retirement, records and keys
   // ==========================================================================
 
-  // Head walker's fields, each a balanced select on the head pointer
   logic [WALKERS-1:0] walker_ready;
+  logic [WALKERS-1:0] head_candidate;
+  logic [WALKERS-1:0] head_first;
+  logic [WALKERS-1:0] head_second;
+  logic               free_join;
 
   always_comb begin
     for (int walker = 0; walker < WALKERS; walker++) begin
@@ -1381,8 +1368,31 @@ module tcc_extractor #(
     end
   end
 
-  // The fields feed the retirement stage, so they are selected by a one-hot
-  // copy of the head pointer
+  // Dropped and discarded walks free their walker as soon as they are
+  // ready, one a cycle, so that they never wait behind an older walk
+  assign free_hot  = lowest_walker(walker_ready & (discard | ~w_recorded));
+  assign free_now  = running && free_hot != '0;
+  assign free_join = (free_hot & w_join & ~discard) != '0;
+
+  // Head: the oldest walk that is recorded or not yet numbered. Recorded
+  // walks retire from the head in walk order. The head is kept in a
+  // one-hot register, because its fields feed the retirement stage. Walks
+  // only join the order as the youngest, so the register can lag only by a
+  // cycle after its walk is numbered as dropped or discarded, and the
+  // retirement checks that the head is recorded.
+  assign head_candidate = w_alloc & ~discard & (~w_numbered | w_recorded);
+  assign head_first     = oldest_walker(head_candidate, older);
+  assign head_second    = oldest_walker(head_candidate & ~head_hot, older);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_hot <= '0;
+    end else begin
+      head_hot <= retire_now ? head_second : head_first;
+    end
+  end
+
+  // Head fields
   always_comb begin
     head_ready       = 1'b0;
     head_discard     = 1'b0;
@@ -1480,8 +1490,8 @@ module tcc_extractor #(
   // register is empty, when the stage moves in that same cycle.
   assign rec_free   = !rec_valid || rec_ready;
   assign stage_free = !stage_valid || rec_free;
-  assign retire_now = running && head_ready
-                   && (head_discard || !head_recorded || (stage_free && (!merge_need || merge_hit)));
+  assign retire_now = running && head_ready && head_recorded && !head_discard
+                   && stage_free && (!merge_need || merge_hit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1496,7 +1506,7 @@ module tcc_extractor #(
       stage_inner  <= '0;
     end else begin
       if (stage_free) begin
-        stage_valid  <= retire_now && !head_discard && head_recorded;
+        stage_valid  <= retire_now;
         stage_merge  <= merge_need;
         stage_forward <= rec_hit;
         stage_record <= head_record;
@@ -1558,9 +1568,9 @@ module tcc_extractor #(
       key_chi2   <= '0;
       key_record <= '0;
       inc_chains <= 1'b0;
-      inc_joined <= 1'b0;
+      inc_joined <= '0;
     end else begin
-      inc_joined <= retire_now && !head_discard && head_join;
+      inc_joined <= 2'(retire_now && head_join) + 2'(free_now && free_join);
       if (rec_valid && rec_ready) begin
         rec_valid <= 1'b0;
       end
