@@ -285,9 +285,13 @@ the sum saturated to 15 bits.
 4.3.3 Walks in hardware
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Up to sixteen walks run at once, one per walker. Walkers are taken in top
-order and retire in that order, each when its walk has ended, its link writes
-are made and its record, if any, is written. The tops of a value are issued
+Up to sixteen walks run at once, one per walker. Each top takes the lowest
+free walker, and a 16 x 16 age register orders the walkers held, so that
+walks keep top order whichever walker each takes. Recorded walks retire in
+that order, each when its walk has ended, its link writes are made and its
+record is written. A walk numbered as dropped, or discarded at the record
+limit, frees its walker as soon as its writes are made, one walker a cycle,
+without waiting for older walks. The tops of a value are issued
 only when every walk still checking has checked its cell of that count, so
 that no older walk can claim one of them, and walks of several values then
 run at once. A walk
@@ -329,7 +333,7 @@ and ``OVERFLOWS`` counts one. ``CHAINS`` counts as records are written and
 
 Each walker holds one pending pair of writes for the cell it left last, and
 checks no further cell while that cell's link word waits. Each bank takes
-one flag write per cycle, oldest walker first. A link word takes the lane
+one flag write per cycle, in turn. A link word takes the lane
 SRAM port unless a claim reads there, and a join read that meets it is
 retried, because joins wait on link writes and never the other way round.
 
@@ -344,8 +348,12 @@ second settle cycle. Each walker's rank among the pending kinks (the number
 of lower walkers with a kink waiting, saturated at the two chi-square ports)
 is computed from the next pending mask into a register, so that the kink
 issue that gates a step request needs no priority search.
-A retiring walk passes its fields through a register stage, selected by a
-one-hot copy of the head pointer, and the record's hit order and the merge
+The walker next in line for numbering and the head, the oldest walk that is
+recorded or not yet numbered, are one-hot registers found a cycle ahead from
+the age register. Walks join the order only as the youngest, so either
+register can lag a cycle behind a change and is checked before it is used.
+A retiring walk passes its fields through a register stage, selected by the
+head register, and the record's hit order and the merge
 with the claimer's record are made from the stage. A read of a claimer's
 record waits until the stage and the record register are empty, so that it
 never reads a record before its write, and the candidate SRAMs' read
@@ -379,7 +387,7 @@ before they are discarded.
                                    cell_ready is low for that cycle
    Counter bank read, extraction   walk steps first, lowest walker first; then rereads of
                                    junctions, each rereading walker in turn
-   Counter bank flag write         one per cycle, oldest walker first
+   Counter bank flag write         one per cycle, in turn from a pointer that moves every cycle
    Candidate SRAMs in extraction   record writes and reads of claimer records, one per cycle,
                                    both made by the retiring walker in walk order
    ==============================  ===============================================================
@@ -515,10 +523,10 @@ step never request one bank in the same cycle.
    ==========================================  ================  ===============
    Phase                                       Reference window  Budget
    ==========================================  ================  ===============
-   Evolution from the window start             2,947             3,232
-   Extraction and scoring                      297               856
-   Window spacing (core busy)                  3,252             4,096
-   Last cell to first candidate                3,268             4,112
+   Evolution from the window start             2,945             3,232
+   Extraction and scoring                      316               856
+   Window spacing (core busy)                  3,269             4,096
+   Last cell to first candidate                3,285             4,112
    ==========================================  ================  ===============
 
 An iteration costs the lane with most work plus four cycles. The first
@@ -535,32 +543,53 @@ With evolution at its bound this leaves 856 cycles for extraction. The
 reference window's extraction is measured, and its evolution is the spacing
 less extraction and eight cycles.
 
-The extraction budget is not a bound. Extraction is set by the longest
-walks and by the joins that wait for them, and the windows of the runs below
-were built to load it, each without a bank conflict and with four neighbors
-on most cells, so that evolution is near its bound as well. The ring windows
-(review case S5) hold 12 or 16 chains of eight cells, each followed in cell
-order by 7 to 14 tops of count 7 whose walk joins the chain after one or two
-own cells. The joins run holds 12 cascades (a chain of eight cells joined at
-its count-1 cell by a walk of six own cells, that walk joined at its bottom
-cell by a walk of five, and so on), 8 chains each joined by 15 walks of one
-own cell, a seven-cell trunk joined by 121 tops, and the paired window of
-review case M1, 63 claimers each followed at once by a top-alone join. The
-forest run holds windows with one neighborless cell in each lane and every
-other cell joined to a parent slot's cell in ``nb0`` and to the three
-neighborless cells in ``nb1`` to ``nb3``, whose 128 walks are mostly short
-and join, then the paired window with 9 and 6 bottom cells in place of 12.
+Extraction has no proven bound, and the limits are not met for every
+window. Its serial resources are the issue of one top a cycle, one bank read
+a cycle at each lane (the top, every claimed cell and the check that ends or
+joins a walk all read the bank of the cell's lane), one access a cycle to
+the candidate SRAMs for record writes and claimer-record reads, and the
+sixteen walkers. A walk that ends at once frees its walker as soon as it is
+known to be dropped (section 4.3.3), so the walkers no longer hold new tops
+back on the windows below. A join whose claimer's record is neither in the
+record register nor the last one read costs about four cycles of the
+candidate SRAM port at retirement (read, three cycles of latency, then the
+record), and these retirements follow one another in walk order.
 
-.. table:: Design bench figures at three lanes (run 23)
+The windows of the runs below were built to load extraction, each without a
+bank conflict and with four neighbors on most cells, so that evolution is
+near its bound as well. The ring windows (review case S5) hold 12 or 16
+chains of eight cells, each followed in cell order by 7 to 14 tops of count
+7 whose walk joins the chain after one or two own cells. The joins run holds
+12 cascades (a chain of eight cells joined at its count-1 cell by a walk of
+six own cells, that walk joined at its bottom cell by a walk of five, and so
+on), 8 chains each joined by 15 walks of one own cell, a seven-cell trunk
+joined by 121 tops, and the paired window of review case M1, 63 claimers
+each followed at once by a top-alone join. The forest run holds windows with
+one neighborless cell in each lane and every other cell joined to a parent
+slot's cell in ``nb0`` and to the three neighborless cells in ``nb1`` to
+``nb3``, whose 128 walks are mostly short and join, then the paired window
+with 9 and 6 bottom cells in place of 12. The deep run holds a forest of the
+same construction whose branches run up to 20 cells deep, sent four times;
+205 of its 278 walks start at a top of count 7 on a cell of count 7 and end
+at once. The cross run holds one window sent four times. Every cell names
+one parent in any lane, and its other neighbors are lane roots placed so
+that lanes in step never meet at a bank. Lane 0 holds an eight-cell chain
+whose top cell carries 120 tops of count 7, and lanes 1 and 2 hold 63
+joiners each at depth 2, on two claimers by turns, and 116 more count-7 tops
+on lane 0's chain.
+
+.. table:: Design bench figures at three lanes (run 29)
 
    ============  ==================  =======  ===============
    Run           Largest extraction  Spacing  First candidate
    ============  ==================  =======  ===============
-   ``workload``  297                 3,252    3,268
-   ``ordered``   322                 2,989    3,003
-   ``ring``      553                 3,688    3,704
-   ``joins``     510                 3,681    3,697
-   ``forest``    591                 3,808    3,832
+   ``workload``  316                 3,269    3,285
+   ``ordered``   343                 3,008    3,022
+   ``ring``      536                 3,669    3,685
+   ``joins``     508                 3,662    3,679
+   ``forest``    597                 3,806    3,836
+   ``deep``      589                 3,812    3,828
+   ``cross``     1,016               4,239    4,256
    ============  ==================  =======  ===============
 
 The testbench prints ``FIGURE window_cycles N``, the largest spacing between
@@ -573,16 +602,15 @@ are judged on back-to-back windows of 64 six-cell tracks sent track by track
 (cell ``6 t + l``), whose tops all lie in lane 2, so that every walk starts
 on one lane SRAM (run ``ordered``). Extraction is counted from the
 extractor's start to its end. These runs also hold the spacing of every
-window to the cycles recorded from the frozen RTL, so that a change of
-evolution or extraction timing fails them even inside the limits.
+window to the cycles recorded from the RTL, so that a change of evolution or
+extraction timing fails them even inside the limits.
 
-The deep run holds a forest of the same construction whose branches run up
-to 20 cells deep, sent four times. Of its 278 walks, 205 start at a top of
-count 7 on a cell of count 7 and end at once, but each keeps its walker
-until the ring retires it in top order. Its extraction takes 963 to 982
-cycles, so it spaces its windows up to 4,204 cycles apart and sends its
-first candidate up to 4,220 cycles after the last cell. The RTL frozen at
-``56fa757`` misses both limits on this window, and the repair is open.
+The cross run misses both limits. Its 236 dropped tops all check their
+predecessor at lane 0's bank, which also serves lane 0's own tops and
+claims, so value 7 alone takes about 450 cycles. The 126 joins then retire
+at about four cycles each. No change of walker order or count mends this,
+and the limits need a shorter path for a top that ends at once and claimer
+records read ahead of retirement. Both are open.
 
 6 Timing plan
 =============

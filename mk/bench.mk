@@ -18,7 +18,7 @@ VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
                   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -j $(BENCH_JOBS) \
                   --x-initial unique --x-assign unique
 
-.PHONY: bench bench-probe bench-probe-selftest bench-summary spacing-figures spacing-selftest
+.PHONY: bench bench-probe bench-probe-selftest bench-summary spacing-figures spacing-selftest limit-cross
 
 # ==========================================================================
 # Builds
@@ -165,6 +165,21 @@ bench-probe-selftest:
 	  else echo "FAIL $$fault was not rejected, see $$folder/$$run.log"; status=1; fi; \
 	done; \
 	[ $$status -eq 0 ] && echo "the probe and summary benches rejected every faulty copy"
+
+# Run cross misses both cycle limits on the current RTL, an open item
+# while signoff/pending lists cross_limits. The run fails here if it
+# passes with the row listed, or fails on anything but the two limits.
+limit-cross: $(BENCH_OUT)/tcc_tb/bench
+	@log=$(BENCH_OUT)/tcc_tb/test=cross.log; \
+	$(BENCH_OUT)/tcc_tb/bench +test=cross +period_ns=7.142 > $$log 2>&1; \
+	listed=$$(grep -c '^cross_limits ' signoff/pending); \
+	limits=$$(grep -c '^BENCH FAIL cross \(window\|first_candidate\)_cycles [0-9]* exceeds' $$log); \
+	others=$$(grep '^BENCH FAIL' $$log | grep -v ' exceeds \|errors in run cross$$' | wc -l); \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	if [ "$$last" = "BENCH PASS" ] && [ $$limits -eq 0 ] && [ $$others -eq 0 ] && [ $$listed -eq 0 ]; then echo "cross: pass"; \
+	elif [ $$limits -gt 0 ] && [ $$others -eq 0 ] && [ $$listed -eq 1 ]; then \
+	  echo "cross: open, listed in signoff/pending"; grep '^CROSS window\|^BENCH FAIL cross' $$log; \
+	else echo "limit-cross: $$limits limit misses, $$others other failures, last line '$$last', $$listed pending rows"; exit 1; fi
 
 FAULT_TOP ?= tcc_probe_tb
 

@@ -768,6 +768,57 @@ def deep_case(rng):
     return [window] * DEEP_COPIES
 
 
+# Cross-lane window: one parent per cell in any lane, the other neighbors on
+# lane roots, with each neighbor position's bank a Latin square over the
+# lanes so that lanes in step never meet at a bank
+CROSS_BANKS = ((0, 1, 2, 0), (2, 0, 1, 2), (1, 2, 0, 1))
+CROSS_JOINERS = range(8, 71)
+
+
+def cross_window(parents):
+    """parents[lane][slot] is the (lane, slot) of the cell's parent, or None
+    for a neighborless root."""
+    cells = []
+    for number in range(CAPACITY):
+        lane, slot = number % LANES, number // LANES
+        parent = parents[lane][slot]
+        if parent is None:
+            links = (INVALID,) * 4
+            inner = 1000 + number
+        else:
+            parent_number = LANES * parent[1] + parent[0]
+            banks = CROSS_BANKS[lane]
+            position = banks.index(parent[0])
+            links = tuple(neighbor(parent_number if p == position else banks[p]) for p in range(4))
+            inner = parent_number
+        cells.append(Cell(hit_inner=inner, hit_outer=number, layer=0,
+                          slope_a=37 * number % 401 - 200, slope_b=91 * number % 401 - 200,
+                          neighbors=links))
+    return cells
+
+
+def cross_case(rng):
+    """Lane 0 holds an eight-cell chain and 120 count-7 tops on its top cell.
+    Lanes 1 and 2 hold 63 joiners each at depth 2, on the chain in lane 0
+    and on a three-cell chain in lane 1 by turns, and 116 more count-7 tops
+    on the lane 0 chain's top cell. Every dropped top checks its
+    predecessor at lane 0's bank, and every joiner reads a claimer record
+    of its own. Sent to an idle block and then three times more."""
+    top = (0, 7)
+    lane0 = [None] + [(0, slot - 1) for slot in range(1, 8)] + [top] * 120
+    lane1 = [None, (1, 0), (1, 1)]
+    lane1 += [(0, 1) if slot in CROSS_JOINERS else (top if slot >= 7 else (1, 0)) for slot in range(3, 128)]
+    lane2 = [None] + [(1, 1) if slot in CROSS_JOINERS else (top if slot >= 7 else (2, 0))
+                      for slot in range(1, 128)]
+    window = Window(cross_window([lane0, lane1, lane2]))
+    result = window.result
+    walks = result.walks
+    assert lockstep_clash(window.cells) is None and result.iterations == 7
+    assert len(walks) == 364 and sum(len(walk.cells) < 3 for walk in walks) == 236
+    assert len(result.chains) == 128 and result.joined == 126 and result.overflow
+    return [window] * DEEP_COPIES
+
+
 # ==========================================================================
 # Directed join windows
 # ==========================================================================
@@ -1162,6 +1213,7 @@ CASES = {
     "forest": forest_case,
     "apbhold": apbhold_case,
     "deep": deep_case,
+    "cross": cross_case,
 }
 
 # Cases whose status words count only their first windows, once each, since

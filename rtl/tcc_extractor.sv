@@ -584,8 +584,18 @@ module tcc_extractor #(
 
   logic number_recorded;
 
-  // Walks are numbered in walker order
-  assign number_hot      = oldest_walker(w_alloc & ~w_numbered, older);
+  // Walks are numbered in walker order. The walker next in line is kept in
+  // a one-hot register, found a cycle ahead from the walkers not yet
+  // numbered. Walks only join the order as the youngest, so the register
+  // can be empty for a cycle after a walker is taken, never wrong.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      number_hot <= '0;
+    end else begin
+      number_hot <= oldest_walker(w_alloc & ~w_numbered & ~(number_now ? number_hot : '0), older);
+    end
+  end
+
   assign number_now      = running && !stop && (number_hot & (recorded_now | walk_done)) != '0;
   assign number_recorded = (number_hot & recorded_now) != '0;
 
@@ -636,13 +646,15 @@ module tcc_extractor #(
 
   // Ordering: a walker checks a level only after every older walker still
   // checking has been granted that level, so the lower top claims a shared
-  // cell first
+  // cell first. An older walker still checking never trails a younger one,
+  // so only an equal level holds a walker back, and each pair shares one
+  // compare.
   always_comb begin
     for (int walker = 0; walker < WALKERS; walker++) begin
       order_wait[walker] = 1'b0;
       for (int other = 0; other < WALKERS; other++) begin
         if (other != walker && older[walker][other] && w_active[other]
-            && $signed(w_expect[other]) >= $signed(w_expect[walker])) begin
+            && w_expect[other] == w_expect[walker]) begin
           order_wait[walker] = 1'b1;
         end
       end
@@ -787,7 +799,9 @@ module tcc_extractor #(
     assign xr_valid[lane]     = check_read[lane];
     assign xr_slot[lane]      = check_slot[lane];
 
-    // One flag write a cycle at each bank, oldest walker first. The write is
+    // One flag write a cycle at each bank, taken in turn from the walker
+    // that the reread pick starts at. The age order would put a 16-way
+    // compare in front of every pending write's enables. The write is
     // chosen a cycle ahead into registers, so that the bank and SRAM enables
     // start at flops. A link word that is ready leaves its walker when it is
     // chosen and also takes the lane SRAM port, marking the cell linked. It
@@ -810,7 +824,7 @@ module tcc_extractor #(
     logic [WALKERS-1:0] pick;
 
     assign hold   = writer != '0 && writer_link && check_claim[lane];
-    assign pick   = oldest_walker(lane_write[lane] & ~writer, older);
+    assign pick   = rotate_pick(lane_write[lane] & ~writer, turn);
     assign choice = hold ? '0 : pick;
 
     always_comb begin

@@ -1112,6 +1112,12 @@ module tcc_tb;
     print_windows("DEEP");
   endtask
 
+  task automatic run_cross();
+    logic [31:0] conflicts;
+    play_limited("cross", "CROSS", 1, conflicts);
+    print_windows("CROSS");
+  endtask
+
   // Small join windows, one case after another. Their latency is judged
   // only without bank conflicts.
   task automatic run_junctions();
@@ -2038,6 +2044,7 @@ module tcc_tb;
       "joins":     run_joins();
       "forest":    run_forest();
       "deep":      run_deep();
+      "cross":     run_cross();
       "junctions": run_junctions();
       "directed":  run_directed();
       "config":    run_config();
