@@ -199,7 +199,7 @@ sram-offset-selftest:
 # Function: specification model, bench, coverage and mutants
 # ==========================================================================
 
-.PHONY: model-test cases-check review-cases limit-cross revb-grant-enum revb-grant-enum-selftest function cell-count cell-count-flow layout-png floorplan-png routed-png ci
+.PHONY: model-test cases-check review-cases revb-grant-enum revb-grant-enum-selftest function cell-count cell-count-flow layout-png floorplan-png routed-png ci
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -422,7 +422,7 @@ include mk/eco.mk
 # ==========================================================================
 
 # The sign-off function checks run beside the flow, which takes 8 threads
-CI_TARGETS = model-test cases-check review-cases limit-cross revb-grant-enum revb-grant-enum-selftest xprop-sim xprop-sim-selftest bench-summary place early check-floorplan \
+CI_TARGETS = model-test cases-check review-cases revb-grant-enum revb-grant-enum-selftest xprop-sim xprop-sim-selftest bench-summary place early check-floorplan \
              check-floorplan-selftest check-constraints-selftest cycle-a cycle-a-selftest scan-sim scan-sim-selftest
 
 ci:

@@ -313,9 +313,9 @@ junction.
    cell-list word gives the kink term and the junction's inner hit, which join
    the walk's own hits. The link word gives the claimer's record, the depth
    ``i``, the claimer's sum ``P`` and the last bit.
-3. If the last bit is set the chain ends at the junction. Otherwise, when the
-   walk retires, the claimer's record is read (it is already written, since
-   the claimer is older). Its hits from slot ``i + 2`` to its last follow the
+3. If the last bit is set the chain ends at the junction. Otherwise the
+   claimer's record is read by the time the walk retires (it is written
+   first, since the claimer is older). Its hits from slot ``i + 2`` to its last follow the
    walk's own ``m + 2`` hits, the sum is the walk's own sum plus ``T - P``,
    and the cell count is ``m + L_c - i`` with ``L_c`` the claimer's. The
    candidate SRAMs' read register keeps the last record read, so the joins
@@ -337,7 +337,7 @@ one flag write per cycle, in turn. A link word takes the lane
 SRAM port unless a claim reads there, and a join read that meets it is
 retried, because joins wait on link writes and never the other way round.
 
-Three registers keep the longest decisions of extraction at flops, and
+Registers keep the longest decisions of extraction at flops, and
 none of them changes what the ports see. The top search finds the lowest
 pending slot in groups of eight, and a 16-bit register tracks which groups
 still hold a pending top. During a value its tops only lose visited slots,
@@ -354,18 +354,26 @@ the age register. Walks join the order only as the youngest, so either
 register can lag a cycle behind a change and is checked before it is used.
 A retiring walk passes its fields through a register stage, selected by the
 head register, and the record's hit order and the merge
-with the claimer's record are made from the stage. A read of a claimer's
-record waits until the stage and the record register are empty, so that it
-never reads a record before its write, and the candidate SRAMs' read
-register keeps the claimer's record while the stage uses it. A join whose
-claimer's record is still in the record register, with the stage empty,
-takes the record from there without a read, which serves a top-alone join
-right after its claimer. The discard flag of each walker (not numbered when
+with the claimer's record are made from the stage. The stage keeps its own
+copy of the claimer's record, taken as the walk retires. A claimer's record
+is read for the head, or for the walk after the head once that walk is
+ready, while the record register is empty. The read waits while its record
+is the head's own or the one in the stage, so that it never reads a record
+before its write. Each read carries its record number through a three-cycle
+pipe, and the number of the record in the candidate SRAMs' read register
+decides whether a join finds its claimer there. A join whose claimer's
+record is still in the record register, with the stage empty, takes the
+record from there without a read, which serves a top-alone join right after
+its claimer. Joins that each need a read retire about every two and a half
+cycles (run ``cross``), against four when only the head could read. The discard flag of each walker (not numbered when
 the record limit stops the issue) is a register computed from the next stop
 and numbered states, so that the stop flag does not fan out to every
 walker's write and retirement logic. The summary testbench
-(``tcc_summary_tb``) checks the three registers against what they summarize
-in every cycle.
+(``tcc_summary_tb``) checks these registers against what they summarize in
+every cycle, together with the age register against the order in which the
+walkers were taken, the head register against the head candidates, each
+``CHAINS_JOINED`` increment against the walks freed, and that a dropped or
+discarded walk that is ready is freed within 16 cycles.
 
 4.3.4 Port operations
 ~~~~~~~~~~~~~~~~~~~~~
@@ -388,8 +396,8 @@ before they are discarded.
    Counter bank read, extraction   walk steps first, lowest walker first; then rereads of
                                    junctions, each rereading walker in turn
    Counter bank flag write         one per cycle, in turn from a pointer that moves every cycle
-   Candidate SRAMs in extraction   record writes and reads of claimer records, one per cycle,
-                                   both made by the retiring walker in walk order
+   Candidate SRAMs in extraction   record writes first, then reads of claimer records for the
+                                   head or the walk after it, one per cycle, in walk order
    ==============================  ===============================================================
 
 4.3.5 Storage and area

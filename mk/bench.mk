@@ -18,7 +18,7 @@ VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
                   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -j $(BENCH_JOBS) \
                   --x-initial unique --x-assign unique
 
-.PHONY: bench bench-probe bench-probe-selftest bench-summary spacing-figures spacing-selftest limit-cross
+.PHONY: bench bench-probe bench-probe-selftest bench-summary spacing-figures spacing-selftest
 
 # ==========================================================================
 # Builds
@@ -71,7 +71,7 @@ SUMMARY_RUNS = test=trunk test=random,seed=1 test=ring test=joins test=junctions
 # Recorded spacing of every window of the limit runs, which those runs
 # check exactly. Write them again after a change of the RTL's timing, and
 # give the new figures in the specification (section 5).
-SPACING_RUNS = workload ordered ring joins forest deep
+SPACING_RUNS = workload ordered ring joins forest deep cross
 
 spacing-figures: $(BENCH_OUT)/tcc_probe_tb/bench
 	@for run in $(SPACING_RUNS); do \
@@ -104,9 +104,10 @@ bench-summary: $(BENCH_OUT)/tcc_summary_tb/bench
 # Probe self-test
 # ==========================================================================
 
-# Eight faulty copies of the RTL, each of which the probe bench (or, for
-# summary, rank and discard, the summary bench) must reject in the run named with its own
-# message:
+# Faulty copies of the RTL, each of which a bench must reject in the run
+# named with its own message. The probe bench judges the first four and
+# turn, the summary bench judges summary, rank and discard, and both benches
+# judge the walker order faults from order on:
 #   reread    a walk reads its junction at every check, linked or not (trunk)
 #   stray     the lane cell-list SRAMs are enabled in every cycle (trunk)
 #   edge      the walkers' outer-hit gates run on the inverted clock (trunk)
@@ -114,8 +115,15 @@ bench-summary: $(BENCH_OUT)/tcc_summary_tb/bench
 #   summary   the top search forgets a group's other tops once it finds one (trunk)
 #   rank      the kink ranks are never updated (trunk)
 #   discard   the discard flags ignore the record limit (junctions)
-#   turn      the rotation of the reread and link write picks skips walker 6
-#             (joins, probe bench)
+#   turn      the rotation of the reread and write picks skips walker 6 (joins)
+#   order     a walker taken again stays older than the walkers taken before it (trunk)
+#   onehot    the head register adds the second oldest candidate while no walk retires (trunk)
+#   young     the head register takes the lowest candidate, not the oldest (trunk)
+#   lag       the head register names a retired walker for one more cycle (trunk)
+#   joined    inc_joined leaves out joined walks that are dropped (trunk); not
+#             rejected, since no window builds such a walk (design review, section 5)
+#   counted   inc_joined counts joined walks discarded at the record limit (junctions)
+#   free      dropped and discarded walks are freed only while turn is 0 (junctions)
 FAULT_reread   = -e 's/assign xr_valid\[lane\]     = check_read\[lane\];/assign xr_valid[lane]     = check_read[lane] || check_junction[lane];/'
 FAULT_stray    = -e 's/\.enable    (xr_valid || write),/.enable    (1'"'"'b1),/'
 FAULT_edge     = -e '/tcc_clock_gate u_top_gate (/,/);/s/(clk)/(!clk)/'
@@ -124,6 +132,13 @@ FAULT_summary  = -e 's/group_left <= (group_left \& ~group_hot) | (group_hot \& 
 FAULT_rank     = -e 's/      rank <= rank_next;/      rank <= rank;/'
 FAULT_discard  = -e 's/      discard <= {WALKERS{stop_next}} \& ~numbered_next;/      discard <= '"'"'0;/'
 FAULT_turn     = -e "s/    both  = {request, request \& ~((WALKERS'(1) << first) - WALKERS'(1))};/    both  = {request, request \& ~(((WALKERS'(1) << first) - WALKERS'(1)) ^ WALKERS'(64))};/"
+FAULT_order    = -e 's/            older\[walker\] <= older\[walker\] \& ~alloc_hot;/            older[walker] <= older[walker];/'
+FAULT_onehot   = -e 's/      head_hot <= retire_now ? head_second : head_first;/      head_hot <= retire_now ? head_second : head_first | head_second;/'
+FAULT_young    = -e 's/  assign head_first     = oldest_walker(head_candidate, older);/  assign head_first     = lowest_walker(head_candidate);/'
+FAULT_lag      = -e 's/      head_hot <= retire_now ? head_second : head_first;/      head_hot <= head_first;/'
+FAULT_joined   = -e "s/      inc_joined <= 2'(retire_now \&\& head_join) + 2'(free_now \&\& free_join);/      inc_joined <= 2'(retire_now \&\& head_join);/"
+FAULT_counted  = -e "s/  assign free_join = (free_hot \& w_join \& ~discard) != '0;/  assign free_join = (free_hot \& w_join) != '0;/"
+FAULT_free     = -e "s/  assign free_now  = running \&\& free_hot != '0;/  assign free_now  = running \&\& free_hot != '0 \&\& turn == '0;/"
 FILE_reread    = tcc_extractor.sv
 FILE_stray     = tcc_lane.sv
 FILE_edge      = tcc_extractor.sv
@@ -132,6 +147,13 @@ FILE_summary   = tcc_extractor.sv
 FILE_rank      = tcc_extractor.sv
 FILE_discard   = tcc_extractor.sv
 FILE_turn      = tcc_extractor.sv
+FILE_order     = tcc_extractor.sv
+FILE_onehot    = tcc_extractor.sv
+FILE_young     = tcc_extractor.sv
+FILE_lag       = tcc_extractor.sv
+FILE_joined    = tcc_extractor.sv
+FILE_counted   = tcc_extractor.sv
+FILE_free      = tcc_extractor.sv
 EXPECT_reread   = lane [0-9] [a-z-]* SRAM word [0-9a-f]* read by a join in cycle [0-9]* before its claimer wrote the link word
 EXPECT_stray    = lane [0-9] cell-list SRAM word [0-9a-f]* read in cycle [0-9]* before a window wrote it
 EXPECT_edge     = walker [0-9] outer hit clock rose at [0-9.]* ns with clk 0
@@ -140,49 +162,57 @@ EXPECT_summary  = extractor group_left\[[0-9]*\] is 0 in cycle [0-9]* against th
 EXPECT_rank     = extractor rank of walker [0-9]* is 0 in cycle [0-9]* with [0-9]* pending kinks below it
 EXPECT_discard  = extractor discard of walker [0-9]* is 0 in cycle [0-9]* with stop 1 and numbered 0
 EXPECT_turn     = extractor reread grant of lane [0-9] is [0-9a-f]* in cycle [0-9]*, expected [0-9a-f]* with turn [0-9]*
+EXPECT_order    = extractor older\[[0-9]*\]\[[0-9]*\] is 1 in cycle [0-9]* with walker [0-9]* taken not before walker [0-9]*
+EXPECT_onehot   = extractor head_hot is [0-9a-f]* in cycle [0-9]*, more than one walker
+EXPECT_young    = extractor head walker [0-9]* in cycle [0-9]* is younger than head candidate [0-9]*
+EXPECT_lag      = extractor head_hot is [0-9a-f]* in cycle [0-9]*, expected [0-9a-f]* from the head candidates a cycle before
+EXPECT_joined   = extractor inc_joined is 0 in cycle [0-9]*, expected 1 from the walkers freed
+EXPECT_counted  = extractor inc_joined is 1 in cycle [0-9]*, expected 0 from the walkers freed
+EXPECT_free     = extractor walker [0-9]* is ready and [a-z]* in cycle [0-9]*, not freed for 16 cycles
+
+PROBE_FAULTS = reread stray edge testmode summary rank discard turn order onehot young lag joined counted free
+BOTH_TOPS    = tcc_summary_tb tcc_probe_tb
 
 bench-probe-selftest:
 	@status=0; \
-	for fault in reread stray edge testmode summary rank discard turn; do \
+	for fault in $(PROBE_FAULTS); do \
 	  folder=$(BENCH_OUT)/fault_$$fault; \
 	  rm -rf $$folder; mkdir -p $$folder/rtl; cp rtl/*.sv $$folder/rtl; \
-	  run=trunk; top=tcc_probe_tb; \
+	  run=trunk; tops=tcc_probe_tb; \
 	  case $$fault in \
 	    reread)   sed -i $(FAULT_reread) $$folder/rtl/$(FILE_reread); file=$(FILE_reread); expected="$(EXPECT_reread)" ;; \
 	    stray)    sed -i $(FAULT_stray) $$folder/rtl/$(FILE_stray); file=$(FILE_stray); expected="$(EXPECT_stray)" ;; \
 	    edge)     sed -i $(FAULT_edge) $$folder/rtl/$(FILE_edge); file=$(FILE_edge); expected="$(EXPECT_edge)" ;; \
 	    testmode) sed -i $(FAULT_testmode) $$folder/rtl/$(FILE_testmode); file=$(FILE_testmode); expected="$(EXPECT_testmode)"; run=testmode ;; \
-	    summary)  sed -i $(FAULT_summary) $$folder/rtl/$(FILE_summary); file=$(FILE_summary); expected="$(EXPECT_summary)"; top=tcc_summary_tb ;; \
-	    rank)     sed -i $(FAULT_rank) $$folder/rtl/$(FILE_rank); file=$(FILE_rank); expected="$(EXPECT_rank)"; top=tcc_summary_tb ;; \
-	    discard)  sed -i $(FAULT_discard) $$folder/rtl/$(FILE_discard); file=$(FILE_discard); expected="$(EXPECT_discard)"; run=junctions; top=tcc_summary_tb ;; \
+	    summary)  sed -i $(FAULT_summary) $$folder/rtl/$(FILE_summary); file=$(FILE_summary); expected="$(EXPECT_summary)"; tops=tcc_summary_tb ;; \
+	    rank)     sed -i $(FAULT_rank) $$folder/rtl/$(FILE_rank); file=$(FILE_rank); expected="$(EXPECT_rank)"; tops=tcc_summary_tb ;; \
+	    discard)  sed -i $(FAULT_discard) $$folder/rtl/$(FILE_discard); file=$(FILE_discard); expected="$(EXPECT_discard)"; run=junctions; tops=tcc_summary_tb ;; \
 	    turn)     sed -i $(FAULT_turn) $$folder/rtl/$(FILE_turn); file=$(FILE_turn); expected="$(EXPECT_turn)"; run=joins ;; \
+	    order)    sed -i $(FAULT_order) $$folder/rtl/$(FILE_order); file=$(FILE_order); expected="$(EXPECT_order)"; tops="$(BOTH_TOPS)" ;; \
+	    onehot)   sed -i $(FAULT_onehot) $$folder/rtl/$(FILE_onehot); file=$(FILE_onehot); expected="$(EXPECT_onehot)"; tops="$(BOTH_TOPS)" ;; \
+	    young)    sed -i $(FAULT_young) $$folder/rtl/$(FILE_young); file=$(FILE_young); expected="$(EXPECT_young)"; tops="$(BOTH_TOPS)" ;; \
+	    lag)      sed -i $(FAULT_lag) $$folder/rtl/$(FILE_lag); file=$(FILE_lag); expected="$(EXPECT_lag)"; tops="$(BOTH_TOPS)" ;; \
+	    joined)   sed -i $(FAULT_joined) $$folder/rtl/$(FILE_joined); file=$(FILE_joined); expected="$(EXPECT_joined)"; tops="$(BOTH_TOPS)" ;; \
+	    counted)  sed -i $(FAULT_counted) $$folder/rtl/$(FILE_counted); file=$(FILE_counted); expected="$(EXPECT_counted)"; run=junctions; tops="$(BOTH_TOPS)" ;; \
+	    free)     sed -i $(FAULT_free) $$folder/rtl/$(FILE_free); file=$(FILE_free); expected="$(EXPECT_free)"; run=junctions; tops="$(BOTH_TOPS)" ;; \
+	    *)        echo "FAIL $$fault: no such faulty copy"; status=1; continue ;; \
 	  esac; \
 	  if cmp -s rtl/$$file $$folder/rtl/$$file; then echo "FAIL $$fault: the edit did not apply"; status=1; continue; fi; \
-	  $(MAKE) --no-print-directory -f mk/bench.mk fault-build FAULT_FOLDER=$$folder FAULT_TOP=$$top || { status=1; continue; }; \
-	  $$folder/bench +test=$$run +period_ns=7.142 > $$folder/$$run.log 2>&1; \
-	  if grep -q "BENCH FAIL $$expected" $$folder/$$run.log; then \
-	    echo "$$fault: rejected: $$(grep -m1 "BENCH FAIL $$expected" $$folder/$$run.log)"; \
-	  else echo "FAIL $$fault was not rejected, see $$folder/$$run.log"; status=1; fi; \
+	  for top in $$tops; do \
+	    $(MAKE) --no-print-directory -f mk/bench.mk fault-build FAULT_FOLDER=$$folder/$$top FAULT_RTL=$$folder/rtl FAULT_TOP=$$top \
+	      || { status=1; continue; }; \
+	    log=$$folder/$$top/$$run.log; \
+	    $$folder/$$top/bench +test=$$run +period_ns=7.142 > $$log 2>&1; \
+	    if grep -q "BENCH FAIL $$expected" $$log; then \
+	      echo "$$fault: rejected by $$top: $$(grep -m1 "BENCH FAIL $$expected" $$log)"; \
+	    else echo "FAIL $$fault was not rejected by $$top, see $$log"; status=1; fi; \
+	  done; \
 	done; \
 	[ $$status -eq 0 ] && echo "the probe and summary benches rejected every faulty copy"
 
-# Run cross misses both cycle limits on the current RTL, an open item
-# while signoff/pending lists cross_limits. The run fails here if it
-# passes with the row listed, or fails on anything but the two limits.
-limit-cross: $(BENCH_OUT)/tcc_tb/bench
-	@log=$(BENCH_OUT)/tcc_tb/test=cross.log; \
-	$(BENCH_OUT)/tcc_tb/bench +test=cross +period_ns=7.142 > $$log 2>&1; \
-	listed=$$(grep -c '^cross_limits ' signoff/pending); \
-	limits=$$(grep -c '^BENCH FAIL cross \(window\|first_candidate\)_cycles [0-9]* exceeds' $$log); \
-	others=$$(grep '^BENCH FAIL' $$log | grep -v ' exceeds \|errors in run cross$$' | wc -l); \
-	last=$$(grep -v '^- ' $$log | tail -1); \
-	if [ "$$last" = "BENCH PASS" ] && [ $$limits -eq 0 ] && [ $$others -eq 0 ] && [ $$listed -eq 0 ]; then echo "cross: pass"; \
-	elif [ $$limits -gt 0 ] && [ $$others -eq 0 ] && [ $$listed -eq 1 ]; then \
-	  echo "cross: open, listed in signoff/pending"; grep '^CROSS window\|^BENCH FAIL cross' $$log; \
-	else echo "limit-cross: $$limits limit misses, $$others other failures, last line '$$last', $$listed pending rows"; exit 1; fi
-
 FAULT_TOP ?= tcc_probe_tb
+FAULT_RTL ?= $(FAULT_FOLDER)/rtl
 
 fault-build:
-	$(call bench_build,$(FAULT_FOLDER),$(FAULT_TOP),$(FAULT_FOLDER)/rtl,tb/tcc_tb.sv tb/$(FAULT_TOP).sv)
+	$(call bench_build,$(FAULT_FOLDER),$(FAULT_TOP),$(FAULT_RTL),tb/tcc_tb.sv tb/$(FAULT_TOP).sv)
 

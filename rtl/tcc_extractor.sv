@@ -273,10 +273,12 @@ module tcc_extractor #(
   logic                                cache_valid;
   logic [6:0]                          cache_record;
   logic [2:0]                          merge_pipe;
+  logic [2:0][6:0]                     merge_tag;
   logic                                rec_free;
   logic                                stage_valid;
   logic                                stage_merge;
   logic                                stage_forward;
+  logic [127:0]                        stage_claimer;
   logic [6:0]                          stage_record;
   logic [3:0]                          stage_length;
   logic [3:0]                          stage_shift;
@@ -1454,43 +1456,87 @@ module tcc_extractor #(
     end
   end
 
-  // Claimer record read. The read register of the candidate SRAMs keeps the
-  // last record read, so the joins that follow one claimer read it once.
+  // Claimer record reads. The read register of the candidate SRAMs keeps
+  // the last record read, so the joins that follow one claimer read it
+  // once, and each read carries its record number down a three-cycle pipe.
   // The record register keeps the last record written, so a join whose
   // claimer retired just before takes the claimer's record from there. It is
   // taken only while the stage is empty, because a record that moves into
-  // the register would replace it.
-  logic rec_seen;
-  logic rec_hit;
-  logic cache_hit;
+  // the register would replace it. The stage keeps its own copy of the
+  // claimer's record, so a read may be made for the walk after the head
+  // while the head waits, and joins retire about every two cycles.
+  logic                rec_seen;
+  logic                rec_hit;
+  logic                cache_hit;
+  logic                read_record;
+  logic [6:0]          read_tag;
+  logic                head_flight;
+  logic                head_read;
+  logic                second_ready;
+  logic                second_need;
+  logic                second_flight;
+  logic                second_cached;
+  logic                second_read;
+  logic [6:0]          second_record;
 
-  assign merge_need = head_recorded && head_join && !head_join_last && !head_discard;
-  assign rec_hit    = rec_seen && !stage_valid && rec_index == head_join_record;
-  assign cache_hit  = (cache_valid || merge_pipe[2]) && cache_record == head_join_record;
-  assign merge_hit  = rec_hit || cache_hit;
+  assign merge_need  = head_recorded && head_join && !head_join_last && !head_discard;
+  assign read_record = merge_pipe[2] || cache_valid;
+  assign read_tag    = merge_pipe[2] ? merge_tag[2] : cache_record;
+  assign rec_hit     = rec_seen && !stage_valid && rec_index == head_join_record;
+  assign cache_hit   = read_record && read_tag == head_join_record;
+  assign merge_hit   = rec_hit || cache_hit;
+  assign head_flight = (merge_pipe[0] && merge_tag[0] == head_join_record)
+                    || (merge_pipe[1] && merge_tag[1] == head_join_record);
+
+  // The walk after the head, from the age order
+  always_comb begin
+    second_ready  = 1'b0;
+    second_need   = 1'b0;
+    second_record = '0;
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      if (head_second[walker]) begin
+        second_ready  = walker_ready[walker];
+        second_need   = w_numbered[walker] && w_recorded[walker] && w_join[walker]
+                     && !w_join_last[walker] && !discard[walker];
+        second_record = w_join_record[walker];
+      end
+    end
+  end
+
+  assign second_flight = (merge_pipe[0] && merge_tag[0] == second_record)
+                      || (merge_pipe[1] && merge_tag[1] == second_record);
+  assign second_cached = read_record && read_tag == second_record && merge_pipe[1:0] == '0;
+
+  // A claimer's record is read only once it is written. Every recorded walk
+  // older than the walk after the head has retired, except the head itself,
+  // so the record in the stage and the head's own record are the ones left.
+  assign head_read   = head_ready && merge_need && !merge_hit && !head_flight
+                    && !(stage_valid && stage_record == head_join_record);
+  assign second_read = !head_read && second_ready && second_need && !second_flight && !second_cached
+                    && !(head_recorded && head_record == second_record)
+                    && !(stage_valid && stage_record == second_record);
+
+  assign merge_valid = running && !rec_valid && (head_read || second_read);
+  assign merge_index = head_read ? head_join_record : second_record;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cache_valid  <= 1'b0;
       cache_record <= '0;
       merge_pipe   <= '0;
+      merge_tag    <= '0;
     end else begin
       merge_pipe <= {merge_pipe[1:0], merge_valid};
-      if (merge_valid) begin
-        cache_valid  <= 1'b0;
-        cache_record <= head_join_record;
-      end else if (merge_pipe[2]) begin
-        cache_valid <= 1'b1;
+      merge_tag  <= {merge_tag[1:0], merge_index};
+      if (merge_pipe[2]) begin
+        cache_valid  <= 1'b1;
+        cache_record <= merge_tag[2];
       end
       if (start_now) begin
         cache_valid <= 1'b0;
       end
     end
   end
-
-  assign merge_valid = running && head_ready && merge_need && !merge_hit && merge_pipe == '0
-                    && !rec_valid && !(stage_valid && stage_record == head_join_record);
-  assign merge_index = head_join_record;
 
   // A recorded walk retires into a register stage that holds the head's
   // fields, so that the head select and the record's ordering and merge take
@@ -1512,6 +1558,7 @@ module tcc_extractor #(
       stage_valid  <= 1'b0;
       stage_merge  <= 1'b0;
       stage_forward <= 1'b0;
+      stage_claimer <= '0;
       stage_record <= '0;
       stage_length <= '0;
       stage_shift  <= '0;
@@ -1523,6 +1570,7 @@ module tcc_extractor #(
         stage_valid  <= retire_now;
         stage_merge  <= merge_need;
         stage_forward <= rec_hit;
+        stage_claimer <= merge_data;
         stage_record <= head_record;
         stage_length <= head_length;
         stage_shift  <= head_shift;
@@ -1546,7 +1594,7 @@ module tcc_extractor #(
 
   logic [127:0] claimer;
 
-  assign claimer       = stage_forward ? rec_data : merge_data;
+  assign claimer       = stage_forward ? rec_data : stage_claimer;
   assign claimer_sum   = claimer[125:108];
   assign claimer_cells = claimer[127] ? 4'd8 : claimer[99:96] - 4'd1;
   assign merged_length = claimer_cells - stage_shift;

@@ -217,7 +217,9 @@ bind sg13g2_slgcp_1 tcc_gate_probe gate_probe (
 // Bound into the extractor of the RTL, which a flattened netlist does not
 // keep. The summary registers must equal what they summarize in every cycle
 // that uses them, and a bank read left to rereads goes to the first
-// rereading walker at or after the turn pointer.
+// rereading walker at or after the turn pointer. The walker order, the head
+// register, the frees and the joined count are held to the order in which
+// the walkers were taken.
 module tcc_summary_probe #(
   parameter int WALKERS = 16,
   parameter int LANES   = 3,
@@ -240,13 +242,40 @@ module tcc_summary_probe #(
   input logic [WW-1:0]                   turn,
   input logic [LANES-1:0][WALKERS-1:0]   step,
   input logic [LANES-1:0][WALKERS-1:0]   reread,
-  input logic [LANES-1:0][WALKERS-1:0]   grant
+  input logic [LANES-1:0][WALKERS-1:0]   grant,
+  input logic [WALKERS-1:0]              held,
+  input logic [WALKERS-1:0][WALKERS-1:0] older,
+  input logic [WALKERS-1:0]              head,
+  input logic [WALKERS-1:0]              recorded,
+  input logic [WALKERS-1:0]              joining,
+  input logic [WALKERS-1:0]              ready,
+  input logic [1:0]                      joined
 );
 
   import tcc_probe_pkg::*;
 
+  localparam int FREE_CYCLES = 16;
+
+  longint unsigned    taken_count = 0;
+  longint unsigned    taken_at [WALKERS];
+  logic [WALKERS-1:0] held_before = '0;
+  bit                 order_known = 1'b0;
+  logic [WALKERS-1:0] head_before;
+  logic [WALKERS-1:0] candidate_before;
+  logic [WALKERS-1:0] counted_before;
+  int                 ready_cycles [WALKERS];
+
   initial
     summary_bound = 1'b1;
+
+  function automatic logic [WALKERS-1:0] oldest(input logic [WALKERS-1:0] walkers);
+    int first;
+    first = -1;
+    for (int walker = 0; walker < WALKERS; walker++)
+      if (walkers[walker] && (first < 0 || taken_at[walker] < taken_at[first]))
+        first = walker;
+    return first < 0 ? '0 : WALKERS'(1) << first;
+  endfunction
 
   always @(negedge clk) begin
     #0.1;
@@ -281,6 +310,87 @@ module tcc_summary_probe #(
     end
   end
 
+  // ------------------------------------------------------------------------
+  // Walker order, head register and frees
+  // ------------------------------------------------------------------------
+  // The head register is computed a cycle ahead, so in each cycle it must
+  // name the oldest head candidate of the cycle before, passing over a
+  // walker that retired in it.
+  always @(negedge clk) begin
+    logic [WALKERS-1:0] candidate;
+    logic [WALKERS-1:0] discarded;
+    logic [WALKERS-1:0] dropped;
+    logic [WALKERS-1:0] retired;
+    logic [WALKERS-1:0] expected;
+    int                 count;
+    #0.1;
+    discarded = {WALKERS{stop}} & ~numbered;
+    dropped   = numbered & ~recorded;
+    candidate = held & ~discarded & (~numbered | recorded);
+
+    // Walkers taken since the last cycle
+    if ((held & ~held_before) != '0)
+      taken_count++;
+    for (int walker = 0; walker < WALKERS; walker++)
+      if (held[walker] === 1'b1 && held_before[walker] !== 1'b1)
+        taken_at[walker] = taken_count;
+
+    if (summary_armed) begin
+
+      // Age matrix
+      for (int walker = 0; walker < WALKERS; walker++)
+        for (int other = 0; other < WALKERS; other++)
+          if (held[walker] && held[other] && older[walker][other] !== (taken_at[other] < taken_at[walker]))
+            failures.push_back($sformatf("extractor older[%0d][%0d] is %b in cycle %0d with walker %0d taken %0s walker %0d",
+                                         walker, other, older[walker][other], summary_cycles, other,
+                                         taken_at[other] < taken_at[walker] ? "before" : "not before", walker));
+
+      // Head register
+      if (!$onehot0(head))
+        failures.push_back($sformatf("extractor head_hot is %h in cycle %0d, more than one walker", head, summary_cycles));
+      else if ((head & candidate) != '0 && oldest(candidate) != head)
+        failures.push_back($sformatf("extractor head walker %0d in cycle %0d is younger than head candidate %0d",
+                                     $clog2(head), summary_cycles, $clog2(oldest(candidate))));
+      if (order_known) begin
+        retired  = head_before & candidate_before & ~held;
+        expected = oldest(candidate_before & ~retired);
+        if (head !== expected)
+          failures.push_back($sformatf("extractor head_hot is %h in cycle %0d, expected %h from the head candidates a cycle before",
+                                       head, summary_cycles, expected));
+      end
+
+      // Joined walks counted as they free their walker
+      if (order_known) begin
+        count = $countones(counted_before & ~held);
+        if (joined !== 2'(count))
+          failures.push_back($sformatf("extractor inc_joined is %0d in cycle %0d, expected %0d from the walkers freed",
+                                       joined, summary_cycles, count));
+      end
+
+      // Dropped and discarded walks leave without waiting for the head
+      for (int walker = 0; walker < WALKERS; walker++) begin
+        if (held[walker] && ready[walker] && (dropped[walker] || discarded[walker]))
+          ready_cycles[walker]++;
+        else
+          ready_cycles[walker] = 0;
+        if (ready_cycles[walker] == FREE_CYCLES + 1)
+          failures.push_back($sformatf("extractor walker %0d is ready and %0s in cycle %0d, not freed for %0d cycles",
+                                       walker, discarded[walker] ? "discarded" : "dropped", summary_cycles,
+                                       FREE_CYCLES));
+      end
+
+      head_before      = head;
+      candidate_before = candidate;
+      counted_before   = held & joining & ~discarded;
+      order_known      = 1'b1;
+    end else begin
+      order_known = 1'b0;
+      foreach (ready_cycles[walker])
+        ready_cycles[walker] = 0;
+    end
+    held_before = held;
+  end
+
 endmodule
 
 bind tcc_extractor tcc_summary_probe #(
@@ -305,7 +415,14 @@ bind tcc_extractor tcc_summary_probe #(
   .turn        (turn),
   .step        (lane_step),
   .reread      (lane_reread),
-  .grant       (lane_grant)
+  .grant       (lane_grant),
+  .held        (w_alloc),
+  .older       (older),
+  .head        (head_hot),
+  .recorded    (w_recorded),
+  .joining     (w_join),
+  .ready       (walker_ready),
+  .joined      (inc_joined)
 );
 
 module tcc_probe_tb;
