@@ -1408,36 +1408,42 @@ module tcc_extractor #(
     end
   end
 
-  // Head fields
+  // Head fields. The flags and record numbers that decide retirement are
+  // OR trees over the one-hot head, which synthesis otherwise chains.
+  assign head_ready     = (head_hot & walker_ready) != '0;
+  assign head_discard   = (head_hot & discard) != '0;
+  assign head_recorded  = (head_hot & w_recorded) != '0;
+  assign head_join      = (head_hot & w_join) != '0;
+  assign head_join_last = (head_hot & w_join_last) != '0;
+
+  for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : g_head_record
+    logic [WALKERS-1:0] join_bits;
+    logic [WALKERS-1:0] record_bits;
+
+    for (genvar walker = 0; walker < WALKERS; walker++) begin : g_walker
+      assign join_bits[walker]   = w_join_record[walker][bit_index];
+      assign record_bits[walker] = w_record[walker][bit_index];
+    end
+
+    assign head_join_record[bit_index] = (head_hot & join_bits) != '0;
+    assign head_record[bit_index]      = (head_hot & record_bits) != '0;
+  end
+
   always_comb begin
-    head_ready       = 1'b0;
-    head_discard     = 1'b0;
-    head_recorded    = 1'b0;
-    head_join        = 1'b0;
-    head_join_last   = 1'b0;
-    head_join_record = '0;
-    head_join_sum    = '0;
-    head_record      = '0;
-    head_length      = '0;
-    head_shift       = '0;
-    head_outer       = '0;
-    head_inner       = '0;
-    head_sum         = '0;
+    head_join_sum = '0;
+    head_length   = '0;
+    head_shift    = '0;
+    head_outer    = '0;
+    head_inner    = '0;
+    head_sum      = '0;
     for (int walker = 0; walker < WALKERS; walker++) begin
       if (head_hot[walker]) begin
-        head_ready       = head_ready | walker_ready[walker];
-        head_discard     = head_discard | discard[walker];
-        head_recorded    = head_recorded | w_recorded[walker];
-        head_join        = head_join | w_join[walker];
-        head_join_last   = head_join_last | w_join_last[walker];
-        head_join_record = head_join_record | w_join_record[walker];
-        head_join_sum    = head_join_sum | w_join_sum[walker];
-        head_record      = head_record | w_record[walker];
-        head_length      = head_length | w_length[walker];
-        head_shift       = head_shift | w_shift[walker];
-        head_outer       = head_outer | w_outer[walker];
-        head_inner       = head_inner | w_inner[walker];
-        head_sum         = head_sum | w_sum[walker];
+        head_join_sum = head_join_sum | w_join_sum[walker];
+        head_length   = head_length | w_length[walker];
+        head_shift    = head_shift | w_shift[walker];
+        head_outer    = head_outer | w_outer[walker];
+        head_inner    = head_inner | w_inner[walker];
+        head_sum      = head_sum | w_sum[walker];
       end
     end
   end
@@ -1488,20 +1494,45 @@ module tcc_extractor #(
   assign head_flight = (merge_pipe[0] && merge_tag[0] == head_join_record)
                     || (merge_pipe[1] && merge_tag[1] == head_join_record);
 
-  // The walk after the head, from the age order
-  always_comb begin
-    second_ready  = 1'b0;
-    second_need   = 1'b0;
-    second_record = '0;
-    for (int walker = 0; walker < WALKERS; walker++) begin
-      if (head_second[walker]) begin
-        second_ready  = walker_ready[walker];
-        second_need   = w_numbered[walker] && w_recorded[walker] && w_join[walker]
-                     && !w_join_last[walker] && !discard[walker];
-        second_record = w_join_record[walker];
+  // The two walks after the head, from the age order, are taken into
+  // registers, because their select would sit in front of the SRAM
+  // enables. After a retirement the second of them follows the new head.
+  // A walk seen there a cycle late has at worst retired or become the head,
+  // and a read made for it is then one the head could use.
+  logic [WALKERS-1:0] head_third;
+  logic [1:0]         later_ready;
+  logic [1:0]         later_need;
+  logic [1:0][6:0]    later_record;
+  logic               retired;
+
+  assign head_third = oldest_walker(head_candidate & ~head_hot & ~head_second, older);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      later_ready  <= '0;
+      later_need   <= '0;
+      later_record <= '0;
+      retired      <= 1'b0;
+    end else begin
+      retired <= retire_now;
+      for (int rank_index = 0; rank_index < 2; rank_index++) begin
+        logic [WALKERS-1:0] hot;
+        hot = rank_index == 0 ? head_second : head_third;
+        later_ready[rank_index]  <= (hot & walker_ready) != '0;
+        later_need[rank_index]   <= (hot & w_numbered & w_recorded & w_join & ~w_join_last & ~discard) != '0;
+        later_record[rank_index] <= '0;
+        for (int walker = 0; walker < WALKERS; walker++) begin
+          if (hot[walker]) begin
+            later_record[rank_index] <= w_join_record[walker];
+          end
+        end
       end
     end
   end
+
+  assign second_ready  = later_ready[retired];
+  assign second_need   = later_need[retired];
+  assign second_record = later_record[retired];
 
   assign second_flight = (merge_pipe[0] && merge_tag[0] == second_record)
                       || (merge_pipe[1] && merge_tag[1] == second_record);
