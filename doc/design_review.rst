@@ -426,3 +426,46 @@ die 2.9% under the specification's bound. The placed design then put the
 counter core west of the walkers (flops centred at x = 575 um in run 19), so
 the counter loop and the bank reads are longer than the review's case of a
 core at the centre; run 17's record gives the cause and the region trial.
+
+7 Review of the cycle limits on built windows
+=============================================
+
+The cycle limits of the specification's section 5 were tested after release
+1.1 with windows built to load extraction, each without a bank conflict and
+with evolution near its bound, first on the RTL frozen at ``56fa757`` and
+then after each mend. The table gives each window that missed a limit or a
+timing goal, the fix and the run that covers it.
+
+.. table:: Findings on the cycle limits
+
+   ====  ========  ============================================  ==============================================  ============================================
+   ID    Severity  Failing case                                  Fix                                             Covered by
+   ====  ========  ============================================  ==============================================  ============================================
+   C1    high      run deep on 56fa757: 205 of 278 walks end at  a walk numbered as dropped frees its walker as  run deep of the probe bench, both limits and
+                   once but keep their walker until the ring     soon as its writes are made; walkers are taken  every window's recorded spacing
+                   retires it in top order, so new tops wait     from a free mask and ordered by an age
+                   with all 16 walkers held; 4,204 and 4,220     register (section 4.3.3)
+                   cycles
+   C2    high      run cross after C1: 236 at-once drops of      the first step after a count-7 top probes the   run cross of the probe bench
+                   every lane check their predecessor at lane    predecessor's count at its bank's own port;
+                   0's bank, and 126 joins each read a claimer   claimer records are read for the walk after
+                   record as they retire, four cycles apiece;    the head while the head waits
+                   4,239 and 4,256 cycles
+   C3    high      run groups after C2's reads alone: about 180  the probes of C2, and the head's step goes      run groups of the probe bench
+                   at-once drops, then eight long walks each     first at every bank
+                   followed by fifteen top-alone joins that
+                   wait behind it, with the joins winning the
+                   head's bank port; 4,108 cycles
+   C4    medium    the age-ordered flag and link write pick put  writes are taken in turn from the rotating      placement of runs 30 and 33
+                   a 16-way compare in front of every write      pointer of the reread pick
+                   enable: -3.16 ns at placement (run 29)
+   C5    medium    the select of the walk after the head sat in  the two walks after the head are taken into     placement of run 33
+                   front of the candidate SRAM enables: -2.22    registers a cycle ahead
+                   ns at placement (run 32)
+   C6    low       CHAINS_JOINED takes two in a cycle only for   none                                            the self-test's faulty copy ``joined`` is
+                   a head retirement beside a dropped joined                                                     not rejected, which is listed
+                   walk, which no window builds (section 5)
+   ====  ========  ============================================  ==============================================  ============================================
+
+No proof yet covers every window. Section 5 gives what is proved of the
+bound and the windows measured.

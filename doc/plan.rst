@@ -291,18 +291,28 @@ walks keep top order whichever walker each takes. Recorded walks retire in
 that order, each when its walk has ended, its link writes are made and its
 record is written. A walk numbered as dropped, or discarded at the record
 limit, frees its walker as soon as its writes are made, one walker a cycle,
-without waiting for older walks. The tops of a value are issued
-only when every walk still checking has checked its cell of that count, so
-that no older walk can claim one of them, and walks of several values then
-run at once. A walk
-may check its cell of a count only after every older walk that is still
-checking has checked its own cell of that count, which gives a shared cell to
-the lower top whatever the SRAM timing.
+without waiting for older walks. The tops of a value are issued only when
+every walk still checking has checked its cell of that count, so that no
+older walk can claim one of them, and walks of several values then run at
+once. A walk may check its cell of a count only after every older walk that
+is still checking has checked its own cell of that count, which gives a
+shared cell to the lower top whatever the SRAM timing. At each bank the
+head's step goes before the others, because every younger recorded walk
+waits for the head to retire.
 
 Each step reads the cell's bank entry. A cell with the expected count that is
 unused is claimed: it is marked used and its two words are read. A cell with
 another count ends the walk. A used cell with the expected count is the
 junction.
+
+A count gap can only follow a top of count 7, at its first step, because the
+predecessor of a cell of count 1 to 6 always has one count less (design
+review, section 5). That step first reads the predecessor's count alone at
+its bank's own read port, which evolution uses and extraction otherwise
+leaves idle. Count 7 ends the walk there, and count 6 sends the walker to
+the main read port for the step. A walk that ends at once then never takes
+the main port, which the tops, claims and junctions of that lane need. The
+probe claims nothing, so it is outside the order rule.
 
 1. The walk stops checking cells. A walk of its top alone is dropped at once
    when the junction is resolved and last. Otherwise, while the junction is
@@ -393,8 +403,10 @@ before they are discarded.
    Lane SRAM port                  claim read first, then link write, then join read, then
                                    evolution read, then loader write; the loader waits and
                                    cell_ready is low for that cycle
-   Counter bank read, extraction   walk steps first, lowest walker first; then rereads of
-                                   junctions, each rereading walker in turn
+   Counter bank read, extraction   walk steps first, the head's and then the lowest walker's;
+                                   then rereads of junctions, each rereading walker in turn
+   Counter bank own port,          count probes of the first step after a top of count 7,
+   extraction                      lowest walker first
    Counter bank flag write         one per cycle, in turn from a pointer that moves every cycle
    Candidate SRAMs in extraction   record writes first, then reads of claimer records for the
                                    head or the walk after it, one per cycle, in walk order

@@ -775,9 +775,10 @@ CROSS_BANKS = ((0, 1, 2, 0), (2, 0, 1, 2), (1, 2, 0, 1))
 CROSS_JOINERS = range(8, 71)
 
 
-def cross_window(parents):
+def cross_window(parents, shift=0):
     """parents[lane][slot] is the (lane, slot) of the cell's parent, or None
-    for a neighborless root."""
+    for a neighborless root. The slopes follow the cell number, moved by
+    shift."""
     cells = []
     for number in range(CAPACITY):
         lane, slot = number % LANES, number // LANES
@@ -792,7 +793,7 @@ def cross_window(parents):
             links = tuple(neighbor(parent_number if p == position else banks[p]) for p in range(4))
             inner = parent_number
         cells.append(Cell(hit_inner=inner, hit_outer=number, layer=0,
-                          slope_a=37 * number % 401 - 200, slope_b=91 * number % 401 - 200,
+                          slope_a=(37 * number + shift) % 401 - 200, slope_b=(91 * number + shift) % 401 - 200,
                           neighbors=links))
     return cells
 
@@ -817,6 +818,92 @@ def cross_case(rng):
     assert len(walks) == 364 and sum(len(walk.cells) < 3 for walk in walks) == 236
     assert len(result.chains) == 128 and result.joined == 126 and result.overflow
     return [window] * DEEP_COPIES
+
+
+def sequence_parents(steps):
+    """Parents of a value-7 window built from steps in walk order. A step is
+    (kind, chain, body_lane, top_lane): 'chain' takes six body cells on a
+    lane root (in body_lane, else lanes in turn) and then its count-7 top,
+    'join' a count-7 top on the chain's count-6 cell, 'drop' a count-7 top
+    on the chain's top, which ends at once, and ('end', chain, count) a top
+    on the chain's body cell of that count. Each top takes the lowest free
+    cell above the cell it follows and its parent. Other cells are count-1
+    fillers on their lane root."""
+    parent = [None] * CAPACITY
+    taken = [number < LANES for number in range(CAPACITY)]
+
+    def grab(lane, above):
+        for number in range(above + 1, CAPACITY):
+            if not taken[number] and (lane is None or number % LANES == lane):
+                taken[number] = True
+                return number
+        raise ValueError("window full")
+
+    bodies, tops, turn = {}, {}, 0
+    for kind, chain, *lanes in steps:
+        if kind == "chain":
+            cells, below = [], None
+            for _depth in range(6):
+                lane = lanes[0] if lanes[0] is not None else turn % LANES
+                turn += 1
+                number = grab(lane, below if below is not None else LANES - 1)
+                parent[number] = below if below is not None else number % LANES
+                cells.append(number)
+                below = number
+            bodies[chain] = cells
+    last = LANES - 1
+    for kind, chain, *lanes in steps:
+        if kind == "end":
+            floor, lane = bodies[chain][lanes[0] - 1], None
+        elif kind == "drop":
+            floor, lane = tops[chain], lanes[0] if lanes else None
+        else:
+            floor, lane = bodies[chain][5], lanes[1] if kind == "chain" else (lanes[0] if lanes else None)
+        number = grab(lane, max(last, floor))
+        if kind == "chain":
+            parent[number] = bodies[chain][5]
+            tops[chain] = number
+        elif kind == "join":
+            parent[number] = bodies[chain][5]
+        elif kind == "drop":
+            parent[number] = tops[chain]
+        else:
+            parent[number] = bodies[chain][lanes[0] - 1]
+        last = number
+    lanes_out = [[None] * (CAPACITY // LANES) for _lane in range(LANES)]
+    for number in range(LANES, CAPACITY):
+        above = parent[number] if parent[number] is not None else number % LANES
+        lanes_out[number % LANES][number // LANES] = (above % LANES, above // LANES)
+    return lanes_out
+
+
+def group_steps(drops, last_joins, ends):
+    """A chain with its drops, then eight chains with bodies in lane 1, each
+    followed by fifteen top-alone joins (the last by last_joins and two
+    drops), then tops on the last chain's body cells of the given counts."""
+    steps = [("chain", 0, None, None)] + [("drop", 0)] * drops
+    for chain in range(1, 9):
+        steps.append(("chain", chain, 1, 1))
+        steps += [("join", chain)] * (15 if chain < 8 else last_joins)
+    if last_joins < 15:
+        steps += [("drop", 8)] * 2
+    steps += [("end", 8, count) for count in ends]
+    return steps
+
+
+def groups_case(rng):
+    """Two windows of one long walk followed by fifteen top-alone joins that
+    wait behind it, eight times over, after some 180 tops that end at once,
+    each sent to an idle block and then three times more. The second window
+    puts one top at each of values 6 to 2 on the last chain."""
+    windows = []
+    for shift, (drops, last_joins, ends) in enumerate(((183, 15, ()), (179, 10, (5, 4, 3, 2, 1)))):
+        window = Window(cross_window(sequence_parents(group_steps(drops, last_joins, ends)), 200 * shift))
+        result = window.result
+        assert lockstep_clash(window.cells) is None and result.iterations == 7
+        assert len(result.chains) == 128 and result.joined == 126 and result.overflow
+        windows += [window] * DEEP_COPIES
+    return windows
 
 
 # ==========================================================================
@@ -1214,6 +1301,7 @@ CASES = {
     "apbhold": apbhold_case,
     "deep": deep_case,
     "cross": cross_case,
+    "groups": groups_case,
 }
 
 # Cases whose status words count only their first windows, once each, since

@@ -129,6 +129,8 @@ module tcc #(
   logic [LANES-1:0][1:0]        ex_rd_pred;
   logic [LANES-1:0]             ex_rd_used;
   logic [LANES-1:0]             ex_rd_resolved;
+  logic [LANES-1:0][6:0]        ex_probe_slot;
+  logic [LANES-1:0][2:0]        ex_probe_count;
   logic [LANES-1:0]             ex_use_valid;
   logic [LANES-1:0][6:0]        ex_use_slot;
   logic                         ex_link_clear;
@@ -307,6 +309,8 @@ module tcc #(
     .ex_rd_pred   (ex_rd_pred),
     .ex_rd_used   (ex_rd_used),
     .ex_rd_resolved (ex_rd_resolved),
+    .ex_probe_slot (ex_probe_slot),
+    .ex_probe_count (ex_probe_count),
     .ex_link_clear (ex_link_clear),
     .ex_flag_valid (ex_flag_valid),
     .ex_flag_slot (ex_flag_slot),
@@ -371,6 +375,8 @@ module tcc #(
     .ex_rd_pred   (ex_rd_pred),
     .ex_rd_used   (ex_rd_used),
     .ex_rd_resolved (ex_rd_resolved),
+    .ex_probe_slot (ex_probe_slot),
+    .ex_probe_count (ex_probe_count),
     .ex_use_valid (ex_use_valid),
     .ex_use_slot  (ex_use_slot),
     .ex_link_clear (ex_link_clear),

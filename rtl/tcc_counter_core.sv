@@ -35,6 +35,8 @@ module tcc_counter_core #(
   output logic [LANES-1:0][1:0]       ex_rd_pred,
   output logic [LANES-1:0]            ex_rd_used,
   output logic [LANES-1:0]            ex_rd_resolved,
+  input  logic [LANES-1:0][6:0]       ex_probe_slot,
+  output logic [LANES-1:0][2:0]       ex_probe_count,
   input  logic                        ex_link_clear,
   input  logic [LANES-1:0]            ex_flag_valid,
   input  logic [LANES-1:0][6:0]       ex_flag_slot,
@@ -95,6 +97,9 @@ module tcc_counter_core #(
   // Own slot copied beside the banks. It follows the lane's visit slot under
   // the lane's advance condition, so it equals rq_own whenever a request is
   // valid, and the own count read starts at a local register.
+  // In extraction no lane requests, and the register takes the extractor's
+  // probe slot instead. The mode select sits on the data side so that the
+  // grant still drives the last mux in front of the register.
   logic [LANES-1:0][6:0] own_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -103,7 +108,7 @@ module tcc_counter_core #(
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (!rq_valid[lane] || rq_grant[lane]) begin
-          own_slot[lane] <= visit_slot[lane];
+          own_slot[lane] <= ex_mode ? ex_probe_slot[lane] : visit_slot[lane];
         end
       end
     end
@@ -200,6 +205,15 @@ module tcc_counter_core #(
 
   assign ex_rd_count  = bank_count;
   assign ex_rd_resolved = bank_raised;
+
+  // Probe count, registered beside the bank like the main read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ex_probe_count <= '0;
+    end else begin
+      ex_probe_count <= own_count;
+    end
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_cross
     always_comb begin

@@ -27,6 +27,8 @@ module tcc_extractor #(
   input  logic [LANES-1:0][1:0]        ex_rd_pred,
   input  logic [LANES-1:0]             ex_rd_used,
   input  logic [LANES-1:0]             ex_rd_resolved,
+  output logic [LANES-1:0][6:0]        ex_probe_slot,
+  input  logic [LANES-1:0][2:0]        ex_probe_count,
   output logic [LANES-1:0]             ex_use_valid,
   output logic [LANES-1:0][6:0]        ex_use_slot,
   output logic                         ex_link_clear,
@@ -144,6 +146,7 @@ module tcc_extractor #(
   logic [WALKERS-1:0][2:0]             w_join_depth;
   logic [WALKERS-1:0][17:0]            w_join_sum;
   logic [WALKERS-1:0][3:0]             w_shift;
+  logic [WALKERS-1:0]                  w_probed;
   logic [WALKERS-1:0]                  w_numbered;
   logic [WALKERS-1:0]                  w_recorded;
   logic [WALKERS-1:0][6:0]             w_record;
@@ -183,6 +186,10 @@ module tcc_extractor #(
   logic [WALKERS-1:0]                  discard;
   logic [WALKERS-1:0]                  walk_done;
   logic [WALKERS-1:0]                  recorded_now;
+  logic [WALKERS-1:0]                  probe_first;
+  logic [WALKERS-1:0]                  probe_request;
+  logic [WALKERS-1:0]                  probe_grant;
+  logic [WALKERS-1:0]                  probe_pass;
   logic [WALKERS-1:0]                  step_request;
   logic [WALKERS-1:0]                  reread_request;
   logic [WALKERS-1:0]                  step_grant;
@@ -233,6 +240,15 @@ module tcc_extractor #(
   logic [LANES-1:0]                    check_junction;
   logic [LANES-1:0]                    check_read;
   logic [LANES-1:0]                    check_end;
+
+  // Count probe on the bank's own port, one pipeline per lane
+  logic [LANES-1:0][WALKERS-1:0]       lane_probe;
+  logic [LANES-1:0][WALKERS-1:0]       lane_probe_grant;
+  logic [LANES-1:0]                    probe_read_valid;
+  logic [LANES-1:0][WW-1:0]            probe_read_walker;
+  logic [LANES-1:0]                    probe_check_valid;
+  logic [LANES-1:0][WW-1:0]            probe_check_walker;
+  logic [LANES-1:0]                    probe_end;
 
   // Outstanding SRAM reads, one queue per lane
   logic [LANES-1:0][WW-1:0]            queue_head;
@@ -663,6 +679,20 @@ module tcc_extractor #(
     end
   end
 
+  // The first check after a top of value 7 also asks for the bank's probe
+  // port, which reads the count alone. The predecessor of a count-7 cell has
+  // count 6 or 7, and count 7 ends the walk at once, so most such checks
+  // never need the main port. A probe claims nothing and skips the order
+  // rule. A probe that finds count 6 lets the walker ask for its step again,
+  // unless the step was granted in the same cycle as the probe.
+  always_comb begin
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      probe_first[walker] = single[walker] && w_expect[walker] == 4'd6 && !w_probed[walker];
+    end
+  end
+
+  assign probe_request  = w_want & w_active & w_alloc & probe_first & ~discard;
+
   // A pending kink must leave before the next cell can overwrite it, and a
   // walker leaves no cell while its last cell's link write waits
   assign step_request   = w_want & w_active & w_alloc & ~order_wait & (~w_pend | issue) & ~wb_valid & ~discard;
@@ -672,9 +702,11 @@ module tcc_extractor #(
   // Bank read: arbitration, read register, decision
   // ==========================================================================
 
-  // Steps go first, lowest walker first, as the order rule is already met.
-  // Rereads take what is left, starting at a walker that moves every cycle,
-  // so that no rereading walker waits for good behind another.
+  // Steps go first, the head's first and then the lowest walker, as the
+  // order rule is already met. The head's walk holds back every younger
+  // recorded walk, so it never waits behind them. Rereads take what is
+  // left, starting at a walker that moves every cycle, so that no rereading
+  // walker waits for good behind another.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_request
     logic [WALKERS-1:0] reread_pick;
 
@@ -688,21 +720,75 @@ module tcc_extractor #(
 
     assign reread_pick = rotate_pick(lane_reread[lane], turn);
 
+    logic [WALKERS-1:0] head_step;
+
+    assign head_step = lane_step[lane] & head_hot;
+
     for (genvar walker = 0; walker < WALKERS; walker++) begin : g_grant
       localparam logic [WALKERS-1:0] LOWER = WALKERS'((1 << walker) - 1);
-      assign lane_grant[lane][walker] = lane_step[lane] != '0
-                                     ? lane_step[lane][walker] && (lane_step[lane] & LOWER) == '0
-                                     : reread_pick[walker];
+      assign lane_grant[lane][walker] = head_step != '0 ? head_step[walker]
+                                      : lane_step[lane] != '0
+                                      ? lane_step[lane][walker] && (lane_step[lane] & LOWER) == '0
+                                      : reread_pick[walker];
     end
   end
 
   always_comb begin
-    grant      = '0;
-    step_grant = '0;
+    grant       = '0;
+    step_grant  = '0;
+    probe_grant = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      grant      = grant | lane_grant[lane];
-      step_grant = step_grant | (lane_grant[lane] & lane_step[lane]);
+      grant       = grant | lane_grant[lane];
+      step_grant  = step_grant | (lane_grant[lane] & lane_step[lane]);
+      probe_grant = probe_grant | lane_probe_grant[lane];
     end
+  end
+
+  // Probes, one a cycle at each bank, lowest walker first. The grant's slot
+  // goes straight to the own slot register beside the bank and the count
+  // returns from a register, so a probe decides in the same cycle as a step
+  // granted with it.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_probe
+
+    logic [WW-1:0] grant_walker;
+    logic [6:0]    grant_slot;
+
+    for (genvar walker = 0; walker < WALKERS; walker++) begin : g_walker
+      assign lane_probe[lane][walker] = probe_request[walker] && w_lane[walker] == LW'(lane);
+    end
+
+    assign lane_probe_grant[lane] = lowest_walker(lane_probe[lane]);
+
+    always_comb begin
+      grant_walker = '0;
+      grant_slot   = '0;
+      for (int walker = 0; walker < WALKERS; walker++) begin
+        if (lane_probe_grant[lane][walker]) begin
+          grant_walker = grant_walker | WW'(walker);
+          grant_slot   = grant_slot | w_slot[walker];
+        end
+      end
+    end
+
+    assign ex_probe_slot[lane] = grant_slot;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        probe_read_valid[lane]   <= 1'b0;
+        probe_read_walker[lane]  <= '0;
+        probe_check_valid[lane]  <= 1'b0;
+        probe_check_walker[lane] <= '0;
+      end else begin
+        probe_read_valid[lane]   <= lane_probe_grant[lane] != '0;
+        probe_read_walker[lane]  <= grant_walker;
+        probe_check_valid[lane]  <= probe_read_valid[lane];
+        probe_check_walker[lane] <= probe_read_walker[lane];
+      end
+    end
+
+    // Any count but 6 is a count gap, as at the main port
+    assign probe_end[lane] = probe_check_valid[lane] && ex_probe_count[lane] != 3'd6;
+
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -935,12 +1021,17 @@ module tcc_extractor #(
     junction_last  = '0;
     arrive         = '0;
     arrive_join   = '0;
+    probe_pass    = '0;
     wb_grant      = '0;
     wb_done       = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       wb_grant = wb_grant | lane_writer[lane];
       wb_done  = wb_done | lane_linker[lane];
       for (int walker = 0; walker < WALKERS; walker++) begin
+        if (probe_check_walker[lane] == WW'(walker)) begin
+          ended[walker]      = ended[walker] | probe_end[lane];
+          probe_pass[walker] = probe_pass[walker] | (probe_check_valid[lane] && !probe_end[lane] && probe_first[walker]);
+        end
         if (check_walker[lane] == WW'(walker)) begin
           claimed[walker]       = claimed[walker] | check_claim[lane];
           ended[walker]         = ended[walker] | check_end[lane];
@@ -1010,6 +1101,7 @@ module tcc_extractor #(
         w_join[walker]      <= 1'b0;
         w_join_read[walker] <= 1'b0;
         w_join_done[walker] <= 1'b0;
+        w_probed[walker]    <= 1'b0;
         w_numbered[walker]  <= 1'b0;
         w_recorded[walker]  <= 1'b0;
         w_record[walker]    <= '0;
@@ -1027,6 +1119,7 @@ module tcc_extractor #(
         w_join[walker]      <= 1'b0;
         w_join_read[walker] <= 1'b0;
         w_join_done[walker] <= 1'b0;
+        w_probed[walker]    <= 1'b0;
         w_numbered[walker]  <= 1'b0;
         w_recorded[walker]  <= 1'b0;
         w_lane[walker]      <= row_lane;
@@ -1040,8 +1133,12 @@ module tcc_extractor #(
           w_recorded[walker] <= number_recorded;
           w_record[walker]   <= records[6:0];
         end
-        if (grant[walker]) begin
+        if (grant[walker] || probe_grant[walker]) begin
           w_want[walker] <= 1'b0;
+        end
+        if (probe_pass[walker]) begin
+          w_want[walker]   <= 1'b1;
+          w_probed[walker] <= 1'b1;
         end
         if (step_grant[walker]) begin
           w_expect[walker] <= w_expect[walker] - 4'd1;

@@ -1118,6 +1118,12 @@ module tcc_tb;
     print_windows("CROSS");
   endtask
 
+  task automatic run_groups();
+    logic [31:0] conflicts;
+    play_limited("groups", "GROUPS", 1, conflicts);
+    print_windows("GROUPS");
+  endtask
+
   // Small join windows, one case after another. Their latency is judged
   // only without bank conflicts.
   task automatic run_junctions();
@@ -2045,6 +2051,7 @@ module tcc_tb;
       "forest":    run_forest();
       "deep":      run_deep();
       "cross":     run_cross();
+      "groups":    run_groups();
       "junctions": run_junctions();
       "directed":  run_directed();
       "config":    run_config();
