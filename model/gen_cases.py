@@ -891,17 +891,37 @@ def group_steps(drops, last_joins, ends):
     return steps
 
 
+# Body and top lanes of the eight long walks of the third groups window
+GROUP_LANES = ((1, 1), (1, 2), (1, 1), (2, 0), (2, 2), (1, 0), (1, 1), (0, 2))
+
+
+def lane_group_steps():
+    """As group_steps with 194 drops, the long walks' lanes changing from
+    group to group, and the seventh group's joins on its own walk and the
+    sixth by turns."""
+    steps = [("chain", 0, None, None)] + [("drop", 0)] * 194
+    for chain, (body, top) in enumerate(GROUP_LANES, start=1):
+        steps.append(("chain", chain, body, top))
+        if chain == 7:
+            steps += [("join", 7 - index % 2) for index in range(15)]
+        else:
+            steps += [("join", chain)] * (15 if chain < 8 else 10)
+    return steps + [("end", 8, count) for count in (5, 4, 3, 2, 1)]
+
+
 def groups_case(rng):
-    """Two windows of one long walk followed by fifteen top-alone joins that
-    wait behind it, eight times over, after some 180 tops that end at once,
-    each sent to an idle block and then three times more. The second window
-    puts one top at each of values 6 to 2 on the last chain."""
+    """Windows of one long walk followed by fifteen top-alone joins that wait
+    behind it, eight times over, after some 180 to 194 tops that end at
+    once, each sent to an idle block and then three times more. The second
+    and third windows put one top at each of values 6 to 2 on the last
+    walk, and the third moves the long walks between lanes."""
     windows = []
-    for shift, (drops, last_joins, ends) in enumerate(((183, 15, ()), (179, 10, (5, 4, 3, 2, 1)))):
-        window = Window(cross_window(sequence_parents(group_steps(drops, last_joins, ends)), 200 * shift))
+    steps = (group_steps(183, 15, ()), group_steps(179, 10, (5, 4, 3, 2, 1)), lane_group_steps())
+    for shift, window_steps in enumerate(steps):
+        window = Window(cross_window(sequence_parents(window_steps), 200 * shift))
         result = window.result
         assert lockstep_clash(window.cells) is None and result.iterations == 7
-        assert len(result.chains) == 128 and result.joined == 126 and result.overflow
+        assert len(result.chains) == 128 and result.joined >= 125 and result.overflow
         windows += [window] * DEEP_COPIES
     return windows
 

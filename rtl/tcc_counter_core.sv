@@ -96,10 +96,10 @@ module tcc_counter_core #(
 
   // Own slot copied beside the banks. It follows the lane's visit slot under
   // the lane's advance condition, so it equals rq_own whenever a request is
-  // valid, and the own count read starts at a local register.
-  // In extraction no lane requests, and the register takes the extractor's
-  // probe slot instead. The mode select sits on the data side so that the
-  // grant still drives the last mux in front of the register.
+  // valid, and the own count read starts at a local register. In extraction
+  // no lane requests and the register takes the extractor's probe slot. The
+  // mode select sits on the data side, so the grant still drives the last
+  // mux in front of the register and cycle A is not lengthened.
   logic [LANES-1:0][6:0] own_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -146,7 +146,7 @@ module tcc_extractor #(
   logic [WALKERS-1:0][2:0]             w_join_depth;
   logic [WALKERS-1:0][17:0]            w_join_sum;
   logic [WALKERS-1:0][3:0]             w_shift;
-  logic [WALKERS-1:0]                  w_probed;
+  logic [WALKERS-1:0]                  w_offer;
   logic [WALKERS-1:0]                  w_numbered;
   logic [WALKERS-1:0]                  w_recorded;
   logic [WALKERS-1:0][6:0]             w_record;
@@ -186,10 +186,6 @@ module tcc_extractor #(
   logic [WALKERS-1:0]                  discard;
   logic [WALKERS-1:0]                  walk_done;
   logic [WALKERS-1:0]                  recorded_now;
-  logic [WALKERS-1:0]                  probe_first;
-  logic [WALKERS-1:0]                  probe_request;
-  logic [WALKERS-1:0]                  probe_grant;
-  logic [WALKERS-1:0]                  probe_pass;
   logic [WALKERS-1:0]                  step_request;
   logic [WALKERS-1:0]                  reread_request;
   logic [WALKERS-1:0]                  step_grant;
@@ -205,6 +201,7 @@ module tcc_extractor #(
   logic [WALKERS-1:0]                  single;
   logic [WALKERS-1:0]                  arrive;
   logic [WALKERS-1:0]                  arrive_join;
+  logic [WALKERS-1:0]                  probe_pass;
   logic [WALKERS-1:0]                  issue;
   logic [WALKERS-1:0]                  scored;
   logic [WALKERS-1:0][14:0]            scored_term;
@@ -241,13 +238,20 @@ module tcc_extractor #(
   logic [LANES-1:0]                    check_read;
   logic [LANES-1:0]                    check_end;
 
-  // Count probe on the bank's own port, one pipeline per lane
-  logic [LANES-1:0][WALKERS-1:0]       lane_probe;
-  logic [LANES-1:0][WALKERS-1:0]       lane_probe_grant;
+  // Count probes, one pipeline per lane SRAM
+  logic [LANES-1:0]                    probe_valid;
+  logic [LANES-1:0][WW-1:0]            probe_walker;
+  logic [LANES-1:0][LW-1:0]            probe_bank;
+  logic [LANES-1:0][6:0]               probe_slot;
+  logic [LANES-1:0]                    probe_won;
   logic [LANES-1:0]                    probe_read_valid;
   logic [LANES-1:0][WW-1:0]            probe_read_walker;
+  logic [LANES-1:0][LW-1:0]            probe_read_bank;
+  logic [LANES-1:0]                    probe_read_won;
   logic [LANES-1:0]                    probe_check_valid;
   logic [LANES-1:0][WW-1:0]            probe_check_walker;
+  logic [LANES-1:0][LW-1:0]            probe_check_bank;
+  logic [LANES-1:0]                    probe_check_won;
   logic [LANES-1:0]                    probe_end;
 
   // Outstanding SRAM reads, one queue per lane
@@ -679,20 +683,6 @@ module tcc_extractor #(
     end
   end
 
-  // The first check after a top of value 7 also asks for the bank's probe
-  // port, which reads the count alone. The predecessor of a count-7 cell has
-  // count 6 or 7, and count 7 ends the walk at once, so most such checks
-  // never need the main port. A probe claims nothing and skips the order
-  // rule. A probe that finds count 6 lets the walker ask for its step again,
-  // unless the step was granted in the same cycle as the probe.
-  always_comb begin
-    for (int walker = 0; walker < WALKERS; walker++) begin
-      probe_first[walker] = single[walker] && w_expect[walker] == 4'd6 && !w_probed[walker];
-    end
-  end
-
-  assign probe_request  = w_want & w_active & w_alloc & probe_first & ~discard;
-
   // A pending kink must leave before the next cell can overwrite it, and a
   // walker leaves no cell while its last cell's link write waits
   assign step_request   = w_want & w_active & w_alloc & ~order_wait & (~w_pend | issue) & ~wb_valid & ~discard;
@@ -734,61 +724,12 @@ module tcc_extractor #(
   end
 
   always_comb begin
-    grant       = '0;
-    step_grant  = '0;
-    probe_grant = '0;
+    grant      = '0;
+    step_grant = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      grant       = grant | lane_grant[lane];
-      step_grant  = step_grant | (lane_grant[lane] & lane_step[lane]);
-      probe_grant = probe_grant | lane_probe_grant[lane];
+      grant      = grant | lane_grant[lane];
+      step_grant = step_grant | (lane_grant[lane] & lane_step[lane]);
     end
-  end
-
-  // Probes, one a cycle at each bank, lowest walker first. The grant's slot
-  // goes straight to the own slot register beside the bank and the count
-  // returns from a register, so a probe decides in the same cycle as a step
-  // granted with it.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_probe
-
-    logic [WW-1:0] grant_walker;
-    logic [6:0]    grant_slot;
-
-    for (genvar walker = 0; walker < WALKERS; walker++) begin : g_walker
-      assign lane_probe[lane][walker] = probe_request[walker] && w_lane[walker] == LW'(lane);
-    end
-
-    assign lane_probe_grant[lane] = lowest_walker(lane_probe[lane]);
-
-    always_comb begin
-      grant_walker = '0;
-      grant_slot   = '0;
-      for (int walker = 0; walker < WALKERS; walker++) begin
-        if (lane_probe_grant[lane][walker]) begin
-          grant_walker = grant_walker | WW'(walker);
-          grant_slot   = grant_slot | w_slot[walker];
-        end
-      end
-    end
-
-    assign ex_probe_slot[lane] = grant_slot;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        probe_read_valid[lane]   <= 1'b0;
-        probe_read_walker[lane]  <= '0;
-        probe_check_valid[lane]  <= 1'b0;
-        probe_check_walker[lane] <= '0;
-      end else begin
-        probe_read_valid[lane]   <= lane_probe_grant[lane] != '0;
-        probe_read_walker[lane]  <= grant_walker;
-        probe_check_valid[lane]  <= probe_read_valid[lane];
-        probe_check_walker[lane] <= probe_read_walker[lane];
-      end
-    end
-
-    // Any count but 6 is a count gap, as at the main port
-    assign probe_end[lane] = probe_check_valid[lane] && ex_probe_count[lane] != 3'd6;
-
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -968,6 +909,7 @@ module tcc_extractor #(
     logic [DEPTH-1:0][1:0]     queue_pred;
     logic [DEPTH-1:0]          queue_last;
     logic [DEPTH-1:0]          queue_joins;
+    logic [DEPTH-1:0]          queue_probe;
 
     assign queue_base = queue_fill - DW'(xr_rvalid[lane]);
     assign queue_tail = queue_base[QW-1:0];
@@ -979,6 +921,7 @@ module tcc_extractor #(
         queue_pred   <= '0;
         queue_last   <= '0;
         queue_joins  <= '0;
+        queue_probe  <= '0;
       end else begin
         if (xr_rvalid[lane]) begin
           for (int entry = 0; entry < DEPTH - 1; entry++) begin
@@ -986,6 +929,7 @@ module tcc_extractor #(
             queue_pred[entry]   <= queue_pred[entry + 1];
             queue_last[entry]   <= queue_last[entry + 1];
             queue_joins[entry]  <= queue_joins[entry + 1];
+            queue_probe[entry]  <= queue_probe[entry + 1];
           end
         end
         if (check_read[lane]) begin
@@ -993,6 +937,7 @@ module tcc_extractor #(
           queue_pred[queue_tail]   <= check_pred[lane];
           queue_last[queue_tail]   <= check_count[lane] == 3'd0;
           queue_joins[queue_tail]  <= !check_claim[lane];
+          queue_probe[queue_tail]  <= check_top[lane] && check_expect[lane] == 3'd7;
         end
         queue_fill <= queue_base + DW'(check_read[lane]);
       end
@@ -1006,6 +951,82 @@ module tcc_extractor #(
                            && 32'(link_pick[lane][NBW-2:7]) < LANES;
     assign next_lane[lane]  = link_pick[lane][NBW-2:7];
     assign next_slot[lane]  = link_pick[lane][6:0];
+
+    // Probe offer of a top of value 7 whose words have arrived
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        probe_valid[lane]  <= 1'b0;
+        probe_walker[lane] <= '0;
+        probe_bank[lane]   <= '0;
+        probe_slot[lane]   <= '0;
+      end else begin
+        probe_valid[lane]  <= xr_rvalid[lane] && queue_probe[0] && next_valid[lane];
+        probe_walker[lane] <= queue_head[lane];
+        probe_bank[lane]   <= next_lane[lane];
+        probe_slot[lane]   <= next_slot[lane];
+      end
+    end
+
+  end
+
+  // The first check after a top of value 7 is also offered to the probe
+  // port of its bank, which reads the count alone. That cell has count 6 or
+  // 7, and count 7 ends the walk, so most of these checks stay off the main
+  // port. The walker may still ask for its step in the cycle of the offer,
+  // and otherwise waits for the probe. A probe claims nothing, so it skips
+  // the order rule. Each bank takes the lowest lane's offer, and an offer
+  // that loses its bank or finds count 6 sends the walker to the main port.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      probe_won[lane] = probe_valid[lane];
+      for (int other = 0; other < lane; other++) begin
+        if (probe_valid[other] && probe_bank[other] == probe_bank[lane]) begin
+          probe_won[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // The own slot register beside the bank is the read register, and the
+  // count returns in a register, as for a step
+  always_comb begin
+    for (int bank = 0; bank < LANES; bank++) begin
+      ex_probe_slot[bank] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (probe_won[lane] && probe_bank[lane] == LW'(bank)) begin
+          ex_probe_slot[bank] = ex_probe_slot[bank] | probe_slot[lane];
+        end
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_probe
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        probe_read_valid[lane]   <= 1'b0;
+        probe_read_walker[lane]  <= '0;
+        probe_read_bank[lane]    <= '0;
+        probe_read_won[lane]     <= 1'b0;
+        probe_check_valid[lane]  <= 1'b0;
+        probe_check_walker[lane] <= '0;
+        probe_check_bank[lane]   <= '0;
+        probe_check_won[lane]    <= 1'b0;
+      end else begin
+        probe_read_valid[lane]   <= probe_valid[lane];
+        probe_read_walker[lane]  <= probe_walker[lane];
+        probe_read_bank[lane]    <= probe_bank[lane];
+        probe_read_won[lane]     <= probe_won[lane];
+        probe_check_valid[lane]  <= probe_read_valid[lane];
+        probe_check_walker[lane] <= probe_read_walker[lane];
+        probe_check_bank[lane]   <= probe_read_bank[lane];
+        probe_check_won[lane]    <= probe_read_won[lane];
+      end
+    end
+
+    // Any count but 6 is a count gap, as at the main port
+    assign probe_end[lane] = probe_check_valid[lane] && probe_check_won[lane]
+                          && ex_probe_count[probe_check_bank[lane]] != 3'd6;
 
   end
 
@@ -1030,7 +1051,7 @@ module tcc_extractor #(
       for (int walker = 0; walker < WALKERS; walker++) begin
         if (probe_check_walker[lane] == WW'(walker)) begin
           ended[walker]      = ended[walker] | probe_end[lane];
-          probe_pass[walker] = probe_pass[walker] | (probe_check_valid[lane] && !probe_end[lane] && probe_first[walker]);
+          probe_pass[walker] = probe_pass[walker] | (probe_check_valid[lane] && !probe_end[lane]);
         end
         if (check_walker[lane] == WW'(walker)) begin
           claimed[walker]       = claimed[walker] | check_claim[lane];
@@ -1101,7 +1122,7 @@ module tcc_extractor #(
         w_join[walker]      <= 1'b0;
         w_join_read[walker] <= 1'b0;
         w_join_done[walker] <= 1'b0;
-        w_probed[walker]    <= 1'b0;
+        w_offer[walker]     <= 1'b0;
         w_numbered[walker]  <= 1'b0;
         w_recorded[walker]  <= 1'b0;
         w_record[walker]    <= '0;
@@ -1119,7 +1140,7 @@ module tcc_extractor #(
         w_join[walker]      <= 1'b0;
         w_join_read[walker] <= 1'b0;
         w_join_done[walker] <= 1'b0;
-        w_probed[walker]    <= 1'b0;
+        w_offer[walker]     <= 1'b0;
         w_numbered[walker]  <= 1'b0;
         w_recorded[walker]  <= 1'b0;
         w_lane[walker]      <= row_lane;
@@ -1133,12 +1154,14 @@ module tcc_extractor #(
           w_recorded[walker] <= number_recorded;
           w_record[walker]   <= records[6:0];
         end
-        if (grant[walker] || probe_grant[walker]) begin
+        w_offer[walker] <= 1'b0;
+        if (grant[walker] || w_offer[walker]) begin
           w_want[walker] <= 1'b0;
         end
-        if (probe_pass[walker]) begin
-          w_want[walker]   <= 1'b1;
-          w_probed[walker] <= 1'b1;
+
+        // A step granted with the offer has left level 6
+        if (probe_pass[walker] && w_expect[walker] == 4'd6) begin
+          w_want[walker] <= 1'b1;
         end
         if (step_grant[walker]) begin
           w_expect[walker] <= w_expect[walker] - 4'd1;
@@ -1171,9 +1194,10 @@ module tcc_extractor #(
             w_join_read[walker] <= 1'b0;
             w_join_done[walker] <= 1'b1;
           end else if (link_valid) begin
-            w_want[walker] <= 1'b1;
-            w_lane[walker] <= next_lane[w_lane[walker]];
-            w_slot[walker] <= next_slot[w_lane[walker]];
+            w_want[walker]  <= 1'b1;
+            w_offer[walker] <= w_top[walker] && w_expect[walker] == 4'd6;
+            w_lane[walker]  <= next_lane[w_lane[walker]];
+            w_slot[walker]  <= next_slot[w_lane[walker]];
           end else begin
             w_active[walker] <= 1'b0;
           end

@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/README.rst b/tests/cases/README.rst
---- a/tests/cases/README.rst	2026-12-25 19:40:36.546972836 +0000
-+++ b/tests/cases/README.rst	2026-12-25 19:40:36.549582393 +0000
+--- a/tests/cases/README.rst	2026-12-25 21:11:02.372722576 +0000
++++ b/tests/cases/README.rst	2026-12-25 21:11:02.377571497 +0000
 @@ -29,7 +29,7 @@
     NAME.cands.hex       33      one expected candidate beat in order: bit 128 ``cand_last``,
                                  bits 127:0 ``cand_data``, bits 131:129 zero
@@ -52,7 +52,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/README.rst b/tests/cases/READM
     limits    6        a full window, a window of 385 cells, a single cell, invalid and
                        forward neighbors, 128 three-cell tracks (overflow at the 128th chain),
                        and ten-layer tracks that still rise in the seventh iteration
-@@ -209,3 +214,29 @@
+@@ -213,3 +218,29 @@
  most 24 cycles high (design review case M8). Each window then waits
  thousands of cycles for the sorter to empty while the cleaner holds the one
  before, and the run requires the input to stall for at least 4,500 cycles.
@@ -83,8 +83,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/README.rst b/tests/cases/READM
 +every cycle, and lane 2 reaches its bound of three losses. The probe bench
 +checks every grant of the ``random`` run against the rule.
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/apbhold.meta.hex b/tests/cases/apbhold.meta.hex
---- a/tests/cases/apbhold.meta.hex	2026-12-25 19:40:36.541334888 +0000
-+++ b/tests/cases/apbhold.meta.hex	2026-12-25 19:40:36.558430703 +0000
+--- a/tests/cases/apbhold.meta.hex	2026-12-25 21:11:02.366347959 +0000
++++ b/tests/cases/apbhold.meta.hex	2026-12-25 21:11:02.378315761 +0000
 @@ -8,4 +8,5 @@
  00000000
  0000000f
@@ -92,8 +92,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/apbhold.meta.hex b/tests/cases
 +00000b8f
  00000005
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/config.meta.hex b/tests/cases/config.meta.hex
---- a/tests/cases/config.meta.hex	2026-12-25 19:40:36.541553878 +0000
-+++ b/tests/cases/config.meta.hex	2026-12-25 19:40:36.550304926 +0000
+--- a/tests/cases/config.meta.hex	2026-12-25 21:11:02.366552983 +0000
++++ b/tests/cases/config.meta.hex	2026-12-25 21:11:02.378621042 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000018
@@ -101,8 +101,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/config.meta.hex b/tests/cases/
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/cross.meta.hex b/tests/cases/cross.meta.hex
---- a/tests/cases/cross.meta.hex	2026-12-25 19:40:36.546865405 +0000
-+++ b/tests/cases/cross.meta.hex	2026-12-25 19:40:36.558278798 +0000
+--- a/tests/cases/cross.meta.hex	2026-12-25 21:11:02.372594447 +0000
++++ b/tests/cases/cross.meta.hex	2026-12-25 21:11:02.386324728 +0000
 @@ -8,4 +8,5 @@
  00000004
  00000008
@@ -110,8 +110,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/cross.meta.hex b/tests/cases/c
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/deep.meta.hex b/tests/cases/deep.meta.hex
---- a/tests/cases/deep.meta.hex	2026-12-25 19:40:36.541021351 +0000
-+++ b/tests/cases/deep.meta.hex	2026-12-25 19:40:36.550611069 +0000
+--- a/tests/cases/deep.meta.hex	2026-12-25 21:11:02.365986983 +0000
++++ b/tests/cases/deep.meta.hex	2026-12-25 21:11:02.377833277 +0000
 @@ -8,4 +8,5 @@
  00000000
  0000000c
@@ -119,8 +119,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/deep.meta.hex b/tests/cases/de
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/depths.meta.hex b/tests/cases/depths.meta.hex
---- a/tests/cases/depths.meta.hex	2026-12-25 19:40:36.541747200 +0000
-+++ b/tests/cases/depths.meta.hex	2026-12-25 19:40:36.549847659 +0000
+--- a/tests/cases/depths.meta.hex	2026-12-25 21:11:02.366760181 +0000
++++ b/tests/cases/depths.meta.hex	2026-12-25 21:11:02.378899654 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000006
@@ -128,8 +128,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/depths.meta.hex b/tests/cases/
 +000000fc
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/forest.meta.hex b/tests/cases/forest.meta.hex
---- a/tests/cases/forest.meta.hex	2026-12-25 19:40:36.541973484 +0000
-+++ b/tests/cases/forest.meta.hex	2026-12-25 19:40:36.550884581 +0000
+--- a/tests/cases/forest.meta.hex	2026-12-25 21:11:02.367005420 +0000
++++ b/tests/cases/forest.meta.hex	2026-12-25 21:11:02.379276179 +0000
 @@ -8,4 +8,5 @@
  00000007
  00000016
@@ -137,25 +137,34 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/forest.meta.hex b/tests/cases/
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/fork.meta.hex b/tests/cases/fork.meta.hex
---- a/tests/cases/fork.meta.hex	2026-12-25 19:40:36.542196622 +0000
-+++ b/tests/cases/fork.meta.hex	2026-12-25 19:40:36.551203238 +0000
+--- a/tests/cases/fork.meta.hex	2026-12-25 21:11:02.367271949 +0000
++++ b/tests/cases/fork.meta.hex	2026-12-25 21:11:02.379620814 +0000
 @@ -9,3 +9,4 @@
  00000004
  00000001
  00000006
 +00000006
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.meta.hex b/tests/cases/ghost.meta.hex
---- a/tests/cases/ghost.meta.hex	2026-12-25 19:40:36.542395304 +0000
-+++ b/tests/cases/ghost.meta.hex	2026-12-25 19:40:36.551543896 +0000
+--- a/tests/cases/ghost.meta.hex	2026-12-25 21:11:02.367490188 +0000
++++ b/tests/cases/ghost.meta.hex	2026-12-25 21:11:02.379891261 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000001
  0000002f
 +00000000
  00000007
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/groups.meta.hex b/tests/cases/groups.meta.hex
+--- a/tests/cases/groups.meta.hex	2026-12-25 21:11:02.372971783 +0000
++++ b/tests/cases/groups.meta.hex	2026-12-25 21:11:02.386724537 +0000
+@@ -8,4 +8,5 @@
+ 0000000c
+ 0000001c
+ 000005e4
++00000000
+ 00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.meta.hex b/tests/cases/inflight.meta.hex
---- a/tests/cases/inflight.meta.hex	2026-12-25 19:40:36.542612711 +0000
-+++ b/tests/cases/inflight.meta.hex	2026-12-25 19:40:36.551845791 +0000
+--- a/tests/cases/inflight.meta.hex	2026-12-25 21:11:02.367704990 +0000
++++ b/tests/cases/inflight.meta.hex	2026-12-25 21:11:02.380214757 +0000
 @@ -8,4 +8,5 @@
  00000000
  0000000b
@@ -163,8 +172,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.meta.hex b/tests/case
 +0000017d
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/j1.meta.hex b/tests/cases/j1.meta.hex
---- a/tests/cases/j1.meta.hex	2026-12-25 19:40:36.542819168 +0000
-+++ b/tests/cases/j1.meta.hex	2026-12-25 19:40:36.552252473 +0000
+--- a/tests/cases/j1.meta.hex	2026-12-25 21:11:02.367965258 +0000
++++ b/tests/cases/j1.meta.hex	2026-12-25 21:11:02.380491565 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000003
@@ -172,8 +181,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/j1.meta.hex b/tests/cases/j1.m
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/j4.meta.hex b/tests/cases/j4.meta.hex
---- a/tests/cases/j4.meta.hex	2026-12-25 19:40:36.543020855 +0000
-+++ b/tests/cases/j4.meta.hex	2026-12-25 19:40:36.552565970 +0000
+--- a/tests/cases/j4.meta.hex	2026-12-25 21:11:02.368211228 +0000
++++ b/tests/cases/j4.meta.hex	2026-12-25 21:11:02.380766440 +0000
 @@ -8,4 +8,5 @@
  00000001
  00000001
@@ -181,8 +190,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/j4.meta.hex b/tests/cases/j4.m
 +00000d9e
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/j6.meta.hex b/tests/cases/j6.meta.hex
---- a/tests/cases/j6.meta.hex	2026-12-25 19:40:36.543214818 +0000
-+++ b/tests/cases/j6.meta.hex	2026-12-25 19:40:36.552850703 +0000
+--- a/tests/cases/j6.meta.hex	2026-12-25 21:11:02.368444144 +0000
++++ b/tests/cases/j6.meta.hex	2026-12-25 21:11:02.381067003 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000002
@@ -190,8 +199,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/j6.meta.hex b/tests/cases/j6.m
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/joins.meta.hex b/tests/cases/joins.meta.hex
---- a/tests/cases/joins.meta.hex	2026-12-25 19:40:36.543437786 +0000
-+++ b/tests/cases/joins.meta.hex	2026-12-25 19:40:36.553138181 +0000
+--- a/tests/cases/joins.meta.hex	2026-12-25 21:11:02.368695775 +0000
++++ b/tests/cases/joins.meta.hex	2026-12-25 21:11:02.381372675 +0000
 @@ -8,4 +8,5 @@
  00000002
  0000001a
@@ -199,8 +208,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/joins.meta.hex b/tests/cases/j
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/limits.meta.hex b/tests/cases/limits.meta.hex
---- a/tests/cases/limits.meta.hex	2026-12-25 19:40:36.543725184 +0000
-+++ b/tests/cases/limits.meta.hex	2026-12-25 19:40:36.553437612 +0000
+--- a/tests/cases/limits.meta.hex	2026-12-25 21:11:02.368988323 +0000
++++ b/tests/cases/limits.meta.hex	2026-12-25 21:11:02.381776041 +0000
 @@ -8,4 +8,5 @@
  00000001
  0000010e
@@ -208,8 +217,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/limits.meta.hex b/tests/cases/
 +000000c6
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/nested.meta.hex b/tests/cases/nested.meta.hex
---- a/tests/cases/nested.meta.hex	2026-12-25 19:40:36.543930539 +0000
-+++ b/tests/cases/nested.meta.hex	2026-12-25 19:40:36.553851447 +0000
+--- a/tests/cases/nested.meta.hex	2026-12-25 21:11:02.369241928 +0000
++++ b/tests/cases/nested.meta.hex	2026-12-25 21:11:02.382088115 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000004
@@ -217,8 +226,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/nested.meta.hex b/tests/cases/
 +000000a8
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ordered.meta.hex b/tests/cases/ordered.meta.hex
---- a/tests/cases/ordered.meta.hex	2026-12-25 19:40:36.544189814 +0000
-+++ b/tests/cases/ordered.meta.hex	2026-12-25 19:40:36.554142372 +0000
+--- a/tests/cases/ordered.meta.hex	2026-12-25 21:11:02.369496675 +0000
++++ b/tests/cases/ordered.meta.hex	2026-12-25 21:11:02.382407072 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000100
@@ -226,8 +235,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ordered.meta.hex b/tests/cases
 +00000000
  00000006
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/racing.meta.hex b/tests/cases/racing.meta.hex
---- a/tests/cases/racing.meta.hex	2026-12-25 19:40:36.544434813 +0000
-+++ b/tests/cases/racing.meta.hex	2026-12-25 19:40:36.554481587 +0000
+--- a/tests/cases/racing.meta.hex	2026-12-25 21:11:02.369766400 +0000
++++ b/tests/cases/racing.meta.hex	2026-12-25 21:11:02.382745536 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000014
@@ -235,8 +244,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/racing.meta.hex b/tests/cases/
 +00000126
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.cands.hex b/tests/cases/random.cands.hex
---- a/tests/cases/random.cands.hex	2026-12-25 19:40:36.544560118 +0000
-+++ b/tests/cases/random.cands.hex	2026-12-25 19:40:36.554833146 +0000
+--- a/tests/cases/random.cands.hex	2026-12-25 21:11:02.369880654 +0000
++++ b/tests/cases/random.cands.hex	2026-12-25 21:11:02.382886610 +0000
 @@ -32,3 +32,10 @@
  01def9317340f7d2234dbf79ca85cc400
  021ea7000000e303b42b62775ac6d51d0
@@ -249,8 +258,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.cands.hex b/tests/cases
 +00298900100400700a00d010013017817
 +100000000000000000000000000000000
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.cells.hex b/tests/cases/random.cells.hex
---- a/tests/cases/random.cells.hex	2026-12-25 19:40:36.544597859 +0000
-+++ b/tests/cases/random.cells.hex	2026-12-25 19:40:36.554983818 +0000
+--- a/tests/cases/random.cells.hex	2026-12-25 21:11:02.369920589 +0000
++++ b/tests/cases/random.cells.hex	2026-12-25 21:11:02.382934520 +0000
 @@ -1391,3 +1391,111 @@
  000000095394bf8026bb927ef
  095595592d90e7f82b1fd45da
@@ -364,8 +373,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.cells.hex b/tests/cases
 +081681981c81f0241eb822022
 +181681981c81ffec17b823023
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.joins.hex b/tests/cases/random.joins.hex
---- a/tests/cases/random.joins.hex	2026-12-25 19:40:36.544648223 +0000
-+++ b/tests/cases/random.joins.hex	2026-12-25 19:40:36.555057466 +0000
+--- a/tests/cases/random.joins.hex	2026-12-25 21:11:02.369974160 +0000
++++ b/tests/cases/random.joins.hex	2026-12-25 21:11:02.383005723 +0000
 @@ -1,4 +1,4 @@
 -0000008c
 +0000009e
@@ -455,8 +464,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.joins.hex b/tests/cases
  0005fe7e4814ee8c
  000dfe7f1973feae
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.meta.hex b/tests/cases/random.meta.hex
---- a/tests/cases/random.meta.hex	2026-12-25 19:40:36.544683699 +0000
-+++ b/tests/cases/random.meta.hex	2026-12-25 19:40:36.555108311 +0000
+--- a/tests/cases/random.meta.hex	2026-12-25 21:11:02.370012391 +0000
++++ b/tests/cases/random.meta.hex	2026-12-25 21:11:02.383080644 +0000
 @@ -1,11 +1,12 @@
 -00000571
 -00000022
@@ -479,8 +488,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.meta.hex b/tests/cases/
 +000029df
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.weights.hex b/tests/cases/random.weights.hex
---- a/tests/cases/random.weights.hex	2026-12-25 19:40:36.544717993 +0000
-+++ b/tests/cases/random.weights.hex	2026-12-25 19:40:36.555160088 +0000
+--- a/tests/cases/random.weights.hex	2026-12-25 21:11:02.370074988 +0000
++++ b/tests/cases/random.weights.hex	2026-12-25 21:11:02.383128654 +0000
 @@ -30,3 +30,15 @@
  10101010
  10101010
@@ -498,8 +507,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.weights.hex b/tests/cas
 +10101010
 +10101010
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.windows.hex b/tests/cases/random.windows.hex
---- a/tests/cases/random.windows.hex	2026-12-25 19:40:36.544752197 +0000
-+++ b/tests/cases/random.windows.hex	2026-12-25 19:40:36.555208509 +0000
+--- a/tests/cases/random.windows.hex	2026-12-25 21:11:02.370115093 +0000
++++ b/tests/cases/random.windows.hex	2026-12-25 21:11:02.383175742 +0000
 @@ -6,3 +6,6 @@
  00e00005
  007e0009
@@ -508,8 +517,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.windows.hex b/tests/cas
 +00240002
 +00240002
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ring.meta.hex b/tests/cases/ring.meta.hex
---- a/tests/cases/ring.meta.hex	2026-12-25 19:40:36.544923578 +0000
-+++ b/tests/cases/ring.meta.hex	2026-12-25 19:40:36.555258552 +0000
+--- a/tests/cases/ring.meta.hex	2026-12-25 21:11:02.370288959 +0000
++++ b/tests/cases/ring.meta.hex	2026-12-25 21:11:02.383395433 +0000
 @@ -8,4 +8,5 @@
  00000003
  00000025
@@ -517,8 +526,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ring.meta.hex b/tests/cases/ri
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/short.meta.hex b/tests/cases/short.meta.hex
---- a/tests/cases/short.meta.hex	2026-12-25 19:40:36.545175080 +0000
-+++ b/tests/cases/short.meta.hex	2026-12-25 19:40:36.555525903 +0000
+--- a/tests/cases/short.meta.hex	2026-12-25 21:11:02.370562081 +0000
++++ b/tests/cases/short.meta.hex	2026-12-25 21:11:02.383728417 +0000
 @@ -8,4 +8,5 @@
  00000000
  0000002b
@@ -526,8 +535,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/short.meta.hex b/tests/cases/s
 +00000000
  00000005
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/snapshot.meta.hex b/tests/cases/snapshot.meta.hex
---- a/tests/cases/snapshot.meta.hex	2026-12-25 19:40:36.545390543 +0000
-+++ b/tests/cases/snapshot.meta.hex	2026-12-25 19:40:36.555889845 +0000
+--- a/tests/cases/snapshot.meta.hex	2026-12-25 21:11:02.370800667 +0000
++++ b/tests/cases/snapshot.meta.hex	2026-12-25 21:11:02.384106394 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000010
@@ -535,8 +544,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/snapshot.meta.hex b/tests/case
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/track.meta.hex b/tests/cases/track.meta.hex
---- a/tests/cases/track.meta.hex	2026-12-25 19:40:36.545636804 +0000
-+++ b/tests/cases/track.meta.hex	2026-12-25 19:40:36.556239609 +0000
+--- a/tests/cases/track.meta.hex	2026-12-25 21:11:02.371073829 +0000
++++ b/tests/cases/track.meta.hex	2026-12-25 21:11:02.384442063 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000030
@@ -544,8 +553,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/track.meta.hex b/tests/cases/t
 +0000045c
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/trunk.meta.hex b/tests/cases/trunk.meta.hex
---- a/tests/cases/trunk.meta.hex	2026-12-25 19:40:36.545860192 +0000
-+++ b/tests/cases/trunk.meta.hex	2026-12-25 19:40:36.556579606 +0000
+--- a/tests/cases/trunk.meta.hex	2026-12-25 21:11:02.371328125 +0000
++++ b/tests/cases/trunk.meta.hex	2026-12-25 21:11:02.384790385 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000001
@@ -553,8 +562,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/trunk.meta.hex b/tests/cases/t
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/wide_sum.meta.hex b/tests/cases/wide_sum.meta.hex
---- a/tests/cases/wide_sum.meta.hex	2026-12-25 19:40:36.546074594 +0000
-+++ b/tests/cases/wide_sum.meta.hex	2026-12-25 19:40:36.556902811 +0000
+--- a/tests/cases/wide_sum.meta.hex	2026-12-25 21:11:02.371588192 +0000
++++ b/tests/cases/wide_sum.meta.hex	2026-12-25 21:11:02.385157362 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000001
@@ -562,8 +571,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/wide_sum.meta.hex b/tests/case
 +00000015
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/workload.meta.hex b/tests/cases/workload.meta.hex
---- a/tests/cases/workload.meta.hex	2026-12-25 19:40:36.546338748 +0000
-+++ b/tests/cases/workload.meta.hex	2026-12-25 19:40:36.557209857 +0000
+--- a/tests/cases/workload.meta.hex	2026-12-25 21:11:02.371896880 +0000
++++ b/tests/cases/workload.meta.hex	2026-12-25 21:11:02.385549958 +0000
 @@ -8,4 +8,5 @@
  00000000
  00000120
@@ -571,8 +580,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/workload.meta.hex b/tests/case
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/writes.meta.hex b/tests/cases/writes.meta.hex
---- a/tests/cases/writes.meta.hex	2026-12-25 19:40:36.546634903 +0000
-+++ b/tests/cases/writes.meta.hex	2026-12-25 19:40:36.557613052 +0000
+--- a/tests/cases/writes.meta.hex	2026-12-25 21:11:02.372279046 +0000
++++ b/tests/cases/writes.meta.hex	2026-12-25 21:11:02.385967119 +0000
 @@ -8,4 +8,5 @@
  00000002
  00000080
