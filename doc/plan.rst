@@ -159,7 +159,9 @@ or not the entry was already updated, so the result does not depend on
 arbitration order. Only these lane requests are arbitrated. Extraction reads
 the banks while no lane requests, and the lane's own count is read through a
 copy of its own slot kept beside the bank, so neither takes part in a grant
-or counts in ``CONFLICTS``. Revision B changes the grant order (section 8.2).
+or counts in ``CONFLICTS``. In extraction that copy takes the slot of the
+extractor's count probes (section 4.3.3). Revision B changes the grant order
+(section 8.2).
 
 4.3 Extraction
 --------------
@@ -307,12 +309,15 @@ junction.
 
 A count gap can only follow a top of count 7, at its first step, because the
 predecessor of a cell of count 1 to 6 always has one count less (design
-review, section 5). That step first reads the predecessor's count alone at
-its bank's own read port, which evolution uses and extraction otherwise
-leaves idle. Count 7 ends the walk there, and count 6 sends the walker to
-the main read port for the step. A walk that ends at once then never takes
-the main port, which the tops, claims and junctions of that lane need. The
-probe claims nothing, so it is outside the order rule.
+review, section 5). When the words of such a top arrive, the lane offers a
+probe of the predecessor's count at its bank's own read port, which
+evolution uses and extraction otherwise leaves idle. Each bank takes the
+offer of the lowest lane. The walker may still ask for its step in the cycle
+of the offer, and otherwise waits for the probe: count 7 ends the walk as a
+count gap at the main port would, and count 6 or a lost offer sends the
+walker to the main port. A walk that ends at once then never takes the main
+port, which the tops, claims and junctions of that lane need. The probe
+claims nothing, so it is outside the order rule.
 
 1. The walk stops checking cells. A walk of its top alone is dropped at once
    when the junction is resolved and last. Otherwise, while the junction is
@@ -406,7 +411,7 @@ before they are discarded.
    Counter bank read, extraction   walk steps first, the head's and then the lowest walker's;
                                    then rereads of junctions, each rereading walker in turn
    Counter bank own port,          count probes of the first step after a top of count 7,
-   extraction                      lowest walker first
+   extraction                      lowest lane first
    Counter bank flag write         one per cycle, in turn from a pointer that moves every cycle
    Candidate SRAMs in extraction   record writes first, then reads of claimer records for the
                                    head or the walk after it, one per cycle, in walk order
@@ -451,7 +456,9 @@ after the retirement stage, the first-iteration requests of section 4.2 and
 the value order of section 4.3.3 the frozen RTL holds 91,106 logic cells and
 15,629 flops (run 23), which is the planned size at ``LANES = 3``, against
 the requirements' estimate of 32,000 cells and the size check's bar of
-96,000. Sixteen walkers were chosen in run 16, when evolution took 384
+96,000. The RTL in the tree adds the age register, the count probes and the
+claimer reads ahead of retirement of section 4.3.3, and holds 95,304 logic
+cells (run 34), about 700 under the bar. Sixteen walkers were chosen in run 16, when evolution took 384
 cycles more at its bound: twelve and fourteen walkers then spaced the
 ``ring`` windows 4,126 and 4,103 cycles apart, and twenty counted 96,386
 cells, over the bar. Fewer walkers have not been tried since.
@@ -563,17 +570,16 @@ With evolution at its bound this leaves 856 cycles for extraction. The
 reference window's extraction is measured, and its evolution is the spacing
 less extraction and eight cycles.
 
-Extraction has no proven bound, and the limits are not met for every
-window. Its serial resources are the issue of one top a cycle, one bank read
-a cycle at each lane (the top, every claimed cell and the check that ends or
-joins a walk all read the bank of the cell's lane), one access a cycle to
-the candidate SRAMs for record writes and claimer-record reads, and the
-sixteen walkers. A walk that ends at once frees its walker as soon as it is
-known to be dropped (section 4.3.3), so the walkers no longer hold new tops
-back on the windows below. A join whose claimer's record is neither in the
-record register nor the last one read costs about four cycles of the
-candidate SRAM port at retirement (read, three cycles of latency, then the
-record), and these retirements follow one another in walk order.
+Extraction has no proven bound. Its serial resources are the issue of one
+top a cycle, one main bank read a cycle at each lane for the tops, claims
+and junctions of that lane's cells, one count probe a cycle at each lane for
+the first step after a count-7 top, one access a cycle to the candidate
+SRAMs for record writes and claimer-record reads, and the sixteen walkers
+(section 4.3.3). Recorded walks retire in walk order, so the walk at the
+head holds back every younger recorded walk that is ready. Once these fill
+the walkers, no top is issued until the head retires. A join whose
+claimer's record must be read costs about 2.3 cycles of the candidate SRAM
+port.
 
 The windows of the runs below were built to load extraction, each without a
 bank conflict and with four neighbors on most cells, so that evolution is
@@ -596,20 +602,26 @@ one parent in any lane, and its other neighbors are lane roots placed so
 that lanes in step never meet at a bank. Lane 0 holds an eight-cell chain
 whose top cell carries 120 tops of count 7, and lanes 1 and 2 hold 63
 joiners each at depth 2, on two claimers by turns, and 116 more count-7 tops
-on lane 0's chain.
+on lane 0's chain. The groups run holds three windows of the same neighbor
+rule, each sent four times: some 180 count-7 tops that end at once, then
+eight walks of eight cells, each followed by fifteen top-alone joins that
+are ready long before the walk ahead of them. The second window adds one top
+at each of values 6 to 2, and the third also moves the long walks between
+lanes, which leaves room for 194 tops that end at once.
 
-.. table:: Design bench figures at three lanes (run 29)
+.. table:: Bench figures at three lanes (run 34)
 
    ============  ==================  =======  ===============
    Run           Largest extraction  Spacing  First candidate
    ============  ==================  =======  ===============
-   ``workload``  316                 3,269    3,285
+   ``workload``  310                 3,263    3,279
    ``ordered``   343                 3,008    3,022
-   ``ring``      536                 3,669    3,685
-   ``joins``     508                 3,662    3,679
-   ``forest``    597                 3,806    3,836
-   ``deep``      589                 3,812    3,828
-   ``cross``     1,016               4,239    4,256
+   ``ring``      532                 3,665    3,681
+   ``joins``     508                 3,659    3,677
+   ``forest``    535                 3,741    3,774
+   ``deep``      535                 3,758    3,774
+   ``cross``     613                 3,836    3,852
+   ``groups``    770                 3,993    4,009
    ============  ==================  =======  ===============
 
 The testbench prints ``FIGURE window_cycles N``, the largest spacing between
@@ -625,12 +637,39 @@ extractor's start to its end. These runs also hold the spacing of every
 window to the cycles recorded from the RTL, so that a change of evolution or
 extraction timing fails them even inside the limits.
 
-The cross run misses both limits. Its 236 dropped tops all check their
-predecessor at lane 0's bank, which also serves lane 0's own tops and
-claims, so value 7 alone takes about 450 cycles. The 126 joins then retire
-at about four cycles each. No change of walker order or count mends this,
-and the limits need a shorter path for a top that ends at once and claimer
-records read ahead of retirement. Both are open.
+Every run meets both limits, and the groups run comes closest. Its figure is
+explained by one term that no port load covers. When sixteen walks are held
+and the oldest is still walking, no top is issued until it retires, so a
+group (a walk of eight cells and fifteen records waiting for it) costs the
+period ``P`` of that walk. The walk takes 56 cycles alone. At the main read
+port a head never waits, and on the order rule and the probe port it never
+waits either, which follows from the arbitration. Before it becomes the
+head the walk loses up to 8 cycles to younger walks at its lane's port, so
+``P`` measures 64 to 67 cycles. Two such stalls of more than half a walk's
+time hold disjoint records, so a window holds at most eight groups, and the
+other cells are at most 198 tops that end at once, one cycle each.
+
+.. table:: Terms of the extraction figure at three lanes
+
+   ======================================  ===============  =========================
+   Term                                    Cycles           Basis
+   ======================================  ===============  =========================
+   Opening and first walk                  17               measured
+   Tops of count 7 that end at once        1 each, 198      count of cells
+   Groups before the last                  ``P`` each, 7    count proved for long
+                                                            stalls
+   Group period ``P``                      64 to 67         measured
+   Values 6 to 2, after each one's tops    14 each, 5       proved when unloaded
+   Last group and drain                    37               measured
+   Figure                                  322 + 7 ``P``    777 at ``P`` = 65
+   ======================================  ===============  =========================
+
+The figure stays within the 856 cycles for ``P`` up to 76, and the longest
+extraction of the windows built is 770 cycles (run ``groups``). It is not a
+proof. It becomes one once three waits are bounded from the arbitration:
+the cycles a group's walk loses before it becomes the head, the walk time
+of every recorded walk, and the wait for walks still checking at the end
+of a value. Until then the limits rest on the windows measured.
 
 6 Timing plan
 =============
@@ -1125,3 +1164,15 @@ SIGNOFF PASS in a normal run (run 24) and in its release run (run 26).
 Revision B gave SIGNOFF PASS after ECO 1 (run 25) and after ECO 2 (run 27),
 and in its release run (run 28). The outcome of each check is given in
 ``runs/`` and in the README.
+
+RTL after release 1.1
+---------------------
+
+Windows built after release 1.1 miss both cycle limits on ``56fa757``
+(design review, section 7). The RTL in the tree changes the extractor for
+them: the walker of a dropped walk is freed at once under an age register,
+the first step after a count-7 top probes its predecessor's count at the
+bank's own port, claimer records are read for the walk after the head, and
+the head's step goes first at every bank (sections 4.3.3 and 5). This RTL
+is not frozen, and neither revision is laid out on it. Release 1.1 stays on
+``56fa757``.

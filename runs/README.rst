@@ -55,6 +55,12 @@ tree; the functional sign-off SDC is given in the records.
    27   edd947e     ECO sign-off     +0.010    0.000     +0.024     0         0      ECO 2: FAIL, one undriven input
    27   0c8dba6     ECO sign-off     +0.010    0.000     +0.024     0         0      ECO 2: PASS, recorded, 232 cells
    28   e5b958b     release          +0.010    0.000     +0.024     0         0      revision B: SIGNOFF PASS, mutants 27/30
+   29   3c8d931     placement        -3.160    -1,475    +0.071     --        --     94,382 cells, age-ordered writes
+   30   --          placement        -1.563    -302      +0.069     --        --     95,691 cells, writes in turn
+   31   fc6d618     synthesis        --        --        --         --        --     93,977 logic cells
+   32   e084c94     placement        -2.216    -746      +0.069     --        --     93,511 cells, reads ahead
+   33   c4fa753     placement        -3.713    -2,435    +0.069     --        --     96,824 cells, probes per walker
+   34   8c23c2f     placement        -2.233    -972      +0.069     --        --     95,304 cells, probes per lane
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -118,3 +124,7 @@ ECO 1's database with the cone repaired one endpoint at a time: its first
 row is the sign-off of its first start, which failed one structure item,
 and its second the sign-off with ``--record`` of its third start. Run 28
 (``28_release_b.rst``) is revision B's release run on run 27's database.
+Runs 29 to 34 (``29_extraction_limits.rst``) change the extractor after
+release 1.1 for the cycle limits and place each form with placement
+parasitics; nothing is routed on them. Run 30 placed an uncommitted trial,
+and run 31 is a synthesis alone.
