@@ -115,6 +115,14 @@ Placement
                                                        registers of the walks after the head
    ===  ============  ========  ========  ===========  ==============================================
 
+Run 34 then went on through the clock tree and global route (``make cts
+grt BUILD=build/r34 NUM_CORES=6``). The clock tree stage's repair left
+-0.999 ns (TNS -229 ns) on ``write_word[10]`` of lane 2, against -0.13 ns
+for run 23, and global route had no overflow (38.4% of the routing
+resources). With global route parasitics the flow SDC reads -1.753 ns (TNS
+-1,077 ns) on the write slot of lane 2, the registers of the walks after
+the head and the APB status snapshot.
+
 Run 31 synthesized ``fc6d618`` alone, to 93,977 logic cells. The size
 check's bar is 96,000 cells, so run 34 leaves about 700 cells for the
 ECOs of revision B, and run 33's form of the probe was over it. Run 23's
@@ -122,6 +130,19 @@ RTL placed at -0.837 ns (91,106 logic cells), and its layout closed at
 +0.010 ns after route repair and sizing (runs 23 and 24), so the write
 pick and the registers of the walks after the head are the paths to work
 on before the next layout.
+
+Function checks
+===============
+
+``make function`` (sign-off's lock, design, bench, coverage and mutants
+groups) on ``8c23c2f`` passes: coverage 99.6% of lines and 99.3% of
+branches, mutants 28 of 30 by the design's own bench alone and 20 of 20 in
+control. The survivor left (``u_extractor.head_hot is never reset``)
+changes no output: after a reset every walker is free, so the head is not
+ready whatever the register holds, and the register takes the oldest
+candidate in the next cycle. The tool's proof did not settle it within its
+time. ``bench-probe-selftest`` rejects every faulty copy but ``joined``,
+and both revision B benches pass with the regenerated case patches.
 
 Not run
 =======

@@ -61,6 +61,8 @@ tree; the functional sign-off SDC is given in the records.
    32   e084c94     placement        -2.216    -746      +0.069     --        --     93,511 cells, reads ahead
    33   c4fa753     placement        -3.713    -2,435    +0.069     --        --     96,824 cells, probes per walker
    34   8c23c2f     placement        -2.233    -972      +0.069     --        --     95,304 cells, probes per lane
+   34   8c23c2f     clock tree       -0.999    -229      --         --        --     in the stage's repair
+   34   8c23c2f     global route     -1.753    -1,077    --         0         --     global route parasitics
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the

@@ -113,7 +113,9 @@ revisions (runs 24 and 27), and the sign-off of both revisions (runs 24 to
   against the 856 left by the evolution bound). No bound over every window
   is proved (specification, section 5), and this RTL is neither frozen nor
   laid out, so both revisions' layouts and sign-off are still to be made
-  on it.
+  on it. Placed and taken through the clock tree and global route, it
+  reads -0.999 ns and -1.753 ns on the flow SDC (run 34), against -0.13 ns
+  at the clock tree for `56fa757`, so its timing must be worked on first.
 
 The kit's extra DRC rules are left out of every sign-off run
 (`[decks] extra_rules = false`), as a release of this size does.
