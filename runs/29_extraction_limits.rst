@@ -121,7 +121,9 @@ grt BUILD=build/r34 NUM_CORES=6``). The clock tree stage's repair left
 for run 23, and global route had no overflow (38.4% of the routing
 resources). With global route parasitics the flow SDC reads -1.753 ns (TNS
 -1,077 ns) on the write slot of lane 2, the registers of the walks after
-the head and the APB status snapshot.
+the head and the APB status snapshot. The snapshot's clock arrives 0.59 ns
+before the counters' clock, and the clock tree stage's hold repair put
+three delay cells on the ripple increment of the counters in front of it.
 
 Run 31 synthesized ``fc6d618`` alone, to 93,977 logic cells. The size
 check's bar is 96,000 cells, so run 34 leaves about 700 cells for the
