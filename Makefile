@@ -422,7 +422,7 @@ include mk/eco.mk
 # ==========================================================================
 
 # The sign-off function checks run beside the flow, which takes 8 threads
-CI_TARGETS = model-test cases-check review-cases revb-grant-enum revb-grant-enum-selftest xprop-sim xprop-sim-selftest bench-summary place early check-floorplan \
+CI_TARGETS = model-test cases-check review-cases revb-cases-check revb-cases-check-selftest revb-grant-enum revb-grant-enum-selftest xprop-sim xprop-sim-selftest bench-summary place early check-floorplan \
              check-floorplan-selftest check-constraints-selftest cycle-a cycle-a-selftest scan-sim scan-sim-selftest
 
 ci:

@@ -15,7 +15,7 @@ REVB_ECOS_eco1 = eco1
 REVB_ECOS_eco2 = eco1 eco2
 REVB_ECOS      = $(REVB_ECOS_$(ECO))
 
-.PHONY: revb-copy revb-bench revb-model revb-selftest
+.PHONY: revb-copy revb-bench revb-model revb-selftest revb-cases-check revb-cases-check-selftest
 
 # ==========================================================================
 # Patched copy
@@ -153,3 +153,26 @@ revb-selftest: revb-copy
 	  else echo "FAIL $$fault was not rejected, see $$folder/$$run.log"; status=1; fi; \
 	done; \
 	[ $$status -eq 0 ] && echo "the $(ECO) benches rejected every faulty copy"
+
+# ==========================================================================
+# Case patches of revision B
+# ==========================================================================
+
+# The case patches must hold exactly what revision B's model generates.
+# Write them again with python3 scripts/revb_cases_patch.py after a change
+# of the model or the cases.
+revb-cases-check:
+	python3 scripts/revb_cases_patch.py --check --out $(OUT)/cases-check
+
+# A case patch with one added word changed must fail
+revb-cases-check-selftest:
+	rm -rf $(OUT)/cases-selftest
+	mkdir -p $(OUT)/cases-selftest/tests
+	cp -r scripts model eco $(OUT)/cases-selftest
+	cp -r tests/cases $(OUT)/cases-selftest/tests/cases
+	sed -i '0,/^+[0-9a-f]\{8\}$$/s//+ffffffff/' $(OUT)/cases-selftest/eco/eco1/cases.patch
+	! cmp -s eco/eco1/cases.patch $(OUT)/cases-selftest/eco/eco1/cases.patch
+	! python3 $(OUT)/cases-selftest/scripts/revb_cases_patch.py --check > $(OUT)/cases-selftest/check.log 2>&1
+	grep -q "^FAIL eco/eco1/cases.patch differs" $(OUT)/cases-selftest/check.log
+	@echo "revb_cases_patch rejected a changed case patch"
+

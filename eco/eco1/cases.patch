@@ -1,6 +1,7 @@
+Cases of revision B's model, written by scripts/revb_cases_patch.py
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/README.rst b/tests/cases/README.rst
---- a/tests/cases/README.rst	2026-12-25 21:11:02.372722576 +0000
-+++ b/tests/cases/README.rst	2026-12-25 21:11:02.377571497 +0000
+--- a/tests/cases/README.rst
++++ b/tests/cases/README.rst
 @@ -29,7 +29,7 @@
     NAME.cands.hex       33      one expected candidate beat in order: bit 128 ``cand_last``,
                                  bits 127:0 ``cand_data``, bits 131:129 zero
@@ -83,8 +84,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/README.rst b/tests/cases/READM
 +every cycle, and lane 2 reaches its bound of three losses. The probe bench
 +checks every grant of the ``random`` run against the rule.
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/apbhold.meta.hex b/tests/cases/apbhold.meta.hex
---- a/tests/cases/apbhold.meta.hex	2026-12-25 21:11:02.366347959 +0000
-+++ b/tests/cases/apbhold.meta.hex	2026-12-25 21:11:02.378315761 +0000
+--- a/tests/cases/apbhold.meta.hex
++++ b/tests/cases/apbhold.meta.hex
 @@ -8,4 +8,5 @@
  00000000
  0000000f
@@ -92,8 +93,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/apbhold.meta.hex b/tests/cases
 +00000b8f
  00000005
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/config.meta.hex b/tests/cases/config.meta.hex
---- a/tests/cases/config.meta.hex	2026-12-25 21:11:02.366552983 +0000
-+++ b/tests/cases/config.meta.hex	2026-12-25 21:11:02.378621042 +0000
+--- a/tests/cases/config.meta.hex
++++ b/tests/cases/config.meta.hex
 @@ -8,4 +8,5 @@
  00000000
  00000018
@@ -101,8 +102,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/config.meta.hex b/tests/cases/
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/cross.meta.hex b/tests/cases/cross.meta.hex
---- a/tests/cases/cross.meta.hex	2026-12-25 21:11:02.372594447 +0000
-+++ b/tests/cases/cross.meta.hex	2026-12-25 21:11:02.386324728 +0000
+--- a/tests/cases/cross.meta.hex
++++ b/tests/cases/cross.meta.hex
 @@ -8,4 +8,5 @@
  00000004
  00000008
@@ -110,8 +111,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/cross.meta.hex b/tests/cases/c
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/deep.meta.hex b/tests/cases/deep.meta.hex
---- a/tests/cases/deep.meta.hex	2026-12-25 21:11:02.365986983 +0000
-+++ b/tests/cases/deep.meta.hex	2026-12-25 21:11:02.377833277 +0000
+--- a/tests/cases/deep.meta.hex
++++ b/tests/cases/deep.meta.hex
 @@ -8,4 +8,5 @@
  00000000
  0000000c
@@ -119,8 +120,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/deep.meta.hex b/tests/cases/de
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/depths.meta.hex b/tests/cases/depths.meta.hex
---- a/tests/cases/depths.meta.hex	2026-12-25 21:11:02.366760181 +0000
-+++ b/tests/cases/depths.meta.hex	2026-12-25 21:11:02.378899654 +0000
+--- a/tests/cases/depths.meta.hex
++++ b/tests/cases/depths.meta.hex
 @@ -8,4 +8,5 @@
  00000000
  00000006
@@ -128,8 +129,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/depths.meta.hex b/tests/cases/
 +000000fc
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/forest.meta.hex b/tests/cases/forest.meta.hex
---- a/tests/cases/forest.meta.hex	2026-12-25 21:11:02.367005420 +0000
-+++ b/tests/cases/forest.meta.hex	2026-12-25 21:11:02.379276179 +0000
+--- a/tests/cases/forest.meta.hex
++++ b/tests/cases/forest.meta.hex
 @@ -8,4 +8,5 @@
  00000007
  00000016
@@ -137,16 +138,16 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/forest.meta.hex b/tests/cases/
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/fork.meta.hex b/tests/cases/fork.meta.hex
---- a/tests/cases/fork.meta.hex	2026-12-25 21:11:02.367271949 +0000
-+++ b/tests/cases/fork.meta.hex	2026-12-25 21:11:02.379620814 +0000
+--- a/tests/cases/fork.meta.hex
++++ b/tests/cases/fork.meta.hex
 @@ -9,3 +9,4 @@
  00000004
  00000001
  00000006
 +00000006
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.meta.hex b/tests/cases/ghost.meta.hex
---- a/tests/cases/ghost.meta.hex	2026-12-25 21:11:02.367490188 +0000
-+++ b/tests/cases/ghost.meta.hex	2026-12-25 21:11:02.379891261 +0000
+--- a/tests/cases/ghost.meta.hex
++++ b/tests/cases/ghost.meta.hex
 @@ -8,4 +8,5 @@
  00000000
  00000001
@@ -154,8 +155,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.meta.hex b/tests/cases/g
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/groups.meta.hex b/tests/cases/groups.meta.hex
---- a/tests/cases/groups.meta.hex	2026-12-25 21:11:02.372971783 +0000
-+++ b/tests/cases/groups.meta.hex	2026-12-25 21:11:02.386724537 +0000
+--- a/tests/cases/groups.meta.hex
++++ b/tests/cases/groups.meta.hex
 @@ -8,4 +8,5 @@
  0000000c
  0000001c
@@ -163,8 +164,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/groups.meta.hex b/tests/cases/
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.meta.hex b/tests/cases/inflight.meta.hex
---- a/tests/cases/inflight.meta.hex	2026-12-25 21:11:02.367704990 +0000
-+++ b/tests/cases/inflight.meta.hex	2026-12-25 21:11:02.380214757 +0000
+--- a/tests/cases/inflight.meta.hex
++++ b/tests/cases/inflight.meta.hex
 @@ -8,4 +8,5 @@
  00000000
  0000000b
@@ -172,8 +173,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.meta.hex b/tests/case
 +0000017d
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/j1.meta.hex b/tests/cases/j1.meta.hex
---- a/tests/cases/j1.meta.hex	2026-12-25 21:11:02.367965258 +0000
-+++ b/tests/cases/j1.meta.hex	2026-12-25 21:11:02.380491565 +0000
+--- a/tests/cases/j1.meta.hex
++++ b/tests/cases/j1.meta.hex
 @@ -8,4 +8,5 @@
  00000000
  00000003
@@ -181,8 +182,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/j1.meta.hex b/tests/cases/j1.m
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/j4.meta.hex b/tests/cases/j4.meta.hex
---- a/tests/cases/j4.meta.hex	2026-12-25 21:11:02.368211228 +0000
-+++ b/tests/cases/j4.meta.hex	2026-12-25 21:11:02.380766440 +0000
+--- a/tests/cases/j4.meta.hex
++++ b/tests/cases/j4.meta.hex
 @@ -8,4 +8,5 @@
  00000001
  00000001
@@ -190,8 +191,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/j4.meta.hex b/tests/cases/j4.m
 +00000d9e
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/j6.meta.hex b/tests/cases/j6.meta.hex
---- a/tests/cases/j6.meta.hex	2026-12-25 21:11:02.368444144 +0000
-+++ b/tests/cases/j6.meta.hex	2026-12-25 21:11:02.381067003 +0000
+--- a/tests/cases/j6.meta.hex
++++ b/tests/cases/j6.meta.hex
 @@ -8,4 +8,5 @@
  00000000
  00000002
@@ -199,8 +200,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/j6.meta.hex b/tests/cases/j6.m
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/joins.meta.hex b/tests/cases/joins.meta.hex
---- a/tests/cases/joins.meta.hex	2026-12-25 21:11:02.368695775 +0000
-+++ b/tests/cases/joins.meta.hex	2026-12-25 21:11:02.381372675 +0000
+--- a/tests/cases/joins.meta.hex
++++ b/tests/cases/joins.meta.hex
 @@ -8,4 +8,5 @@
  00000002
  0000001a
@@ -208,8 +209,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/joins.meta.hex b/tests/cases/j
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/limits.meta.hex b/tests/cases/limits.meta.hex
---- a/tests/cases/limits.meta.hex	2026-12-25 21:11:02.368988323 +0000
-+++ b/tests/cases/limits.meta.hex	2026-12-25 21:11:02.381776041 +0000
+--- a/tests/cases/limits.meta.hex
++++ b/tests/cases/limits.meta.hex
 @@ -8,4 +8,5 @@
  00000001
  0000010e
@@ -217,8 +218,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/limits.meta.hex b/tests/cases/
 +000000c6
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/nested.meta.hex b/tests/cases/nested.meta.hex
---- a/tests/cases/nested.meta.hex	2026-12-25 21:11:02.369241928 +0000
-+++ b/tests/cases/nested.meta.hex	2026-12-25 21:11:02.382088115 +0000
+--- a/tests/cases/nested.meta.hex
++++ b/tests/cases/nested.meta.hex
 @@ -8,4 +8,5 @@
  00000000
  00000004
@@ -226,8 +227,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/nested.meta.hex b/tests/cases/
 +000000a8
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ordered.meta.hex b/tests/cases/ordered.meta.hex
---- a/tests/cases/ordered.meta.hex	2026-12-25 21:11:02.369496675 +0000
-+++ b/tests/cases/ordered.meta.hex	2026-12-25 21:11:02.382407072 +0000
+--- a/tests/cases/ordered.meta.hex
++++ b/tests/cases/ordered.meta.hex
 @@ -8,4 +8,5 @@
  00000000
  00000100
@@ -235,8 +236,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ordered.meta.hex b/tests/cases
 +00000000
  00000006
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/racing.meta.hex b/tests/cases/racing.meta.hex
---- a/tests/cases/racing.meta.hex	2026-12-25 21:11:02.369766400 +0000
-+++ b/tests/cases/racing.meta.hex	2026-12-25 21:11:02.382745536 +0000
+--- a/tests/cases/racing.meta.hex
++++ b/tests/cases/racing.meta.hex
 @@ -8,4 +8,5 @@
  00000000
  00000014
@@ -244,8 +245,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/racing.meta.hex b/tests/cases/
 +00000126
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.cands.hex b/tests/cases/random.cands.hex
---- a/tests/cases/random.cands.hex	2026-12-25 21:11:02.369880654 +0000
-+++ b/tests/cases/random.cands.hex	2026-12-25 21:11:02.382886610 +0000
+--- a/tests/cases/random.cands.hex
++++ b/tests/cases/random.cands.hex
 @@ -32,3 +32,10 @@
  01def9317340f7d2234dbf79ca85cc400
  021ea7000000e303b42b62775ac6d51d0
@@ -258,8 +259,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.cands.hex b/tests/cases
 +00298900100400700a00d010013017817
 +100000000000000000000000000000000
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.cells.hex b/tests/cases/random.cells.hex
---- a/tests/cases/random.cells.hex	2026-12-25 21:11:02.369920589 +0000
-+++ b/tests/cases/random.cells.hex	2026-12-25 21:11:02.382934520 +0000
+--- a/tests/cases/random.cells.hex
++++ b/tests/cases/random.cells.hex
 @@ -1391,3 +1391,111 @@
  000000095394bf8026bb927ef
  095595592d90e7f82b1fd45da
@@ -373,8 +374,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.cells.hex b/tests/cases
 +081681981c81f0241eb822022
 +181681981c81ffec17b823023
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.joins.hex b/tests/cases/random.joins.hex
---- a/tests/cases/random.joins.hex	2026-12-25 21:11:02.369974160 +0000
-+++ b/tests/cases/random.joins.hex	2026-12-25 21:11:02.383005723 +0000
+--- a/tests/cases/random.joins.hex
++++ b/tests/cases/random.joins.hex
 @@ -1,4 +1,4 @@
 -0000008c
 +0000009e
@@ -464,8 +465,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.joins.hex b/tests/cases
  0005fe7e4814ee8c
  000dfe7f1973feae
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.meta.hex b/tests/cases/random.meta.hex
---- a/tests/cases/random.meta.hex	2026-12-25 21:11:02.370012391 +0000
-+++ b/tests/cases/random.meta.hex	2026-12-25 21:11:02.383080644 +0000
+--- a/tests/cases/random.meta.hex
++++ b/tests/cases/random.meta.hex
 @@ -1,11 +1,12 @@
 -00000571
 -00000022
@@ -488,8 +489,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.meta.hex b/tests/cases/
 +000029df
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.weights.hex b/tests/cases/random.weights.hex
---- a/tests/cases/random.weights.hex	2026-12-25 21:11:02.370074988 +0000
-+++ b/tests/cases/random.weights.hex	2026-12-25 21:11:02.383128654 +0000
+--- a/tests/cases/random.weights.hex
++++ b/tests/cases/random.weights.hex
 @@ -30,3 +30,15 @@
  10101010
  10101010
@@ -507,8 +508,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.weights.hex b/tests/cas
 +10101010
 +10101010
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.windows.hex b/tests/cases/random.windows.hex
---- a/tests/cases/random.windows.hex	2026-12-25 21:11:02.370115093 +0000
-+++ b/tests/cases/random.windows.hex	2026-12-25 21:11:02.383175742 +0000
+--- a/tests/cases/random.windows.hex
++++ b/tests/cases/random.windows.hex
 @@ -6,3 +6,6 @@
  00e00005
  007e0009
@@ -517,8 +518,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.windows.hex b/tests/cas
 +00240002
 +00240002
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ring.meta.hex b/tests/cases/ring.meta.hex
---- a/tests/cases/ring.meta.hex	2026-12-25 21:11:02.370288959 +0000
-+++ b/tests/cases/ring.meta.hex	2026-12-25 21:11:02.383395433 +0000
+--- a/tests/cases/ring.meta.hex
++++ b/tests/cases/ring.meta.hex
 @@ -8,4 +8,5 @@
  00000003
  00000025
@@ -526,8 +527,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ring.meta.hex b/tests/cases/ri
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/short.meta.hex b/tests/cases/short.meta.hex
---- a/tests/cases/short.meta.hex	2026-12-25 21:11:02.370562081 +0000
-+++ b/tests/cases/short.meta.hex	2026-12-25 21:11:02.383728417 +0000
+--- a/tests/cases/short.meta.hex
++++ b/tests/cases/short.meta.hex
 @@ -8,4 +8,5 @@
  00000000
  0000002b
@@ -535,8 +536,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/short.meta.hex b/tests/cases/s
 +00000000
  00000005
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/snapshot.meta.hex b/tests/cases/snapshot.meta.hex
---- a/tests/cases/snapshot.meta.hex	2026-12-25 21:11:02.370800667 +0000
-+++ b/tests/cases/snapshot.meta.hex	2026-12-25 21:11:02.384106394 +0000
+--- a/tests/cases/snapshot.meta.hex
++++ b/tests/cases/snapshot.meta.hex
 @@ -8,4 +8,5 @@
  00000000
  00000010
@@ -544,8 +545,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/snapshot.meta.hex b/tests/case
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/track.meta.hex b/tests/cases/track.meta.hex
---- a/tests/cases/track.meta.hex	2026-12-25 21:11:02.371073829 +0000
-+++ b/tests/cases/track.meta.hex	2026-12-25 21:11:02.384442063 +0000
+--- a/tests/cases/track.meta.hex
++++ b/tests/cases/track.meta.hex
 @@ -8,4 +8,5 @@
  00000000
  00000030
@@ -553,8 +554,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/track.meta.hex b/tests/cases/t
 +0000045c
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/trunk.meta.hex b/tests/cases/trunk.meta.hex
---- a/tests/cases/trunk.meta.hex	2026-12-25 21:11:02.371328125 +0000
-+++ b/tests/cases/trunk.meta.hex	2026-12-25 21:11:02.384790385 +0000
+--- a/tests/cases/trunk.meta.hex
++++ b/tests/cases/trunk.meta.hex
 @@ -8,4 +8,5 @@
  00000000
  00000001
@@ -562,8 +563,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/trunk.meta.hex b/tests/cases/t
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/wide_sum.meta.hex b/tests/cases/wide_sum.meta.hex
---- a/tests/cases/wide_sum.meta.hex	2026-12-25 21:11:02.371588192 +0000
-+++ b/tests/cases/wide_sum.meta.hex	2026-12-25 21:11:02.385157362 +0000
+--- a/tests/cases/wide_sum.meta.hex
++++ b/tests/cases/wide_sum.meta.hex
 @@ -8,4 +8,5 @@
  00000000
  00000001
@@ -571,8 +572,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/wide_sum.meta.hex b/tests/case
 +00000015
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/workload.meta.hex b/tests/cases/workload.meta.hex
---- a/tests/cases/workload.meta.hex	2026-12-25 21:11:02.371896880 +0000
-+++ b/tests/cases/workload.meta.hex	2026-12-25 21:11:02.385549958 +0000
+--- a/tests/cases/workload.meta.hex
++++ b/tests/cases/workload.meta.hex
 @@ -8,4 +8,5 @@
  00000000
  00000120
@@ -580,8 +581,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/workload.meta.hex b/tests/case
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/writes.meta.hex b/tests/cases/writes.meta.hex
---- a/tests/cases/writes.meta.hex	2026-12-25 21:11:02.372279046 +0000
-+++ b/tests/cases/writes.meta.hex	2026-12-25 21:11:02.385967119 +0000
+--- a/tests/cases/writes.meta.hex
++++ b/tests/cases/writes.meta.hex
 @@ -8,4 +8,5 @@
  00000002
  00000080

@@ -1,6 +1,7 @@
+Cases of revision B's model, written by scripts/revb_cases_patch.py
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/README.rst b/tests/cases/README.rst
---- a/tests/cases/README.rst	2026-12-25 21:11:02.390288311 +0000
-+++ b/tests/cases/README.rst	2026-12-25 21:11:02.411606864 +0000
+--- a/tests/cases/README.rst
++++ b/tests/cases/README.rst
 @@ -103,7 +103,9 @@
                        and ten-layer tracks that still rise in the seventh iteration
     trunk     1        121 cells of lane 0 that list one seven-cell trunk: 121 chains of eight
@@ -75,8 +76,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/README.rst b/tests/cases/READM
 +   23 to 20, 12  753 to 749, 700         shortened
 +   ============  ======================  ==========
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/apbhold.cands.hex b/tests/cases/apbhold.cands.hex
---- a/tests/cases/apbhold.cands.hex	2026-12-25 21:11:02.390755546 +0000
-+++ b/tests/cases/apbhold.cands.hex	2026-12-25 21:11:02.402776688 +0000
+--- a/tests/cases/apbhold.cands.hex
++++ b/tests/cases/apbhold.cands.hex
 @@ -10,6 +10,7 @@
  100000000000000000000000000000000
  003e59049dedb249196f8b392640ebb24
@@ -93,8 +94,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/apbhold.cands.hex b/tests/case
 +0cf715000000000000d05cbb7b7337eaa
  100000000000000000000000000000000
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/apbhold.meta.hex b/tests/cases/apbhold.meta.hex
---- a/tests/cases/apbhold.meta.hex	2026-12-25 21:11:02.390869530 +0000
-+++ b/tests/cases/apbhold.meta.hex	2026-12-25 21:11:02.402918734 +0000
+--- a/tests/cases/apbhold.meta.hex
++++ b/tests/cases/apbhold.meta.hex
 @@ -1,12 +1,12 @@
  0000027d
 -00000015
@@ -112,8 +113,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/apbhold.meta.hex b/tests/cases
  00000b8f
  00000005
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/apbhold.windows.hex b/tests/cases/apbhold.windows.hex
---- a/tests/cases/apbhold.windows.hex	2026-12-25 21:11:02.390940923 +0000
-+++ b/tests/cases/apbhold.windows.hex	2026-12-25 21:11:02.403008271 +0000
+--- a/tests/cases/apbhold.windows.hex
++++ b/tests/cases/apbhold.windows.hex
 @@ -1,6 +1,6 @@
  00760005
  00680003
@@ -124,8 +125,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/apbhold.windows.hex b/tests/ca
 -007c0003
 +007c0005
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.cands.hex b/tests/cases/ghost.cands.hex
---- a/tests/cases/ghost.cands.hex	2026-12-25 21:11:02.392010496 +0000
-+++ b/tests/cases/ghost.cands.hex	2026-12-25 21:11:02.404387794 +0000
+--- a/tests/cases/ghost.cands.hex
++++ b/tests/cases/ghost.cands.hex
 @@ -1,2 +1,30 @@
  0000090250550850b50e51151451751a5
 +0802c800005c08c0bc0ec11c14c17c1ac
@@ -158,8 +159,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.cands.hex b/tests/cases/
 +080e050000000000002ed2ee2ef2f02f1
  100000000000000000000000000000000
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.cells.hex b/tests/cases/ghost.cells.hex
---- a/tests/cases/ghost.cells.hex	2026-12-25 21:11:02.392076720 +0000
-+++ b/tests/cases/ghost.cells.hex	2026-12-25 21:11:02.404433460 +0000
+--- a/tests/cases/ghost.cells.hex
++++ b/tests/cases/ghost.cells.hex
 @@ -382,3 +382,128 @@
  092094f94e94dd4fe371a517d
  092192094f94e2cc7e71ae175
@@ -290,16 +291,16 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.cells.hex b/tests/cases/
 +0000000000815007a632f02ef
 +10000000008160078842f12f0
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.joins.hex b/tests/cases/ghost.joins.hex
---- a/tests/cases/ghost.joins.hex	2026-12-25 21:11:02.392127034 +0000
-+++ b/tests/cases/ghost.joins.hex	2026-12-25 21:11:02.404489535 +0000
+--- a/tests/cases/ghost.joins.hex
++++ b/tests/cases/ghost.joins.hex
 @@ -1 +1,3 @@
 -00000000
 +00000002
 +0002000000259258
 +00020000002bd2bc
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.meta.hex b/tests/cases/ghost.meta.hex
---- a/tests/cases/ghost.meta.hex	2026-12-25 21:11:02.392163422 +0000
-+++ b/tests/cases/ghost.meta.hex	2026-12-25 21:11:02.404534319 +0000
+--- a/tests/cases/ghost.meta.hex
++++ b/tests/cases/ghost.meta.hex
 @@ -1,12 +1,12 @@
 -00000180
 -00000002
@@ -322,8 +323,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.meta.hex b/tests/cases/g
 +0000001c
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.weights.hex b/tests/cases/ghost.weights.hex
---- a/tests/cases/ghost.weights.hex	2026-12-25 21:11:02.392198268 +0000
-+++ b/tests/cases/ghost.weights.hex	2026-12-25 21:11:02.404581147 +0000
+--- a/tests/cases/ghost.weights.hex
++++ b/tests/cases/ghost.weights.hex
 @@ -2,3 +2,19 @@
  10101010
  10101010
@@ -345,8 +346,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.weights.hex b/tests/case
 +10101010
 +10101010
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.windows.hex b/tests/cases/ghost.windows.hex
---- a/tests/cases/ghost.windows.hex	2026-12-25 21:11:02.392235367 +0000
-+++ b/tests/cases/ghost.windows.hex	2026-12-25 21:11:02.404633906 +0000
+--- a/tests/cases/ghost.windows.hex
++++ b/tests/cases/ghost.windows.hex
 @@ -1 +1,5 @@
 -01800002
 +01800007
@@ -355,8 +356,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/ghost.windows.hex b/tests/case
 +000e0004
 +00180004
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.cands.hex b/tests/cases/inflight.cands.hex
---- a/tests/cases/inflight.cands.hex	2026-12-25 21:11:02.392271685 +0000
-+++ b/tests/cases/inflight.cands.hex	2026-12-25 21:11:02.404682817 +0000
+--- a/tests/cases/inflight.cands.hex
++++ b/tests/cases/inflight.cands.hex
 @@ -5,6 +5,7 @@
  0018450000000000002f3a4e895ed2b47
  0270a50000000000007500a992b0a70c6
@@ -374,8 +375,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.cands.hex b/tests/cas
  100000000000000000000000000000000
  03256800084994e3fc1dd3d15b9678b8e
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.meta.hex b/tests/cases/inflight.meta.hex
---- a/tests/cases/inflight.meta.hex	2026-12-25 21:11:02.392386981 +0000
-+++ b/tests/cases/inflight.meta.hex	2026-12-25 21:11:02.404826696 +0000
+--- a/tests/cases/inflight.meta.hex
++++ b/tests/cases/inflight.meta.hex
 @@ -1,12 +1,12 @@
  0000012e
 -0000001a
@@ -393,8 +394,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.meta.hex b/tests/case
  0000017d
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.windows.hex b/tests/cases/inflight.windows.hex
---- a/tests/cases/inflight.windows.hex	2026-12-25 21:11:02.392486527 +0000
-+++ b/tests/cases/inflight.windows.hex	2026-12-25 21:11:02.404920833 +0000
+--- a/tests/cases/inflight.windows.hex
++++ b/tests/cases/inflight.windows.hex
 @@ -1,4 +1,4 @@
 -00550009
 +0055000a
@@ -403,8 +404,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/inflight.windows.hex b/tests/c
 +0055000a
  00420004
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.cands.hex b/tests/cases/random.cands.hex
---- a/tests/cases/random.cands.hex	2026-12-25 21:11:02.394628559 +0000
-+++ b/tests/cases/random.cands.hex	2026-12-25 21:11:02.407632461 +0000
+--- a/tests/cases/random.cands.hex
++++ b/tests/cases/random.cands.hex
 @@ -2,10 +2,14 @@
  03b46600000000045f9b4027f5a3cbb9b
  100000000000000000000000000000000
@@ -429,8 +430,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.cands.hex b/tests/cases
  055f46000000000eb50cac9b0d90a27e4
  07fff5000000000000873e1ba9be328fa
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.meta.hex b/tests/cases/random.meta.hex
---- a/tests/cases/random.meta.hex	2026-12-25 21:11:02.394769402 +0000
-+++ b/tests/cases/random.meta.hex	2026-12-25 21:11:02.407820222 +0000
+--- a/tests/cases/random.meta.hex
++++ b/tests/cases/random.meta.hex
 @@ -1,12 +1,12 @@
  000005dd
 -00000029
@@ -448,8 +449,8 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.meta.hex b/tests/cases/
  000029df
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/random.windows.hex b/tests/cases/random.windows.hex
---- a/tests/cases/random.windows.hex	2026-12-25 21:11:02.394860092 +0000
-+++ b/tests/cases/random.windows.hex	2026-12-25 21:11:02.407919017 +0000
+--- a/tests/cases/random.windows.hex
++++ b/tests/cases/random.windows.hex
 @@ -1,10 +1,10 @@
  00280003
 -01800002

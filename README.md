@@ -138,7 +138,8 @@ pin shapes. Their use is described in `doc/integration.rst`.
 
 `make ci` is the test command, and `.ci/run` calls it after installing what
 it needs. It runs the model's unit tests, the case check, the second-review
-script, the enumeration of the revision B grant rule and its selftest, the
+script, the check of revision B's case patches against its model and its
+selftest, the enumeration of the revision B grant rule and its selftest, the
 four-state reset simulation and its selftest, the summary bench (five runs
 that hold the extractor's summary registers to what they summarize; its
 faulty copies are in `make -f mk/bench.mk bench-probe-selftest`), the flow
@@ -185,7 +186,9 @@ the clock trees at each corner.
 
 Revision B's sources are built by `make revb-copy ECO=eco1|eco2`, and
 `make revb-bench`, `make revb-model` and `make revb-selftest` run its
-benches, its model tests and its faulty copies.
+benches, its model tests and its faulty copies. Its case patches are
+written from its model by `scripts/revb_cases_patch.py`, and
+`make revb-cases-check` (with its selftest) holds them to it.
 
 Other targets: `make synth`, `make place`, `make cts`, `make grt`, `make route`,
 `make layout`, `make route-eco`, `make route-size`, `make handoff-views`, `make function`,
