@@ -293,14 +293,15 @@ walks keep top order whichever walker each takes. Recorded walks retire in
 that order, each when its walk has ended, its link writes are made and its
 record is written. A walk numbered as dropped, or discarded at the record
 limit, frees its walker as soon as its writes are made, one walker a cycle,
-without waiting for older walks. The tops of a value are issued only when
+without waiting for older walks. A top that ends at once is neither
+recorded nor joined, so it leaves the numbering as soon as it ends. The tops of a value are issued only when
 every walk still checking has checked its cell of that count, so that no
 older walk can claim one of them, and walks of several values then run at
 once. A walk may check its cell of a count only after every older walk that
 is still checking has checked its own cell of that count, which gives a
 shared cell to the lower top whatever the SRAM timing. At each bank the
-head's step goes before the others, because every younger recorded walk
-waits for the head to retire.
+oldest walk's step goes first, so that a walk waits there only for older
+walks.
 
 Each step reads the cell's bank entry. A cell with the expected count that is
 unused is claimed: it is marked used and its two words are read. A cell with
@@ -313,7 +314,8 @@ review, section 5). When the words of such a top arrive, the lane offers a
 probe of the predecessor's count at its bank's own read port, which
 evolution uses and extraction otherwise leaves idle. Each bank takes the
 offer of the lowest lane. The walker may still ask for its step in the cycle
-of the offer, and otherwise waits for the probe: count 7 ends the walk as a
+of the offer, after every other step at that bank, and otherwise waits for
+the probe: count 7 ends the walk as a
 count gap at the main port would, and count 6 or a lost offer sends the
 walker to the main port. A walk that ends at once then never takes the main
 port, which the tops, claims and junctions of that lane need. The probe
@@ -408,8 +410,9 @@ before they are discarded.
    Lane SRAM port                  claim read first, then link write, then join read, then
                                    evolution read, then loader write; the loader waits and
                                    cell_ready is low for that cycle
-   Counter bank read, extraction   walk steps first, the head's and then the lowest walker's;
-                                   then rereads of junctions, each rereading walker in turn
+   Counter bank read, extraction   walk steps first, oldest walk first, and a step asked beside
+                                   a probe offer after the others; then rereads of junctions,
+                                   each rereading walker in turn
    Counter bank own port,          count probes of the first step after a top of count 7,
    extraction                      lowest lane first
    Counter bank flag write         one per cycle, in turn from a pointer that moves every cycle
@@ -607,21 +610,26 @@ rule, each sent four times: some 180 count-7 tops that end at once, then
 eight walks of eight cells, each followed by fifteen top-alone joins that
 are ready long before the walk ahead of them. The second window adds one top
 at each of values 6 to 2, and the third also moves the long walks between
-lanes, which leaves room for 194 tops that end at once.
+lanes, which leaves room for 194 tops that end at once. The spread run
+holds one window sent four times whose cells name parents in any lane, with
+the other neighbors on the lane roots as in ``cross``: 196 count-7 tops that
+end at once, then seven walks of eight cells, each followed by some fifteen
+top-alone joins, many of them on an earlier group's walk.
 
-.. table:: Bench figures at three lanes (run 34)
+.. table:: Bench figures at three lanes (RTL of run 36)
 
    ============  ==================  =======  ===============
    Run           Largest extraction  Spacing  First candidate
    ============  ==================  =======  ===============
-   ``workload``  310                 3,263    3,279
-   ``ordered``   343                 3,008    3,022
-   ``ring``      532                 3,665    3,681
-   ``joins``     508                 3,659    3,677
-   ``forest``    535                 3,741    3,774
-   ``deep``      535                 3,758    3,774
-   ``cross``     613                 3,836    3,852
-   ``groups``    770                 3,993    4,009
+   ``workload``  310                 3,259    3,279
+   ``ordered``   355                 3,020    3,034
+   ``ring``      533                 3,666    3,682
+   ``joins``     529                 3,690    3,706
+   ``forest``    518                 3,741    3,757
+   ``deep``      463                 3,684    3,702
+   ``cross``     607                 3,826    3,846
+   ``groups``    732                 3,955    3,971
+   ``spread``    755                 3,978    3,994
    ============  ==================  =======  ===============
 
 The testbench prints ``FIGURE window_cycles N``, the largest spacing between
@@ -637,39 +645,22 @@ extractor's start to its end. These runs also hold the spacing of every
 window to the cycles recorded from the RTL, so that a change of evolution or
 extraction timing fails them even inside the limits.
 
-Every run meets both limits, and the groups run comes closest. Its figure is
-explained by one term that no port load covers. When sixteen walks are held
-and the oldest is still walking, no top is issued until it retires, so a
-group (a walk of eight cells and fifteen records waiting for it) costs the
-period ``P`` of that walk. The walk takes 56 cycles alone. At the main read
-port a head never waits, and on the order rule and the probe port it never
-waits either, which follows from the arbitration. Before it becomes the
-head the walk loses up to 8 cycles to younger walks at its lane's port, so
-``P`` measures 64 to 67 cycles. Two such stalls of more than half a walk's
-time hold disjoint records, so a window holds at most eight groups, and the
-other cells are at most 198 tops that end at once, one cycle each.
+Every run meets both limits, and the spread run comes closest, with 755
+cycles of extraction against the 856 left. Its time has three parts: 196
+tops that end at once at about one cycle each, seven groups, and a tail of
+one top at each of values 6 to 2. A group is a walk of eight cells followed
+by fifteen records that wait for it. When sixteen walks are held and the
+oldest is still walking, no top is issued until it retires, so each group
+costs the period of that walk, about 61 cycles in runs ``groups`` and
+``spread``. A value with tops ends about 14 cycles after its last top
+when nothing competes.
 
-.. table:: Terms of the extraction figure at three lanes
-
-   ======================================  ===============  =========================
-   Term                                    Cycles           Basis
-   ======================================  ===============  =========================
-   Opening and first walk                  17               measured
-   Tops of count 7 that end at once        1 each, 198      count of cells
-   Groups before the last                  ``P`` each, 7    count proved for long
-                                                            stalls
-   Group period ``P``                      64 to 67         measured
-   Values 6 to 2, after each one's tops    14 each, 5       proved when unloaded
-   Last group and drain                    37               measured
-   Figure                                  322 + 7 ``P``    777 at ``P`` = 65
-   ======================================  ===============  =========================
-
-The figure stays within the 856 cycles for ``P`` up to 76, and the longest
-extraction of the windows built is 770 cycles (run ``groups``). It is not a
-proof. It becomes one once three waits are bounded from the arbitration:
-the cycles a group's walk loses before it becomes the head, the walk time
-of every recorded walk, and the wait for walks still checking at the end
-of a value. Until then the limits rest on the windows measured.
+These figures are measured, not proved. A bound would need the walk time
+of every recorded walk under the arbitration of section 4.3.3, a count of
+the stalls of the walker pool, and the wait for walks still checking at the
+end of a value, and none of the three is proved. The limits therefore rest
+on the windows measured, which include the worst windows found by searches
+built to load extraction (design review, section 7).
 
 6 Timing plan
 =============

@@ -71,7 +71,7 @@ SUMMARY_RUNS = test=trunk test=random,seed=1 test=ring test=joins test=junctions
 # Recorded spacing of every window of the limit runs, which those runs
 # check exactly. Write them again after a change of the RTL's timing, and
 # give the new figures in the specification (section 5).
-SPACING_RUNS = workload ordered ring joins forest deep cross groups
+SPACING_RUNS = workload ordered ring joins forest deep cross groups spread
 
 spacing-figures: $(BENCH_OUT)/tcc_probe_tb/bench
 	@for run in $(SPACING_RUNS); do \
@@ -124,6 +124,8 @@ bench-summary: $(BENCH_OUT)/tcc_summary_tb/bench
 #             rejected, since no window builds such a walk (design review, section 5)
 #   counted   inc_joined counts joined walks discarded at the record limit (junctions)
 #   free      dropped and discarded walks are freed only while turn is 0 (junctions)
+#   steps     bank steps go to the lowest walker, not the oldest (trunk)
+#   offers    a step asked beside a probe offer is not put after the others (cross)
 FAULT_reread   = -e 's/assign xr_valid\[lane\]     = check_read\[lane\];/assign xr_valid[lane]     = check_read[lane] || check_junction[lane];/'
 FAULT_stray    = -e 's/\.enable    (xr_valid || write),/.enable    (1'"'"'b1),/'
 FAULT_edge     = -e '/tcc_clock_gate u_top_gate (/,/);/s/(clk)/(!clk)/'
@@ -139,6 +141,8 @@ FAULT_lag      = -e 's/      head_hot <= retire_now ? head_second : head_first;/
 FAULT_joined   = -e "s/      inc_joined <= 2'(retire_now \&\& head_join) + 2'(free_now \&\& free_join);/      inc_joined <= 2'(retire_now \&\& head_join);/"
 FAULT_counted  = -e "s/  assign free_join = (free_hot \& w_join \& ~discard) != '0;/  assign free_join = (free_hot \& w_join) != '0;/"
 FAULT_free     = -e "s/  assign free_now  = running \&\& free_hot != '0;/  assign free_now  = running \&\& free_hot != '0 \&\& turn == '0;/"
+FAULT_steps    = -e "s/      step_before\[walker\] = w_offer\[walker\] ? older\[walker\] | ~w_offer : older\[walker\] \& ~w_offer;/      step_before[walker] = WALKERS'((1 << walker) - 1);/"
+FAULT_offers   = -e 's/    assign step_pick = oldest_walker(lane_step\[lane\], step_before);/    assign step_pick = oldest_walker(lane_step[lane], older);/'
 FILE_reread    = tcc_extractor.sv
 FILE_stray     = tcc_lane.sv
 FILE_edge      = tcc_extractor.sv
@@ -154,6 +158,8 @@ FILE_lag       = tcc_extractor.sv
 FILE_joined    = tcc_extractor.sv
 FILE_counted   = tcc_extractor.sv
 FILE_free      = tcc_extractor.sv
+FILE_steps     = tcc_extractor.sv
+FILE_offers    = tcc_extractor.sv
 EXPECT_reread   = lane [0-9] [a-z-]* SRAM word [0-9a-f]* read by a join in cycle [0-9]* before its claimer wrote the link word
 EXPECT_stray    = lane [0-9] cell-list SRAM word [0-9a-f]* read in cycle [0-9]* before a window wrote it
 EXPECT_edge     = walker [0-9] outer hit clock rose at [0-9.]* ns with clk 0
@@ -169,8 +175,10 @@ EXPECT_lag      = extractor head_hot is [0-9a-f]* in cycle [0-9]*, expected [0-9
 EXPECT_joined   = extractor inc_joined is 0 in cycle [0-9]*, expected 1 from the walkers freed
 EXPECT_counted  = extractor inc_joined is 1 in cycle [0-9]*, expected 0 from the walkers freed
 EXPECT_free     = extractor walker [0-9]* is ready and [a-z]* in cycle [0-9]*, not freed for 16 cycles
+EXPECT_steps    = extractor step grant of lane [0-9] is [0-9a-f]* in cycle [0-9]*, expected
+EXPECT_offers   = extractor step grant of lane [0-9] is [0-9a-f]* in cycle [0-9]*, expected
 
-PROBE_FAULTS = reread stray edge testmode summary rank discard turn order onehot young lag joined counted free
+PROBE_FAULTS = reread stray edge testmode summary rank discard turn order onehot young lag joined counted free steps offers
 BOTH_TOPS    = tcc_summary_tb tcc_probe_tb
 
 bench-probe-selftest:
@@ -195,6 +203,8 @@ bench-probe-selftest:
 	    joined)   sed -i $(FAULT_joined) $$folder/rtl/$(FILE_joined); file=$(FILE_joined); expected="$(EXPECT_joined)"; tops="$(BOTH_TOPS)" ;; \
 	    counted)  sed -i $(FAULT_counted) $$folder/rtl/$(FILE_counted); file=$(FILE_counted); expected="$(EXPECT_counted)"; run=junctions; tops="$(BOTH_TOPS)" ;; \
 	    free)     sed -i $(FAULT_free) $$folder/rtl/$(FILE_free); file=$(FILE_free); expected="$(EXPECT_free)"; run=junctions; tops="$(BOTH_TOPS)" ;; \
+	    steps)    sed -i $(FAULT_steps) $$folder/rtl/$(FILE_steps); file=$(FILE_steps); expected="$(EXPECT_steps)"; tops="$(BOTH_TOPS)" ;; \
+	    offers)   sed -i $(FAULT_offers) $$folder/rtl/$(FILE_offers); file=$(FILE_offers); expected="$(EXPECT_offers)"; run=cross; tops="$(BOTH_TOPS)" ;; \
 	    *)        echo "FAIL $$fault: no such faulty copy"; status=1; continue ;; \
 	  esac; \
 	  if cmp -s rtl/$$file $$folder/rtl/$$file; then echo "FAIL $$fault: the edit did not apply"; status=1; continue; fi; \

@@ -909,6 +909,40 @@ def lane_group_steps():
     return steps + [("end", 8, count) for count in (5, 4, 3, 2, 1)]
 
 
+# Lanes of the neighbor slots of a cell in lane 0, taken round the lanes
+SPREAD_OFFSETS = (0, 1, 2, 0)
+SPREAD_PARENTS = Path(__file__).resolve().parent.parent / "tests" / "fixtures" / "spread_parents.txt"
+
+
+def spread_window(parents):
+    """parents[n] is the parent cell of cell n, or -1 for a neighborless
+    root. The parent takes the one neighbor slot that lies in its lane, and
+    every other slot holds the neighborless cell of the slot's lane."""
+    cells = []
+    for number, parent in enumerate(parents):
+        lane = number % LANES
+        if parent < 0:
+            links = (INVALID,) * 4
+            inner = 1000 + number
+        else:
+            position = (parent % LANES - lane) % LANES
+            links = tuple(neighbor(parent if slot == position else (lane + offset) % LANES)
+                          for slot, offset in enumerate(SPREAD_OFFSETS))
+            inner = parent
+        cells.append(Cell(hit_inner=inner, hit_outer=number, layer=0,
+                          slope_a=(37 * number) % 401 - 200, slope_b=(91 * number) % 401 - 200,
+                          neighbors=links))
+    return cells
+
+
+def spread_parents():
+    lines = SPREAD_PARENTS.read_text().splitlines()
+    parents = [int(field) for line in lines if not line.startswith("#") for field in line.split()]
+    if len(parents) != CAPACITY:
+        raise ValueError(f"{SPREAD_PARENTS} holds {len(parents)} parents")
+    return parents
+
+
 def groups_case(rng):
     """Windows of one long walk followed by fifteen top-alone joins that wait
     behind it, eight times over, after some 180 to 194 tops that end at
@@ -924,6 +958,19 @@ def groups_case(rng):
         assert len(result.chains) == 128 and result.joined >= 125 and result.overflow
         windows += [window] * DEEP_COPIES
     return windows
+
+
+def spread_case(rng):
+    """A window of 196 count-7 tops that end at once and seven long walks,
+    each followed by some fifteen top-alone joins, many of them on an
+    earlier long walk, with parents in any lane. Sent to an idle block and
+    then three times more."""
+    window = Window(spread_window(spread_parents()))
+    result = window.result
+    assert lockstep_clash(window.cells) is None and result.iterations == 7
+    assert len(result.walks) == 324 and sum(len(walk.cells) < 3 for walk in result.walks) == 196
+    assert len(result.chains) == 128 and result.joined == 125 and result.overflow
+    return [window] * DEEP_COPIES
 
 
 # ==========================================================================
@@ -1322,6 +1369,7 @@ CASES = {
     "deep": deep_case,
     "cross": cross_case,
     "groups": groups_case,
+    "spread": spread_case,
 }
 
 # Cases whose status words count only their first windows, once each, since

@@ -185,6 +185,7 @@ module tcc_extractor #(
   logic [WALKERS-1:0]                  order_wait;
   logic [WALKERS-1:0]                  discard;
   logic [WALKERS-1:0]                  walk_done;
+  logic [WALKERS-1:0]                  lone_end;
   logic [WALKERS-1:0]                  recorded_now;
   logic [WALKERS-1:0]                  step_request;
   logic [WALKERS-1:0]                  reread_request;
@@ -595,6 +596,7 @@ module tcc_extractor #(
   always_comb begin
     for (int walker = 0; walker < WALKERS; walker++) begin
       walk_done[walker]    = !w_active[walker] && (!w_join[walker] || w_join_done[walker]);
+      lone_end[walker]     = ended[walker] && !w_join[walker] && w_length[walker] == 4'd1;
       single[walker]       = w_length[walker] == 4'd1;
       recorded_now[walker] = w_length[walker] >= 4'd3
                           || (w_join[walker] && w_length[walker] == 4'd2
@@ -633,7 +635,7 @@ module tcc_extractor #(
   always_comb begin
     for (int walker = 0; walker < WALKERS; walker++) begin
       numbered_next[walker] = !(alloc_now && alloc_hot[walker])
-                           && (w_numbered[walker] || (number_now && number_hot[walker]));
+                           && (w_numbered[walker] || (number_now && number_hot[walker]) || lone_end[walker]);
     end
   end
 
@@ -692,16 +694,25 @@ module tcc_extractor #(
   // Bank read: arbitration, read register, decision
   // ==========================================================================
 
-  // Steps go first, the head's first and then the lowest walker, as the
-  // order rule is already met. The head's walk holds back every younger
-  // recorded walk, so it never waits behind them. Rereads take what is
-  // left, starting at a walker that moves every cycle, so that no rereading
-  // walker waits for good behind another.
+  // Steps go first, the oldest walk's first, so that a walk waits at a bank
+  // only for older walks. A step asked in the cycle of a probe offer goes
+  // after the other steps, because the probe ends most such walks. Rereads
+  // take what is left, starting at a walker that moves every cycle, so that
+  // no rereading walker waits for good behind another.
+  // step_before[w][v] is set when walker v's step goes before walker w's.
+  // It is made from registers alone, so that it sits beside the requests.
+  logic [WALKERS-1:0][WALKERS-1:0] step_before;
+
+  always_comb begin
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      step_before[walker] = w_offer[walker] ? older[walker] | ~w_offer : older[walker] & ~w_offer;
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_request
     logic [WALKERS-1:0] reread_pick;
 
     for (genvar walker = 0; walker < WALKERS; walker++) begin : g_walker
-      localparam logic [WALKERS-1:0] LOWER = WALKERS'((1 << walker) - 1);
       assign lane_step[lane][walker]   = step_request[walker] && w_lane[walker] == LW'(lane);
       assign lane_reread[lane][walker] = reread_request[walker] && w_lane[walker] == LW'(lane);
       assign lane_write[lane][walker]  = wb_valid[walker] && !discard[walker] && wb_lane[walker] == LW'(lane)
@@ -710,16 +721,12 @@ module tcc_extractor #(
 
     assign reread_pick = rotate_pick(lane_reread[lane], turn);
 
-    logic [WALKERS-1:0] head_step;
+    logic [WALKERS-1:0] step_pick;
 
-    assign head_step = lane_step[lane] & head_hot;
+    assign step_pick = oldest_walker(lane_step[lane], step_before);
 
     for (genvar walker = 0; walker < WALKERS; walker++) begin : g_grant
-      localparam logic [WALKERS-1:0] LOWER = WALKERS'((1 << walker) - 1);
-      assign lane_grant[lane][walker] = head_step != '0 ? head_step[walker]
-                                      : lane_step[lane] != '0
-                                      ? lane_step[lane][walker] && (lane_step[lane] & LOWER) == '0
-                                      : reread_pick[walker];
+      assign lane_grant[lane][walker] = lane_step[lane] != '0 ? step_pick[walker] : reread_pick[walker];
     end
   end
 
@@ -1173,6 +1180,13 @@ module tcc_extractor #(
         end
         if (ended[walker]) begin
           w_active[walker] <= 1'b0;
+        end
+
+        // A top that ends at once changes nothing that numbering orders, so
+        // it leaves the numbering at once and frees its walker
+        if (lone_end[walker]) begin
+          w_numbered[walker] <= 1'b1;
+          w_recorded[walker] <= 1'b0;
         end
         if (junction[walker]) begin
           w_active[walker] <= 1'b0;

@@ -69,6 +69,7 @@ def main():
     copy.mkdir()
     shutil.copytree(ROOT / "model", copy / "model", ignore=shutil.ignore_patterns("__pycache__"))
     shutil.copytree(before, copy / "tests" / "cases")
+    shutil.copytree(ROOT / "tests" / "fixtures", copy / "tests" / "fixtures")
     status = 0
     for eco in ECOS:
         patch_path = ROOT / "eco" / eco / "cases.patch"

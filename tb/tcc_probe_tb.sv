@@ -217,9 +217,9 @@ bind sg13g2_slgcp_1 tcc_gate_probe gate_probe (
 // Bound into the extractor of the RTL, which a flattened netlist does not
 // keep. The summary registers must equal what they summarize in every cycle
 // that uses them, and a bank read left to rereads goes to the first
-// rereading walker at or after the turn pointer. The walker order, the head
-// register, the frees and the joined count are held to the order in which
-// the walkers were taken.
+// rereading walker at or after the turn pointer. The walker order, the bank
+// step grants, the head register, the frees and the joined count are held
+// to the order in which the walkers were taken.
 module tcc_summary_probe #(
   parameter int WALKERS = 16,
   parameter int LANES   = 3,
@@ -243,6 +243,7 @@ module tcc_summary_probe #(
   input logic [LANES-1:0][WALKERS-1:0]   step,
   input logic [LANES-1:0][WALKERS-1:0]   reread,
   input logic [LANES-1:0][WALKERS-1:0]   grant,
+  input logic [WALKERS-1:0]              offer,
   input logic [WALKERS-1:0]              held,
   input logic [WALKERS-1:0][WALKERS-1:0] older,
   input logic [WALKERS-1:0]              head,
@@ -345,6 +346,15 @@ module tcc_summary_probe #(
                                          walker, other, older[walker][other], summary_cycles, other,
                                          taken_at[other] < taken_at[walker] ? "before" : "not before", walker));
 
+      // Bank steps, oldest first, with steps asked beside a probe offer last
+      for (int lane = 0; lane < LANES; lane++)
+        if (step[lane] != '0) begin
+          expected = oldest((step[lane] & ~offer) != '0 ? step[lane] & ~offer : step[lane]);
+          if (grant[lane] !== expected)
+            failures.push_back($sformatf("extractor step grant of lane %0d is %h in cycle %0d, expected %h of steps %h with offers %h",
+                                         lane, grant[lane], summary_cycles, expected, step[lane], offer));
+        end
+
       // Head register
       if (!$onehot0(head))
         failures.push_back($sformatf("extractor head_hot is %h in cycle %0d, more than one walker", head, summary_cycles));
@@ -416,6 +426,7 @@ bind tcc_extractor tcc_summary_probe #(
   .step        (lane_step),
   .reread      (lane_reread),
   .grant       (lane_grant),
+  .offer       (w_offer),
   .held        (w_alloc),
   .older       (older),
   .head        (head_hot),

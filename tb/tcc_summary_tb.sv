@@ -45,8 +45,8 @@ module tcc_summary_tb;
   // Walker order, head register and frees
   // ------------------------------------------------------------------------
   // The bench numbers the walkers in the order they are taken and holds the
-  // age matrix, the head register, the frees of dropped and discarded walks
-  // and the joined count to that order. The head register is computed a
+  // age matrix, the bank step grants, the head register, the frees of
+  // dropped and discarded walks and the joined count to that order. The head register is computed a
   // cycle ahead, so in each cycle it must name the oldest head candidate of
   // the cycle before, passing over a walker that retired in it.
   localparam int WALKERS     = 16;
@@ -111,6 +111,20 @@ module tcc_summary_tb;
             bench.fail($sformatf("extractor older[%0d][%0d] is %b in cycle %0d with walker %0d taken %0s walker %0d",
                                  walker, other, older[walker][other], bench.cycle, other,
                                  taken_at[other] < taken_at[walker] ? "before" : "not before", walker));
+
+      // Bank steps, oldest first, with steps asked beside a probe offer last
+      for (int lane = 0; lane < bench.dut.u_extractor.LANES; lane++) begin
+        logic [WALKERS-1:0] step;
+        logic [WALKERS-1:0] offer;
+        step  = bench.dut.u_extractor.lane_step[lane];
+        offer = bench.dut.u_extractor.w_offer;
+        if (step != '0) begin
+          expected = oldest((step & ~offer) != '0 ? step & ~offer : step);
+          if (bench.dut.u_extractor.lane_grant[lane] !== expected)
+            bench.fail($sformatf("extractor step grant of lane %0d is %h in cycle %0d, expected %h of steps %h with offers %h",
+                                 lane, bench.dut.u_extractor.lane_grant[lane], bench.cycle, expected, step, offer));
+        end
+      end
 
       // Head register
       if (!$onehot0(head))

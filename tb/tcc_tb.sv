@@ -1124,6 +1124,12 @@ module tcc_tb;
     print_windows("GROUPS");
   endtask
 
+  task automatic run_spread();
+    logic [31:0] conflicts;
+    play_limited("spread", "SPREAD", 1, conflicts);
+    print_windows("SPREAD");
+  endtask
+
   // Small join windows, one case after another. Their latency is judged
   // only without bank conflicts.
   task automatic run_junctions();
@@ -2052,6 +2058,7 @@ module tcc_tb;
       "deep":      run_deep();
       "cross":     run_cross();
       "groups":    run_groups();
+      "spread":    run_spread();
       "junctions": run_junctions();
       "directed":  run_directed();
       "config":    run_config();

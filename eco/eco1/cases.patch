@@ -544,6 +544,15 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/snapshot.meta.hex b/tests/case
  00000010
 +00000000
  00000007
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/spread.meta.hex b/tests/cases/spread.meta.hex
+--- a/tests/cases/spread.meta.hex
++++ b/tests/cases/spread.meta.hex
+@@ -8,4 +8,5 @@
+ 00000004
+ 0000000c
+ 000001f4
++00000000
+ 00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/track.meta.hex b/tests/cases/track.meta.hex
 --- a/tests/cases/track.meta.hex
 +++ b/tests/cases/track.meta.hex
