@@ -465,11 +465,12 @@ timing goal, the fix and the run that covers it.
    C6    low       CHAINS_JOINED takes two in a cycle only for   none                                            the self-test's faulty copy ``joined`` is
                    a head retirement beside a dropped joined                                                     not rejected, which is listed
                    walk, which no window builds (section 5)
-   C7    high      run spread after C3: parents in any lane,     steps at each bank go oldest first, a step      run spread of the probe bench; the bench
-                   196 at-once drops, seven long walks each      asked beside a probe offer goes after the       step-grant checks (faulty copies ``steps``
-                   followed by some fifteen top-alone joins,     others, and a top that ends at once leaves      and ``offers``)
-                   many on an earlier walk; drops and joins won  the numbering as soon as it ends
-                   the long walks' banks; 4,115 cycles
+   C7    high      run spread after C3: parents in any lane,     a walker asks for no step at the bank in the    run spread of the probe bench; the bench
+                   196 at-once drops, seven long walks each      cycle of its probe offer, and a top that ends   step-grant checks (faulty copies ``steps``
+                   followed by some fifteen top-alone joins,     at once leaves the numbering as soon as it      and ``offers``)
+                   many on an earlier walk; the drops' offer     ends
+                   steps took the banks from new tops, which
+                   then waited at the walker pool; 4,115 cycles
    ====  ========  ============================================  ==============================================  ============================================
 
 No proof yet covers every window. Section 5 gives what is proved of the

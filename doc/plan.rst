@@ -300,8 +300,8 @@ older walk can claim one of them, and walks of several values then run at
 once. A walk may check its cell of a count only after every older walk that
 is still checking has checked its own cell of that count, which gives a
 shared cell to the lower top whatever the SRAM timing. At each bank the
-oldest walk's step goes first, so that a walk waits there only for older
-walks.
+head's step goes before the others, because every younger recorded walk
+waits for the head to retire.
 
 Each step reads the cell's bank entry. A cell with the expected count that is
 unused is claimed: it is marked used and its two words are read. A cell with
@@ -313,9 +313,9 @@ predecessor of a cell of count 1 to 6 always has one count less (design
 review, section 5). When the words of such a top arrive, the lane offers a
 probe of the predecessor's count at its bank's own read port, which
 evolution uses and extraction otherwise leaves idle. Each bank takes the
-offer of the lowest lane. The walker may still ask for its step in the cycle
-of the offer, after every other step at that bank, and otherwise waits for
-the probe: count 7 ends the walk as a
+offer of the lowest lane. The walker asks for no step in the cycle of the
+offer, so that it never takes the bank from a new top, and waits for the
+probe: count 7 ends the walk as a
 count gap at the main port would, and count 6 or a lost offer sends the
 walker to the main port. A walk that ends at once then never takes the main
 port, which the tops, claims and junctions of that lane need. The probe
@@ -410,9 +410,8 @@ before they are discarded.
    Lane SRAM port                  claim read first, then link write, then join read, then
                                    evolution read, then loader write; the loader waits and
                                    cell_ready is low for that cycle
-   Counter bank read, extraction   walk steps first, oldest walk first, and a step asked beside
-                                   a probe offer after the others; then rereads of junctions,
-                                   each rereading walker in turn
+   Counter bank read, extraction   walk steps first, the head's and then the lowest walker's;
+                                   then rereads of junctions, each rereading walker in turn
    Counter bank own port,          count probes of the first step after a top of count 7,
    extraction                      lowest lane first
    Counter bank flag write         one per cycle, in turn from a pointer that moves every cycle

@@ -124,8 +124,8 @@ bench-summary: $(BENCH_OUT)/tcc_summary_tb/bench
 #             rejected, since no window builds such a walk (design review, section 5)
 #   counted   inc_joined counts joined walks discarded at the record limit (junctions)
 #   free      dropped and discarded walks are freed only while turn is 0 (junctions)
-#   steps     bank steps go to the lowest walker, not the oldest (trunk)
-#   offers    a step asked beside a probe offer is not put after the others (cross)
+#   steps     bank steps go to the lowest walker, not the head first (trunk)
+#   offers    a walker asks for its step in the cycle of its probe offer (cross)
 FAULT_reread   = -e 's/assign xr_valid\[lane\]     = check_read\[lane\];/assign xr_valid[lane]     = check_read[lane] || check_junction[lane];/'
 FAULT_stray    = -e 's/\.enable    (xr_valid || write),/.enable    (1'"'"'b1),/'
 FAULT_edge     = -e '/tcc_clock_gate u_top_gate (/,/);/s/(clk)/(!clk)/'
@@ -133,7 +133,7 @@ FAULT_testmode = -e 's/assign enable_macro = enable_q \& ~test_mode;/assign enab
 FAULT_summary  = -e 's/group_left <= (group_left \& ~group_hot) | (group_hot \& group_more);/group_left <= group_left \& ~group_hot;/'
 FAULT_rank     = -e 's/      rank <= rank_next;/      rank <= rank;/'
 FAULT_discard  = -e 's/      discard <= {WALKERS{stop_next}} \& ~numbered_next;/      discard <= '"'"'0;/'
-FAULT_turn     = -e "s/    both  = {request, request \& ~((WALKERS'(1) << first) - WALKERS'(1))};/    both  = {request, request \& ~(((WALKERS'(1) << first) - WALKERS'(1)) ^ WALKERS'(64))};/"
+FAULT_turn     = -e "s/    both  = {request, request \& above};/    both  = {request, request \& (above ^ WALKERS'(64))};/"
 FAULT_order    = -e 's/            older\[walker\] <= older\[walker\] \& ~alloc_hot;/            older[walker] <= older[walker];/'
 FAULT_onehot   = -e 's/      head_hot <= retire_now ? head_second : head_first;/      head_hot <= retire_now ? head_second : head_first | head_second;/'
 FAULT_young    = -e 's/  assign head_first     = oldest_walker(head_candidate, older);/  assign head_first     = lowest_walker(head_candidate);/'
@@ -141,8 +141,8 @@ FAULT_lag      = -e 's/      head_hot <= retire_now ? head_second : head_first;/
 FAULT_joined   = -e "s/      inc_joined <= 2'(retire_now \&\& head_join) + 2'(free_now \&\& free_join);/      inc_joined <= 2'(retire_now \&\& head_join);/"
 FAULT_counted  = -e "s/  assign free_join = (free_hot \& w_join \& ~discard) != '0;/  assign free_join = (free_hot \& w_join) != '0;/"
 FAULT_free     = -e "s/  assign free_now  = running \&\& free_hot != '0;/  assign free_now  = running \&\& free_hot != '0 \&\& turn == '0;/"
-FAULT_steps    = -e "s/      step_before\[walker\] = w_offer\[walker\] ? older\[walker\] | ~w_offer : older\[walker\] \& ~w_offer;/      step_before[walker] = WALKERS'((1 << walker) - 1);/"
-FAULT_offers   = -e 's/    assign step_pick = oldest_walker(lane_step\[lane\], step_before);/    assign step_pick = oldest_walker(lane_step[lane], older);/'
+FAULT_steps    = -e "s/    assign head_step = lane_step\[lane\] \& head_hot;/    assign head_step = '0;/"
+FAULT_offers   = -e 's/w_alloc \& ~w_offer \& ~order_wait/w_alloc \& ~order_wait/'
 FILE_reread    = tcc_extractor.sv
 FILE_stray     = tcc_lane.sv
 FILE_edge      = tcc_extractor.sv
@@ -176,7 +176,7 @@ EXPECT_joined   = extractor inc_joined is 0 in cycle [0-9]*, expected 1 from the
 EXPECT_counted  = extractor inc_joined is 1 in cycle [0-9]*, expected 0 from the walkers freed
 EXPECT_free     = extractor walker [0-9]* is ready and [a-z]* in cycle [0-9]*, not freed for 16 cycles
 EXPECT_steps    = extractor step grant of lane [0-9] is [0-9a-f]* in cycle [0-9]*, expected
-EXPECT_offers   = extractor step grant of lane [0-9] is [0-9a-f]* in cycle [0-9]*, expected
+EXPECT_offers   = extractor step of lane [0-9] in cycle [0-9]* asked with a probe offer
 
 PROBE_FAULTS = reread stray edge testmode summary rank discard turn order onehot young lag joined counted free steps offers
 BOTH_TOPS    = tcc_summary_tb tcc_probe_tb

@@ -935,11 +935,11 @@ def spread_window(parents):
     return cells
 
 
-def spread_parents():
-    lines = SPREAD_PARENTS.read_text().splitlines()
+def spread_parents(path=SPREAD_PARENTS):
+    lines = path.read_text().splitlines()
     parents = [int(field) for line in lines if not line.startswith("#") for field in line.split()]
     if len(parents) != CAPACITY:
-        raise ValueError(f"{SPREAD_PARENTS} holds {len(parents)} parents")
+        raise ValueError(f"{path} holds {len(parents)} parents")
     return parents
 
 

@@ -187,14 +187,20 @@ def extract(cells, counts, preds):
 def junction_reads(cells, counts, preds, walks, overflow):
     """Joins at each cell, counting the younger walks that the walkers can
     hold when record 127 stops extraction, since their join reads can be
-    made before they are discarded."""
+    made before they are discarded. A top that ends at once frees its
+    walker before the walks ahead of it are numbered, so only the other
+    walks take the fifteen walkers left."""
     joins = {}
     later = []
     if overflow:
         order = walk_order(cells, counts, preds)
         for _ in range(len(walks)):
             next(order)
-        later = [walk for _, walk in zip(range(WALKERS - 1), order)]
+        for walk in order:
+            if len(later) == WALKERS - 1:
+                break
+            if len(walk.cells) > 1 or walk.joined:
+                later.append(walk)
     for walk in walks + later:
         if walk.joined:
             joins[walk.junction] = joins.get(walk.junction, 0) + 1

@@ -4,8 +4,10 @@
 
 import random
 
-from gen_cases import (TRACKS, fork_cells, lockstep_clash, random_window, reference_window,
-                       track_order_cells)
+from pathlib import Path
+
+from gen_cases import (TRACKS, Window, fork_cells, lockstep_clash, random_window, reference_window,
+                       spread_parents, spread_window, track_order_cells)
 from tcc_model import (CAPACITY, CHI2_MAX, LANES, MAX_RECORDS, SUM_BITS, Cell, Chain, Status,
                        candidate_from_stored, chi_square, clean, evolve, extract, kink_terms,
                        neighbor, process_window, rank, split_windows, used_neighbors)
@@ -515,3 +517,14 @@ def test_track_order_with_six_layers_reads_one_bank_a_lane():
     assert banks == [{2}, {0}, {1}]
     result = process_window([c.encode() for c in cells])
     assert {chain.cells[0] % LANES for chain in result.chains} == {2}
+
+
+def test_join_reads_after_the_record_limit_skip_tops_that_end_at_once():
+    # Cell 63 takes 17 joins before the 128th record, two from the walks
+    # held beside it, and one from a walk that only the tops ending at once
+    # put past the fifteenth
+    path = Path(__file__).resolve().parent.parent / "tests" / "fixtures" / "overflow_reads_parents.txt"
+    result = Window(spread_window(spread_parents(path))).result
+    assert result.overflow
+    assert sum(walk.junction == 63 for walk in result.walks if walk.joined) == 17
+    assert result.joins[63] == 20

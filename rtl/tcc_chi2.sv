@@ -11,6 +11,7 @@ module tcc_chi2 #(
   input  logic [127:0]                weights,
 
   // Slope differences of consecutive cells, layer of the outer cell
+  input  logic                        pair_pending,
   input  logic [PAIRS-1:0]            pair_valid,
   input  logic [PAIRS-1:0][TAGW-1:0]  pair_tag,
   input  logic [PAIRS-1:0][3:0]       pair_layer,
@@ -31,7 +32,9 @@ module tcc_chi2 #(
   logic             gate_enable;
   logic             gclk;
 
-  assign gate_enable = |pair_valid || |stage_busy;
+  // The gate opens for any kink waiting to issue, a register, because the
+  // issue itself arrives too late for the gate's latch
+  assign gate_enable = pair_pending || |stage_busy;
 
   tcc_clock_gate u_gate (
     .clk         (clk),

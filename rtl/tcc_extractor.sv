@@ -131,6 +131,7 @@ module tcc_extractor #(
   logic                                free_now;
   logic                                number_now;
   logic [WW-1:0]                       turn;
+  logic [WALKERS-1:0]                  turn_above;
 
   // Walker state
   logic [WALKERS-1:0]                  w_alloc;
@@ -338,12 +339,13 @@ module tcc_extractor #(
   endfunction
 
   // Lowest request at or above a starting walker, else the lowest of all,
-  // as the lowest bit of the requests above the start followed by all
+  // as the lowest bit of the requests above the start followed by all. The
+  // start comes as the mask of the walkers at or above it.
   function automatic logic [WALKERS-1:0] rotate_pick(input logic [WALKERS-1:0] request,
-                                                     input logic [WW-1:0]      first);
+                                                     input logic [WALKERS-1:0] above);
     logic [2*WALKERS-1:0] both;
     logic [2*WALKERS-1:0] below;
-    both  = {request, request & ~((WALKERS'(1) << first) - WALKERS'(1))};
+    both  = {request, request & above};
     below = both << 1;
     for (int step = 1; step < 2 * WALKERS; step = step * 2) begin
       below = below | (below << step);
@@ -575,8 +577,9 @@ module tcc_extractor #(
   // walkers held form one age order whatever walker each walk takes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      older <= '0;
-      turn  <= '0;
+      older      <= '0;
+      turn       <= '0;
+      turn_above <= '1;
     end else begin
       if (alloc_now) begin
         for (int walker = 0; walker < WALKERS; walker++) begin
@@ -587,7 +590,8 @@ module tcc_extractor #(
           end
         end
       end
-      turn <= turn == WW'(WALKERS - 1) ? '0 : turn + WW'(1);
+      turn       <= turn == WW'(WALKERS - 1) ? '0 : turn + WW'(1);
+      turn_above <= turn == WW'(WALKERS - 1) ? '1 : turn_above << 1;
     end
   end
 
@@ -686,28 +690,21 @@ module tcc_extractor #(
   end
 
   // A pending kink must leave before the next cell can overwrite it, and a
-  // walker leaves no cell while its last cell's link write waits
-  assign step_request   = w_want & w_active & w_alloc & ~order_wait & (~w_pend | issue) & ~wb_valid & ~discard;
+  // walker leaves no cell while its last cell's link write waits. In the
+  // cycle of a probe offer the walker asks for no step, because the probe
+  // ends most such walks and the step would take the bank from new tops.
+  assign step_request   = w_want & w_active & w_alloc & ~w_offer & ~order_wait & (~w_pend | issue) & ~wb_valid & ~discard;
   assign reread_request = w_want & w_join & ~w_active & w_alloc & ~discard;
 
   // ==========================================================================
   // Bank read: arbitration, read register, decision
   // ==========================================================================
 
-  // Steps go first, the oldest walk's first, so that a walk waits at a bank
-  // only for older walks. A step asked in the cycle of a probe offer goes
-  // after the other steps, because the probe ends most such walks. Rereads
-  // take what is left, starting at a walker that moves every cycle, so that
-  // no rereading walker waits for good behind another.
-  // step_before[w][v] is set when walker v's step goes before walker w's.
-  // It is made from registers alone, so that it sits beside the requests.
-  logic [WALKERS-1:0][WALKERS-1:0] step_before;
-
-  always_comb begin
-    for (int walker = 0; walker < WALKERS; walker++) begin
-      step_before[walker] = w_offer[walker] ? older[walker] | ~w_offer : older[walker] & ~w_offer;
-    end
-  end
+  // Steps go first, the head's first and then the lowest walker, as the
+  // order rule is already met. The head's walk holds back every younger
+  // recorded walk, so it never waits behind them. Rereads take what is
+  // left, starting at a walker that moves every cycle, so that no rereading
+  // walker waits for good behind another.
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_request
     logic [WALKERS-1:0] reread_pick;
@@ -719,11 +716,13 @@ module tcc_extractor #(
                                       && (!wb_flagged[walker] || wb_link[walker]);
     end
 
-    assign reread_pick = rotate_pick(lane_reread[lane], turn);
+    assign reread_pick = rotate_pick(lane_reread[lane], turn_above);
 
+    logic [WALKERS-1:0] head_step;
     logic [WALKERS-1:0] step_pick;
 
-    assign step_pick = oldest_walker(lane_step[lane], step_before);
+    assign head_step = lane_step[lane] & head_hot;
+    assign step_pick = head_step != '0 ? head_step : lowest_walker(lane_step[lane]);
 
     for (genvar walker = 0; walker < WALKERS; walker++) begin : g_grant
       assign lane_grant[lane][walker] = lane_step[lane] != '0 ? step_pick[walker] : reread_pick[walker];
@@ -860,7 +859,7 @@ module tcc_extractor #(
     logic [WALKERS-1:0] pick;
 
     assign hold   = writer != '0 && writer_link && check_claim[lane];
-    assign pick   = rotate_pick(lane_write[lane] & ~writer, turn);
+    assign pick   = rotate_pick(lane_write[lane] & ~writer, turn_above);
     assign choice = hold ? '0 : pick;
 
     always_comb begin
@@ -1476,6 +1475,7 @@ module tcc_extractor #(
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .weights      (weights),
+    .pair_pending (w_pend != '0),
     .pair_valid   (pair_valid),
     .pair_tag     (pair_tag),
     .pair_layer   (pair_layer),

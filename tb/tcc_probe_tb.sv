@@ -278,6 +278,10 @@ module tcc_summary_probe #(
     return first < 0 ? '0 : WALKERS'(1) << first;
   endfunction
 
+  function automatic logic [WALKERS-1:0] lowest(input logic [WALKERS-1:0] walkers);
+    return walkers & ~(walkers - WALKERS'(1));
+  endfunction
+
   always @(negedge clk) begin
     #0.1;
     if (summary_armed) begin
@@ -346,10 +350,14 @@ module tcc_summary_probe #(
                                          walker, other, older[walker][other], summary_cycles, other,
                                          taken_at[other] < taken_at[walker] ? "before" : "not before", walker));
 
-      // Bank steps, oldest first, with steps asked beside a probe offer last
+      // Bank steps, the head's first, then the lowest walker's, and none
+      // asked in the cycle of a probe offer
       for (int lane = 0; lane < LANES; lane++)
         if (step[lane] != '0) begin
-          expected = oldest((step[lane] & ~offer) != '0 ? step[lane] & ~offer : step[lane]);
+          expected = (step[lane] & head) != '0 ? head : lowest(step[lane]);
+          if ((step[lane] & offer) != '0)
+            failures.push_back($sformatf("extractor step of lane %0d in cycle %0d asked with a probe offer, steps %h offers %h",
+                                         lane, summary_cycles, step[lane], offer));
           if (grant[lane] !== expected)
             failures.push_back($sformatf("extractor step grant of lane %0d is %h in cycle %0d, expected %h of steps %h with offers %h",
                                          lane, grant[lane], summary_cycles, expected, step[lane], offer));

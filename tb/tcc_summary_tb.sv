@@ -76,6 +76,10 @@ module tcc_summary_tb;
     return first < 0 ? '0 : WALKERS'(1) << first;
   endfunction
 
+  function automatic logic [WALKERS-1:0] lowest(input logic [WALKERS-1:0] walkers);
+    return walkers & ~(walkers - WALKERS'(1));
+  endfunction
+
   always @(negedge bench.clk) begin
     logic [WALKERS-1:0]              held;
     logic [WALKERS-1:0][WALKERS-1:0] older;
@@ -112,14 +116,18 @@ module tcc_summary_tb;
                                  walker, other, older[walker][other], bench.cycle, other,
                                  taken_at[other] < taken_at[walker] ? "before" : "not before", walker));
 
-      // Bank steps, oldest first, with steps asked beside a probe offer last
+      // Bank steps, the head's first, then the lowest walker's, and none
+      // asked in the cycle of a probe offer
       for (int lane = 0; lane < bench.dut.u_extractor.LANES; lane++) begin
         logic [WALKERS-1:0] step;
         logic [WALKERS-1:0] offer;
         step  = bench.dut.u_extractor.lane_step[lane];
         offer = bench.dut.u_extractor.w_offer;
         if (step != '0) begin
-          expected = oldest((step & ~offer) != '0 ? step & ~offer : step);
+          expected = (step & head) != '0 ? head : lowest(step);
+          if ((step & offer) != '0)
+            bench.fail($sformatf("extractor step of lane %0d in cycle %0d asked with a probe offer, steps %h offers %h",
+                                 lane, bench.cycle, step, offer));
           if (bench.dut.u_extractor.lane_grant[lane] !== expected)
             bench.fail($sformatf("extractor step grant of lane %0d is %h in cycle %0d, expected %h of steps %h with offers %h",
                                  lane, bench.dut.u_extractor.lane_grant[lane], bench.cycle, expected, step, offer));

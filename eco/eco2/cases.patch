@@ -13,7 +13,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/README.rst b/tests/cases/READM
     short     8        windows of 10 to 30 cells that reuse the same hit indices
     fork      1        two count-5 cells on one count-4 predecessor; the later walk joins,
                        has chi-square 20 and leaves, the earlier one (898) is rejected
-@@ -244,3 +246,61 @@
+@@ -251,3 +253,61 @@
  so lanes 1 and 2 qualify together. In ``three`` every lane asks bank 1 in
  every cycle, and lane 2 reaches its bound of three losses. The probe bench
  checks every grant of the ``random`` run against the rule.
