@@ -459,8 +459,8 @@ the value order of section 4.3.3 the frozen RTL holds 91,106 logic cells and
 15,629 flops (run 23), which is the planned size at ``LANES = 3``, against
 the requirements' estimate of 32,000 cells and the size check's bar of
 96,000. The RTL in the tree adds the age register, the count probes and the
-claimer reads ahead of retirement of section 4.3.3, and holds 95,304 logic
-cells (run 34), about 700 under the bar. Sixteen walkers were chosen in run 16, when evolution took 384
+claimer reads ahead of retirement of section 4.3.3, and holds 95,315 logic
+cells (run 39), about 700 under the bar. Sixteen walkers were chosen in run 16, when evolution took 384
 cycles more at its bound: twelve and fourteen walkers then spaced the
 ``ring`` windows 4,126 and 4,103 cycles apart, and twenty counted 96,386
 cells, over the bar. Fewer walkers have not been tried since.
@@ -615,20 +615,20 @@ the other neighbors on the lane roots as in ``cross``: 196 count-7 tops that
 end at once, then seven walks of eight cells, each followed by some fifteen
 top-alone joins, many of them on an earlier group's walk.
 
-.. table:: Bench figures at three lanes (RTL of run 36)
+.. table:: Bench figures at three lanes (RTL of run 39)
 
    ============  ==================  =======  ===============
    Run           Largest extraction  Spacing  First candidate
    ============  ==================  =======  ===============
-   ``workload``  310                 3,259    3,279
-   ``ordered``   355                 3,020    3,034
-   ``ring``      533                 3,666    3,682
-   ``joins``     529                 3,690    3,706
-   ``forest``    518                 3,741    3,757
-   ``deep``      463                 3,684    3,702
+   ``workload``  301                 3,254    3,270
+   ``ordered``   343                 3,008    3,022
+   ``ring``      555                 3,688    3,704
+   ``joins``     532                 3,669    3,687
+   ``forest``    527                 3,750    3,766
+   ``deep``      464                 3,679    3,703
    ``cross``     607                 3,826    3,846
-   ``groups``    732                 3,955    3,971
-   ``spread``    755                 3,978    3,994
+   ``groups``    744                 3,967    3,983
+   ``spread``    772                 3,995    4,011
    ============  ==================  =======  ===============
 
 The testbench prints ``FIGURE window_cycles N``, the largest spacing between
@@ -644,14 +644,14 @@ extractor's start to its end. These runs also hold the spacing of every
 window to the cycles recorded from the RTL, so that a change of evolution or
 extraction timing fails them even inside the limits.
 
-Every run meets both limits, and the spread run comes closest, with 755
+Every run meets both limits, and the spread run comes closest, with 772
 cycles of extraction against the 856 left. Its time has three parts: 196
 tops that end at once at about one cycle each, seven groups, and a tail of
 one top at each of values 6 to 2. A group is a walk of eight cells followed
 by fifteen records that wait for it. When sixteen walks are held and the
 oldest is still walking, no top is issued until it retires, so each group
-costs the period of that walk, about 61 cycles in runs ``groups`` and
-``spread``. A value with tops ends about 14 cycles after its last top
+costs the period of that walk, at least the 56 cycles that a walk of eight
+cells takes alone. A value with tops ends about 14 cycles after its last top
 when nothing competes.
 
 These figures are measured, not proved. A bound would need the walk time
@@ -1161,8 +1161,9 @@ RTL after release 1.1
 Windows built after release 1.1 miss both cycle limits on ``56fa757``
 (design review, section 7). The RTL in the tree changes the extractor for
 them: the walker of a dropped walk is freed at once under an age register,
-the first step after a count-7 top probes its predecessor's count at the
-bank's own port, claimer records are read for the walk after the head, and
-the head's step goes first at every bank (sections 4.3.3 and 5). This RTL
-is not frozen, and neither revision is laid out on it. Release 1.1 stays on
-``56fa757``.
+a top that ends at once leaves the numbering as soon as it ends, the first
+step after a count-7 top probes its predecessor's count at the bank's own
+port and asks for no step at the bank in the cycle of that offer, claimer
+records are read for the walk after the head, and the head's step goes
+first at every bank (sections 4.3.3 and 5). This RTL is not frozen, and
+neither revision is laid out on it. Release 1.1 stays on ``56fa757``.

@@ -63,6 +63,15 @@ tree; the functional sign-off SDC is given in the records.
    34   8c23c2f     placement        -2.233    -972      +0.069     --        --     95,304 cells, probes per lane
    34   8c23c2f     clock tree       -0.999    -229      --         --        --     in the stage's repair
    34   8c23c2f     global route     -1.753    -1,077    --         0         --     global route parasitics
+   35   --          placement        -4.578    -1,708    +0.069     --        --     97,118 cells, oldest-first steps
+   36   365cd91     placement        -2.741    -681      +0.070     --        --     97,175 cells, one-level pick
+   36   365cd91     clock tree       -1.16     -314      +0.10      --        --     in the stage's repair
+   36   365cd91     global route     --        --        --         57        --     GRT-0116, stopped
+   37   --          synthesis        --        --        --         --        --     96,278 cells, one shared pick
+   38   --          placement        -2.430    -1,040    +0.070     --        --     96,262 cells, offer steps last
+   39   1fbc606     placement        -2.002    -715      +0.069     --        --     95,315 cells, no offer step
+   39   1fbc606     clock tree       -0.88     -305      +0.10      --        --     in the stage's repair
+   39   1fbc606     global route     -2.158    -658      -0.265     0         --     global route parasitics
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -129,4 +138,6 @@ and its second the sign-off with ``--record`` of its third start. Run 28
 Runs 29 to 34 (``29_extraction_limits.rst``) change the extractor after
 release 1.1 for the cycle limits and place each form with placement
 parasitics; nothing is routed on them. Run 30 placed an uncommitted trial,
-and run 31 is a synthesis alone.
+and run 31 is a synthesis alone. Runs 35 to 39 (``35_spread.rst``) mend the extractor
+for run ``spread`` and place each candidate; runs 35 and 38 placed
+uncommitted forms and run 37 is a synthesis alone.
