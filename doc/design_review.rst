@@ -475,7 +475,8 @@ timing goal, the fix and the run that covers it.
 
 No proof yet covers every window. Section 5 gives what is proved of the
 bound and the windows measured. Searches by hill climbing over parent lists
-of the ``spread`` construction, run on candidate forms of the C7 mend
-(about 24,000 bench runs), kept 132 slow windows. On the RTL in the tree
-the worst of them spaces its copies 4,016 cycles apart (runs 35 to 39).
-These windows are not among the bench runs.
+of the ``spread`` construction made some 36,600 bench runs, about 23,800 on
+candidate forms of the C7 mend and 12,800 on the RTL in the tree. The
+slowest window found on that RTL spaces its copies 4,058 cycles apart, 38
+inside the limit, and is run ``searched`` of the probe bench (runs 35 to
+40). No search found a window over either limit on it.

@@ -6,7 +6,7 @@
 ECO             ?= eco2
 OUT             ?= build/revb/$(ECO)
 REVB_AREAS       = rtl tb model tests/cases design.json
-REVB_PROBE_RUNS  = test=trunk test=random,seed=1 test=ordered test=resets test=testmode test=ring test=forest test=apbhold test=deep test=cross test=groups test=spread
+REVB_PROBE_RUNS  = test=trunk test=random,seed=1 test=ordered test=resets test=testmode test=ring test=forest test=apbhold test=deep test=cross test=groups test=spread test=searched
 REVB_RUN_LIMIT  ?= 12
 REVB_SECONDS    ?= $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['seconds'])")
 
@@ -170,6 +170,7 @@ revb-cases-check-selftest:
 	mkdir -p $(OUT)/cases-selftest/tests
 	cp -r scripts model eco $(OUT)/cases-selftest
 	cp -r tests/cases $(OUT)/cases-selftest/tests/cases
+	cp -r tests/fixtures $(OUT)/cases-selftest/tests/fixtures
 	sed -i '0,/^+[0-9a-f]\{8\}$$/s//+ffffffff/' $(OUT)/cases-selftest/eco/eco1/cases.patch
 	! cmp -s eco/eco1/cases.patch $(OUT)/cases-selftest/eco/eco1/cases.patch
 	! python3 $(OUT)/cases-selftest/scripts/revb_cases_patch.py --check > $(OUT)/cases-selftest/check.log 2>&1

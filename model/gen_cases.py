@@ -973,6 +973,22 @@ def spread_case(rng):
     return [window] * DEEP_COPIES
 
 
+SEARCHED_PARENTS = Path(__file__).resolve().parent.parent / "tests" / "fixtures" / "searched_parents.txt"
+
+
+def searched_case(rng):
+    """The slowest window found by a search of windows of the spread
+    construction: some 180 tops that end at once among a few joins, nine
+    long walks in blocks of fifteen top-alone joins, many of them on older
+    walks, and a tail of values 6 to 2. Sent as spread is."""
+    window = Window(spread_window(spread_parents(SEARCHED_PARENTS)))
+    result = window.result
+    assert lockstep_clash(window.cells) is None and result.iterations == 7
+    assert len(result.walks) == 323 and sum(len(walk.cells) < 3 for walk in result.walks) == 195
+    assert len(result.chains) == 128 and result.joined == 125 and result.overflow
+    return [window] * DEEP_COPIES
+
+
 # ==========================================================================
 # Directed join windows
 # ==========================================================================
@@ -1370,6 +1386,7 @@ CASES = {
     "cross": cross_case,
     "groups": groups_case,
     "spread": spread_case,
+    "searched": searched_case,
 }
 
 # Cases whose status words count only their first windows, once each, since

@@ -364,19 +364,6 @@ module tcc_extractor #(
     return pick;
   endfunction
 
-  // Second oldest request: the age order is total over the walkers held, so
-  // it is the request with exactly one older request
-  function automatic logic [WALKERS-1:0] second_walker(input logic [WALKERS-1:0]              request,
-                                                       input logic [WALKERS-1:0][WALKERS-1:0] order);
-    logic [WALKERS-1:0] pick;
-    logic [WALKERS-1:0] ahead;
-    for (int walker = 0; walker < WALKERS; walker++) begin
-      ahead        = request & order[walker];
-      pick[walker] = request[walker] && ahead != '0 && (ahead & (ahead - WALKERS'(1))) == '0;
-    end
-    return pick;
-  endfunction
-
   // ==========================================================================
   // Window control
   // ==========================================================================
@@ -1653,7 +1640,7 @@ module tcc_extractor #(
   logic [1:0][6:0]    later_record;
   logic               retired;
 
-  assign head_third = second_walker(head_candidate & ~head_hot, older);
+  assign head_third = oldest_walker(head_candidate & ~head_hot & ~head_second, older);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

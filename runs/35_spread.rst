@@ -3,10 +3,10 @@
 .. ==========================================================================
 
 ==========================================================
-Runs 35 to 39: the spread window and the bank step order
+Runs 35 to 40: the spread window and the bank step order
 ==========================================================
 
-Runs 35 to 39 mend the extractor for the window of run ``spread`` and place
+Runs 35 to 40 mend the extractor for the window of run ``spread`` and place
 each candidate RTL to judge its timing and size. They lay nothing out and
 sign nothing off. Bench figures are spacing and first-candidate latency in
 cycles from the probe bench's ``FIGURE`` lines. Extraction figures come from
@@ -76,8 +76,13 @@ construction (about 4,300 bench runs on an early form of the mend, then
 some 19,500 on the oldest-first forms) found windows of 4,164 cycles on the
 oldest-first order without the offer rule: young drops lost every first
 check to older drops' offer steps, two cycles a drop. On the RTL of run 39
-the worst of the 132 windows kept from those searches spaces its copies
-4,016 cycles apart (latency 4,032).
+the worst of 132 windows kept from those searches spaces its copies 4,016
+cycles apart (latency 4,032). A further search of some 12,800 windows on
+that RTL, seeded from those, found 4,058 (latency 4,074, 835 cycles of
+extraction), 38 cycles inside the limit: about 180 drops among a few
+joins, nine long walks in blocks of fifteen top-alone joins, many of them
+on older walks, and a tail of values 6 to 2. That window is now run
+``searched`` (``tests/fixtures/searched_parents.txt``).
 
 The searches also found two faults of intermediate forms, neither of which
 landed. Numbering a drop at once left its discard flag set in the cycle of
@@ -106,7 +111,13 @@ Layout figures
    39   1fbc606     placement      -2.002    -715      candidate SRAM address, step grant
    39   1fbc606     clock tree     -0.88     -305      write pick (wb_sum), head_third chain
    39   1fbc606     global route   -2.158    -658      write pick, link write word, step grant
+   40   2cffe02     placement      -1.707    -402      taken back: 95,959 logic cells
    ===  ==========  =============  ========  ========  ======================================
+
+Run 40 found the walk two after the head from the age order at once (the
+walk with exactly one older candidate besides the head) in place of behind
+the walk after the head. It read -1.707 ns at placement but took 644 logic
+cells more, which left 95,959, 41 under the bar, so it was taken back.
 
 Global route of run 39 had no overflow (38.8% of resources, 11.90 m of
 wire). The hold figure with global route parasitics is before any repair of

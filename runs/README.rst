@@ -72,6 +72,7 @@ tree; the functional sign-off SDC is given in the records.
    39   1fbc606     placement        -2.002    -715      +0.069     --        --     95,315 cells, no offer step
    39   1fbc606     clock tree       -0.88     -305      +0.10      --        --     in the stage's repair
    39   1fbc606     global route     -2.158    -658      -0.265     0         --     global route parasitics
+   40   2cffe02     placement        -1.707    -402      +0.069     --        --     95,959 cells, third walk at once
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -138,6 +139,7 @@ and its second the sign-off with ``--record`` of its third start. Run 28
 Runs 29 to 34 (``29_extraction_limits.rst``) change the extractor after
 release 1.1 for the cycle limits and place each form with placement
 parasitics; nothing is routed on them. Run 30 placed an uncommitted trial,
-and run 31 is a synthesis alone. Runs 35 to 39 (``35_spread.rst``) mend the extractor
+and run 31 is a synthesis alone. Runs 35 to 40 (``35_spread.rst``) mend the extractor
 for run ``spread`` and place each candidate; runs 35 and 38 placed
-uncommitted forms and run 37 is a synthesis alone.
+uncommitted forms and run 37 is a synthesis alone. Run 40 placed a
+change that was taken back for its size.

@@ -1130,6 +1130,12 @@ module tcc_tb;
     print_windows("SPREAD");
   endtask
 
+  task automatic run_searched();
+    logic [31:0] conflicts;
+    play_limited("searched", "SEARCHED", 1, conflicts);
+    print_windows("SEARCHED");
+  endtask
+
   // Small join windows, one case after another. Their latency is judged
   // only without bank conflicts.
   task automatic run_junctions();
@@ -2059,6 +2065,7 @@ module tcc_tb;
       "cross":     run_cross();
       "groups":    run_groups();
       "spread":    run_spread();
+      "searched":  run_searched();
       "junctions": run_junctions();
       "directed":  run_directed();
       "config":    run_config();
