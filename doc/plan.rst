@@ -294,10 +294,10 @@ that order, each when its walk has ended, its link writes are made and its
 record is written. A walk numbered as dropped, or discarded at the record
 limit, frees its walker as soon as its writes are made, one walker a cycle,
 without waiting for older walks. A top that ends at once is neither
-recorded nor joined, so it leaves the numbering as soon as it ends. The tops of a value are issued only when
-every walk still checking has checked its cell of that count, so that no
-older walk can claim one of them, and walks of several values then run at
-once. A walk may check its cell of a count only after every older walk that
+recorded nor joined, so it leaves the numbering as soon as it ends. The
+tops of a value are issued only when every walk still checking has checked
+its cell of that count, so that no older walk can claim one of them, and
+walks of several values then run at once. A walk may check its cell of a count only after every older walk that
 is still checking has checked its own cell of that count, which gives a
 shared cell to the lower top whatever the SRAM timing. At each bank the
 head's step goes before the others, because every younger recorded walk
@@ -315,9 +315,8 @@ probe of the predecessor's count at its bank's own read port, which
 evolution uses and extraction otherwise leaves idle. Each bank takes the
 offer of the lowest lane. The walker asks for no step in the cycle of the
 offer, so that it never takes the bank from a new top, and waits for the
-probe: count 7 ends the walk as a
-count gap at the main port would, and count 6 or a lost offer sends the
-walker to the main port. A walk that ends at once then never takes the main
+probe: count 7 ends the walk as a count gap at the main port would, and
+count 6 or a lost offer sends the walker to the main port. A walk that ends at once then never takes the main
 port, which the tops, claims and junctions of that lane need. The probe
 claims nothing, so it is outside the order rule.
 
@@ -460,8 +459,8 @@ the value order of section 4.3.3 the frozen RTL holds 91,106 logic cells and
 the requirements' estimate of 32,000 cells and the size check's bar of
 96,000. The RTL in the tree adds the age register, the count probes and the
 claimer reads ahead of retirement of section 4.3.3, and holds 95,315 logic
-cells (run 39), about 700 under the bar. Sixteen walkers were chosen in run 16, when evolution took 384
-cycles more at its bound: twelve and fourteen walkers then spaced the
+cells (run 39), about 700 under the bar. Sixteen walkers were chosen in run
+16, when evolution took 384 cycles more at its bound: twelve and fourteen walkers then spaced the
 ``ring`` windows 4,126 and 4,103 cycles apart, and twenty counted 96,386
 cells, over the bar. Fewer walkers have not been tried since.
 
