@@ -91,7 +91,10 @@ if {[llength $through]} {
   foreach path [find_timing_paths -through $through -path_delay max -group_path_count 1000 \
                   -endpoint_path_count 1 -slack_max $size_slack] {
     foreach point [get_property $path points] {
-      set cell [get_cells -of_objects [get_property $point pin]]
+      # A path's first or last point may be a port, which has no cell
+      if {[catch {get_cells -of_objects [get_property $point pin]} cell] || ![llength $cell]} {
+        continue
+      }
       set name [get_full_name $cell]
       set ref  [get_property $cell ref_name]
       if {[dict exists $buffered $name] || [dict exists $gated $name]} {

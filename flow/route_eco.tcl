@@ -199,7 +199,10 @@ set path_buffers [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
                 -slack_max $::env(ECO_SETUP_MARGIN)] {
   foreach point [get_property $path points] {
-    set cell [get_cells -of_objects [get_property $point pin]]
+    # A path's first or last point may be a port, which has no cell
+    if {[catch {get_cells -of_objects [get_property $point pin]} cell] || ![llength $cell]} {
+      continue
+    }
     if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
       dict set path_buffers [get_full_name $cell] $cell
     }
