@@ -91,10 +91,13 @@ if {[llength $through]} {
   foreach path [find_timing_paths -through $through -path_delay max -group_path_count 1000 \
                   -endpoint_path_count 1 -slack_max $size_slack] {
     foreach point [get_property $path points] {
-      # A path's first or last point may be a port, which has no cell
-      if {[catch {get_cells -of_objects [get_property $point pin]} cell] || ![llength $cell]} {
+      # A path's first or last point may be a port, whose cells are those
+      # on its net
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
         continue
       }
+      set cell [get_cells -of_objects $pin]
       set name [get_full_name $cell]
       set ref  [get_property $cell ref_name]
       if {[dict exists $buffered $name] || [dict exists $gated $name]} {
@@ -140,9 +143,11 @@ foreach net [$block getNets] {
 # Timing repair runs with every net free, since its moves stop on a
 # dont_touch net (ODB-0372, RSZ-3006). Its margins stop short of the
 # start's own worst slacks, so that it works only on paths that the change
-# made worse.
-set setup_margin [expr {min($::env(ECO_SETUP_MARGIN), max(0.0, $::eco_start_setup - 0.01))}]
-set hold_margin [expr {min($::env(ECO_HOLD_MARGIN), max(0.0, $::eco_start_hold - 0.005))}]
+# made worse. On a start that misses, the margin is that negative slack:
+# repair then takes only endpoints worse than the start's worst, where a
+# margin of 0 would repair every endpoint of the start.
+set setup_margin [expr {min($::env(ECO_SETUP_MARGIN), $::eco_start_setup - 0.01)}]
+set hold_margin [expr {min($::env(ECO_HOLD_MARGIN), $::eco_start_hold - 0.005)}]
 puts [format "ECO: repair margins %.3f ns setup, %.3f ns hold" $setup_margin $hold_margin]
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -199,10 +199,13 @@ set path_buffers [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
                 -slack_max $::env(ECO_SETUP_MARGIN)] {
   foreach point [get_property $path points] {
-    # A path's first or last point may be a port, which has no cell
-    if {[catch {get_cells -of_objects [get_property $point pin]} cell] || ![llength $cell]} {
+    # A path's first or last point may be a port, whose cells are those
+    # on its net
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
       continue
     }
+    set cell [get_cells -of_objects $pin]
     if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
       dict set path_buffers [get_full_name $cell] $cell
     }

@@ -243,10 +243,11 @@ proc routed_apply_fix {fix} {
 }
 
 # The cell of an output pin on a path, or an empty list for a port or an
-# input pin
+# input pin (get_cells gives a port the cells on its net)
 proc routed_point_cell {point} {
   set pin [get_property $point pin]
-  if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
+  if {[get_property $pin is_port] || [get_property $pin direction] ne "output"
+      || [catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
     return {}
   }
   return $cell
