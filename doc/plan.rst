@@ -1169,5 +1169,8 @@ a top that ends at once leaves the numbering as soon as it ends, the first
 step after a count-7 top probes its predecessor's count at the bank's own
 port and asks for no step at the bank in the cycle of that offer, claimer
 records are read for the walk after the head, and the head's step goes
-first at every bank (sections 4.3.3 and 5). This RTL is not frozen, and
-neither revision is laid out on it. Release 1.1 stays on ``56fa757``.
+first at every bank (sections 4.3.3 and 5). This RTL is not frozen.
+``make signoff`` routed revision A on it (run 41), which misses setup at
+the slow corner by 1.58 ns after the first round of repair on the routed
+database; revision B is not made on it. Release 1.1 stays on ``56fa757``,
+and ``runs/signoff.csv`` holds release 1.1's figures.

@@ -51,6 +51,11 @@ release.
 
 ## Targets and results
 
+The figures below are release 1.1's, on the RTL frozen at `56fa757`, and
+`runs/signoff.csv` records them. The RTL in the tree is not signed off:
+`make signoff` on it (run 41) misses setup and electrical limits, as the
+section Closed and open gives.
+
 Each figure names the run that made it (records in `runs/`). Revision A's
 come from run 24 (`make route-size` and sign-off on run 23's routed
 database, commits `bc4ba43` and `d7ad9fe`) and its release run 26.
@@ -114,13 +119,21 @@ revisions (runs 24 and 27), and the sign-off of both revisions (runs 24 to
   some 12,800 windows tried by a search on this RTL, at 4,058 and 4,074
   cycles (835 cycles of extraction against the 856 left by the evolution
   bound, 38 cycles of spacing inside the limit). No bound over every window is proved
-  (specification, section 5), and this RTL is neither frozen nor laid out,
-  so both revisions' layouts and sign-off are still to be made on it. It
-  holds 95,315 logic cells and reads -2.002 ns at placement on the flow SDC,
-  -0.88 ns after the clock tree's repair and -2.158 ns with global route
-  parasitics (run 39, no overflow), against -0.13 ns at the clock tree for
-  `56fa757`. Its worst paths, the flag and link write pick and the grant of
-  the bank read, must be worked on before the freeze.
+  (specification, section 5), and this RTL is not frozen.
+- Sign-off of the RTL in the tree. It holds 95,315 logic cells and reads
+  -2.00 ns at placement on the flow SDC, -0.88 ns after the clock tree's
+  repair and -2.16 ns with global route parasitics (runs 39 and 41, no
+  overflow), against -0.13 ns at the clock tree for `56fa757`. `make
+  signoff` routes it (run 41) and the route ECO's first round takes it from
+  -4.40 ns to -1.58 ns on sign-off's parasitics; sign-off of that database
+  misses setup on 1,487 endpoints and recovery on 14, and five SRAM input
+  slews and one SRAM output load (`signoff/pending`, rows `tcc:slack` and
+  `tcc:electrical`). The worst paths are the extractor's: the retirement
+  stage's head select, the flag and link write pick, the write-back sums and
+  the grant of the bank read; they must be worked on in the RTL before the
+  freeze. The route ECO's second round, `make route-size`, revision A's
+  whole sign-off, both ECOs on that database and their sign-off are not yet
+  run on this RTL, so `make signoff` gives no sign-off of it.
 
 The kit's extra DRC rules are left out of every sign-off run
 (`[decks] extra_rules = false`), as a release of this size does.
@@ -176,7 +189,9 @@ database (`make eco1`, `make eco2`) and signs each off with its own
 configuration (`signoff/tcc_eco1.toml`, `signoff/tcc_eco2.toml`), writes the
 views of both revisions (`make handoff`), and runs the project's own checks
 of revision A (`make signoff-scripts`) and of both changes
-(`make eco-scripts`). Run 12 took 1 h 35 min on 8 threads for revision A.
+(`make eco-scripts`). Run 12 took 1 h 35 min on 8 threads for revision A;
+on the RTL in the tree synthesis to the layout took 2 h 51 min, and each
+route ECO round about 1 h 50 min (run 41).
 The own checks cover what the sign-off command does not: the floorplan and
 scan targets (`scripts/check_floorplan.py`), a shift simulation through
 every chain that also fails when an SRAM macro is enabled with `scan_en`
