@@ -73,7 +73,35 @@ Sign-off of round 1
 ``signoff run signoff/tcc.toml --only logic,layout,decks,timing,project``
 on round 1's database (the round 2 input), beside round 2, 6 threads:
 
-ROUND1_SIGNOFF
+``SIGNOFF FAIL`` with 20 checks passed; failed: ``slack``, ``electrical``,
+``goals`` and ``record``; the function group (``design``, ``bench``,
+``coverage``, ``mutants``, ``gatesim``) was left out by ``--only``, and
+``goals`` failed because its bench figures come from the bench. DRC found 0
+markers and LVS, routing, antennas, equivalence, the RTL match, structure,
+crossings, clocks, power and IR passed.
+
+.. table:: Run 41, sign-off of round 1's database (0456cdc)
+
+   ===========================  =========================================================
+   Item                         Figure
+   ===========================  =========================================================
+   setup, func, slow corner     -1.579 ns, 1,487 of 33,384 endpoints, -710.2 ns in all
+   recovery, func, slow corner  -0.238 ns, 14 of 15,840 endpoints (chi-square unit resets)
+   hold                         +0.030 ns
+   SRAM input slew              5 pins over, worst link SRAM lane 2 A_ADDR[1] 1.322 ns (0.595)
+   SRAM output load             cell SRAM lane 2 A_DOUT[31] 68.77 fF (64)
+   record                       7 of 15 figures off runs/signoff.csv (release 1.1's)
+   synthesized cells            201,890 (record 190,550)
+   cell area                    2.159 mm2 (record 2.043 mm2)
+   wire length                  9.27 m (record 8.38 m)
+   power                        89.73 mW (record 84.94 mW)
+   ===========================  =========================================================
+
+The worst setup path runs from the chi-square unit's ``tag5`` register to a
+write-back sum (``wb_sum[211]``). The route ECO's second round read this
+database at -1.58 ns (TNS -806.7 ns in its own report) before its repair.
+The three misses are listed in ``signoff/pending`` (``tcc:slack``,
+``tcc:electrical``, ``tcc:record``).
 
 Revision B
 ==========
@@ -92,13 +120,18 @@ ECO, in a folder outside the tree; none of their figures is recorded.
 - At ``0456cdc`` ECO 1 ran through: 109 cells added, 3 removed, 75 sized
   (75 moved), the changed cone at -0.468 ns on routed parasitics and
   +0.103 ns after 50 cells were sized or buffered.
-- ECO2_TRIAL
+- ECO 2 at ``0456cdc``, on that ECO 1 database, passed its edits and
+  repair (margins -0.891 ns setup and 0.050 ns hold) and was routing 446
+  nets when this record was written.
 
 Not run
 =======
 
 Round 2 of the route ECO, ``make route-size``, the whole sign-off of
 revision A's final database, ``make eco1`` and ``make eco2`` on it and their
-sign-off, the views and the own checks: the session ended first. Nothing of
-this run is recorded in ``runs/signoff.csv``, which holds release 1.1's
-figures.
+sign-off, the views and the own checks were not run: round 2 was stopped
+during its repair to free the threads for the tests. Nothing of this run is
+recorded in ``runs/signoff.csv``, which holds release 1.1's figures.
+
+``runs/41_routed.png`` is round 1's GDS drawn by ``scripts/gds_png.py``
+(as ``make routed-png`` does) with the kit's layer colours.

@@ -73,6 +73,8 @@ tree; the functional sign-off SDC is given in the records.
    39   1fbc606     clock tree       -0.88     -305      +0.10      --        --     in the stage's repair
    39   1fbc606     global route     -2.158    -658      -0.265     0         --     global route parasitics
    40   2cffe02     placement        -1.707    -402      +0.069     --        --     95,959 cells, third walk at once
+   41   c871497     route ECO        -4.40     -1,495.9  -0.17      0         --     1fbc606 routed; sign-off's extraction
+   41   0456cdc     sign-off         -1.579    -710.2    +0.030     --        0      round 1; FAIL: setup, recovery, SRAM slew, load
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -142,4 +144,10 @@ parasitics; nothing is routed on them. Run 30 placed an uncommitted trial,
 and run 31 is a synthesis alone. Runs 35 to 40 (``35_spread.rst``) mend the extractor
 for run ``spread`` and place each candidate; runs 35 and 38 placed
 uncommitted forms and run 37 is a synthesis alone. Run 40 placed a
-change that was taken back for its size.
+change that was taken back for its size. Run 41 (``41_make_signoff.rst``)
+is ``make signoff`` in a clean clone on the RTL of ``1fbc606``: its first
+row is the route ECO's reading of the routed database on sign-off's
+parasitics before its first round, where the stage stopped at ``c871497``,
+and its second the sign-off run (``--only logic,layout,decks,timing,project``)
+on the database of that round, made at ``0456cdc``; nothing after that round
+was run.

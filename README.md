@@ -127,8 +127,9 @@ revisions (runs 24 and 27), and the sign-off of both revisions (runs 24 to
   signoff` routes it (run 41) and the route ECO's first round takes it from
   -4.40 ns to -1.58 ns on sign-off's parasitics; sign-off of that database
   misses setup on 1,487 endpoints and recovery on 14, and five SRAM input
-  slews and one SRAM output load (`signoff/pending`, rows `tcc:slack` and
-  `tcc:electrical`). The worst paths are the extractor's: the retirement
+  slews and one SRAM output load, and its figures are off the record of
+  release 1.1 (`signoff/pending`, rows `tcc:slack`, `tcc:electrical` and
+  `tcc:record`). The worst paths are the extractor's: the retirement
   stage's head select, the flag and link write pick, the write-back sums and
   the grant of the bank read; they must be worked on in the RTL before the
   freeze. The route ECO's second round, `make route-size`, revision A's
