@@ -479,4 +479,6 @@ of the ``spread`` construction made some 36,600 bench runs, about 23,800 on
 candidate forms of the C7 mend and 12,800 on the RTL in the tree. The
 slowest window found on that RTL spaces its copies 4,058 cycles apart, 38
 inside the limit, and is run ``searched`` of the probe bench (runs 35 to
-40). No search found a window over either limit on it.
+40). No search found a window over either limit on it. A reported window of
+the same construction, run ``tight`` of the probe bench, spaces its copies
+4,068 cycles apart on that RTL, 28 inside the limit.

@@ -614,7 +614,10 @@ the other neighbors on the lane roots as in ``cross``: 196 count-7 tops that
 end at once, then seven walks of eight cells, each followed by some fifteen
 top-alone joins, many of them on an earlier group's walk. The searched run
 holds the slowest window found by a search of windows of that construction
-on this RTL (design review, section 7), sent the same way.
+on this RTL (design review, section 7), sent the same way. The tight run
+holds a reported window of the same construction, sent to an idle block and
+then twice more. Its extraction makes 196 count-7 tops that end at once
+and 128 records, 125 of them joined, and stops at the record limit.
 
 .. table:: Bench figures at three lanes (RTL of run 39)
 
@@ -631,6 +634,7 @@ on this RTL (design review, section 7), sent the same way.
    ``groups``    744                 3,967    3,983
    ``spread``    772                 3,995    4,011
    ``searched``  835                 4,058    4,074
+   ``tight``     845                 4,068    4,084
    ============  ==================  =======  ===============
 
 The testbench prints ``FIGURE window_cycles N``, the largest spacing between
@@ -646,17 +650,18 @@ extractor's start to its end. These runs also hold the spacing of every
 window to the cycles recorded from the RTL, so that a change of evolution or
 extraction timing fails them even inside the limits.
 
-Every run meets both limits, and the searched run comes closest, with 835
-cycles of extraction against the 856 left, 38 cycles of spacing inside the
-limit. Its time, as that of run ``spread``, has three parts: about 180 tops
-that end at once at about one cycle each, groups, and a tail of one top at
-each of values 6 to 2. A group is a walk of eight cells followed by fifteen
-records that wait for it. When sixteen walks are held and the oldest is
-still walking, no top is issued until it retires, so each group costs the
-period of that walk, at least the 56 cycles that a walk of eight cells takes
-alone. Joins whose claimers alternate retire about every two cycles, because
-each reads its claimer's record, and a value with tops ends about 14 cycles
-after its last top when nothing competes.
+Every run meets both limits, and the tight run comes closest, with 845
+cycles of extraction against the 856 left, 28 cycles of spacing inside the
+limit. Its time, as that of runs ``spread`` and ``searched``, has three
+parts: some 180 to 196 tops that end at once at about one cycle each,
+groups, and a tail of one top at each of values 6 to 2. A group is a walk
+of eight cells followed by fifteen records that wait for it. When sixteen
+walks are held and the oldest is still walking, no top is issued until it
+retires, so each group costs the period of that walk, at least the 56
+cycles that a walk of eight cells takes alone. Joins whose claimers
+alternate retire about every two cycles, because each reads its claimer's
+record, and a value with tops ends about 14 cycles after its last top when
+nothing competes.
 
 These figures are measured, not proved. A bound would need the walk time
 of every recorded walk under the arbitration of section 4.3.3, a count of

@@ -71,7 +71,7 @@ SUMMARY_RUNS = test=trunk test=random,seed=1 test=ring test=joins test=junctions
 # Recorded spacing of every window of the limit runs, which those runs
 # check exactly. Write them again after a change of the RTL's timing, and
 # give the new figures in the specification (section 5).
-SPACING_RUNS = workload ordered ring joins forest deep cross groups spread searched
+SPACING_RUNS = workload ordered ring joins forest deep cross groups spread searched tight
 
 spacing-figures: $(BENCH_OUT)/tcc_probe_tb/bench
 	@for run in $(SPACING_RUNS); do \

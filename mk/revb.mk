@@ -6,7 +6,7 @@
 ECO             ?= eco2
 OUT             ?= build/revb/$(ECO)
 REVB_AREAS       = rtl tb model tests/cases design.json
-REVB_PROBE_RUNS  = test=trunk test=random,seed=1 test=ordered test=resets test=testmode test=ring test=forest test=apbhold test=deep test=cross test=groups test=spread test=searched
+REVB_PROBE_RUNS  = test=trunk test=random,seed=1 test=ordered test=resets test=testmode test=ring test=forest test=apbhold test=deep test=cross test=groups test=spread test=searched test=tight
 REVB_RUN_LIMIT  ?= 12
 REVB_SECONDS    ?= $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['seconds'])")
 

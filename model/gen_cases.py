@@ -989,6 +989,21 @@ def searched_case(rng):
     return [window] * DEEP_COPIES
 
 
+TIGHT_PARENTS = Path(__file__).resolve().parent.parent / "tests" / "fixtures" / "tight_parents.txt"
+
+
+def tight_case(rng):
+    """A reported window of the spread construction: 196 count-7 tops that
+    end at once and 128 records, 125 of them joined, up to the record
+    limit. Sent to an idle block and then twice more."""
+    window = Window(spread_window(spread_parents(TIGHT_PARENTS)))
+    result = window.result
+    assert lockstep_clash(window.cells) is None and result.iterations == 7
+    assert len(result.walks) == 324 and sum(len(walk.cells) < 3 for walk in result.walks) == 196
+    assert len(result.chains) == 128 and result.joined == 125 and result.overflow
+    return [window] * 3
+
+
 # ==========================================================================
 # Directed join windows
 # ==========================================================================
@@ -1387,6 +1402,7 @@ CASES = {
     "groups": groups_case,
     "spread": spread_case,
     "searched": searched_case,
+    "tight": tight_case,
 }
 
 # Cases whose status words count only their first windows, once each, since

@@ -40,4 +40,4 @@ files = ["$eco/tb/tcc_tb.sv", "$eco/tb/tcc_probe_tb.sv"]
 plusargs = ["+test=trunk", "+test=random +seed=1", "+test=ordered", "+test=resets", "+test=testmode", "+test=ring",
             "+test=joins", "+test=junctions", "+test=forest", "+test=apbhold", "+test=deep", "+test=cross",
             "+test=groups", "+test=spread",
-            "+test=searched"]
+            "+test=searched", "+test=tight"]

@@ -1136,6 +1136,12 @@ module tcc_tb;
     print_windows("SEARCHED");
   endtask
 
+  task automatic run_tight();
+    logic [31:0] conflicts;
+    play_limited("tight", "TIGHT", 1, conflicts);
+    print_windows("TIGHT");
+  endtask
+
   // Small join windows, one case after another. Their latency is judged
   // only without bank conflicts.
   task automatic run_junctions();
@@ -2066,6 +2072,7 @@ module tcc_tb;
       "groups":    run_groups();
       "spread":    run_spread();
       "searched":  run_searched();
+      "tight":     run_tight();
       "junctions": run_junctions();
       "directed":  run_directed();
       "config":    run_config();

@@ -53,7 +53,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/README.rst b/tests/cases/READM
     limits    6        a full window, a window of 385 cells, a single cell, invalid and
                        forward neighbors, 128 three-cell tracks (overflow at the 128th chain),
                        and ten-layer tracks that still rise in the seventh iteration
-@@ -225,3 +230,29 @@
+@@ -229,3 +234,29 @@
  most 24 cycles high (design review case M8). Each window then waits
  thousands of cycles for the sorter to empty while the cleaner holds the one
  before, and the run requires the input to stall for at least 4,500 cycles.
@@ -560,6 +560,15 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/spread.meta.hex b/tests/cases/
  00000004
  0000000c
  000001f4
++00000000
+ 00000007
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/tight.meta.hex b/tests/cases/tight.meta.hex
+--- a/tests/cases/tight.meta.hex
++++ b/tests/cases/tight.meta.hex
+@@ -8,4 +8,5 @@
+ 00000003
+ 00000009
+ 00000177
 +00000000
  00000007
 diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/track.meta.hex b/tests/cases/track.meta.hex

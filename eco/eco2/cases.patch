@@ -13,7 +13,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/README.rst b/tests/cases/READM
     short     8        windows of 10 to 30 cells that reuse the same hit indices
     fork      1        two count-5 cells on one count-4 predecessor; the later walk joins,
                        has chi-square 20 and leaves, the earlier one (898) is rejected
-@@ -256,3 +258,61 @@
+@@ -260,3 +262,61 @@
  so lanes 1 and 2 qualify together. In ``three`` every lane asks bank 1 in
  every cycle, and lane 2 reaches its bound of three losses. The probe bench
  checks every grant of the ``random`` run against the rule.
@@ -486,6 +486,25 @@ diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/searched.cands.hex b/tests/cas
  100000000000000000000000000000000
  038bc93e8002003004005006007068076
  0446f93ea00100e00f01201501801b13f
+-07fff93e900004004304604904c04f150
++0ec9a800000001d02002302602902c146
+ 100000000000000000000000000000000
+diff -ruN -x __pycache__ -x '*.pyc' a/tests/cases/tight.cands.hex b/tests/cases/tight.cands.hex
+--- a/tests/cases/tight.cands.hex
++++ b/tests/cases/tight.cands.hex
+@@ -1,12 +1,12 @@
+ 038bc93e8001003004005006007068076
+ 04d0f93ea00200b00c01301401701a0fb
+-07fff93e900004004304604904c04f150
++0ec9a800000001d02002302602902c146
+ 100000000000000000000000000000000
+ 038bc93e8001003004005006007068076
+ 04d0f93ea00200b00c01301401701a0fb
+-07fff93e900004004304604904c04f150
++0ec9a800000001d02002302602902c146
+ 100000000000000000000000000000000
+ 038bc93e8001003004005006007068076
+ 04d0f93ea00200b00c01301401701a0fb
 -07fff93e900004004304604904c04f150
 +0ec9a800000001d02002302602902c146
  100000000000000000000000000000000

@@ -73,8 +73,8 @@ ECO 2" is revision B's.
 | Port budgets (2.9, 3.2, 10 ns) | against the mean clock arrival | met; port register skew 0.339 ns at the slow corner, run 24 | met after ECO 2; port register skew 0.327 ns, run 27 |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | met; worst SRAM input 0.377 ns (limit 0.595), SRAM output 47.9 fF (limit 64), run 24 | met after ECO 2; worst SRAM input 0.377 ns, SRAM output 47.9 fF, run 27 |
 | Counter loop cycle A slack | >= 0.8 ns in A, >= 0 after ECO 1 | 0.972 ns, run 24 | 0.163 ns after ECO 1 (run 25) and after ECO 2 (run 27) |
-| Window spacing, every conflict-free form | <= 4,096 cycles | release 1.1: reference windows 3,252, run 24; **missed** by run `deep` at 4,204. RTL in the tree: 4,058 at most over the benches (run `searched`, the slowest window found by a search), reference windows 3,254 (RTL of run 39); no bound over every window proved | release 1.1: reference windows 3,252, revision B bench, run 27 |
-| Last cell to first candidate, every form | <= 4,200 cycles | release 1.1: reference windows 3,268, run 24; **missed** by run `deep` at 4,220. RTL in the tree: 4,074 at most over the benches (run `searched`), reference windows 3,270 (RTL of run 39); no bound proved | release 1.1: reference windows 3,268, run 27 |
+| Window spacing, every conflict-free form | <= 4,096 cycles | release 1.1: reference windows 3,252, run 24; **missed** by run `deep` at 4,204. RTL in the tree: 4,068 at most over the benches (run `tight`, a reported window; 4,058 for run `searched`, the slowest window found by a search), reference windows 3,254 (RTL of run 39); no bound over every window proved | release 1.1: reference windows 3,252, revision B bench, run 27 |
+| Last cell to first candidate, every form | <= 4,200 cycles | release 1.1: reference windows 3,268, run 24; **missed** by run `deep` at 4,220. RTL in the tree: 4,084 at most over the benches (run `tight`; 4,074 for run `searched`), reference windows 3,270 (RTL of run 39); no bound proved | release 1.1: reference windows 3,268, run 27 |
 | Evolution bound, four neighbors on every cell | -- | 3,232 cycles, which leaves 856 for extraction (specification, section 5) | the same bound |
 | Fork case (S1) | the chain of chi-square 20 leaves | passes (run `directed`) | passes |
 | Cell count | about 32,000 (size check: 1.5 x 64,000 = 96,000) | 91,097 logic cells flat at `LANES = 3`, 15,629 flops (sign-off's size check, run 24) | ECO 1's sources synthesize to 90,892 logic cells and 15,647 flops (sign-off's size check), and its layout is revision A's plus 104 cells added and 3 removed, run 25; after ECO 2, 91,185 logic cells (sign-off's size check) and 15,658 registers proved by equivalence, run 27 |
@@ -115,11 +115,13 @@ revisions (runs 24 and 27), and the sign-off of both revisions (runs 24 to
   of a count-7 top at its bank's own port without a bank step beside the
   offer, reads claimer records for the walk after the head and gives the
   head's steps first place at every bank (runs 29 to 40). On it every bench
-  run meets both limits, the highest being run `searched`, the slowest of
-  some 12,800 windows tried by a search on this RTL, at 4,058 and 4,074
-  cycles (835 cycles of extraction against the 856 left by the evolution
-  bound, 38 cycles of spacing inside the limit). No bound over every window is proved
-  (specification, section 5), and this RTL is not frozen.
+  run meets both limits, the highest being run `tight`, a reported window
+  of the spread construction, at 4,068 and 4,084 cycles (845 cycles of
+  extraction against the 856 left by the evolution bound, 28 cycles of
+  spacing inside the limit). The slowest of some 12,800 windows tried by a
+  search on this RTL, run `searched`, gives 4,058 and 4,074. No bound over
+  every window is proved (specification, section 5), and this RTL is not
+  frozen.
 - Sign-off of the RTL in the tree. It holds 95,315 logic cells and reads
   -2.00 ns at placement on the flow SDC, -0.88 ns after the clock tree's
   repair and -2.16 ns with global route parasitics (runs 39 and 41, no
