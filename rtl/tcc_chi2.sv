@@ -3,7 +3,8 @@
 // ==========================================================================
 module tcc_chi2 #(
   parameter int PAIRS = 2,
-  parameter int TAGW  = 3
+  parameter int TAGW  = 3,
+  parameter int TAGS  = 1 << TAGW
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -18,9 +19,10 @@ module tcc_chi2 #(
   input  logic [PAIRS-1:0][10:0]      pair_delta_a,
   input  logic [PAIRS-1:0][10:0]      pair_delta_b,
 
-  // Saturated terms, five cycles after each pair
+  // Saturated terms, five cycles after each pair. The tag leaves decoded,
+  // because the term's walker select feeds each walker's sum adder.
   output logic [PAIRS-1:0]            term_valid,
-  output logic [PAIRS-1:0][TAGW-1:0]  term_tag,
+  output logic [PAIRS-1:0][TAGS-1:0]  term_hot,
   output logic [PAIRS-1:0][14:0]      term
 );
 
@@ -76,7 +78,7 @@ module tcc_chi2 #(
     logic [24:0]             lower4;
 
     logic                    valid5;
-    logic [TAGW-1:0]         tag5;
+    logic [TAGS-1:0]         hot5;
     logic [14:0]             term5;
 
     logic signed [5:0]       split_high_a;
@@ -178,18 +180,18 @@ module tcc_chi2 #(
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         valid5 <= 1'b0;
-        tag5   <= '0;
+        hot5   <= '0;
         term5  <= '0;
       end else begin
         valid5 <= valid4;
-        tag5   <= tag4;
+        hot5   <= valid4 ? TAGS'(1) << tag4 : '0;
         term5  <= |scaled[20:15] ? 15'h7FFF : scaled[14:0];
       end
     end
 
     assign stage_busy[port] = valid1 || valid2 || valid3 || valid4 || valid5;
     assign term_valid[port] = valid5;
-    assign term_tag[port]   = tag5;
+    assign term_hot[port]   = hot5;
     assign term[port]       = term5;
 
   end

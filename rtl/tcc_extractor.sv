@@ -272,7 +272,7 @@ module tcc_extractor #(
   logic [PAIRS-1:0][10:0]              pair_delta_a;
   logic [PAIRS-1:0][10:0]              pair_delta_b;
   logic [PAIRS-1:0]                    term_valid;
-  logic [PAIRS-1:0][WW-1:0]            term_tag;
+  logic [PAIRS-1:0][WALKERS-1:0]       term_hot;
   logic [PAIRS-1:0][14:0]              term;
 
   // Retirement
@@ -283,7 +283,7 @@ module tcc_extractor #(
   logic                                head_join_last;
   logic [6:0]                          head_join_record;
   logic [3:0]                          head_shift;
-  logic [17:0]                         head_join_sum;
+  logic [17:0]                         head_own_sum;
   logic [6:0]                          head_record;
   logic [3:0]                          head_length;
   logic [11:0]                         head_outer;
@@ -338,20 +338,26 @@ module tcc_extractor #(
     return request & ~below;
   endfunction
 
-  // Lowest request at or above a starting walker, else the lowest of all,
-  // as the lowest bit of the requests above the start followed by all. The
-  // start comes as the mask of the walkers at or above it.
+  // Lowest request at or above a starting walker, else the lowest of all.
+  // The start comes as the mask of the walkers at or above it. Each walker
+  // is held back by the requests that come before it in that order, whose
+  // mask follows from the start mask in one gate, so the pick is a flat
+  // AND-OR and not a prefix chain.
   function automatic logic [WALKERS-1:0] rotate_pick(input logic [WALKERS-1:0] request,
                                                      input logic [WALKERS-1:0] above);
-    logic [2*WALKERS-1:0] both;
-    logic [2*WALKERS-1:0] below;
-    both  = {request, request & above};
-    below = both << 1;
-    for (int step = 1; step < 2 * WALKERS; step = step * 2) begin
-      below = below | (below << step);
+    logic [WALKERS-1:0] pick;
+    logic [WALKERS-1:0] ahead;
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      for (int other = 0; other < WALKERS; other++) begin
+        if (other < walker) begin
+          ahead[other] = !above[walker] || above[other];
+        end else begin
+          ahead[other] = !above[walker] && above[other] && other != walker;
+        end
+      end
+      pick[walker] = request[walker] && (request & ahead) == '0;
     end
-    both = both & ~below;
-    return both[WALKERS-1:0] | both[2*WALKERS-1:WALKERS];
+    return pick;
   endfunction
 
   // Oldest request, by the walker order
@@ -844,7 +850,6 @@ module tcc_extractor #(
     // meets it is retried, because joins wait on link writes and not the
     // other way round.
     logic [WALKERS-1:0] choice;
-    logic               choice_link;
     logic               hold;
     logic [WALKERS-1:0] writer;
     logic               writer_link;
@@ -861,13 +866,6 @@ module tcc_extractor #(
     assign hold   = writer != '0 && writer_link && check_claim[lane];
     assign pick   = rotate_pick(lane_write[lane] & ~writer, turn_above);
     assign choice = hold ? '0 : pick;
-
-    always_comb begin
-      choice_link = 1'b0;
-      for (int walker = 0; walker < WALKERS; walker++) begin
-        choice_link = choice_link | (pick[walker] && wb_link[walker]);
-      end
-    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -897,7 +895,8 @@ module tcc_extractor #(
     assign write_link           = writer_link && !check_claim[lane];
     assign write_flag           = writer != '0 && !hold;
     assign lane_writer[lane]    = writer & {WALKERS{write_flag && !writer_link}};
-    assign lane_linker[lane]    = choice & {WALKERS{choice_link}};
+    // The pick is one-hot, so a link word leaves with its own walker's flag
+    assign lane_linker[lane]    = choice & wb_link;
     assign lane_busy[lane]      = writer != '0;
     assign xw_valid[lane]       = write_link;
     assign xw_slot[lane]        = write_slot;
@@ -1469,7 +1468,8 @@ module tcc_extractor #(
 
   tcc_chi2 #(
     .PAIRS (PAIRS),
-    .TAGW  (WW)
+    .TAGW  (WW),
+    .TAGS  (WALKERS)
   ) u_chi2 (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -1482,7 +1482,7 @@ module tcc_extractor #(
     .pair_delta_a (pair_delta_a),
     .pair_delta_b (pair_delta_b),
     .term_valid   (term_valid),
-    .term_tag     (term_tag),
+    .term_hot     (term_hot),
     .term         (term)
   );
 
@@ -1492,7 +1492,7 @@ module tcc_extractor #(
     scored_term = '0;
     for (int port = 0; port < PAIRS; port++) begin
       for (int walker = 0; walker < WALKERS; walker++) begin
-        if (term_valid[port] && term_tag[port] == WW'(walker)) begin
+        if (term_hot[port][walker]) begin
           scored[walker]      = 1'b1;
           scored_term[walker] = scored_term[walker] | term[port];
         end
@@ -1564,8 +1564,18 @@ module tcc_extractor #(
     assign head_record[bit_index]      = (head_hot & record_bits) != '0;
   end
 
+  // Each walker's sum less its claimer's is formed beside the head select,
+  // so that a merge takes the head's own part through the select alone
+  logic [WALKERS-1:0][17:0] own_sum;
+
   always_comb begin
-    head_join_sum = '0;
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      own_sum[walker] = w_sum[walker] - w_join_sum[walker];
+    end
+  end
+
+  always_comb begin
+    head_own_sum  = '0;
     head_length   = '0;
     head_shift    = '0;
     head_outer    = '0;
@@ -1573,7 +1583,7 @@ module tcc_extractor #(
     head_sum      = '0;
     for (int walker = 0; walker < WALKERS; walker++) begin
       if (head_hot[walker]) begin
-        head_join_sum = head_join_sum | w_join_sum[walker];
+        head_own_sum  = head_own_sum | own_sum[walker];
         head_length   = head_length | w_length[walker];
         head_shift    = head_shift | w_shift[walker];
         head_outer    = head_outer | w_outer[walker];
@@ -1740,7 +1750,7 @@ module tcc_extractor #(
         stage_record <= head_record;
         stage_length <= head_length;
         stage_shift  <= head_shift;
-        stage_sum    <= merge_need ? head_sum - head_join_sum : head_sum;
+        stage_sum    <= merge_need ? head_own_sum : head_sum;
         stage_outer  <= head_outer;
         stage_inner  <= head_inner;
       end
