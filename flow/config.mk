@@ -52,7 +52,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # Synthesis
 # ==========================================================================
 
-export ABC_AREA           = 1
+# ABC's delay script: on the RTL of 1fbc606 it maps to 73,176 logic cells
+# and 2.67 mm2 against the area script's 95,315 and 2.83 mm2, and its
+# restructuring keeps the walker picks and sums out of ripple chains
+export ABC_AREA           = 0
 export SYNTH_ARGS         = -noabc
 export ADDER_MAP_FILE     =
 export REMOVE_ABC_BUFFERS = 1
@@ -151,6 +154,13 @@ export PRE_CTS_TCL            = $(TCC_FLOW)/cts_detach_srams.tcl
 export POST_CTS_TCL           = $(TCC_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Repair inserts no sg13g2_buf_1: placement's buffers of that size drove
+# 0.1 to 0.16 pF of wire at 0.6 to 1.0 ns a stage on the failing paths of
+# run 41. Delay cells count as buffers, so they are kept out as well, and
+# the clock tree stage allows them again for its hold repair alone.
+export TCC_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+export DONT_USE_CELLS  = sg13g2_buf_1 $(TCC_DELAY_CELLS)
+
 # Sign-off's slow corner has 12% more wire capacitance than the flow's
 # estimates, and the flow repairs nothing after detailed routing, so repair
 # keeps margins on slack, slew and capacitance
@@ -167,11 +177,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(TCC_FLOW)/fastroute.tcl
 
-# The incremental route after global route's timing repair ended in
-# congestion (GRT-0116) on the RTL frozen at 56fa757, though the first route
-# had no overflow (run 23). Timing is repaired after detailed routing on
-# sign-off's parasitics (make route-eco, make route-size) instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired on global route's parasitics before detailed routing.
+# Without that repair the RTL of 1fbc606 went from -0.88 ns after the clock
+# tree to -2.16 ns at global route and -4.40 ns after detailed routing (run
+# 41), more than the route ECO can recover.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Fill without decap cells, which break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

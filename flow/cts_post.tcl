@@ -178,7 +178,9 @@ report_checks -path_delay max -from [get_pins -of_objects $sram_cells -filter "l
 # Timing repair with propagated clocks
 # ==========================================================================
 
-repair_timing_helper
+repair_timing_helper -setup
+unset_dont_use $::env(TCC_DELAY_CELLS)
+repair_timing_helper -hold
 
 set result [catch {detailed_placement} message]
 if {$result != 0} {

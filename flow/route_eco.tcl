@@ -184,7 +184,10 @@ report_checks -path_delay max -group_path_count 3 -format end
 # parasitics (run 21) left 25 endpoints at -0.24 ns behind sg13g2_buf_1 and
 # sg13g2_buf_2 cells that it had inserted, which then drove 100 to 205 fF of
 # routed wire. Repair inserts nothing smaller than sg13g2_buf_4 here.
-set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+# Delay cells count as buffers too, and with the small buffers out of use
+# repair_design took sg13g2_dlygate4sd3_1 for 20 fanout buffers of 1.5 ns
+# each (run 41), so they are kept for hold repair alone.
+set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
 
 # Buffers of strength 1 and 2 already on paths within the margin are sized
 # to sg13g2_buf_4 first: the second round's repair stood still at -0.239 ns
@@ -229,8 +232,12 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 # route no longer reached). A stop in repair_timing leaves the database
 # legal with the repairs made so far, so the stage goes on and sign-off
 # judges the result.
-if {[catch {repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
               -skip_buffer_removal -skip_pin_swap -verbose} message]} {
+  puts "ECO: repair_timing stopped: $message"
+}
+unset_dont_use [get_lib_cells */sg13g2_dlygate*]
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose} message]} {
   puts "ECO: repair_timing stopped: $message"
 }
 

@@ -14,6 +14,12 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -max 0.0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -min 0.0 [get_ports {test_mode scan_en}]
 
+# The library allows 2.5 ns of transition, and placement left complex gates
+# of strength 1 driving 0.2 pF of wire at 3 to 4 ns (run 41). The flow holds
+# every net to 1.0 ns, so that repair buffers such nets. Sign-off does not
+# read this limit.
+set_max_transition 1.0 [current_design]
+
 # The SRAM clock pins are to be balanced about 1 ns ahead of the register
 # clock, which gives the read data its time to the register. Until the tree
 # is built that offset is modelled as latency on the macro clock pins, so
