@@ -712,8 +712,42 @@ module tcc_extractor #(
   // left, starting at a walker that moves every cycle, so that no rereading
   // walker waits for good behind another.
 
+  // Read fields of each walker: top flag, count to check, slot and number.
+  // A reread checks the junction again, one count above the walker's next.
+  localparam int GW = 1 + 3 + 7 + WW;
+
+  logic [WALKERS-1:0][GW-1:0] grant_fields;
+  logic [GW-1:0]              head_fields;
+
+  function automatic logic [GW-1:0] select_fields(input logic [WALKERS-1:0]         pick,
+                                                  input logic [WALKERS-1:0][GW-1:0] fields);
+    logic [GW-1:0] picked;
+    picked = '0;
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      if (pick[walker]) begin
+        picked = picked | fields[walker];
+      end
+    end
+    return picked;
+  endfunction
+
+  always_comb begin
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      grant_fields[walker] = {w_top[walker],
+                              w_join[walker] ? 3'(w_expect[walker] + 4'd1) : 3'(w_expect[walker]),
+                              w_slot[walker], WW'(walker)};
+    end
+  end
+
+  // The head's fields come from its register alone, so a lane whose head
+  // steps selects them after the requests without a select of its own
+  assign head_fields = select_fields(head_hot, grant_fields);
+
+  logic [LANES-1:0][GW-1:0] lane_fields;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_request
     logic [WALKERS-1:0] reread_pick;
+    logic [WALKERS-1:0] lowest_step;
 
     for (genvar walker = 0; walker < WALKERS; walker++) begin : g_walker
       assign lane_step[lane][walker]   = step_request[walker] && w_lane[walker] == LW'(lane);
@@ -723,16 +757,21 @@ module tcc_extractor #(
     end
 
     assign reread_pick = rotate_pick(lane_reread[lane], turn_above);
+    assign lowest_step = lowest_walker(lane_step[lane]);
 
     logic [WALKERS-1:0] head_step;
     logic [WALKERS-1:0] step_pick;
 
     assign head_step = lane_step[lane] & head_hot;
-    assign step_pick = head_step != '0 ? head_step : lowest_walker(lane_step[lane]);
+    assign step_pick = head_step != '0 ? head_step : lowest_step;
 
     for (genvar walker = 0; walker < WALKERS; walker++) begin : g_grant
       assign lane_grant[lane][walker] = lane_step[lane] != '0 ? step_pick[walker] : reread_pick[walker];
     end
+
+    assign lane_fields[lane] = lane_step[lane] == '0 ? select_fields(reread_pick, grant_fields)
+                             : head_step != '0      ? head_fields
+                             :                        select_fields(lowest_step, grant_fields);
   end
 
   always_comb begin
@@ -754,22 +793,7 @@ module tcc_extractor #(
     logic               bypass;
 
     assign granted = lane_grant[lane];
-
-    // A reread checks the junction again, one count above the walker's next
-    always_comb begin
-      grant_walker = '0;
-      grant_slot   = '0;
-      grant_expect = '0;
-      grant_top    = 1'b0;
-      for (int walker = 0; walker < WALKERS; walker++) begin
-        if (granted[walker]) begin
-          grant_walker = grant_walker | WW'(walker);
-          grant_slot   = grant_slot | w_slot[walker];
-          grant_expect = grant_expect | (w_join[walker] ? 3'(w_expect[walker] + 4'd1) : 3'(w_expect[walker]));
-          grant_top    = grant_top | w_top[walker];
-        end
-      end
-    end
+    assign {grant_top, grant_expect, grant_slot, grant_walker} = lane_fields[lane];
 
     // Read stage drives the bank read port from a register
     always_ff @(posedge clk or negedge rst_n) begin
