@@ -458,10 +458,11 @@ the value order of section 4.3.3 the frozen RTL holds 91,106 logic cells and
 15,629 flops (run 23), which is the planned size at ``LANES = 3``, against
 the requirements' estimate of 32,000 cells and the size check's bar of
 96,000. The RTL in the tree adds the age register, the count probes and the
-claimer reads ahead of retirement of section 4.3.3, and holds 95,315 logic
-cells (run 39), about 700 under the bar. Sixteen walkers were chosen in run
-16, when evolution took 384 cycles more at its bound: twelve and fourteen walkers then spaced the
-``ring`` windows 4,126 and 4,103 cycles apart, and twenty counted 96,386
+claimer reads ahead of retirement of section 4.3.3. With the area script of
+ABC it held 95,315 logic cells (run 39), about 700 under the bar; the flow
+now maps with ABC's delay script, which gives 75,561 (run 45). Sixteen
+walkers were chosen in run 16, when evolution took 384 cycles more at its
+bound: twelve and fourteen walkers then spaced the ``ring`` windows 4,126 and 4,103 cycles apart, and twenty counted 96,386
 cells, over the bar. Fewer walkers have not been tried since.
 
 4.4 Chi-square
@@ -619,7 +620,7 @@ holds a reported window of the same construction, sent to an idle block and
 then twice more. Its extraction makes 196 count-7 tops that end at once
 and 128 records, 125 of them joined, and stops at the record limit.
 
-.. table:: Bench figures at three lanes (RTL of run 39)
+.. table:: Bench figures at three lanes (RTL of run 39, and of 84a882d, whose recorded spacings are the same)
 
    ============  ==================  =======  ===============
    Run           Largest extraction  Spacing  First candidate
@@ -1076,8 +1077,9 @@ would if every chain were kept.
 The lane count, the cell counts per unit and every run that decided
 something are recorded in ``runs/``. The first synthesis gave 52,662 mapped
 cells at four lanes and 45,997 at three (run 01), so ``LANES`` is 3.
-Those counts used ABC's default script. The flow maps for delay, and with
-its script the frozen RTL holds 60,786 logic cells at ``LANES = 3``
+Those counts used ABC's default script. The flow mapped with ABC's area
+script (``ABC_AREA = 1``) until run 42, and with it the frozen RTL holds
+60,786 logic cells at ``LANES = 3``
 (buffers and macros not counted, run 11), which is the planned size of
 the block. The rise from run 01 is 470 cells of RTL changes and the rest
 the flow's mapping, by unit as run 11 gives it. The
@@ -1175,7 +1177,11 @@ step after a count-7 top probes its predecessor's count at the bank's own
 port and asks for no step at the bank in the cycle of that offer, claimer
 records are read for the walk after the head, and the head's step goes
 first at every bank (sections 4.3.3 and 5). This RTL is not frozen.
-``make signoff`` routed revision A on it (run 41), which misses setup at
-the slow corner by 1.58 ns after the first round of repair on the routed
-database; revision B is not made on it. Release 1.1 stays on ``56fa757``,
+``make signoff`` routed revision A on the RTL of ``1fbc606`` (run 41),
+which missed setup at the slow corner by 1.58 ns after the first round of
+repair on the routed database. The extractor's worst paths have since been
+shortened without a cycle changed, and the flow maps and repairs for delay
+(runs 42 to 46): the RTL of ``14e169e`` reads -0.706 ns after repair at
+global route, and the bank read grant leads. No layout of the RTL in the
+tree is routed or signed off, and revision B is not made on it. Release 1.1 stays on ``56fa757``,
 and ``runs/signoff.csv`` holds release 1.1's figures.

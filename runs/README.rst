@@ -75,6 +75,14 @@ tree; the functional sign-off SDC is given in the records.
    40   2cffe02     placement        -1.707    -402      +0.069     --        --     95,959 cells, third walk at once
    41   c871497     route ECO        -4.40     -1,495.9  -0.17      0         --     1fbc606 routed; sign-off's extraction
    41   0456cdc     sign-off         -1.579    -710.2    +0.030     --        0      round 1; FAIL: setup, recovery, SRAM slew, load
+   42   0b1ceb0     placement        -1.198    -455      +0.070     --        --     72,176 logic cells, delay script
+   42   0b1ceb0     clock tree       -0.80     -291      +0.10      --        --     in the stage's repair
+   42   0b1ceb0     global route     -1.037    -654      --         --        --     repair stopped in hold repair
+   43   0b1ceb0     clock tree       -0.94     -209      +0.10      --        --     run 42 without the buffer move
+   44   0b1ceb0     placement        -1.632    -195      +0.070     --        --     75,280 logic cells (14e169e)
+   44   0b1ceb0     clock tree       -1.07     -59       +0.10      --        --     in the stage's repair
+   44   0b1ceb0     global route     -0.706    -28       --         0         --     after the stage's repair
+   45   84a882d     placement        -1.560    -125      +0.071     --        --     75,561 logic cells, 6 threads
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
@@ -150,4 +158,8 @@ row is the route ECO's reading of the routed database on sign-off's
 parasitics before its first round, where the stage stopped at ``c871497``,
 and its second the sign-off run (``--only logic,layout,decks,timing,project``)
 on the database of that round, made at ``0456cdc``; nothing after that round
-was run.
+was run. Runs 42 to 46 (``42_timing.rst``) change the synthesis script, the
+flow's repair and the extractor's paths: run 42 is the flow of ``0b1ceb0``
+on the RTL of ``1fbc606`` with the decoded term tag, run 43 its clock tree
+without the buffer move, run 44 the RTL of ``14e169e`` and runs 45 and 46
+that of ``84a882d``.

@@ -53,8 +53,9 @@ release.
 
 The figures below are release 1.1's, on the RTL frozen at `56fa757`, and
 `runs/signoff.csv` records them. The RTL in the tree is not signed off:
-`make signoff` on it (run 41) misses setup and electrical limits, as the
-section Closed and open gives.
+`make signoff` on the RTL of `1fbc606` (run 41) missed setup and
+electrical limits, and the later RTL is not yet routed, as the section
+Closed and open gives.
 
 Each figure names the run that made it (records in `runs/`). Revision A's
 come from run 24 (`make route-size` and sign-off on run 23's routed
@@ -73,8 +74,8 @@ ECO 2" is revision B's.
 | Port budgets (2.9, 3.2, 10 ns) | against the mean clock arrival | met; port register skew 0.339 ns at the slow corner, run 24 | met after ECO 2; port register skew 0.327 ns, run 27 |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | met; worst SRAM input 0.377 ns (limit 0.595), SRAM output 47.9 fF (limit 64), run 24 | met after ECO 2; worst SRAM input 0.377 ns, SRAM output 47.9 fF, run 27 |
 | Counter loop cycle A slack | >= 0.8 ns in A, >= 0 after ECO 1 | 0.972 ns, run 24 | 0.163 ns after ECO 1 (run 25) and after ECO 2 (run 27) |
-| Window spacing, every conflict-free form | <= 4,096 cycles | release 1.1: reference windows 3,252, run 24; **missed** by run `deep` at 4,204. RTL in the tree: 4,068 at most over the benches (run `tight`, a reported window; 4,058 for run `searched`, the slowest window found by a search), reference windows 3,254 (RTL of run 39); no bound over every window proved | release 1.1: reference windows 3,252, revision B bench, run 27 |
-| Last cell to first candidate, every form | <= 4,200 cycles | release 1.1: reference windows 3,268, run 24; **missed** by run `deep` at 4,220. RTL in the tree: 4,084 at most over the benches (run `tight`; 4,074 for run `searched`), reference windows 3,270 (RTL of run 39); no bound proved | release 1.1: reference windows 3,268, run 27 |
+| Window spacing, every conflict-free form | <= 4,096 cycles | release 1.1: reference windows 3,252, run 24; **missed** by run `deep` at 4,204. RTL in the tree: 4,068 at most over the benches (run `tight`, a reported window; 4,058 for run `searched`, the slowest window found by a search), reference windows 3,254 (RTL of run 39; the same on `84a882d`); no bound over every window proved | release 1.1: reference windows 3,252, revision B bench, run 27 |
+| Last cell to first candidate, every form | <= 4,200 cycles | release 1.1: reference windows 3,268, run 24; **missed** by run `deep` at 4,220. RTL in the tree: 4,084 at most over the benches (run `tight`; 4,074 for run `searched`), reference windows 3,270 (RTL of run 39; the same on `84a882d`); no bound proved | release 1.1: reference windows 3,268, run 27 |
 | Evolution bound, four neighbors on every cell | -- | 3,232 cycles, which leaves 856 for extraction (specification, section 5) | the same bound |
 | Fork case (S1) | the chain of chi-square 20 leaves | passes (run `directed`) | passes |
 | Cell count | about 32,000 (size check: 1.5 x 64,000 = 96,000) | 91,097 logic cells flat at `LANES = 3`, 15,629 flops (sign-off's size check, run 24) | ECO 1's sources synthesize to 90,892 logic cells and 15,647 flops (sign-off's size check), and its layout is revision A's plus 104 cells added and 3 removed, run 25; after ECO 2, 91,185 logic cells (sign-off's size check) and 15,658 registers proved by equivalence, run 27 |
@@ -122,21 +123,21 @@ revisions (runs 24 and 27), and the sign-off of both revisions (runs 24 to
   search on this RTL, run `searched`, gives 4,058 and 4,074. No bound over
   every window is proved (specification, section 5), and this RTL is not
   frozen.
-- Sign-off of the RTL in the tree. It holds 95,315 logic cells and reads
-  -2.00 ns at placement on the flow SDC, -0.88 ns after the clock tree's
-  repair and -2.16 ns with global route parasitics (runs 39 and 41, no
-  overflow), against -0.13 ns at the clock tree for `56fa757`. `make
-  signoff` routes it (run 41) and the route ECO's first round takes it from
-  -4.40 ns to -1.58 ns on sign-off's parasitics; sign-off of that database
-  misses setup on 1,487 endpoints and recovery on 14, and five SRAM input
-  slews and one SRAM output load, and its figures are off the record of
-  release 1.1 (`signoff/pending`, rows `tcc:slack`, `tcc:electrical` and
-  `tcc:record`). The worst paths are the extractor's: the retirement
-  stage's head select, the flag and link write pick, the write-back sums and
-  the grant of the bank read; they must be worked on in the RTL before the
-  freeze. The route ECO's second round, `make route-size`, revision A's
-  whole sign-off, both ECOs on that database and their sign-off are not yet
-  run on this RTL, so `make signoff` gives no sign-off of it.
+- Sign-off of the RTL in the tree. `make signoff` routed the RTL of
+  `1fbc606` (run 41), and sign-off of the route ECO's first round missed
+  setup on 1,487 endpoints (-1.579 ns) and recovery on 14, and five SRAM
+  input slews and one SRAM output load (`signoff/pending`, rows
+  `tcc:slack`, `tcc:electrical` and `tcc:record`). The flow now maps with
+  ABC's delay script, holds every net to 1.0 ns of transition, keeps
+  `sg13g2_buf_1` and the delay cells out of repair and repairs timing at
+  global route, and the extractor's worst paths are shortened without a
+  cycle changed. The RTL in the tree (`84a882d`) holds 75,561 logic cells
+  and reads -1.560 ns at placement (run 45). The RTL of `14e169e` reads
+  -1.07 ns after the clock tree and -0.706 ns after the repair at global
+  route, on 161 endpoints (run 44), against -2.16 ns for `1fbc606`. The
+  bank read grant leads the failing paths (runs 42 to 46). No layout of the
+  RTL in the tree is routed or signed off, and revision B is not made on
+  it, so `make signoff` gives no sign-off of it.
 
 The kit's extra DRC rules are left out of every sign-off run
 (`[decks] extra_rules = false`), as a release of this size does.
@@ -193,8 +194,9 @@ configuration (`signoff/tcc_eco1.toml`, `signoff/tcc_eco2.toml`), writes the
 views of both revisions (`make handoff`), and runs the project's own checks
 of revision A (`make signoff-scripts`) and of both changes
 (`make eco-scripts`). Run 12 took 1 h 35 min on 8 threads for revision A;
-on the RTL in the tree synthesis to the layout took 2 h 51 min, and each
-route ECO round about 1 h 50 min (run 41).
+on the RTL of `1fbc606` synthesis to the layout took 2 h 51 min, and each
+route ECO round about 1 h 50 min (run 41). With the flow of `0b1ceb0`
+placement takes about 40 minutes and the clock tree about 25 (run 44).
 The own checks cover what the sign-off command does not: the floorplan and
 scan targets (`scripts/check_floorplan.py`), a shift simulation through
 every chain that also fails when an SRAM macro is enabled with `scan_en`
