@@ -156,10 +156,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repair inserts no sg13g2_buf_1: placement's buffers of that size drove
 # 0.1 to 0.16 pF of wire at 0.6 to 1.0 ns a stage on the failing paths of
-# run 41. Delay cells count as buffers, so they are kept out as well, and
-# the clock tree stage allows them again for its hold repair alone.
-export TCC_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
-export DONT_USE_CELLS  = sg13g2_buf_1 $(TCC_DELAY_CELLS)
+# run 41. The delay cells stay in use for hold repair. With them out of
+# use as well, hold repair at global route stalled at -0.094 ns on scan
+# inputs after 1,080 passes (run 44), and repair_design takes no delay
+# cell while sg13g2_buf_2 is in use.
+export DONT_USE_CELLS = sg13g2_buf_1
 
 # Sign-off's slow corner has 12% more wire capacitance than the flow's
 # estimates, and the flow repairs nothing after detailed routing, so repair

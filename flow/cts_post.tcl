@@ -178,9 +178,7 @@ report_checks -path_delay max -from [get_pins -of_objects $sram_cells -filter "l
 # Timing repair with propagated clocks
 # ==========================================================================
 
-repair_timing_helper -setup
-unset_dont_use $::env(TCC_DELAY_CELLS)
-repair_timing_helper -hold
+repair_timing_helper
 
 set result [catch {detailed_placement} message]
 if {$result != 0} {
