@@ -37,9 +37,11 @@ Flow (``0b1ceb0``):
   95,315 and 2.83 mm2, and 46.1% of the core at the floorplan (target 46%).
 - A flow limit of 1.0 ns transition on every net (``flow/tcc.sdc``), which
   sign-off does not read.
-- ``sg13g2_buf_1`` and the delay cells out of use for repair; the clock tree
-  stage allows the delay cells again for its hold repair, and the route ECO
-  for its own.
+- ``sg13g2_buf_1`` out of use for repair, and the delay cells out of the
+  route ECO's setup repair, where ``sg13g2_buf_2`` is out of use too. From
+  ``0b1ceb0`` to ``63f8df2`` the delay cells were out of use in every
+  stage but the clock tree's hold repair; hold repair at global route then
+  had only buffers and stalled in run 44 (below).
 - Timing repair on global route's parasitics before detailed routing
   (``SKIP_INCREMENTAL_REPAIR = 0``).
 
@@ -64,7 +66,8 @@ from its placement without the buffer move of ``repair_timing``
 to see whether the chains come from that move. Run 44 is ``0b1ceb0`` on the
 RTL of ``14e169e``, taken on to detailed routing. Runs 45 and 46 are
 ``84a882d`` at 6 threads, through placement (run 45) and through the clock
-tree and global route (run 46).
+tree (run 46, with the delay cells out of use but for its hold repair, as
+at ``84a882d``) and global route (with the setting of ``63f8df2``).
 
 .. table:: Runs 41 to 46 (flow SDC, slow corner)
 
@@ -80,12 +83,19 @@ tree and global route (run 46).
    43   clock tree    -0.94      -209.2    +0.10     no buffer move
    44   placement     -1.632     -194.8    --        75,280 logic cells
    44   clock tree    -1.07      -59.2     +0.10
-   44   global route  -0.706     -28.0     +0.10     161 endpoints; no overflow
+   44   global route  -0.706     -28.0     --        161 endpoints, setup repair
    45   placement     -1.560     -125.2    --        75,561 logic cells
+   46   clock tree    -0.24      -5.97     +0.10     from run 45's placement
    ===  ============  =========  ========  ========  ==============================
 
 Run 42 was stopped in its global route's hold repair, after the setup
-repair had read -1.037 ns. Run 43's clock tree repair ended at -0.94 ns
+repair had read -1.037 ns. Run 44's hold repair at global route, with
+buffers alone, stood at -0.094 ns on scan inputs (``u_core.eval_own[11]``
+``SCD``) from pass 920 to pass 1,080, adding buffers without gain, and was
+stopped. A ``repair_design`` on run 44's clock tree database with only
+``sg13g2_buf_1`` out of use inserted 25 buffers and no delay cell, so
+``63f8df2`` keeps only ``sg13g2_buf_1`` out, and run 44 was taken on from
+its clock tree database with that setting. Run 43's clock tree repair ended at -0.94 ns
 against run 42's -0.80 ns, so the buffer move stays; run 42's tree still
 holds a chain of 31 ``sg13g2_buf_2`` within 20 um on the head select to
 ``stage_sum``, so the chains do not come from the buffer size. Their cause

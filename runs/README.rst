@@ -81,8 +81,9 @@ tree; the functional sign-off SDC is given in the records.
    43   0b1ceb0     clock tree       -0.94     -209      +0.10      --        --     run 42 without the buffer move
    44   0b1ceb0     placement        -1.632    -195      +0.070     --        --     75,280 logic cells (14e169e)
    44   0b1ceb0     clock tree       -1.07     -59       +0.10      --        --     in the stage's repair
-   44   0b1ceb0     global route     -0.706    -28       --         0         --     after the stage's repair
+   44   0b1ceb0     global route     -0.706    -28       --         --        --     after the stage's setup repair
    45   84a882d     placement        -1.560    -125      +0.071     --        --     75,561 logic cells, 6 threads
+   46   84a882d     clock tree       -0.24     -6.0      +0.10      --        --     in the stage's repair, 6 threads
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the
