@@ -64,7 +64,7 @@ the slow corner. Run 42 is the flow of ``0b1ceb0`` on the RTL of
 from its placement without the buffer move of ``repair_timing``
 (``SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split``, 6 threads),
 to see whether the chains come from that move. Run 44 is ``0b1ceb0`` on the
-RTL of ``14e169e``, taken on to detailed routing. Runs 45 and 46 are
+RTL of ``14e169e``, started for detailed routing. Runs 45 and 46 are
 ``84a882d`` at 6 threads, through placement (run 45) and through the clock
 tree (run 46, with the delay cells out of use but for its hold repair, as
 at ``84a882d``) and global route (with the setting of ``63f8df2``).
@@ -94,8 +94,10 @@ buffers alone, stood at -0.094 ns on scan inputs (``u_core.eval_own[11]``
 ``SCD``) from pass 920 to pass 1,080, adding buffers without gain, and was
 stopped. A ``repair_design`` on run 44's clock tree database with only
 ``sg13g2_buf_1`` out of use inserted 25 buffers and no delay cell, so
-``63f8df2`` keeps only ``sg13g2_buf_1`` out, and run 44 was taken on from
-its clock tree database with that setting. Run 43's clock tree repair ended at -0.94 ns
+``63f8df2`` keeps only ``sg13g2_buf_1`` out. Run 44 was started again from
+its clock tree database with that setting and stopped in the setup repair
+at global route (-0.749 ns after 2,175 passes) to free the threads; its
+detailed routing was not run. Run 43's clock tree repair ended at -0.94 ns
 against run 42's -0.80 ns, so the buffer move stays; run 42's tree still
 holds a chain of 31 ``sg13g2_buf_2`` within 20 um on the head select to
 ``stage_sum``, so the chains do not come from the buffer size. Their cause
@@ -113,6 +115,6 @@ step request and the read field select.
 Not run
 =======
 
-Runs 44 and 46 were not taken through the route ECO, ``make route-size``,
-sign-off or the ECO stages. Nothing of these runs is recorded in
+No run of this record reached detailed routing, the route ECO, ``make
+route-size``, sign-off or the ECO stages. Nothing of these runs is recorded in
 ``runs/signoff.csv``.
