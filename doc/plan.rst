@@ -1181,7 +1181,7 @@ first at every bank (sections 4.3.3 and 5). This RTL is not frozen.
 which missed setup at the slow corner by 1.58 ns after the first round of
 repair on the routed database. The extractor's worst paths have since been
 shortened without a cycle changed, and the flow maps and repairs for delay
-(runs 42 to 46): the RTL of ``14e169e`` reads -0.706 ns after repair at
-global route, and the bank read grant leads. No layout of the RTL in the
+(runs 42 to 46): the RTL in the tree reads -0.468 ns after repair at
+global route (run 46). No layout of the RTL in the
 tree is routed or signed off, and revision B is not made on it. Release 1.1 stays on ``56fa757``,
 and ``runs/signoff.csv`` holds release 1.1's figures.

@@ -86,6 +86,7 @@ at ``84a882d``) and global route (with the setting of ``63f8df2``).
    44   global route  -0.706     -28.0     --        161 endpoints, setup repair
    45   placement     -1.560     -125.2    --        75,561 logic cells
    46   clock tree    -0.24      -5.97     +0.10     from run 45's placement
+   46   global route  -0.468     -22.5     --        326 endpoints, setup repair
    ===  ============  =========  ========  ========  ==============================
 
 Run 42 was stopped in its global route's hold repair, after the setup
@@ -110,7 +111,12 @@ fell from -1.20 ns (run 42) to -0.63 ns and ``stage_sum`` from -0.91 to
 -0.71 ns. After run 44's repair at global route the worst endpoint is
 ``ex_rd_slot[5]``. In run 45 the bank read grant still leads at -1.56 ns,
 from ``discard`` and ``w_expect`` through the order rule's compare, the
-step request and the read field select.
+step request and the read field select. Run 46's global route has no overflow
+(36.4% of the routing resources, 11.18 m of wire). With its parasitics the
+worst path read -2.032 ns before the stage's setup repair and -0.468 ns
+after it (TNS -22.5 ns on 326 endpoints, worst ``stage_sum[3]``); the hold
+repair that follows was still running on 467 endpoints when this record
+was written.
 
 Not run
 =======

@@ -84,6 +84,7 @@ tree; the functional sign-off SDC is given in the records.
    44   0b1ceb0     global route     -0.706    -28       --         --        --     after the stage's setup repair
    45   84a882d     placement        -1.560    -125      +0.071     --        --     75,561 logic cells, 6 threads
    46   84a882d     clock tree       -0.24     -6.0      +0.10      --        --     in the stage's repair, 6 threads
+   46   63f8df2     global route     -0.468    -22.5     --         0         --     84a882d; after the stage's setup repair
    ===  ==========  ===============  ========  ========  =========  ========  =====  ==========================
 
 Runs 01 to 03 and 05 give placement timing with placement parasitics on the

@@ -134,8 +134,8 @@ revisions (runs 24 and 27), and the sign-off of both revisions (runs 24 to
   cycle changed. The RTL in the tree (`84a882d`) holds 75,561 logic cells
   and reads -1.560 ns at placement (run 45) and -0.24 ns after the clock
   tree's repair (TNS -5.97 ns, run 46), against -0.88 ns (TNS -305 ns) for
-  `1fbc606` (run 41). The RTL of `14e169e` reads -0.706 ns after the repair
-  at global route, on 161 endpoints (run 44), against -2.16 ns for
+  `1fbc606` (run 41). After the repair at global route it reads -0.468 ns
+  on 326 endpoints with no overflow (run 46), against -2.16 ns for
   `1fbc606` without that repair. The bank read grant leads the failing
   paths (runs 42 to 46). No layout of the
   RTL in the tree is routed or signed off, and revision B is not made on
