@@ -129,17 +129,17 @@ revisions (runs 24 and 27), and the sign-off of both revisions (runs 24 to
   input slews and one SRAM output load (`signoff/pending`, rows
   `tcc:slack`, `tcc:electrical` and `tcc:record`). The flow now maps with
   ABC's delay script, holds every net to 1.0 ns of transition, keeps
-  `sg13g2_buf_1` and the delay cells out of repair and repairs timing at
-  global route, and the extractor's worst paths are shortened without a
-  cycle changed. The RTL in the tree (`84a882d`) holds 75,561 logic cells
+  `sg13g2_buf_1` out of repair (and the delay cells out of the route ECO's
+  setup repair) and repairs timing at global route, and the extractor's
+  worst paths are shortened without a cycle changed. The RTL in the tree (`84a882d`) holds 75,561 logic cells
   and reads -1.560 ns at placement (run 45) and -0.24 ns after the clock
   tree's repair (TNS -5.97 ns, run 46), against -0.88 ns (TNS -305 ns) for
   `1fbc606` (run 41). After the repair at global route it reads -0.468 ns
   on 326 endpoints with no overflow (run 46), against -2.16 ns for
-  `1fbc606` without that repair. The bank read grant leads the failing
-  paths (runs 42 to 46). No layout of the
-  RTL in the tree is routed or signed off, and revision B is not made on
-  it, so `make signoff` gives no sign-off of it.
+  `1fbc606` without that repair. The extractor's bank read grant and
+  retirement stage lead the failing paths (runs 42 to 46). No layout of
+  the RTL in the tree is routed or signed off, and revision B is not made
+  on it, so `make signoff` gives no sign-off of it.
 
 The kit's extra DRC rules are left out of every sign-off run
 (`[decks] extra_rules = false`), as a release of this size does.
